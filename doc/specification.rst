@@ -1,0 +1,322 @@
+Fine-grain sub-slot mapper specification
+========================================
+
+Design
+------
+
+The block ``fgm`` maps client channels into 10 Mb/s sub-slots of one 100 Gb/s
+group and demaps the receive direction. The group is a stream of 66-bit blocks
+carried on four 33-bit source-synchronous lanes at 781.25 MHz, so 1.5625 G block
+positions pass each way every second. The core runs at 1.475 GHz (677.9 ps) and
+handles up to two positions a cycle in each direction. A full group averages
+2 x 781.25 / 1475 = 1.0593 positions a core cycle.
+
+The block is one flat level with top module ``fgm`` in ASAP7 and holds 22 SRAM
+macros. The channel count is the parameter ``N_CHANNELS`` (default 64, accepted
+range 24 to 72). Channel numbers are 7 bits wide. Four copies of the block sit on
+the chip, one for each 100 Gb/s line group.
+
+Block format
+------------
+
+Every block has 66 bits. Bits [1:0] are the sync header, 2'b01 for a data block
+and 2'b10 for a control block. Payload byte i occupies bits [9+8i:2+8i], and byte
+0 of a control block is its type. The lane carries bits [32:0] of a block in one
+line cycle and bits [65:33] in the next.
+
+.. list-table:: Blocks made by the block itself
+   :header-rows: 1
+
+   * - block
+     - sync
+     - byte 0
+     - byte 1
+     - bytes 2 to 7
+   * - idle
+     - 10
+     - 0x1e
+     - 0x00
+     - 0x00
+   * - error
+     - 10
+     - 0x1e
+     - 0xfe
+     - 0xfe
+   * - lane alignment marker
+     - 10
+     - 0x4b
+     - lane number (0 to 3)
+     - 0xa5, 0x5a, 0xc3, 0x3c, 0x96, 0x69
+   * - group overhead
+     - 10
+     - 0x4b
+     - 0x10
+     - 0xa5, 0x5a, 0xc3, 0x3c, 0x96, 0x69
+   * - FG overhead
+     - 10
+     - 0x4b
+     - 0x20 + FG slot index
+     - see below
+   * - channel overhead
+     - 10
+     - 0x4b
+     - 0x30
+     - see below
+
+FG overhead: byte 2 is {page, 2'b00, frame[4:0]}, where frame is the frame
+number within the multiframe and page is the calendar page (0 or 1) that the
+next multiframe uses. Byte 3 is the CRC-8 of bytes 1 and 2 (byte 1 first).
+Bytes 4 to 7 are 0xc3, 0x3c, 0x96, 0x69.
+
+Channel overhead: byte 2 is {1'b0, channel[6:0]}, bytes 3 to 5 hold count[17:0]
+(byte 3 = count[7:0], byte 4 = count[15:8], byte 5 = {6'b0, count[17:16]}),
+byte 6 is the CRC-8 of the 25-bit message {count[17:0], channel[6:0]}, and byte
+7 is 0x69.
+
+The CRC-8 has the polynomial x^8 + x^2 + x + 1, starts from zero, takes the
+message most significant bit first and is not inverted. The factor x + 1 of the
+polynomial makes every single-bit error of the 33-bit channel codeword
+(message and CRC) give a distinct syndrome of odd weight, and every double error
+a non-zero syndrome of even weight. The receiver therefore corrects a single
+error and detects a double one.
+
+Line format
+-----------
+
+Group block n travels on lane n mod 4. On each lane every AM_SPACING-th lane
+block, counting from the first after reset, is that lane's alignment marker, so
+group blocks 4 x j x AM_SPACING to 4 x j x AM_SPACING + 3 are the four markers.
+All other group blocks form the group stream.
+
+The group stream is a sequence of group frames. A group frame is one group
+overhead block followed by GROUP_ROWS rows of 20 positions. Within a row the
+position index is the slot (0 to 19). Rows are counted continuously across group
+frames, and the structures below count rows, never blocks.
+
+Up to eight slots are fine-grain (FG) slots, chosen by the register FG_SLOTS and
+indexed 0 to 7 in slot order. The other slots carry idle blocks. All FG slots
+share one frame structure: an FG frame is N_SUB + 1 rows, and row 0 of every FG
+frame carries an FG overhead block in each FG slot. Row r (1 to N_SUB) carries
+sub-slot r - 1 of each FG slot. A multiframe is MF_FRAMES FG frames, numbered 0
+to MF_FRAMES - 1. Row 0 of the first group frame after reset is row 0 of FG frame
+0 of multiframe 0.
+
+.. list-table:: Format registers
+   :header-rows: 1
+
+   * - register
+     - default
+     - range
+   * - FG_SLOTS
+     - 0x000ff (slots 0 to 7)
+     - at most eight bits of 20
+   * - N_SUB
+     - 480
+     - 1 to 480
+   * - MF_FRAMES
+     - 32
+     - 2, 4, 8, 16 or 32
+   * - GROUP_ROWS
+     - 1023
+     - 1 to 1023
+   * - AM_SPACING
+     - 16384
+     - 16 to 16384
+
+The format registers shorten the format for test. They can be written only while
+the core is in reset, and the core copies them when its reset ends.
+
+Calendar
+--------
+
+Each direction has two calendar pages, A (0) and B (1). One is active, the other
+standby. A page holds one 8-bit entry for each (FG slot, sub-slot): bit 7 is
+valid and bits 6:0 the channel. Entries are stored 16 to a 128-bit word, word
+30 x FG slot + sub-slot / 16, entry sub-slot mod 16 at bits [8e+7:8e]. With each
+page, software writes each channel's sub-slot count S (the number of valid
+entries of that channel on the page).
+
+A page should follow the calendar rule: in each FG slot that it uses, a
+channel's sub-slots are spread evenly over the frame, so that any two of its
+sub-slots in that FG slot are floor(N_SUB/k) or ceil(N_SUB/k) apart when it has
+k of them there. A page that breaks the rule is accepted, and the overflows and
+underflows that follow are counted. A count S that differs from the page's
+entries is taken as written.
+
+Modulator
+---------
+
+A channel with S sub-slots on a page has P = MF_FRAMES x S positions in a
+multiframe. Its first position in the multiframe (in position order) carries its
+channel overhead. Of the other P - 1 positions, exactly Cm carry data blocks and
+the rest idle blocks. Both ends decide with the same modulator: the accumulator
+starts at zero at each multiframe start, and at each later position of the
+channel acc = acc + Cm, and the position carries data when acc >= P - 1, which
+then subtracts P - 1.
+
+The count carried in multiframe m is the Cm of multiframe m + 1. It is worked out
+against the page and P that multiframe m + 1 uses, and is at most that P - 1. A
+channel has Cm = 0 in the first multiframe after reset, and in its first
+multiframe on a page that adds it.
+
+The transmit count follows the client's rate and holds the queue near half
+full. It is decided for every channel at row 0 of the last FG frame of
+multiframe m - 1, from the queue's readable fill F at that moment, the fill F'
+at the previous decision and the count C in force:
+Cnext = clamp(C + F - F' + (F - Q/2) / 4, 0, P(m+1) - 1), with the division
+rounding toward minus infinity.
+
+Pages and switches
+------------------
+
+The ring writes the standby page and reads either page. A switch of the transmit
+page is asked for through TX_PAGE. A request is latched at row 0 of the last FG
+frame of a multiframe m - 1; the FG overheads of multiframe m then announce the
+standby page, and the transmitter takes it at the start of multiframe m + 1.
+From the request until the switch is taken, writes to the transmit standby page
+and its sub-slot counts are refused, and so is a second request; each refusal is
+flagged in TX_PAGE. The receive direction switches at the start of a multiframe
+to the page that the FG overheads of the previous multiframe announced (the
+value of the last FG overhead of FG slot 0 with a good CRC). While a receive
+switch is announced and not yet taken, writes to the receive standby page and
+its counts are refused.
+
+Receive count handling
+----------------------
+
+At each channel overhead the receiver computes the syndrome. A zero syndrome
+takes the count as sent; a single-bit syndrome corrects it and counts a
+corrected count; any other syndrome, or a channel field that differs from the
+calendar's channel, is uncorrectable: the channel's last good count is repeated
+and an uncorrectable count is counted. Every count, received, corrected or
+repeated, is then limited to P - 1 of the multiframe that it governs, before it
+reaches the modulator or the loop filter. The receiver decodes a channel's data
+positions only from the multiframe after its first good channel overhead since
+multiframe lock.
+
+Buffers
+-------
+
+Each direction has four banks of 256 words of 68 bits (a block and two parity
+bits), each bank two 256x34 macros. Each channel owns a queue of
+Q = 4 x floor(256 / N_CHANNELS) blocks (16 at 64 channels, 12 at 72). Entry k
+of channel c lies in bank k mod 4 at bank address c x Q / 4 + k / 4, so two
+blocks of one channel in one cycle never meet in a bank.
+
+In transmit, the mapper's reads win over client writes, which wait in a
+four-entry staging queue for each bank, and client_in_ready falls before
+staging can overflow. Two reads of different channels that meet in one bank
+take two cycles, and the position generator's pacing absorbs the slip. In
+receive, line writes win; the second of two line writes that meet in a bank is
+staged, and output reads wait.
+
+A queue's readable fill advances only over entries committed in order, so no
+read can reach a staged word. A write to a full queue is dropped and counted for
+its channel, and never overwrites. A data position that meets an empty queue
+carries an error block and is counted. A parity error at a read gives an error
+block and is counted.
+
+Receive output pacing
+---------------------
+
+Each channel has a 32-bit NCO that adds its frequency word every core cycle; a
+carry gives the channel one output credit. Up to two channels with credits and
+readable blocks are served a cycle, in rotating order. The frequency word for
+multiframe m + 1 is worked out from the count carried in multiframe m and from
+the queue fill by a proportional-integral loop filter on the receive state RAM,
+and is loaded at the start of multiframe m + 1, the multiframe that the count
+governs. Without contention a captured count reaches the written-back state in
+at most 8 core cycles. A channel starts output, with zero credits, once its
+queue first holds Q / 2 blocks; if its queue runs empty with credits owed, its
+credits are cleared and it waits for Q / 2 blocks again.
+
+Receive line
+------------
+
+Each lane's 33-bit words are captured at the pins on the rising edge of the
+lane's forwarded clock and cross to the core clock through an 8-word FIFO.
+Block lock of a lane takes 32 consecutive blocks with a valid sync header at
+one word alignment, and is lost after 4 consecutive invalid headers. Marker
+lock of a lane takes two markers AM_SPACING lane blocks apart, and is lost after
+three consecutive missing markers. The lane number in the marker reorders the
+lanes. Once all four lanes are marker-locked, the lanes are aligned on their
+markers, for a skew of up to 4 blocks either way, and the group stream is
+rebuilt in order without the markers.
+
+Group lock takes two group overheads at the expected distance and is lost after
+three consecutive missing ones. Once in group lock, FG lock hunts for an FG
+overhead of FG slot 0 with a good CRC and frame number 0, takes lock at the next
+one N_SUB + 1 rows later with frame number 1 (mod MF_FRAMES), and is lost after
+three consecutive FG overheads of FG slot 0 that are missing or out of order.
+The receive direction decodes positions only while in FG lock.
+
+Register ring
+-------------
+
+The ring carries bytes on ring_in and ring_out, one per ring_clk cycle. Idle is
+0x00. A frame is 8 bytes:
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - byte
+     - request
+     - response
+   * - 0
+     - 0x80 read, 0x81 write
+     - 0xc0 read done, 0xc1 write done, +0x02 when refused
+   * - 1
+     - hop count
+     - hop count as received
+   * - 2, 3
+     - address[15:8], address[7:0]
+     - the same
+   * - 4 to 7
+     - write data[31:24] to data[7:0]
+     - read data, or the write data
+
+Each slave forwards every byte with one cycle of delay. A request with hop count
+0 is taken by the slave, which sends idle in its place and then sends its
+response as soon as the access is done. A request with a non-zero hop count is
+forwarded with its hop count less one. Responses pass unchanged. The ring master
+keeps at most one request outstanding on the ring; a byte other than idle that
+arrives while the slave is sending its response is dropped and flagged in
+STATUS.
+
+Resets
+------
+
+The resets core_rst_n, rx_rst_n (all four receive lanes), tx_rst_n and
+ring_rst_n are active low and asserted asynchronously. Each is synchronized in
+every clock it reaches and then passes two more flops, so that logic sees it
+assert and release on its own clock edge. Control state has a synchronous reset;
+data stores have none. Both sides of an asynchronous FIFO and both halves of the
+ring handshake are held in reset while either side's reset is asserted.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - core_rst_n
+     - all core logic, the receive and transmit lane FIFOs, the ring handshake;
+       then both state RAMs are cleared over 128 core cycles with
+       client_in_ready low
+     - 50 ns
+   * - rx_rst_n
+     - the receive lanes, their FIFOs, deskew and framer; the demapper sees
+       loss of lock
+     - 20 ns
+   * - tx_rst_n
+     - the transmit lanes and their FIFOs; the framer and mapper stall until it
+       ends, so the far end relocks at the next markers
+     - 20 ns
+   * - ring_rst_n
+     - the ring slave and the ring handshake; the format registers return to
+       their defaults, which the core takes only at its next reset
+     - 50 ns
+
+No port accepts a transfer while the logic behind it is in reset. A ring access
+that meets a reset of either side gets no response; a write whose request had
+crossed to the core before the reset took effect is done, otherwise it is not.
