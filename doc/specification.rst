@@ -320,3 +320,127 @@ ring handshake are held in reset while either side's reset is asserted.
 No port accepts a transfer while the logic behind it is in reset. A ring access
 that meets a reset of either side gets no response; a write whose request had
 crossed to the core before the reset took effect is done, otherwise it is not.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - relation
+   * - ``core_clk``
+     - port
+     - 677.9 ps
+     - primary
+   * - ``rx_lane0_clk`` to ``rx_lane3_clk``
+     - ports
+     - 1280 ps
+     - asynchronous to every other clock
+   * - ``tx_line_clk``
+     - port
+     - 1280 ps
+     - asynchronous to ``core_clk`` and ``ring_clk``
+   * - ``tx_lane0_clk`` to ``tx_lane3_clk``
+     - output ports
+     - 1280 ps
+     - generated from ``tx_line_clk``, inverted
+   * - ``ring_clk``
+     - port
+     - 5000 ps
+     - asynchronous
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns
+with ``scan_en`` and ``scan_mode`` at 1. Setup uncertainty is 3% of each period
+and hold uncertainty 8 ps, with 5% on-chip variation on cells and nets and 10% on
+the macros, whose views are typical only.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - each ``rx_laneN_clk`` to ``core_clk``
+     - 8-word asynchronous FIFO with Gray pointers
+   * - ``core_clk`` to ``tx_line_clk``, one for each lane
+     - 8-block asynchronous FIFO with Gray pointers
+   * - ``ring_clk`` and ``core_clk``
+     - toggle request and acknowledge, address and data held until
+       acknowledged
+   * - format registers to ``core_clk``
+     - copied while the core is in reset, static afterwards
+   * - every reset into every clock it reaches
+     - reset synchronizer and two plain flops
+
+Every crossing path is bounded to one core period (678 ps) without clock
+latency, so that the Gray pointers and held data settle within a cycle of the
+receiving clock.
+
+Budgets
+-------
+
+A core stage has 677.9 ps less 20.3 ps of uncertainty and the 5% derates. A
+macro read takes 218 ps clock to output, 240 ps with the 10% derate, and its
+data goes straight into a register within 30 um of the macro. The macros need
+50 ps of hold, 55 ps with the derate, so each macro input carries about five
+hold buffers, placed in the channel in front of the macro.
+
+The client ports have 270 ps outside the block each way, measured against the
+mean clock arrival at the port registers, which leaves about 380 ps inside. The
+receive data is valid from 480 ps before to 480 ps after the forwarded edge at
+the pins, which is an input delay of 800 ps at most and 480 ps at least against
+that clock at its pin. Each transmit data pin must switch within 90 ps of the
+midpoint between forwarded rising edges. After 38.4 ps of setup uncertainty
+this leaves 51.6 ps late and 82 ps early. The launch flop's clock to output and
+the port buffer put the data 79 ps late at SS if the forwarded clock is a bare
+inverter, so the forwarded-clock path carries a delay matched to the launch
+flop, and each lane's margin is read at SS and FF. The ring ports have 2.5 ns
+outside each way at 5 ns.
+
+Floorplan
+---------
+
+The core is W x H with H = 1.8 W and its long side on the west edge, where the
+PCS neighbor abuts. It is sized for a starting utilization of 63%:
+W x H = (cell area + 12,181 um2 of macros) / 0.63. At 11,000 um2 of cells this
+is 143 x 257 um.
+
+A west strip of about 20 um holds the port registers, each lane's capture or
+launch flops and its forwarded-clock driver within a few um of its pins. The
+transmit band runs along the north edge and the receive band along the south
+edge, each 84 um tall: four banks as two stacks of two (a bank is two 256x34
+macros, 8.9 x 42 um each, facing one channel, 30 x 42 um in all, so a stack of
+two is 30 x 84 um and the pair of stacks 60 x 84 um), then the two calendar pages
+(16.7 x 84 um each) facing one channel (44 x 84 um), then the state register
+file (8.4 x 33.6 um), 132 um in all from the west strip. The core logic fills
+the middle band, about 89 um tall, and the ring slave sits at the middle of the
+east edge, which also takes ``core_clk``.
+
+Macros sit flush with the core edge with their pins toward the logic. The
+channels in front of the pins are sized for the pins and their hold buffers and
+carry soft blockages at their mouths only, because M5 to M7 pass over the
+macros. At least 18,800 um2 (the core less the macros and their channels) stays
+free for cells, so the placed density starts near 60%.
+
+The west edge carries 570 signal pins in four quadrants, north to south.
+Quadrant q holds a quarter of each client data bus, then lane q's receive and
+transmit pins with each forwarded clock in the middle of its data, then the rest
+of its client bits. The channel, valid and ready bits and ``tx_line_clk`` stand
+at the middle of the edge. Pins are on M4 on the west and east edges. Signal
+routing stays on M1 to M7. The power grid has M1 rails, straps on M5 and M6 and
+a mesh on M8 and M9, which carry the block's supply pins.
+
+Clock trees
+-----------
+
+``core_clk`` enters at the middle of the east edge and runs as a buffered trunk
+to the middle band, then as a tree with at most 60 ps of skew and at most 380 ps
+of insertion delay. The macros' clock pins hang on the register tree. Each
+``rx_laneN_clk`` drives a local tree in its quadrant with at most 60 ps of spread
+over the lane's 33 capture flops and at most 380 ps of insertion.
+``tx_line_clk`` runs along the west strip to four quadrant leaves. In each lane
+one leaf net clocks the 33 launch flops and the forwarded-clock driver. Clock
+gates sit on the per-channel flop arrays that change once a multiframe.
+``ring_clk`` has a tree of its own.
