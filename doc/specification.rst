@@ -156,15 +156,19 @@ then subtracts P - 1.
 
 The count carried in multiframe m is the Cm of multiframe m + 1. It is worked out
 against the page and P that multiframe m + 1 uses, and is at most that P - 1. A
-channel has Cm = 0 in the first multiframe after reset, and in its first
-multiframe on a page that adds it.
+channel that has no position in multiframe m carries no count, so its Cm in
+multiframe m + 1 is 0. This covers the first multiframe after reset and the
+first multiframe on a page that adds the channel. A channel whose count S is 0
+on the page in use has no overhead and no data, and its entries carry idle
+blocks.
 
 The transmit count follows the client's rate and holds the queue near half
 full. It is decided for every channel at row 0 of the last FG frame of
 multiframe m - 1, from the queue's readable fill F at that moment, the fill F'
 at the previous decision and the count C in force:
 Cnext = clamp(C + F - F' + (F - Q/2) / 4, 0, P(m+1) - 1), with the division
-rounding toward minus infinity.
+rounding toward minus infinity. The decisions take one core cycle a channel,
+and the position generator waits at a multiframe start until they are done.
 
 Pages and switches
 ------------------
