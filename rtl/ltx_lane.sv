@@ -1,0 +1,108 @@
+module ltx_lane (
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        wr_en,
+  input  logic [65:0] wr_block,
+  output logic        wr_room,
+  input  logic        line_clk,
+  input  logic        line_rst,
+  output logic [32:0] lane_data,
+  output logic        lane_clk
+);
+
+  import fgm_pkg::BLOCK_IDLE;
+
+  // crossing from the core clock
+  logic       wr_full;
+  logic [3:0] wr_level;
+  logic       rd_pop;
+  logic [65:0] rd_block;
+  logic       rd_empty;
+  logic [3:0] rd_level;
+
+  async_fifo #(.WIDTH(66), .DEPTH_LOG2(3)) u_fifo (
+    .wr_clk(core_clk),
+    .wr_rst(core_rst),
+    .wr_en(wr_en),
+    .wr_data(wr_block),
+    .wr_full(wr_full),
+    .wr_level(wr_level),
+    .rd_clk(line_clk),
+    .rd_rst(line_rst),
+    .rd_en(rd_pop),
+    .rd_data(rd_block),
+    .rd_empty(rd_empty),
+    .rd_level(rd_level)
+  );
+
+  // The framer registers its write, so room is judged one cycle ahead: a block
+  // written now and one more next cycle must both fit.
+  logic [4:0] level_ahead;
+
+  assign level_ahead = {1'b0, wr_level} + {4'd0, wr_en & ~wr_full};
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      wr_room <= 1'b0;
+    end else begin
+      wr_room <= (level_ahead <= 5'd6);
+    end
+  end
+
+  // 66 to 33 gearbox
+  logic        started;
+  logic        second_half;
+  logic        take;
+  logic [32:0] high_word;
+  logic [32:0] launch;
+
+  assign take = started & ~second_half & ~rd_empty;
+  assign rd_pop = take;
+
+  always_ff @(posedge line_clk) begin
+    if (line_rst) begin
+      started <= 1'b0;
+      second_half <= 1'b0;
+    end else begin
+      second_half <= ~second_half;
+      if (rd_level >= 4'd4) begin
+        started <= 1'b1;
+      end
+    end
+  end
+
+  // an empty buffer after the start sends an idle block in place of the missing one
+  always_ff @(posedge line_clk) begin
+    if (!second_half) begin
+      high_word <= take ? rd_block[65:33] : BLOCK_IDLE[65:33];
+    end
+  end
+
+  // launch flops at the pins
+  always_ff @(posedge line_clk) begin
+    if (second_half) begin
+      launch <= high_word;
+    end else if (take) begin
+      launch <= rd_block[32:0];
+    end else begin
+      launch <= BLOCK_IDLE[32:0];
+    end
+  end
+
+  assign lane_data = launch;
+
+  // Forwarded clock: a clock gate on the launch flops' leaf, then an inverter to the
+  // pin. The gate's clock to output stands in for the launch flop's, so the clock
+  // edge stays midway between data changes. Both cells must stay as built.
+  (* keep *) logic gated_clk;
+
+  clk_gate u_fwd_gate (
+    .clk(line_clk),
+    .en(~line_rst),
+    .test_en(1'b0),
+    .gclk(gated_clk)
+  );
+
+  assign lane_clk = ~gated_clk;
+
+endmodule
