@@ -1,0 +1,112 @@
+# times in ps, capacitances in fF
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+set lanes {0 1 2 3}
+
+# core clock
+create_clock -name core_clk -period 677.9 [get_ports core_clk]
+set_clock_uncertainty -setup 20.4 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# receive lane clocks, forwarded by the line neighbor
+foreach lane $lanes {
+  create_clock -name rx_lane${lane}_clk -period 1280 [get_ports rx_lane${lane}_clk]
+  set_clock_uncertainty -setup 38.4 [get_clocks rx_lane${lane}_clk]
+  set_clock_uncertainty -hold 8 [get_clocks rx_lane${lane}_clk]
+}
+
+# transmit line clock and the forwarded lane clocks
+create_clock -name tx_line_clk -period 1280 [get_ports tx_line_clk]
+set_clock_uncertainty -setup 38.4 [get_clocks tx_line_clk]
+set_clock_uncertainty -hold 8 [get_clocks tx_line_clk]
+foreach lane $lanes {
+  create_generated_clock -name tx_lane${lane}_clk -source [get_ports tx_line_clk] -divide_by 1 -invert \
+    [get_ports tx_lane${lane}_clk]
+  set_clock_uncertainty -setup 38.4 [get_clocks tx_lane${lane}_clk]
+  set_clock_uncertainty -hold 8 [get_clocks tx_lane${lane}_clk]
+}
+
+# ring clock
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# functional mode: every scan flop takes its data input
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: the reset synchronizers keep their asynchronous clear
+set_case_analysis 0 [get_ports scan_mode]
+
+# on-chip variation, with more on the macros, which have a typical view only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach macro {fakeram7_256x34 fakeram_256x128 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+set_load 10 [get_ports ring_out*]
+
+# client ports, against the mean arrival of the core clock at its registers
+set client_inputs [get_ports {client_in_data* client_in_chan* client_in_valid*}]
+set client_outputs [get_ports {client_in_ready client_out_*}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 270 $client_inputs
+set_input_delay {*}$core_outside -min 0 $client_inputs
+set_output_delay {*}$core_outside -max 270 $client_outputs
+set_output_delay {*}$core_outside -min 0 $client_outputs
+
+# receive lanes, valid from 480 ps before to 480 ps after each forwarded edge at the pins
+foreach lane $lanes {
+  set lane_data [get_ports rx_lane${lane}_data*]
+  set_input_delay -clock rx_lane${lane}_clk -max 800 $lane_data
+  set_input_delay -clock rx_lane${lane}_clk -min 480 $lane_data
+}
+
+# transmit lanes, each data pin within 90 ps of the forwarded clock's falling edge at its pin
+foreach lane $lanes {
+  set lane_data [get_ports tx_lane${lane}_data*]
+  set_output_delay -clock tx_lane${lane}_clk -clock_fall -max -90 $lane_data
+  set_output_delay -clock tx_lane${lane}_clk -clock_fall -min 90 $lane_data
+  # data and forwarded clock leave on the same line edge: setup and hold both against that edge
+  set_multicycle_path 0 -setup -from [get_clocks tx_line_clk] -to [get_clocks tx_lane${lane}_clk]
+  # hold against the same edge as setup
+  set_multicycle_path -1 -hold -from [get_clocks tx_line_clk] -to [get_clocks tx_lane${lane}_clk]
+}
+
+# register ring
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 2500 [get_ports ring_in*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring_outside -max 2500 [get_ports ring_out*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
+
+# scan ports idle in this mode, timed against their chain's clock
+foreach chain [lsort -unique $scan_chain_clocks] {
+  set ins {}
+  set outs {}
+  set index 0
+  foreach clock $scan_chain_clocks {
+    if {$clock eq $chain} {
+      lappend ins "scan_in\[$index\]"
+      lappend outs "scan_out\[$index\]"
+    }
+    incr index
+  }
+  set outside [at_mean_arrival $chain]
+  set_input_delay {*}$outside -max 0 [get_ports $ins]
+  set_input_delay {*}$outside -min 0 [get_ports $ins]
+  set_output_delay {*}$outside -max 0 [get_ports $outs]
+  set_output_delay {*}$outside -min 0 [get_ports $outs]
+}
+
+source [file join [file dirname [info script]] crossings.sdc]
