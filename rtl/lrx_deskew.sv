@@ -27,11 +27,11 @@ module lrx_deskew (
   localparam logic [1:0] LOCKED = 2'd2;
 
   // format constants, stable outside reset
-  logic [14:0] am_last;
+  logic [14:0] am_before_last;
   logic [14:0] am_half;
 
   always_ff @(posedge clk) begin
-    am_last <= cfg_am_spacing - 15'd1;
+    am_before_last <= cfg_am_spacing - 15'd2;
     am_half <= {1'b0, cfg_am_spacing[14:1]};
   end
 
@@ -48,6 +48,7 @@ module lrx_deskew (
   logic       lanes_ok;
   logic       realign;
   logic [3:0] overflow;
+  logic       overflow_seen;
   logic       arm_point;
   logic [3:0] start_point;
 
@@ -169,6 +170,7 @@ module lrx_deskew (
     logic        same_lane;
     logic [1:0]  state;
     logic [14:0] am_pos;
+    logic        at_last;
     logic        at_marker;
     logic [1:0]  missing;
 
@@ -180,20 +182,23 @@ module lrx_deskew (
       if (rst || !lock) begin
         state <= HUNT;
         am_pos <= 15'd0;
+        at_last <= 1'b0;
         at_marker <= 1'b0;
         missing <= 2'd0;
       end else if (locked_block) begin
-        if (am_pos == am_last) begin
+        if (at_last) begin
           am_pos <= 15'd0;
         end else begin
           am_pos <= am_pos + 15'd1;
         end
-        at_marker <= (am_pos == am_last);
+        at_last <= (am_pos == am_before_last);
+        at_marker <= at_last;
         case (state)
           HUNT: begin
             if (is_marker) begin
               state <= CANDIDATE;
               am_pos <= 15'd1;
+              at_last <= 1'b0;
               at_marker <= 1'b0;
             end
           end
@@ -250,18 +255,21 @@ module lrx_deskew (
     end
   end
 
-  assign realign = ~lanes_ok | (|overflow);
+  // an overflow realigns one cycle later, and the write that overflowed is lost with the rest
+  assign realign = ~lanes_ok | overflow_seen;
 
   // Alignment arms at the middle of lane 0's marker period, so every lane is far
   // from a marker and all four then start at the same marker.
   always_ff @(posedge clk) begin
     if (rst) begin
       lanes_ok <= 1'b0;
+      overflow_seen <= 1'b0;
       armed <= 1'b0;
       started <= 4'd0;
       aligned <= 1'b0;
     end else begin
       lanes_ok <= (&marker_locked) & (&lanes_seen);
+      overflow_seen <= |overflow;
       if (realign) begin
         armed <= 1'b0;
         started <= 4'd0;
@@ -287,22 +295,25 @@ module lrx_deskew (
   end
 
   // deskew buffers, one per physical lane, read in logical lane order
-  logic [1:0] read_lane;
-  logic [1:0] read_lane_next;
-  logic [3:0] select0;
-  logic [3:0] select1;
-  logic [3:0] not_empty;
-  logic       take0;
-  logic       take1;
+  logic [1:0]  read_lane;
+  logic [3:0]  select0;
+  logic [3:0]  select1;
+  logic [3:0]  not_empty;
+  logic        take0;
+  logic        take1;
   logic [65:0] head [4];
 
-  assign read_lane_next = read_lane + 2'd1;
+  assign take0 = aligned & (|(select0 & not_empty));
+  assign take1 = take0 & (|(select1 & not_empty));
 
   for (genvar p = 0; p < 4; p++) begin : g_buffer
     logic [65:0] words [8];
     logic [3:0]  wr_ptr;
     logic [3:0]  rd_ptr;
+    logic [3:0]  fill;
+    logic        two_or_more;
     logic        pop;
+    logic [3:1]  lane_at;
 
     always_ff @(posedge clk) begin
       if (write_block[p]) begin
@@ -311,16 +322,21 @@ module lrx_deskew (
     end
 
     assign head[p] = words[rd_ptr[2:0]];
-    assign not_empty[p] = (wr_ptr != rd_ptr);
-    assign select0[p] = (lane_id[p] == read_lane);
-    assign select1[p] = (lane_id[p] == read_lane_next);
+    assign fill = wr_ptr - rd_ptr;
+    assign two_or_more = (fill > 4'd1);
     assign pop = (take0 & select0[p]) | (take1 & select1[p]);
-    assign overflow[p] = write_block[p] & (wr_ptr[2:0] == rd_ptr[2:0]) & (wr_ptr[3] != rd_ptr[3]);
+    assign overflow[p] = write_block[p] & fill[3];
+
+    // this lane's number against the next read lane for each step the reader can take
+    for (genvar d = 1; d < 4; d++) begin : g_step
+      assign lane_at[d] = (lane_id[p] == read_lane + 2'(d));
+    end
 
     always_ff @(posedge clk) begin
       if (rst || realign) begin
         wr_ptr <= 4'd0;
         rd_ptr <= 4'd0;
+        not_empty[p] <= 1'b0;
       end else begin
         if (write_block[p]) begin
           wr_ptr <= wr_ptr + 4'd1;
@@ -328,12 +344,23 @@ module lrx_deskew (
         if (pop) begin
           rd_ptr <= rd_ptr + 4'd1;
         end
+        not_empty[p] <= write_block[p] | (pop ? two_or_more : not_empty[p]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || realign) begin
+        select0[p] <= (lane_id[p] == 2'd0);
+        select1[p] <= (lane_id[p] == 2'd1);
+      end else if (take1) begin
+        select0[p] <= lane_at[2];
+        select1[p] <= lane_at[3];
+      end else if (take0) begin
+        select0[p] <= lane_at[1];
+        select1[p] <= lane_at[2];
       end
     end
   end
-
-  assign take0 = aligned & (|(select0 & not_empty));
-  assign take1 = take0 & (|(select1 & not_empty));
 
   always_ff @(posedge clk) begin
     if (rst || realign) begin
