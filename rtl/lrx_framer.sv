@@ -36,28 +36,35 @@ module lrx_framer (
 
   // format constants, stable outside reset
   logic [14:0] frame_last;
+  logic [14:0] frame_last_less1;
   logic [4:0]  mf_last;
   logic [2:0]  fg_index [20];
   logic [19:0] fg_first;
+  logic [19:0] fg_mask;
 
   always_ff @(posedge clk) begin
     frame_last <= {cfg_group_rows, 4'd0} + {2'd0, cfg_group_rows, 2'd0};
+    frame_last_less1 <= frame_last - 15'd1;
     mf_last <= 5'((6'd1 << cfg_mf_log2) - 6'd1);
+    fg_mask <= cfg_fg_slot_mask;
   end
 
+  // FG slots before each slot, each one a separate sum so that none is a long chain
   logic [2:0] slots_before [20];
 
   always_comb begin
-    slots_before[0] = 3'd0;
-    for (int s = 1; s < 20; s++) begin
-      slots_before[s] = slots_before[s-1] + {2'd0, cfg_fg_slot_mask[s-1]};
+    for (int s = 0; s < 20; s++) begin
+      slots_before[s] = 3'd0;
+      for (int t = 0; t < s; t++) begin
+        slots_before[s] = slots_before[s] + {2'd0, fg_mask[t]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 20; s++) begin
       fg_index[s] <= slots_before[s];
-      fg_first[s] <= cfg_fg_slot_mask[s] & (slots_before[s] == 3'd0);
+      fg_first[s] <= fg_mask[s] & ~|(fg_mask & ((20'd1 << s) - 20'd1));
     end
   end
 
@@ -100,8 +107,21 @@ module lrx_framer (
   logic        at_group1;
   logic [1:0]  block_count;
 
-  assign at_group0 = in_valid[0] & (to_group == 15'd0);
-  assign at_group1 = in_valid[1] & (to_group == 15'd1);
+  logic        to_group_zero;
+  logic        to_group_one;
+  logic [14:0] to_group_less1;
+  logic [14:0] to_group_less2;
+  logic        to_group_is1;
+  logic        to_group_is2;
+  logic        to_group_is3;
+
+  assign at_group0 = in_valid[0] & to_group_zero;
+  assign at_group1 = in_valid[1] & to_group_one;
+  assign to_group_less1 = to_group - 15'd1;
+  assign to_group_less2 = to_group - 15'd2;
+  assign to_group_is1 = (to_group == 15'd1);
+  assign to_group_is2 = (to_group == 15'd2);
+  assign to_group_is3 = (to_group == 15'd3);
   assign block_count = {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
 
   // positions of this cycle while in group lock
@@ -143,6 +163,9 @@ module lrx_framer (
   logic [19:0] slot;
   logic [19:0] slot_after1;
   logic [19:0] slot_after2;
+  logic [19:0] slot_after3;
+  logic        first_now;
+  logic        first_after1;
   logic [8:0]  row;
   logic [8:0]  row_next;
   logic        row_zero;
@@ -154,6 +177,7 @@ module lrx_framer (
 
   assign slot_after1 = {slot[18:0], slot[19]};
   assign slot_after2 = {slot[17:0], slot[19:18]};
+  assign slot_after3 = {slot[16:0], slot[19:17]};
 
   // fields of the two positions; the second starts a new row after slot 19
   logic        wrap1;
@@ -175,8 +199,8 @@ module lrx_framer (
   assign pos_row_zero[1] = wrap1 ? row_last : row_zero;
   assign pos_frame_zero[0] = frame_zero;
   assign pos_frame_zero[1] = (wrap1 && row_last) ? frame_wrap : frame_zero;
-  assign pos_first[0] = |(slot & fg_first) & (count != 2'd0);
-  assign pos_first[1] = |(slot_after1 & fg_first) & (count == 2'd2);
+  assign pos_first[0] = first_now & (count != 2'd0);
+  assign pos_first[1] = first_after1 & (count == 2'd2);
 
   // row ends in this cycle
   logic row_end;
@@ -190,35 +214,41 @@ module lrx_framer (
   logic       fg_at;
   logic       fg_row_zero;
   logic       fg_good;
-  logic [4:0] fg_frame_field;
-  logic [4:0] fg_frame_count;
+  logic       fg_frame_zero;
   logic       fg_page;
   logic       fg_in_order;
   logic       fg_load;
   logic       fg_end_after;
+
+  logic [1:0] pos_in_order;
+  logic [1:0] pos_frame_start;
+
+  for (genvar k = 0; k < 2; k++) begin : g_order
+    assign pos_in_order[k] = pos_fg_good[k] & (pos_frame[k] == pos_frame_number[k]);
+    assign pos_frame_start[k] = pos_fg_good[k] & (pos_frame[k] == 5'd0);
+  end
 
   always_comb begin
     fg_seen = pos_first[0] | pos_first[1];
     if (pos_first[1]) begin
       fg_row_zero = pos_row_zero[1];
       fg_good = pos_fg_good[1];
-      fg_frame_field = pos_frame[1];
-      fg_frame_count = pos_frame_number[1];
+      fg_in_order = pos_in_order[1];
+      fg_frame_zero = pos_frame_start[1];
       fg_page = pos_page[1];
       fg_end_after = slot_after1[19];
     end else begin
       fg_row_zero = pos_row_zero[0];
       fg_good = pos_fg_good[0];
-      fg_frame_field = pos_frame[0];
-      fg_frame_count = pos_frame_number[0];
+      fg_in_order = pos_in_order[0];
+      fg_frame_zero = pos_frame_start[0];
       fg_page = pos_page[0];
       fg_end_after = slot[19] | ((count == 2'd2) & slot[18]);
     end
   end
 
   assign fg_at = fg_seen & fg_row_zero;
-  assign fg_in_order = fg_good & (fg_frame_field == fg_frame_count);
-  assign fg_load = (fg_state == HUNT) & fg_seen & fg_good & (fg_frame_field == 5'd0);
+  assign fg_load = (fg_state == HUNT) & fg_seen & fg_frame_zero;
 
   always_ff @(posedge clk) begin
     if (rst || !locked) begin
@@ -275,23 +305,35 @@ module lrx_framer (
     if (rst) begin
       group_state <= HUNT;
       to_group <= 15'd0;
+      to_group_zero <= 1'b1;
+      to_group_one <= 1'b0;
       group_missing <= 2'd0;
       slot <= 20'd1;
+      first_now <= 1'b0;
+      first_after1 <= 1'b0;
     end else begin
       if (in_valid[0]) begin
-        if (to_group == 15'd0) begin
-          to_group <= frame_last - {14'd0, in_valid[1]};
-        end else if (in_valid[1] && to_group == 15'd1) begin
-          to_group <= frame_last;
+        if (to_group_zero || (in_valid[1] && to_group_one)) begin
+          to_group <= (to_group_zero && in_valid[1]) ? frame_last_less1 : frame_last;
+          to_group_zero <= 1'b0;
+          to_group_one <= 1'b0;
+        end else if (in_valid[1]) begin
+          to_group <= to_group_less2;
+          to_group_zero <= to_group_is2;
+          to_group_one <= to_group_is3;
         end else begin
-          to_group <= to_group - {13'd0, block_count};
+          to_group <= to_group_less1;
+          to_group_zero <= to_group_is1;
+          to_group_one <= to_group_is2;
         end
       end
       case (group_state)
         HUNT: begin
           if (group_found) begin
             group_state <= CANDIDATE;
-            to_group <= (group_found1 || !in_valid[1]) ? frame_last : frame_last - 15'd1;
+            to_group <= (group_found1 || !in_valid[1]) ? frame_last : frame_last_less1;
+            to_group_zero <= 1'b0;
+            to_group_one <= 1'b0;
           end
         end
         CANDIDATE: begin
@@ -300,7 +342,15 @@ module lrx_framer (
               group_state <= LOCKED;
               group_missing <= 2'd0;
               // a position behind the overhead in this cycle is counted, not sent
-              slot <= (at_group0 && in_valid[1]) ? 20'd2 : 20'd1;
+              if (at_group0 && in_valid[1]) begin
+                slot <= 20'd2;
+                first_now <= fg_first[1];
+                first_after1 <= fg_first[2];
+              end else begin
+                slot <= 20'd1;
+                first_now <= fg_first[0];
+                first_after1 <= fg_first[1];
+              end
             end else begin
               group_state <= HUNT;
             end
@@ -318,8 +368,12 @@ module lrx_framer (
           end
           if (count == 2'd1) begin
             slot <= slot_after1;
+            first_now <= |(slot_after1 & fg_first);
+            first_after1 <= |(slot_after2 & fg_first);
           end else if (count == 2'd2) begin
             slot <= slot_after2;
+            first_now <= |(slot_after2 & fg_first);
+            first_after1 <= |(slot_after3 & fg_first);
           end
         end
       endcase
@@ -387,7 +441,7 @@ module lrx_framer (
   always_ff @(posedge clk) begin
     rxp_block0 <= pos_block[0];
     rxp_block1 <= pos_block[1];
-    rxp_fg <= {|(pos_slot[1] & cfg_fg_slot_mask), |(pos_slot[0] & cfg_fg_slot_mask)};
+    rxp_fg <= {|(pos_slot[1] & fg_mask), |(pos_slot[0] & fg_mask)};
     rxp_row0 <= pos_row[0];
     rxp_row1 <= pos_row[1];
     rxp_frame0 <= pos_frame_number[0];
