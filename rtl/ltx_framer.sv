@@ -26,57 +26,60 @@ module ltx_framer (
 
   // format constants, stable outside reset
   logic [14:0] frame_positions;
-  logic [14:0] am_last;
   logic [14:0] am_before_last;
 
   always_ff @(posedge clk) begin
     frame_positions <= {cfg_group_rows, 4'd0} + {2'd0, cfg_group_rows, 2'd0};
-    am_last <= cfg_am_spacing - 15'd1;
     am_before_last <= cfg_am_spacing - 15'd2;
+    frame_positions_less1 <= frame_positions - 15'd1;
   end
 
   // input buffer: 64 blocks in two banks of 32, even entries in bank 0
   logic [65:0] bank0 [32];
   logic [65:0] bank1 [32];
-  logic [5:0]  wr_ptr;
-  logic [4:0]  wr_row_plus1;
-  logic [4:0]  rd_row0;
-  logic [4:0]  rd_row1;
+  logic [31:0] wr_row0;
+  logic [31:0] wr_row1;
+  logic        wr_odd;
+  logic [31:0] rd_row0;
+  logic [31:0] rd_row1;
   logic        rd_odd;
   logic [6:0]  level;
-  logic [1:0]  write_count;
+  logic [65:0] bank0_in;
+  logic [65:0] bank1_in;
+  logic        bank0_we;
+  logic        bank1_we;
 
-  assign wr_row_plus1 = wr_ptr[5:1] + 5'd1;
-  assign write_count = {1'b0, pos_valid[0]} + {1'b0, pos_valid[1]};
+  // an odd write pointer puts block 0 in bank 1 and block 1 in the next row of bank 0
+  assign bank0_in = wr_odd ? pos_block1 : pos_block0;
+  assign bank1_in = wr_odd ? pos_block0 : pos_block1;
+  assign bank0_we = wr_odd ? pos_valid[1] : pos_valid[0];
+  assign bank1_we = wr_odd ? pos_valid[0] : pos_valid[1];
 
   always_ff @(posedge clk) begin
-    if (!wr_ptr[0]) begin
-      if (pos_valid[0]) begin
-        bank0[wr_ptr[5:1]] <= pos_block0;
+    for (int r = 0; r < 32; r++) begin
+      if (bank0_we && wr_row0[r]) begin
+        bank0[r] <= bank0_in;
       end
-      if (pos_valid[1]) begin
-        bank1[wr_ptr[5:1]] <= pos_block1;
-      end
-    end else begin
-      if (pos_valid[0]) begin
-        bank1[wr_ptr[5:1]] <= pos_block0;
-      end
-      if (pos_valid[1]) begin
-        bank0[wr_row_plus1] <= pos_block1;
+      if (bank1_we && wr_row1[r]) begin
+        bank1[r] <= bank1_in;
       end
     end
   end
 
-  // heads of the buffer: entry rd and entry rd + 1
+  // heads of the buffer: entry rd and entry rd + 1 lie in the two banks, swapped when rd is odd
   logic [65:0] bank0_head;
   logic [65:0] bank1_head;
-  logic [65:0] head0;
-  logic [65:0] head1;
 
-  assign bank0_head = bank0[rd_row0];
-  assign bank1_head = bank1[rd_row1];
-  assign head0 = rd_odd ? bank1_head : bank0_head;
-  assign head1 = rd_odd ? bank0_head : bank1_head;
+  // read rows are one-hot to keep the wide read mux shallow
+  always_comb begin
+    bank0_head = 66'd0;
+    bank1_head = 66'd0;
+    for (int r = 0; r < 32; r++) begin
+      bank0_head = bank0_head | ({66{rd_row0[r]}} & bank0[r]);
+      bank1_head = bank1_head | ({66{rd_row1[r]}} & bank1[r]);
+    end
+  end
+
 
   // line position: lane of the next block, lane block count, group frame position
   logic [1:0]  lane;
@@ -87,10 +90,9 @@ module ltx_framer (
   logic [14:0] positions_left;
   logic        group_due;
   logic        group_after_one;
+  logic [14:0] frame_positions_less1;
 
   assign lane_next = lane + 2'd1;
-  assign group_due = (positions_left == 15'd0);
-  assign group_after_one = (positions_left == 15'd1);
 
   // contents of the two line blocks of this cycle
   logic marker0;
@@ -103,8 +105,10 @@ module ltx_framer (
   logic avail0;
   logic avail1;
   logic level_ge1;
+  logic [1:0] write_count;
   logic level_ge2;
 
+  assign write_count = {1'b0, pos_valid[0]} + {1'b0, pos_valid[1]};
   assign level_ge1 = (level != 7'd0);
   assign level_ge2 = (level > 7'd1);
   assign marker0 = marker_round;
@@ -153,35 +157,63 @@ module ltx_framer (
   assign block_count = {1'b0, emit0} + {1'b0, emit1};
   assign round_done = (emit0 & (lane == 2'd3)) | (emit1 & (lane_next == 2'd3));
 
-  // buffer pointers and level
-  logic [6:0] level_next;
+  // buffer rows and level; level and room come from candidates picked by the counts
+  logic [6:0] level_step [5];
+  logic [4:0] room_step;
+  logic [2:0] step;
 
-  assign level_next = level + {5'd0, write_count} - {5'd0, read_count};
+  for (genvar d = 0; d < 5; d++) begin : g_step
+    assign level_step[d] = level + 7'(d) - 7'd2;
+    assign room_step[d] = (level <= 7'(34 - d));
+  end
+
+  assign step = 3'd2 + {1'b0, write_count} - {1'b0, read_count};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_ptr <= 6'd0;
-      rd_row0 <= 5'd0;
-      rd_row1 <= 5'd0;
+      wr_row0 <= 32'd1;
+      wr_row1 <= 32'd1;
+      wr_odd <= 1'b0;
+      rd_row0 <= 32'd1;
+      rd_row1 <= 32'd1;
       rd_odd <= 1'b0;
       level <= 7'd0;
       pos_room <= 1'b0;
     end else begin
-      wr_ptr <= wr_ptr + {4'd0, write_count};
-      level <= level_next;
-      pos_room <= (level_next <= 7'd32);
+      level <= level_step[step];
+      pos_room <= room_step[step];
+      if (write_count == 2'd1) begin
+        wr_row0 <= {wr_row1[30:0], wr_row1[31]};
+        wr_row1 <= wr_row0;
+        wr_odd <= ~wr_odd;
+      end else if (write_count == 2'd2) begin
+        wr_row0 <= {wr_row0[30:0], wr_row0[31]};
+        wr_row1 <= {wr_row1[30:0], wr_row1[31]};
+      end
       if (read_count == 2'd1) begin
-        rd_row0 <= rd_row1 + 5'd1;
+        rd_row0 <= {rd_row1[30:0], rd_row1[31]};
         rd_row1 <= rd_row0;
         rd_odd <= ~rd_odd;
       end else if (read_count == 2'd2) begin
-        rd_row0 <= rd_row0 + 5'd1;
-        rd_row1 <= rd_row1 + 5'd1;
+        rd_row0 <= {rd_row0[30:0], rd_row0[31]};
+        rd_row1 <= {rd_row1[30:0], rd_row1[31]};
       end
     end
   end
 
-  // lane, marker and group frame counters
+  // lane, marker and group frame counters; the next frame count is ready before the decision
+  logic [14:0] positions_less1;
+  logic [14:0] positions_less2;
+  logic        left_is1;
+  logic        left_is2;
+  logic        left_is3;
+
+  assign positions_less1 = positions_left - 15'd1;
+  assign positions_less2 = positions_left - 15'd2;
+  assign left_is1 = (positions_left == 15'd1);
+  assign left_is2 = (positions_left == 15'd2);
+  assign left_is3 = (positions_left == 15'd3);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane <= 2'd0;
@@ -189,48 +221,54 @@ module ltx_framer (
       marker_round <= 1'b1;
       marker_round_next <= 1'b0;
       positions_left <= 15'd0;
+      group_due <= 1'b1;
+      group_after_one <= 1'b0;
     end else begin
       lane <= lane + block_count;
       if (round_done) begin
         marker_round <= marker_round_next;
         marker_round_next <= (lane_block == am_before_last);
-        if (lane_block == am_last) begin
+        if (marker_round_next) begin
           lane_block <= 15'd0;
         end else begin
           lane_block <= lane_block + 15'd1;
         end
       end
       if (group_sent) begin
-        positions_left <= frame_positions - {14'd0, read_after_group};
-      end else begin
-        positions_left <= positions_left - {13'd0, read_count};
+        positions_left <= read_after_group ? frame_positions_less1 : frame_positions;
+        group_due <= 1'b0;
+        group_after_one <= 1'b0;
+      end else if (read_count == 2'd1) begin
+        positions_left <= positions_less1;
+        group_due <= left_is1;
+        group_after_one <= left_is2;
+      end else if (read_count == 2'd2) begin
+        positions_left <= positions_less2;
+        group_due <= left_is2;
+        group_after_one <= left_is3;
       end
     end
   end
 
-  // line blocks for the lanes
-  logic [65:0] slot0_block;
-  logic [65:0] slot1_block;
+  // line blocks for the lanes: each lane takes a marker, a group overhead or one of the two bank heads
+  logic [65:0] lane_block_next [4];
 
   always_comb begin
-    if (marker0) begin
-      slot0_block = marker(lane);
-    end else if (group_due) begin
-      slot0_block = BLOCK_GROUP;
-    end else begin
-      slot0_block = head0;
-    end
-  end
-
-  always_comb begin
-    if (marker1) begin
-      slot1_block = marker(lane_next);
-    end else if (slot1_group) begin
-      slot1_block = BLOCK_GROUP;
-    end else if (slot1_head0) begin
-      slot1_block = head0;
-    end else begin
-      slot1_block = head1;
+    for (int n = 0; n < 4; n++) begin
+      logic from_slot0;
+      logic is_marker;
+      logic is_group;
+      logic is_head0;
+      logic is_head1;
+      from_slot0 = (lane == 2'(n));
+      is_marker = from_slot0 ? marker0 : marker1;
+      is_group = from_slot0 ? slot0_group : slot1_group;
+      is_head0 = from_slot0 ? slot0_head0 : slot1_head0;
+      is_head1 = ~from_slot0 & slot1_head1;
+      lane_block_next[n] = ({66{is_marker}} & marker(2'(n)))
+                         | ({66{is_group}} & BLOCK_GROUP)
+                         | ({66{(is_head0 & ~rd_odd) | (is_head1 & rd_odd)}} & bank0_head)
+                         | ({66{(is_head0 & rd_odd) | (is_head1 & ~rd_odd)}} & bank1_head);
     end
   end
 
@@ -250,19 +288,12 @@ module ltx_framer (
     end
   end
 
+  // loaded every cycle; only lanes flagged in lane_wr carry a block
   always_ff @(posedge clk) begin
-    if (write_lane[0]) begin
-      lane_block0 <= (lane == 2'd0) ? slot0_block : slot1_block;
-    end
-    if (write_lane[1]) begin
-      lane_block1 <= (lane == 2'd1) ? slot0_block : slot1_block;
-    end
-    if (write_lane[2]) begin
-      lane_block2 <= (lane == 2'd2) ? slot0_block : slot1_block;
-    end
-    if (write_lane[3]) begin
-      lane_block3 <= (lane == 2'd3) ? slot0_block : slot1_block;
-    end
+    lane_block0 <= lane_block_next[0];
+    lane_block1 <= lane_block_next[1];
+    lane_block2 <= lane_block_next[2];
+    lane_block3 <= lane_block_next[3];
   end
 
 endmodule
