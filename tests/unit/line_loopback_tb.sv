@@ -289,6 +289,7 @@ module line_loopback_tb;
   logic        synced = 1'b0;
   logic        waiting = 1'b1;
   logic        allow_header = 1'b0;
+  logic        hold_off = 1'b0;
   int unsigned expect_index;
 
   task automatic fail(input string what);
@@ -318,7 +319,7 @@ module line_loopback_tb;
       fail("grp_valid not packed");
     end
     for (int k = 0; k < 2; k++) begin
-      if (rxp_valid[k] && fg_lock && !waiting) begin
+      if (rxp_valid[k] && fg_lock && !waiting && !hold_off) begin
         logic [65:0] block;
         int unsigned slot;
         int unsigned row;
@@ -609,6 +610,29 @@ module line_loopback_tb;
       bring_up($sformatf("random %0d", run));
       check_positions($sformatf("random %0d", run), 1500);
     end
+
+    // Each line reset alone in mid-traffic, at its minimum length. A transmit reset drops a
+    // different number of blocks on each lane, and the deskew gives up a displaced marker only
+    // after three marker periods, so the check resumes once that has had time to happen.
+    clean = 1'b0;
+    hold_off = 1'b1;
+    tx_rst_n = 1'b0;
+    #20ns;
+    tx_rst_n = 1'b1;
+    wait_cycles(20 * 4 * AM_SPACING + 4000);
+    hold_off = 1'b0;
+    synced = 1'b0;
+    wait_until_checking("relock after transmit reset", 40000);
+    check_positions("after transmit reset", 1500);
+    hold_off = 1'b1;
+    rx_rst_n = 1'b0;
+    #20ns;
+    rx_rst_n = 1'b1;
+    wait_cycles(4000);
+    hold_off = 1'b0;
+    synced = 1'b0;
+    wait_until_checking("relock after receive reset", 40000);
+    check_positions("after receive reset", 1500);
 
     $display("positions checked %0d, deskew peak fill %0d, lane underflows %0d", checked, deskew_peak, underflows);
     $display("group lock behind a position %0d times, FG load at a row end %0d times (%0d as the second position)", group_behind, fg_at_row_end, fg_second_at_row_end);
