@@ -476,6 +476,12 @@ module line_loopback_tb;
     tx_rst_n = 1'b1;
     #20ns;
     rx_rst_n = 1'b1;
+    wait_cycles(8);
+    if ($isunknown({pos_room, lane_wr, lane_room, tx_clk, tx_data[0], tx_data[1], tx_data[2], tx_data[3], rd_en, rd_empty,
+                    grp_valid, block_lock, marker_lock, aligned, rxp_valid, rxp_fg, rxp_mf_start, rxp_page_next,
+                    group_lock, fg_lock})) begin
+      fail($sformatf("%s: a control output is unknown after reset", step));
+    end
     wait_until_checking(step, 20000);
   endtask
 
