@@ -258,8 +258,8 @@ module lrx_deskew (
   // an overflow realigns one cycle later, and the write that overflowed is lost with the rest
   assign realign = ~lanes_ok | overflow_seen;
 
-  // Alignment arms at the middle of lane 0's marker period, so every lane is far
-  // from a marker and all four then start at the same marker.
+  // alignment arms at the middle of lane 0's marker period, so every lane is far
+  // from a marker and all four then start at the same marker
   always_ff @(posedge clk) begin
     if (rst) begin
       lanes_ok <= 1'b0;

@@ -35,8 +35,8 @@ module ltx_lane (
     .rd_level(rd_level)
   );
 
-  // The framer registers its write, so room is judged one cycle ahead: a block
-  // written now and one more next cycle must both fit.
+  // the framer registers its write, so room is judged one cycle ahead: a block
+  // written now and one more next cycle must both fit
   logic [4:0] level_ahead;
 
   assign level_ahead = {1'b0, wr_level} + {4'd0, wr_en & ~wr_full};
@@ -91,9 +91,9 @@ module ltx_lane (
 
   assign lane_data = launch;
 
-  // Forwarded clock: a clock gate on the launch flops' leaf, then an inverter to the
-  // pin. The gate's clock to output stands in for the launch flop's, so the clock
-  // edge stays midway between data changes. Both cells must stay as built.
+  // forwarded clock: a clock gate on the launch flops' leaf, then an inverter to the
+  // pin, so that the clock path has cells of its own to be sized against the launch
+  // flop's clock to output; both must stay as built
   (* keep *) logic gated_clk;
 
   clk_gate u_fwd_gate (
