@@ -617,9 +617,9 @@ module line_loopback_tb;
       check_positions($sformatf("random %0d", run), 1500);
     end
 
-    // Each line reset alone in mid-traffic, at its minimum length. A transmit reset drops a
+    // each line reset alone in mid-traffic, at its minimum length; a transmit reset drops a
     // different number of blocks on each lane, and the deskew gives up a displaced marker only
-    // after three marker periods, so the check resumes once that has had time to happen.
+    // after three marker periods, so the check resumes once that has had time to happen
     clean = 1'b0;
     hold_off = 1'b1;
     tx_rst_n = 1'b0;
