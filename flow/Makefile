@@ -1,0 +1,98 @@
+PROJECT := $(abspath ..)
+BUILD := $(PROJECT)/build/flow
+LOGS := $(BUILD)/logs
+include $(PROJECT)/tools/tools.mk
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_HOOKS
+
+STAMP := $(PROJECT)/flow/stamp.sh
+CONSTRAINTS := $(wildcard $(PROJECT)/constraints/*)
+COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(CONSTRAINTS) $(TOOL_SCRIPTS)
+
+# sources from the design description, else every file in rtl/ with the package first
+RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT)/design.json 2>/dev/null || (cd $(PROJECT) && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv))
+RTL := $(abspath $(addprefix $(PROJECT)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
+
+.PHONY: synth floorplan place cts route final check-floorplan check-cases clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds
+
+$(BUILD) $(LOGS):
+	mkdir -p $@
+
+# each stage runs again only when the content of one of its inputs changed
+$(BUILD)/1_synth.inputs: FORCE | $(LOGS)
+	@$(STAMP) $@ $(RTL) $(CONSTRAINTS) $(TOOL_SCRIPTS)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
+	cd $(BUILD) && $(SYNTH_CMD) $@ $(BUILD) $(PROJECT)/constraints/func.sdc $(RTL) > $(LOGS)/1_synth.log 2>&1 \
+	  || (tail -20 $(LOGS)/1_synth.log; exit 1)
+
+$(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+
+$(BUILD)/3_place.inputs: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,place.tcl scan_stitch.tcl)
+
+$(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,cts.tcl)
+
+$(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,route.tcl)
+
+$(BUILD)/6_final.inputs: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,final.tcl)
+
+$(BUILD)/2_floorplan.odb: STAGE = floorplan
+$(BUILD)/3_place.odb: STAGE = place
+$(BUILD)/4_cts.odb: STAGE = cts
+$(BUILD)/5_route.odb: STAGE = route
+$(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_route.odb: $(BUILD)/%.odb: $(BUILD)/%.inputs
+	$(PNR_CMD) $(PROJECT)/flow/$(STAGE).tcl > $(LOGS)/$*.log 2>&1 || (tail -30 $(LOGS)/$*.log; exit 1)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.inputs
+	$(PNR_CMD) $(PROJECT)/flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -30 $(LOGS)/6_final.log; exit 1)
+
+FORCE:
+
+clean:
+	rm -rf $(BUILD)/[0-9]_* $(LOGS)
+
+# own checks of the placed design
+OPENROAD ?= openroad
+CHECK_DEF ?= $(BUILD)/3_place.def
+SYNTH_AREA = $(shell awk '$$1 == "cell_area_um2" {print $$2}' $(BUILD)/2_floorplan.rpt 2>/dev/null)
+CASES := $(PROJECT)/tests/cases/layout
+
+check-floorplan: $(CHECK_DEF)
+	FLOORPLAN_DEF=$(CHECK_DEF) SYNTH_AREA=$(SYNTH_AREA) $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|chain|core|utilization|starting|floorplan check)" $(LOGS)/check_floorplan.log; exit $$status
+	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF)
+
+# each check must fail on its bad input
+check-cases: $(CHECK_DEF)
+	@mkdir -p $(BUILD)/cases
+	@passed=0; failed=0; \
+	for case in macro_facing_macro:floorplan lane_clock_off_middle:floorplan scan_chain_cut:floorplan \
+	  crowded_core:floorplan slvt_everywhere:slvt; do \
+	  name=$${case%%:*}; check=$${case##*:}; out=$(BUILD)/cases/$$name.def; \
+	  CASE_IN=$(CHECK_DEF) CASE_OUT=$$out $(OPENROAD) -exit -no_init $(CASES)/$$name.tcl > $(BUILD)/cases/$$name.log 2>&1; \
+	  if [ $$check = floorplan ]; then \
+	    FLOORPLAN_DEF=$$out $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl >> $(BUILD)/cases/$$name.log 2>&1; \
+	  else \
+	    tclsh $(PROJECT)/scripts/check_slvt.tcl $$out >> $(BUILD)/cases/$$name.log 2>&1; \
+	  fi; \
+	  if [ $$? -ne 0 ] && grep -q "^FAIL" $(BUILD)/cases/$$name.log; then \
+	    passed=$$((passed + 1)); echo "caught $$name: $$(grep -m1 '^FAIL' $(BUILD)/cases/$$name.log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "missed $$name"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -1,0 +1,76 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set project_dir [file dirname $flow_dir]
+set build_dir [file normalize $::env(FLOW_BUILD)]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+source $flow_dir/settings.tcl
+
+set_thread_count $flow_threads
+
+# the tools' own hooks, where the flow has them
+proc flow_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+      puts "hook $name"
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
+# physical views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# timing views: slow and fast corners, three thresholds each
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+proc load_stage {name} {
+  read_db $::build_dir/$name.odb
+}
+
+proc read_constraints {mode} {
+  read_sdc $::project_dir/constraints/$mode.sdc
+}
+
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  # the platform's clock wire is M2-like; trees run on M5 and above
+  set_wire_rc -clock -layer M5
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# setup at the slow corner and hold at both, in ps
+proc timing_summary {stage} {
+  set out [open $::build_dir/$stage.timing w]
+  puts $out [format "setup_wns_ss %.1f" [worst_slack -max -scene ss]]
+  puts $out [format "setup_tns_ss %.1f" [total_negative_slack -max -scene ss]]
+  puts $out [format "hold_wns_ss %.1f" [worst_slack -min -scene ss]]
+  puts $out [format "hold_wns_ff %.1f" [worst_slack -min -scene ff]]
+  puts $out [format "hold_tns_ff %.1f" [total_negative_slack -min -scene ff]]
+  close $out
+  report_checks -path_delay max -scenes ss -group_path_count 30 -format full_clock_expanded -fields {slew capacitance fanout} \
+    > $::build_dir/$stage.setup.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $::build_dir/$stage.hold.rpt
+}
