@@ -11,6 +11,8 @@ set inst [$block findInst [lindex $banks 4]]
 set box [$inst getBBox]
 set x [$box xMin]
 set y [$box yMin]
+$inst setPlacementStatus PLACED
 $inst setOrient MX
 $inst setLocation $x $y
+$inst setPlacementStatus FIRM
 write_def $::env(CASE_OUT)

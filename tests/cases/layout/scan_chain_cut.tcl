@@ -1,15 +1,9 @@
-# one flop of chain 3 loses its scan input
+# one scan flop in the middle of a chain loses its scan input
 source [file join [file dirname [info script]] views.tcl]
-set net [[$block findBTerm "scan_in\[3\]"] getNet]
-foreach pin [$net getITerms] {
-  if {[[$pin getMTerm] getName] eq "SI"} {
-    set flop [$pin getInst]
-  }
-}
-set next [[$flop findITerm QN] getNet]
-foreach pin [$next getITerms] {
-  if {[[$pin getMTerm] getName] eq "SI"} {
-    $pin disconnect
+set seen 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && [incr seen] == 1000} {
+    [$inst findITerm SI] disconnect
     break
   }
 }
