@@ -30,7 +30,9 @@ module ring_slave_tb;
 
   // reset synchronizers as the top builds them
   logic [4:0] synced;
-  logic [4:0] synced_late = '0;
+  logic [1:0] core_late = '0;
+  logic [2:0] ring_late = '0;
+  logic [4:0] synced_late;
   logic [4:0] late_assert = '0;
   logic [4:0] late_release = '0;
   logic [4:0] resets;
@@ -47,12 +49,14 @@ module ring_slave_tb;
   // a synchronizer whose first stage resolves late moves the assertion or the
   // release of its reset by one cycle, chosen for each reset on its own
   always @(posedge core_clk) begin
-    synced_late[1:0] <= synced[1:0];
+    core_late <= synced[1:0];
   end
 
   always @(posedge ring_clk) begin
-    synced_late[4:2] <= synced[4:2];
+    ring_late <= synced[4:2];
   end
+
+  assign synced_late = {ring_late, core_late};
 
   for (genvar i = 0; i < 5; i++) begin : g_late
     assign resets[i] = late_assert[i] && late_release[i] ? synced_late[i] : late_assert[i] ? synced[i] && synced_late[i] : late_release[i] ? synced[i] || synced_late[i] : synced[i];
