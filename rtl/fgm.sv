@@ -1,5 +1,5 @@
 module fgm #(
-  parameter int N_CHANNELS = 64,
+  parameter int N_CHANNELS = 24,
   parameter int SCAN_CHAINS = 16
 ) (
   input  logic        core_clk,
