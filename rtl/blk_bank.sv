@@ -19,11 +19,13 @@ module blk_bank #(
 
   localparam int SLOTS = 4;
 
-  // staging queue
-  logic [7:0]  slot_addr [SLOTS];
-  logic [67:0] slot_word [SLOTS];
-  logic [1:0]  rd_ptr;
-  logic [1:0]  wr_ptr;
+  // staging queue, two halves of two slots so that each half takes one write a cycle
+  logic [7:0]  slot_addr [2][2];
+  logic [67:0] slot_word [2][2];
+  logic        rd_half;
+  logic        wr_half;
+  logic [1:0]  rd_index;
+  logic [1:0]  wr_index;
   logic        pending;
   logic        write;
   logic        drain;
@@ -33,6 +35,11 @@ module blk_bank #(
   logic        push1;
   logic [1:0]  push_count;
   logic [2:0]  staged_next;
+  logic [7:0]  first_addr;
+  logic [67:0] first_word;
+  logic [1:0]  half_write;
+  logic [7:0]  head_addr;
+  logic [67:0] head_word;
 
   assign pending = (staged != 3'd0) | (|arrive);
   assign busy = pending;
@@ -55,25 +62,34 @@ module blk_bank #(
   assign staged_next = staged + 3'(push_count) - 3'(drain);
   assign commit = write;
 
+  assign first_addr = push0 ? arrive_addr0 : arrive_addr1;
+  assign first_word = push0 ? arrive_word0 : arrive_word1;
+  assign half_write[0] = wr_half ? (push_count == 2'd2) : (push_count != 2'd0);
+  assign half_write[1] = wr_half ? (push_count != 2'd0) : (push_count == 2'd2);
+  assign head_addr = slot_addr[rd_half][rd_index[rd_half]];
+  assign head_word = slot_word[rd_half][rd_index[rd_half]];
+
   always_ff @(posedge clk) begin
-    if (push0) begin
-      slot_addr[wr_ptr] <= arrive_addr0;
-      slot_word[wr_ptr] <= arrive_word0;
-    end
-    if (push1) begin
-      slot_addr[wr_ptr + 2'(push0)] <= arrive_addr1;
-      slot_word[wr_ptr + 2'(push0)] <= arrive_word1;
+    for (int h = 0; h < 2; h++) begin
+      if (half_write[h]) begin
+        slot_addr[h][wr_index[h]] <= (wr_half == 1'(h)) ? first_addr : arrive_addr1;
+        slot_word[h][wr_index[h]] <= (wr_half == 1'(h)) ? first_word : arrive_word1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rd_ptr <= '0;
-      wr_ptr <= '0;
+      rd_half <= 1'b0;
+      wr_half <= 1'b0;
+      rd_index <= '0;
+      wr_index <= '0;
       staged <= '0;
     end else begin
-      rd_ptr <= rd_ptr + 2'(drain);
-      wr_ptr <= wr_ptr + push_count;
+      rd_half <= rd_half ^ drain;
+      wr_half <= wr_half ^ push_count[0];
+      rd_index[rd_half] <= rd_index[rd_half] ^ drain;
+      wr_index <= wr_index ^ half_write;
       staged <= staged_next;
     end
   end
@@ -86,8 +102,8 @@ module blk_bank #(
 
   always_comb begin
     if (drain) begin
-      addr = slot_addr[rd_ptr];
-      wdata = slot_word[rd_ptr];
+      addr = head_addr;
+      wdata = head_word;
     end else if (write && arrive[0]) begin
       addr = arrive_addr0;
       wdata = arrive_word0;
@@ -146,12 +162,16 @@ module blk_bank #(
   // one access per cycle, staging never overflows, and no read reaches a word still waiting
   logic [SLOTS-1:0] slot_live;
   logic             read_staged;
+  logic             slot_half;
+  logic             slot_index;
 
   always_comb begin
     read_staged = (arrive[0] & (arrive_addr0 == read_addr)) | (arrive[1] & (arrive_addr1 == read_addr));
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_live[j] = {1'b0, 2'(j) - rd_ptr} < staged;
-      read_staged = read_staged | (slot_live[j] & (slot_addr[j] == read_addr));
+    for (int age = 0; age < SLOTS; age++) begin
+      slot_half = rd_half ^ 1'(age);
+      slot_index = rd_index[slot_half] ^ 1'(age >> 1);
+      slot_live[age] = 3'(age) < staged;
+      read_staged = read_staged | (slot_live[age] & (slot_addr[slot_half][slot_index] == read_addr));
     end
   end
 

@@ -52,15 +52,17 @@ module blk_buffer
   localparam int BANKS = 4;
   localparam int STAGING_SLOTS = 4;
 
-  // a request sees at most two updates of its channel from each of the two stages ahead of it
+  // up to four updates of a channel are still in flight, and one more comes from the other request of a pair
   localparam int LOOKAHEAD = 6;
 
-  localparam int OP_DEPTH = 48;
-  localparam int OP_BITS = 18;
-  localparam int OP_COUNT_BITS = $clog2(OP_DEPTH + 1);
-  localparam int REQUEST_BITS = $clog2(OP_DEPTH + 11);
+  // Requesters may go on for 16 cycles after the last cycle of rd_room, two requests a cycle
+  // and the cycle of the flop itself, so 34 places stay free while it is high.
   localparam int ROOM_PLACES = 34;
-  localparam int ORDER_DEPTH = 32;
+  localparam int OP_DEPTH = 48;
+  localparam int OP_BITS = 10 + ROW_BITS;
+  localparam int OP_COUNT_BITS = $clog2(OP_DEPTH + 1);
+  localparam int REQUEST_BITS = OP_COUNT_BITS + 1;
+  localparam int ORDER_DEPTH = 16;
   localparam int ORDER_BITS = 9;
   localparam int ORDER_COUNT_BITS = $clog2(ORDER_DEPTH + 1);
 
@@ -251,7 +253,6 @@ module blk_buffer
   end
 
   logic [1:0] drop_valid;
-  logic [6:0] drop_chan [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,7 +272,6 @@ module blk_buffer
       arr_base[i] <= w1_base[i];
       arr_word[i] <= {w1_parity[i][1] ^ inject[i], w1_data[i][65:33], w1_parity[i][0] ^ inject[i], w1_data[i][32:0]};
       w2_tail_after[i] <= tail_after[i];
-      drop_chan[i] <= w1_chan[i];
     end
   end
 
@@ -419,7 +419,6 @@ module blk_buffer
   logic [6:0]            p1_chan [2];
   logic [ENTRY_BITS-1:0] p1_head [2];
   logic [LOOKAHEAD-1:0]  p1_avail [2];
-  logic [7:0]            p1_base [2];
   logic                  p1_same;
   logic [1:0]            p1_match_new [2];
   logic [1:0]            p1_match_old [2];
@@ -429,7 +428,6 @@ module blk_buffer
   logic [1:0]            p2_empty;
   logic [6:0]            p2_chan [2];
   logic [ENTRY_BITS-1:0] p2_entry [2];
-  logic [7:0]            p2_base [2];
   logic [ENTRY_BITS-1:0] p2_head_after [2];
 
   always_ff @(posedge clk) begin
@@ -449,7 +447,6 @@ module blk_buffer
       for (int j = 0; j < LOOKAHEAD; j++) begin
         p1_avail[i][j] <= 32'(ready_pick[i]) > j;
       end
-      p1_base[i] <= channel_base(p0_chan[i]);
       for (int j = 0; j < 2; j++) begin
         p1_match_new[i][j] <= p0_live[i] & p1_live[j] & (p0_chan[i] == p1_chan[j]);
         p1_match_old[i][j] <= p0_live[i] & p2_pop[j] & (p0_chan[i] == p2_chan[j]);
@@ -520,7 +517,6 @@ module blk_buffer
     for (int i = 0; i < 2; i++) begin
       p2_chan[i] <= p1_chan[i];
       p2_entry[i] <= head_use[i];
-      p2_base[i] <= p1_base[i];
       p2_head_after[i] <= head_after[i];
     end
   end
@@ -533,7 +529,7 @@ module blk_buffer
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      op_in[i] = {p2_chan[i], ~p2_pop[i], p2_entry[i][1:0], p2_base[i] + 8'(p2_entry[i][ENTRY_BITS-1:2])};
+      op_in[i] = {p2_chan[i], ~p2_pop[i], p2_entry[i]};
     end
   end
 
@@ -561,10 +557,10 @@ module blk_buffer
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_chan[i] = slot_op[i][17:11];
-      slot_err[i] = slot_op[i][10];
-      slot_bank[i] = slot_op[i][9:8];
-      slot_addr[i] = slot_op[i][7:0];
+      slot_chan[i] = slot_op[i][OP_BITS-1:OP_BITS-7];
+      slot_err[i] = slot_op[i][ENTRY_BITS];
+      slot_bank[i] = slot_op[i][1:0];
+      slot_addr[i] = channel_base(slot_chan[i]) + 8'(slot_op[i][ENTRY_BITS-1:2]);
       slot_busy[i] = busy[slot_bank[i]];
     end
 
@@ -702,8 +698,8 @@ module blk_buffer
                         - COUNT_BITS'(p2_pop[0] && p2_chan[0] == 7'(c))
                         - COUNT_BITS'(p2_pop[1] && p2_chan[1] == 7'(c));
         drops[c] <= add_saturate8(counter_clear[c] ? 8'd0 : drops[c],
-                                  2'(drop_valid[0] && drop_chan[0] == 7'(c))
-                                  + 2'(drop_valid[1] && drop_chan[1] == 7'(c)));
+                                  2'(drop_valid[0] && arr_chan[0] == 7'(c))
+                                  + 2'(drop_valid[1] && arr_chan[1] == 7'(c)));
         empties[c] <= add_saturate8(counter_clear[c] ? 8'd0 : empties[c],
                                     2'(p2_empty[0] && p2_chan[0] == 7'(c))
                                     + 2'(p2_empty[1] && p2_chan[1] == 7'(c)));
@@ -772,6 +768,9 @@ module blk_buffer
   logic        reg_pending;
   logic        counters_hit;
   logic        buffer_hit;
+  logic        pending_counters;
+  logic        pending_write;
+  logic        pending_inject;
   logic [6:0]  reg_chan;
   logic        counters_refused;
   logic [15:0] counters_value;
@@ -780,8 +779,14 @@ module blk_buffer
 
   assign counters_hit = reg_addr[15:7] == COUNTERS_BASE[15:7];
   assign buffer_hit = reg_addr == BUFFER_ADDR;
-  assign reg_chan = reg_addr[6:0];
-  assign counters_refused = reg_write | (reg_chan >= 7'(N_CHANNELS));
+  assign counters_refused = pending_write | (reg_chan >= 7'(N_CHANNELS));
+
+  always_ff @(posedge clk) begin
+    reg_chan <= reg_addr[6:0];
+    pending_counters <= counters_hit;
+    pending_write <= reg_write;
+    pending_inject <= reg_wdata[0];
+  end
 
   always_comb begin
     counters_value = '0;
@@ -789,11 +794,11 @@ module blk_buffer
       counters_value = counters_value | ({empties[c], drops[c]} & {16{reg_chan == 7'(c)}});
     end
     for (int c = 0; c < N_CHANNELS; c++) begin
-      counter_clear[c] = reg_pending & counters_hit & ~counters_refused & (reg_chan == 7'(c));
+      counter_clear[c] = reg_pending & pending_counters & ~counters_refused & (reg_chan == 7'(c));
     end
   end
 
-  assign parity_clear = reg_pending & ~counters_hit & ~reg_write;
+  assign parity_clear = reg_pending & ~pending_counters & ~pending_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -808,13 +813,13 @@ module blk_buffer
       reg_ack <= reg_pending;
       reg_rdata <= '0;
       reg_err <= 1'b0;
-      if (reg_pending && counters_hit) begin
+      if (reg_pending && pending_counters) begin
         reg_err <= counters_refused;
         reg_rdata <= counters_refused ? 32'd0 : {16'd0, counters_value};
-      end else if (reg_pending && !reg_write) begin
+      end else if (reg_pending && !pending_write) begin
         reg_rdata <= {16'd0, parity_count};
       end
-      if (reg_pending && !counters_hit && reg_write && reg_wdata[0]) begin
+      if (reg_pending && !pending_counters && pending_write && pending_inject) begin
         inject_armed <= 1'b1;
       end else if (|accept) begin
         inject_armed <= 1'b0;

@@ -143,6 +143,7 @@ module blk_buffer_tb #(
   } read_t;
 
   read_t pending_reads [$];
+  bit    stop_traffic = 1'b0;
 
   task automatic fail(input string what);
     errors++;
@@ -282,7 +283,6 @@ module blk_buffer_tb #(
 
   // write issue, held until the source sees ready
   int transfers_total = 0;
-  bit stop_traffic = 1'b0;
 
   always @(posedge clk) begin
     if (!rst && src_ready) begin
