@@ -207,7 +207,7 @@ module blk_buffer
                               w1_match_old[i][1], w1_match_old[i][0]});
     end
 
-    order_free = (ORDER_COUNT_BITS + 1)'(ORDER_DEPTH) - (ORDER_COUNT_BITS + 1)'(order_count)
+    order_free = (ORDER_COUNT_BITS + 1)'(ORDER_DEPTH) - order_held
                - (ORDER_COUNT_BITS + 1)'(arr_valid[0]) - (ORDER_COUNT_BITS + 1)'(arr_valid[1]);
     order_ok[0] = order_free != '0;
     order_ok[1] = order_free > (ORDER_COUNT_BITS + 1)'(1);
@@ -321,14 +321,17 @@ module blk_buffer
     end
   end
 
-  // commit order
-  logic [ORDER_BITS-1:0] order_head [2];
-  logic [1:0]            retire;
-  logic [1:0]            order_pop;
-  logic [5:0]            commit_wait [BANKS];
-  logic [1:0]            head_bank [2];
-  logic [1:0]            ret_valid;
-  logic [6:0]            ret_chan [2];
+  // commit order, with the two oldest entries held in flops ahead of the queue
+  logic [ORDER_BITS-1:0]       order_head [2];
+  logic [1:0]                  order_pop;
+  logic [1:0]                  oldest_valid;
+  logic [ORDER_BITS-1:0]       oldest [2];
+  logic [1:0]                  oldest_bank [2];
+  logic [1:0]                  retire;
+  logic [5:0]                  commit_wait [BANKS];
+  logic [1:0]                  ret_valid;
+  logic [6:0]                  ret_chan [2];
+  logic [ORDER_COUNT_BITS:0]   order_held;
 
   blk_pair_fifo #(.WIDTH(ORDER_BITS), .DEPTH(ORDER_DEPTH)) u_order (
     .clk(clk),
@@ -342,17 +345,62 @@ module blk_buffer
     .count(order_count)
   );
 
-  assign head_bank[0] = order_head[0][8:7];
-  assign head_bank[1] = order_head[1][8:7];
+  assign oldest_bank[0] = oldest[0][8:7];
+  assign oldest_bank[1] = oldest[1][8:7];
+  assign order_held = (ORDER_COUNT_BITS + 1)'(order_count) + (ORDER_COUNT_BITS + 1)'(oldest_valid[0])
+                    + (ORDER_COUNT_BITS + 1)'(oldest_valid[1]);
 
   always_comb begin
-    retire[0] = (order_count != '0) & (commit_wait[head_bank[0]] != '0);
-    if (head_bank[1] == head_bank[0]) begin
-      retire[1] = retire[0] & (order_count > ORDER_COUNT_BITS'(1)) & (commit_wait[head_bank[1]] > 6'd1);
+    retire[0] = oldest_valid[0] & (commit_wait[oldest_bank[0]] != '0);
+    if (oldest_bank[1] == oldest_bank[0]) begin
+      retire[1] = retire[0] & oldest_valid[1] & (commit_wait[oldest_bank[1]] > 6'd1);
     end else begin
-      retire[1] = retire[0] & (order_count > ORDER_COUNT_BITS'(1)) & (commit_wait[head_bank[1]] != '0);
+      retire[1] = retire[0] & oldest_valid[1] & (commit_wait[oldest_bank[1]] != '0);
     end
-    order_pop = {1'b0, retire[0]} + {1'b0, retire[1]};
+  end
+
+  logic [1:0]            oldest_valid_next;
+  logic [ORDER_BITS-1:0] oldest_next [2];
+
+  always_comb begin
+    oldest_next[0] = oldest[0];
+    oldest_next[1] = oldest[1];
+    oldest_valid_next = oldest_valid;
+    order_pop = 2'd0;
+    if (oldest_valid[1] && !retire[1] && retire[0]) begin
+      oldest_next[0] = oldest[1];
+      oldest_next[1] = order_head[0];
+      oldest_valid_next = {order_count != '0, 1'b1};
+      order_pop = {1'b0, order_count != '0};
+    end else if (oldest_valid[0] && !retire[0]) begin
+      if (!oldest_valid[1]) begin
+        oldest_next[1] = order_head[0];
+        oldest_valid_next[1] = order_count != '0;
+        order_pop = {1'b0, order_count != '0};
+      end
+    end else begin
+      oldest_next[0] = order_head[0];
+      oldest_next[1] = order_head[1];
+      oldest_valid_next = {order_count > ORDER_COUNT_BITS'(1), order_count != '0};
+      order_pop = (order_count > ORDER_COUNT_BITS'(1)) ? 2'd2 : {1'b0, order_count != '0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_valid <= '0;
+      ret_valid <= '0;
+    end else begin
+      oldest_valid <= oldest_valid_next;
+      ret_valid <= retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest[0] <= oldest_next[0];
+    oldest[1] <= oldest_next[1];
+    ret_chan[0] <= oldest[0][6:0];
+    ret_chan[1] <= oldest[1][6:0];
   end
 
   always_ff @(posedge clk) begin
@@ -361,23 +409,10 @@ module blk_buffer
         commit_wait[b] <= '0;
       end else begin
         commit_wait[b] <= commit_wait[b] + 6'(commit[b])
-                        - 6'(retire[0] && head_bank[0] == 2'(b))
-                        - 6'(retire[1] && head_bank[1] == 2'(b));
+                        - 6'(retire[0] && oldest_bank[0] == 2'(b))
+                        - 6'(retire[1] && oldest_bank[1] == 2'(b));
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ret_valid <= '0;
-    end else begin
-      ret_valid <= retire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ret_chan[0] <= order_head[0][6:0];
-    ret_chan[1] <= order_head[1][6:0];
   end
 
   // read requests
@@ -730,7 +765,7 @@ module blk_buffer
         for (int b = 0; b < BANKS; b++) begin
           bank_ok[b] = 32'(staged[b]) + 32'(arrivals[b]) + 32'(unknown) + 32'(allowed) + 2 <= STAGING_SLOTS;
         end
-        order_room = 32'(order_count) + 32'(arr_valid[0]) + 32'(arr_valid[1]) + 32'(unknown)
+        order_room = 32'(order_held) + 32'(arr_valid[0]) + 32'(arr_valid[1]) + 32'(unknown)
                    + 32'(allowed) + 2 <= ORDER_DEPTH;
       end
 
