@@ -216,7 +216,6 @@ module cal_pages
   logic [8:0] expected_row;
   logic       expected_page;
   logic       expected_known;
-  logic       restart;
 
   always_comb begin
     if (advance) begin
@@ -237,7 +236,23 @@ module cal_pages
     end
   end
 
-  assign restart = frame_start & ~(expected_known & (expected_frame == frame_number) & (expected_row == 9'd1) & (expected_page == frame_page));
+  // the restart takes effect a cycle later, still inside row 0
+  logic       restart;
+  logic [4:0] restart_frame;
+  logic       restart_page;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= frame_start & ~(expected_known & (expected_frame == frame_number) & (expected_row == 9'd1) & (expected_page == frame_page));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restart_frame <= frame_number;
+    restart_page <= frame_page;
+  end
 
   // bank of the last extraction; the other bank is refilled when an extraction moves on
   logic       current_bank;
@@ -277,13 +292,13 @@ module cal_pages
 
   always_comb begin
     if (last_word != 5'd0) begin
-      restart_second_frame = frame_number;
+      restart_second_frame = restart_frame;
       restart_second_index = 5'd1;
-      restart_second_page = frame_page;
-    end else if (frame_number != last_frame) begin
-      restart_second_frame = frame_number + 5'd1;
+      restart_second_page = restart_page;
+    end else if (restart_frame != last_frame) begin
+      restart_second_frame = restart_frame + 5'd1;
       restart_second_index = 5'd0;
-      restart_second_page = frame_page;
+      restart_second_page = restart_page;
     end else begin
       restart_second_frame = 5'd0;
       restart_second_index = 5'd0;
@@ -393,8 +408,8 @@ module cal_pages
   logic [4:0] start_frame;
   logic       start_page;
 
-  assign start_frame = restart ? frame_number : 5'd0;
-  assign start_page = restart ? frame_page : active;
+  assign start_frame = restart ? restart_frame : 5'd0;
+  assign start_page = restart ? restart_page : active;
 
   always_ff @(posedge clk) begin
     if (restart || clearing) begin
@@ -477,6 +492,7 @@ module cal_pages
   logic [31:0]  access_wdata;
   logic [127:0] access_line;
   logic         response_err;
+  logic [6:0]   access_chan;
   logic [31:0]  response_count;
 
   assign is_calendar = (reg_addr[15:12] == ADDR_CALENDAR[15:12]) & (reg_addr[11] == 1'(DIRECTION));
@@ -554,11 +570,19 @@ module cal_pages
       access_write <= reg_write;
       access_calendar <= is_calendar;
       access_wdata <= reg_wdata;
+      access_chan <= request_chan;
       response_err <= request_refused;
-      response_count <= '0;
-      if (is_subslots && !request_out_of_range) begin
-        response_count <= 32'(counts[request_page][SB*request_chan +: SB]);
-      end
+    end
+  end
+
+  // counts are read and written from the held request, in the cycle ahead of the answer
+  logic count_write;
+
+  assign count_write = (access_state == RESPOND) & ~access_calendar & access_write & ~response_err;
+
+  always_ff @(posedge clk) begin
+    if (access_state == RESPOND) begin
+      response_count <= 32'(counts[access_page][SB*access_chan +: SB]);
     end
   end
 
@@ -583,8 +607,8 @@ module cal_pages
     if (rst) begin
       counts[0] <= '0;
       counts[1] <= '0;
-    end else if (access_state == IDLE && reg_req && is_subslots && !request_refused && reg_write) begin
-      counts[~active][SB*request_chan +: SB] <= reg_wdata[SB-1:0];
+    end else if (count_write) begin
+      counts[access_page][SB*access_chan +: SB] <= access_wdata[SB-1:0];
     end
   end
 

@@ -13,6 +13,7 @@ module sdm_array
   input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page0,
   input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page1,
 
+  input  logic                  in_flag,
   input  logic [1:0]            in_valid,
   input  logic [6:0]            in_chan0,
   input  logic [6:0]            in_chan1,
@@ -21,6 +22,7 @@ module sdm_array
   input  logic                  in_mf_start,
   input  logic [TAG_BITS-1:0]   in_tag,
 
+  output logic                  out_flag,
   output logic [1:0]            out_valid,
   output logic [1:0]            out_overhead,
   output logic [1:0]            out_data,
@@ -107,6 +109,7 @@ module sdm_array
 
   // stage a: constants of the channel
 
+  logic          a_flag;
   logic [1:0]    a_valid;
   logic [6:0]    a_chan0;
   logic [6:0]    a_chan1;
@@ -133,9 +136,11 @@ module sdm_array
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      a_flag <= 1'b0;
       a_valid <= '0;
       a_mf_start <= 1'b0;
     end else begin
+      a_flag <= in_flag;
       a_valid <= in_valid;
       a_mf_start <= in_mf_start;
     end
@@ -157,6 +162,7 @@ module sdm_array
 
   // stage b: P - 1 of the page in use and of the next page
 
+  logic          b_flag;
   logic [1:0]    b_valid;
   logic [6:0]    b_chan0;
   logic [6:0]    b_chan1;
@@ -173,9 +179,11 @@ module sdm_array
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      b_flag <= 1'b0;
       b_valid <= '0;
       b_mf_start <= 1'b0;
     end else begin
+      b_flag <= a_flag;
       b_valid[0] <= a_valid[0] & (a_subslots_now0 != '0);
       b_valid[1] <= a_valid[1] & (a_subslots_now1 != '0);
       b_mf_start <= a_mf_start;
@@ -198,6 +206,7 @@ module sdm_array
 
   // stage c: offsets for each outcome, accumulator read with bypass
 
+  logic          c_flag;
   logic [1:0]    c_valid;
   logic [6:0]    c_chan0;
   logic [6:0]    c_chan1;
@@ -261,9 +270,11 @@ module sdm_array
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      c_flag <= 1'b0;
       c_valid <= '0;
       c_mf_start <= 1'b0;
     end else begin
+      c_flag <= b_flag;
       c_valid <= b_valid;
       c_mf_start <= b_mf_start;
     end
@@ -360,6 +371,7 @@ module sdm_array
   assign data1 = c_same ? double_data1 : single_data1;
   assign acc_out1 = c_same ? double_acc1 : single_acc1;
 
+  logic          r_flag;
   logic [1:0]    r_overhead;
   logic [1:0]    r_data;
   logic [CB-1:0] r_count0;
@@ -371,10 +383,12 @@ module sdm_array
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      r_flag <= 1'b0;
       r_valid <= '0;
       r_mf_start <= 1'b0;
       load <= 1'b0;
     end else begin
+      r_flag <= c_flag;
       r_valid <= c_valid;
       r_mf_start <= c_mf_start;
       load <= r_mf_start;
@@ -397,6 +411,7 @@ module sdm_array
     r_tag <= c_tag;
   end
 
+  assign out_flag = r_flag;
   assign out_valid = r_valid;
   assign out_overhead = r_overhead;
   assign out_data = r_data;

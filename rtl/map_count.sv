@@ -1,0 +1,264 @@
+module map_count
+  import fgm_pkg::*;
+#(
+  parameter int N_CHANNELS = 64,
+  parameter int FILL_BITS = 11
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic [2:0]            cfg_mf_log2,
+
+  input  logic                  start,
+  input  logic                  page_plan,
+  input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page0,
+  input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page1,
+  input  logic [N_CHANNELS*FILL_BITS-1:0] queue_fill,
+
+  output logic [6:0]            force_chan,
+  input  logic [COUNT_BITS-1:0] force_count,
+
+  output logic                  wr_valid,
+  output logic [6:0]            wr_chan,
+  output logic [COUNT_BITS-1:0] wr_count,
+
+  output logic                  busy,
+  output logic                  init_done
+);
+
+  localparam int SB = SUBSLOT_COUNT_BITS;
+  localparam int CB = COUNT_BITS;
+  localparam int QUEUE = 4 * (256 / N_CHANNELS);
+  localparam int GAIN_BITS = FILL_BITS + 2;
+  localparam int SUM_BITS = CB + 3;
+
+  // state register file: the fill seen at the previous decision, cleared after reset
+  logic        state_ren;
+  logic [6:0]  state_raddr;
+  // the word holds only the fill, so its other bits are never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] state_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        state_wen;
+  logic [6:0]  state_waddr;
+  logic [63:0] state_wdata;
+
+  rf_128x64 u_state (
+    .clk(clk),
+    .ren(state_ren),
+    .raddr(state_raddr),
+    .rdata(state_rdata),
+    .wen(state_wen),
+    .waddr(state_waddr),
+    .wdata(state_wdata)
+  );
+
+  logic       clearing;
+  logic [6:0] clear_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b1;
+      clear_addr <= '0;
+    end else if (clearing) begin
+      clear_addr <= clear_addr + 7'd1;
+      if (clear_addr == 7'd127) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  assign init_done = ~clearing;
+
+  // sweep over the channels, one a cycle
+  logic       sweeping;
+  logic [6:0] sweep_chan;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping <= 1'b0;
+      sweep_chan <= '0;
+    end else if (sweeping) begin
+      sweep_chan <= sweep_chan + 7'd1;
+      if (sweep_chan == 7'(N_CHANNELS - 1)) begin
+        sweeping <= 1'b0;
+      end
+    end else if (start && !clearing) begin
+      sweeping <= 1'b1;
+      sweep_chan <= '0;
+    end
+  end
+
+  assign state_ren = sweeping;
+  assign state_raddr = sweep_chan;
+  assign force_chan = sweep_chan;
+
+  function automatic logic [SB-1:0] pick_subslots(input logic [N_CHANNELS*SB-1:0] flat, input logic [6:0] chan);
+    logic [SB-1:0] value;
+    value = '0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (chan == 7'(c)) begin
+        value = value | flat[c*SB +: SB];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [FILL_BITS-1:0] pick_fill(input logic [N_CHANNELS*FILL_BITS-1:0] flat, input logic [6:0] chan);
+    logic [FILL_BITS-1:0] value;
+    value = '0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (chan == 7'(c)) begin
+        value = value | flat[c*FILL_BITS +: FILL_BITS];
+      end
+    end
+    return value;
+  endfunction
+
+  // stage 1: counts and fill of the channel
+  logic                 s1_valid;
+  logic [6:0]           s1_chan;
+  logic [SB-1:0]        s1_subslots;
+  logic [FILL_BITS-1:0] s1_fill;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= sweeping;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_chan <= sweep_chan;
+    s1_subslots <= pick_subslots(page_plan ? count_page1 : count_page0, sweep_chan);
+    s1_fill <= pick_fill(queue_fill, sweep_chan);
+  end
+
+  // stage 2: previous fill straight from the register file, P - 1, the fill term
+  logic                        s2_valid;
+  logic [6:0]                  s2_chan;
+  logic [FILL_BITS-1:0]        s2_fill;
+  logic [FILL_BITS-1:0]        s2_previous;
+  logic [CB-1:0]               s2_force;
+  logic [CB-1:0]               s2_limit;
+  logic signed [GAIN_BITS-1:0] s2_fill_term;
+
+  logic [CB-1:0]               positions;
+  logic signed [GAIN_BITS-1:0] fill_offset;
+
+  always_comb begin
+    case (cfg_mf_log2)
+      3'd0: positions = CB'(s1_subslots);
+      3'd1: positions = CB'({s1_subslots, 1'b0});
+      3'd2: positions = CB'({s1_subslots, 2'b0});
+      3'd3: positions = CB'({s1_subslots, 3'b0});
+      3'd4: positions = CB'({s1_subslots, 4'b0});
+      default: positions = CB'({s1_subslots, 5'b0});
+    endcase
+  end
+
+  assign fill_offset = $signed({2'b0, s1_fill}) - GAIN_BITS'(QUEUE / 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  // floor((F - Q/2) / 4) is an arithmetic shift
+  always_ff @(posedge clk) begin
+    s2_chan <= s1_chan;
+    s2_fill <= s1_fill;
+    s2_previous <= state_rdata[FILL_BITS-1:0];
+    s2_force <= force_count;
+    s2_limit <= (s1_subslots == '0) ? '0 : positions - CB'(1);
+    s2_fill_term <= fill_offset >>> 2;
+  end
+
+  // stage 3: change of fill and the fill term
+  logic                        s3_valid;
+  logic [6:0]                  s3_chan;
+  logic [FILL_BITS-1:0]        s3_fill;
+  logic [CB-1:0]               s3_force;
+  logic [CB-1:0]               s3_limit;
+  logic signed [GAIN_BITS+1:0] s3_change;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_chan <= s2_chan;
+    s3_fill <= s2_fill;
+    s3_force <= s2_force;
+    s3_limit <= s2_limit;
+    s3_change <= $signed({3'b0, s2_fill}) - $signed({3'b0, s2_previous}) + (GAIN_BITS+2)'(s2_fill_term);
+  end
+
+  // stage 4: new count before the limits
+  logic                       s4_valid;
+  logic [6:0]                 s4_chan;
+  logic [FILL_BITS-1:0]       s4_fill;
+  logic [CB-1:0]              s4_limit;
+  logic signed [SUM_BITS-1:0] s4_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_chan <= s3_chan;
+    s4_fill <= s3_fill;
+    s4_limit <= s3_limit;
+    s4_sum <= $signed({3'b0, s3_force}) + SUM_BITS'(s3_change);
+  end
+
+  // stage 5: clamp to 0 and P - 1, write the count and the fill
+  logic below;
+  logic above;
+
+  assign below = s4_sum[SUM_BITS-1];
+  assign above = ~below & (s4_sum[SUM_BITS-2:0] > (SUM_BITS-1)'(s4_limit));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_chan <= s4_chan;
+    if (below) begin
+      wr_count <= '0;
+    end else if (above) begin
+      wr_count <= s4_limit;
+    end else begin
+      wr_count <= s4_sum[CB-1:0];
+    end
+  end
+
+  logic [FILL_BITS-1:0] write_fill;
+
+  always_ff @(posedge clk) begin
+    write_fill <= s4_fill;
+  end
+
+  assign state_wen = clearing | wr_valid;
+  assign state_waddr = clearing ? clear_addr : wr_chan;
+  assign state_wdata = clearing ? 64'd0 : 64'(write_fill);
+
+  assign busy = sweeping | s1_valid | s2_valid | s3_valid | s4_valid | wr_valid;
+
+endmodule
