@@ -8,7 +8,7 @@ export FLOW_HOOKS
 
 STAMP := $(PROJECT)/flow/stamp.sh
 CONSTRAINTS := $(wildcard $(PROJECT)/constraints/*)
-COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(CONSTRAINTS) $(TOOL_SCRIPTS)
+COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(PROJECT)/flow/settings/common.tcl $(CONSTRAINTS)
 
 # sources from the design description, else every file in rtl/ with the package first
 RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -29,26 +29,26 @@ $(BUILD) $(LOGS):
 
 # each stage runs again only when the content of one of its inputs changed
 $(BUILD)/1_synth.inputs: FORCE | $(LOGS)
-	@$(STAMP) $@ $(RTL) $(CONSTRAINTS) $(TOOL_SCRIPTS)
+	@$(STAMP) $@ $(RTL) $(CONSTRAINTS) $(SYNTH_SCRIPTS)
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
 	cd $(BUILD) && $(SYNTH_CMD) $@ $(BUILD) $(PROJECT)/constraints/func.sdc $(RTL) > $(LOGS)/1_synth.log 2>&1 \
 	  || (tail -20 $(LOGS)/1_synth.log; exit 1)
 
 $(BUILD)/2_floorplan.inputs: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,floorplan) $(addprefix $(PROJECT)/flow/,settings/floorplan.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 
 $(BUILD)/3_place.inputs: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,place.tcl scan_stitch.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,place) $(addprefix $(PROJECT)/flow/,settings/place.tcl place.tcl scan_stitch.tcl)
 
 $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,cts.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,cts) $(addprefix $(PROJECT)/flow/,settings/cts.tcl cts.tcl)
 
 $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,route.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,route) $(addprefix $(PROJECT)/flow/,settings/route.tcl route.tcl)
 
 $(BUILD)/6_final.inputs: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,final.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,final) $(addprefix $(PROJECT)/flow/,settings/final.tcl final.tcl)
 
 $(BUILD)/2_floorplan.odb: STAGE = floorplan
 $(BUILD)/3_place.odb: STAGE = place
@@ -57,8 +57,22 @@ $(BUILD)/5_route.odb: STAGE = route
 $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_route.odb: $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(PNR_CMD) $(PROJECT)/flow/$(STAGE).tcl > $(LOGS)/$*.log 2>&1 || (tail -30 $(LOGS)/$*.log; exit 1)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.inputs
+$(BUILD)/6_final.def: $(BUILD)/6_final.inputs
 	$(PNR_CMD) $(PROJECT)/flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -30 $(LOGS)/6_final.log; exit 1)
+
+# stream out: the cells' GDS merged into the final DEF; the macros are abstracts and stay empty
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x34 fakeram_256x128 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $@ --lef-files $(LEFS)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fgm -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
 FORCE:
 

@@ -2,40 +2,6 @@
 
 source $project_dir/constraints/scan_chains.tcl
 
-# the clock port behind a clock pin, through buffers, inverters and clock gates
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    if {[info exists ::root_of([$net getName])]} {
-      return $::root_of([$net getName])
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_place
+read_constraints func
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# macro clock pins leave the tree build; they are hung on register leaves after it
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in {clk rclk wclk} && [$pin getNet] ne "NULL"} {
+      lappend macro_clocks [list $pin [[$pin getNet] getName]]
+      $pin disconnect
+    }
+  }
+}
+
+flow_hook cts_before
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_aim \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+
+# leaves of the core tree that no clock gate feeds, by the place of their driver
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock getNet]
+  if {[info exists leaf_seen([$net getName])]} {
+    continue
+  }
+  set leaf_seen([$net getName]) 1
+  lassign [clock_source $clock] root gated
+  if {$root ne "core_clk" || $gated} {
+    continue
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+}
+# the driver of a net, and the net at that driver's input
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
+}
+
+# each macro on its nearest register leaf, or as many stages ahead of it as macro_clock_lead says
+foreach item $macro_clocks {
+  lassign $item pin old
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  for {set stage 0} {$stage < $macro_clock_lead} {incr stage} {
+    set best [[[driver_of $best] findITerm A] getNet]
+  }
+  $pin connect $best
+}
+puts "macro clock pins: [llength $macro_clocks] hung $macro_clock_lead stages above the register leaves"
+
+# forwarded clocks: each lane's clock gate on the leaf that clocks most of its launch flops
+foreach lane {0 1 2 3} {
+  set counts [dict create]
+  foreach bit [$block getBTerms] {
+    if {![string match "tx_lane${lane}_data*" [$bit getName]]} {
+      continue
+    }
+    set inst [driver_of [$bit getNet]]
+    while {$inst ne "NULL" && [$inst findITerm CLK] eq "NULL"} {
+      set inst [driver_of [[$inst findITerm A] getNet]]
+    }
+    if {$inst ne "NULL"} {
+      dict incr counts [[[$inst findITerm CLK] getNet] getName]
+    }
+  }
+  set port_net [[$block findBTerm tx_lane${lane}_clk] getNet]
+  set gate [driver_of $port_net]
+  while {$gate ne "NULL" && ![string match ICG* [[$gate getMaster] getName]]} {
+    set gate [driver_of [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq "NULL" || ![dict size $counts]} {
+    puts "forwarded clock of lane $lane: no clock gate or launch flops found"
+    continue
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $leaf]
+  puts "forwarded clock of lane $lane: [$gate getName] on $leaf with [dict get $counts $leaf] launch flops"
+}
+
+# the port budgets now count from the tree
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+flow_hook cts_after
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+timing_summary 4_cts
+report_clock_skew > $build_dir/4_cts.skew
+report_cts -out_file $build_dir/4_cts.cts
+report_design_area > $build_dir/4_cts.area
+save_stage 4_cts

@@ -1,0 +1,1 @@
+set route_adjustment 0.25
