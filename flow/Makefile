@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
   $(PROJECT)/design.json 2>/dev/null || (cd $(PROJECT) && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv))
 RTL := $(abspath $(addprefix $(PROJECT)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
-.PHONY: synth floorplan place cts route final check-floorplan check-cases clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-clocks check-cases clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -82,6 +82,7 @@ clean:
 # own checks of the placed design
 OPENROAD ?= openroad
 CHECK_DEF ?= $(BUILD)/3_place.def
+CASE_CLOCK_DEF ?= $(BUILD)/4_cts.def
 SYNTH_AREA = $(shell awk '$$1 == "cell_area_um2" {print $$2}' $(BUILD)/2_floorplan.rpt 2>/dev/null)
 CASES := $(PROJECT)/tests/cases/layout
 
@@ -90,16 +91,30 @@ check-floorplan: $(CHECK_DEF)
 	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|chain|core|utilization|starting|floorplan check)" $(LOGS)/check_floorplan.log; exit $$status
 	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF)
 
+# clock trees and line lanes at both corners, with the lane table
+CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/5_route.def $(BUILD)/4_cts.def))
+
+check-clocks:
+	@status=0; for corner in ss ff; do \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner CLOCK_OUT=$(BUILD)/lanes_$$corner.txt \
+	    $(PNR_CMD) $(PROJECT)/scripts/clock_report.tcl > $(LOGS)/clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E "^FAIL|^clock check" $(LOGS)/clocks_$$corner.log; cat $(BUILD)/lanes_$$corner.txt; \
+	done; exit $$status
+
 # each check must fail on its bad input
 check-cases: $(CHECK_DEF)
 	@mkdir -p $(BUILD)/cases
 	@passed=0; failed=0; \
 	for case in macro_facing_macro:floorplan lane_clock_off_middle:floorplan scan_chain_cut:floorplan \
-	  crowded_core:floorplan slvt_everywhere:slvt; do \
+	  crowded_core:floorplan slvt_everywhere:slvt lane_clock_detour:clocks; do \
 	  name=$${case%%:*}; check=$${case##*:}; out=$(BUILD)/cases/$$name.def; \
-	  CASE_IN=$(CHECK_DEF) CASE_OUT=$$out $(OPENROAD) -exit -no_init $(CASES)/$$name.tcl > $(BUILD)/cases/$$name.log 2>&1; \
+	  in=$(CHECK_DEF); [ $$check = clocks ] && in=$(CASE_CLOCK_DEF); \
+	  CASE_IN=$$in CASE_OUT=$$out $(OPENROAD) -exit -no_init $(CASES)/$$name.tcl > $(BUILD)/cases/$$name.log 2>&1; \
 	  if [ $$check = floorplan ]; then \
 	    FLOORPLAN_DEF=$$out $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl >> $(BUILD)/cases/$$name.log 2>&1; \
+	  elif [ $$check = clocks ]; then \
+	    CLOCK_DEF=$$out CLOCK_CORNER=ss CLOCK_OUT=$(BUILD)/cases/$$name.txt \
+	      $(PNR_CMD) $(PROJECT)/scripts/clock_report.tcl >> $(BUILD)/cases/$$name.log 2>&1; \
 	  else \
 	    tclsh $(PROJECT)/scripts/check_slvt.tcl $$out >> $(BUILD)/cases/$$name.log 2>&1; \
 	  fi; \
