@@ -6,6 +6,7 @@ module cal_pages
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [8:0]  cfg_n_sub,
   input  logic [2:0]  cfg_mf_log2,
 
@@ -361,9 +362,27 @@ module cal_pages
   end
 
   // read data goes straight into the cache word; the select only picks the macro
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      bank_word[capture_bank][capture_slot] <= capture_page ? ram_rdata[1] : ram_rdata[0];
+  logic [127:0] capture_data;
+
+  assign capture_data = capture_page ? ram_rdata[1] : ram_rdata[0];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic word_clk;
+      logic [127:0] word;
+
+      clk_gate u_gate (
+        .clk(clk),
+        .en(capture_valid & (capture_bank == 1'(b)) & (capture_slot == 3'(w))),
+        .test_en(scan_en),
+        .gclk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= capture_data;
+      end
+
+      assign bank_word[b][w] = word;
     end
   end
 
@@ -493,7 +512,6 @@ module cal_pages
   logic [127:0] access_line;
   logic         response_err;
   logic [6:0]   access_chan;
-  logic [31:0]  response_count;
 
   assign is_calendar = (reg_addr[15:12] == ADDR_CALENDAR[15:12]) & (reg_addr[11] == 1'(DIRECTION));
   assign is_subslots = (reg_addr[15:9] == ADDR_SUBSLOTS[15:9]) & (reg_addr[8] == 1'(DIRECTION));
@@ -580,35 +598,54 @@ module cal_pages
 
   assign count_write = (access_state == RESPOND) & ~access_calendar & access_write & ~response_err;
 
-  always_ff @(posedge clk) begin
-    if (access_state == RESPOND) begin
-      response_count <= 32'(counts[access_page][SB*access_chan +: SB]);
-    end
-  end
-
   // a read line is kept for the response and for the write of a read-modify-write
-  always_ff @(posedge clk) begin
-    if (access_state == READ_DATA) begin
-      access_line <= access_page ? ram_rdata[1] : ram_rdata[0];
-    end
+  logic line_clk;
+
+  clk_gate u_line_gate (
+    .clk(clk),
+    .en(access_state == READ_DATA),
+    .test_en(scan_en),
+    .gclk(line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    access_line <= access_page ? ram_rdata[1] : ram_rdata[0];
   end
 
-  always_comb begin
-    reg_rdata = '0;
-    if (reg_ack && !response_err && !access_write) begin
-      reg_rdata = access_calendar ? access_line[32*access_part +: 32] : response_count;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_rdata <= '0;
+    end else if (access_state == RESPOND && !response_err && !access_write) begin
+      reg_rdata <= access_calendar ? access_line[32*access_part +: 32] : 32'(counts[access_page][SB*access_chan +: SB]);
+    end else begin
+      reg_rdata <= '0;
     end
   end
 
   assign reg_err = reg_ack & response_err;
 
   // standby counts take the write, the active page is never written
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      counts[0] <= '0;
-      counts[1] <= '0;
-    end else if (count_write) begin
-      counts[access_page][SB*access_chan +: SB] <= access_wdata[SB-1:0];
+  for (genvar p = 0; p < 2; p++) begin : g_counts
+    for (genvar c = 0; c < N_CHANNELS; c++) begin : g_channel
+      logic count_clk;
+      logic [SB-1:0] count;
+
+      clk_gate u_gate (
+        .clk(clk),
+        .en((count_write & (access_page == 1'(p)) & (access_chan == 7'(c))) | rst),
+        .test_en(scan_en),
+        .gclk(count_clk)
+      );
+
+      always_ff @(posedge count_clk) begin
+        if (rst) begin
+          count <= '0;
+        end else begin
+          count <= access_wdata[SB-1:0];
+        end
+      end
+
+      assign counts[p][SB*c +: SB] = count;
     end
   end
 

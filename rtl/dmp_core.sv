@@ -160,6 +160,7 @@ module dmp_core
   cal_pages #(.N_CHANNELS(N_CHANNELS), .DIRECTION(1)) u_cal (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_n_sub(cfg_n_sub),
     .cfg_mf_log2(cfg_mf_log2),
     .frame_start(frame_start),
@@ -435,11 +436,19 @@ module dmp_core
     cnt_value1 <= limited[1];
   end
 
-  assign next_write = count_ok;
-  assign next_chan[0] = p_chan[0];
-  assign next_chan[1] = p_chan[1];
-  assign next_count[0] = p_count[0];
-  assign next_count[1] = p_count[1];
+  // the good count goes to the modulator a cycle later, well ahead of the multiframe start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_write <= '0;
+    end else begin
+      next_write <= count_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_chan <= p_chan;
+    next_count <= p_count;
+  end
 
   // a channel decodes from the multiframe after its first good overhead since lock
   always_ff @(posedge clk) begin

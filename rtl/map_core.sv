@@ -263,6 +263,7 @@ module map_core
   cal_pages #(.N_CHANNELS(N_CHANNELS), .DIRECTION(0)) u_cal (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cfg_n_sub(cfg_n_sub),
     .cfg_mf_log2(cfg_mf_log2),
     .frame_start(l_frame_start),
@@ -452,13 +453,25 @@ module map_core
   logic [4:0]  read_ptr;
   logic [4:0]  head;
 
-  always_ff @(posedge clk) begin
-    if (o_valid) begin
-      for (int k = 0; k < 2; k++) begin
-        queue_kind[tail[3:0]][k] <= lane_kind[k];
-        queue_payload[tail[3:0]][k] <= lane_payload[k];
-      end
+  for (genvar i = 0; i < QUEUE_PAIRS; i++) begin : g_queue
+    logic entry_clk;
+    logic [1:0]  kind [2];
+    logic [24:0] payload [2];
+
+    clk_gate u_gate (
+      .clk(clk),
+      .en(o_valid & (tail[3:0] == 4'(i))),
+      .test_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind <= lane_kind;
+      payload <= lane_payload;
     end
+
+    assign queue_kind[i] = kind;
+    assign queue_payload[i] = payload;
   end
 
   always_ff @(posedge clk) begin
@@ -518,15 +531,30 @@ module map_core
 
   assign response_level = response_tail - response_head;
 
-  always_ff @(posedge clk) begin
-    if (rsp_valid[0]) begin
-      response_data[response_tail[2:0]] <= rsp_data0;
-      response_error[response_tail[2:0]] <= rsp_error[0];
+  for (genvar i = 0; i < RESPONSES; i++) begin : g_response
+    logic first_here;
+    logic second_here;
+    logic entry_clk;
+    logic [65:0] data;
+    logic error;
+
+    assign first_here = rsp_valid[0] & (response_tail[2:0] == 3'(i));
+    assign second_here = rsp_valid[1] & (3'(response_tail[2:0] + 3'd1) == 3'(i));
+
+    clk_gate u_gate (
+      .clk(clk),
+      .en(first_here | second_here),
+      .test_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= first_here ? rsp_data0 : rsp_data1;
+      error <= first_here ? rsp_error[0] : rsp_error[1];
     end
-    if (rsp_valid[1]) begin
-      response_data[3'(response_tail[2:0] + 3'd1)] <= rsp_data1;
-      response_error[3'(response_tail[2:0] + 3'd1)] <= rsp_error[1];
-    end
+
+    assign response_data[i] = data;
+    assign response_error[i] = error;
   end
 
   always_ff @(posedge clk) begin
@@ -557,12 +585,8 @@ module map_core
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= '0;
-      pos_valid <= '0;
-    end else begin
-      if (popped) begin
-        head <= head + 5'd1;
-      end
-      pos_valid <= popped ? 2'b11 : 2'b00;
+    end else if (popped) begin
+      head <= head + 5'd1;
     end
   end
 
@@ -582,27 +606,61 @@ module map_core
     return {8'h69, crc8_25({count, chan}), 6'd0, count[17:16], count[15:8], count[7:0], 1'b0, chan, TAG_CHANNEL, TYPE_ORDERED, SYNC_CONTROL};
   endfunction
 
-  logic [65:0] head_block [2];
+  // the head pair and its returned blocks are taken in one stage and built into blocks in the next
+  logic        out_valid;
+  logic [1:0]  out_kind [2];
+  logic [24:0] out_payload [2];
+  logic [65:0] out_data [2];
+  logic [1:0]  out_error;
   logic [2:0]  response_slot [2];
 
   assign response_slot[0] = response_head[2:0];
   assign response_slot[1] = (head_kind[0] == KIND_DATA) ? 3'(response_head[2:0] + 3'd1) : response_head[2:0];
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      case (head_kind[k])
-        KIND_FG: head_block[k] = fg_overhead(head_payload[k][8:0]);
-        KIND_CHANNEL: head_block[k] = channel_overhead(head_payload[k]);
-        KIND_DATA: head_block[k] = response_error[response_slot[k]] ? BLOCK_ERROR : response_data[response_slot[k]];
-        default: head_block[k] = BLOCK_IDLE;
-      endcase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= popped;
     end
   end
 
   always_ff @(posedge clk) begin
     if (popped) begin
-      pos_block0 <= head_block[0];
-      pos_block1 <= head_block[1];
+      out_kind <= head_kind;
+      out_payload <= head_payload;
+      for (int k = 0; k < 2; k++) begin
+        out_data[k] <= response_data[response_slot[k]];
+        out_error[k] <= response_error[response_slot[k]];
+      end
+    end
+  end
+
+  logic [65:0] out_block [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      case (out_kind[k])
+        KIND_FG: out_block[k] = fg_overhead(out_payload[k][8:0]);
+        KIND_CHANNEL: out_block[k] = channel_overhead(out_payload[k]);
+        KIND_DATA: out_block[k] = out_error[k] ? BLOCK_ERROR : out_data[k];
+        default: out_block[k] = BLOCK_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos_valid <= '0;
+    end else begin
+      pos_valid <= out_valid ? 2'b11 : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid) begin
+      pos_block0 <= out_block[0];
+      pos_block1 <= out_block[1];
     end
   end
 

@@ -41,6 +41,7 @@ module cal_pages_tb;
   cal_pages #(.N_CHANNELS(N), .DIRECTION(1)) u_dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .cfg_n_sub(n_sub),
     .cfg_mf_log2(mf_log2),
     .frame_start(frame_start),
