@@ -1,4 +1,5 @@
 # macro bands: transmit along the north edge, receive along the south edge
+set tech [[ord::get_db] getTech]
 
 proc macros_of {master prefix} {
   set found {}
@@ -14,11 +15,36 @@ proc to_dbu {value} {
   expr {int(round($value * $::dbu))}
 }
 
-# lower left corner at x y after turning
+# the shift, in the direction given, that puts a coordinate on a track pattern
+proc to_track {value origin step direction} {
+  set offset [expr {($value - $origin) % $step}]
+  if {$offset == 0} {
+    return 0
+  }
+  expr {$direction > 0 ? $step - $offset : -$offset}
+}
+
+# lower left corner at x y after turning, then moved by less than a track toward its pins and into the core,
+# so that the pins sit on the M4 tracks and under the M5 tracks and the router can reach them
 proc put_macro {name x y orient} {
   set inst [$::block findInst $name]
   $inst setOrient $orient
   $inst setLocation [to_dbu $x] [to_dbu $y]
+  set pin ""
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] || [$term isOutputSignal]} {
+      set pin [$term getBBox]
+      break
+    }
+  }
+  lassign [[$::block findTrackGrid [$::tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
+  lassign [[$::block findTrackGrid [$::tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
+  set toward_x [expr {$orient in {MY R180} ? 1 : -1}]
+  set toward_y [expr {$orient in {MX R180} ? -1 : 1}]
+  set dx [to_track [expr {([$pin xMin] + [$pin xMax]) / 2}] $x_origin $x_step $toward_x]
+  set dy [to_track [expr {([$pin yMin] + [$pin yMax]) / 2}] $y_origin $y_step $toward_y]
+  lassign [$inst getLocation] lx ly
+  $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
   $inst setPlacementStatus FIRM
 }
 

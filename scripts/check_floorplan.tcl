@@ -89,12 +89,13 @@ foreach inst $macros {
   if {$north && $y0 < $middle_y || !$north && $y1 > $middle_y} {
     fail "macro $name is in the wrong band"
   }
-  # flush: against the core edge, or against another macro of its stack on the edge side
+  # flush: against the core edge, or against another macro of its stack on the edge side, less than a track off
+  set track [expr {int(0.05 * $dbu)}]
   set edge_y [expr {$north ? $y1 : $y0}]
-  set flush [expr {$edge_y == ($north ? [$core yMax] : [$core yMin])}]
+  set flush [expr {abs($edge_y - ($north ? [$core yMax] : [$core yMin])) < $track}]
   foreach other $macros {
     lassign [box_of $other] ox0 oy0 ox1 oy1
-    if {$other ne $inst && $ox0 < $x1 && $x0 < $ox1 && ($north ? $oy0 == $y1 : $oy1 == $y0)} {
+    if {$other ne $inst && $ox0 < $x1 && $x0 < $ox1 && abs($north ? $oy0 - $y1 : $oy1 - $y0) < $track} {
       set flush 1
     }
   }
