@@ -719,6 +719,7 @@ module map_dmp_tb;
     if (!$value$plusargs("multiframes=%d", multiframes)) multiframes = 14;
     void'($urandom(seed_value));
     n_sub = 9'($urandom_range(17, 40));
+    if ($value$plusargs("n_sub=%d", used)) n_sub = 9'(used);
     mf_log2 = 3'($urandom_range(1, 2));
     frames = 1 << mf_log2;
     mask = '0;
