@@ -141,7 +141,9 @@ channel's sub-slots are spread evenly over the frame, so that any two of its
 sub-slots in that FG slot are floor(N_SUB/k) or ceil(N_SUB/k) apart when it has
 k of them there. A page that breaks the rule is accepted, and the overflows and
 underflows that follow are counted. A count S that differs from the page's
-entries is taken as written.
+entries is taken as written. Both pages of both directions are cleared after
+core reset (240 core cycles); ring accesses to the calendar and the position
+generator wait until the clear is done.
 
 Modulator
 ---------
@@ -166,8 +168,11 @@ The transmit count follows the client's rate and holds the queue near half
 full. It is decided for every channel at row 0 of the last FG frame of
 multiframe m - 1, from the queue's readable fill F at that moment, the fill F'
 at the previous decision and the count C in force:
-Cnext = clamp(C + F - F' + (F - Q/2) / 4, 0, P(m+1) - 1), with the division
-rounding toward minus infinity. The decisions take one core cycle a channel,
+Cnext = clamp(C + F - F' + D + (F - Q/2) / 4, 0, P(m+1) - 1), with the
+division rounding toward minus infinity. C is the count in force in the
+multiframe that ends at the decision, and D the number of the channel's blocks
+dropped at a full queue since the previous decision, so that a client that
+fills its queue still shows its rate. The decisions take one core cycle a channel,
 and the position generator waits at a multiframe start until they are done.
 
 Pages and switches
@@ -214,8 +219,13 @@ take two cycles, and the position generator's pacing absorbs the slip. In
 receive, line writes win; the second of two line writes that meet in a bank is
 staged, and output reads wait.
 
-A queue's readable fill advances only over entries committed in order, so no
-read can reach a staged word. A write to a full queue is dropped and counted for
+A queue's readable fill advances only over entries committed in order (in the
+order in which the buffer accepted the writes), so no read can reach a staged
+word. In receive, a line write that would overflow its bank's staging is
+dropped and counted as a drop. Parity injection applies to the next block that
+the buffer accepts. A read is answered 8 core cycles after its request when no
+read meets another in a bank, later otherwise, and always in request order; a
+written block becomes readable 6 cycles after the write reaches the buffer. A write to a full queue is dropped and counted for
 its channel, and never overwrites. A data position that meets an empty queue
 carries an error block and is counted. A parity error at a read gives an error
 block and is counted.
@@ -279,13 +289,19 @@ The ring carries bytes on ring_in and ring_out, one per ring_clk cycle. Idle is
      - write data[31:24] to data[7:0]
      - read data, or the write data
 
-Each slave forwards every byte with one cycle of delay. A request with hop count
+Each slave forwards every byte with two ring cycles of delay, because the hop
+count must be seen before byte 0 is passed on. A request with hop count
 0 is taken by the slave, which sends idle in its place and then sends its
 response as soon as the access is done. A request with a non-zero hop count is
 forwarded with its hop count less one. Responses pass unchanged. The ring master
-keeps at most one request outstanding on the ring; a byte other than idle that
-arrives while the slave is sending its response is dropped and flagged in
-STATUS.
+keeps at most one request outstanding on the ring and starts no frame from the
+fall of ``ring_rst_n`` until 5 ring cycles after its rise. A response waits for
+a frame that is being forwarded to end. A frame whose first byte arrives while
+the slave sends its response is dropped whole, and so is a request with hop
+count 0 that arrives while an access is open; either sets STATUS bit 1. The hop
+byte of a response is 0, a refused read returns data 0, and a write response
+echoes the write data. Ring-side addresses 0x0005 to 0x00ff are refused. A core
+access that no unit answers within 1024 core cycles of its request is refused.
 
 Resets
 ------
@@ -319,11 +335,17 @@ ring handshake are held in reset while either side's reset is asserted.
    * - ring_rst_n
      - the ring slave and the ring handshake; the format registers return to
        their defaults, which the core takes only at its next reset
-     - 50 ns
+     - 50 ns (10 ring cycles)
 
 No port accepts a transfer while the logic behind it is in reset. A ring access
 that meets a reset of either side gets no response; a write whose request had
-crossed to the core before the reset took effect is done, otherwise it is not.
+reached the register bus before the reset took effect is done, otherwise it is
+not. After either reset the first access works, and a core access may wait up
+to 1024 core cycles while an access abandoned by the reset still holds the
+bus. The format registers may be written only while STATUS bit 0 reads 1, and
+the response to the last format write must arrive at least 64 core cycles
+before ``core_rst_n`` is released, because the core copies them in every cycle
+of its reset.
 
 Clocks and modes
 ----------------
