@@ -83,6 +83,11 @@ foreach lane $lanes {
   set_multicycle_path -1 -hold -from [get_clocks tx_line_clk] -to [get_clocks tx_lane${lane}_clk]
 }
 
+# the forwarded clock pins are endpoints too: each within one line period of its source edge
+set forwarded [get_ports {tx_lane0_clk tx_lane1_clk tx_lane2_clk tx_lane3_clk}]
+set_output_delay -clock tx_line_clk -max 0 $forwarded
+set_output_delay -clock tx_line_clk -min 0 $forwarded
+
 # register ring
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 2500 [get_ports ring_in*]
@@ -108,5 +113,10 @@ foreach chain [lsort -unique $scan_chain_clocks] {
   set_output_delay {*}$outside -max 0 [get_ports $outs]
   set_output_delay {*}$outside -min 0 [get_ports $outs]
 }
+
+# reset ports, asynchronous: their bound is in the crossings below
+set resets [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
+set_input_delay -clock core_clk -max 0 $resets
+set_input_delay -clock core_clk -min 0 $resets
 
 source [file join [file dirname [info script]] crossings.sdc]

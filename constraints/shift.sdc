@@ -59,7 +59,8 @@ proc tester_ports {clock inputs outputs} {
 # functional ports
 tester_ports core_clk {client_in_data* client_in_chan* client_in_valid*} {client_in_ready client_out_*}
 tester_ports ring_clk {ring_in*} {ring_out*}
-tester_ports tx_line_clk {} {tx_lane0_data* tx_lane1_data* tx_lane2_data* tx_lane3_data*}
+tester_ports tx_line_clk {} {tx_lane0_data* tx_lane1_data* tx_lane2_data* tx_lane3_data* tx_lane*_clk}
+tester_ports core_clk {core_rst_n rx_rst_n tx_rst_n ring_rst_n} {}
 foreach lane $lanes {
   tester_ports rx_lane${lane}_clk [list rx_lane${lane}_data*] {}
 }
