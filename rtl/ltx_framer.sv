@@ -1,4 +1,6 @@
-module ltx_framer (
+module ltx_framer #(
+  parameter int POP_LATENCY = 2
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic [9:0]  cfg_group_rows,
@@ -26,6 +28,7 @@ module ltx_framer (
 
   // format constants, stable outside reset
   logic [14:0] frame_positions;
+  logic [14:0] frame_positions_less1;
   logic [14:0] am_before_last;
 
   always_ff @(posedge clk) begin
@@ -34,16 +37,19 @@ module ltx_framer (
     frame_positions_less1 <= frame_positions - 15'd1;
   end
 
-  // input buffer: 64 blocks in two banks of 32, even entries in bank 0
-  logic [65:0] bank0 [32];
-  logic [65:0] bank1 [32];
-  logic [31:0] wr_row0;
-  logic [31:0] wr_row1;
+  // input buffer of 8 blocks in two banks, even entries in bank 0
+  localparam int ROWS = 4;
+  localparam int LEVEL_BITS = $clog2(2 * ROWS + 1);
+
+  logic [65:0] bank0 [ROWS];
+  logic [65:0] bank1 [ROWS];
+  logic [ROWS-1:0] wr_row0;
+  logic [ROWS-1:0] wr_row1;
   logic        wr_odd;
-  logic [31:0] rd_row0;
-  logic [31:0] rd_row1;
+  logic [ROWS-1:0] rd_row0;
+  logic [ROWS-1:0] rd_row1;
   logic        rd_odd;
-  logic [6:0]  level;
+  logic [LEVEL_BITS-1:0] level;
   logic [65:0] bank0_in;
   logic [65:0] bank1_in;
   logic        bank0_we;
@@ -56,7 +62,7 @@ module ltx_framer (
   assign bank1_we = wr_odd ? pos_valid[0] : pos_valid[1];
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 32; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       if (bank0_we && wr_row0[r]) begin
         bank0[r] <= bank0_in;
       end
@@ -74,7 +80,7 @@ module ltx_framer (
   always_comb begin
     bank0_head = 66'd0;
     bank1_head = 66'd0;
-    for (int r = 0; r < 32; r++) begin
+    for (int r = 0; r < ROWS; r++) begin
       bank0_head = bank0_head | ({66{rd_row0[r]}} & bank0[r]);
       bank1_head = bank1_head | ({66{rd_row1[r]}} & bank1[r]);
     end
@@ -90,7 +96,6 @@ module ltx_framer (
   logic [14:0] positions_left;
   logic        group_due;
   logic        group_after_one;
-  logic [14:0] frame_positions_less1;
 
   assign lane_next = lane + 2'd1;
 
@@ -109,8 +114,8 @@ module ltx_framer (
   logic level_ge2;
 
   assign write_count = {1'b0, pos_valid[0]} + {1'b0, pos_valid[1]};
-  assign level_ge1 = (level != 7'd0);
-  assign level_ge2 = (level > 7'd1);
+  assign level_ge1 = (level != '0);
+  assign level_ge2 = (level > LEVEL_BITS'(1));
   assign marker0 = marker_round;
   assign marker1 = (lane == 2'd3) ? marker_round_next : marker_round;
 
@@ -157,46 +162,62 @@ module ltx_framer (
   assign block_count = {1'b0, emit0} + {1'b0, emit1};
   assign round_done = (emit0 & (lane == 2'd3)) | (emit1 & (lane_next == 2'd3));
 
-  // buffer rows and level; level and room come from candidates picked by the counts
-  logic [6:0] level_step [5];
-  logic [4:0] room_step;
-  logic [2:0] step;
+  // buffer rows and level; level and room come from candidates picked by the counts.
+  // the mapper sends a pair POP_LATENCY cycles after a cycle with pos_room, so a pair
+  // can still arrive for each of the last POP_LATENCY rooms and one for the room being
+  // decided, none of them in the level yet; room is given only while all have places
+  localparam int ROOM_COUNT_BITS = $clog2(POP_LATENCY + 1);
+
+  logic [POP_LATENCY-1:0]     room_recent;
+  logic [ROOM_COUNT_BITS-1:0] rooms;
+  logic [LEVEL_BITS-1:0]      level_step [5];
+  logic [4:0]                 room_step;
+  logic [2:0]                 step;
+
+  always_comb begin
+    rooms = '0;
+    for (int i = 0; i < POP_LATENCY; i++) begin
+      rooms = rooms + ROOM_COUNT_BITS'(room_recent[i]);
+    end
+  end
 
   for (genvar d = 0; d < 5; d++) begin : g_step
-    assign level_step[d] = level + 7'(d) - 7'd2;
-    assign room_step[d] = (level <= 7'(34 - d));
+    assign level_step[d] = level + LEVEL_BITS'(d) - LEVEL_BITS'(2);
+    assign room_step[d] = ({1'b0, level} + (LEVEL_BITS + 1)'(2 * rooms)) <= (LEVEL_BITS + 1)'(2 * ROWS - d);
   end
+
+  assign pos_room = room_recent[0];
 
   assign step = 3'd2 + {1'b0, write_count} - {1'b0, read_count};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_row0 <= 32'd1;
-      wr_row1 <= 32'd1;
+      wr_row0 <= ROWS'(1);
+      wr_row1 <= ROWS'(1);
       wr_odd <= 1'b0;
-      rd_row0 <= 32'd1;
-      rd_row1 <= 32'd1;
+      rd_row0 <= ROWS'(1);
+      rd_row1 <= ROWS'(1);
       rd_odd <= 1'b0;
-      level <= 7'd0;
-      pos_room <= 1'b0;
+      level <= '0;
+      room_recent <= '0;
     end else begin
       level <= level_step[step];
-      pos_room <= room_step[step];
+      room_recent <= POP_LATENCY'({room_recent, room_step[step]});
       if (write_count == 2'd1) begin
-        wr_row0 <= {wr_row1[30:0], wr_row1[31]};
+        wr_row0 <= {wr_row1[ROWS-2:0], wr_row1[ROWS-1]};
         wr_row1 <= wr_row0;
         wr_odd <= ~wr_odd;
       end else if (write_count == 2'd2) begin
-        wr_row0 <= {wr_row0[30:0], wr_row0[31]};
-        wr_row1 <= {wr_row1[30:0], wr_row1[31]};
+        wr_row0 <= {wr_row0[ROWS-2:0], wr_row0[ROWS-1]};
+        wr_row1 <= {wr_row1[ROWS-2:0], wr_row1[ROWS-1]};
       end
       if (read_count == 2'd1) begin
-        rd_row0 <= {rd_row1[30:0], rd_row1[31]};
+        rd_row0 <= {rd_row1[ROWS-2:0], rd_row1[ROWS-1]};
         rd_row1 <= rd_row0;
         rd_odd <= ~rd_odd;
       end else if (read_count == 2'd2) begin
-        rd_row0 <= {rd_row0[30:0], rd_row0[31]};
-        rd_row1 <= {rd_row1[30:0], rd_row1[31]};
+        rd_row0 <= {rd_row0[ROWS-2:0], rd_row0[ROWS-1]};
+        rd_row1 <= {rd_row1[ROWS-2:0], rd_row1[ROWS-1]};
       end
     end
   end
@@ -250,27 +271,23 @@ module ltx_framer (
     end
   end
 
-  // line blocks for the lanes: each lane takes a marker, a group overhead or one of the two bank heads
-  logic [65:0] lane_block_next [4];
+  // the two line blocks of this cycle; a marker differs from lane to lane only in its lane number
+  logic [65:0] head0;
+  logic [65:0] head1;
+  logic [65:0] slot_next [2];
+  logic [65:0] slot_block [2];
+  logic [1:0]  slot0_lane;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      logic from_slot0;
-      logic is_marker;
-      logic is_group;
-      logic is_head0;
-      logic is_head1;
-      from_slot0 = (lane == 2'(n));
-      is_marker = from_slot0 ? marker0 : marker1;
-      is_group = from_slot0 ? slot0_group : slot1_group;
-      is_head0 = from_slot0 ? slot0_head0 : slot1_head0;
-      is_head1 = ~from_slot0 & slot1_head1;
-      lane_block_next[n] = ({66{is_marker}} & marker(2'(n)))
-                         | ({66{is_group}} & BLOCK_GROUP)
-                         | ({66{(is_head0 & ~rd_odd) | (is_head1 & rd_odd)}} & bank0_head)
-                         | ({66{(is_head0 & rd_odd) | (is_head1 & ~rd_odd)}} & bank1_head);
-    end
-  end
+  assign head0 = rd_odd ? bank1_head : bank0_head;
+  assign head1 = rd_odd ? bank0_head : bank1_head;
+
+  assign slot_next[0] = ({66{marker0}} & marker(lane))
+                      | ({66{slot0_group}} & BLOCK_GROUP)
+                      | ({66{slot0_head0}} & head0);
+  assign slot_next[1] = ({66{marker1}} & marker(lane_next))
+                      | ({66{slot1_group}} & BLOCK_GROUP)
+                      | ({66{slot1_head0}} & head0)
+                      | ({66{slot1_head1}} & head1);
 
   logic [3:0] write_lane;
 
@@ -288,12 +305,16 @@ module ltx_framer (
     end
   end
 
-  // loaded every cycle; only lanes flagged in lane_wr carry a block
+  // loaded every cycle; a lane flagged in lane_wr takes the first block when it was that block's lane
   always_ff @(posedge clk) begin
-    lane_block0 <= lane_block_next[0];
-    lane_block1 <= lane_block_next[1];
-    lane_block2 <= lane_block_next[2];
-    lane_block3 <= lane_block_next[3];
+    slot_block[0] <= slot_next[0];
+    slot_block[1] <= slot_next[1];
+    slot0_lane <= lane;
   end
+
+  assign lane_block0 = (slot0_lane == 2'd0) ? slot_block[0] : slot_block[1];
+  assign lane_block1 = (slot0_lane == 2'd1) ? slot_block[0] : slot_block[1];
+  assign lane_block2 = (slot0_lane == 2'd2) ? slot_block[0] : slot_block[1];
+  assign lane_block3 = (slot0_lane == 2'd3) ? slot_block[0] : slot_block[1];
 
 endmodule
