@@ -73,8 +73,6 @@ module lrx_framer (
   logic [65:0] in_block [2];
   logic [1:0]  in_group;
   logic [1:0]  in_fg_good;
-  logic [4:0]  in_frame [2];
-  logic [1:0]  in_page;
   logic [65:0] grp_block [2];
 
   assign grp_block[0] = grp_block0;
@@ -92,10 +90,9 @@ module lrx_framer (
     for (int k = 0; k < 2; k++) begin
       in_block[k] <= grp_block[k];
       in_group[k] <= (grp_block[k] == BLOCK_GROUP);
+      // only FG slot 0's tag passes, so the crc is taken with that tag as a constant
       in_fg_good[k] <= (grp_block[k][65:34] == FG_TAIL) && (grp_block[k][17:0] == {TAG_FG, TYPE_ORDERED, SYNC_CONTROL})
-                       && (grp_block[k][33:26] == crc8_16({grp_block[k][17:10], grp_block[k][25:18]}));
-      in_frame[k] <= grp_block[k][22:18];
-      in_page[k] <= grp_block[k][25];
+                       && (grp_block[k][33:26] == crc8_16({TAG_FG, grp_block[k][25:18]}));
     end
   end
 
@@ -145,18 +142,18 @@ module lrx_framer (
     if (at_group0) begin
       pos_block[0] = in_block[1];
       pos_fg_good[0] = in_fg_good[1];
-      pos_frame[0] = in_frame[1];
-      pos_page[0] = in_page[1];
+      pos_frame[0] = in_block[1][22:18];
+      pos_page[0] = in_block[1][25];
     end else begin
       pos_block[0] = in_block[0];
       pos_fg_good[0] = in_fg_good[0];
-      pos_frame[0] = in_frame[0];
-      pos_page[0] = in_page[0];
+      pos_frame[0] = in_block[0][22:18];
+      pos_page[0] = in_block[0][25];
     end
     pos_block[1] = in_block[1];
     pos_fg_good[1] = in_fg_good[1];
-    pos_frame[1] = in_frame[1];
-    pos_page[1] = in_page[1];
+    pos_frame[1] = in_block[1][22:18];
+    pos_page[1] = in_block[1][25];
   end
 
   // slot (one-hot), FG row and frame of the next position
