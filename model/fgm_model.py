@@ -25,7 +25,7 @@ class Format:
     mf_frames: int = 32
     group_rows: int = 1023
     am_spacing: int = 16384
-    n_channels: int = 64
+    n_channels: int = 24
 
     def fg_slot_list(self):
         return [slot for slot in range(SLOTS) if self.fg_slots >> slot & 1]
@@ -341,27 +341,16 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
 
 
 def workload_calendar(fmt):
-    # every channel takes the same 15 sub-slots in four fg slots, so its
-    # positions come four in a row: the worst burst that the rule allows
-    # for 60 sub-slots
+    # every channel takes the same sub-slots in all eight fg slots, so its
+    # positions come eight in a row: the worst burst that the rule allows
     calendar = Calendar("workload", fmt)
-    for channel in range(64):
-        first_fg = 0 if channel < 32 else 4
-        offset = channel % 32
-        for fg_index in range(first_fg, first_fg + 4):
-            for j in range(fmt.n_sub // 32):
-                calendar.assign(fg_index, offset + 32 * j, channel)
-    calendar.count_subslots()
-    return calendar
-
-
-def spread_calendar(name, fmt, channels=64):
-    # channel c alone in fg slot c / 8, every eighth sub-slot, so rows 1
-    # to 8 of each frame carry eight channel overheads
-    calendar = Calendar(name, fmt)
-    for channel in range(channels):
-        for sub in range(channel % 8, fmt.n_sub, 8):
-            calendar.assign(channel // 8, sub, channel)
+    n = fmt.n_channels
+    if fmt.n_sub % n:
+        raise ValueError(f"{n} channels do not share {fmt.n_sub} sub-slots evenly")
+    for channel in range(n):
+        for fg_index in range(FG_SLOT_COUNT):
+            for sub in range(channel, fmt.n_sub, n):
+                calendar.assign(fg_index, sub, channel)
     calendar.count_subslots()
     return calendar
 
@@ -379,7 +368,7 @@ def main():
         print(f"client_blocks_per_kcycle {client:.1f}")
         print(f"core_cycles_per_multiframe {fmt.core_cycles_per_multiframe():.1f}")
     elif args.what == "burst":
-        for channel in (0, 32):
+        for channel in (0, fmt.n_channels - 1):
             excess, shortfall = queue_needs(fmt, calendar, channel)
             print(f"channel {channel} excess {excess:.2f} shortfall {shortfall:.2f} q {fmt.queue_depth}")
     elif args.what == "syndromes":
@@ -387,12 +376,14 @@ def main():
         print(f"{len(table)} distinct single-bit syndromes, all odd: "
               f"{all(bin(s).count('1') % 2 for s in table)}")
     else:
-        rates = {c: (fmt.mf_frames * 60 - 1) / fmt.core_cycles_per_multiframe() for c in range(64)}
+        rates = {c: (fmt.mf_frames * calendar.subslots[c] - 1) / fmt.core_cycles_per_multiframe()
+                 for c in calendar.channels()}
         for in_force in ("current", "previous"):
             for drop_aware in (False, True):
-                counts, _, _, _ = simulate_counts(fmt, lambda m: calendar, rates, 12,
+                counts, _, _, _ = simulate_counts(fmt, lambda m: calendar, rates, 60,
                                                   in_force=in_force, drop_aware=drop_aware)
-                print(in_force, "drop-aware" if drop_aware else "as specified", counts[0][:14])
+                settled = next((m for m, v in enumerate(counts[0]) if v == counts[0][-1] and m > 2), None)
+                print(in_force, "drop-aware" if drop_aware else "as specified", counts[0][:10], "settled at", settled)
 
 
 if __name__ == "__main__":
