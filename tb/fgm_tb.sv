@@ -1,0 +1,203 @@
+`timescale 1ns/1ps
+
+`include "fgm_tb_pkg.sv"
+
+module fgm_tb;
+  import fgm_pkg::*;
+  import fgm_tb_pkg::*;
+
+  // clocks
+  real core_period_ns = 0.6779;
+  real line_period_ns = 1.28;
+  real ring_period_ns = 5.0;
+  longint cycle = 0;
+  logic core_clk = 1'b0;
+  logic tx_line_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // resets and test inputs
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // line
+  logic [3:0] tx_lane_clk;
+  logic [32:0] tx_lane_data [4];
+  logic [3:0] rx_lane_clk;
+  logic [32:0] rx_lane_data [4];
+
+  // client ports
+  logic [65:0] client_in_data0 = '0;
+  logic [65:0] client_in_data1 = '0;
+  logic [6:0] client_in_chan0 = '0;
+  logic [6:0] client_in_chan1 = '0;
+  logic [1:0] client_in_valid = '0;
+  logic client_in_ready;
+  logic [65:0] client_out_data0;
+  logic [65:0] client_out_data1;
+  logic [6:0] client_out_chan0;
+  logic [6:0] client_out_chan1;
+  logic [1:0] client_out_valid;
+
+  // ring
+  logic [7:0] ring_in = 8'h00;
+  logic [7:0] ring_out;
+
+  fgm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_rst_n(rx_rst_n),
+    .tx_rst_n(tx_rst_n),
+    .rx_lane0_clk(rx_lane_clk[0]),
+    .rx_lane0_data(rx_lane_data[0]),
+    .rx_lane1_clk(rx_lane_clk[1]),
+    .rx_lane1_data(rx_lane_data[1]),
+    .rx_lane2_clk(rx_lane_clk[2]),
+    .rx_lane2_data(rx_lane_data[2]),
+    .rx_lane3_clk(rx_lane_clk[3]),
+    .rx_lane3_data(rx_lane_data[3]),
+    .tx_line_clk(tx_line_clk),
+    .tx_lane0_clk(tx_lane_clk[0]),
+    .tx_lane0_data(tx_lane_data[0]),
+    .tx_lane1_clk(tx_lane_clk[1]),
+    .tx_lane1_data(tx_lane_data[1]),
+    .tx_lane2_clk(tx_lane_clk[2]),
+    .tx_lane2_data(tx_lane_data[2]),
+    .tx_lane3_clk(tx_lane_clk[3]),
+    .tx_lane3_data(tx_lane_data[3]),
+    .client_in_data0(client_in_data0),
+    .client_in_data1(client_in_data1),
+    .client_in_chan0(client_in_chan0),
+    .client_in_chan1(client_in_chan1),
+    .client_in_valid(client_in_valid),
+    .client_in_ready(client_in_ready),
+    .client_out_data0(client_out_data0),
+    .client_out_data1(client_out_data1),
+    .client_out_chan0(client_out_chan0),
+    .client_out_chan1(client_out_chan1),
+    .client_out_valid(client_out_valid),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "";
+  bit setup_done = 1'b0;
+
+  initial begin : core_clock
+    real edge_at;
+    wait (setup_done);
+    edge_at = 0.05;
+    forever begin
+      #(edge_at - $realtime);
+      core_clk = ~core_clk;
+      edge_at += core_period_ns / 2.0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    now_cycle = cycle;
+  end
+
+  real line_offset_ns = 0.2;
+  real ring_offset_ns = 0.3;
+
+  initial begin : line_clock
+    real edge_at;
+    wait (setup_done);
+    edge_at = line_offset_ns;
+    forever begin
+      #(edge_at - $realtime);
+      tx_line_clk = ~tx_line_clk;
+      edge_at += line_period_ns / 2.0;
+    end
+  end
+
+  initial begin : ring_clock
+    real edge_at;
+    wait (setup_done);
+    edge_at = ring_offset_ns;
+    forever begin
+      #(edge_at - $realtime);
+      ring_clk = ~ring_clk;
+      edge_at += ring_period_ns / 2.0;
+    end
+  end
+
+  bench_model m = new();
+
+  // loopback: receive lane j is transmit lane lane_source[j], m.delay_words[j] words late
+  int lane_source [4] = '{0, 1, 2, 3};
+
+  assign rx_lane_clk[0] = tx_lane_clk[lane_source[0]];
+  assign rx_lane_clk[1] = tx_lane_clk[lane_source[1]];
+  assign rx_lane_clk[2] = tx_lane_clk[lane_source[2]];
+  assign rx_lane_clk[3] = tx_lane_clk[lane_source[3]];
+
+  always @(negedge rx_lane_clk[0]) rx_lane_data[0] <= m.looped_word(0);
+  always @(negedge rx_lane_clk[1]) rx_lane_data[1] <= m.looped_word(1);
+  always @(negedge rx_lane_clk[2]) rx_lane_data[2] <= m.looped_word(2);
+  always @(negedge rx_lane_clk[3]) rx_lane_data[3] <= m.looped_word(3);
+
+  always @(posedge tx_lane_clk[0]) m.lane_word(0, tx_lane_data[0]);
+  always @(posedge tx_lane_clk[1]) m.lane_word(1, tx_lane_data[1]);
+  always @(posedge tx_lane_clk[2]) m.lane_word(2, tx_lane_data[2]);
+  always @(posedge tx_lane_clk[3]) m.lane_word(3, tx_lane_data[3]);
+
+  // client ports, driven and watched on the falling edge
+  always @(negedge core_clk) begin
+    m.client_cycle(client_in_ready, !core_rst_n);
+    client_in_valid = m.drive_valid;
+    client_in_chan0 = m.drive_chan0;
+    client_in_data0 = m.drive_data0;
+    client_in_chan1 = m.drive_chan1;
+    client_in_data1 = m.drive_data1;
+    m.output_cycle(!core_rst_n, client_out_valid, client_out_chan0, client_out_data0, client_out_chan1,
+                   client_out_data1);
+  end
+
+  `include "ring_master.sv"
+  `include "runs.sv"
+
+  // watchdog
+  real watchdog_ns = 200000.0;
+
+  initial begin : watchdog
+    #1;
+    while ($realtime < watchdog_ns) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($urandom(seed));
+    m.core_period_ns = core_period_ns;
+    line_offset_ns = 0.2 + $urandom_range(1279) / 1000.0;
+    ring_offset_ns = 0.3 + $urandom_range(4999) / 1000.0;
+    setup_done = 1'b1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("run %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns);
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,651 @@
+  // the share of capacity that a full-rate client offers: enough for the client goal (418 of 421.5),
+  // and below capacity so that the transmit queue is not held full by its own start
+  localparam real FULL_SHARE = 0.998;
+
+  // sustained full group, the probe with every count at zero, then two blocks a cycle
+  task automatic run_workload();
+    real group;
+    real client;
+    int first;
+    int start;
+    int gaps_before;
+    int errs_before;
+    int rx_gaps_before;
+    watchdog_ns = 700000.0;
+    power_up("workload", 1'b1);
+    load_and_switch("workload");
+    load_counts("workload", 16);
+
+    wait_spans(1);
+    first = m.fe_span;
+    wait_spans(2);
+    figures(first, first + 2, group, client);
+    $display("FIGURE probe_group_blocks_per_kcycle %0.1f", group);
+    $display("FIGURE probe_client_blocks_per_kcycle %0.1f", client);
+    check(group < 1000.0 && client < 100.0, "probe with every count at zero does not fall far below the goals");
+
+    clients_full(active_page[0], FULL_SHARE);
+    m.counts_base = m.fe_span;
+    sweep_on = 1'b1;
+    m.settle_watch = 1'b1;
+    start = m.fe_span;
+    while (m.settle_run < 2 && m.fe_span < start + 8) begin
+      @(posedge core_clk);
+    end
+    if (m.settle_run < 2) begin
+      verdict($sformatf("transmit counts did not come within %0d of p - 1 in %0d multiframes at full rate",
+                        SETTLE_MARGIN, m.fe_span - start));
+    end
+    first = m.fe_span;
+    gaps_before = total(m.tx_gaps);
+    errs_before = total(m.tx_errs);
+    rx_gaps_before = total(m.rx_gaps);
+    $display("FIGURE measure_start_ns %0.0f", $realtime);
+    wait_spans(3);
+    $display("FIGURE measure_end_ns %0.0f", $realtime);
+    wait_cycles(3000);
+    figures(first, first + 3, group, client);
+    $display("FIGURE group_blocks_per_kcycle %0.1f", group);
+    $display("FIGURE client_blocks_per_kcycle %0.1f", client);
+    check(group >= 1058.0, $sformatf("group blocks per kilocycle %0.1f, goal 1058", group));
+    check(client >= 418.0, $sformatf("client blocks per kilocycle %0.1f, goal 418", client));
+    check(total(m.tx_gaps) == gaps_before, $sformatf("%0d transmit blocks lost at steady full rate",
+                                                   total(m.tx_gaps) - gaps_before));
+    check(total(m.tx_errs) == errs_before, $sformatf("%0d error blocks sent at steady full rate",
+                                                   total(m.tx_errs) - errs_before));
+    check(total(m.rx_gaps) == rx_gaps_before, $sformatf("%0d receive blocks lost at steady full rate",
+                                                      total(m.rx_gaps) - rx_gaps_before));
+    m.settle_watch = 1'b0;
+    m.counts_base = UNKNOWN;
+
+    // two blocks a cycle, short enough that no drop counter saturates
+    stop_sweeper();
+    read_counters(0, 0, n_channels - 1);
+    for (int c = 0; c < n_channels; c++) begin
+      m.client_flood[c] = 1'b1;
+    end
+    m.client_mode = 2;
+    wait_cycles(3000);
+    m.client_mode = 0;
+    wait_cycles(2000);
+    read_counters(0, 0, n_channels - 1);
+    read_counters(1, 0, n_channels - 1);
+    check_epoch("workload", 0, n_channels - 1);
+    check(total(m.tx_drop_count) > 0, "two blocks a cycle dropped nothing");
+  endtask
+
+  // eight channel overheads a row, pairs of one channel, a stopped client, then a page that breaks the rule
+  task automatic run_calendar();
+    int stopped;
+    watchdog_ns = 200000.0;
+    power_up("spread", 1'b1);
+    load_and_switch("spread");
+    clients_full(active_page[0], 1.0);
+    m.client_bad_every = 7;
+    wait_rx_strict();
+    wait_spans(4);
+    read_error_registers();
+    check(m.counts_corrected_read == 0 && m.counts_uncorrectable_read == 0,
+          $sformatf("receive counted %0d corrected and %0d uncorrectable counts on a clean line",
+                    m.counts_corrected_read, m.counts_uncorrectable_read));
+    m.client_bad_every = 0;
+
+    m.client_mode = 3;
+    wait_spans(4);
+    m.client_mode = 1;
+
+    stopped = 12;
+    wait_frame(0, m.fmt_n_sub / 2);
+    m.client_rate[stopped] = '0;
+    m.client_pending[stopped] = 0;
+    wait_spans(4);
+    read_counters(0, stopped, stopped);
+    check(m.tx_errs[stopped] > 0, "a stopped client gave no error blocks");
+
+    program_page(0, "contiguous");
+    program_page(1, "contiguous");
+    request_switch();
+    wait_switch();
+    clients_full(active_page[0], 1.0);
+    wait_spans(6);
+    m.client_mode = 0;
+    wait_spans(2);
+    read_counters(0, 0, n_channels - 1);
+    read_counters(1, 0, n_channels - 1);
+    check(m.tx_drop_count[0] > 0, "contiguous channel 0 dropped nothing on the transmit side");
+    check(m.tx_empty_count[0] > 0, "contiguous channel 0 never met an empty queue");
+    check_epoch("calendar", 0, n_channels - 1);
+  endtask
+
+  // a switch requested in the last frame, refused writes and requests while it is pending,
+  // count steps through the receive pacing, and a repeated count above the new p - 1
+  task automatic run_pages();
+    logic [31:0] data;
+    int shrink;
+    int previous_count;
+    watchdog_ns = 200000.0;
+    power_up("pages_a", 1'b1);
+    load_and_switch("pages_a");
+    clients_full(active_page[0], 1.0);
+    m.full_rate(5, active_page[0], 0.95);
+    m.full_rate(3, active_page[0], 20.0 / 63.0);
+    wait_rx_strict();
+    program_page(0, "pages_b");
+    program_page(1, "pages_b");
+
+    wait_frame(m.fmt_mf - 1, 3);
+    request_switch();
+    reg_expect(ADDR_TX_PAGE, 32'h1, 32'h1, "switch pending after the request");
+    reg_write_refused(calendar_addr(0, 0, 0, 0), 32'h0);
+    reg_write_refused(subslots_addr(0, 0, 5), 32'h1);
+    reg_write_refused(ADDR_TX_PAGE, 32'h1);
+    reg_expect(ADDR_TX_PAGE, 32'hd, 32'hd, "refused standby write and request flagged");
+    reg_expect(ADDR_TX_PAGE, 32'hc, 32'h0, "refusal flags clear on read");
+    while (m.fe_switch != 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(400);
+    reg_expect(ADDR_RX_PAGE, 32'h1, 32'h1, "receive switch announced");
+    reg_write_refused(calendar_addr(1, 0, 0, 0), 32'h0);
+    reg_expect(ADDR_RX_PAGE, 32'h4, 32'h4, "refused receive standby write flagged");
+    wait_switch();
+    m.full_rate(9, active_page[0], 1.0);
+    wait_spans(3);
+
+    // count steps on channel 2
+    read_counters(1, 2, 2);
+    m.rx_drop_count[2] = 0;
+    m.rx_empty_count[2] = 0;
+    m.full_rate(2, active_page[0], 0.5);
+    wait_spans(4);
+    m.full_rate(2, active_page[0], 1.0);
+    wait_spans(4);
+    read_counters(1, 2, 2);
+    check(m.rx_drop_count[2] == 0 && m.rx_empty_count[2] == 0,
+          $sformatf("count steps on channel 2: receive drops %0d, empty reads %0d", m.rx_drop_count[2], m.rx_empty_count[2]));
+
+    // channel 3 shrinks while its count falls, and the count carried into the new page is hit twice
+    program_page(0, "pages_c");
+    program_page(1, "pages_c");
+    wait_frame(m.fmt_mf - 1, 1);
+    m.client_rate[3] = '0;
+    m.client_pending[3] = 0;
+    request_switch();
+    wait_spans(1);
+    shrink = m.fe_span + 1;
+    while (m.fe_span < shrink) begin
+      @(posedge core_clk);
+    end
+    previous_count = m.fe_cm[3];
+    m.cor_count_channel = 3;
+    m.cor_count_mask = 18'h00202;
+    m.cor_channel_mask = '0;
+    m.cor_crc_mask = '0;
+    m.cor_count_recrc = 1'b0;
+    wait_switch();
+    reg_read(ADDR_RX_COUNTS, data);
+    m.counts_uncorrectable_read += int'(data[31:16]);
+    m.counts_corrected_read += int'(data[15:0]);
+    check(m.cor_count_hits == 1, "the count of channel 3 was not corrupted");
+    check(m.counts_uncorrectable_read == m.rx_uncorrectable && m.rx_uncorrectable == 1,
+          $sformatf("receive counted %0d uncorrectable counts, model %0d", m.counts_uncorrectable_read, m.rx_uncorrectable));
+    check(previous_count > 15 && m.cor_count_value < 15,
+          $sformatf("repeated count case not reached: last good %0d, new count %0d, new p - 1 15", previous_count, m.cor_count_value));
+    wait_spans(3);
+    m.client_mode = 0;
+    wait_spans(2);
+    read_counters(0, 0, 15);
+    read_counters(1, 0, 15);
+    check_epoch("pages", 0, 15);
+  endtask
+
+  // count errors and parity errors
+  task automatic corrupt_count(int channel, logic [17:0] count_mask, logic [6:0] channel_mask,
+                               logic [7:0] crc_mask, bit recrc);
+    int hits;
+    hits = m.cor_count_hits;
+    m.cor_count_mask = count_mask;
+    m.cor_channel_mask = channel_mask;
+    m.cor_crc_mask = crc_mask;
+    m.cor_count_recrc = recrc;
+    m.cor_count_channel = channel;
+    while (m.cor_count_hits == hits) begin
+      @(posedge core_clk);
+    end
+    wait_spans(2);
+  endtask
+
+  task automatic show_pages(string when);
+    logic [31:0] page;
+    logic [31:0] active_s;
+    logic [31:0] standby_s;
+    logic [31:0] word;
+    reg_read(ADDR_TX_PAGE, page);
+    reg_read(subslots_addr(0, 1, 0), active_s);
+    reg_read(subslots_addr(0, 0, 0), standby_s);
+    reg_read(calendar_addr(0, 1, 0, 0), word);
+    $display("%s: tx page %08h, channel 0 count %0d active and %0d standby, active word 0 %08h", when, page,
+             active_s, standby_s, word);
+  endtask
+
+  task automatic run_errors();
+    int corrected;
+    int uncorrectable;
+    watchdog_ns = 200000.0;
+    power_up("errors", 1'b1);
+    load_and_switch("errors");
+    program_page(0, "errors");
+    program_page(1, "errors");
+    for (int c = 0; c < 8; c++) begin
+      m.full_rate(c, active_page[0], 0.55 + 0.05 * c);
+    end
+    m.client_mode = 1;
+    wait_rx_strict();
+    read_error_registers();
+    m.new_epoch();
+
+    corrupt_count(2, 18'h00008, 7'h00, 8'h00, 1'b0);
+    corrupt_count(4, 18'h00202, 7'h00, 8'h00, 1'b0);
+    corrupt_count(5, 18'h00000, 7'h00, 8'h10, 1'b0);
+    corrupt_count(6, 18'h00000, 7'h04, 8'h00, 1'b0);
+    corrupt_count(7, 18'h00000, 7'h0f, 8'h00, 1'b1);
+    corrupt_count(1, 18'h10000, 7'h00, 8'h01, 1'b0);
+    m.cor_fg_left = 1;
+    wait_spans(2);
+    read_error_registers();
+    check(m.counts_corrected_read == m.rx_corrected && m.rx_corrected >= 3,
+          $sformatf("corrected counts: register %0d, model %0d, injected 3", m.counts_corrected_read, m.rx_corrected));
+    check(m.counts_uncorrectable_read == m.rx_uncorrectable && m.rx_uncorrectable >= 3,
+          $sformatf("uncorrectable counts: register %0d, model %0d, injected 3", m.counts_uncorrectable_read,
+                    m.rx_uncorrectable));
+
+    // parity: the next block written to each buffer gets inverted parity and must leave as an error block
+    m.tx_parity_from = cycle;
+    m.tx_parity_allow = 1;
+    reg_write(ADDR_TX_BUFFER, 32'h1);
+    wait_spans(3);
+    reg_write(ADDR_RX_BUFFER, 32'h1);
+    m.rx_parity_allow = 1;
+    wait_spans(3);
+    read_error_registers();
+    check(m.tx_parity_hits == 1 && m.tx_parity_count == 1,
+          $sformatf("transmit parity: error blocks %0d, counted %0d, injected 1", m.tx_parity_hits, m.tx_parity_count));
+    check(m.rx_parity_hits == 1 && m.rx_parity_count == 1,
+          $sformatf("receive parity: error blocks %0d, counted %0d, injected 1", m.rx_parity_hits, m.rx_parity_count));
+    m.client_mode = 0;
+    wait_spans(2);
+    read_counters(0, 0, 7);
+    read_counters(1, 0, 7);
+    check_epoch("errors", 0, 7);
+  endtask
+
+  // lane swap and skew, lock thresholds, loss and regain
+  function automatic void set_loopback(int p0, int p1, int p2, int p3, int d0, int d1, int d2, int d3);
+    lane_source = '{p0, p1, p2, p3};
+    m.perm = '{p0, p1, p2, p3};
+    m.delay_words = '{2 * d0, 2 * d1, 2 * d2, 2 * d3};
+  endfunction
+
+  task automatic change_loopback(int p0, int p1, int p2, int p3, int d0, int d1, int d2, int d3);
+    set_loopback(p0, p1, p2, p3, d0, d1, d2, d3);
+    m.rx_disturb("loopback changed");
+    m.start_chaos();
+    m.rx_epoch_clean = 1'b0;
+  endtask
+
+  task automatic lock_loss(string what);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    data = 32'h7ff;
+    while (data[10] && polls < 20) begin
+      reg_read(ADDR_RX_STATUS, data);
+      polls++;
+    end
+    check(!data[10], $sformatf("%s: receive status still shows fg lock", what));
+    wait_rx_strict();
+    wait_cycles(2000);
+    expect_lock_status($sformatf("%s: lock regained", what));
+  endtask
+
+  task automatic run_lanes();
+    int order;
+    int delays;
+    watchdog_ns = 200000.0;
+    order = 2031;
+    delays = 'h6a79;
+    void'($value$plusargs("lane_order=%d", order));
+    void'($value$plusargs("lane_delay=%h", delays));
+    set_loopback(order / 1000 % 10, order / 100 % 10, order / 10 % 10, order % 10,
+                 delays >> 12 & 15, delays >> 8 & 15, delays >> 4 & 15, delays & 15);
+    power_up("lanes", 1'b1);
+    load_and_switch("lanes");
+    for (int c = 0; c < 8; c++) begin
+      m.full_rate(c, active_page[0], 0.9);
+    end
+    m.client_mode = 1;
+    wait_rx_strict();
+    expect_lock_status("swapped and skewed lanes");
+
+    change_loopback(3, 2, 1, 0, 10, 6, 8, 6);
+    wait_rx_strict();
+    expect_lock_status("lanes changed");
+
+    m.cor_sync_lane = 1;
+    m.cor_sync_left = 3;
+    m.cor_sync_started = 1'b0;
+    wait_spans(2);
+    expect_lock_status("three bad headers");
+    m.cor_sync_lane = 2;
+    m.cor_sync_left = 4;
+    m.cor_sync_started = 1'b0;
+    m.rx_epoch_clean = 1'b0;
+    lock_loss("four bad headers");
+
+    m.cor_marker_lane = 0;
+    m.cor_marker_left = 2;
+    wait_spans(3);
+    expect_lock_status("two missing markers");
+    m.cor_marker_lane = 3;
+    m.cor_marker_left = 3;
+    lock_loss("three missing markers");
+
+    m.cor_goh_left = 2;
+    wait_spans(4);
+    expect_lock_status("two missing group overheads");
+    m.cor_goh_left = 3;
+    lock_loss("three missing group overheads");
+
+    m.cor_fg_left = 2;
+    wait_spans(3);
+    expect_lock_status("two bad fg overheads");
+    m.cor_fg_left = 3;
+    lock_loss("three bad fg overheads");
+    wait_spans(2);
+  endtask
+
+  // every reset alone and all together at its minimum length, mid-traffic and at a random phase
+  task automatic first_access(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    reg_expect(addr, mask, value, $sformatf("first access after %s", what));
+  endtask
+
+  task automatic run_resets();
+    watchdog_ns = 200000.0;
+    power_up("resets", 1'b1);
+    load_and_switch("resets");
+    program_page(0, "resets");
+    program_page(1, "resets");
+    clients_full(active_page[0], 1.0);
+    wait_rx_strict();
+
+    random_phase();
+    core_assert();
+    #50;
+    core_release();
+    first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "core reset");
+    wait_ready();
+    wait_rx_strict();
+
+    random_phase();
+    rx_assert();
+    #20;
+    rx_release();
+    first_access(ADDR_RX_STATUS, 32'h400, 32'h0, "receive reset");
+    wait_rx_strict();
+
+    random_phase();
+    tx_assert();
+    #20;
+    tx_release();
+    first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "transmit reset");
+    wait_rx_strict();
+
+    random_phase();
+    ring_assert();
+    #50;
+    ring_rst_n = 1'b1;
+    first_access(ADDR_ID, 32'hffff_ffff, {24'h46474d, 8'(n_channels)}, "ring reset");
+    reg_expect(ADDR_FG_FRAME, 32'h7_01ff, 32'h5_01e0, "format back at its default after ring reset");
+    wait_spans(2);
+
+    // all together, then a core reset that restores the run's format
+    random_phase();
+    line_checks = 1'b0;
+    m.start_chaos();
+    core_assert();
+    rx_assert();
+    tx_assert();
+    ring_assert();
+    #20;
+    rx_release();
+    tx_release();
+    #30;
+    core_release();
+    ring_rst_n = 1'b1;
+    first_access(ADDR_ID, 32'hffff_ffff, {24'h46474d, 8'(n_channels)}, "all resets");
+    reg_expect(ADDR_GROUP, 32'h7fff_03ff, 32'h4000_03ff, "group format at its default after all resets");
+    wait_cycles(500);
+    core_assert();
+    write_format();
+    line_checks = 1'b1;
+    core_release();
+    m.rx_chaos = 1'b0;
+    wait_ready();
+    wait_rx_strict();
+    wait_spans(6);
+    m.client_mode = 0;
+    wait_spans(2);
+    read_counters(0, 0, n_channels - 1);
+    read_counters(1, 0, n_channels - 1);
+    check_epoch("full rate from reset", 0, n_channels - 1);
+  endtask
+
+  // ring protocol, refusals, and a ring or core reset in every ring cycle of a write and a read
+  task automatic run_ring();
+    logic [31:0] data;
+    ring_frame_t frame;
+    bit got;
+    int length;
+    logic [31:0] held;
+    watchdog_ns = 400000.0;
+    line_checks = 1'b0;
+    m.start_chaos();
+    power_up("", 1'b0);
+
+    // forwarding: a request with a hop count, and a response, come back unchanged but for the hop
+    ring_send({8'h80, 8'h01, ADDR_ID, 32'h0});
+    ring_wait_frame(40, got, frame);
+    check(got && frame.bytes == {8'h80, 8'h00, ADDR_ID, 32'h0},
+          $sformatf("forwarded request came back as %016h", frame.bytes));
+    ring_send({8'hc1, 8'h03, 16'h1234, 32'h5678_9abc});
+    ring_wait_frame(40, got, frame);
+    check(got && frame.bytes == {8'hc1, 8'h03, 16'h1234, 32'h5678_9abc},
+          $sformatf("forwarded response came back as %016h", frame.bytes));
+
+    // a stray byte during a response is dropped and flagged
+    fork
+      begin
+        ring_access(1'b0, ADDR_ID, 32'h0, got_result, data);
+      end
+      begin
+        while (ring_rx_count == 0) begin
+          @(posedge ring_clk);
+        end
+        @(negedge ring_clk);
+        ring_in = 8'h55;
+        @(negedge ring_clk);
+        ring_in = 8'h00;
+      end
+    join
+    reg_expect(ADDR_STATUS, 32'h2, 32'h2, "dropped ring byte flagged");
+    reg_expect(ADDR_STATUS, 32'h2, 32'h0, "dropped ring byte flag clears on read");
+
+    // refused accesses
+    reg_read_refused(16'h0005);
+    reg_read_refused(16'h1006);
+    reg_read_refused(16'h5000);
+    reg_read_refused(calendar_addr(0, 0, 240, 0));
+    reg_read_refused(subslots_addr(0, 0, n_channels));
+    reg_read_refused(counters_addr(1, n_channels));
+    reg_write_refused(calendar_addr(0, 1, 0, 0), 32'h0);
+    reg_write_refused(subslots_addr(1, 1, 0), 32'h1);
+    reg_write_refused(ADDR_FG_SLOTS, 32'h0f);
+    reg_write_refused(ADDR_ID, 32'h0);
+    core_assert();
+    reg_write_refused(ADDR_FG_SLOTS, 32'h1ff);
+    reg_write_refused(ADDR_FG_FRAME, 32'h1_0000);
+    reg_write_refused(ADDR_FG_FRAME, 32'h1_01e1);
+    reg_write_refused(ADDR_FG_FRAME, 32'h6_0010);
+    reg_write_refused(ADDR_GROUP, 32'h0010_0000);
+    reg_write_refused(ADDR_GROUP, 32'h000f_0010);
+    reg_write_refused(ADDR_GROUP, 32'h4001_0010);
+    reg_write(ADDR_FG_SLOTS, 32'h0f000);
+    ring_assert();
+    #50;
+    ring_rst_n = 1'b1;
+    first_access(ADDR_FG_SLOTS, 32'hfffff, 32'h000ff, "ring reset in core reset");
+    wait_ring_cycles(8);
+    reg_expect(ADDR_FG_SLOTS, 32'hfffff, 32'h000ff, "fg slots at their default after ring reset");
+    core_release();
+    wait_ready();
+
+    // reset in each ring cycle of an access; the target is a standby calendar word
+    reg_write(calendar_addr(0, 0, 1, 0), 32'h5a5a_5a5a);
+    held = 32'h0101_0101;
+    reg_write(calendar_addr(0, 0, 0, 0), held);
+    length = int'(ring_access_length) + 2;
+    $display("ring access takes %0d ring cycles", length);
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int k = 0; k < length; k++) begin
+        reset_in_access(kind, k, held);
+      end
+    end
+  endtask
+
+  ring_result_t got_result;
+
+  // kind 0: ring reset in a write, 1: core reset in a write, 2: ring reset in a read, 3: core reset in a read
+  task automatic reset_in_access(int kind, int k, inout logic [31:0] held);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit write;
+    bit ring_side;
+    longint start;
+    ring_frame_t frame;
+    bit got;
+    write = kind < 2;
+    ring_side = kind % 2 == 0;
+    value = {8'(kind), 8'(k), 16'h2c00};
+    ring_frames.delete();
+    @(negedge ring_clk);
+    start = ring_cycle;
+    fork
+      begin
+        for (int i = 0; i < 8; i++) begin
+          if (ring_side ? !ring_rst_n : 1'b0) begin
+            ring_in = 8'h00;
+          end else begin
+            ring_in = {write ? 8'h81 : 8'h80, 8'h00, calendar_addr(0, 0, 0, 0), write ? value : 32'h0}[63 - 8 * i -: 8];
+          end
+          @(negedge ring_clk);
+        end
+        ring_in = 8'h00;
+      end
+      begin
+        while (ring_cycle < start + k) begin
+          @(posedge ring_clk);
+        end
+        random_phase();
+        if (ring_side) begin
+          ring_assert();
+          #50;
+          ring_rst_n = 1'b1;
+        end else begin
+          core_assert();
+          #50;
+          core_release();
+        end
+      end
+    join
+    // the first access right after a reset is a check of its own; here the reset has settled
+    wait_ring_cycles(8);
+    // a complete response before the reset is a finished access, anything after it is lost
+    got = 1'b0;
+    while (ring_frames.size() != 0) begin
+      frame = ring_frames.pop_front();
+      if (frame.at < start + k && write) begin
+        held = value;
+      end
+      if (frame.at > start + k + 2) begin
+        verdict($sformatf("%s reset in ring cycle %0d of a %s: response %016h came after the reset",
+                       ring_side ? "ring" : "core", k, write ? "write" : "read", frame.bytes));
+      end
+      got = 1'b1;
+    end
+    reg_read(calendar_addr(0, 0, 0, 0), data);
+    if (write && data == value) begin
+      held = value;
+    end
+    if (data != held) begin
+      verdict($sformatf("%s reset in ring cycle %0d of a %s: word reads %08h, expected %08h",
+                     ring_side ? "ring" : "core", k, write ? "write" : "read", data, held));
+    end
+    if (write && k < 6 && data == value) begin
+      verdict($sformatf("%s reset in ring cycle %0d of a write: the write was done before its request was complete",
+                     ring_side ? "ring" : "core", k));
+    end
+    reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h5a5a_5a5a, "neighbouring word after a reset in an access");
+    if (!ring_side) begin
+      wait_ready();
+    end
+  endtask
+
+  // one channel that owns every sub-slot, at full rate
+  task automatic run_wide();
+    int start;
+    int first;
+    watchdog_ns = 300000.0;
+    power_up("wide", 1'b1);
+    load_and_switch("wide");
+    load_counts("wide", 120);
+    clients_full(active_page[0], FULL_SHARE);
+    m.counts_base = m.fe_span;
+    m.settle_watch = 1'b1;
+    start = m.fe_span;
+    while (m.settle_run < 2 && m.fe_span < start + 118) begin
+      @(posedge core_clk);
+    end
+    if (m.settle_run < 2) begin
+      verdict($sformatf("the wide channel's count did not come within %0d of p - 1 in %0d multiframes", SETTLE_MARGIN,
+                        m.fe_span - start));
+    end
+    m.counts_base = UNKNOWN;
+    read_counters(0, 0, 0);
+    read_counters(1, 0, 0);
+    m.new_epoch();
+    first = m.fe_span;
+    wait_spans(10);
+    read_counters(0, 0, 0);
+    read_counters(1, 0, 0);
+    check(m.tx_drop_count[0] == 0 && m.tx_empty_count[0] == 0 && m.rx_drop_count[0] == 0 && m.rx_empty_count[0] == 0,
+          $sformatf("wide channel at full rate: transmit drops %0d, empty %0d; receive drops %0d, empty %0d",
+                    m.tx_drop_count[0], m.tx_empty_count[0], m.rx_drop_count[0], m.rx_empty_count[0]));
+  endtask
+
+  task automatic run_test(string name);
+    fork
+      sweeper();
+    join_none
+    run_started_at = cycle;
+    case (name)
+      "workload": run_workload();
+      "calendar": run_calendar();
+      "pages": run_pages();
+      "errors": run_errors();
+      "lanes": run_lanes();
+      "resets": run_resets();
+      "ring": run_ring();
+      "wide": run_wide();
+      default: verdict($sformatf("no run named %s", name));
+    endcase
+  endtask
