@@ -1,0 +1,43 @@
+# block fgm: flow, checks and hand-off views
+SIGNOFF_CONFIG := signoff/fgm.toml
+FLOW_BUILD := build/flow
+JOBS ?= 4
+
+.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence signoff views clean
+
+# the landing check: function in parallel with the full-size flow through detailed routing
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff-ci/function
+
+ci-flow:
+	$(MAKE) -C flow route
+	$(MAKE) flow-gate
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) equivalence
+
+flow-gate:
+	python3 scripts/flow_gate.py $(FLOW_BUILD) signoff/pending
+
+# the gate must fail on a run whose setup miss is not listed
+check-cases:
+	! python3 scripts/flow_gate.py tests/cases/flow_gate tests/cases/flow_gate/pending
+	$(MAKE) -C flow check-cases
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(JOBS) --out build/signoff-ci/early
+
+floorplan-check:
+	$(MAKE) -C flow check-floorplan
+
+# the whole sign-off from a clean build
+signoff:
+	$(MAKE) -C flow final
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+clean:
+	rm -rf build/flow build/signoff build/signoff-ci

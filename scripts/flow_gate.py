@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Landing gate on the flow's last stage: every miss must stand in signoff/pending."""
+import sys
+from pathlib import Path
+
+# figure in the gate file, the bound it must keep, and the pending key that can hold a miss
+RULES = [
+    ("unconstrained_endpoints", "zero", "flow_unconstrained_endpoints"),
+    ("unmatched_constraints", "zero", "flow_unmatched_constraints"),
+    ("illegal_macros", "zero", "flow_illegal_macros"),
+    ("unconnected_supply_pins", "zero", "flow_unconnected_supply_pins"),
+    ("unrouted_nets", "zero", "flow_unrouted_nets"),
+    ("drc_violations", "zero", "flow_drc_violations"),
+    ("setup_wns_ss_ps", "not_negative", "flow_setup_wns_ss"),
+    ("hold_wns_ss_ps", "not_negative", "flow_hold_wns_ss"),
+    ("hold_wns_ff_ps", "not_negative", "flow_hold_wns_ff"),
+]
+
+
+def read_pending(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    build, pending_file = Path(sys.argv[1]), sys.argv[2]
+    gate = build / "5_route.gate"
+    if not gate.exists():
+        print(f"FAIL no gate file {gate}")
+        return 1
+    figures = {}
+    for number, line in enumerate(gate.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        parts = line.split()
+        if len(parts) != 2:
+            print(f"FAIL unreadable line {number} of {gate}: {line}")
+            return 1
+        try:
+            figures[parts[0]] = float(parts[1])
+        except ValueError:
+            print(f"FAIL unreadable figure on line {number} of {gate}: {line}")
+            return 1
+    pending = read_pending(pending_file)
+    failed = 0
+    for name, bound, key in RULES:
+        if name not in figures:
+            print(f"FAIL {name}: missing from {gate}")
+            failed += 1
+            continue
+        value = figures[name]
+        miss = value != 0 if bound == "zero" else value < 0
+        if not miss:
+            print(f"pass {name} {value:g}")
+        elif key in pending:
+            print(f"open {name} {value:g} (listed as {key})")
+        else:
+            print(f"FAIL {name} {value:g} (not listed in {pending_file})")
+            failed += 1
+    for key in sorted(k for k in pending if k.startswith("flow_")):
+        rule = next((r for r in RULES if r[2] == key), None)
+        if rule is None:
+            print(f"FAIL pending row {key} names no gate figure")
+            failed += 1
+            continue
+        value = figures.get(rule[0])
+        if value is not None and (value == 0 if rule[1] == "zero" else value >= 0):
+            print(f"FAIL pending row {key} lists a figure that passes ({value:g}); remove the row")
+            failed += 1
+    print("flow gate:", "FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
