@@ -24,8 +24,9 @@ proc to_track {value origin step direction} {
   expr {$direction > 0 ? $step - $offset : -$offset}
 }
 
-# lower left corner at x y after turning, then moved by less than a track toward its pins and into the core,
-# so that the pins sit on the M4 tracks and under the M5 tracks and the router can reach them
+# lower left corner at x y after turning, then moved by less than a track into the core so that the pins sit
+# on M4 tracks; across the tracks they stay as placed, since a via dropped onto a pin this close to its
+# neighbours breaks spacing inside the macro, and the router leaves each pin on M4 instead
 proc put_macro {name x y orient} {
   set inst [$::block findInst $name]
   $inst setOrient $orient
@@ -38,13 +39,10 @@ proc put_macro {name x y orient} {
     }
   }
   lassign [[$::block findTrackGrid [$::tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
-  lassign [[$::block findTrackGrid [$::tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
-  set toward_x [expr {$orient in {MY R180} ? 1 : -1}]
   set toward_y [expr {$orient in {MX R180} ? -1 : 1}]
-  set dx [to_track [expr {([$pin xMin] + [$pin xMax]) / 2}] $x_origin $x_step $toward_x]
   set dy [to_track [expr {([$pin yMin] + [$pin yMax]) / 2}] $y_origin $y_step $toward_y]
   lassign [$inst getLocation] lx ly
-  $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+  $inst setLocation $lx [expr {$ly + $dy}]
   $inst setPlacementStatus FIRM
 }
 
@@ -61,7 +59,7 @@ proc macro_size {master} {
 lassign [macro_size fakeram7_256x34] bank_macro_width bank_macro_height
 lassign [macro_size fakeram_256x128] page_width page_height
 lassign [macro_size fakeregfile_128x64] state_width state_height
-set band_height [expr {2 * $bank_macro_height}]
+set band_height [expr {2 * $bank_macro_height + $bank_gap}]
 
 # pins of every macro face a channel or the logic; the clock pin sits at the end nearer the middle band
 foreach {band buffer pages state edge} {
@@ -86,9 +84,9 @@ foreach {band buffer pages state edge} {
     set level [expr {$bank % 2}]
     set x [expr {$core_x0 + $west_strip + $stack * $bank_width}]
     if {$edge eq "north"} {
-      set y [expr {$core_y1 - ($level + 1) * $bank_macro_height}]
+      set y [expr {$core_y1 - ($level + 1) * $bank_macro_height - $level * $bank_gap}]
     } else {
-      set y [expr {$core_y0 + $level * $bank_macro_height}]
+      set y [expr {$core_y0 + $level * ($bank_macro_height + $bank_gap)}]
     }
     put_macro [lindex $bank_macros [expr {2 * $bank}]] $x $y $east_pins
     put_macro [lindex $bank_macros [expr {2 * $bank + 1}]] [expr {$x + $bank_width - $bank_macro_width}] $y $west_pins

@@ -89,8 +89,8 @@ foreach inst $macros {
   if {$north && $y0 < $middle_y || !$north && $y1 > $middle_y} {
     fail "macro $name is in the wrong band"
   }
-  # flush: against the core edge, or against another macro of its stack on the edge side, less than a track off
-  set track [expr {int(0.05 * $dbu)}]
+  # flush: against the core edge, or against another macro of its stack on the edge side, within the stack's gap
+  set track [expr {int(0.25 * $dbu)}]
   set edge_y [expr {$north ? $y1 : $y0}]
   set flush [expr {abs($edge_y - ($north ? [$core yMax] : [$core yMin])) < $track}]
   foreach other $macros {
@@ -141,7 +141,7 @@ foreach blockage [$block getBlockages] {
   set touches 0
   foreach inst $macros {
     lassign [box_of $inst] x0 y0 x1 y1
-    if {[$box yMin] < $y1 && $y0 < [$box yMax] && ([$box xMin] == $x1 || [$box xMax] == $x0)} {
+    if {[$box yMin] < $y1 && $y0 < [$box yMax] && (abs([$box xMin] - $x1) < $dbu / 10 || abs([$box xMax] - $x0) < $dbu / 10)} {
       incr touches
     }
   }

@@ -5,6 +5,7 @@ set macro_area_planned 12181
 set die_margin 1.08
 set west_strip 20.0
 set bank_width 30.0
+set bank_gap 0.192
 set calendar_width 44.0
 set channel_mouth_depth 8.0
 set macro_row_halo 1.0
