@@ -79,7 +79,7 @@ module lrx_deskew (
     end
 
     // 33 to 66 gearbox; a slip drops one word to move the block boundary
-    logic [65:0] lane_block;
+    logic [32:0] low_half;
     logic [1:0]  id;
     logic        lock;
     logic high_next;
@@ -115,11 +115,10 @@ module lrx_deskew (
     always_ff @(posedge clk) begin
       if (word_valid && !slip && !drop_next) begin
         if (!high_next) begin
-          lane_block[32:0] <= word;
+          low_half <= word;
           header_ok <= word[1] ^ word[0];
           low_match <= ((word ^ MARKER[32:0]) & MARKER_CARE[32:0]) == 33'd0;
         end else begin
-          lane_block[65:33] <= word;
           high_match <= (word == MARKER[65:33]);
         end
       end
@@ -176,7 +175,7 @@ module lrx_deskew (
 
     assign locked_block = block_valid & lock;
     assign is_marker = low_match & high_match;
-    assign same_lane = (lane_block[11:10] == id);
+    assign same_lane = (low_half[11:10] == id);
 
     always_ff @(posedge clk) begin
       if (rst || !lock) begin
@@ -229,11 +228,17 @@ module lrx_deskew (
 
     always_ff @(posedge clk) begin
       if (locked_block && is_marker && state == HUNT) begin
-        id <= lane_block[11:10];
+        id <= low_half[11:10];
       end
     end
 
-    assign block[p] = lane_block;
+    // a block enters the deskew buffer with its high word, a cycle before block_valid.
+    // the lock state changes only on block_valid, so the write sees the state it would
+    // see then, and a slip or a dropped word only ever falls on a low word
+    logic high_load;
+
+    assign high_load = word_valid & high_next;
+    assign block[p] = {word, low_half};
     assign lane_id[p] = id;
     assign block_lock[p] = lock;
     assign marker_locked[p] = (state == LOCKED);
@@ -241,7 +246,7 @@ module lrx_deskew (
       assign arm_point = locked_block & marker_locked[p] & (am_pos == am_half);
     end
     assign start_point[p] = locked_block & marker_locked[p] & at_marker & armed;
-    assign write_block[p] = locked_block & marker_locked[p] & ~at_marker & started[p];
+    assign write_block[p] = high_load & lock & marker_locked[p] & ~at_marker & started[p];
 
   end
 
@@ -294,7 +299,10 @@ module lrx_deskew (
     end
   end
 
-  // deskew buffers, one per physical lane, read in logical lane order
+  // deskew buffers, one per physical lane, read in logical lane order. a lane 4 blocks
+  // ahead holds up to 6: the skew, the late lane's crossing delay and the reader's turn
+  localparam int DEPTH = 6;
+
   logic [1:0]  read_lane;
   logic [3:0]  select0;
   logic [3:0]  select1;
@@ -307,25 +315,35 @@ module lrx_deskew (
   assign take1 = take0 & (|(select1 & not_empty));
 
   for (genvar p = 0; p < 4; p++) begin : g_buffer
-    logic [65:0] words [8];
-    logic [3:0]  wr_ptr;
-    logic [3:0]  rd_ptr;
-    logic [3:0]  fill;
-    logic        two_or_more;
-    logic        pop;
-    logic [3:1]  lane_at;
+    logic [65:0]      words [DEPTH];
+    logic [DEPTH-1:0] wr_row;
+    logic [DEPTH-1:0] rd_row;
+    logic [2:0]       fill;
+    logic             two_or_more;
+    logic             full;
+    logic             pop;
+    logic [3:1]       lane_at;
 
     always_ff @(posedge clk) begin
-      if (write_block[p]) begin
-        words[wr_ptr[2:0]] <= block[p];
+      for (int r = 0; r < DEPTH; r++) begin
+        if (write_block[p] && wr_row[r]) begin
+          words[r] <= block[p];
+        end
       end
     end
 
-    assign head[p] = words[rd_ptr[2:0]];
-    assign fill = wr_ptr - rd_ptr;
-    assign two_or_more = (fill > 4'd1);
+    // read rows are one-hot to keep the read mux shallow
+    always_comb begin
+      head[p] = 66'd0;
+      for (int r = 0; r < DEPTH; r++) begin
+        head[p] = head[p] | ({66{rd_row[r]}} & words[r]);
+      end
+    end
+
+    assign two_or_more = (fill > 3'd1);
+    assign full = (fill == 3'(DEPTH));
     assign pop = (take0 & select0[p]) | (take1 & select1[p]);
-    assign overflow[p] = write_block[p] & fill[3];
+    assign overflow[p] = write_block[p] & full;
 
     // this lane's number against the next read lane for each step the reader can take
     for (genvar d = 1; d < 4; d++) begin : g_step
@@ -334,16 +352,18 @@ module lrx_deskew (
 
     always_ff @(posedge clk) begin
       if (rst || realign) begin
-        wr_ptr <= 4'd0;
-        rd_ptr <= 4'd0;
+        wr_row <= DEPTH'(1);
+        rd_row <= DEPTH'(1);
+        fill <= 3'd0;
         not_empty[p] <= 1'b0;
       end else begin
         if (write_block[p]) begin
-          wr_ptr <= wr_ptr + 4'd1;
+          wr_row <= {wr_row[DEPTH-2:0], wr_row[DEPTH-1]};
         end
         if (pop) begin
-          rd_ptr <= rd_ptr + 4'd1;
+          rd_row <= {rd_row[DEPTH-2:0], rd_row[DEPTH-1]};
         end
+        fill <= fill + 3'(write_block[p]) - 3'(pop);
         not_empty[p] <= write_block[p] | (pop ? two_or_more : not_empty[p]);
       end
     end
@@ -365,16 +385,14 @@ module lrx_deskew (
   always_ff @(posedge clk) begin
     if (rst || realign) begin
       read_lane <= 2'd0;
-      grp_valid <= 2'd0;
     end else begin
       read_lane <= read_lane + {1'b0, take0} + {1'b0, take1};
-      grp_valid <= {take1, take0};
     end
   end
 
-  always_ff @(posedge clk) begin
-    grp_block0 <= ({66{select0[0]}} & head[0]) | ({66{select0[1]}} & head[1]) | ({66{select0[2]}} & head[2]) | ({66{select0[3]}} & head[3]);
-    grp_block1 <= ({66{select1[0]}} & head[0]) | ({66{select1[1]}} & head[1]) | ({66{select1[2]}} & head[2]) | ({66{select1[3]}} & head[3]);
-  end
+  // the framer registers the group stream, so it leaves here straight from the buffer heads
+  assign grp_valid = (rst | realign) ? 2'd0 : {take1, take0};
+  assign grp_block0 = ({66{select0[0]}} & head[0]) | ({66{select0[1]}} & head[1]) | ({66{select0[2]}} & head[2]) | ({66{select0[3]}} & head[3]);
+  assign grp_block1 = ({66{select1[0]}} & head[0]) | ({66{select1[1]}} & head[1]) | ({66{select1[2]}} & head[2]) | ({66{select1[3]}} & head[3]);
 
 endmodule

@@ -40,6 +40,15 @@ module line_loopback_tb;
     rst_sync u_rst_rx_lane (.clk(rx_clk[r]), .arst_n(core_rst_n & rx_rst_n), .scan_mode(1'b0), .rst(rx_lane_rst[r]));
   end
 
+  // checks start once the first reset has reached every core-side unit, so that a random start state is not judged
+  logic powered = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst && core_rx_rst && core_tx_rst && tx_line_rst) begin
+      powered <= 1'b1;
+    end
+  end
+
   logic [19:0] cfg_fg_slot_mask;
   logic [8:0]  cfg_n_sub;
   logic [2:0]  cfg_mf_log2;
@@ -100,17 +109,27 @@ module line_loopback_tb;
   int unsigned next_index;
   logic        mapper_pause = 1'b0;
 
+  // the mapper pops a pair in a cycle with pos_room and sends it two cycles later
+  logic        popped;
+  logic [65:0] popped_block0;
+  logic [65:0] popped_block1;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      popped <= 1'b0;
       pos_valid <= 2'b00;
       next_index <= 0;
-    end else if (pos_room && !mapper_pause && ($urandom % 8) != 0) begin
-      pos_valid <= 2'b11;
-      pos_block0 <= position_block(next_index);
-      pos_block1 <= position_block(next_index + 1);
-      next_index <= next_index + 2;
     end else begin
-      pos_valid <= 2'b00;
+      popped <= 1'b0;
+      if (pos_room && !mapper_pause && ($urandom % 8) != 0) begin
+        popped <= 1'b1;
+        popped_block0 <= position_block(next_index);
+        popped_block1 <= position_block(next_index + 1);
+        next_index <= next_index + 2;
+      end
+      pos_valid <= {popped, popped};
+      pos_block0 <= popped_block0;
+      pos_block1 <= popped_block1;
     end
   end
 
@@ -312,10 +331,10 @@ module line_loopback_tb;
     if (waiting && !fg_lock) begin
       waiting <= 1'b0;
     end
-    if (!rxp_valid[0] && rxp_valid[1]) begin
+    if (powered && !rxp_valid[0] && rxp_valid[1]) begin
       fail("rxp_valid not packed");
     end
-    if (!grp_valid[0] && grp_valid[1]) begin
+    if (powered && !grp_valid[0] && grp_valid[1]) begin
       fail("grp_valid not packed");
     end
     for (int k = 0; k < 2; k++) begin
@@ -370,22 +389,36 @@ module line_loopback_tb;
     end
   end
 
-  // transmit lanes never run dry once started, and the deskew buffers stay inside their depth
+  // transmit lanes never run dry once started, the framer never holds more than its 8 blocks,
+  // and no deskew buffer overflows while the lanes are aligned
+  localparam int FRAMER_BLOCKS = 8;
+
   int underflows = 0;
   int deskew_peak = 0;
+  int deskew_overflows = 0;
+  int framer_peak = 0;
 
   for (genvar t = 0; t < 4; t++) begin : g_watch
     always @(posedge tx_line_clk) begin
-      if (!tx_line_rst && g_tx[t].u_lane.started && !g_tx[t].u_lane.second_half && g_tx[t].u_lane.rd_empty) begin
+      if (powered && !tx_line_rst && g_tx[t].u_lane.started && !g_tx[t].u_lane.second_half && g_tx[t].u_lane.rd_empty) begin
         underflows = underflows + 1;
       end
     end
     always @(posedge core_clk) begin
       int fill;
-      fill = int'(4'(u_deskew.g_buffer[t].wr_ptr - u_deskew.g_buffer[t].rd_ptr));
-      if (aligned && fill > deskew_peak) begin
+      fill = int'(u_deskew.g_buffer[t].fill);
+      if (powered && aligned && fill > deskew_peak) begin
         deskew_peak = fill;
       end
+      if (powered && aligned && u_deskew.overflow[t]) begin
+        deskew_overflows = deskew_overflows + 1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (powered && int'(u_tx_framer.level) > framer_peak) begin
+      framer_peak = int'(u_tx_framer.level);
     end
   end
 
@@ -400,7 +433,7 @@ module line_loopback_tb;
   logic [1:0] marker_state_before [4];
 
   always @(posedge core_clk) begin
-    if (clean && !core_rx_rst) begin
+    if (powered && clean && !core_rx_rst) begin
       if (group_state_before == 2'd1 && u_rx_framer.group_state == 2'd0) begin
         candidate_failures = candidate_failures + 1;
         fail("group lock gave up a candidate on a clean line");
@@ -425,7 +458,7 @@ module line_loopback_tb;
 
   for (genvar r = 0; r < 4; r++) begin : g_marker_watch
     always @(posedge core_clk) begin
-      if (clean && u_deskew.g_lane[r].lock && marker_state_before[r] == 2'd1 && u_deskew.g_lane[r].state == 2'd0) begin
+      if (powered && clean && u_deskew.g_lane[r].lock && marker_state_before[r] == 2'd1 && u_deskew.g_lane[r].state == 2'd0) begin
         candidate_failures = candidate_failures + 1;
         fail("marker lock gave up a candidate on a clean line");
       end
@@ -531,15 +564,16 @@ module line_loopback_tb;
     wait_until_checking("relock after markers", 20000);
     check_positions("after three bad markers", 2000);
 
-    // three bad headers are tolerated, four lose block lock
+    // three bad headers are tolerated, four lose block lock; a block with a bad header that
+    // arrives while block lock holds is passed on, whether or not the lock is lost after it
     allow_header = 1'b1;
     corrupt_headers[3] = 3;
     watch_loss("three bad headers", 4'hf, 4'hf, 300);
     check_positions("after three bad headers", 500);
-    allow_header = 1'b0;
     corrupt_headers[0] = 4;
     watch_loss("four bad headers", 4'b1011, 4'b1110, 300);
     wait_until_checking("relock after headers", 20000);
+    allow_header = 1'b0;
     check_positions("after four bad headers", 2000);
 
     // the other way, tx lane 0 four blocks behind tx lane 1, with FG slot 0 at slot 19
@@ -572,11 +606,30 @@ module line_loopback_tb;
     bring_up("slot 18");
     check_positions("slot 18", 3000);
 
-    // a pause in the mapper must never reach the lanes as a gap
+    // a pause of up to 14 cycles in the mapper must never reach the lanes as a gap
     mapper_pause = 1'b1;
     wait_cycles(3);
     mapper_pause = 1'b0;
-    check_positions("after mapper pause", 500);
+    check_positions("after a short mapper pause", 500);
+    mapper_pause = 1'b1;
+    wait_cycles(14);
+    mapper_pause = 1'b0;
+    check_positions("after a long mapper pause", 500);
+
+    // rx lane 2 four blocks and half a word ahead of the other three, with a marker spacing
+    // at which its deskew buffer reaches all 6 blocks in some clock phases
+    core_rst_n = 1'b0;
+    #5ns;
+    FG_MASK = 20'hc0000;
+    N_SUB = 4;
+    MF_LOG2 = 2;
+    GROUP_ROWS = 1;
+    AM_SPACING = 38;
+    lane_map = '{0, 1, 2, 3};
+    lane_delay = '{8, 8, 0, 8};
+    lane_phase = '{619, 619, 0, 619};
+    bring_up("lane ahead");
+    check_positions("lane ahead", 3000);
 
     // random lane order, skew within four blocks, clock phases and formats
     for (int run = 0; run < 24; run++) begin
@@ -640,13 +693,17 @@ module line_loopback_tb;
     wait_until_checking("relock after receive reset", 40000);
     check_positions("after receive reset", 1500);
 
-    $display("positions checked %0d, deskew peak fill %0d, lane underflows %0d", checked, deskew_peak, underflows);
+    $display("positions checked %0d, framer peak fill %0d, deskew peak fill %0d, deskew overflows %0d, lane underflows %0d",
+             checked, framer_peak, deskew_peak, deskew_overflows, underflows);
     $display("group lock behind a position %0d times, FG load at a row end %0d times (%0d as the second position)", group_behind, fg_at_row_end, fg_second_at_row_end);
     if (underflows > 0) begin
       fail("transmit lane ran dry");
     end
-    if (deskew_peak > 7) begin
-      fail("deskew buffer reached its depth");
+    if (framer_peak > FRAMER_BLOCKS) begin
+      fail("framer buffer overflowed");
+    end
+    if (deskew_overflows > 0) begin
+      fail("deskew buffer overflowed");
     end
     if (errors == 0) begin
       $display("PASS line_loopback");
