@@ -3,24 +3,37 @@ Runs
 
 Every run is at full size (24 channels), with the flow of ``flow/`` and the
 settings committed with it. Runs 1 and 2 took the RTL as it stood after commit
-5a6d84a, run 3 that of commit 457311e. Timing is at the slow corner
+5a6d84a, run 3 that of commit 457311e, runs 4 to 6 that of commit ee92b12
+(run 6 with the constraints of commit b05aa0f, whose netlist has 118,898 cells). Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and at both corners for hold, with OCV derates and
 uncertainty in; figures before detailed routing rest on estimated wires.
 Macros have a typical view only, so every figure that crosses one is an
 estimate.
 
-=== ========== ================ ======== ======== ======== ========= ======== ===================
-Run Stage      Cells            WNS (ps) TNS (ps) Hold     Overflow  DRC      Area (um2)
-=== ========== ================ ======== ======== ======== ========= ======== ===================
-1   placement  131,022          -43.3    -2063.8  -3.2 FF  not run   not run  36,026
-1   clock tree                  +12.0    0        +10.0 FF not run   not run
-2   clock tree                  +0.9     0        +10.0 FF not run   not run
-3   placement  117,234          -51.6    -2083.7  -3.6 FF  not run   not run
-3   route      117,234          +1.2     0        +9.7 FF  0         stopped
-=== ========== ================ ======== ======== ======== ========= ======== ===================
+=== ============ ======== ======== ======== ========= ========= ===== ==========
+Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
+=== ============ ======== ======== ======== ========= ========= ===== ==========
+1   placement    131,022  -43.3    -2063.8  -3.2 FF   not run   -     36,026
+1   clock tree   131,022  +12.0    0        +10.0 FF  not run   -
+2   clock tree   131,022  +0.9     0        +10.0 FF  not run   -
+3   placement    117,234  -51.6    -2083.7  -3.6 FF   not run   -
+3   global route 117,234  +1.2     0        +9.7 FF   0         -
+3   detail route 117,234  -        -        -         0         stop
+4   global route see 5    +7.3     0        +10.0 FF  0         -     35,774
+4   detail route see 5    -        -        -         0         871
+5   global route see 5    +11.9    0        +10.0 FF  0         -     36,039
+5   detail route see 5    -        -        -         0         8
+6   clock tree   118,898  -8.0     -24.6    +9.0 FF   -         -
+6   global route 118,898  -4.6     -8.6     +10.1 FF  0         -
+6   detail route 118,898  -        -        -         0         0     36,271
+=== ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
-after the stage. Hold is the worst hold slack, at the corner named.
+after the stage. Hold is the worst hold slack, at the corner named. "stop"
+marks a detailed route that ended at its start; a dash, a figure that the
+stage does not give. Timing after the detailed route was not yet taken from
+extracted wires in these runs: the flow's report then still read the global
+route's estimate.
 
 Records
 -------
@@ -28,3 +41,5 @@ Records
 - ``01-first-placement.rst``: the first full-size placement and where its long paths are.
 - ``02-macro-clock-pins.rst``: where the macro clock pins join the core tree.
 - ``03-macro-pin-access.rst``: the detailed route that found no access to the macro pins.
+- ``04-first-detailed-route.rst``: 871 violations at the register files' pins.
+- ``05-macro-pins-along-tracks.rst``: the macros moved along the tracks only, and the gap in each stack.
