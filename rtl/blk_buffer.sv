@@ -31,6 +31,9 @@ module blk_buffer
   output logic [1:0]  rsp_error,
 
   output logic [N_CHANNELS*11-1:0] fill,
+  output logic [1:0]  drop_valid,
+  output logic [6:0]  drop_chan0,
+  output logic [6:0]  drop_chan1,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -193,6 +196,7 @@ module blk_buffer
   logic [1:0]                  inject;
   logic                        inject_armed;
   logic [ORDER_COUNT_BITS:0]   order_free;
+  logic [ORDER_COUNT_BITS:0]   order_held;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -252,8 +256,7 @@ module blk_buffer
     end
   end
 
-  logic [1:0] drop_valid;
-
+  // dropped writes, reported with their channel
   always_ff @(posedge clk) begin
     if (rst) begin
       arr_valid <= '0;
@@ -274,6 +277,9 @@ module blk_buffer
       w2_tail_after[i] <= tail_after[i];
     end
   end
+
+  assign drop_chan0 = arr_chan[0];
+  assign drop_chan1 = arr_chan[1];
 
   // banks
   logic [7:0]       arr_addr [2];
@@ -331,7 +337,6 @@ module blk_buffer
   logic [5:0]                  commit_wait [BANKS];
   logic [1:0]                  ret_valid;
   logic [6:0]                  ret_chan [2];
-  logic [ORDER_COUNT_BITS:0]   order_held;
 
   blk_pair_fifo #(.WIDTH(ORDER_BITS), .DEPTH(ORDER_DEPTH)) u_order (
     .clk(clk),

@@ -46,6 +46,9 @@ module blk_buffer_tb #(
   logic [65:0] rsp_data1;
   logic [1:0]  rsp_error;
   logic [N_CHANNELS*11-1:0] fill;
+  logic [1:0]  drop_valid;
+  logic [6:0]  drop_chan0;
+  logic [6:0]  drop_chan1;
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -105,6 +108,9 @@ module blk_buffer_tb #(
     .rsp_data1(rsp_data1),
     .rsp_error(rsp_error),
     .fill(fill),
+    .drop_valid(drop_valid),
+    .drop_chan0(drop_chan0),
+    .drop_chan1(drop_chan1),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -130,6 +136,7 @@ module blk_buffer_tb #(
   int          taken [N_CHANNELS];
   int          ok_count [N_CHANNELS];
   int          empty_count [N_CHANNELS];
+  int          port_drops [N_CHANNELS];
   int          parity_seen = 0;
   int          reads_out [N_CHANNELS];
   int          next_seq [N_CHANNELS];
@@ -157,6 +164,7 @@ module blk_buffer_tb #(
       taken[c] = 0;
       ok_count[c] = 0;
       empty_count[c] = 0;
+      port_drops[c] = 0;
       reads_out[c] = 0;
       corrupt_next[c] = 1'b0;
     end
@@ -171,6 +179,23 @@ module blk_buffer_tb #(
         if (src_valid[i] && src_ready && 32'(src_chan[i]) < N_CHANNELS) begin
           expect_blocks[src_chan[i]].push_back(src_data[i]);
           sent[src_chan[i]]++;
+        end
+      end
+    end
+  end
+
+  // drops reported at the port, checked against the counters
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int i = 0; i < 2; i++) begin
+        int chan;
+        chan = int'(i == 0 ? drop_chan0 : drop_chan1);
+        if (drop_valid[i]) begin
+          if (chan >= N_CHANNELS) begin
+            fail($sformatf("drop reported for channel %0d", chan));
+          end else begin
+            port_drops[chan]++;
+          end
         end
       end
     end
@@ -362,6 +387,10 @@ module blk_buffer_tb #(
     end else if (rdata !== {16'd0, 8'(empties > 255 ? 255 : empties), 8'(drops > 255 ? 255 : drops)}) begin
       fail($sformatf("channel %0d counters %h, expected drops %0d empties %0d", chan, rdata, drops, empties));
     end
+    if (port_drops[chan] != drops) begin
+      fail($sformatf("channel %0d reported %0d drops at the port, expected %0d", chan, port_drops[chan], drops));
+    end
+    port_drops[chan] = 0;
   endtask
 
   task automatic check_fills();
@@ -479,6 +508,33 @@ module blk_buffer_tb #(
     check_counters(7, QUEUE_SIZE, 0);
     for (int k = 0; k < QUEUE_SIZE / 2; k++) begin
       read_pair(7, 7, 1'b1);
+    end
+    wait_responses();
+    settle(6);
+    check_fills();
+  endtask
+
+  // two full queues of different channels, each dropping one write of a pair
+  task automatic test_drop_pair();
+    for (int k = 0; k < QUEUE_SIZE; k++) begin
+      write_pair(21, 0, 1'b0);
+    end
+    for (int k = 0; k < QUEUE_SIZE; k++) begin
+      write_pair(22, 0, 1'b0);
+    end
+    settle(12);
+    for (int k = 0; k < 2; k++) begin
+      write_pair(21, 22, 1'b1);
+    end
+    settle(12);
+    for (int k = 0; k < 2; k++) begin
+      void'(expect_blocks[21].pop_back());
+      void'(expect_blocks[22].pop_back());
+    end
+    check_counters(21, 2, 0);
+    check_counters(22, 2, 0);
+    for (int k = 0; k < QUEUE_SIZE; k++) begin
+      read_pair(21, 22, 1'b1);
     end
     wait_responses();
     settle(6);
@@ -639,6 +695,10 @@ module blk_buffer_tb #(
       if (fill_of(c) + int'(rdata[7:0]) != 1) begin
         fail($sformatf("channel %0d fill %0d and drops %0d after one write", c, fill_of(c), rdata[7:0]));
       end
+      if (port_drops[c] != int'(rdata[7:0])) begin
+        fail($sformatf("channel %0d reported %0d drops at the port, counter %0d", c, port_drops[c], rdata[7:0]));
+      end
+      port_drops[c] = 0;
     end
     if (drops_seen == 0) begin
       fail("receive staging never overflowed");
@@ -768,6 +828,7 @@ module blk_buffer_tb #(
 
     test_basic();
     test_full();
+    test_drop_pair();
     test_registers();
     test_parity();
     test_bank_pairs();
