@@ -30,6 +30,9 @@ module map_core
   input  logic [1:0]  rsp_error,
 
   input  logic [N_CHANNELS*11-1:0] queue_fill,
+  input  logic [1:0]  drop_valid,
+  input  logic [6:0]  drop_chan0,
+  input  logic [6:0]  drop_chan1,
   output logic        init_done,
 
   input  logic        reg_req,
@@ -336,6 +339,7 @@ module map_core
 
   assign m_tag = {m_page_next, m_frame, m_fg[1], m_kind[1], m_fg[0], m_kind[0]};
 
+  logic          o_valid;
   logic [1:0]    o_channel;
   logic [1:0]    o_overhead;
   logic [1:0]    o_data;
@@ -392,6 +396,9 @@ module map_core
     .count_page0(count_page0),
     .count_page1(count_page1),
     .queue_fill(queue_fill),
+    .drop_valid(drop_valid),
+    .drop_chan0(drop_chan0),
+    .drop_chan1(drop_chan1),
     .force_chan(force_chan),
     .force_count(force_count),
     .wr_valid(count_wr_valid),
@@ -404,7 +411,6 @@ module map_core
   assign init_done = count_init_done;
 
   // stage o: decisions become lane descriptors in the output queue
-  logic       o_valid;
   logic       o_page_next;
   logic [4:0] o_frame;
   logic [2:0] o_fg [2];

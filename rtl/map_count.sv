@@ -13,6 +13,9 @@ module map_count
   input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page0,
   input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page1,
   input  logic [N_CHANNELS*FILL_BITS-1:0] queue_fill,
+  input  logic [1:0]            drop_valid,
+  input  logic [6:0]            drop_chan0,
+  input  logic [6:0]            drop_chan1,
 
   output logic [6:0]            force_chan,
   input  logic [COUNT_BITS-1:0] force_count,
@@ -31,10 +34,18 @@ module map_count
   localparam int GAIN_BITS = FILL_BITS + 2;
   localparam int SUM_BITS = CB + 3;
 
-  // state register file: the fill seen at the previous decision, cleared after reset
+  // Stored drops saturate at 131071. P is at most 32 x 3840, so a saturated count of
+  // drops still lifts any count to P - 1 in one decision.
+  localparam int DB = CB - 1;
+
+  // Takes of a channel's pending drops are at most 2 x N_CHANNELS + 4 cycles apart, with
+  // two drops a cycle at most, and no client writes before the clear ends.
+  localparam int PB = $clog2(4 * N_CHANNELS + 16);
+
+  // state register file: the fill seen at the previous decision and the drops since, cleared after reset
   logic        state_ren;
   logic [6:0]  state_raddr;
-  // the word holds only the fill, so its other bits are never read
+  // the word holds only the fill and the drops, so its other bits are never read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] state_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -69,9 +80,19 @@ module map_count
 
   assign init_done = ~clearing;
 
-  // sweep over the channels, one a cycle
+  // Sweep over the channels, one a cycle. It starts a cycle after the request, so that
+  // the last move of drops into the register file is written before the sweep reads it.
+  logic       start_seen;
   logic       sweeping;
   logic [6:0] sweep_chan;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_seen <= 1'b0;
+    end else begin
+      start_seen <= start & ~clearing;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -82,15 +103,76 @@ module map_count
       if (sweep_chan == 7'(N_CHANNELS - 1)) begin
         sweeping <= 1'b0;
       end
-    end else if (start && !clearing) begin
+    end else if (start_seen) begin
       sweeping <= 1'b1;
       sweep_chan <= '0;
     end
   end
 
-  assign state_ren = sweeping;
-  assign state_raddr = sweep_chan;
   assign force_chan = sweep_chan;
+
+  // drops reported by the buffer
+  logic [1:0] drop_seen;
+  logic [6:0] drop_chan [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_seen <= '0;
+    end else begin
+      drop_seen <= drop_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_chan[0] <= drop_chan0;
+    drop_chan[1] <= drop_chan1;
+  end
+
+  // Drops wait in a small counter per channel. Between decisions a mover takes one
+  // channel's pending drops a cycle into its state word, and a decision takes both.
+  logic [PB-1:0] pending [N_CHANNELS];
+  logic [6:0]    move_chan;
+  logic          move_allowed;
+  logic          move;
+  logic          take;
+  logic [6:0]    take_chan;
+  logic [PB-1:0] pending_pick;
+
+  assign take_chan = sweeping ? sweep_chan : move_chan;
+  assign move_allowed = ~clearing & ~start & ~start_seen & ~busy;
+  assign move = move_allowed & (pending_pick != '0);
+  assign take = sweeping | move;
+
+  always_comb begin
+    pending_pick = '0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      pending_pick = pending_pick | (pending[c] & {PB{take_chan == 7'(c)}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      move_chan <= '0;
+    end else if (move_allowed) begin
+      move_chan <= (move_chan == 7'(N_CHANNELS - 1)) ? 7'd0 : move_chan + 7'd1;
+    end
+  end
+
+  // a drop in the cycle of a take stays pending
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (rst) begin
+        pending[c] <= '0;
+      end else begin
+        pending[c] <= ((take && take_chan == 7'(c)) ? '0 : pending[c])
+                    + PB'(drop_seen[0] && drop_chan[0] == 7'(c))
+                    + PB'(drop_seen[1] && drop_chan[1] == 7'(c));
+      end
+    end
+  end
+
+  assign state_ren = take;
+  assign state_raddr = take_chan;
 
   function automatic logic [SB-1:0] pick_subslots(input logic [N_CHANNELS*SB-1:0] flat, input logic [6:0] chan);
     logic [SB-1:0] value;
@@ -114,31 +196,39 @@ module map_count
     return value;
   endfunction
 
-  // stage 1: counts and fill of the channel
+  // stage 1: counts, fill and pending drops of the channel
   logic                 s1_valid;
+  logic                 s1_move;
   logic [6:0]           s1_chan;
   logic [SB-1:0]        s1_subslots;
   logic [FILL_BITS-1:0] s1_fill;
+  logic [PB-1:0]        s1_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
+      s1_move <= 1'b0;
     end else begin
       s1_valid <= sweeping;
+      s1_move <= move;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_chan <= sweep_chan;
+    s1_chan <= take_chan;
     s1_subslots <= pick_subslots(page_plan ? count_page1 : count_page0, sweep_chan);
     s1_fill <= pick_fill(queue_fill, sweep_chan);
+    s1_pending <= pending_pick;
   end
 
-  // stage 2: previous fill straight from the register file, P - 1, the fill term
+  // stage 2: previous fill and stored drops straight from the register file, P - 1, the fill term
   logic                        s2_valid;
+  logic                        s2_move;
   logic [6:0]                  s2_chan;
   logic [FILL_BITS-1:0]        s2_fill;
   logic [FILL_BITS-1:0]        s2_previous;
+  logic [DB-1:0]               s2_stored;
+  logic [PB-1:0]               s2_pending;
   logic [CB-1:0]               s2_force;
   logic [CB-1:0]               s2_limit;
   logic signed [GAIN_BITS-1:0] s2_fill_term;
@@ -162,8 +252,10 @@ module map_count
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
+      s2_move <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+      s2_move <= s1_move;
     end
   end
 
@@ -172,16 +264,18 @@ module map_count
     s2_chan <= s1_chan;
     s2_fill <= s1_fill;
     s2_previous <= state_rdata[FILL_BITS-1:0];
+    s2_stored <= state_rdata[FILL_BITS +: DB];
+    s2_pending <= s1_pending;
     s2_force <= force_count;
     s2_limit <= (s1_subslots == '0) ? '0 : positions - CB'(1);
     s2_fill_term <= fill_offset >>> 2;
   end
 
-  // stage 3: change of fill and the fill term
+  // stage 3: count in force plus drops, change of fill plus the fill term
   logic                        s3_valid;
   logic [6:0]                  s3_chan;
   logic [FILL_BITS-1:0]        s3_fill;
-  logic [CB-1:0]               s3_force;
+  logic [CB:0]                 s3_base;
   logic [CB-1:0]               s3_limit;
   logic signed [GAIN_BITS+1:0] s3_change;
 
@@ -196,7 +290,7 @@ module map_count
   always_ff @(posedge clk) begin
     s3_chan <= s2_chan;
     s3_fill <= s2_fill;
-    s3_force <= s2_force;
+    s3_base <= (CB+1)'(s2_force) + (CB+1)'(s2_stored) + (CB+1)'(s2_pending);
     s3_limit <= s2_limit;
     s3_change <= $signed({3'b0, s2_fill}) - $signed({3'b0, s2_previous}) + (GAIN_BITS+2)'(s2_fill_term);
   end
@@ -220,7 +314,7 @@ module map_count
     s4_chan <= s3_chan;
     s4_fill <= s3_fill;
     s4_limit <= s3_limit;
-    s4_sum <= $signed({3'b0, s3_force}) + SUM_BITS'(s3_change);
+    s4_sum <= $signed({2'b0, s3_base}) + SUM_BITS'(s3_change);
   end
 
   // stage 5: clamp to 0 and P - 1, write the count and the fill
@@ -255,10 +349,42 @@ module map_count
     write_fill <= s4_fill;
   end
 
-  assign state_wen = clearing | wr_valid;
-  assign state_waddr = clearing ? clear_addr : wr_chan;
-  assign state_wdata = clearing ? 64'd0 : 64'(write_fill);
+  // moved drops join the stored ones, which saturate
+  logic [DB:0] moved_sum;
+  logic [DB-1:0] moved;
 
-  assign busy = sweeping | s1_valid | s2_valid | s3_valid | s4_valid | wr_valid;
+  assign moved_sum = (DB+1)'(s2_stored) + (DB+1)'(s2_pending);
+  assign moved = moved_sum[DB] ? '1 : moved_sum[DB-1:0];
+
+  // a decision leaves no stored drops
+  always_comb begin
+    state_wen = clearing | wr_valid | s2_move;
+    if (clearing) begin
+      state_waddr = clear_addr;
+      state_wdata = 64'd0;
+    end else if (wr_valid) begin
+      state_waddr = wr_chan;
+      state_wdata = 64'(write_fill);
+    end else begin
+      state_waddr = s2_chan;
+      state_wdata = 64'({moved, s2_previous});
+    end
+  end
+
+  assign busy = start_seen | sweeping | s1_valid | s2_valid | s3_valid | s4_valid | wr_valid;
+
+  // no pending counter comes within two of wrapping
+  logic pending_high;
+
+  always_comb begin
+    pending_high = 1'b0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      pending_high = pending_high | (&pending[c][PB-1:1]);
+    end
+  end
+
+  a_pending_room: assert property (@(posedge clk) disable iff (rst) !pending_high);
+  a_move_done: assert property (@(posedge clk) disable iff (rst) !(sweeping && (s1_move || s2_move)));
+  a_one_write: assert property (@(posedge clk) disable iff (rst) !(s2_move && (wr_valid || clearing)));
 
 endmodule

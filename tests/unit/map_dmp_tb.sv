@@ -31,6 +31,9 @@ module map_dmp_tb;
   logic [65:0] rsp_data1;
   logic [1:0]  rsp_error;
   logic [N*11-1:0] queue_fill;
+  logic [1:0]  drop_valid;
+  logic [6:0]  drop_chan0;
+  logic [6:0]  drop_chan1;
   logic        init_done;
   logic        tx_req;
   logic        tx_write;
@@ -47,7 +50,8 @@ module map_dmp_tb;
     .rd_room(rd_room), .rd_req(rd_req), .rd_chan0(rd_chan0), .rd_chan1(rd_chan1),
     .rsp_valid(rsp_valid), .rsp_chan0(rsp_chan0), .rsp_chan1(rsp_chan1),
     .rsp_data0(rsp_data0), .rsp_data1(rsp_data1), .rsp_error(rsp_error),
-    .queue_fill(queue_fill), .init_done(init_done),
+    .queue_fill(queue_fill), .drop_valid(drop_valid), .drop_chan0(drop_chan0), .drop_chan1(drop_chan1),
+    .init_done(init_done),
     .reg_req(tx_req), .reg_write(tx_write), .reg_addr(tx_addr), .reg_wdata(tx_wdata),
     .reg_ack(tx_ack), .reg_rdata(tx_rdata), .reg_err(tx_err)
   );
@@ -229,16 +233,107 @@ module map_dmp_tb;
   int order_seq [$];
   int pending_chan [$];
   int pending_due [$];
+  bit pending_error [$];
+
+  // start-up: a queue of Q blocks a channel, filled by full-rate clients and drained by the reads
+  bit startup = 0;
+  bit saturate = 0;
+  bit hold_output = 0;
+  bit client_on [N];
+  bit client_seen [N];
+  int model_fill [N];
+  int client_mf = -1;
+  int empty_reads = 0;
+  int arrivals = 0;
+  int model_drops = 0;
+  int reach_mf [N];
+  int saturated_chan = 10;
+
+  task automatic client_step();
+    int page;
+    int lane;
+    drop_valid = '0;
+    if (!startup || !u_map.go) return;
+    if (u_map.at_mf_start) begin
+      for (int c = 0; c < N; c++) client_seen[c] = 0;
+    end
+    if (u_map.gen_row == 0) return;
+    page = int'(u_map.page_after_switch);
+    lane = 0;
+    for (int k = 0; k < 2; k++) begin
+      int slot;
+      int e;
+      int c;
+      slot = 2 * int'(u_map.gen_pair) + k;
+      if (slot >= 20 || !fg[slot] || !fg_count_of(fg_index_of[slot])) continue;
+      e = entry_model[page][fg_index_of[slot]][u_map.gen_row - 1];
+      c = e & 127;
+      if (e < 128 || c >= N || s_model[page][c] == 0 || !client_on[c]) continue;
+      // the first position carries the overhead, the other P - 1 each bring a block
+      if (!client_seen[c]) begin
+        client_seen[c] = 1;
+        continue;
+      end
+      arrivals++;
+      if (model_fill[c] < Q) begin
+        model_fill[c]++;
+      end else begin
+        model_drops++;
+        drop_valid[lane] = 1'b1;
+        if (lane == 0) drop_chan0 = 7'(c);
+        else drop_chan1 = 7'(c);
+        lane++;
+      end
+    end
+  endtask
+
+  // random drops, now and then two of one channel in a cycle, and often beside the channel being decided
+  task automatic random_drops();
+    drop_valid = '0;
+    if (hold_output) begin
+      drop_valid = 2'b11;
+      drop_chan0 = 7'(saturated_chan);
+      drop_chan1 = 7'(saturated_chan);
+      return;
+    end
+    if (u_map.u_count.sweeping && $urandom_range(0, 1) == 0) begin
+      drop_valid = $urandom_range(0, 1) == 0 ? 2'b01 : 2'b11;
+      drop_chan0 = 7'((int'(u_map.u_count.sweep_chan) + $urandom_range(0, 3)) % N);
+      drop_chan1 = $urandom_range(0, 1) == 0 ? drop_chan0 : 7'((int'(u_map.u_count.sweep_chan) + $urandom_range(0, 3)) % N);
+      return;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if ($urandom_range(0, 15) == 0) begin
+        drop_valid[k] = 1'b1;
+        if (k == 0) drop_chan0 = 7'($urandom_range(0, N - 1));
+        else drop_chan1 = $urandom_range(0, 3) == 0 ? drop_chan0 : 7'($urandom_range(0, N - 1));
+      end
+    end
+  endtask
 
   always @(negedge clk) begin
     if (!rst) begin
+      if (startup) client_step();
+      else random_drops();
       for (int k = 0; k < 2; k++) begin
         if (rd_req[k]) begin
           int c;
           c = k == 0 ? int'(rd_chan0) : int'(rd_chan1);
           pending_chan.push_back(c);
           pending_due.push_back(cycle + $urandom_range(2, 6));
+          if (!startup) begin
+            pending_error.push_back($urandom_range(0, 49) == 0);
+          end else if (model_fill[c] == 0) begin
+            pending_error.push_back(1'b1);
+            empty_reads++;
+          end else begin
+            pending_error.push_back(1'b0);
+            model_fill[c]--;
+          end
         end
+      end
+      if (startup) begin
+        for (int c = 0; c < N; c++) queue_fill[11*c +: 11] = 11'(model_fill[c]);
       end
       rsp_valid = '0;
       for (int k = 0; k < 2; k++) begin
@@ -248,7 +343,7 @@ module map_dmp_tb;
           logic [65:0] block;
           c = pending_chan.pop_front();
           void'(pending_due.pop_front());
-          error = $urandom_range(0, 49) == 0;
+          error = pending_error.pop_front();
           block = {24'(read_seq[c]), 8'(c), 32'h5a5a0000, SYNC_DATA};
           if (k == 0) begin
             rsp_data0 = block;
@@ -271,13 +366,53 @@ module map_dmp_tb;
     end
   end
 
-  // fills seen by each decision: changed where the generator is far from the decision row
+  // fills changed where the generator is far from the decision row
   int fill_now [N];
-  int fill_at [$][N];
   int generator_mf = -1;
+
+  // Fill and drops as each decision reads them. A drop driven before edge e is counted
+  // by a decision that reads its channel at edge e + 2 or later.
+  localparam int DROP_LIMIT = 131071;
+  int fill_at [$][N];
+  int drops_at [$][N];
+  int fill_read [N];
+  int drops_read [N];
+  int drops_next [N];
+  int drops_open [N];
+  bit saturation_seen = 0;
+  int drops_decided = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (u_map.u_count.sweeping) begin
+        int c;
+        c = int'(u_map.u_count.sweep_chan);
+        fill_read[c] = int'(queue_fill[11*c +: 11]);
+        drops_read[c] = drops_open[c] > DROP_LIMIT ? DROP_LIMIT : drops_open[c];
+        if (drops_open[c] > DROP_LIMIT) saturation_seen = 1;
+        drops_decided += drops_open[c];
+        drops_open[c] = 0;
+        if (c == N - 1) begin
+          fill_at.push_back(fill_read);
+          drops_at.push_back(drops_read);
+        end
+      end
+      for (int c = 0; c < N; c++) begin
+        drops_open[c] += drops_next[c];
+        drops_next[c] = 0;
+      end
+      if (drop_valid[0]) drops_next[drop_chan0]++;
+      if (drop_valid[1]) drops_next[drop_chan1]++;
+    end
+  end
 
   always @(negedge clk) begin
     if (!rst && u_map.go && u_map.at_mf_start) generator_mf++;
+    // clients start with the first multiframe on the loaded page
+    if (!rst && startup && client_mf < 0 && u_map.switch_now) begin
+      client_mf = generator_mf;
+      for (int c = 0; c < N; c++) client_on[c] = s_model[1][c] != 0;
+    end
     if (!rst && watch_decision && u_map.go && u_map.at_decision) begin
       announce_mf.push_back(generator_mf + 1);
       watch_decision = 0;
@@ -287,8 +422,7 @@ module map_dmp_tb;
       watch_decision = 1;
       watch_armed = 0;
     end
-    if (!rst && u_map.go && u_map.gen_frame == 0 && u_map.gen_row == 1 && u_map.gen_pair == 0) begin
-      int snapshot [N];
+    if (!rst && !startup && u_map.go && u_map.gen_frame == 0 && u_map.gen_row == 1 && u_map.gen_pair == 0) begin
       for (int c = 0; c < N; c++) begin
         case ($urandom_range(0, 9))
           0, 1: fill_now[c] = $urandom_range(0, 60);
@@ -296,9 +430,7 @@ module map_dmp_tb;
           default: fill_now[c] = $urandom_range(Q / 2 - 3, Q / 2 + 6);
         endcase
         queue_fill[11*c +: 11] = 11'(fill_now[c]);
-        snapshot[c] = fill_now[c];
       end
-      fill_at.push_back(snapshot);
     end
   end
 
@@ -357,7 +489,7 @@ module map_dmp_tb;
     if (mf == 0) return 0;
     f = fill_at[mf - 1][c];
     previous = mf >= 2 ? fill_at[mf - 2][c] : 0;
-    value = force_history[mf - 1][c] + f - previous + ((f - Q / 2) >>> 2);
+    value = force_history[mf - 1][c] + f - previous + drops_at[mf - 1][c] + ((f - Q / 2) >>> 2);
     limit = limit_of(tx_announce, c);
     if (value < 0) value = 0;
     if (value > limit) value = limit;
@@ -412,6 +544,13 @@ module map_dmp_tb;
         count = expected_count(c, tx_mf);
         tx_next[c] = count;
         tx_overheads++;
+        // start-up figures come from the count as sent
+        if (startup && client_on[c] && client_mf >= 0 && tx_mf > client_mf) begin
+          int sent;
+          sent = int'(block[43:26]);
+          if (sent == limit_of(tx_announce, c) && reach_mf[c] < 0) reach_mf[c] = tx_mf;
+          if (reach_mf[c] >= 0 && sent != limit_of(tx_announce, c)) fail($sformatf("channel %0d count %0d fell below P - 1 in multiframe %0d", c, sent, tx_mf));
+        end
         if (block != channel_block(c, count)) fail($sformatf("mf %0d channel %0d overhead %h, expected count %0d", tx_mf, c, block, count));
       end else begin
         int limit;
@@ -465,7 +604,7 @@ module map_dmp_tb;
       tx_position(pos_block0);
       tx_position(pos_block1);
     end
-    pos_room = line.size() < 40;
+    pos_room = line.size() < 40 && !hold_output;
   end
 
   // receive model and feed
@@ -717,6 +856,10 @@ module map_dmp_tb;
     int multiframes;
     if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
     if (!$value$plusargs("multiframes=%d", multiframes)) multiframes = 14;
+    // full-rate clients against a queue model from their first multiframe
+    if ($value$plusargs("startup=%d", used)) startup = used != 0;
+    // the output held while one channel's drops pass the counter's limit
+    if ($value$plusargs("saturate=%d", used)) saturate = used != 0;
     void'($urandom(seed_value));
     n_sub = 9'($urandom_range(17, 40));
     if ($value$plusargs("n_sub=%d", used)) n_sub = 9'(used);
@@ -753,9 +896,20 @@ module map_dmp_tb;
       rx_good_seen[c] = 0;
       rx_decoding[c] = 0;
       fill_now[c] = 0;
+      fill_read[c] = 0;
+      drops_read[c] = 0;
+      drops_next[c] = 0;
+      drops_open[c] = 0;
+      client_on[c] = 0;
+      client_seen[c] = 0;
+      model_fill[c] = 0;
+      reach_mf[c] = -1;
     end
     for (int p = 0; p < 2; p++) make_page(p, 0, 1);
     queue_fill = '0;
+    drop_valid = '0;
+    drop_chan0 = '0;
+    drop_chan1 = '0;
     tx_page.push_back(0);
     tx_announce = 0;
     tx_req = 1'b0;
@@ -788,8 +942,13 @@ module map_dmp_tb;
     rst = 1'b0;
 
     // page B in both directions, then a switch; the receive page names another channel in one entry
-    make_page(1, 5, 11);
-    name_other_channel(1);
+    if (startup) begin
+      // three channels share the page, so each P is far above Q
+      make_page(1, 5, 4);
+    end else begin
+      make_page(1, 5, 11);
+      name_other_channel(1);
+    end
     load_page(1'b0, 1);
     load_page(1'b1, 1);
     watch_armed = 1;
@@ -811,6 +970,19 @@ module map_dmp_tb;
       repeat (50) @(negedge clk);
       rx_access(1'b0, ADDR_RX_PAGE, 0, rdata, err);
       if (cycle > 1500000) break;
+    end
+
+    if (startup) begin
+      int last;
+      bit done;
+      last = client_mf + multiframes;
+      done = 0;
+      while (tx_mf < last && !done) begin
+        @(negedge clk);
+        done = 1;
+        for (int c = 0; c < N; c++) if (client_on[c] && (reach_mf[c] < 0 || tx_mf < reach_mf[c] + 4)) done = 0;
+      end
+      finish_run(used, 1, 1);
     end
 
     lock_drop_mf = rx_mf + 2;
@@ -843,8 +1015,23 @@ module map_dmp_tb;
         if (cycle > 1800000) break;
       end
     end
+    // One channel's drops pass the counter's limit by a few while the output is held, so
+    // that a counter that wraps instead of saturating gives a small count.
+    if (saturate) begin
+      while (u_map.count_busy || u_map.count_start) @(negedge clk);
+      hold_output = 1;
+      repeat (DROP_LIMIT / 2 + 5) @(negedge clk);
+      hold_output = 0;
+    end
     multiframes = tx_mf + 4;
     while (tx_mf < multiframes) @(negedge clk);
+    if (saturate && !saturation_seen) fail("no decision saw a saturated drop counter");
+    finish_run(used, 4, 0);
+  end
+
+  task automatic finish_run(int used, int switches, int last_page);
+    logic [31:0] rdata;
+    bit err;
     stop_feed = 1;
     repeat (200) @(negedge clk);
 
@@ -858,17 +1045,27 @@ module map_dmp_tb;
       pages = "";
       foreach (tx_page[m]) pages = {pages, $sformatf("%0d", tx_page[m])};
       $display("map_dmp: transmit pages by multiframe %s", pages);
-      if (switches_seen != 4 || tx_page[tx_page.size() - 1] != 0) fail($sformatf("%0d of 4 switches", switches_seen));
+      if (switches_seen != switches || tx_page[tx_page.size() - 1] != last_page) fail($sformatf("%0d of %0d switches", switches_seen, switches));
     end
-    $display("map_dmp: seed %0d, N_SUB %0d, MF_FRAMES %0d, %0d FG slots, %0d multiframes, %0d positions, %0d overheads, %0d data, %0d receive writes, %0d counts (%0d corrected, %0d uncorrectable), %0d errors",
-             seed_value, n_sub, frames, used, tx_mf, tx_checked, tx_overheads, tx_data, rx_writes, rx_counts, corrected, uncorrectable, errors);
+    if (startup) begin
+      for (int c = 0; c < N; c++) begin
+        if (!client_on[c]) continue;
+        // the first decision with traffic is carried in client_mf + 1
+        $display("map_dmp: start-up channel %0d, P - 1 = %0d, count reaches P - 1 at decision %0d", c, limit_of(1, c),
+                 reach_mf[c] < 0 ? -1 : reach_mf[c] - client_mf);
+        if (reach_mf[c] < 0 || reach_mf[c] - client_mf > 2) fail($sformatf("channel %0d count not at P - 1 by its second decision", c));
+      end
+      $display("map_dmp: start-up %0d arrivals, %0d dropped, %0d reads of an empty queue", arrivals, model_drops, empty_reads);
+    end
+    $display("map_dmp: seed %0d, N_SUB %0d, MF_FRAMES %0d, %0d FG slots, %0d multiframes, %0d positions, %0d overheads, %0d data, %0d receive writes, %0d counts (%0d corrected, %0d uncorrectable), %0d drops decided, %0d errors",
+             seed_value, n_sub, frames, used, tx_mf, tx_checked, tx_overheads, tx_data, rx_writes, rx_counts, corrected, uncorrectable, drops_decided, errors);
     if (errors == 0 && tx_data > 100 && rx_writes > 100) begin
       $display("1 passed, 0 failed");
     end else begin
       $display("0 passed, 1 failed");
     end
     $finish;
-  end
+  endtask
 
   // every multiframe ends in time
   initial begin

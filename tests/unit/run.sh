@@ -1,5 +1,5 @@
 #!/bin/sh
-# unit testbenches of the memories, wrappers and block buffer
+# unit testbenches of the memories, wrappers, block buffer and mapper into demapper
 set -e
 cd "$(dirname "$0")/../.."
 out=build/buf/unit
@@ -22,6 +22,15 @@ for run in "0 64 1" "1 64 2" "0 72 3" "1 72 4" "0 24 5" "1 24 6"; do
     rtl/cli_in.sv rtl/sram_256x34.sv rtl/clk_gate.sv tb/macros/fakeram7_256x34.v $kit_cells > $out/$name.build.log 2>&1
   $out/$name/Vblk_buffer_tb +seed=$3 > $out/$name.log 2>&1 || true
   grep -q "^BENCH PASS" $out/$name.log && echo "$name: pass" || { echo "$name: FAIL"; status=1; }
+done
+
+verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $out/map_dmp --top-module map_dmp_tb \
+  -f tests/unit/map_dmp.f > $out/map_dmp.build.log 2>&1
+for run in "random 1" "startup 2 +startup=1" "saturate 3 +saturate=1"; do
+  set -- $run
+  name=map_dmp_$1
+  $out/map_dmp/Vmap_dmp_tb +seed=$2 $3 > $out/$name.log 2>&1 || true
+  grep -q "^1 passed" $out/$name.log && echo "$name: pass" || { echo "$name: FAIL"; status=1; }
 done
 
 exit $status
