@@ -185,6 +185,9 @@ module fgm #(
   logic [65:0] tx_rsp_data1;
   logic [1:0]  tx_rsp_error;
   logic [N_CHANNELS*FILL_BITS-1:0] tx_fill;
+  logic [1:0]  tx_drop_valid;
+  logic [6:0]  tx_drop_chan0;
+  logic [6:0]  tx_drop_chan1;
 
   blk_buffer #(.N_CHANNELS(N_CHANNELS), .WRITES_WIN(0), .DIRECTION(0)) u_tx_buffer (
     .clk(core_clk),
@@ -207,6 +210,9 @@ module fgm #(
     .rsp_data1(tx_rsp_data1),
     .rsp_error(tx_rsp_error),
     .fill(tx_fill),
+    .drop_valid(tx_drop_valid),
+    .drop_chan0(tx_drop_chan0),
+    .drop_chan1(tx_drop_chan1),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -243,6 +249,9 @@ module fgm #(
     .rsp_data1(tx_rsp_data1),
     .rsp_error(tx_rsp_error),
     .queue_fill(tx_fill),
+    .drop_valid(tx_drop_valid),
+    .drop_chan0(tx_drop_chan0),
+    .drop_chan1(tx_drop_chan1),
     .init_done(tx_init_done),
     .reg_req(reg_req),
     .reg_write(reg_write),
@@ -509,6 +518,9 @@ module fgm #(
   logic [1:0]  rx_rsp_error;
   logic [N_CHANNELS*FILL_BITS-1:0] rx_fill;
   logic        rx_wr_ready_unused;
+  logic [1:0]  rx_drop_valid_unused;
+  logic [6:0]  rx_drop_chan0_unused;
+  logic [6:0]  rx_drop_chan1_unused;
 
   blk_buffer #(.N_CHANNELS(N_CHANNELS), .WRITES_WIN(1), .DIRECTION(1)) u_rx_buffer (
     .clk(core_clk),
@@ -531,6 +543,9 @@ module fgm #(
     .rsp_data1(rx_rsp_data1),
     .rsp_error(rx_rsp_error),
     .fill(rx_fill),
+    .drop_valid(rx_drop_valid_unused),
+    .drop_chan0(rx_drop_chan0_unused),
+    .drop_chan1(rx_drop_chan1_unused),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
