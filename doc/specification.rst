@@ -171,8 +171,11 @@ at the previous decision and the count C in force:
 Cnext = clamp(C + F - F' + D + (F - Q/2) / 4, 0, P(m+1) - 1), with the
 division rounding toward minus infinity. C is the count in force in the
 multiframe that ends at the decision, and D the number of the channel's blocks
-dropped at a full queue since the previous decision, so that a client that
-fills its queue still shows its rate. The decisions take one core cycle a channel,
+dropped at a full queue since the previous decision. A drop that the buffer
+reports at least two core cycles before the decision reads the channel counts
+in that decision, a later one in the next. D is exact up to 131,071, which
+exceeds every P - 1 + Q + Q/8, so a client that starts against a full queue
+has the count P - 1 from its second decision. The decisions take one core cycle a channel,
 and the position generator waits at a multiframe start until they are done.
 
 Pages and switches
