@@ -67,7 +67,7 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(BUILD)/klayout.lyt:
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $@ --lef-files $(LEFS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt --output $@ --reference-dir $(BUILD) --lef-files $(LEFS)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fgm -rd in_def=$< -rd in_files="$(CELL_GDS)" -rd seal_file="" \

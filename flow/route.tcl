@@ -30,4 +30,6 @@ save_stage 5_route
 
 # timing on extracted wires; the database is written first, since extraction drops the router's patches
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 timing_summary 5_route

@@ -210,24 +210,29 @@ if {abs($pin_y(core_clk) - $middle_y) > 20 * $dbu} {
   fail "pins: core_clk is not at the middle of the east edge"
 }
 
-# routing layers: nothing above the top signal layer but supply
+# routing layers: nothing above the top signal layer but supply, read from the DEF's signal nets
 set top_layer [lindex [split $signal_layers -] 1]
-set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set top_level [string range $top_layer 1 end]
+set def [open $def_file]
+set in_nets 0
+set high 0
+while {[gets $def line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {[string match "END NETS*" $line]} {
+    break
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-      fail "net [$net getName] is routed on [$layer getName]"
-      break
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) M([0-9]+)} $line] {
+    if {$layer > $top_level} {
+      incr high
     }
   }
+}
+close $def
+if {$high} {
+  fail "routing: $high signal wires above $top_layer"
 }
 
 # scan chains: one clock each, from scan_in to scan_out, every scan flop once, no synchronizer at the end

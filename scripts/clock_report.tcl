@@ -43,6 +43,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   }
   if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $::env(CLOCK_OUT).spef
+    read_spef $::env(CLOCK_OUT).spef
   } else {
     estimate_parasitics -placement
   }
