@@ -369,6 +369,36 @@
     reg_expect(addr, mask, value, $sformatf("first access after %s", what));
   endtask
 
+  // the pages are expected to keep their content through a core reset; where
+  // they do not, the loss is reported once and the page is loaded again so
+  // that the rest of the run can go on
+  bit pages_lost_reported = 1'b0;
+
+  task automatic recover_pages(string name);
+    logic [31:0] word;
+    logic [31:0] expected;
+    reg_read(calendar_addr(0, 1, 0, 0), word);
+    for (int j = 0; j < 4; j++) begin
+      expected[8 * j +: 8] = m.cal[0][active_page[0]][0][j];
+    end
+    if (word == expected) begin
+      return;
+    end
+    if (!pages_lost_reported) begin
+      verdict($sformatf("active calendar word 0 reads %08h after a core reset, expected %08h as written before it",
+                        word, expected));
+      pages_lost_reported = 1'b1;
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int p = 0; p < 2; p++) begin
+        m.cal_known[d][p] = 1'b0;
+      end
+    end
+    m.start_chaos();
+    startup_chaos = 1'b1;
+    load_and_switch(name);
+  endtask
+
   task automatic run_resets();
     watchdog_ns = 200000.0;
     power_up("resets", 1'b1);
@@ -377,6 +407,7 @@
     program_page(1, "resets");
     clients_full(active_page[0], 1.0);
     wait_rx_strict();
+    wait_spans(3);
 
     random_phase();
     core_assert();
@@ -384,6 +415,7 @@
     core_release();
     first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "core reset");
     wait_ready();
+    recover_pages("resets");
     wait_rx_strict();
 
     random_phase();
@@ -397,7 +429,7 @@
     tx_assert();
     #20;
     tx_release();
-    first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "transmit reset");
+    first_access(ADDR_TX_PAGE, 32'h3, 32'(active_page[0] << 1), "transmit reset");
     wait_rx_strict();
 
     random_phase();
@@ -431,6 +463,7 @@
     core_release();
     m.rx_chaos = 1'b0;
     wait_ready();
+    recover_pages("resets");
     wait_rx_strict();
     wait_spans(6);
     m.client_mode = 0;
@@ -516,6 +549,8 @@
     length = int'(ring_access_length) + 2;
     $display("ring access takes %0d ring cycles", length);
     for (int kind = 0; kind < 4; kind++) begin
+      reg_write(calendar_addr(0, 0, 1, 0), 32'h5a5a_5a5a);
+      reg_write(calendar_addr(0, 0, 0, 0), held);
       for (int k = 0; k < length; k++) begin
         reset_in_access(kind, k, held);
       end

@@ -372,8 +372,9 @@
           verdict($sformatf("%s: channel %0d counted %0d transmit drops, only %0d missing and %0d unsent",
                          where, c, m.tx_drop_count[c], m.tx_gaps[c], unseen));
         end
-        if (!m.tx_saturated[c] && (m.tx_empty_count[c] + 2 < m.tx_errs_at_read[c]
-                                   || m.tx_empty_count[c] > m.tx_errs_at_read[c] + 2)) begin
+        // a read races the blocks on their way to the far end: at most one row of the channel's positions
+        if (!m.tx_saturated[c] && (m.tx_empty_count[c] + m.fg_count + 2 < m.tx_errs_at_read[c]
+                                   || m.tx_empty_count[c] > m.tx_errs_at_read[c] + m.fg_count + 2)) begin
           verdict($sformatf("%s: channel %0d sent %0d error blocks, empty queue counted %0d",
                          where, c, m.tx_errs_at_read[c], m.tx_empty_count[c]));
         end

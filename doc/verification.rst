@@ -1,0 +1,328 @@
+Verification
+============
+
+Top-level testbench
+-------------------
+
+The top-level testbench ``fgm_tb`` (``tb/fgm_tb.sv``) is written from the
+specification and the interface reference, not from the RTL. It instantiates
+``fgm`` once with its default parameters and sees it only at its ports. Its
+expectations come from a reference model (``model/fgm_model.py``), whose
+generator (``model/make_cases.py``) writes the calendar pages of every run, with
+their format, and the count bounds of the long runs into ``tests/cases/``.
+
+The bench runs the clocks at their specified periods: ``core_clk`` at the
+``+period_ns`` argument (0.6779 ns), ``tx_line_clk`` at 1.28 ns and ``ring_clk``
+at 5 ns, each from a start phase drawn from the run's seed. The far end is a
+loopback. Receive lane j takes transmit lane ``perm[j]`` and its forwarded clock,
+delayed by a whole number of blocks, and its data changes on the falling edge of
+that clock, so that it is centered on the rising edge where the block captures
+it. The bench can corrupt the looped stream: a bit of a channel overhead, the
+sync header of a lane block, a marker, a group overhead or an FG overhead of FG
+slot 0.
+
+.. list-table:: Bench files
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/fgm_tb.sv``
+     - clocks, the block, the loopback and client wiring, watchdog, run selection
+   * - ``tb/fgm_tb_pkg.sv``
+     - constants, error reporting, and the model class below
+   * - ``tb/blocks.sv``
+     - block builders, client block encoding, receiver count decoding
+   * - ``tb/bench_model.sv``
+     - far end, receive model, client driver and both scoreboards
+   * - ``tb/ring_master.sv``
+     - ring master and register access tasks
+   * - ``tb/runs.sv``, ``tb/run_list.sv``
+     - resets, format and page programming, counters, figures, the runs
+
+The model sits in a class because the simulator inlines module functions into
+every clock process that calls them, which made the bench as slow as the block.
+
+Far end
+~~~~~~~
+
+The far end parses the transmit lanes as the specification defines them. It
+aligns each lane on the first marker after a reset of the transmit side,
+expects a marker every ``AM_SPACING`` lane blocks and the four lanes aligned,
+finds the group overhead, and then follows rows, slots, FG frames and
+multiframes. After a core reset it requires the stream to start with the four
+markers, a group overhead and row 0 of FG frame 0 of multiframe 0 on page A.
+Every block is checked against what the format puts at its position: markers,
+group overheads, FG overheads with their frame number, announced page and CRC,
+channel overheads with their channel, CRC and a count of at most P - 1 of the
+next multiframe, and idle blocks in slots that are not fine-grain and in
+sub-slots without a valid entry or whose channel has S = 0. At the other
+positions of a channel the far end runs the modulator from zero with the count
+carried in the previous multiframe, so that each multiframe moves exactly that
+count: a data position must hold the channel's next client block or an error
+block, and every other position an idle block.
+
+Client blocks are data blocks that carry their channel, a 24-bit sequence number
+and a 33-bit check word, so a block is recognised wherever it appears. The
+transmit scoreboard requires each channel's blocks in order, intact, at that
+channel's positions and written by the client. A missing block is a gap, and an
+error block at a data position is an empty-queue event. An error block while a
+block written more than 300 cycles earlier is still queued is a failure.
+
+Receive model
+~~~~~~~~~~~~~
+
+The receive model takes the far end's positions and the corrupted block values
+and applies the receiver's rules: page switches from the last good FG overhead
+of FG slot 0, count correction, repetition of the last good count, the limit to
+P - 1 of the multiframe that the count governs, and decoding from the
+multiframe after a channel's first good overhead. At each data position that the
+receiver decodes it queues the block that the receiver gets, for the channel
+that the receive page names. The receive scoreboard matches every block on
+``client_out`` against that queue, in order.
+
+The model follows the lock rules of the specification (32 good headers, two
+markers, two group overheads, FG frame 0 then 1; loss after 4 bad headers, 3
+missing markers, 3 missing group overheads or 3 bad FG overheads) to know when
+the receiver must be decoding. Blocks queued in the first three multiframes after
+lock, or shortly before a disturbance, are optional: they may be delivered or
+not. Every other queued block is required, and a required block that is never
+delivered is a gap. While the stream is broken by a deliberate disturbance (a
+lane change, a transmit reset, the undefined page before the first switch)
+``client_out`` is not checked.
+
+Accounting
+~~~~~~~~~~
+
+The counters are read over the ring and compared with what the scoreboards saw,
+within an epoch that a core reset starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - rule
+   * - transmit gaps g, drops counted d, blocks written but not yet sent u
+     - g <= d <= g + u, and at most Q + 4 of u are held in the queue
+   * - transmit error blocks seen e, empty-queue events counted
+     - equal within the channel's positions in one row plus 2, taken at each
+       counter read
+   * - receive required gaps, receive drops counted
+     - gaps <= drops <= all gaps and undelivered blocks
+   * - parity inversions written, error blocks, parity errors counted
+     - one each
+   * - corrected and uncorrectable counts of the model and of ``RX_COUNTS``
+     - equal
+
+An epoch that contains a transmit reset is not held to the transmit rules,
+because blocks in flight and blocks sent before the far end relocks are lost
+without being counted.
+
+Figures
+~~~~~~~
+
+The workload prints the figures over whole multiframes (spans from row 0 of FG
+frame 0 to the next) after the counts settle. A transmit block is accepted when
+it is what the format puts at its position and carries something: a marker, an
+overhead, a client block in order and intact, or an idle block where the format
+has no sub-slot. Idle blocks that the modulator leaves at a channel's position
+and error blocks are not accepted. On the receive side a client block counts
+once it leaves ``client_out`` intact, and the group figure is the transmit one
+less the client blocks that the receive side did not deliver. Each figure is
+the lower of the two directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - ideal
+     - goal
+   * - ``group_blocks_per_kcycle``
+     - group blocks accepted per 1000 core cycles
+     - 1059.3
+     - 1058
+   * - ``client_blocks_per_kcycle``
+     - client blocks delivered intact per 1000 core cycles
+     - 421.5 at 24 channels of 160 sub-slots (419.3 at 64 of 60); the
+       clients offer 99.8% of it, 420.6
+     - 418
+   * - ``probe_group_blocks_per_kcycle``, ``probe_client_blocks_per_kcycle``
+     - the same with every count at 0
+     - 637, 0
+     - below 1000 and 100
+
+The ideal group figure is 2 x 1280 ps / 677.9 ps; the client figure is that
+times the share of positions that carry client data, (20 - 12) / 20 x 480 / 481
+x (P - 1) / P, less markers and group overheads (``python3 model/fgm_model.py
+figures``). The run also prints ``measure_start_ns`` and ``measure_end_ns`` for
+the power window and ``cycles`` for the run length.
+
+Runs
+~~~~
+
+Each run is selected by ``+test=NAME`` and takes ``+seed=N`` for its clock
+phases and reset instants. A run prints ``BENCH PASS`` as its last line when no
+check failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``workload``
+     - FG_SLOTS 0xff, N_SUB 480, MF_FRAMES 2, every channel 160 sub-slots
+       taken in the same rows of all eight FG slots (the worst burst the
+       calendar rule allows). The probe: two multiframes with every count at
+       0. Then every client at 99.8% of its channel's capacity from a
+       multiframe start, so that the queues settle near their middle, the
+       counts against their bounds, a deadline of eight multiframes for every
+       count to come within 4 of P - 1, three multiframes measured, no loss and
+       no error block at steady full rate. Then 3000 cycles at two client blocks
+       a cycle, with drops counted and nothing corrupted.
+     - DR-1 (worst legal page), DR-2 (equal rates from one start), DR-4
+       (figures and probe)
+   * - ``calendar``
+     - Eight channel overheads in each of rows 1 to 3, every client at full
+       rate with blocks of channels the block must discard mixed in, the
+       receive count counters at 0; pairs of one channel in one cycle for four
+       multiframes; one client stopped in mid-multiframe, whose error blocks
+       must be counted; then a page on which channel 0 has twelve contiguous
+       sub-slots and two channels have a count S that differs from their
+       entries, with its overflow and underflow counted
+     - DR-1 (contiguous page), DR-3 (write staging under reads), DR-5, DR-7
+       (stopped client)
+   * - ``pages``
+     - A switch requested in the last FG frame, announced one multiframe
+       later and taken the one after; a standby write, a standby count write
+       and a second request refused and flagged while it is pending; a receive
+       standby write refused while the switch is announced. Channel 5 shrinks
+       and channel 9 is added. Count steps on one channel with no receive drop
+       or empty read. Channel 3 shrinks to P - 1 = 15 while its count falls
+       from above 15 to below, and its overhead in the announcing multiframe
+       gets a double error, so the receiver repeats the old count limited to
+       15
+     - DR-6, RC-2, RC-4, RC-5
+   * - ``errors``
+     - Single errors in a count, a CRC and a channel field (corrected),
+       double errors and a channel field that names another channel with a
+       good CRC (uncorrectable), a bad FG overhead; ``RX_COUNTS`` against the
+       model. After a core reset, one transmit and one receive parity
+       inversion, each giving one error block and one counted parity error
+     - DR-10, parity
+   * - ``lanes``
+     - Swapped lanes with a skew of 4 blocks, then another order and skew;
+       three bad sync headers (kept) and four (lost), two and three missing
+       markers, two and three missing group overheads, two and three bad FG
+       overheads; ``RX_STATUS`` shows each loss and the regain, and traffic
+       is strict again afterwards
+     - lane skew and swap, lock loss and regain
+   * - ``resets``
+     - Twice each of the core, receive, transmit and ring reset alone at its
+       minimum length in mid-traffic at a random phase, with a register access
+       started in the first ring cycle after it ends; then all four together,
+       and a core reset that restores the format; then every client at full
+       rate from the first cycle after that reset, with order, overflow and
+       drop counts checked. After a core reset the stream must restart at
+       multiframe 0 with every count at 0, and no block written or received
+       before the reset may appear
+     - each reset, DR-7, DR-9, RC-3
+   * - ``ring``
+     - Hop-count forwarding, a response passing unchanged, a stray byte during
+       a response dropped and flagged, every refusal of the register map, the
+       format back at its defaults after a ring reset; then a ring reset and a
+       core reset in every ring cycle of a write and of a read of a standby
+       calendar word, checking that no response follows the reset, that the
+       word holds the old or the new value (the old one when the reset came
+       before the request was complete) and that its neighbour is untouched
+     - DR-8
+   * - ``wide``
+     - One channel owns all 64 sub-slots of eight FG slots (N_SUB 8) and its
+       client sends at full capacity; after its count reaches P - 1, ten
+       multiframes with no drop and no empty queue in either direction
+     - RC-1
+
+Where the specification is silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench takes these readings where the specification leaves a choice open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - question
+     - the bench expects
+   * - page in use after a core reset
+     - page A in both directions; both pages and their counts S keep what was
+       written, since only the state RAMs are cleared
+   * - count carried in multiframe 0 after a core reset
+     - whatever the overhead carries; only Cm = 0 in multiframe 0 is checked
+   * - lane skew "up to 4 blocks either way"
+     - the earliest and the latest lane differ by at most 4 blocks
+   * - transmit lanes at the pins
+     - aligned, every marker on all four lanes in one line cycle
+   * - loss of block lock or marker lock on one lane
+     - takes alignment, group lock and FG lock with it at once, so no block
+       of a broken group stream is decoded
+   * - loss of group lock
+     - ends FG lock
+   * - a data block with an invalid sync header at a data position
+     - passed to the client as it is, or as an error block
+   * - the receiver's channel overhead check
+     - on bytes 2 to 6 only; the last good count is stored after its limit
+       to P - 1
+   * - an access in the first ring cycle after a reset ends
+     - completes with its response, including after a ring reset
+   * - reset in an access
+     - no response after the reset; a write whose request was not complete
+       when the reset came (its first six bytes) is not done
+   * - an empty queue in the receive direction
+     - no empty-queue event at steady rate or across a count step
+
+Run time
+~~~~~~~~
+
+The block simulates at about 5 to 10 us of line time a second in the
+simulator, so the runs take longer than their 40 s budget together. Writing
+both workload pages takes 1,968 ring accesses of 130 ns each, half of the
+workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seconds
+   * - ``workload``
+     - 91
+   * - ``calendar``
+     - 15
+   * - ``pages``
+     - 12
+   * - ``errors``
+     - 12
+   * - ``lanes``
+     - 6
+   * - ``resets``
+     - 27
+   * - ``ring``
+     - 11
+   * - ``wide``
+     - 3
+
+The runs were timed one at a time against the RTL with the macro models and
+the clock-gate cell model, 176 s in all. A run that fails stops at its checks
+rather than at its natural end, so the failing runs may take longer once they
+pass.
+
+Building and running
+~~~~~~~~~~~~~~~~~~~~
+
+The bench builds with ``verilator --binary --timing --top-module fgm_tb
++incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
+model of the ASAP7 platform and ``tb/fgm_tb.sv``, and runs from the project root
+with ``+test=NAME +period_ns=0.6779``. ``+am_spacing=N`` and ``+group_rows=N``
+replace the format of a run, and ``+lane_order=DDDD`` and ``+lane_delay=HHHH``
+(transmit lane and delay in blocks for each receive lane) replace the first
+loopback of the ``lanes`` run, to isolate a fault. The calendars are
+regenerated with ``python3 model/make_cases.py``.
