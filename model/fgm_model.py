@@ -275,7 +275,7 @@ def ideal_figures(fmt, calendar):
     return group, client
 
 
-def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="current", drop_aware=False):
+def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="current", drop_aware=True):
     # transaction-level transmit side: client blocks arrive at a steady
     # rate (blocks per core cycle), the mapper reads at the data positions,
     # and the count is decided at row 0 of the last frame of each multiframe
@@ -383,7 +383,7 @@ def main():
                 counts, _, _, _ = simulate_counts(fmt, lambda m: calendar, rates, 60,
                                                   in_force=in_force, drop_aware=drop_aware)
                 settled = next((m for m, v in enumerate(counts[0]) if v == counts[0][-1] and m > 2), None)
-                print(in_force, "drop-aware" if drop_aware else "as specified", counts[0][:10], "settled at", settled)
+                print(in_force, "with drops" if drop_aware else "without drops", counts[0][:10], "settled at", settled)
 
 
 if __name__ == "__main__":
