@@ -1,6 +1,5 @@
 # times in ps, capacitances in fF
 source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] scan_chains.tcl]
 
 set lanes {0 1 2 3}
 
@@ -95,24 +94,17 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring_outside -max 2500 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 
-# scan ports idle in this mode, timed against their chain's clock
-foreach chain [lsort -unique $scan_chain_clocks] {
-  set ins {}
-  set outs {}
-  set index 0
-  foreach clock $scan_chain_clocks {
-    if {$clock eq $chain} {
-      lappend ins "scan_in\[$index\]"
-      lappend outs "scan_out\[$index\]"
-    }
-    incr index
-  }
-  set outside [at_mean_arrival $chain]
-  set_input_delay {*}$outside -max 0 [get_ports $ins]
-  set_input_delay {*}$outside -min 0 [get_ports $ins]
-  set_output_delay {*}$outside -max 0 [get_ports $outs]
-  set_output_delay {*}$outside -min 0 [get_ports $outs]
-}
+# scan ports carry nothing in this mode and have no budget here
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+# test ports in the functional mode: bounded to one core period like the asynchronous inputs
+set_max_delay 677.9 -ignore_clock_latency -from $scan_inputs
+# test ports in the functional mode: no hold check against any clock
+set_false_path -hold -from $scan_inputs
+# test ports in the functional mode: bounded to one core period from the last flop of each chain
+set_max_delay 677.9 -ignore_clock_latency -to $scan_outputs
+# test ports in the functional mode: no hold check from any clock
+set_false_path -hold -to $scan_outputs
 
 # reset ports, asynchronous: their bound is in the crossings below
 set resets [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
