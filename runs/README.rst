@@ -4,7 +4,8 @@ Runs
 Every run is at full size (24 channels), with the flow of ``flow/`` and the
 settings committed with it. Runs 1 and 2 took the RTL as it stood after commit
 5a6d84a, run 3 that of commit 457311e, runs 4 to 6 that of commit ee92b12
-(run 6 with the constraints of commit b05aa0f, whose netlist has 118,898 cells). Timing is at the slow corner
+(run 6 with the constraints of commit b05aa0f, whose netlist has 118,898 cells),
+and run 7 that after commit a7633be with four units' working copies. Timing is at the slow corner
 (SS, 0.63 V, 100 C) for setup and at both corners for hold, with OCV derates and
 uncertainty in; figures before detailed routing rest on estimated wires.
 Macros have a typical view only, so every figure that crosses one is an
@@ -26,13 +27,17 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 6   clock tree   118,898  -8.0     -24.6    +9.0 FF   -         -
 6   global route 118,898  -4.6     -8.6     +10.1 FF  0         -
 6   detail route 118,898  -        -        -         0         0     36,271
+7   placement    116,916  -19.2    -1939.1  -8.0 FF   -         -
+7   clock tree   116,916  +4.9     0        +9.7 FF   -         -
+7   global route 116,916  +11.0    0        +10.1 FF  0         -
+7   final        116,916  +10.2    0        +8.3 FF   0         0     35,939
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
 after the stage. Hold is the worst hold slack, at the corner named. "stop"
 marks a detailed route that ended at its start; a dash, a figure that the
-stage does not give. Timing after the detailed route was not yet taken from
-extracted wires in these runs: the flow's report then still read the global
+stage does not give. Timing after the detailed route is taken from extracted
+wires from run 7 on; before it the flow's report still read the global
 route's estimate.
 
 Records
@@ -43,3 +48,4 @@ Records
 - ``03-macro-pin-access.rst``: the detailed route that found no access to the macro pins.
 - ``04-first-detailed-route.rst``: 871 violations at the register files' pins.
 - ``05-macro-pins-along-tracks.rst``: the macros moved along the tracks only, and the gap in each stack.
+- ``06-first-final-layout.rst``: the first layout to the GDS, with the lane table.
