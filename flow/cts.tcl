@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
   foreach pin [$inst getITerms] {
     if {[[$pin getMTerm] getName] in {clk rclk wclk} && [$pin getNet] ne "NULL"} {
-      lappend macro_clocks [list $pin [[$pin getNet] getName]]
+      lappend macro_clocks $pin
       $pin disconnect
     }
   }
@@ -60,8 +60,7 @@ proc driver_of {net} {
 }
 
 # each macro on its nearest register leaf, or as many stages ahead of it as macro_clock_lead says
-foreach item $macro_clocks {
-  lassign $item pin old
+foreach pin $macro_clocks {
   set box [$pin getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
