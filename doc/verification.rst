@@ -50,7 +50,8 @@ aligns each lane on the first marker after a reset of the transmit side,
 expects a marker every ``AM_SPACING`` lane blocks and the four lanes aligned,
 finds the group overhead, and then follows rows, slots, FG frames and
 multiframes. After a core reset it requires the stream to start with the four
-markers, a group overhead and row 0 of FG frame 0 of multiframe 0 on page A.
+markers, a group overhead and row 0 of FG frame 0 of multiframe 0 on page A,
+which the reset has cleared.
 Every block is checked against what the format puts at its position: markers,
 group overheads, FG overheads with their frame number, announced page and CRC,
 channel overheads with their channel, CRC and a count of at most P - 1 of the
@@ -225,17 +226,19 @@ check failed.
        and a core reset that restores the format; then every client at full
        rate from the first cycle after that reset, with order, overflow and
        drop counts checked. After a core reset the stream must restart at
-       multiframe 0 with every count at 0, and no block written or received
-       before the reset may appear
+       multiframe 0 on the cleared page A, the pages are loaded again, and no
+       block written or received before the reset may appear
      - each reset, DR-7, DR-9, RC-3
    * - ``ring``
      - Hop-count forwarding, a response passing unchanged, a stray byte during
        a response dropped and flagged, every refusal of the register map, the
        format back at its defaults after a ring reset; then a ring reset and a
        core reset in every ring cycle of a write and of a read of a standby
-       calendar word, checking that no response follows the reset, that the
-       word holds the old or the new value (the old one when the reset came
-       before the request was complete) and that its neighbour is untouched
+       calendar word. After a ring reset the word holds the old or the new
+       value (the old one when the reset came before the request was
+       complete) and its neighbour is untouched; after a core reset both read
+       0 after the page clear, so no write is done or repeated after it, and
+       the next write works. No response may follow either reset
      - DR-8
    * - ``wide``
      - One channel owns all 64 sub-slots of eight FG slots (N_SUB 8) and its
@@ -254,8 +257,8 @@ The bench takes these readings where the specification leaves a choice open.
    * - question
      - the bench expects
    * - page in use after a core reset
-     - page A in both directions; both pages and their counts S keep what was
-       written, since only the state RAMs are cleared
+     - page A in both directions, empty like page B until software loads one
+       and switches to it
    * - count carried in multiframe 0 after a core reset
      - whatever the overhead carries; only Cm = 0 in multiframe 0 is checked
    * - lane skew "up to 4 blocks either way"
@@ -272,8 +275,9 @@ The bench takes these readings where the specification leaves a choice open.
    * - the receiver's channel overhead check
      - on bytes 2 to 6 only; the last good count is stored after its limit
        to P - 1
-   * - an access in the first ring cycle after a reset ends
-     - completes with its response, including after a ring reset
+   * - an access in the first cycle after a reset ends
+     - completes with its response; after a ring reset the first cycle in
+       which the master may start a frame is the fifth after the rise
    * - reset in an access
      - no response after the reset; a write whose request was not complete
        when the reset came (its first six bytes) is not done
@@ -294,24 +298,24 @@ workload run.
    * - run
      - seconds
    * - ``workload``
-     - 91
+     - 77
    * - ``calendar``
-     - 15
+     - 13
    * - ``pages``
-     - 12
+     - 11
    * - ``errors``
      - 12
    * - ``lanes``
      - 6
    * - ``resets``
-     - 27
+     - 25
    * - ``ring``
-     - 11
+     - 15
    * - ``wide``
      - 3
 
 The runs were timed one at a time against the RTL with the macro models and
-the clock-gate cell model, 176 s in all. A run that fails stops at its checks
+the clock-gate cell model, 162 s in all. A run that fails stops at its checks
 rather than at its natural end, so the failing runs may take longer once they
 pass.
 

@@ -929,7 +929,26 @@ class bench_model;
   endfunction
 
   // a core reset loses every queued block: later copies of them are stale
+  // a core reset clears both pages of both directions
+  function void clear_pages();
+    for (int d = 0; d < 2; d++) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int f = 0; f < 8; f++) begin
+          for (int sub = 0; sub < 480; sub++) begin
+            cal[d][p][f][sub] = 8'h00;
+          end
+        end
+        for (int c = 0; c < 128; c++) begin
+          cal_s[d][p][c] = 0;
+          cal_has[d][p][c] = 1'b0;
+        end
+        cal_known[d][p] = 1'b1;
+      end
+    end
+  endfunction
+
   function void core_reset_seen();
+    clear_pages();
     for (int c = 0; c < n_channels; c++) begin
       tx_min_seq[c] = wr_seq[c];
       if (fe_last_seq[c] < wr_seq[c] - 1) begin

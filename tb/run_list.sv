@@ -369,33 +369,10 @@
     reg_expect(addr, mask, value, $sformatf("first access after %s", what));
   endtask
 
-  // the pages are expected to keep their content through a core reset; where
-  // they do not, the loss is reported once and the page is loaded again so
-  // that the rest of the run can go on
-  bit pages_lost_reported = 1'b0;
-
-  task automatic recover_pages(string name);
-    logic [31:0] word;
-    logic [31:0] expected;
-    reg_read(calendar_addr(0, 1, 0, 0), word);
-    for (int j = 0; j < 4; j++) begin
-      expected[8 * j +: 8] = m.cal[0][active_page[0]][0][j];
-    end
-    if (word == expected) begin
-      return;
-    end
-    if (!pages_lost_reported) begin
-      verdict($sformatf("active calendar word 0 reads %08h after a core reset, expected %08h as written before it",
-                        word, expected));
-      pages_lost_reported = 1'b1;
-    end
-    for (int d = 0; d < 2; d++) begin
-      for (int p = 0; p < 2; p++) begin
-        m.cal_known[d][p] = 1'b0;
-      end
-    end
-    m.start_chaos();
-    startup_chaos = 1'b1;
+  // a core reset clears the pages: check that the active one reads empty, then load it again
+  task automatic reload_after_core_reset(string name);
+    reg_expect(calendar_addr(0, 1, 0, 0), 32'hffff_ffff, 32'h0, "active calendar word after a core reset");
+    reg_expect(subslots_addr(1, 1, 0), 32'hfff, 32'h0, "receive count of channel 0 after a core reset");
     load_and_switch(name);
   endtask
 
@@ -415,7 +392,7 @@
     core_release();
     first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "core reset");
     wait_ready();
-    recover_pages("resets");
+    reload_after_core_reset("resets");
     wait_rx_strict();
 
     random_phase();
@@ -435,7 +412,7 @@
     random_phase();
     ring_assert();
     #50;
-    ring_rst_n = 1'b1;
+    ring_release();
     first_access(ADDR_ID, 32'hffff_ffff, {24'h46474d, 8'(n_channels)}, "ring reset");
     reg_expect(ADDR_FG_FRAME, 32'h7_01ff, 32'h5_01e0, "format back at its default after ring reset");
     wait_spans(2);
@@ -453,7 +430,7 @@
     tx_release();
     #30;
     core_release();
-    ring_rst_n = 1'b1;
+    ring_release();
     first_access(ADDR_ID, 32'hffff_ffff, {24'h46474d, 8'(n_channels)}, "all resets");
     reg_expect(ADDR_GROUP, 32'h7fff_03ff, 32'h4000_03ff, "group format at its default after all resets");
     wait_cycles(500);
@@ -463,7 +440,7 @@
     core_release();
     m.rx_chaos = 1'b0;
     wait_ready();
-    recover_pages("resets");
+    reload_after_core_reset("resets");
     wait_rx_strict();
     wait_spans(6);
     m.client_mode = 0;
@@ -535,10 +512,8 @@
     reg_write(ADDR_FG_SLOTS, 32'h0f000);
     ring_assert();
     #50;
-    ring_rst_n = 1'b1;
+    ring_release();
     first_access(ADDR_FG_SLOTS, 32'hfffff, 32'h000ff, "ring reset in core reset");
-    wait_ring_cycles(8);
-    reg_expect(ADDR_FG_SLOTS, 32'hfffff, 32'h000ff, "fg slots at their default after ring reset");
     core_release();
     wait_ready();
 
@@ -618,21 +593,31 @@
       got = 1'b1;
     end
     reg_read(calendar_addr(0, 0, 0, 0), data);
+    if (!ring_side) begin
+      // the core reset cleared the page, so a write done or replayed after the clear shows here
+      if (data != 32'h0) begin
+        verdict($sformatf("core reset in ring cycle %0d of a %s: word reads %08h after the page clear, expected 0",
+                          k, write ? "write" : "read", data));
+      end
+      reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h0, "neighbouring word after a core reset in an access");
+      held = 32'h0101_0101 + 32'(k);
+      reg_write(calendar_addr(0, 0, 0, 0), held);
+      reg_write(calendar_addr(0, 0, 1, 0), 32'h5a5a_5a5a);
+      reg_expect(calendar_addr(0, 0, 0, 0), 32'hffff_ffff, held, "write after a core reset in an access");
+      return;
+    end
     if (write && data == value) begin
       held = value;
     end
     if (data != held) begin
-      verdict($sformatf("%s reset in ring cycle %0d of a %s: word reads %08h, expected %08h",
-                     ring_side ? "ring" : "core", k, write ? "write" : "read", data, held));
+      verdict($sformatf("ring reset in ring cycle %0d of a %s: word reads %08h, expected %08h",
+                        k, write ? "write" : "read", data, held));
     end
     if (write && k < 6 && data == value) begin
-      verdict($sformatf("%s reset in ring cycle %0d of a write: the write was done before its request was complete",
-                     ring_side ? "ring" : "core", k));
+      verdict($sformatf("ring reset in ring cycle %0d of a write: the write was done before its request was complete",
+                        k));
     end
-    reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h5a5a_5a5a, "neighbouring word after a reset in an access");
-    if (!ring_side) begin
-      wait_ready();
-    end
+    reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h5a5a_5a5a, "neighbouring word after a ring reset in an access");
   endtask
 
   // one channel that owns every sub-slot, at full rate

@@ -67,6 +67,7 @@
     reg_expect(ADDR_FG_SLOTS, 32'hfffff, 32'(want_fg_mask), "fg slots read back");
     reg_expect(ADDR_FG_FRAME, 32'h7_01ff, 32'((log2_of(want_mf) << 16) | want_n_sub), "fg frame read back");
     reg_expect(ADDR_GROUP, 32'h7fff_03ff, 32'((want_am << 16) | want_rows), "group read back");
+    wait_cycles(64);
     reg_fg_mask = want_fg_mask;
     reg_n_sub = want_n_sub;
     reg_mf = want_mf;
@@ -141,6 +142,11 @@
     restore_defaults();
   endfunction
 
+  task automatic ring_release();
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(5);
+  endtask
+
   task automatic random_phase();
     #($urandom_range(4999) * 0.001);
   endtask
@@ -182,9 +188,7 @@
     if (!m.rx_lock) begin
       verdict($sformatf("receive model did not regain lock within %0d multiframes", limit_spans));
     end
-    if (!startup_chaos) begin
-      m.rx_chaos = 1'b0;
-    end
+    m.rx_chaos = 1'b0;
     m.rx_blind_until = cycle + 64'(2.0 * m.multiframe_cycles()) + 2000;
   endtask
 
@@ -194,13 +198,9 @@
   endtask
 
   // power-up: every reset low, the format written while the core is in reset
-  bit startup_chaos = 1'b0;
-
   task automatic power_up(string name, bit with_format);
     logic [31:0] data;
     m.clear_scoreboards();
-    m.start_chaos();
-    startup_chaos = 1'b1;
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
     tx_rst_n = 1'b0;
@@ -208,8 +208,7 @@
     core_assert();
     m.rx_hold = 1'b1;
     #60;
-    ring_rst_n = 1'b1;
-    wait_ring_cycles(8);
+    ring_release();
     reg_read(ADDR_ID, data);
     check(data[31:8] == 24'h46474d, $sformatf("id reads %08h", data));
     n_channels = int'(data[7:0]);
@@ -292,11 +291,6 @@
     wait_spans(1);
     active_page[1] = 1 - active_page[1];
     reg_expect(ADDR_RX_PAGE, 32'h3, 32'(active_page[1] << 1), "receive page after the switch");
-    if (startup_chaos) begin
-      startup_chaos = 1'b0;
-      m.rx_chaos = 1'b0;
-      m.rx_blind_until = cycle + 64'(2.0 * m.multiframe_cycles()) + 2000;
-    end
   endtask
 
   // a page on both directions, then a switch to it
