@@ -287,7 +287,7 @@ The bench takes these readings where the specification leaves a choice open.
 Run time
 ~~~~~~~~
 
-The block simulates at about 5 to 10 us of line time a second in the
+The block simulates at about 5 to 10 us of simulated time a second in the
 simulator, so the runs take longer than their 40 s budget together. Writing
 both workload pages takes 1,968 ring accesses of 130 ns each, half of the
 workload run.
