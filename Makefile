@@ -20,6 +20,8 @@ ci-flow:
 	$(MAKE) equivalence
 
 flow-gate:
+	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -no_splash scripts/route_gate.tcl > $(FLOW_BUILD)/logs/route_gate.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/route_gate.log; exit 1)
 	python3 scripts/flow_gate.py $(FLOW_BUILD) signoff/pending
 
 # the gate must fail on a run whose setup miss is not listed

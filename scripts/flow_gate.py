@@ -3,10 +3,9 @@
 import sys
 from pathlib import Path
 
-# figure in the gate file, the bound it must keep, and the pending key that can hold a miss
+# figure in the gate file, the bound it must keep, and the pending key that can hold a miss;
+# unconstrained endpoints and constraints that match nothing are judged by the early sign-off
 RULES = [
-    ("unconstrained_endpoints", "zero", "flow_unconstrained_endpoints"),
-    ("unmatched_constraints", "zero", "flow_unmatched_constraints"),
     ("illegal_macros", "zero", "flow_illegal_macros"),
     ("unconnected_supply_pins", "zero", "flow_unconnected_supply_pins"),
     ("unrouted_nets", "zero", "flow_unrouted_nets"),
