@@ -55,3 +55,13 @@ against the floorplan check's 75%: cells grew 24% from the synthesized netlist
 the clock trees and hold buffers. After placement it was 71.6%. The layout
 still routed clean, so the bound is kept as a warning of the growth that
 DR-13 foresaw rather than raised.
+
+The early sign-off run on the placed design first failed its SDC check::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns
+
+since the functional mode gives the scan ports no budget. With the scan ports
+bounded like the asynchronous inputs in that mode it passed (lock, placement,
+exceptions, constrained and sdc, 28 of 28 items). It notes that the two
+multicycle paths of the transmit lanes (forwarded clock against its data, on
+one edge) rest on the project's proof or assertion.
