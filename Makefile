@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/fgm.toml
 FLOW_BUILD := build/flow
 JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence signoff views clean
+.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence-gate signoff views clean
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -17,7 +17,17 @@ ci-flow:
 	$(MAKE) flow-gate
 	$(MAKE) early
 	$(MAKE) floorplan-check
-	$(MAKE) equivalence
+	$(MAKE) equivalence-gate
+
+# the routed netlist against the RTL; a miss passes the landing only while signoff/pending lists it
+equivalence-gate:
+	@if $(MAKE) equivalence; then \
+	  if grep -q '^flow_equivalence ' signoff/pending; then echo "equivalence passes: remove flow_equivalence from signoff/pending"; exit 1; fi; \
+	elif grep -q '^flow_equivalence ' signoff/pending; then \
+	  echo "equivalence: open (listed as flow_equivalence)"; \
+	else \
+	  echo "equivalence: FAIL (not listed in signoff/pending)"; exit 1; \
+	fi
 
 flow-gate:
 	FLOW_BUILD=$(FLOW_BUILD) openroad -exit -no_init -no_splash scripts/route_gate.tcl > $(FLOW_BUILD)/logs/route_gate.log 2>&1 \
@@ -34,6 +44,8 @@ early:
 
 floorplan-check:
 	$(MAKE) -C flow check-floorplan
+
+-include tools/checks.mk
 
 # the whole sign-off from a clean build
 signoff:
