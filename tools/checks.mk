@@ -1,0 +1,48 @@
+# own checks of the flow's netlists, each with a case that it must fail
+CHECKS_TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CHECKS_PROJECT := $(abspath $(CHECKS_TOOLS)/..)
+CHECKS := $(CHECKS_PROJECT)/build/checks
+CHECKS_FLOW := $(CHECKS_PROJECT)/build/flow
+CHECKS_CASES := $(CHECKS_PROJECT)/tests/cases
+export CHECKS_THREADS ?= 4
+
+# the newest layout netlist: routed, or final where that stage ran after the route
+CHECKS_NETLIST ?= $(firstword $(shell ls -t $(CHECKS_FLOW)/6_final.v $(CHECKS_FLOW)/5_route.v 2>/dev/null) $(CHECKS_FLOW)/6_final.v)
+
+.PHONY: equivalence xcheck scan-shift equivalence-case xcheck-case scan-shift-case checks-cases
+
+# routed netlist against the source, scan held off
+equivalence:
+	$(CHECKS_TOOLS)/eqcheck/run.sh $(CHECKS_NETLIST) $(CHECKS)/eq
+
+# synthesized netlist from x through every reset at its minimum length
+xcheck:
+	$(CHECKS_TOOLS)/xcheck/run.sh $(CHECKS_FLOW)/1_synth.v $(CHECKS)/xcheck
+
+# routed netlist in shift mode, every chain from scan_in to scan_out
+scan-shift:
+	$(CHECKS_TOOLS)/scan_shift/run.sh $(CHECKS_NETLIST) $(CHECKS_FLOW)/scan_chains.rpt $(CHECKS)/scan
+
+# each case passes when its check fails with a finding
+equivalence-case:
+	mkdir -p $(CHECKS)/cases
+	python3 $(CHECKS_CASES)/equivalence/invert_ready.py $(CHECKS_NETLIST) $(CHECKS)/cases/invert_ready.v
+	$(CHECKS_TOOLS)/eqcheck/run.sh $(CHECKS)/cases/invert_ready.v $(CHECKS)/cases/eq; \
+	  status=$$?; [ $$status -eq 1 ] && echo "equivalence-case: caught" || { echo "equivalence-case: missed"; exit 1; }
+
+xcheck-case:
+	mkdir -p $(CHECKS)/cases
+	python3 $(CHECKS_CASES)/xcheck/shut_gate.py $(CHECKS_FLOW)/1_synth.v $(CHECKS)/cases/shut_gate.v
+	$(CHECKS_TOOLS)/xcheck/run.sh $(CHECKS)/cases/shut_gate.v $(CHECKS)/cases/xcheck; \
+	  status=$$?; [ $$status -ne 0 ] && grep -q "xcheck: FAIL" $(CHECKS)/cases/xcheck/sim.log \
+	  && echo "xcheck-case: caught" || { echo "xcheck-case: missed"; exit 1; }
+
+scan-shift-case:
+	mkdir -p $(CHECKS)/cases
+	python3 $(CHECKS_CASES)/scan_shift/cut_chain.py $(CHECKS_NETLIST) $(CHECKS_FLOW)/scan_chains.rpt \
+	  $(CHECKS)/cases/cut_chain.v 3
+	$(CHECKS_TOOLS)/scan_shift/run.sh $(CHECKS)/cases/cut_chain.v $(CHECKS_FLOW)/scan_chains.rpt $(CHECKS)/cases/scan; \
+	  status=$$?; [ $$status -ne 0 ] && grep -q "scan shift: FAIL" $(CHECKS)/cases/scan/sim.log \
+	  && echo "scan-shift-case: caught" || { echo "scan-shift-case: missed"; exit 1; }
+
+checks-cases: equivalence-case xcheck-case scan-shift-case
