@@ -38,7 +38,7 @@ modes and the flow to a routed, DRC-clean GDS exist at full size, with
 N_CHANNELS = 24 (the lowest accepted value, because the design is above the
 planned 80,000 cells at every channel count; see `runs/trial-synthesis.rst`).
 The open items, each with its figure and cause, are listed in `signoff/pending`
-(sign-off checks and the flow gate) and `tb/pending` (bench runs that fail).
+(sign-off checks, bench runs that fail, and the flow gate).
 The RTL is not frozen.
 
 ## Using the repository
