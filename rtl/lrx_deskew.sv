@@ -124,6 +124,21 @@ module lrx_deskew (
       end
     end
 
+    // a lane clock that stops, as the far end's forwarded clock does in its transmit
+    // reset, gives no headers at all; 16 cycles without a word take block lock away
+    logic [3:0] quiet;
+    logic       stalled;
+
+    assign stalled = &quiet;
+
+    always_ff @(posedge clk) begin
+      if (rst || word_valid) begin
+        quiet <= 4'd0;
+      end else if (!stalled) begin
+        quiet <= quiet + 4'd1;
+      end
+    end
+
     // block lock
     logic [4:0] good_count;
     logic [1:0] bad_count;
@@ -140,6 +155,9 @@ module lrx_deskew (
         lock <= 1'b0;
         good_count <= 5'd0;
         bad_count <= 2'd0;
+      end else if (stalled) begin
+        lock <= 1'b0;
+        good_count <= 5'd0;
       end else if (block_valid) begin
         if (!lock) begin
           if (!header_ok) begin
@@ -390,8 +408,10 @@ module lrx_deskew (
     end
   end
 
-  // the framer registers the group stream, so it leaves here straight from the buffer heads
-  assign grp_valid = (rst | realign) ? 2'd0 : {take1, take0};
+  // the framer registers the group stream, so it leaves here straight from the buffer heads.
+  // while the lanes are not aligned grp_valid reads 2'b10, a code that a packed stream never
+  // gives, and the framer drops group lock on it
+  assign grp_valid = (rst | realign | ~aligned) ? 2'b10 : {take1, take0};
   assign grp_block0 = ({66{select0[0]}} & head[0]) | ({66{select0[1]}} & head[1]) | ({66{select0[2]}} & head[2]) | ({66{select0[3]}} & head[3]);
   assign grp_block1 = ({66{select1[0]}} & head[0]) | ({66{select1[1]}} & head[1]) | ({66{select1[2]}} & head[2]) | ({66{select1[3]}} & head[3]);
 

@@ -78,11 +78,15 @@ module lrx_framer (
   assign grp_block[0] = grp_block0;
   assign grp_block[1] = grp_block1;
 
+  logic unaligned;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 2'd0;
+      unaligned <= 1'b1;
     end else begin
-      in_valid <= grp_valid;
+      unaligned <= (grp_valid == 2'b10);
+      in_valid <= (grp_valid == 2'b10) ? 2'd0 : grp_valid;
     end
   end
 
@@ -298,8 +302,9 @@ module lrx_framer (
   assign group_found1 = in_valid[1] & in_group[1];
   assign group_found = (in_valid[0] & in_group[0]) | group_found1;
 
+  // a loss of lane alignment restarts the group hunt at once
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || unaligned) begin
       group_state <= HUNT;
       to_group <= 15'd0;
       to_group_zero <= 1'b1;

@@ -334,8 +334,9 @@ module line_loopback_tb;
     if (powered && !rxp_valid[0] && rxp_valid[1]) begin
       fail("rxp_valid not packed");
     end
-    if (powered && !grp_valid[0] && grp_valid[1]) begin
-      fail("grp_valid not packed");
+    // 2'b10 marks a group stream without lane alignment
+    if (powered && (grp_valid == 2'b10) != (u_deskew.rst || u_deskew.realign || !aligned)) begin
+      fail("grp_valid not packed, or not showing the alignment");
     end
     for (int k = 0; k < 2; k++) begin
       if (rxp_valid[k] && fg_lock && !waiting && !hold_off) begin
