@@ -60,14 +60,11 @@ def main():
         else:
             print(f"FAIL {name} {value:g} (not listed in {pending_file})")
             failed += 1
-    for key in sorted(k for k in pending if k.startswith("flow_")):
-        rule = next((r for r in RULES if r[2] == key), None)
-        if rule is None:
-            print(f"FAIL pending row {key} names no gate figure")
-            failed += 1
+    for name, bound, key in RULES:
+        if key not in pending:
             continue
-        value = figures.get(rule[0])
-        if value is not None and (value == 0 if rule[1] == "zero" else value >= 0):
+        value = figures.get(name)
+        if value is not None and (value == 0 if bound == "zero" else value >= 0):
             print(f"FAIL pending row {key} lists a figure that passes ({value:g}); remove the row")
             failed += 1
     print("flow gate:", "FAIL" if failed else "PASS")

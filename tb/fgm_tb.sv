@@ -155,6 +155,19 @@ module fgm_tb;
   always @(posedge tx_lane_clk[2]) m.lane_word(2, tx_lane_data[2]);
   always @(posedge tx_lane_clk[3]) m.lane_word(3, tx_lane_data[3]);
 
+  // the transmit constraints time each lane's data against the forwarded clock's falling edge
+  // (multicycle 0 and -1), which holds only if the data changes at that edge and never at the rising one
+  realtime tx_data_changed [4];
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tx_edge
+    always @(tx_lane_data[lane]) tx_data_changed[lane] = $realtime;
+    always @(posedge tx_lane_clk[lane]) begin
+      if (tx_rst_n && $realtime - tx_data_changed[lane] < line_period_ns / 4.0) begin
+        fail($sformatf("transmit lane %0d data changed %0.3f ns before the forwarded rising edge",
+                       lane, $realtime - tx_data_changed[lane]));
+      end
+    end
+  end
+
   // client ports, driven and watched on the falling edge
   always @(negedge core_clk) begin
     m.client_cycle(client_in_ready, !core_rst_n);
