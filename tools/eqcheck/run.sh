@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+[ -f "$1" ] || { echo "equivalence: FAIL, no netlist $1"; exit 5; }
 netlist=$(realpath "$1")
 mkdir -p "$2"
 tools=$(cd "$(dirname "$0")" && pwd -P)
@@ -26,19 +27,21 @@ done
 sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
   "$project/design.json" "$project")
 
-# reference without the scan outputs, which the source ties low
-gatesyn ref --top fgm $(printf -- '--lib %s ' $libs) --remove-port scan_out --threads "$threads" \
-  -o in/ref.v --findings in/ref.findings $sources > ref.log 2>&1 || { tail -5 ref.log; exit 5; }
-python3 "$tools/candidate.py" "$netlist" in/net.v scan_out
-
 # hints: the inner stages of the flow's synthesis, run again on the same sources
 rm -rf synth
 mkdir synth
 STAGES_DIR=$work/in/st gatesyn "$tools/stages.tcl" "$work/synth/synth.v" "$work/synth" "$project/constraints/func.sdc" \
   $sources > synth/synth.log 2>&1 || { tail -5 synth/synth.log; exit 5; }
+# a netlist of older sources would run to the end of the budget with no answer
 if ! cmp -s synth/synth.v "$project/build/flow/1_synth.v"; then
-  echo "equivalence: the sources no longer give the flow's synthesized netlist, so the hints may not fit"
+  echo "equivalence: FAIL, the sources no longer give the flow's synthesized netlist, so its layout is out of date"
+  exit 4
 fi
+
+# reference without the scan outputs, which the source ties low
+gatesyn ref --top fgm $(printf -- '--lib %s ' $libs) --remove-port scan_out --threads "$threads" \
+  -o in/ref.v --findings in/ref.findings $sources > ref.log 2>&1 || { tail -5 ref.log; exit 5; }
+python3 "$tools/candidate.py" "$netlist" in/net.v scan_out
 
 {
   cat "$tools/fgm.yaml"

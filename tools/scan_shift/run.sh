@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+[ -f "$1" ] && [ -f "$2" ] || { echo "scan shift: FAIL, no netlist $1 or chain report $2"; exit 5; }
 netlist=$(realpath "$1")
 report=$(realpath "$2")
 mkdir -p "$3"

@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+[ -f "$1" ] || { echo "xcheck: FAIL, no netlist $1"; exit 5; }
 netlist=$(realpath "$1")
 mkdir -p "$2"
 work=$(realpath "$2")
