@@ -230,7 +230,11 @@ module lrx_deskew (
             end
           end
           default: begin
-            if (at_marker) begin
+            // a marker away from its place means the lane stream has moved, so the
+            // lock goes at once instead of after three missing markers
+            if (is_marker && !at_marker) begin
+              state <= HUNT;
+            end else if (at_marker) begin
               if (is_marker && same_lane) begin
                 missing <= 2'd0;
               end else if (missing == 2'd2) begin

@@ -671,9 +671,9 @@ module line_loopback_tb;
       check_positions($sformatf("random %0d", run), 1500);
     end
 
-    // each line reset alone in mid-traffic, at its minimum length; a transmit reset drops a
-    // different number of blocks on each lane, and the deskew gives up a displaced marker only
-    // after three marker periods, so the check resumes once that has had time to happen
+    // each line reset alone in mid-traffic, at its minimum length; a transmit reset stops the
+    // lane clocks and drops a different number of blocks on each lane, so the check resumes
+    // only after the lanes have had time to lose lock and relock
     clean = 1'b0;
     hold_off = 1'b1;
     tx_rst_n = 1'b0;
