@@ -38,6 +38,7 @@ flow-gate:
 check-cases:
 	! python3 scripts/flow_gate.py tests/cases/flow_gate tests/cases/flow_gate/pending
 	$(MAKE) -C flow check-cases
+	$(MAKE) xcheck-case scan-shift-case
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(JOBS) --out build/signoff-ci/early
@@ -50,7 +51,7 @@ floorplan-check:
 # the whole sign-off from a clean build
 signoff:
 	$(MAKE) -C flow final
-	$(MAKE) views
+	$(MAKE) xcheck scan-shift
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
 clean:

@@ -256,9 +256,12 @@ Block lock of a lane takes 32 consecutive blocks with a valid sync header at
 one word alignment, and is lost after 4 consecutive invalid headers. Marker
 lock of a lane takes two markers AM_SPACING lane blocks apart, and is lost after
 three consecutive missing markers. The lane number in the marker reorders the
-lanes. Once all four lanes are marker-locked, the lanes are aligned on their
-markers, for a skew of up to 4 blocks either way, and the group stream is
-rebuilt in order without the markers.
+lanes. A lane that delivers no word for 16 core cycles loses block lock, and a marker
+found away from its expected position loses that lane's marker lock at once.
+Once all four lanes are marker-locked, the lanes are aligned on their markers,
+for up to 4 blocks between the earliest and the latest lane, and the group
+stream is rebuilt in order without the markers. Each lane's deskew buffer holds
+6 blocks. A loss of alignment ends group lock, and with it FG lock, at once.
 
 Group lock takes two group overheads at the expected distance and is lost after
 three consecutive missing ones. Once in group lock, FG lock hunts for an FG

@@ -27,6 +27,7 @@ detailed_route -output_drc $build_dir/5_route_drc.rpt -bottom_routing_layer [lin
 flow_hook route_after
 report_design_area > $build_dir/5_route.area
 save_stage 5_route
+write_verilog $build_dir/5_route.v
 
 # timing on extracted wires; the database is written first, since extraction drops the router's patches
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
