@@ -330,3 +330,24 @@ replace the format of a run, and ``+lane_order=DDDD`` and ``+lane_delay=HHHH``
 (transmit lane and delay in blocks for each receive lane) replace the first
 loopback of the ``lanes`` run, to isolate a fault. The calendars are
 regenerated with ``python3 model/make_cases.py``.
+
+Netlist checks
+--------------
+
+Three checks of the project's own cover what the sign-off command does not.
+The equivalence check proves the routed netlist equal to the RTL with scan held
+off. It leaves out the scan path, glitches and crossings, and the state before
+reset; macros are compared at their pins. The four-state reset check runs the
+synthesized netlist from unknown state through each reset alone and all
+together, and requires every control output, every register with a reset, the
+two state register files and calendar words 0 to 239 to be known afterwards.
+It runs without line traffic, so ``client_out`` is never valid in it. The scan
+shift check flushes a pattern through every chain of the routed netlist at zero
+delay; shift timing is left to static timing. Each check was seen to fail on
+its bad input (an inverter before the ``client_in_ready`` register, a modulator
+clock gate held shut, a cut chain).
+
+The transmit multicycle constraints compare each lane's data with the
+forwarded clock's falling edge. The bench asserts, on every rising edge of each
+forwarded clock, that the lane's data last changed at least a quarter period
+earlier, so that the data changes at the falling edge only.
