@@ -31,6 +31,7 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 7   clock tree   116,916  +4.9     0        +9.7 FF   -         -
 7   global route 116,916  +11.0    0        +10.1 FF  0         -
 7   final        116,916  +10.2    0        +8.3 FF   0         0     35,939
+8   detail route see 8    +17.5    0        +8.7 FF   -         0     -
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -49,3 +50,5 @@ Records
 - ``04-first-detailed-route.rst``: 871 violations at the register files' pins.
 - ``05-macro-pins-along-tracks.rst``: the macros moved along the tracks only, and the gap in each stack.
 - ``06-first-final-layout.rst``: the first layout to the GDS, with the lane table.
+
+Run 8 is the landing check's flow on a clean checkout of commit bc78e79 (synthesis to detailed route in about 15 minutes, the whole check in 25 minutes at four threads); its routed netlist was proved equal to the RTL.

@@ -19,9 +19,9 @@ cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.2 ps on extracted routes; +7.4 ps in the landing check's route | run 7; landing check |
+| core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.2 ps on extracted routes (run 7); +17.5 ps in the landing check's route | run 7; landing check |
 | functional mode, sign-off extraction | setup and hold >= 0 at SS, TT, FF | pass at every corner | sign-off, timing and layout groups |
-| hold, FF | >= 0 | +8.3 ps (run 7), +8.5 ps (landing check) | flow |
+| hold, FF | >= 0 | +8.3 ps (run 7), +8.7 ps (landing check) | flow |
 | shift mode (10 ns) | >= 0 | setup -1.70 ns (reset input), hold -13.8 ps at FF (receive capture) | sign-off, open |
 | slew | Liberty's 320 ps | 627 ps on scan enable pins in the west strip | sign-off, open |
 | core clock skew / insertion | <= 60 / <= 380 ps | 57.4 / 316.2 ps at SS | run 7 clock report |
