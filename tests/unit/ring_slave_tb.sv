@@ -353,7 +353,7 @@ module ring_slave_tb;
     end
   end
 
-  // reset helpers
+  // reset tasks
   task automatic wait_ring_live();
     while (ring_rst || ring_link_rst) begin
       @(posedge ring_clk);
