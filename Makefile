@@ -1,9 +1,9 @@
-# block fgm: flow, checks and hand-off views
+# block fgm: flow and checks
 SIGNOFF_CONFIG := signoff/fgm.toml
 FLOW_BUILD := build/flow
 JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence-gate signoff views clean
+.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence-gate signoff clean
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:

@@ -53,20 +53,16 @@ def main():
             continue
         value = figures[name]
         miss = value != 0 if bound == "zero" else value < 0
-        if not miss:
-            print(f"pass {name} {value:g}")
-        elif key in pending:
+        if miss and key in pending:
             print(f"open {name} {value:g} (listed as {key})")
-        else:
+        elif miss:
             print(f"FAIL {name} {value:g} (not listed in {pending_file})")
             failed += 1
-    for name, bound, key in RULES:
-        if key not in pending:
-            continue
-        value = figures.get(name)
-        if value is not None and (value == 0 if bound == "zero" else value >= 0):
+        elif key in pending:
             print(f"FAIL pending row {key} lists a figure that passes ({value:g}); remove the row")
             failed += 1
+        else:
+            print(f"pass {name} {value:g}")
     print("flow gate:", "FAIL" if failed else "PASS")
     return 1 if failed else 0
 
