@@ -15,10 +15,3 @@ foreach pair $crossing_pairs {
   # hold between unrelated clocks has no meaning; the bound above still holds the path
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
-
-# reset ports, asserted asynchronously and released through a synchronizer in each clock
-set resets [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
-# asynchronous inputs: bounded to one core period without latency
-set_max_delay $crossing_bound -ignore_clock_latency -from $resets
-# asynchronous inputs: no hold check against any clock
-set_false_path -hold -from $resets

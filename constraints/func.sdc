@@ -106,9 +106,16 @@ set_max_delay 677.9 -ignore_clock_latency -to $scan_outputs
 # test ports in the functional mode: no hold check from any clock
 set_false_path -hold -to $scan_outputs
 
-# reset ports, asynchronous: their bound is in the crossings below
+# reset ports, asynchronous: bounded below, after the crossings
 set resets [get_ports {core_rst_n rx_rst_n tx_rst_n ring_rst_n}]
 set_input_delay -clock core_clk -max 0 $resets
 set_input_delay -clock core_clk -min 0 $resets
 
 source [file join [file dirname [info script]] crossings.sdc]
+
+# reset ports, asserted asynchronously and released through a synchronizer in each clock,
+# so they are bounded to one core period without latency
+set_max_delay $crossing_bound -ignore_clock_latency -from $resets
+# asynchronous inputs: no hold check against any clock
+set_false_path -hold -from $resets
+

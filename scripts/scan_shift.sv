@@ -31,6 +31,25 @@ module scan_shift_tb;
   always #5 clk = ~clk;
 
   logic [CHAINS-1:0] scan_in = '0;
+
+  // functional inputs change at random while the chains shift: with scan_en at 1 they must reach no state
+  logic [32:0] rx_lane_data [4];
+  logic [65:0] client_in_data [2];
+  logic [6:0] client_in_chan [2];
+  logic [1:0] client_in_valid;
+  logic [7:0] ring_in;
+
+  task automatic scramble_inputs();
+    foreach (rx_lane_data[lane]) begin
+      rx_lane_data[lane] = {$urandom, $urandom};
+    end
+    foreach (client_in_data[port]) begin
+      client_in_data[port] = {$urandom, $urandom, $urandom};
+      client_in_chan[port] = 7'($urandom);
+    end
+    client_in_valid = 2'($urandom);
+    ring_in = 8'($urandom);
+  endtask
   logic [CHAINS-1:0] scan_out;
   logic [3:0] tx_lane_clk;
   logic [32:0] tx_lane_data [4];
@@ -48,13 +67,13 @@ module scan_shift_tb;
     .rx_rst_n(1'b1),
     .tx_rst_n(1'b1),
     .rx_lane0_clk(clk),
-    .rx_lane0_data(33'd0),
+    .rx_lane0_data(rx_lane_data[0]),
     .rx_lane1_clk(clk),
-    .rx_lane1_data(33'd0),
+    .rx_lane1_data(rx_lane_data[1]),
     .rx_lane2_clk(clk),
-    .rx_lane2_data(33'd0),
+    .rx_lane2_data(rx_lane_data[2]),
     .rx_lane3_clk(clk),
-    .rx_lane3_data(33'd0),
+    .rx_lane3_data(rx_lane_data[3]),
     .tx_line_clk(clk),
     .tx_lane0_clk(tx_lane_clk[0]),
     .tx_lane0_data(tx_lane_data[0]),
@@ -64,11 +83,11 @@ module scan_shift_tb;
     .tx_lane2_data(tx_lane_data[2]),
     .tx_lane3_clk(tx_lane_clk[3]),
     .tx_lane3_data(tx_lane_data[3]),
-    .client_in_data0(66'd0),
-    .client_in_data1(66'd0),
-    .client_in_chan0(7'd0),
-    .client_in_chan1(7'd0),
-    .client_in_valid(2'b00),
+    .client_in_data0(client_in_data[0]),
+    .client_in_data1(client_in_data[1]),
+    .client_in_chan0(client_in_chan[0]),
+    .client_in_chan1(client_in_chan[1]),
+    .client_in_valid(client_in_valid),
     .client_in_ready(client_in_ready),
     .client_out_data0(client_out_data0),
     .client_out_data1(client_out_data1),
@@ -77,7 +96,7 @@ module scan_shift_tb;
     .client_out_valid(client_out_valid),
     .ring_clk(clk),
     .ring_rst_n(1'b1),
-    .ring_in(8'h00),
+    .ring_in(ring_in),
     .ring_out(ring_out),
     .scan_en(1'b1),
     .scan_mode(1'b1),
@@ -104,6 +123,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern(cycle);
       end
+      scramble_inputs();
       #3;
       for (int chain = 0; chain < CHAINS; chain++) begin
         int sent;
