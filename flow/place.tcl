@@ -18,7 +18,10 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # port buffers, fan-out and slew, then setup
 estimate_parasitics -placement
 buffer_ports
+# the scan controls are constant in this mode, so their fan-out would stay unbuffered; freed for the repair
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} {
     continue
   }
-  if {[string match $sync_first_stage [$inst getName]]} {
+  if {[regexp $sync_first_stage [$inst getName]]} {
     lappend plain [$inst getName]
     continue
   }

@@ -7,4 +7,5 @@ set clock_layers M4-M7
 set macro_masters {fakeram7_256x34 fakeram_256x128 fakeregfile_128x64}
 set hold_margin 10
 set setup_margin 0
-set sync_first_stage {*.meta\[*}
+# first flop of every sync_2ff, one bit (meta) or a bus bit (meta[3]), with the brackets escaped or not
+set sync_first_stage {\.meta(\\?\[[0-9]+\\?\])?\$}
