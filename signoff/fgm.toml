@@ -33,6 +33,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_bus.ack_toggle", "u_ring.u_protocol.req_toggle", "u_rx_lane*.u_fifo.rd_gray", "u_rx_lane*.u_fifo.wr_gray", "u_tx_lane*.u_fifo.rd_gray", "u_tx_lane*.u_fifo.wr_gray"]
+reason = "Gray pointers of the lane FIFOs and the toggles of the ring handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a reset synchronizer in each clock that the reset reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_lane*.u_fifo.words", "u_rx_lane*.u_fifo.words"]
+reason = "FIFO words are written before the write pointer moves and read only where the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bus.ack_err", "u_ring.u_bus.ack_rdata"]
+reason = "response fields are held from the acknowledge toggle until the next request, and taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_protocol.req_write", "u_ring.u_protocol.req_wdata", "u_ring.u_protocol.req_addr"]
+reason = "request fields are held from the request toggle until its acknowledge, and taken when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring.u_regs.n_sub", "u_ring.u_regs.mf_log2", "u_ring.u_regs.group_rows", "u_ring.u_regs.fg_slot_mask", "u_ring.u_regs.am_spacing"]
+reason = "format registers are written only in core reset, at least 64 core cycles before its release, and the core copies them in every cycle of its reset"
+
 [power]
 mode = "func"
 workload = "test=workload"
