@@ -1,9 +1,9 @@
-# block fgm: flow and checks
+# block fgm: flow, checks and hand-off views
 SIGNOFF_CONFIG := signoff/fgm.toml
 FLOW_BUILD := build/flow
 JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence-gate signoff clean
+.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence-gate signoff views clean
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -54,5 +54,9 @@ signoff:
 	$(MAKE) xcheck scan-shift
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
+# views for the chip, from the final layout, each read back by its check
+views:
+	$(MAKE) -C flow views
+
 clean:
-	rm -rf build/flow build/signoff build/signoff-ci
+	rm -rf build/flow build/signoff build/signoff-ci build/views

@@ -16,6 +16,7 @@ RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
 RTL := $(abspath $(addprefix $(PROJECT)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
 .PHONY: synth floorplan place cts route final check-floorplan check-clocks check-cases clean FORCE
+.PHONY: views
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -125,3 +126,28 @@ check-cases: $(CHECK_DEF)
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# hand-off views from the final layout, the timing models one corner a session
+VIEWS := $(PROJECT)/build/views
+VIEW_CORNERS := SS TT FF
+VIEWS_SCRIPT := $(PROJECT)/flow/views.tcl
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fgm_$(corner).lib)
+
+$(BUILD)/views.inputs: $(BUILD)/6_final.gds FORCE
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/5_route.spef $(COMMON) $(VIEWS_SCRIPT) $(PROJECT)/tools/tools.mk
+
+$(VIEWS)/fgm.lef: $(BUILD)/views.inputs
+	mkdir -p $(VIEWS)
+	VIEWS_DIR=$(VIEWS) VIEWS_PART=layout VIEWS_CORNER=SS $(PNR_CMD) $(VIEWS_SCRIPT) > $(LOGS)/views_layout.log 2>&1 \
+	  || (tail -30 $(LOGS)/views_layout.log; exit 1)
+
+$(VIEW_MODELS): $(VIEWS)/fgm_%.lib: $(BUILD)/views.inputs
+	mkdir -p $(VIEWS)
+	VIEWS_DIR=$(VIEWS) VIEWS_PART=corner VIEWS_CORNER=$* $(PNR_CMD) $(VIEWS_SCRIPT) > $(LOGS)/views_$*.log 2>&1 \
+	  || (tail -30 $(LOGS)/views_$*.log; exit 1)
+
+# each session takes the flow's threads, so the views are made one after another
+.NOTPARALLEL: views
+
+views: $(VIEWS)/fgm.lef $(VIEW_MODELS)
+	python3 $(PROJECT)/scripts/check_views.py $(VIEWS) $(BUILD)
