@@ -238,7 +238,8 @@ def wrapper(widths):
             f"  fgm u_block ({connections});\nendmodule\n")
 
 
-# the block's own constraints on the ports that the wrapper keeps; reference pins inside the block stay out
+# the block's own constraints on the ports that the wrapper keeps; reference pins inside the block stay out.
+# The global derates stay in, because the model's delay arcs carry none while its checks carry the block's.
 def wrapper_constraints(sdc_text):
     kept = []
     for line in sdc_text.splitlines():
