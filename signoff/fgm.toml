@@ -67,3 +67,44 @@ reason = "format registers are written only in core reset, at least 64 core cycl
 [power]
 mode = "func"
 workload = "test=workload"
+
+# planted faults, each caught by an own check on the copied build
+[[fault]]
+patch = "tests/faults/tx_setup_multicycle.patch"
+command = "make -C flow check-clocks"
+says = "FAIL tx lane"
+
+[[fault]]
+patch = "tests/faults/reversed_rx_lanes.patch"
+build = "make -C flow floorplan"
+command = "make -C flow check-floorplan CHECK_DEF=../build/flow/2_floorplan.def"
+says = "is outside quadrant"
+
+[[fault]]
+patch = "tests/faults/state_macro_turned.patch"
+build = "make -C flow floorplan"
+command = "make -C flow check-floorplan CHECK_DEF=../build/flow/2_floorplan.def"
+says = "faces its pins to"
+
+[[fault]]
+patch = "tests/faults/slvt_scan_twins.patch"
+build = "make -C flow floorplan"
+command = "tclsh scripts/check_slvt.tcl build/flow/2_floorplan.def"
+says = "FAIL SLVT share"
+
+[[fault]]
+patch = "tests/faults/scan_chain_gap.patch"
+build = "make -C flow place"
+command = "make -C flow check-floorplan"
+says = "scan flops are in no chain"
+
+[[fault]]
+patch = "tests/faults/clear_address_reset.patch"
+build = "make -C flow synth"
+command = "make xcheck"
+says = "xcheck: FAIL"
+
+[[fault]]
+patch = "tests/faults/fifo_gray_lag.patch"
+command = "mkdir -p build/faults && verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTH -Wno-UNUSED --Mdir build/faults/wrappers --top-module wrappers_tb tests/unit/wrappers_tb.sv rtl/sram_256x34.sv rtl/sram_256x128.sv rtl/rf_128x64.sv rtl/clk_gate.sv rtl/sync_2ff.sv rtl/rst_sync.sv rtl/async_fifo.sv tb/macros/*.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > build/faults/wrappers.build.log && build/faults/wrappers/Vwrappers_tb"
+says = "fifo stalled"
