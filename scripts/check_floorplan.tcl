@@ -350,7 +350,7 @@ if {$stitched} {
     }
     if {$last eq "" || ![reaches_port $net "scan_out\[$chain\]"]} {
       fail "chain $chain does not reach scan_out\[$chain\]"
-    } elseif {[string match $sync_first_stage [$last getName]]} {
+    } elseif {[regexp $sync_first_stage [$last getName]]} {
       fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
     dict set lengths $chain $length
@@ -375,7 +375,7 @@ foreach inst $scan_flops {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match $sync_first_stage [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+  if {[regexp $sync_first_stage [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
     fail "scan: synchronizer stage [$inst getName] is a scan flop"
   }
 }
