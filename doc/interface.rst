@@ -252,7 +252,9 @@ Where requests meet
    * - two client blocks of one channel in one cycle
      - block 0 is queued ahead of block 1
    * - a ring access and a reset of either side
-     - no response; a write that had crossed to the core before the reset is
-       done, otherwise it is not; the first access after the reset works
+     - no response, unless its first byte leaves within two or three ring
+       cycles of the fall (see the specification, Resets); a write that had
+       crossed to the core before the reset is done, otherwise it is not; the
+       first access after the reset works
    * - a client transfer while the core is in reset
      - not possible: ``client_in_ready`` is 0 in reset and for 128 cycles after

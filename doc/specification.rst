@@ -343,8 +343,18 @@ ring handshake are held in reset while either side's reset is asserted.
        their defaults, which the core takes only at its next reset
      - 50 ns (10 ring cycles)
 
-No port accepts a transfer while the logic behind it is in reset. A ring access
-that meets a reset of either side gets no response; a write whose request had
+No port accepts a transfer while the logic behind it is in reset. The ring
+slave sees core_rst_n and ring_rst_n through their ring_clk synchronizers and
+acts on a reset at the third rising ring_clk edge after its fall, or at the
+fourth when the first synchronizer flop resolves late. A ring access that is
+open at the fall of ring_rst_n, or a core register access open at the fall of
+core_rst_n, gets a response only if the first byte of that response leaves
+ring_out at an earlier edge, which is the second edge after the fall at the
+latest (the third with a late flop). No response to it starts later. In a core
+reset such a response is sent whole. A ring reset cuts it short, because
+ring_out is idle from the edge at which the slave acts, so the ring master must
+discard a frame that is not complete when ring_rst_n falls. The ring-side
+registers keep answering through a core reset. A write whose request had
 reached the register bus before the reset took effect is done, otherwise it is
 not. After either reset the first access works, and a core access may wait up
 to 1024 core cycles while an access abandoned by the reset still holds the

@@ -62,19 +62,24 @@ module ring_protocol (
   logic drop_frame;
   logic local_address;
   logic link_idle;
+  logic abandon;
 
   assign start_request = !in_frame && (in_byte[7:1] == 7'b1000000);
   assign start_response = !in_frame && (in_byte[7:2] == 6'b110000);
   assign frame_start = start_request || start_response;
   assign hop_zero = ring_in == 8'h00;
   assign forwarding = in_frame && (frame_mode == MODE_PASS || frame_mode == MODE_HOP);
-  assign send_start = (state == STATE_RESULT) && !forwarding;
+  assign send_start = (state == STATE_RESULT) && !forwarding && !abandon;
   assign sending = send_start || (state == STATE_SEND);
   assign take = start_request && hop_zero && !sending && (state == STATE_IDLE);
   assign drop_frame = frame_start && !take && (sending || (start_request && hop_zero));
   assign local_address = req_addr[15:8] == 8'h00;
   assign link_idle = ack_seen == req_toggle;
   assign local_access = (state == STATE_ACCESS) && local_address;
+
+  // a core result that has not started to leave by the time the link reset is
+  // seen is dropped, because the core may already have undone the access
+  assign abandon = link_rst && !local_address;
 
   // a dropped or taken byte leaves as idle
   logic squash;
@@ -210,7 +215,9 @@ module ring_protocol (
           end
         end
         STATE_RESULT: begin
-          if (send_start) begin
+          if (abandon) begin
+            state <= STATE_IDLE;
+          end else if (send_start) begin
             state <= STATE_SEND;
             send_index <= 3'd1;
           end

@@ -13,6 +13,9 @@ module ring_slave_tb;
   int reset_length = 50000;
   int target_latency_max = 12;
 
+  // plain flops of a reset synchronizer, each one ring edge
+  localparam int RESET_SYNC_FLOPS = 2;
+
   // clocks and reset ports
   logic ring_clk = 1'b0;
   logic core_clk = 1'b0;
@@ -685,6 +688,8 @@ module ring_slave_tb;
     int          entries;
     int          done;
     int          phase;
+    longint      fell;
+    int          last_edge;
     bit          got;
     frame_t      followup;
     frame_t      full;
@@ -697,11 +702,20 @@ module ring_slave_tb;
     late_release = skew ? 5'($urandom()) : 5'd0;
     old_value = store[addr];
     new_value = $urandom();
-    phase = $urandom_range(RING_PERIOD - 1);
+    phase = $urandom_range(RING_PERIOD - 1, 1);
     name = side == 0 ? "ring" : side == 1 ? "core" : "both";
     name = {name, $sformatf(" reset in cycle %0d of a ", offset)};
     name = {name, slow ? "slow " : "", write ? "write" : "read"};
     name = {name, $sformatf(", late %05b %05b", late_assert, late_release)};
+
+    // a response may still start before the slave acts on the link reset or,
+    // in a ring reset, on whichever of the ring and link resets comes first
+    if (side == 1) begin
+      last_edge = RESET_SYNC_FLOPS + int'(late_assert[3]);
+    end else begin
+      last_edge = RESET_SYNC_FLOPS + int'(late_assert[2] && late_assert[3]);
+    end
+
     clear_receiver();
     ring_idle(2);
     writes = bus_writes;
@@ -712,6 +726,7 @@ module ring_slave_tb;
         @(posedge ring_clk);
         repeat (offset) @(posedge ring_clk);
         #(phase);
+        fell = ring_cycle;
         if (side != 1) begin
           ring_rst_n = 1'b0;
         end
@@ -734,6 +749,7 @@ module ring_slave_tb;
     check(rx_frame.size() <= 1, {name, ": more than one response"});
     if (rx_frame.size() == 1) begin
       full = response(write, 1'b0, addr, write ? new_value : old_value);
+      check(rx_stamp[0] <= fell + last_edge, $sformatf("%s: response started at ring edge %0d after the fall, the last allowed is %0d", name, rx_stamp[0] - fell, last_edge));
     end
     access(1'b0, addr, 32'd0, 800, got, followup, latency);
     check(got, {name, ": no response to the first access after reset"});
