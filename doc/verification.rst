@@ -238,7 +238,9 @@ check failed.
        value (the old one when the reset came before the request was
        complete) and its neighbour is untouched; after a core reset both read
        0 after the page clear, so no write is done or repeated after it, and
-       the next write works. No response may follow either reset
+       the next write works. A response may start only at the first two ring
+       edges after the fall of either reset, and after a core reset it must
+       be whole
      - DR-8
    * - ``wide``
      - One channel owns all 64 sub-slots of eight FG slots (N_SUB 8) and its
@@ -279,8 +281,8 @@ The bench takes these readings where the specification leaves a choice open.
      - completes with its response; after a ring reset the first cycle in
        which the master may start a frame is the fifth after the rise
    * - reset in an access
-     - no response after the reset; a write whose request was not complete
-       when the reset came (its first six bytes) is not done
+     - a write whose request was not complete when the reset came (its first
+       six bytes) is not done
    * - an empty queue in the receive direction
      - no empty-queue event at steady rate or across a count step
 

@@ -19,6 +19,13 @@
   longint ring_last_response_at = 0;
   longint ring_access_length = 0;
 
+  // the slave acts on a reset at the edge after it has passed the two plain
+  // flops of its synchronizer, so a response can still start at the first two
+  // ring edges after the fall; a first flop that resolves late adds one edge,
+  // which RTL simulation never shows
+  localparam int RESET_SYNC_FLOPS = 2;
+  localparam int RESET_SEEN_EDGES = RESET_SYNC_FLOPS;
+
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin

@@ -534,21 +534,24 @@
 
   ring_result_t got_result;
 
-  // kind 0: ring reset in a write, 1: core reset in a write, 2: ring reset in a read, 3: core reset in a read
+  // kind 0: ring reset in a write, 1: core reset in a write, 2: ring reset in a read, 3: core reset in a read;
+  // the reset falls in ring cycle k of the access, after byte k of the request was sampled
   task automatic reset_in_access(int kind, int k, inout logic [31:0] held);
     logic [31:0] value;
     logic [31:0] data;
+    logic [63:0] response;
     bit write;
     bit ring_side;
-    longint start;
+    string name;
+    longint fell;
     ring_frame_t frame;
-    bit got;
     write = kind < 2;
     ring_side = kind % 2 == 0;
     value = {8'(kind), 8'(k), 16'h2c00};
+    response = {write ? 8'hc1 : 8'hc0, 8'h00, calendar_addr(0, 0, 0, 0), write ? value : held};
+    name = $sformatf("%s reset in ring cycle %0d of a %s", ring_side ? "ring" : "core", k, write ? "write" : "read");
     ring_frames.delete();
     @(negedge ring_clk);
-    start = ring_cycle;
     fork
       begin
         for (int i = 0; i < 8; i++) begin
@@ -562,10 +565,10 @@
         ring_in = 8'h00;
       end
       begin
-        while (ring_cycle < start + k) begin
-          @(posedge ring_clk);
-        end
-        random_phase();
+        // the fall never meets a ring edge, so that the edges after it are counted exactly
+        repeat (k + 1) @(posedge ring_clk);
+        #(ring_period_ns * $urandom_range(998, 1) / 1000.0);
+        fell = ring_cycle;
         if (ring_side) begin
           ring_assert();
           #50;
@@ -577,27 +580,29 @@
         end
       end
     join
-    // the first access right after a reset is a check of its own; here the reset has settled
     wait_ring_cycles(8);
-    // a complete response before the reset is a finished access, anything after it is lost
-    got = 1'b0;
+
+    // a response may start only at the first edges after the fall, before the slave sees the reset, and then is whole
+    check(ring_frames.size() <= 1, $sformatf("%s: %0d responses", name, ring_frames.size()));
     while (ring_frames.size() != 0) begin
       frame = ring_frames.pop_front();
-      if (frame.at < start + k && write) begin
+      if (frame.at > fell + RESET_SEEN_EDGES) begin
+        verdict($sformatf("%s: response %016h started at ring edge %0d after the reset, the last allowed is %0d",
+                          name, frame.bytes, frame.at - fell, RESET_SEEN_EDGES));
+      end
+      if (frame.bytes != response) begin
+        verdict($sformatf("%s: response %016h, expected %016h", name, frame.bytes, response));
+      end else if (write) begin
         held = value;
       end
-      if (frame.at > start + k + 2) begin
-        verdict($sformatf("%s reset in ring cycle %0d of a %s: response %016h came after the reset",
-                       ring_side ? "ring" : "core", k, write ? "write" : "read", frame.bytes));
-      end
-      got = 1'b1;
     end
+
+    // the first access after the reset
     reg_read(calendar_addr(0, 0, 0, 0), data);
     if (!ring_side) begin
       // the core reset cleared the page, so a write done or replayed after the clear shows here
       if (data != 32'h0) begin
-        verdict($sformatf("core reset in ring cycle %0d of a %s: word reads %08h after the page clear, expected 0",
-                          k, write ? "write" : "read", data));
+        verdict($sformatf("%s: word reads %08h after the page clear, expected 0", name, data));
       end
       reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h0, "neighbouring word after a core reset in an access");
       held = 32'h0101_0101 + 32'(k);
@@ -606,16 +611,16 @@
       reg_expect(calendar_addr(0, 0, 0, 0), 32'hffff_ffff, held, "write after a core reset in an access");
       return;
     end
+
+    // a write that reached the register bus before the reset is done, even without a response
     if (write && data == value) begin
       held = value;
     end
     if (data != held) begin
-      verdict($sformatf("ring reset in ring cycle %0d of a %s: word reads %08h, expected %08h",
-                        k, write ? "write" : "read", data, held));
+      verdict($sformatf("%s: word reads %08h, expected %08h", name, data, held));
     end
     if (write && k < 6 && data == value) begin
-      verdict($sformatf("ring reset in ring cycle %0d of a write: the write was done before its request was complete",
-                        k));
+      verdict($sformatf("%s: the write was done before its request was complete", name));
     end
     reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h5a5a_5a5a, "neighbouring word after a ring reset in an access");
   endtask
