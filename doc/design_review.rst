@@ -72,7 +72,7 @@ verification plan).
      - high
      - both halves held in reset while either reset is asserted; the outcome
        of an access that meets a reset is specified
-     - bench run ``ring`` (ring and core reset in every ring cycle of a write and a read); listed as a miss in signoff/pending
+     - bench run ``ring`` (ring and core reset in every ring cycle of a write and a read)
    * - DR-9
      - clock-gated arrays and the state RAMs never see reset, so X reaches
        ``client_out_valid``
