@@ -118,7 +118,12 @@ estimate_parasitics -placement
 flow_hook cts_after
 
 repair_timing -setup -setup_margin $setup_margin
+set transmit_nets [get_nets [transmit_data_nets]]
+set_dont_touch $transmit_nets
+scan_input_hold on
 repair_timing -hold -hold_margin $hold_margin
+scan_input_hold off
+unset_dont_touch $transmit_nets
 detailed_placement
 check_placement -verbose
 

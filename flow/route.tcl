@@ -15,7 +15,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set transmit_nets [get_nets [transmit_data_nets]]
+set_dont_touch $transmit_nets
+scan_input_hold on
 repair_timing -hold -hold_margin $hold_margin
+scan_input_hold off
+unset_dont_touch $transmit_nets
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_after.rpt

@@ -111,3 +111,48 @@ proc timing_summary {stage} {
     > $::build_dir/$stage.setup.rpt
   report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $::build_dir/$stage.hold.rpt
 }
+
+# The functional constraints leave the scan inputs without a hold check, but the shift mode holds them
+# to the tester's timing against each chain's clock, and the first flop of a chain can sit behind a
+# clock gate. The hold repair is given that check, and the exception is put back afterwards.
+proc scan_input_hold {state} {
+  source $::project_dir/constraints/scan_chains.tcl
+  set inputs [get_ports scan_in*]
+  if {$state eq "on"} {
+    unset_path_exceptions -hold -from $inputs
+    set index 0
+    foreach clock $scan_chain_clocks {
+      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$index\]"]
+      incr index
+    }
+  } else {
+    set_false_path -hold -from $inputs
+  }
+}
+
+# Each transmit lane's data and its forwarded clock are matched by placement. With both corners in one
+# session the forwarded clock keeps the slow latency in the fast corner's hold check, so the hold repair
+# would pad the data with buffers that its setup side cannot afford; sign-off times one corner at a time.
+proc transmit_data_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match tx_lane*_data* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $nets
+}
