@@ -343,6 +343,14 @@ ring handshake are held in reset while either side's reset is asserted.
        their defaults, which the core takes only at its next reset
      - 50 ns (10 ring cycles)
 
+A transmit reset loses the blocks held in the transmit lane FIFOs and any block
+written to them while it is asserted. Every other block waits in the transmit
+buffer or the mapper and is sent in order once the stall ends. The far end loses
+what it receives before it has relocked on two markers and regained group and FG
+lock, and then decodes each channel from the multiframe after that channel's
+first good channel overhead. A loss of lock keeps the receive page and the last
+announced page, and only a core reset returns the receive direction to page A.
+
 No port accepts a transfer while the logic behind it is in reset. A ring access
 that meets a reset of either side gets no response; a write whose request had
 reached the register bus before the reset took effect is done, otherwise it is
