@@ -747,7 +747,9 @@ class bench_model;
 
   function void rx_multiframe_start();
     int page;
-    page = rx_known ? rx_announce : 0;
+    // a loss of lock keeps the receive page, so a stream the far end could not follow still
+    // switches to the last good announcement; only a core reset returns it to page A
+    page = rx_announce;
     if (fe_mf0) begin
       page = 0;
     end
