@@ -377,7 +377,7 @@
   endtask
 
   task automatic run_resets();
-    watchdog_ns = 200000.0;
+    watchdog_ns = 300000.0;
     power_up("resets", 1'b1);
     load_and_switch("resets");
     program_page(0, "resets");
@@ -386,36 +386,41 @@
     wait_rx_strict();
     wait_spans(3);
 
-    random_phase();
-    core_assert();
-    #50;
-    core_release();
-    first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "core reset");
-    wait_ready();
-    reload_after_core_reset("resets");
-    wait_rx_strict();
+    // each alone twice; the ring resets come last because they return the format to its defaults
+    for (int round = 0; round < 2; round++) begin
+      random_phase();
+      core_assert();
+      #50;
+      core_release();
+      first_access(ADDR_TX_PAGE, 32'h3, 32'h0, "core reset");
+      wait_ready();
+      reload_after_core_reset("resets");
+      wait_rx_strict();
 
-    random_phase();
-    rx_assert();
-    #20;
-    rx_release();
-    first_access(ADDR_RX_STATUS, 32'h400, 32'h0, "receive reset");
-    wait_rx_strict();
+      random_phase();
+      rx_assert();
+      #20;
+      rx_release();
+      first_access(ADDR_RX_STATUS, 32'h400, 32'h0, "receive reset");
+      wait_rx_strict();
 
-    random_phase();
-    tx_assert();
-    #20;
-    tx_release();
-    first_access(ADDR_TX_PAGE, 32'h3, 32'(active_page[0] << 1), "transmit reset");
-    wait_rx_strict();
+      random_phase();
+      tx_assert();
+      #20;
+      tx_release();
+      first_access(ADDR_TX_PAGE, 32'h3, 32'(active_page[0] << 1), "transmit reset");
+      wait_rx_strict();
+    end
 
-    random_phase();
-    ring_assert();
-    #50;
-    ring_release();
-    first_access(ADDR_ID, 32'hffff_ffff, {24'h46474d, 8'(n_channels)}, "ring reset");
-    reg_expect(ADDR_FG_FRAME, 32'h7_01ff, 32'h5_01e0, "format back at its default after ring reset");
-    wait_spans(2);
+    for (int round = 0; round < 2; round++) begin
+      random_phase();
+      ring_assert();
+      #50;
+      ring_release();
+      first_access(ADDR_ID, 32'hffff_ffff, {24'h46474d, 8'(n_channels)}, "ring reset");
+      reg_expect(ADDR_FG_FRAME, 32'h7_01ff, 32'h5_01e0, "format back at its default after ring reset");
+      wait_spans(2);
+    end
 
     // all together, then a core reset that restores the run's format
     random_phase();
