@@ -343,6 +343,14 @@ ring handshake are held in reset while either side's reset is asserted.
        their defaults, which the core takes only at its next reset
      - 50 ns (10 ring cycles)
 
+A transmit reset loses the blocks held in the transmit lane FIFOs and any block
+written to them while it is asserted. Every other block waits in the transmit
+buffer or the mapper and is sent in order once the stall ends. The far end loses
+what it receives before it has relocked on two markers and regained group and FG
+lock, and then decodes each channel from the multiframe after that channel's
+first good channel overhead. A loss of lock keeps the receive page and the last
+announced page, and only a core reset returns the receive direction to page A.
+
 No port accepts a transfer while the logic behind it is in reset. The ring
 slave sees core_rst_n and ring_rst_n through their ring_clk synchronizers and
 acts on a reset at the third rising ring_clk edge after its fall, or at the
