@@ -262,6 +262,10 @@ Once all four lanes are marker-locked, the lanes are aligned on their markers,
 for up to 4 blocks between the earliest and the latest lane, and the group
 stream is rebuilt in order without the markers. Each lane's deskew buffer holds
 6 blocks. A loss of alignment ends group lock, and with it FG lock, at once.
+A change of lane order or skew that keeps block lock on every lane is seen only
+at each lane's next marker, and the blocks received until then are decoded in
+the old order. A line that reroutes its lanes must therefore first stop them
+long enough for every lane to lose block lock.
 
 Group lock takes two group overheads at the expected distance and is lost after
 three consecutive missing ones. Once in group lock, FG lock hunts for an FG

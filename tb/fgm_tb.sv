@@ -139,11 +139,12 @@ module fgm_tb;
 
   // loopback: receive lane j is transmit lane lane_source[j], m.delay_words[j] words late
   int lane_source [4] = '{0, 1, 2, 3};
+  logic lanes_down = 1'b0;
 
-  assign rx_lane_clk[0] = tx_lane_clk[lane_source[0]];
-  assign rx_lane_clk[1] = tx_lane_clk[lane_source[1]];
-  assign rx_lane_clk[2] = tx_lane_clk[lane_source[2]];
-  assign rx_lane_clk[3] = tx_lane_clk[lane_source[3]];
+  assign rx_lane_clk[0] = tx_lane_clk[lane_source[0]] & ~lanes_down;
+  assign rx_lane_clk[1] = tx_lane_clk[lane_source[1]] & ~lanes_down;
+  assign rx_lane_clk[2] = tx_lane_clk[lane_source[2]] & ~lanes_down;
+  assign rx_lane_clk[3] = tx_lane_clk[lane_source[3]] & ~lanes_down;
 
   always @(negedge rx_lane_clk[0]) rx_lane_data[0] <= m.looped_word(0);
   always @(negedge rx_lane_clk[1]) rx_lane_data[1] <= m.looped_word(1);

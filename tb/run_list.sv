@@ -286,11 +286,23 @@
     m.delay_words = '{2 * d0, 2 * d1, 2 * d2, 2 * d3};
   endfunction
 
+  // the lanes stop while they are rerouted, long enough for every lane to lose block lock,
+  // because a reroute without a break shows only at each lane's next marker
   task automatic change_loopback(int p0, int p1, int p2, int p3, int d0, int d1, int d2, int d3);
-    set_loopback(p0, p1, p2, p3, d0, d1, d2, d3);
+    m.rx_hold = 1'b1;
     m.rx_disturb("loopback changed");
     m.start_chaos();
     m.rx_epoch_clean = 1'b0;
+
+    // switched while every forwarded clock is low, so that no lane sees a short pulse
+    @(posedge tx_line_clk);
+    #(line_period_ns / 4.0);
+    lanes_down = 1'b1;
+    repeat (64) @(posedge tx_line_clk);
+    #(line_period_ns / 4.0);
+    set_loopback(p0, p1, p2, p3, d0, d1, d2, d3);
+    lanes_down = 1'b0;
+    m.rx_hold = 1'b0;
   endtask
 
   task automatic lock_loss(string what);
