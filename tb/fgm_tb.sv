@@ -94,6 +94,10 @@ module fgm_tb;
   string test_name = "";
   bit setup_done = 1'b0;
 
+  // a run whose subject is not the ring sets ring_follows_core before the first ring edge, and ring_clk then
+  // rises on every falling core edge. its edges cost no time steps of their own and a register access is short
+  bit ring_follows_core = 1'b0;
+
   initial begin : core_clock
     real edge_at;
     wait (setup_done);
@@ -101,6 +105,9 @@ module fgm_tb;
     forever begin
       #(edge_at - $realtime);
       core_clk = ~core_clk;
+      if (ring_follows_core) begin
+        ring_clk = ~core_clk;
+      end
       edge_at += core_period_ns / 2.0;
     end
   end
@@ -130,6 +137,9 @@ module fgm_tb;
     edge_at = ring_offset_ns;
     forever begin
       #(edge_at - $realtime);
+      if (ring_follows_core) begin
+        break;
+      end
       ring_clk = ~ring_clk;
       edge_at += ring_period_ns / 2.0;
     end

@@ -11,14 +11,31 @@
     int gaps_before;
     int errs_before;
     int rx_gaps_before;
+    logic [31:0] status;
     watchdog_ns = 700000.0;
+    ring_from_core();
     power_up("workload", 1'b1);
-    load_and_switch("workload");
+    program_page(0, "workload");
+    program_page(1, "workload");
+
+    // markers 16384 blocks apart make the first receive lock come after the pages are written, and the
+    // receiver must be locked to see the switch announced
+    start = m.fe_span;
+    status = '0;
+    while (status[10:0] != 11'h7ff && m.fe_span < start + 8) begin
+      wait_cycles(256);
+      reg_read(ADDR_RX_STATUS, status);
+    end
+    check(status[10:0] == 11'h7ff, $sformatf("receive status %08h before the switch, expected lock", status));
+    request_switch();
+    wait_switch();
     load_counts("workload", 16);
 
-    wait_spans(1);
-    first = m.fe_span;
-    wait_spans(2);
+    // the probe takes the first two multiframes on the new transmit page
+    first = switch_span;
+    while (m.fe_span < first + 2) begin
+      @(posedge core_clk);
+    end
     figures(first, first + 2, group, client);
     $display("FIGURE probe_group_blocks_per_kcycle %0.1f", group);
     $display("FIGURE probe_client_blocks_per_kcycle %0.1f", client);
@@ -78,6 +95,7 @@
   task automatic run_calendar();
     int stopped;
     watchdog_ns = 200000.0;
+    ring_from_core();
     power_up("spread", 1'b1);
     load_and_switch("spread");
     clients_full(active_page[0], 1.0);
@@ -124,6 +142,7 @@
     int shrink;
     int previous_count;
     watchdog_ns = 200000.0;
+    ring_from_core();
     power_up("pages_a", 1'b1);
     load_and_switch("pages_a");
     clients_full(active_page[0], 1.0);
@@ -232,6 +251,7 @@
     int corrected;
     int uncorrectable;
     watchdog_ns = 200000.0;
+    ring_from_core();
     power_up("errors", 1'b1);
     load_and_switch("errors");
     program_page(0, "errors");
@@ -625,6 +645,9 @@
     int start;
     int first;
     watchdog_ns = 300000.0;
+    // whether the drop check at 99.8% of capacity passes depends on the multiframe in which the client starts,
+    // so every word of the page is written to keep that start
+    rewrite_pages = 1'b1;
     power_up("wide", 1'b1);
     load_and_switch("wide");
     load_counts("wide", 120);

@@ -147,6 +147,11 @@
     wait_ring_cycles(5);
   endtask
 
+  // ring_clk from the core clock, for runs whose subject is not the ring
+  function automatic void ring_from_core();
+    ring_follows_core = 1'b1;
+  endfunction
+
   task automatic random_phase();
     #($urandom_range(4999) * 0.001);
   endtask
@@ -231,34 +236,44 @@
     reg_expect(ADDR_STATUS, 32'h1, 32'h0, "status shows the core out of reset");
   endtask
 
-  // calendar pages are written to the standby page by role
+  // calendar pages are written to the standby page by role, and a word or count that the page already
+  // holds is written again only with rewrite_pages
+  bit rewrite_pages = 1'b0;
+
   task automatic program_page(int direction, string name);
     int standby;
     int words;
     logic [31:0] data;
     logic [7:0] entry;
     int sub;
+    bit same;
     load_image(name);
     standby = 1 - active_page[direction];
     words = (m.fmt_n_sub + 15) / 16;
     for (int f = 0; f < m.fg_count; f++) begin
       for (int w = 0; w < words; w++) begin
         for (int part = 0; part < 4; part++) begin
+          same = m.cal_known[direction][standby] && !rewrite_pages;
           for (int j = 0; j < 4; j++) begin
             sub = 16 * w + 4 * part + j;
             entry = sub < m.fmt_n_sub ? image[f * 480 + sub][7:0] : 8'h00;
             data[8 * j +: 8] = entry;
             if (sub < 480) begin
+              same &= m.cal[direction][standby][f][sub] == entry;
               m.cal[direction][standby][f][sub] = entry;
             end
           end
-          reg_write(calendar_addr(direction, 0, 30 * f + w, part), data);
+          if (!same) begin
+            reg_write(calendar_addr(direction, 0, 30 * f + w, part), data);
+          end
         end
       end
     end
     for (int c = 0; c < n_channels; c++) begin
+      same = m.cal_known[direction][standby] && m.cal_s[direction][standby][c] == int'(image[3840 + c])
+             && (!rewrite_pages || image[3840 + c] == 0);
       m.cal_s[direction][standby][c] = int'(image[3840 + c]);
-      if (image[3840 + c] != 0) begin
+      if (!same) begin
         reg_write(subslots_addr(direction, 0, c), 32'(image[3840 + c]));
       end
     end
@@ -274,15 +289,21 @@
     m.fe_switch_hi = cycle;
   endtask
 
+  // the multiframe that opened on the new transmit page
+  int switch_span = 0;
+  localparam int RX_PAGE_CYCLES = 256;
+
   task automatic wait_switch();
     int taken;
     int target;
+    longint start;
     logic [31:0] data;
     taken = m.fe_switches_taken;
     target = m.fe_span + 4;
     while (m.fe_switches_taken == taken && m.fe_span < target) begin
       @(posedge core_clk);
     end
+    switch_span = m.fe_span;
     if (m.fe_switches_taken == taken) begin
       verdict("page switch not taken within three multiframes");
     end
@@ -290,7 +311,18 @@
     reg_expect(ADDR_TX_PAGE, 32'h3, 32'(active_page[0] << 1), "transmit page after the switch");
     wait_spans(1);
     active_page[1] = 1 - active_page[1];
-    reg_expect(ADDR_RX_PAGE, 32'h3, 32'(active_page[1] << 1), "receive page after the switch");
+
+    // the receiver takes the page when the multiframe start reaches it through the loopback, some cycles
+    // after the far end sees it, so a fast ring may have to read the page again
+    start = cycle;
+    reg_read(ADDR_RX_PAGE, data);
+    while ((data & 32'h3) != 32'(active_page[1] << 1) && cycle - start < RX_PAGE_CYCLES) begin
+      reg_read(ADDR_RX_PAGE, data);
+    end
+    if ((data & 32'h3) != 32'(active_page[1] << 1)) begin
+      fail($sformatf("receive page after the switch: %04h reads %08h, expected %08h under mask %08h", ADDR_RX_PAGE,
+                     data, 32'(active_page[1] << 1), 32'h3));
+    end
   endtask
 
   // a page on both directions, then a switch to it
