@@ -19,16 +19,16 @@
     program_page(1, "workload");
 
     // markers 16384 blocks apart make the first receive lock come after the pages are written, and the
-    // receiver must be locked to see the switch announced
+    // receiver must be locked to see the switch announced. the request goes out once FG frame 0 has been
+    // seen, so that it is latched in the last frame of the multiframe in which the receiver locks
     start = m.fe_span;
-    status = '0;
-    while (status[10:0] != 11'h7ff && m.fe_span < start + 8) begin
-      wait_cycles(256);
-      reg_read(ADDR_RX_STATUS, status);
+    while (m.rx_stage < 3 && !m.rx_lock && m.fe_span < start + 8) begin
+      @(posedge core_clk);
     end
-    check(status[10:0] == 11'h7ff, $sformatf("receive status %08h before the switch, expected lock", status));
     request_switch();
     wait_switch();
+    reg_read(ADDR_RX_STATUS, status);
+    check(status[10:0] == 11'h7ff, $sformatf("receive status %08h after the switch, expected lock", status));
     load_counts("workload", 16);
 
     // the probe takes the first two multiframes on the new transmit page

@@ -291,7 +291,7 @@
 
   // the multiframe that opened on the new transmit page
   int switch_span = 0;
-  localparam int RX_PAGE_CYCLES = 256;
+  localparam longint RX_PAGE_CYCLES = 256;
 
   task automatic wait_switch();
     int taken;
