@@ -32,6 +32,11 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 7   global route 116,916  +11.0    0        +10.1 FF  0         -
 7   final        116,916  +10.2    0        +8.3 FF   0         0     35,939
 8   detail route see 8    +17.5    0        +8.7 FF   -         0     -
+9   detail route -        -17.8    -17.8    +9.1 FF   -         0     -
+10  placement    116,622  -94.3    -2184.1  -8.0 FF   -         -     34,639
+10  clock tree   116,622  +1.6     0        -32.5 FF  -         -     35,596
+10  global route 116,622  +4.7     0        +10.1 FF  0         -
+10  detail route 116,622  +12.4    0        +9.4 FF   -         0     35,887
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -50,5 +55,9 @@ Records
 - ``04-first-detailed-route.rst``: 871 violations at the register files' pins.
 - ``05-macro-pins-along-tracks.rst``: the macros moved along the tracks only, and the gap in each stack.
 - ``06-first-final-layout.rst``: the first layout to the GDS, with the lane table.
+- ``07-signoff-timing-layout.rst``: the first sign-off of timing and layout, and its misses in scan.
+- ``08-shift-mode.rst``: the shift-mode misses, their causes and fixes, and the decks.
+
+Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
 Run 8 is the landing check's flow on a clean checkout of commit bc78e79 (synthesis to detailed route in about 15 minutes, the whole check in 25 minutes at four threads); its routed netlist was proved equal to the RTL.
