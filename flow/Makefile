@@ -22,7 +22,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_route.odb
+route: $(BUILD)/5_route.odb $(BUILD)/5_route_ss.timing $(BUILD)/5_route_ff.timing
 final: $(BUILD)/6_final.gds
 
 $(BUILD) $(LOGS):
@@ -57,6 +57,11 @@ $(BUILD)/4_cts.odb: STAGE = cts
 $(BUILD)/5_route.odb: STAGE = route
 $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_route.odb: $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(PNR_CMD) $(PROJECT)/flow/$(STAGE).tcl > $(LOGS)/$*.log 2>&1 || (tail -30 $(LOGS)/$*.log; exit 1)
+
+# the routed design timed one corner a session, as sign-off does, for the landing gate
+$(BUILD)/5_route_%.timing: $(BUILD)/5_route.odb $(PROJECT)/flow/corner_timing.tcl
+	TIMING_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR_CMD) $(PROJECT)/flow/corner_timing.tcl > $(LOGS)/5_route_$*_timing.log 2>&1 \
+	  || (tail -30 $(LOGS)/5_route_$*_timing.log; exit 1)
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.inputs
 	$(PNR_CMD) $(PROJECT)/flow/final.tcl > $(LOGS)/6_final.log 2>&1 || (tail -30 $(LOGS)/6_final.log; exit 1)

@@ -97,7 +97,9 @@ foreach lane {0 1 2 3} {
   }
   set port_net [[$block findBTerm tx_lane${lane}_clk] getNet]
   set gate [driver_of $port_net]
+  set path {}
   while {$gate ne "NULL" && ![string match ICG* [[$gate getMaster] getName]]} {
+    lappend path $gate
     set gate [driver_of [[$gate findITerm A] getNet]]
   }
   if {$gate eq "NULL" || ![dict size $counts]} {
@@ -108,7 +110,17 @@ foreach lane {0 1 2 3} {
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [$block findNet $leaf]
-  puts "forwarded clock of lane $lane: [$gate getName] on $leaf with [dict get $counts $leaf] launch flops"
+
+  # the placer saw the gate on the root net, and may have left it far from its lane; it and the cells
+  # after it go beside the leaf buffer, next to the lane's pins, and are legalized with the repair
+  lassign [[driver_of [$block findNet $leaf]] getLocation] x y
+  foreach cell [concat [list $gate] $path] {
+    if {[$cell getPlacementStatus] ne "FIRM" && [$cell getPlacementStatus] ne "LOCKED"} {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+  }
+  puts "forwarded clock of lane $lane: [$gate getName] on $leaf with [dict get $counts $leaf] launch flops, placed at [expr {$x / $dbu}] [expr {$y / $dbu}]"
 }
 
 # the port budgets now count from the tree

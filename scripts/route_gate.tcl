@@ -94,15 +94,17 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 
-# slack on extracted wires, as the route stage wrote it
+# slack on extracted wires, one corner a session
 array set timing {}
-set summary [open $build_dir/5_route.timing]
-foreach line [split [read $summary] "\n"] {
-  if {[llength $line] == 2} {
-    set timing([lindex $line 0]) [lindex $line 1]
+foreach corner {ss ff} {
+  set summary [open $build_dir/5_route_$corner.timing]
+  foreach line [split [read $summary] "\n"] {
+    if {[llength $line] == 2} {
+      set timing([lindex $line 0]) [lindex $line 1]
+    }
   }
+  close $summary
 }
-close $summary
 
 set out [open $gate_file w]
 puts $out "illegal_macros $illegal_macros"
