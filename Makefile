@@ -10,7 +10,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff-ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-ci/function
 
 ci-flow:
 	$(MAKE) -C flow route
