@@ -88,6 +88,13 @@ block, counting from the first after reset, is that lane's alignment marker, so
 group blocks 4 x j x AM_SPACING to 4 x j x AM_SPACING + 3 are the four markers.
 All other group blocks form the group stream.
 
+The four lanes run in step. Group blocks 4k to 4k + 3 leave the pins in the same
+two line cycles, so the four markers of a round leave together. A round for which
+any lane has no block yet is sent as an idle block on every lane. After a
+transmit reset the lanes restart on the round in which the framer stopped, and a
+lane whose block of that round was lost sends an idle block in its place, or its
+marker in a marker round.
+
 The group stream is a sequence of group frames. A group frame is one group
 overhead block followed by GROUP_ROWS rows of 20 positions. Within a row the
 position index is the slot (0 to 19). Rows are counted continuously across group

@@ -268,6 +268,10 @@ module fgm #(
   logic [65:0] tx_lane_block2;
   logic [65:0] tx_lane_block3;
   logic [3:0]  tx_lane_room;
+  logic [3:0]  tx_lane_ready;
+  logic        tx_lanes_ready;
+
+  assign tx_lanes_ready = &tx_lane_ready;
 
   ltx_framer u_tx_framer (
     .clk(core_clk),
@@ -278,6 +282,7 @@ module fgm #(
     .pos_valid(tx_pos_valid),
     .pos_block0(tx_pos_block0),
     .pos_block1(tx_pos_block1),
+    .lane_rst(core_tx_rst),
     .lane_room(tx_lane_room),
     .lane_wr(tx_lane_wr),
     .lane_block0(tx_lane_block0),
@@ -294,6 +299,8 @@ module fgm #(
     .wr_room(tx_lane_room[0]),
     .line_clk(tx_line_clk),
     .line_rst(tx_line_rst),
+    .lane_ready(tx_lane_ready[0]),
+    .lanes_ready(tx_lanes_ready),
     .lane_data(tx_lane0_data),
     .lane_clk(tx_lane0_clk)
   );
@@ -306,6 +313,8 @@ module fgm #(
     .wr_room(tx_lane_room[1]),
     .line_clk(tx_line_clk),
     .line_rst(tx_line_rst),
+    .lane_ready(tx_lane_ready[1]),
+    .lanes_ready(tx_lanes_ready),
     .lane_data(tx_lane1_data),
     .lane_clk(tx_lane1_clk)
   );
@@ -318,6 +327,8 @@ module fgm #(
     .wr_room(tx_lane_room[2]),
     .line_clk(tx_line_clk),
     .line_rst(tx_line_rst),
+    .lane_ready(tx_lane_ready[2]),
+    .lanes_ready(tx_lanes_ready),
     .lane_data(tx_lane2_data),
     .lane_clk(tx_lane2_clk)
   );
@@ -330,6 +341,8 @@ module fgm #(
     .wr_room(tx_lane_room[3]),
     .line_clk(tx_line_clk),
     .line_rst(tx_line_rst),
+    .lane_ready(tx_lane_ready[3]),
+    .lanes_ready(tx_lanes_ready),
     .lane_data(tx_lane3_data),
     .lane_clk(tx_lane3_clk)
   );

@@ -9,6 +9,7 @@ module ltx_framer #(
   input  logic [1:0]  pos_valid,
   input  logic [65:0] pos_block0,
   input  logic [65:0] pos_block1,
+  input  logic        lane_rst,
   input  logic [3:0]  lane_room,
   output logic [3:0]  lane_wr,
   output logic [65:0] lane_block0,
@@ -276,7 +277,8 @@ module ltx_framer #(
   logic [65:0] head1;
   logic [65:0] slot_next [2];
   logic [65:0] slot_block [2];
-  logic [1:0]  slot0_lane;
+  logic [3:0]  first_to_lane;
+  logic [3:0]  second_to_lane;
 
   assign head0 = rd_odd ? bank1_head : bank0_head;
   assign head1 = rd_odd ? bank0_head : bank1_head;
@@ -297,24 +299,70 @@ module ltx_framer #(
     end
   end
 
+  // refill after a transmit reset
+  // the reset can empty the lanes in mid-round, so each lane below the current one gets a
+  // stand-in for the block it lost (the round's marker, or idle) and all four restart on this
+  // round. It is written while the lanes still show no room, so it never meets a framer write
+  logic       lane_rst_last;
+  logic       restart;
+  logic [3:0] refill_lanes;
+  logic       refill_now;
+  logic       refill_marker;
+
+  assign restart = lane_rst_last & ~lane_rst;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_rst_last <= 1'b0;
+      refill_lanes <= 4'd0;
+      refill_now <= 1'b0;
+    end else begin
+      lane_rst_last <= lane_rst;
+      refill_now <= restart;
+      if (lane_rst) begin
+        for (int n = 0; n < 4; n++) begin
+          refill_lanes[n] <= (lane > 2'(n));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_rst) begin
+      refill_marker <= marker_round;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_wr <= 4'd0;
     end else begin
-      lane_wr <= write_lane;
+      lane_wr <= write_lane | ({4{restart}} & refill_lanes);
     end
   end
 
-  // loaded every cycle; a lane flagged in lane_wr takes the first block when it was that block's lane
+  // loaded every cycle; a lane flagged in lane_wr takes the first block when it was that block's lane.
+  // the selects are registered one-hot so that each lane's input is a single and-or of flops
   always_ff @(posedge clk) begin
     slot_block[0] <= slot_next[0];
     slot_block[1] <= slot_next[1];
-    slot0_lane <= lane;
+    for (int n = 0; n < 4; n++) begin
+      first_to_lane[n] <= ~restart & (lane == 2'(n));
+      second_to_lane[n] <= ~restart & (lane != 2'(n));
+    end
   end
 
-  assign lane_block0 = (slot0_lane == 2'd0) ? slot_block[0] : slot_block[1];
-  assign lane_block1 = (slot0_lane == 2'd1) ? slot_block[0] : slot_block[1];
-  assign lane_block2 = (slot0_lane == 2'd2) ? slot_block[0] : slot_block[1];
-  assign lane_block3 = (slot0_lane == 2'd3) ? slot_block[0] : slot_block[1];
+  function automatic logic [65:0] lane_out(input logic [1:0] lane_number);
+    logic [65:0] refill_block;
+    refill_block = refill_marker ? marker(lane_number) : BLOCK_IDLE;
+    lane_out = ({66{first_to_lane[lane_number]}} & slot_block[0])
+             | ({66{second_to_lane[lane_number]}} & slot_block[1])
+             | ({66{refill_now}} & refill_block);
+  endfunction
+
+  assign lane_block0 = lane_out(2'd0);
+  assign lane_block1 = lane_out(2'd1);
+  assign lane_block2 = lane_out(2'd2);
+  assign lane_block3 = lane_out(2'd3);
 
 endmodule

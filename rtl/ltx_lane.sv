@@ -6,6 +6,8 @@ module ltx_lane (
   output logic        wr_room,
   input  logic        line_clk,
   input  logic        line_rst,
+  output logic        lane_ready,
+  input  logic        lanes_ready,
   output logic [32:0] lane_data,
   output logic        lane_clk
 );
@@ -17,7 +19,9 @@ module ltx_lane (
   logic [3:0] wr_level;
   logic       rd_pop;
   logic [65:0] rd_block;
-  logic       rd_empty;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       rd_empty_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] rd_level;
 
   async_fifo #(.WIDTH(66), .DEPTH_LOG2(3)) u_fifo (
@@ -31,7 +35,7 @@ module ltx_lane (
     .rd_rst(line_rst),
     .rd_en(rd_pop),
     .rd_data(rd_block),
-    .rd_empty(rd_empty),
+    .rd_empty(rd_empty_unused),
     .rd_level(rd_level)
   );
 
@@ -49,29 +53,35 @@ module ltx_lane (
     end
   end
 
-  // 66 to 33 gearbox
+  // 66 to 33 gearbox, four lanes in step
+  // the ready flag is taken in the second half of a block, where no pop can lower the level,
+  // so the pop needs only the top's AND of four flops
   logic        started;
   logic        second_half;
   logic        take;
+  logic        ready_next;
   logic [32:0] high_word;
   logic [32:0] launch;
 
-  assign take = started & ~second_half & ~rd_empty;
+  assign take = lanes_ready;
   assign rd_pop = take;
+  assign ready_next = started ? (rd_level != 4'd0) : (rd_level >= 4'd4);
 
   always_ff @(posedge line_clk) begin
     if (line_rst) begin
       started <= 1'b0;
       second_half <= 1'b0;
+      lane_ready <= 1'b0;
     end else begin
       second_half <= ~second_half;
-      if (rd_level >= 4'd4) begin
+      lane_ready <= second_half & ready_next;
+      if (take) begin
         started <= 1'b1;
       end
     end
   end
 
-  // an empty buffer after the start sends an idle block in place of the missing one
+  // a round in which any lane is short sends an idle block on all four
   always_ff @(posedge line_clk) begin
     if (!second_half) begin
       high_word <= take ? rd_block[65:33] : BLOCK_IDLE[65:33];

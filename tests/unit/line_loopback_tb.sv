@@ -104,6 +104,8 @@ module line_loopback_tb;
   logic [3:0]  lane_wr;
   logic [65:0] lane_block [4];
   logic [3:0]  lane_room;
+  logic [3:0]  lane_ready;
+  logic        lanes_ready;
   logic [32:0] tx_data [4];
   logic [3:0]  tx_clk;
   int unsigned next_index;
@@ -142,6 +144,7 @@ module line_loopback_tb;
     .pos_valid(pos_valid),
     .pos_block0(pos_block0),
     .pos_block1(pos_block1),
+    .lane_rst(core_tx_rst),
     .lane_room(lane_room),
     .lane_wr(lane_wr),
     .lane_block0(lane_block[0]),
@@ -149,6 +152,8 @@ module line_loopback_tb;
     .lane_block2(lane_block[2]),
     .lane_block3(lane_block[3])
   );
+
+  assign lanes_ready = &lane_ready;
 
   for (genvar t = 0; t < 4; t++) begin : g_tx
     ltx_lane u_lane (
@@ -159,9 +164,41 @@ module line_loopback_tb;
       .wr_room(lane_room[t]),
       .line_clk(tx_line_clk),
       .line_rst(tx_line_rst),
+      .lane_ready(lane_ready[t]),
+      .lanes_ready(lanes_ready),
       .lane_data(tx_data[t]),
       .lane_clk(tx_clk[t])
     );
+  end
+
+  // the four markers of a round must leave the pins in one line cycle
+  function automatic logic [65:0] lane_marker(input int lane);
+    return {48'h6996_3cc3_5aa5, 6'd0, 2'(lane), TYPE_ORDERED, SYNC_CONTROL};
+  endfunction
+
+  logic [32:0] tx_last [4];
+  int          marker_cycles = 0;
+  int          marker_skews = 0;
+  int          mid_round_restarts = 0;
+
+  always @(posedge core_clk) begin
+    if (u_tx_framer.restart && u_tx_framer.refill_lanes != 4'd0) begin
+      mid_round_restarts = mid_round_restarts + 1;
+    end
+  end
+
+  always @(posedge tx_clk[0]) begin
+    logic [3:0] marker_now;
+    for (int t = 0; t < 4; t++) begin
+      marker_now[t] = ({tx_data[t], tx_last[t]} == lane_marker(t));
+      tx_last[t] <= tx_data[t];
+    end
+    if (powered && marker_now == 4'hf) begin
+      marker_cycles = marker_cycles + 1;
+    end else if (powered && marker_now != 4'h0) begin
+      marker_skews = marker_skews + 1;
+      fail($sformatf("transmit markers %b alone in their line cycle", marker_now));
+    end
   end
 
   // line model: lane swap, a clock phase and a word delay for each lane, and faults
@@ -401,7 +438,7 @@ module line_loopback_tb;
 
   for (genvar t = 0; t < 4; t++) begin : g_watch
     always @(posedge tx_line_clk) begin
-      if (powered && !tx_line_rst && g_tx[t].u_lane.started && !g_tx[t].u_lane.second_half && g_tx[t].u_lane.rd_empty) begin
+      if (powered && !tx_line_rst && g_tx[t].u_lane.started && !g_tx[t].u_lane.second_half && !g_tx[t].u_lane.take) begin
         underflows = underflows + 1;
       end
     end
@@ -671,11 +708,21 @@ module line_loopback_tb;
       check_positions($sformatf("random %0d", run), 1500);
     end
 
+    // transmit resets until a few have stopped the framer in mid-round
+    clean = 1'b0;
+    hold_off = 1'b1;
+    for (int k = 0; k < 64 && mid_round_restarts < 4; k++) begin
+      #($urandom % 1000);
+      tx_rst_n = 1'b0;
+      #20ns;
+      #($urandom % 3000);
+      tx_rst_n = 1'b1;
+      wait_cycles(8 * AM_SPACING + ($urandom % 64));
+    end
+
     // each line reset alone in mid-traffic, at its minimum length; a transmit reset stops the
     // lane clocks and drops a different number of blocks on each lane, so the check resumes
     // only after the lanes have had time to lose lock and relock
-    clean = 1'b0;
-    hold_off = 1'b1;
     tx_rst_n = 1'b0;
     #20ns;
     tx_rst_n = 1'b1;
@@ -697,6 +744,11 @@ module line_loopback_tb;
     $display("positions checked %0d, framer peak fill %0d, deskew peak fill %0d, deskew overflows %0d, lane underflows %0d",
              checked, framer_peak, deskew_peak, deskew_overflows, underflows);
     $display("group lock behind a position %0d times, FG load at a row end %0d times (%0d as the second position)", group_behind, fg_at_row_end, fg_second_at_row_end);
+    $display("transmit marker rounds in one line cycle %0d, skewed %0d, transmit resets in mid-round %0d",
+             marker_cycles, marker_skews, mid_round_restarts);
+    if (marker_cycles == 0 || mid_round_restarts == 0) begin
+      fail("transmit marker alignment not exercised");
+    end
     if (underflows > 0) begin
       fail("transmit lane ran dry");
     end
