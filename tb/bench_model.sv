@@ -178,6 +178,16 @@ class bench_model;
   endfunction
 
 
+  // the four markers of a round leave the pins in one line cycle
+  function void lanes_marker_cycle(lane_block_t lane_block [4]);
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_block[lane].word != lane_block[0].word) begin
+        fail($sformatf("transmit lane %0d marker %0d leaves %0d words after lane 0", lane, fe_lane_index / fmt_am,
+                       int'(lane_block[lane].word) - int'(lane_block[0].word)));
+      end
+    end
+  endfunction
+
   function void lane_step();
     lane_block_t lane_block [4];
     while (ln_q[0].size() != 0 && ln_q[1].size() != 0 && ln_q[2].size() != 0 && ln_q[3].size() != 0) begin
@@ -186,6 +196,9 @@ class bench_model;
       end
       if (fe_lane_index == 0) begin
         fe_locks++;
+      end
+      if (fe_lane_index % fmt_am == 0) begin
+        lanes_marker_cycle(lane_block);
       end
       for (int lane = 0; lane < 4; lane++) begin
         if (fe_lane_index % fmt_am == 0) begin
