@@ -1227,6 +1227,10 @@ class bench_model;
     if (in_reset && now_cycle - core_assert_at > 6 && valid != 2'b00) begin
       fail("client_out_valid is set in core reset");
     end
+    // the outputs are judged only once the reset has passed its synchronizer
+    if (in_reset && now_cycle - core_assert_at <= 6) begin
+      return;
+    end
     if (valid[0]) begin
       client_out_seen(int'(chan0), data0);
     end
