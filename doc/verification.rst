@@ -47,7 +47,9 @@ Far end
 
 The far end parses the transmit lanes as the specification defines them. It
 aligns each lane on the first marker after a reset of the transmit side,
-expects a marker every ``AM_SPACING`` lane blocks and the four lanes aligned,
+expects a marker every ``AM_SPACING`` lane blocks, with the four markers of a
+round leaving the pins in one line cycle from the first marker after each
+relock,
 finds the group overhead, and then follows rows, slots, FG frames and
 multiframes. After a core reset it requires the stream to start with the four
 markers, a group overhead and row 0 of FG frame 0 of multiframe 0 on page A,
@@ -213,7 +215,8 @@ check failed.
        inversion, each giving one error block and one counted parity error
      - DR-10, parity
    * - ``lanes``
-     - Swapped lanes with a skew of 4 blocks, then another order and skew;
+     - Swapped lanes with a skew of 4 blocks, then, with the lanes stopped
+       while they are rerouted, another order and skew;
        three bad sync headers (kept) and four (lost), two and three missing
        markers, two and three missing group overheads, two and three bad FG
        overheads; ``RX_STATUS`` shows each loss and the regain, and traffic
@@ -265,8 +268,6 @@ The bench takes these readings where the specification leaves a choice open.
      - whatever the overhead carries; only Cm = 0 in multiframe 0 is checked
    * - lane skew "up to 4 blocks either way"
      - the earliest and the latest lane differ by at most 4 blocks
-   * - transmit lanes at the pins
-     - aligned, every marker on all four lanes in one line cycle
    * - loss of block lock or marker lock on one lane
      - takes alignment, group lock and FG lock with it at once, so no block
        of a broken group stream is decoded
