@@ -13,7 +13,10 @@ flow_hook route_before
 global_route -congestion_report_file $build_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+# the scan controls are constant in this mode; freed so that their tree is sized on the routed estimate
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 set transmit_nets [get_nets [transmit_data_nets]]
 set_dont_touch $transmit_nets
