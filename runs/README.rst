@@ -57,6 +57,7 @@ Records
 - ``06-first-final-layout.rst``: the first layout to the GDS, with the lane table.
 - ``07-signoff-timing-layout.rst``: the first sign-off of timing and layout, and its misses in scan.
 - ``08-shift-mode.rst``: the shift-mode misses, their causes and fixes, and the decks.
+- ``mutants-design-as-read.rst``: why the unmutated runs fail on the design as the mutants check reads it, with the smallest case.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
