@@ -22,7 +22,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_route.odb $(BUILD)/5_route_ss.timing $(BUILD)/5_route_ff.timing
+route: $(BUILD)/5_eco.odb $(BUILD)/5_route_ss.timing $(BUILD)/5_route_ff.timing
 final: $(BUILD)/6_final.gds
 
 $(BUILD) $(LOGS):
@@ -48,7 +48,10 @@ $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
 $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,route) $(addprefix $(PROJECT)/flow/,settings/route.tcl route.tcl)
 
-$(BUILD)/6_final.inputs: $(BUILD)/5_route.odb FORCE
+$(BUILD)/5_eco.inputs: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,settings/route.tcl eco.tcl)
+
+$(BUILD)/6_final.inputs: $(BUILD)/5_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,final) $(addprefix $(PROJECT)/flow/,settings/final.tcl final.tcl)
 
 $(BUILD)/2_floorplan.odb: STAGE = floorplan
@@ -58,8 +61,12 @@ $(BUILD)/5_route.odb: STAGE = route
 $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_route.odb: $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(PNR_CMD) $(PROJECT)/flow/$(STAGE).tcl > $(LOGS)/$*.log 2>&1 || (tail -30 $(LOGS)/$*.log; exit 1)
 
+# hold misses that only one corner a session shows, mended on the routed database
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.inputs
+	$(PNR_CMD) $(PROJECT)/flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -30 $(LOGS)/5_eco.log; exit 1)
+
 # the routed design timed one corner a session, as sign-off does, for the landing gate
-$(BUILD)/5_route_%.timing: $(BUILD)/5_route.odb $(PROJECT)/flow/corner_timing.tcl
+$(BUILD)/5_route_%.timing: $(BUILD)/5_eco.odb $(PROJECT)/flow/corner_timing.tcl
 	TIMING_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR_CMD) $(PROJECT)/flow/corner_timing.tcl > $(LOGS)/5_route_$*_timing.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_route_$*_timing.log; exit 1)
 
@@ -98,7 +105,7 @@ check-floorplan: $(CHECK_DEF)
 	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF)
 
 # clock trees and line lanes at both corners, with the lane table
-CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/5_route.def $(BUILD)/4_cts.def))
+CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/5_eco.def $(BUILD)/5_route.def $(BUILD)/4_cts.def))
 
 check-clocks:
 	@status=0; for corner in ss ff; do \
@@ -139,7 +146,7 @@ VIEWS_SCRIPT := $(PROJECT)/flow/views.tcl
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fgm_$(corner).lib)
 
 $(BUILD)/views.inputs: $(BUILD)/6_final.gds FORCE
-	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/5_route.spef $(COMMON) $(VIEWS_SCRIPT) $(PROJECT)/tools/tools.mk
+	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/5_eco.spef $(COMMON) $(VIEWS_SCRIPT) $(PROJECT)/tools/tools.mk
 
 $(VIEWS)/fgm.lef: $(BUILD)/views.inputs
 	mkdir -p $(VIEWS)

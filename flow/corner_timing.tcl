@@ -21,10 +21,10 @@ foreach macro $macro_masters {
   read_liberty -corner $corner $lib_dir/$macro.lib
 }
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
-read_spef $build_dir/5_route.spef
+read_spef $build_dir/5_eco.spef
 
 set name [string tolower $corner]
 set out [open $build_dir/5_route_$name.timing w]

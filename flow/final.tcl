@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 5_route
+load_stage 5_eco
 set ::clock_tree_built 1
 read_constraints func
 set_wire_values

@@ -58,7 +58,7 @@ if {$::env(VIEWS_PART) eq "layout"} {
   file copy -force $build_dir/6_final.gds $views_dir/fgm.gds
 
   # the constraints on the routed wires, each mode with a scene of its own so that mean arrivals follow its case analysis
-  read_spef $build_dir/5_route.spef
+  read_spef $build_dir/5_eco.spef
   set libraries {}
   foreach lib [get_libs *] {
     lappend libraries [get_name $lib]

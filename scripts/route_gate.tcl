@@ -10,7 +10,7 @@ foreach tag {R L SL} {
 foreach macro {fakeram7_256x34 fakeram_256x128 fakeregfile_128x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $build_dir/5_route.def
+read_def $build_dir/5_eco.def
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -86,7 +86,7 @@ foreach net [$block getNets] {
 
 # router markers
 set drc_violations 0
-set report [open $build_dir/5_route_drc.rpt]
+set report [open $build_dir/5_eco_drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[string match "violation type:*" $line]} {
     incr drc_violations
