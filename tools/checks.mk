@@ -7,7 +7,7 @@ CHECKS_CASES := $(CHECKS_PROJECT)/tests/cases
 export CHECKS_THREADS ?= 4
 
 # the newest layout netlist: routed, or final where that stage ran after the route
-CHECKS_NETLIST ?= $(firstword $(shell ls -t $(CHECKS_FLOW)/6_final.v $(CHECKS_FLOW)/5_route.v 2>/dev/null) $(CHECKS_FLOW)/6_final.v)
+CHECKS_NETLIST ?= $(firstword $(shell ls -t $(CHECKS_FLOW)/6_final.v $(CHECKS_FLOW)/5_eco.v 2>/dev/null) $(CHECKS_FLOW)/6_final.v)
 
 .PHONY: equivalence xcheck scan-shift equivalence-case xcheck-case scan-shift-case checks-cases
 
