@@ -1,4 +1,4 @@
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_skew_aim 45
 set clock_cluster_size 24
