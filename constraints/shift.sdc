@@ -82,9 +82,3 @@ foreach chain [lsort -unique $scan_chain_clocks] {
 
 source [file join [file dirname [info script]] crossings.sdc]
 
-# The kit's scan flops carry a D hold arc without a condition, although with scan_en at 1 the flop
-# loads SI and D reaches no state. The receive lane inputs meet only lane capture flops, so their D
-# hold check is cut in this mode; the scan shift simulation drives these inputs at random while it
-# flushes every chain and shows that they reach no state.
-set_false_path -hold -from [get_ports rx_lane*_data*]
-

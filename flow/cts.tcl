@@ -132,9 +132,9 @@ flow_hook cts_after
 repair_timing -setup -setup_margin $setup_margin
 set transmit_nets [get_nets [transmit_data_nets]]
 set_dont_touch $transmit_nets
-scan_input_hold on
+shift_hold_view on
 repair_timing -hold -hold_margin $hold_margin
-scan_input_hold off
+shift_hold_view off
 unset_dont_touch $transmit_nets
 detailed_placement
 check_placement -verbose

@@ -112,10 +112,11 @@ proc timing_summary {stage} {
   report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $::build_dir/$stage.hold.rpt
 }
 
-# The functional constraints leave the scan inputs without a hold check, but the shift mode holds them
-# to the tester's timing against each chain's clock, and the first flop of a chain can sit behind a
-# clock gate. The hold repair is given that check, and the exception is put back afterwards.
-proc scan_input_hold {state} {
+# The functional constraints leave the scan inputs without a hold check, and give the receive lane inputs
+# 480 ps of hold, but the shift mode holds both to the tester's timing (0 ps against the mean arrival of
+# their clock), and the first flop of a chain can sit behind a clock gate. The hold repair is given those
+# checks, and the functional ones are put back afterwards.
+proc shift_hold_view {state} {
   source $::project_dir/constraints/scan_chains.tcl
   set inputs [get_ports scan_in*]
   if {$state eq "on"} {
@@ -125,8 +126,14 @@ proc scan_input_hold {state} {
       set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$index\]"]
       incr index
     }
+    foreach lane {0 1 2 3} {
+      set_input_delay {*}[at_mean_arrival rx_lane${lane}_clk] -min 0 [get_ports rx_lane${lane}_data*]
+    }
   } else {
     set_false_path -hold -from $inputs
+    foreach lane {0 1 2 3} {
+      set_input_delay -clock rx_lane${lane}_clk -min 480 [get_ports rx_lane${lane}_data*]
+    }
   }
 }
 
