@@ -66,7 +66,7 @@ reason = "format registers are written only in core reset, at least 64 core cycl
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +ring_own_clock"
 
 # planted faults, each caught by an own check on the copied build
 [[fault]]
@@ -76,24 +76,28 @@ says = "FAIL tx lane"
 
 [[fault]]
 patch = "tests/faults/reversed_rx_lanes.patch"
+needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def"]
 build = "make -C flow floorplan"
 command = "make -C flow check-floorplan CHECK_DEF=../build/flow/2_floorplan.def"
 says = "is outside quadrant"
 
 [[fault]]
 patch = "tests/faults/state_macro_turned.patch"
+needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def"]
 build = "make -C flow floorplan"
 command = "make -C flow check-floorplan CHECK_DEF=../build/flow/2_floorplan.def"
 says = "faces its pins to"
 
 [[fault]]
 patch = "tests/faults/slvt_scan_twins.patch"
+needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def"]
 build = "make -C flow floorplan"
 command = "tclsh scripts/check_slvt.tcl build/flow/2_floorplan.def"
 says = "FAIL SLVT share"
 
 [[fault]]
 patch = "tests/faults/scan_chain_gap.patch"
+needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def", "build/flow/3_place.def"]
 build = "make -C flow place"
 command = "make -C flow check-floorplan"
 says = "scan flops are in no chain"

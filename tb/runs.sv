@@ -147,9 +147,10 @@
     wait_ring_cycles(5);
   endtask
 
-  // ring_clk from the core clock, for runs whose subject is not the ring
+  // ring_clk from the core clock, for runs whose subject is not the ring; +ring_own_clock keeps the
+  // 5 ns ring clock, as the power run needs every clock at its specified period or slower
   function automatic void ring_from_core();
-    ring_follows_core = 1'b1;
+    ring_follows_core = !$test$plusargs("ring_own_clock");
   endfunction
 
   task automatic random_phase();
