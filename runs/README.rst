@@ -37,6 +37,13 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 10  clock tree   116,622  +1.6     0        -32.5 FF  -         -     35,596
 10  global route 116,622  +4.7     0        +10.1 FF  0         -
 10  detail route 116,622  +12.4    0        +9.4 FF   -         0     35,887
+11  detail route 116,622  +5.9     0        +6.7 FF   -         0     -
+12  detail route 117,140  +9.5     0        +3.8 FF   -         0     35,963
+13  detail route 117,140  +9.0     0        +3.9 FF   -         0     -
+14  placement    117,140  -58.0    -2194.2  -8.0 FF   -         -     34,660
+14  clock tree   117,140  -0.2     -0.2     +4.0 FF   -         -     35,699
+14  global route 117,140  +9.1     0        +3.0 FF   0         -
+14  detail route 117,140  +10.6    0        +2.8 FF   -         0     35,969
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -58,6 +65,18 @@ Records
 - ``07-signoff-timing-layout.rst``: the first sign-off of timing and layout, and its misses in scan.
 - ``08-shift-mode.rst``: the shift-mode misses, their causes and fixes, and the decks.
 - ``mutants-design-as-read.rst``: why the unmutated runs fail on the design as the mutants check reads it, with the smallest case.
+- ``09-whole-signoff.rst``: the first whole sign-off run, on flow run 10, and what each miss led to.
+- ``10-rtl-freeze.rst``: the frozen RTL and the outline that its netlist gives.
+
+From run 11 on, the detail route's setup and hold are taken one corner a
+session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
+from the clock tree with the forwarded clock gates placed beside their leaves.
+Runs 12 to 14 took the RTL of commit 5081d1c, which is the frozen RTL: run 12
+with the scan enable sized at the route and the ECO stage (one delay cell),
+run 13 from the clock tree with no BUFx4 in the core tree, and run 14 whole,
+with the shift mode's hold at the receive lane inputs in the repair. Run 14
+met every clock target of the clock report (core skew 49.3 ps and insertion
+320.6 ps at SS).
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 

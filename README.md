@@ -9,47 +9,65 @@ level in ASAP7 at 1.475 GHz, with 22 SRAM macros, in the modes `func` and
 
 ![Routed fgm, transmit macro band at the top, receive band at the bottom, west edge on the left](doc/images/layout.png)
 
-The picture shows layers up to M5 of the routed GDS (made by
-`scripts/layout_picture.py` from run 7's GDS). Figures come from the flow's run
-7 (record `runs/06-first-final-layout.rst`), from the partial sign-off run of
-timing and layout on that layout (`runs/07-signoff-timing-layout.rst`), both on
-the RTL of commit 9758450 with working copies of four units, and from the
-landing check's flow run on commit bc78e79 (route gate figures). Figures that
+The picture shows layers up to M5 of the final GDS of flow run 14 (made by
+`scripts/layout_picture.py`), which is the layout of the frozen RTL of commit
+5081d1c with the flow of commit b1b8361. Sign-off figures come from the first
+whole sign-off run (`runs/09-whole-signoff.rst`), which judged flow run 10, the
+layout of the RTL just before the freeze; flow figures come from flow run 14,
+timed one corner a session as sign-off does (`runs/README.rst`). Figures that
 cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.2 ps on extracted routes (run 7); +17.5 ps in the landing check's route | run 7; landing check |
-| functional mode, sign-off extraction | setup and hold >= 0 at SS, TT, FF | pass at every corner | sign-off, timing and layout groups |
-| hold, FF | >= 0 | +8.3 ps (run 7), +8.7 ps (landing check) | flow |
-| shift mode (10 ns) | >= 0 | setup -1.70 ns (reset input), hold -13.8 ps at FF (receive capture) | sign-off, open |
-| slew | Liberty's 320 ps | 627 ps on scan enable pins in the west strip | sign-off, open |
-| core clock skew / insertion | <= 60 / <= 380 ps | 57.4 / 316.2 ps at SS | run 7 clock report |
-| receive clock spread / insertion | <= 60 / <= 380 ps | 3.0 / 140.7 ps worst lane, SS | run 7 lane table |
-| transmit lanes inside +-90 ps | +51.6 / -82.0 ps after uncertainty | worst late +39.1 ps, worst early -53.8 ps at SS; inside at FF | run 7 lane table |
-| SLVT share | <= 25% of cells | 7.8% | run 7 |
-| router violations | 0 | 0 | run 7, landing check, sign-off routing check |
-| bench group figure | >= 1058 per kcycle | 1059.2 | bench run workload |
-| bench client figure | >= 418 per kcycle | 421.4 (ideal 421.5 at 24 channels) | bench run workload |
-| synthesized cells | planned 80,000 at 64 channels | 116,916 at 24 channels | run 7 |
-| static IR drop | <= 3% per rail | not measured | |
+| core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.6 ps | flow run 14 |
+| functional mode, sign-off extraction | setup and hold >= 0 at SS, TT, FF | setup met at every corner; output hold of transmit lane 3 missed by 43 ps at SS (its clock gate lay 105 um from its pin, placed beside its leaf since run 11) | whole sign-off, run 10 |
+| hold after routing | >= 0 at SS and FF | +15.4 ps SS, +2.8 ps FF (one ECO cell in run 12, none needed in run 14) | flow run 14 |
+| shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | whole sign-off, run 10 |
+| slew | Liberty's 320 ps | 412 ps on 11 pins of the scan enable tree (sized on routed wires since run 12) | whole sign-off, run 10 |
+| clock slew | 60 ps | 81 ps at TT on 95 clock pins behind BUFx4 leaves (no BUFx4 since run 13) | whole sign-off, run 10 |
+| core clock skew / insertion | <= 60 / <= 380 ps | 49.3 / 320.6 ps at SS | clock report, run 14 |
+| receive clock spread / insertion | <= 60 / <= 380 ps | 2.6 / 140.4 ps worst lane, SS | lane table, run 14 |
+| transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +41.0 ps, early -13.7 ps worst lane at SS; inside at FF | lane table, run 14 |
+| SLVT share | <= 25% of cells | 10.5% | run 14 |
+| router violations, DRC, LVS | 0 | 0 (run 14); DRC and LVS pass | flow; whole sign-off, run 10 |
+| netlist against RTL | equal | proved by sign-off's equiv and rtl checks (run 10), and by the landing check's equivalence proof of its own routed netlist | whole sign-off; landing check |
+| crossings, structure, size | pass | pass | whole sign-off, run 10 |
+| bench group figure | >= 1058 per kcycle | 1059.3 | bench run workload |
+| bench client figure | >= 418 per kcycle | 421.5 (ideal 421.5 at 24 channels) | bench run workload |
+| bench run time | 40 s for all runs | 97 s | whole sign-off, bench check |
+| coverage of lines and branches | >= 90% | met | whole sign-off, run 10 |
+| gate-level runs | all pass | final netlist: all runs from all four starts; synthesized netlist: failed from two random starts (bench judged outputs in reset, since fixed) | whole sign-off, run 10 |
+| mutants | 26 of 30, 14 of 20 | not judged: fault of the check's reading (see below) | whole sign-off, run 10 |
+| power, static IR drop | IR <= 3% per rail | not measured (the workload ran the ring clock too fast) | whole sign-off, run 10 |
+| free-area density after repair | <= 75% | 75.6% | floorplan check, run 14 |
+| synthesized cells | planned 80,000 at 64 channels | 117,140 at 24 channels | run 14 |
 
 ## Status
 
-The block is **not signed off**, and the RTL is not frozen. Closed so far:
-the RTL of every unit, the top-level bench (five of eight runs pass, and the
-workload meets both throughput goals), the constraints of both modes, and the
-flow at full size to a routed, DRC-clean GDS with setup and hold met in the
-functional mode at every corner of the sign-off extraction, every clock and
-lane target met by the flow's clock report, the routed netlist proved equal to
-the RTL, and the four-state reset check and the scan shift check passing.
+The block is **not signed off**. The RTL is **frozen at commit 5081d1c**; its
+outline at the 63% starting utilization is a die of 167.9 x 300.8 um and a core
+of 165.7 x 298.6 um (`runs/10-rtl-freeze.rst`).
 
-Open, each with its figure and cause in `signoff/pending`: three bench runs
-(lanes, resets, ring), shift-mode timing and scan-enable slew, the density of
-the free area after hold repair, and the sign-off checks not yet run (decks,
-power and IR, gate simulation, coverage, mutants, logic group). N_CHANNELS is
-24, the lowest accepted value, because the design is above the planned 80,000
-cells at every channel count (`runs/trial-synthesis.rst`).
+Closed: the RTL of every unit; the top-level bench, whose eight runs pass and
+whose workload meets both throughput goals; constraints of both modes; the flow
+at full size through scan, clock trees, routing, an ECO stage and GDS; the
+hand-off views (`make views`); and, in the first whole sign-off run, size,
+structure, equivalence, the RTL match, crossings, placement, grid, macros,
+routing, DRC, LVS, corners, parasitics, exceptions, SDC, coverage, the bench
+and both goals.
+
+Open, each with its figure and cause in `signoff/pending`: the misses of the
+whole sign-off run on flow run 10 that later flow runs address but that
+sign-off has not judged again (transmit lane output hold, scan enable slew,
+clock slew, gate-level runs, power and IR, the project's faults), the density
+of the free area after repair, and the record. The mutants check is a tool
+fault: on the design as the check reads and writes it back, the simulator cuts
+the negative base of a part-select that the reader makes of the calendar line
+merge, so seven of eight runs fail with no mutant on; the RTL agrees with the
+reader, and the smallest case stands in `runs/mutants-design-as-read.rst`. The
+bench takes 97 s against its budget of 40 s, most of it in the design's clock
+gates. N_CHANNELS is 24, the lowest accepted value, because the design is above
+the planned 80,000 cells at every channel count (`runs/trial-synthesis.rst`).
 
 ## Using the repository
 
@@ -58,11 +76,13 @@ The test command, which the landing check runs on a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the
-layout flow at full size through detailed routing with its gate on unlisted
-failures, the early sign-off on the placed design, the floorplan and scan check
+layout flow at full size through detailed routing and the ECO stage with its
+gate on unlisted failures, the early sign-off on the placed design, the floorplan and scan check
 and the equivalence check of the routed netlist. `make signoff` rebuilds the
 block from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks.
+project's own checks. `make views` writes the hand-off views (GDS, abstract
+LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of
+each mode) from the final layout and reads each back.
 
 The project needs the sign-off command `signoff` (version 1.6d), which judges
 what the flow builds, and the synthesis, place-and-route, simulation and
