@@ -290,37 +290,67 @@ The bench takes these readings where the specification leaves a choice open.
 Run time
 ~~~~~~~~
 
-The block simulates at about 5 to 10 us of simulated time a second in the
-simulator, so the runs take longer than their 40 s budget together. Writing
-both workload pages takes 1,968 ring accesses of 130 ns each, half of the
-workload run.
+The runs take 97 s together in the sign-off's bench check, against a budget of
+40 s. About nine tenths of the time goes into the design itself, most of it into
+the simulator's trigger work for the 330 gated clocks of the clock gates. The
+calendar, pages, errors and workload runs drive the ring clock from the falling
+core edge, so that register accesses take fewer time steps; the ring run and the
+others keep its own 5 ns clock, and ``+ring_own_clock`` keeps it in every run
+(the power run needs it). A run writes only the calendar words and counts that
+differ from what the page already holds.
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - core cycles
      - seconds
    * - ``workload``
-     - 77
+     - 374,244
+     - 54
    * - ``calendar``
-     - 13
-   * - ``pages``
-     - 11
-   * - ``errors``
-     - 12
-   * - ``lanes``
+     - 39,304
      - 6
+   * - ``pages``
+     - 45,658
+     - 7
+   * - ``errors``
+     - 42,627
+     - 6
+   * - ``lanes``
+     - 50,178
+     - 7
    * - ``resets``
-     - 25
+     - 193,365
+     - 34
    * - ``ring``
-     - 15
+     - 103,308
+     - 16
    * - ``wide``
+     - 21,069
      - 3
 
-The runs were timed one at a time against the RTL with the macro models and
-the clock-gate cell model, 162 s in all. A run that fails stops at its checks
-rather than at its natural end, so the failing runs may take longer once they
-pass.
+The seconds are from four runs at a time against the RTL at commit 18b6c26.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The drop check of the ``wide`` run depends on the multiframe in which the
+  client starts: at a client share of 99.8% the queue ends its ramp nearly full,
+  and a start one multiframe later counted two transmit drops. The run keeps
+  the 5 ns ring clock and rewrites every page word so that its start is as
+  before; the check itself needs a margin that follows from the queue's ramp.
+  With seed 3 it counts one transmit drop.
+- The ring master's time-out of 400 ring cycles is only 400 core cycles where
+  the ring clock follows the core clock, below the 1,024 core cycles after
+  which the register bus refuses an access, so a slow target would show as
+  lost rather than refused in those runs.
+- After a ring reset the ring master expects idle from the fifth ring edge,
+  one edge later than the specification's reset window allows.
+- The unit benches of the ring slave, the line loopback, the calendar pages,
+  the modulator array and the receive demapper are run by hand;
+  ``tests/unit/run.sh`` builds only the wrappers, the block buffer and the
+  mapper into demapper benches.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
