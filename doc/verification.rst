@@ -322,7 +322,7 @@ differ from what the page already holds.
      - 7
    * - ``resets``
      - 193,365
-     - 34
+     - 38
    * - ``ring``
      - 103,308
      - 16
