@@ -52,7 +52,7 @@ Closed: the RTL of every unit; the top-level bench, whose eight runs pass and
 whose workload meets both throughput goals; constraints of both modes; the flow
 at full size through scan, clock trees, routing, an ECO stage and GDS; the
 hand-off views (`make views`, built and read back by their check on the
-layout of flow run 9); and, in the first whole sign-off run, size,
+final layout of flow run 14); and, in the first whole sign-off run, size,
 structure, equivalence, the RTL match, crossings, placement, grid, macros,
 routing, DRC, LVS, corners, parasitics, exceptions, SDC, coverage, the bench
 and both goals.
