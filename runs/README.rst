@@ -80,4 +80,8 @@ met every clock target of the clock report (core skew 49.3 ps and insertion
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
+The landing check's flow on a clean checkout of commit a6ac0e8 (32 minutes in
+all, at four threads) gave the figures of flow run 14 to the tenth of a
+picosecond, and its routed netlist was proved equal to the RTL.
+
 Run 8 is the landing check's flow on a clean checkout of commit bc78e79 (synthesis to detailed route in about 15 minutes, the whole check in 25 minutes at four threads); its routed netlist was proved equal to the RTL.
