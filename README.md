@@ -13,17 +13,18 @@ The picture shows layers up to M5 of the final GDS of flow run 14 (made by
 `scripts/layout_picture.py`), which is the layout of the frozen RTL of commit
 5081d1c with the flow of commit b1b8361. Sign-off figures come from the first
 whole sign-off run (`runs/09-whole-signoff.rst`), which judged flow run 10, the
-layout of the RTL just before the freeze; flow figures come from flow run 14,
-timed one corner a session as sign-off does (`runs/README.rst`). Figures that
+layout of the RTL just before the freeze, and from a sign-off run of the timing
+group on flow run 14; flow figures come from flow run 14, timed one corner a
+session as sign-off does (`runs/README.rst`). Figures that
 cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.6 ps | flow run 14 |
-| functional mode, sign-off extraction | setup and hold >= 0 at SS, TT, FF | setup met at every corner; output hold of transmit lane 3 missed by 43 ps at SS (its clock gate lay 105 um from its pin, placed beside its leaf since run 11) | whole sign-off, run 10 |
+| functional mode, sign-off extraction | setup and hold >= 0 at SS, TT, FF | met at every corner (run 10 had missed output hold of transmit lane 3 by 43 ps at SS) | sign-off timing, run 14 |
 | hold after routing | >= 0 at SS and FF | +15.4 ps SS, +2.8 ps FF (one ECO cell in run 12, none needed in run 14) | flow run 14 |
-| shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | whole sign-off, run 10 |
-| slew | Liberty's 320 ps | 412 ps on 11 pins of the scan enable tree (sized on routed wires since run 12) | whole sign-off, run 10 |
+| shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off timing, runs 10 and 14 |
+| slew, capacitance | Liberty's limits | met (run 10 had 412 ps on 11 pins of the scan enable tree) | sign-off electrical, run 14 |
 | clock slew | 60 ps | 81 ps at TT on 95 clock pins behind BUFx4 leaves (no BUFx4 since run 13) | whole sign-off, run 10 |
 | core clock skew / insertion | <= 60 / <= 380 ps | 49.3 / 320.6 ps at SS | clock report, run 14 |
 | receive clock spread / insertion | <= 60 / <= 380 ps | 2.6 / 140.4 ps worst lane, SS | lane table, run 14 |
@@ -58,9 +59,9 @@ routing, DRC, LVS, corners, parasitics, exceptions, SDC, coverage, the bench
 and both goals.
 
 Open, each with its figure and cause in `signoff/pending`: the misses of the
-whole sign-off run on flow run 10 that later flow runs address but that
-sign-off has not judged again (transmit lane output hold, scan enable slew,
-clock slew, gate-level runs, power and IR, the project's faults), the density
+whole sign-off run on flow run 10 that later runs address but that sign-off has
+not judged again (clock slew, gate-level runs, power and IR, the project's
+faults), the density
 of the free area after repair, and the record. The mutants check is a tool
 fault: on the design as the check reads and writes it back, the simulator cuts
 the negative base of a part-select that the reader makes of the calendar line
