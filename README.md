@@ -56,13 +56,13 @@ hand-off views (`make views`, built and read back by their check on the
 final layout of flow run 14); and, in the first whole sign-off run, size,
 structure, equivalence, the RTL match, crossings, placement, grid, macros,
 routing, DRC, LVS, corners, parasitics, exceptions, SDC, coverage, the bench
-and both goals.
+and both goals; and, on flow run 14, sign-off's slack and electrical checks in
+both modes at every corner.
 
 Open, each with its figure and cause in `signoff/pending`: the misses of the
 whole sign-off run on flow run 10 that later runs address but that sign-off has
 not judged again (clock slew, gate-level runs, power and IR, the project's
-faults), the density
-of the free area after repair, and the record. The mutants check is a tool
+faults), the density of the free area after repair, and the record. The mutants check is a tool
 fault: on the design as the check reads and writes it back, the simulator cuts
 the negative base of a part-select that the reader makes of the calendar line
 merge, so seven of eight runs fail with no mutant on; the RTL agrees with the
