@@ -67,6 +67,7 @@ Records
 - ``mutants-design-as-read.rst``: why the unmutated runs fail on the design as the mutants check reads it, with the smallest case.
 - ``09-whole-signoff.rst``: the first whole sign-off run, on flow run 10, and what each miss led to.
 - ``10-rtl-freeze.rst``: the frozen RTL and the outline that its netlist gives.
+- ``11-signoff-frozen-layout.rst``: timing and power sign-off on flow run 14, the frozen RTL's layout.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10

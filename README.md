@@ -25,7 +25,7 @@ cross a macro rest on its typical-only view and are estimates.
 | hold after routing | >= 0 at SS and FF | +15.4 ps SS, +2.8 ps FF (one ECO cell in run 12, none needed in run 14) | flow run 14 |
 | shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off timing, runs 10 and 14 |
 | slew, capacitance | Liberty's limits | met (run 10 had 412 ps on 11 pins of the scan enable tree) | sign-off electrical, run 14 |
-| clock slew | 60 ps | 81 ps at TT on 95 clock pins behind BUFx4 leaves (no BUFx4 since run 13) | whole sign-off, run 10 |
+| clock slew | 60 ps | 80.8 ps at TT on 81 register clock pins, behind leaf buffers with clusters of up to 24 flops | sign-off clocks, run 14 |
 | core clock skew / insertion | <= 60 / <= 380 ps | 49.3 / 320.6 ps at SS | clock report, run 14 |
 | receive clock spread / insertion | <= 60 / <= 380 ps | 2.6 / 140.4 ps worst lane, SS | lane table, run 14 |
 | transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +41.0 ps, early -13.7 ps worst lane at SS; inside at FF | lane table, run 14 |
@@ -39,7 +39,7 @@ cross a macro rest on its typical-only view and are estimates.
 | coverage of lines and branches | >= 90% | met | whole sign-off, run 10 |
 | gate-level runs | all pass | final netlist: all runs from all four starts; synthesized netlist: failed from two random starts (bench judged outputs in reset, since fixed) | whole sign-off, run 10 |
 | mutants | 26 of 30, 14 of 20 | not judged: fault of the check's reading (see below) | whole sign-off, run 10 |
-| power, static IR drop | IR <= 3% per rail | not measured (the workload ran the ring clock too fast) | whole sign-off, run 10 |
+| power, static IR drop | IR <= 3% per rail | power computed on the workload (check passes); IR drop not read before landing | sign-off power, run 14 |
 | free-area density after repair | <= 75% | 75.6% | floorplan check, run 14 |
 | synthesized cells | planned 80,000 at 64 channels | 117,140 at 24 channels | run 14 |
 
@@ -61,8 +61,8 @@ both modes at every corner.
 
 Open, each with its figure and cause in `signoff/pending`: the misses of the
 whole sign-off run on flow run 10 that later runs address but that sign-off has
-not judged again (clock slew, gate-level runs, power and IR, the project's
-faults), the density of the free area after repair, and the record. The mutants check is a tool
+not judged again (gate-level runs and the project's faults), the clock slew
+and IR drop on flow run 14, the density of the free area after repair, and the record. The mutants check is a tool
 fault: on the design as the check reads and writes it back, the simulator cuts
 the negative base of a part-select that the reader makes of the calendar line
 merge, so seven of eight runs fail with no mutant on; the RTL agrees with the
