@@ -62,7 +62,8 @@ both modes at every corner.
 Open, each with its figure and cause in `signoff/pending`: the misses of the
 whole sign-off run on flow run 10 that later runs address but that sign-off has
 not judged again (gate-level runs and the project's faults), the clock slew
-and IR drop on flow run 14, the density of the free area after repair, and the record. The mutants check is a tool
+and IR drop on flow run 14, the density of the free area after repair, and the
+record. The mutants check is a tool
 fault: on the design as the check reads and writes it back, the simulator cuts
 the negative base of a part-select that the reader makes of the calendar line
 merge, so seven of eight runs fail with no mutant on; the RTL agrees with the
