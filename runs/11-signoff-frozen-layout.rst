@@ -20,8 +20,12 @@ Lines of the report::
     PASS  sdc          28 of 28 items passed, 4464 s
     FAIL  power        9 of 10 items passed, 4637 s
             fail pending/*: nothing fails under the pending row fgm:power: remove the row
+    FAIL  ir           2 of 3 items passed, 5204 s
+            fail pending/*: nothing fails under the pending row fgm:ir: remove the row
+            note: static, with ideal supplies: VDD over its 7 pin shapes on M9; VSS over its 8 pin shapes on M9
+    figures: power_mw=203.08 period_ns=0.6779 setup_slack_ns=0.009971 hold_slack_ns=0.002309
 
-Slack, electrical and power failed only on their pending rows, which were
+Slack, electrical, power and IR failed only on their pending rows, which were
 taken out: setup, hold, recovery and the output checks of the transmit lanes
 are met in both modes at SS, TT and FF, and so are slew and capacitance, so the
 forwarded clock gates' placement and the scan enable tree sized on routed wires
@@ -36,5 +40,7 @@ The pin named above hangs on ``clkbuf_leaf_619_core_clk``, a BUFx8 that drives
 23 flops of a cluster that the tree builder may spread over 40 um, so the leaf
 clusters and their buffer are the next thing to change.
 
-The IR check had not reported when this record was written, and no whole
-sign-off run was made on this layout.
+The block draws 203.1 mW on the workload at TT, and the static drop is 2.16%
+on VDD and 2.47% on VSS against 3%, fed over the block's pins on M9 (the chip's
+own grid above it is not in this figure). No whole sign-off run was made on
+this layout.

@@ -20,7 +20,7 @@ cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.6 ps | flow run 14 |
+| core clock, setup at SS | 677.9 ps (1.475 GHz) | +10.0 ps on sign-off's extraction (+10.6 ps in the flow) | sign-off timing, run 14 |
 | functional mode, sign-off extraction | setup and hold >= 0 at SS, TT, FF | met at every corner (run 10 had missed output hold of transmit lane 3 by 43 ps at SS) | sign-off timing, run 14 |
 | hold after routing | >= 0 at SS and FF | +15.4 ps SS, +2.8 ps FF (one ECO cell in run 12, none needed in run 14) | flow run 14 |
 | shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off timing, runs 10 and 14 |
@@ -39,7 +39,7 @@ cross a macro rest on its typical-only view and are estimates.
 | coverage of lines and branches | >= 90% | met | whole sign-off, run 10 |
 | gate-level runs | all pass | final netlist: all runs from all four starts; synthesized netlist: failed from two random starts (bench judged outputs in reset, since fixed) | whole sign-off, run 10 |
 | mutants | 26 of 30, 14 of 20 | not judged: fault of the check's reading (see below) | whole sign-off, run 10 |
-| power, static IR drop | IR <= 3% per rail | power computed on the workload (check passes); IR drop not read before landing | sign-off power, run 14 |
+| power, static IR drop | IR <= 3% per rail | 203.1 mW on the workload at TT; drop 2.16% on VDD, 2.47% on VSS (fed over the block's M9 pins) | sign-off power and IR, run 14 |
 | free-area density after repair | <= 75% | 75.6% | floorplan check, run 14 |
 | synthesized cells | planned 80,000 at 64 channels | 117,140 at 24 channels | run 14 |
 
@@ -57,12 +57,12 @@ final layout of flow run 14); and, in the first whole sign-off run, size,
 structure, equivalence, the RTL match, crossings, placement, grid, macros,
 routing, DRC, LVS, corners, parasitics, exceptions, SDC, coverage, the bench
 and both goals; and, on flow run 14, sign-off's slack and electrical checks in
-both modes at every corner.
+both modes at every corner, power and IR drop.
 
 Open, each with its figure and cause in `signoff/pending`: the misses of the
 whole sign-off run on flow run 10 that later runs address but that sign-off has
 not judged again (gate-level runs and the project's faults), the clock slew
-and IR drop on flow run 14, the density of the free area after repair, and the
+on flow run 14, the density of the free area after repair, and the
 record. The mutants check is a tool
 fault: on the design as the check reads and writes it back, the simulator cuts
 the negative base of a part-select that the reader makes of the calendar line
