@@ -49,7 +49,7 @@ $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,route) $(addprefix $(PROJECT)/flow/,settings/route.tcl route.tcl)
 
 $(BUILD)/5_eco.inputs: $(BUILD)/5_route.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,settings/route.tcl eco.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,settings/route.tcl corner.tcl eco.tcl)
 
 $(BUILD)/6_final.inputs: $(BUILD)/5_eco.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,final) $(addprefix $(PROJECT)/flow/,settings/final.tcl final.tcl)
@@ -66,7 +66,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.inputs
 	$(PNR_CMD) $(PROJECT)/flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -30 $(LOGS)/5_eco.log; exit 1)
 
 # the routed design timed one corner a session, as sign-off does, for the landing gate
-$(BUILD)/5_route_%.timing: $(BUILD)/5_eco.odb $(PROJECT)/flow/corner_timing.tcl
+$(BUILD)/5_route_%.timing: $(BUILD)/5_eco.odb $(PROJECT)/flow/corner.tcl $(PROJECT)/flow/corner_timing.tcl
 	TIMING_CORNER=$(shell echo $* | tr a-z A-Z) $(PNR_CMD) $(PROJECT)/flow/corner_timing.tcl > $(LOGS)/5_route_$*_timing.log 2>&1 \
 	  || (tail -30 $(LOGS)/5_route_$*_timing.log; exit 1)
 

@@ -4,21 +4,11 @@ set build_dir [file normalize $::env(FLOW_BUILD)]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 source $flow_dir/settings.tcl
+source $flow_dir/corner.tcl
 set_thread_count $flow_threads
 
 # the fast corner alone, as sign-off times it: hold misses that the two-corner repair could not see or mend
-set corner FF
-define_corners $corner
-foreach vt {RVT LVT SLVT} {
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty -corner $corner $lib_dir/$macro.lib
-}
+read_corner_libraries FF
 
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
@@ -61,9 +51,6 @@ write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
 write_verilog $build_dir/5_eco.v
 
-# the cuts have no resistance in the technology LEF; these are the platform's estimates, in ohms
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_eco.spef
