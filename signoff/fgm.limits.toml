@@ -112,6 +112,19 @@ min = 1058
 figure = "bench_client_blocks_per_kcycle"
 min = 418
 
+# outline at RTL freeze: the frozen netlist at the 63% starting utilization
+# gives a die of 167.886 x 300.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 50500
+
+# 1.8:1, long side on the west edge
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.78
+max = 1.82
+
 [power]
 macro_mw.fakeram7_256x34 = 1.5
 macro_mw.fakeram_256x128 = 3.0
