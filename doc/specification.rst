@@ -498,10 +498,42 @@ Clock trees
 
 ``core_clk`` enters at the middle of the east edge and runs as a buffered trunk
 to the middle band, then as a tree with at most 60 ps of skew and at most 380 ps
-of insertion delay. The macros' clock pins hang on the register tree. Each
+of insertion delay. Each macro clock pin has a leaf buffer of its own (see Leaf
+loads below). Each
 ``rx_laneN_clk`` drives a local tree in its quadrant with at most 60 ps of spread
 over the lane's 33 capture flops and at most 380 ps of insertion.
 ``tx_line_clk`` runs along the west strip to four quadrant leaves. In each lane
 one leaf net clocks the 33 launch flops and the forwarded-clock driver. Clock
 gates sit on the per-channel flop arrays that change once a multiframe.
 ``ring_clk`` has a tree of its own.
+
+Leaf loads
+~~~~~~~~~~
+
+The clock slew limit is 60 ps at every register and macro clock pin. The tree
+is built to meet it at SS, so that TT keeps about a third in hand. A leaf is a
+BUFx8 (LVT). At SS its output transition is 42 ps into 23 fF and rises by
+1.5 ps for each further fF, so 60 ps allows about 34 fF, wire included.
+
+.. list-table:: Leaf load at SS
+   :header-rows: 1
+
+   * - Load
+     - Capacitance
+   * - Register clock pin (DFFHQNx1, SDFHx1)
+     - 0.46 fF
+   * - Clock wire on M5
+     - 0.17 fF/um
+   * - Macro clock pin (clk, rclk, wclk)
+     - 25 fF
+
+A cluster of at most 24 registers within 40 um carries 11 fF of pins and at
+most 11 fF of wire (65 um), so its leaf stays under 45 ps at SS, and the rest
+of the 34 fF is kept for the wire's resistance. The routed leaves of flow run
+15 carry 3.8 fF of wire on average and 10.8 fF at most. A single
+macro clock pin on such a leaf would raise it to about 48 fF and 78 ps.
+Therefore every macro clock pin is taken off the tree before it is built and
+gets a BUFx8 of its own beside the pin (25 fF and a few um of wire, about
+40 ps). Its input joins the net that feeds the nearest register leaf, and with
+a similar load it adds about the same delay as that leaf, so the macro is
+clocked at the depth of the registers around it.

@@ -59,7 +59,10 @@ proc driver_of {net} {
   return NULL
 }
 
-# each macro on its nearest register leaf, or as many stages ahead of it as macro_clock_lead says
+# each macro clock pin on a leaf buffer of its own, fed by the net that feeds its nearest register
+# leaf, so that it sits at the register leaves' depth; a pin's 25 fF on a register leaf would
+# slow that leaf's edge past the slew limit
+set macro_master [[ord::get_db] findMaster $macro_clock_buffer]
 foreach pin $macro_clocks {
   set box [$pin getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -73,12 +76,28 @@ foreach pin $macro_clocks {
       set best_distance $distance
     }
   }
-  for {set stage 0} {$stage < $macro_clock_lead} {incr stage} {
-    set best [[[driver_of $best] findITerm A] getNet]
+  set feed [[[driver_of $best] findITerm A] getNet]
+  set macro [$pin getInst]
+  set name "clkbuf_macro_[$macro getName]_[[$pin getMTerm] getName]"
+  set buffer [odb::dbInst_create $block $macro_master $name]
+  set net [odb::dbNet_create $block "clknet_macro_[$macro getName]_[[$pin getMTerm] getName]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # beside the pin, outside the macro's halo, on the side the pin faces; legalized with the repair
+  set halo [expr {round($macro_row_halo * $dbu)}]
+  set outline [$macro getBBox]
+  if {$px - [$outline xMin] < [$outline xMax] - $px} {
+    set bx [expr {[$outline xMin] - $halo - [$macro_master getWidth]}]
+  } else {
+    set bx [expr {[$outline xMax] + $halo}]
   }
-  $pin connect $best
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
 }
-puts "macro clock pins: [llength $macro_clocks] hung $macro_clock_lead stages above the register leaves"
+puts "macro clock pins: [llength $macro_clocks] on leaf buffers of their own ($macro_clock_buffer)"
 
 # forwarded clocks: each lane's clock gate on the leaf that clocks most of its launch flops
 foreach lane {0 1 2 3} {

@@ -5,4 +5,4 @@ set clock_cluster_size 24
 set clock_cluster_diameter 40
 set core_skew_limit 60
 set insertion_limit 380
-set macro_clock_lead 0
+set macro_clock_buffer BUFx8_ASAP7_75t_L
