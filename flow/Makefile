@@ -46,7 +46,7 @@ $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,cts) $(addprefix $(PROJECT)/flow/,settings/cts.tcl cts.tcl)
 
 $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,route) $(addprefix $(PROJECT)/flow/,settings/route.tcl route.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,route) $(addprefix $(PROJECT)/flow/,settings/route.tcl corner.tcl route.tcl)
 
 $(BUILD)/5_eco.inputs: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(addprefix $(PROJECT)/flow/,settings/route.tcl corner.tcl eco.tcl)

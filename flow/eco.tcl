@@ -51,6 +51,11 @@ write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
 write_verilog $build_dir/5_eco.v
 
-set_cut_resistances
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
+# with no cell added the wires are the route's, and so are their parasitics
+if {[llength $added]} {
+  set_cut_resistances
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_eco.spef
+} else {
+  file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
+}

@@ -38,10 +38,8 @@ save_stage 5_route
 write_verilog $build_dir/5_route.v
 
 # timing on extracted wires; the database is written first, since extraction drops the router's patches
-# the cuts have no resistance in the technology LEF; these are the platform's estimates, in ohms
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source $flow_dir/corner.tcl
+set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
 read_spef $build_dir/5_route.spef

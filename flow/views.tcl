@@ -5,23 +5,14 @@ set views_dir [file normalize $::env(VIEWS_DIR)]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 source $flow_dir/settings.tcl
+source $flow_dir/corner.tcl
 
 set_thread_count $flow_threads
 file mkdir $views_dir
 
 # one corner a session: with several loaded, the fast model takes the slow corner's clock to output
 set corner $::env(VIEWS_CORNER)
-define_corners $corner
-foreach vt {RVT LVT SLVT} {
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty -corner $corner $lib_dir/$macro.lib
-}
+read_corner_libraries $corner
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
