@@ -652,9 +652,12 @@ module cal_pages
   // macro ports: the clear, else a refill read, else the ring
   logic [127:0] merged_line;
 
+  // each part has its own constant select, because the simulator misreads the
+  // negative base that a variable select becomes in the check's written design
   always_comb begin
-    merged_line = access_line;
-    merged_line[32*access_part +: 32] = access_wdata;
+    for (int part = 0; part < 4; part++) begin
+      merged_line[32*part +: 32] = (access_part == 2'(part)) ? access_wdata : access_line[32*part +: 32];
+    end
   end
 
   always_comb begin
