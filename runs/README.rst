@@ -44,6 +44,9 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 14  clock tree   117,140  -0.2     -0.2     +4.0 FF   -         -     35,699
 14  global route 117,140  +9.1     0        +3.0 FF   0         -
 14  detail route 117,140  +10.6    0        +2.8 FF   -         0     35,969
+15  clock tree   117,140  +0.2     0        +3.9 FF   -         -     35,511
+15  global route 117,140  +7.3     0        +3.3 FF   0         -
+15  detail route 117,140  +11.1    0        +3.0 FF   -         0     35,900
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -68,6 +71,7 @@ Records
 - ``09-whole-signoff.rst``: the first whole sign-off run, on flow run 10, and what each miss led to.
 - ``10-rtl-freeze.rst``: the frozen RTL and the outline that its netlist gives.
 - ``11-signoff-frozen-layout.rst``: timing and power sign-off on flow run 14, the frozen RTL's layout.
+- ``12-macro-clock-leaves.rst``: the clock slew at the leaves that carried macro clock pins, and their own leaf buffers.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
@@ -78,6 +82,8 @@ run 13 from the clock tree with no BUFx4 in the core tree, and run 14 whole,
 with the shift mode's hold at the receive lane inputs in the repair. Run 14
 met every clock target of the clock report (core skew 49.3 ps and insertion
 320.6 ps at SS).
+Run 15 rebuilt run 14 from its placement with a leaf buffer for each macro
+clock pin (commit a6606fd) and the flow of commit ca4ec05.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
