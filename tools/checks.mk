@@ -9,11 +9,21 @@ export CHECKS_THREADS ?= 4
 # the newest layout netlist: routed, or final where that stage ran after the route
 CHECKS_NETLIST ?= $(firstword $(shell ls -t $(CHECKS_FLOW)/6_final.v $(CHECKS_FLOW)/5_eco.v 2>/dev/null) $(CHECKS_FLOW)/6_final.v)
 
-.PHONY: equivalence xcheck scan-shift equivalence-case xcheck-case scan-shift-case checks-cases
+.PHONY: equivalence equivalence-rtl xcheck scan-shift equivalence-case equivalence-rtl-case xcheck-case scan-shift-case \
+  checks-cases
 
 # routed netlist against the source, scan held off
 equivalence:
 	$(CHECKS_TOOLS)/eqcheck/run.sh $(CHECKS_NETLIST) $(CHECKS)/eq
+
+# the sources against those of the RTL freeze, through the synthesized netlist
+RTL_FROZEN ?= 5081d1c
+
+equivalence-rtl:
+	rm -rf $(CHECKS)/frozen
+	mkdir -p $(CHECKS)/frozen
+	git -C $(CHECKS_PROJECT) archive $(RTL_FROZEN) design.json rtl | tar -x -C $(CHECKS)/frozen
+	$(CHECKS_TOOLS)/eqcheck/rtl.sh $(CHECKS)/frozen $(CHECKS_PROJECT) $(CHECKS)/eq-rtl
 
 # synthesized netlist from x through every reset at its minimum length
 xcheck:
@@ -30,6 +40,12 @@ equivalence-case:
 	$(CHECKS_TOOLS)/eqcheck/run.sh $(CHECKS)/cases/invert_ready.v $(CHECKS)/cases/eq; \
 	  status=$$?; [ $$status -eq 1 ] && echo "equivalence-case: caught" || { echo "equivalence-case: missed"; exit 1; }
 
+equivalence-rtl-case:
+	mkdir -p $(CHECKS)/cases
+	python3 $(CHECKS_CASES)/equivalence/early_ready.py $(CHECKS_PROJECT) $(CHECKS)/cases/early_ready
+	$(CHECKS_TOOLS)/eqcheck/rtl.sh $(CHECKS_PROJECT) $(CHECKS)/cases/early_ready $(CHECKS)/cases/eq-rtl; \
+	  status=$$?; [ $$status -eq 1 ] && echo "equivalence-rtl-case: caught" || { echo "equivalence-rtl-case: missed"; exit 1; }
+
 xcheck-case:
 	mkdir -p $(CHECKS)/cases
 	python3 $(CHECKS_CASES)/xcheck/shut_gate.py $(CHECKS_FLOW)/1_synth.v $(CHECKS)/cases/shut_gate.v
@@ -45,4 +61,4 @@ scan-shift-case:
 	  status=$$?; [ $$status -ne 0 ] && grep -q "scan shift: FAIL" $(CHECKS)/cases/scan/sim.log \
 	  && echo "scan-shift-case: caught" || { echo "scan-shift-case: missed"; exit 1; }
 
-checks-cases: equivalence-case xcheck-case scan-shift-case
+checks-cases: equivalence-case equivalence-rtl-case xcheck-case scan-shift-case
