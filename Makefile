@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/fgm.toml
 FLOW_BUILD := build/flow
 JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow flow-gate check-cases early floorplan-check equivalence-gate signoff views clean
+.PHONY: ci ci-function ci-flow unit flow-gate check-cases early floorplan-check equivalence-gate signoff views clean
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -11,6 +11,14 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-ci/function
+	$(MAKE) unit
+
+# unit testbenches; a failing one passes the landing only while signoff/pending lists it as unit:NAME
+unit:
+	mkdir -p build/unit
+	sh tests/unit/run.sh > build/unit/summary.txt || true
+	cat build/unit/summary.txt
+	python3 scripts/unit_gate.py build/unit/summary.txt signoff/pending
 
 ci-flow:
 	$(MAKE) -C flow route
@@ -37,6 +45,7 @@ flow-gate:
 # the gate must fail on a run whose setup miss is not listed
 check-cases:
 	! python3 scripts/flow_gate.py tests/cases/flow_gate tests/cases/flow_gate/pending
+	! python3 scripts/unit_gate.py tests/cases/unit_gate/summary.txt tests/cases/unit_gate/pending
 	$(MAKE) -C flow check-cases
 	$(MAKE) xcheck-case scan-shift-case
 

@@ -1,3 +1,4 @@
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 rtl/fgm_pkg.sv
 rtl/sync_2ff.sv
 rtl/rst_sync.sv
