@@ -94,8 +94,9 @@ module fgm_tb;
   string test_name = "";
   bit setup_done = 1'b0;
 
-  // a run whose subject is not the ring sets ring_follows_core before the first ring edge, and ring_clk then
-  // rises on every falling core edge. its edges cost no time steps of their own and a register access is short
+  // with ring_follows_core set, ring_clk rises on every falling core edge. its edges cost no time steps of their
+  // own and a register access is short. a run whose subject is not the ring sets it before the first ring edge,
+  // and the others set it only while they load pages
   bit ring_follows_core = 1'b0;
 
   initial begin : core_clock
@@ -131,6 +132,7 @@ module fgm_tb;
     end
   end
 
+  // the own ring clock stops while ring_follows_core is set and restarts half a period after it clears
   initial begin : ring_clock
     real edge_at;
     wait (setup_done);
@@ -138,10 +140,12 @@ module fgm_tb;
     forever begin
       #(edge_at - $realtime);
       if (ring_follows_core) begin
-        break;
+        wait (!ring_follows_core);
+        edge_at = $realtime + ring_period_ns / 2.0;
+      end else begin
+        ring_clk = ~ring_clk;
+        edge_at += ring_period_ns / 2.0;
       end
-      ring_clk = ~ring_clk;
-      edge_at += ring_period_ns / 2.0;
     end
   end
 

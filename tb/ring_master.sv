@@ -13,7 +13,6 @@
   int ring_truncated = 0;
   int ring_reset_cycles = 0;
   bit ring_busy = 1'b0;
-  int ring_timeout = 400;
   longint ring_cycle = 0;
   longint ring_sent_at = 0;
   longint ring_last_response_at = 0;
@@ -26,6 +25,19 @@
   localparam int RESET_SYNC_FLOPS = 2;
   localparam int RESET_SEEN_EDGES = RESET_SYNC_FLOPS;
 
+  // the slave acts at the third edge in ring reset, and a sample at an edge shows what the edge before it drove
+  localparam int RESET_IDLE_SAMPLE = RESET_SEEN_EDGES + 2;
+
+  // an access may wait out an abandoned one before its own bus time-out, 1024 core cycles each; the ring
+  // cycles cover both synchronizers, a forwarded frame that the response waits for, and the response
+  localparam int BUS_TIMEOUT_CYCLES = 1024;
+  localparam int RESPONSE_RING_CYCLES = 32;
+
+  function automatic real ring_timeout_ns();
+    return 2.0 * BUS_TIMEOUT_CYCLES * core_period_ns
+           + RESPONSE_RING_CYCLES * (ring_follows_core ? core_period_ns : ring_period_ns);
+  endfunction
+
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
@@ -34,7 +46,7 @@
         ring_truncated++;
       end
       ring_rx_count = 0;
-      if (ring_reset_cycles > 4 && ring_out != 8'h00) begin
+      if (ring_reset_cycles >= RESET_IDLE_SAMPLE && ring_out != 8'h00) begin
         fail($sformatf("ring_out is %02h in ring reset, expected idle", ring_out));
       end
     end else begin
@@ -80,6 +92,18 @@
     end
   endtask
 
+  task automatic ring_wait_response(output bit got, output ring_frame_t frame);
+    realtime deadline;
+    deadline = $realtime + ring_timeout_ns();
+    while (ring_frames.size() == 0 && $realtime < deadline) begin
+      @(posedge ring_clk);
+    end
+    got = ring_frames.size() != 0;
+    if (got) begin
+      frame = ring_frames.pop_front();
+    end
+  endtask
+
   task automatic ring_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                              output ring_result_t result, output logic [31:0] rdata);
     ring_frame_t frame;
@@ -94,7 +118,7 @@
       fail($sformatf("ring frame %016h arrived with no request outstanding", frame.bytes));
     end
     ring_send({write ? 8'h81 : 8'h80, 8'h00, addr, write ? data : 32'h0});
-    ring_wait_frame(ring_timeout, got, frame);
+    ring_wait_response(got, frame);
     rdata = 32'h0;
     if (!got) begin
       result = RING_LOST;

@@ -2,6 +2,11 @@
   // and below capacity so that the transmit queue is not held full by its own start
   localparam real FULL_SHARE = 0.998;
 
+  // whole multiframes measured: the cycle count of a window is known to one cycle, so two multiframes give the
+  // printed tenth of a figure
+  localparam int MEASURED_SPANS = 2;
+
+
   // sustained full group, the probe with every count at zero, then two blocks a cycle
   task automatic run_workload();
     real group;
@@ -58,10 +63,10 @@
     errs_before = total(m.tx_errs);
     rx_gaps_before = total(m.rx_gaps);
     $display("FIGURE measure_start_ns %0.0f", $realtime);
-    wait_spans(3);
+    wait_spans(MEASURED_SPANS);
     $display("FIGURE measure_end_ns %0.0f", $realtime);
     wait_cycles(3000);
-    figures(first, first + 3, group, client);
+    figures(first, first + MEASURED_SPANS, group, client);
     $display("FIGURE group_blocks_per_kcycle %0.1f", group);
     $display("FIGURE client_blocks_per_kcycle %0.1f", client);
     check(group >= 1058.0, $sformatf("group blocks per kilocycle %0.1f, goal 1058", group));
@@ -344,6 +349,7 @@
     int order;
     int delays;
     watchdog_ns = 200000.0;
+    fast_page_loads = 1'b1;
     order = 2031;
     delays = 'h6a79;
     void'($value$plusargs("lane_order=%d", order));
@@ -662,38 +668,64 @@
     reg_expect(calendar_addr(0, 0, 1, 0), 32'hffff_ffff, 32'h5a5a_5a5a, "neighbouring word after a ring reset in an access");
   endtask
 
-  // one channel that owns every sub-slot, at full rate
+  // the longest run of a channel's positions without data at count p - 1: the slots after its last FG slot,
+  // the FG overhead row, the channel overhead, and one group overhead and one round of markers inside them
+  function automatic int drop_bound(int c);
+    real gap_blocks;
+    real blocks_per_cycle;
+    gap_blocks = real'(20 - m.fg_count) + 20.0 + 1.0 + 1.0 + 4.0;
+    blocks_per_cycle = real'(m.client_rate[c]) / 4294967296.0;
+    return int'($ceil(blocks_per_cycle * gap_blocks * m.line_period_ns / (2.0 * m.core_period_ns)));
+  endfunction
+
+  // one channel that owns every sub-slot, at full rate: start-up drops within the bound while the count is held
+  // at p - 1, then none once the loop has left it
   task automatic run_wide();
     int start;
-    int first;
+    int bound;
+    int held;
     watchdog_ns = 300000.0;
-    // whether the drop check at 99.8% of capacity passes depends on the multiframe in which the client starts,
-    // so every word of the page is written to keep that start
-    rewrite_pages = 1'b1;
+    fast_page_loads = 1'b1;
     power_up("wide", 1'b1);
     load_and_switch("wide");
     load_counts("wide", 120);
     clients_full(active_page[0], FULL_SHARE);
+    bound = drop_bound(0);
     m.counts_base = m.fe_span;
     m.settle_watch = 1'b1;
     start = m.fe_span;
-    while (m.settle_run < 2 && m.fe_span < start + 118) begin
+    while (m.settle_run < 2 && m.fe_span < start + 8) begin
       @(posedge core_clk);
     end
     if (m.settle_run < 2) begin
       verdict($sformatf("the wide channel's count did not come within %0d of p - 1 in %0d multiframes", SETTLE_MARGIN,
                         m.fe_span - start));
     end
-    m.counts_base = UNKNOWN;
+    m.settle_watch = 1'b0;
     read_counters(0, 0, 0);
     read_counters(1, 0, 0);
     m.new_epoch();
-    first = m.fe_span;
+
+    // the queue ends the start-up at most full and drains by at least (1 - share) x (p - 1) a multiframe while
+    // the count is held at p - 1, so the loop has settled after held multiframes
+    held = int'($ceil(real'(fgm_q()) / 2.0 / ((1.0 - FULL_SHARE) * real'(m.fe_p[0] - 1))));
+    for (int window = 0; window < held; window += 10) begin
+      wait_spans(window + 10 <= held ? 10 : held - window);
+      read_counters(0, 0, 0);
+      read_counters(1, 0, 0);
+      $display("wide channel up to multiframe %0d of %0d after start-up: transmit drops %0d (bound %0d), empty %0d; receive drops %0d, empty %0d",
+               window + 10 <= held ? window + 10 : held, held, m.tx_drop_count[0], bound, m.tx_empty_count[0],
+               m.rx_drop_count[0], m.rx_empty_count[0]);
+    end
+    check(m.tx_drop_count[0] <= bound && m.tx_empty_count[0] == 0 && m.rx_drop_count[0] == 0
+          && m.rx_empty_count[0] == 0, "wide channel while the loop settles: drops within the start-up bound only");
+    m.new_epoch();
+
     wait_spans(10);
     read_counters(0, 0, 0);
     read_counters(1, 0, 0);
     check(m.tx_drop_count[0] == 0 && m.tx_empty_count[0] == 0 && m.rx_drop_count[0] == 0 && m.rx_empty_count[0] == 0,
-          $sformatf("wide channel at full rate: transmit drops %0d, empty %0d; receive drops %0d, empty %0d",
+          $sformatf("wide channel once settled: transmit drops %0d, empty %0d; receive drops %0d, empty %0d",
                     m.tx_drop_count[0], m.tx_empty_count[0], m.rx_drop_count[0], m.rx_empty_count[0]));
   endtask
 

@@ -241,6 +241,9 @@
   // holds is written again only with rewrite_pages
   bit rewrite_pages = 1'b0;
 
+  // runs on the own ring clock whose subject is not the register traffic load their pages over the fast ring
+  bit fast_page_loads = 1'b0;
+
   task automatic program_page(int direction, string name);
     int standby;
     int words;
@@ -248,6 +251,11 @@
     logic [7:0] entry;
     int sub;
     bit same;
+    bit own_clock;
+    own_clock = !ring_follows_core;
+    if (fast_page_loads) begin
+      ring_from_core();
+    end
     load_image(name);
     standby = 1 - active_page[direction];
     words = (m.fmt_n_sub + 15) / 16;
@@ -280,6 +288,7 @@
     end
     m.derive_presence(direction, standby);
     m.cal_known[direction][standby] = 1'b1;
+    ring_follows_core = !own_clock;
   endtask
 
   task automatic request_switch();
