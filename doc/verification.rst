@@ -160,6 +160,15 @@ x (P - 1) / P, less markers and group overheads (``python3 model/fgm_model.py
 figures``). The run also prints ``measure_start_ns`` and ``measure_end_ns`` for
 the power window and ``cycles`` for the run length.
 
+The window is two whole multiframes. Once the counts have settled, every
+multiframe of the workload carries the same blocks, so the block counts of a
+window are exact and only its length in core cycles is uncertain, by one cycle.
+A multiframe of the workload format takes about 18,170 core cycles, so one
+cycle moves the group figure by 1059.3 / (n x 18,170) per 1000 cycles over n
+multiframes: 0.058 for one multiframe and 0.029 for two. Two multiframes are
+the shortest window that keeps this under half the printed tenth. The probe
+uses the same two.
+
 Runs
 ~~~~
 
@@ -181,7 +190,7 @@ check failed.
        0. Then every client at 99.8% of its channel's capacity from a
        multiframe start, so that the queues settle near their middle, the
        counts against their bounds, a deadline of eight multiframes for every
-       count to come within 4 of P - 1, three multiframes measured, no loss and
+       count to come within 4 of P - 1, two multiframes measured, no loss and
        no error block at steady full rate. Then 3000 cycles at two client blocks
        a cycle, with drops counted and nothing corrupted.
      - DR-1 (worst legal page), DR-2 (equal rates from one start), DR-4
@@ -247,9 +256,48 @@ check failed.
      - DR-8
    * - ``wide``
      - One channel owns all 64 sub-slots of eight FG slots (N_SUB 8) and its
-       client sends at full capacity; after its count reaches P - 1, ten
-       multiframes with no drop and no empty queue in either direction
+       client sends at 99.8% of capacity. After its count reaches P - 1, the
+       transmit drops stay within the start-up bound below while the loop
+       settles, with no receive drop and no empty queue, and then ten
+       multiframes pass with no drop and no empty queue in either direction
      - RC-1
+
+Start-up of the wide channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``wide`` format P = 2 x 64 = 128 and Q = 4 x floor(256 / 24) = 40. The
+client starts against empty counts, so its queue fills within a third of a
+multiframe and drops until the count rule, which adds the drops D, gives P - 1
+from its second decision. The queue then stands at most full. At count P - 1
+every position but the channel overhead carries data, and the client offers
+0.998 x 127 = 126.75 blocks a multiframe against 127 taken. The term
+(F - Q/2) / 4 cannot lower a count that is clamped to P - 1, so the queue
+drains by only 0.25 blocks a multiframe and comes back to Q/2 after at most
+Q / 2 / 0.254 = 79 multiframes. Over that time a block is dropped only when a
+write meets a full queue. The fill can rise above its value at any earlier
+moment by at most the writes in the longest stretch of the channel's positions
+without data: the 12 slots after FG slot 7, the FG overhead row of 20 slots,
+the channel overhead, and one group overhead and one round of four markers
+that may fall into them, 38 group blocks or 35.9 core cycles. At 0.366 client
+blocks a cycle that is at most 14 blocks, so the start-up can cause at most 14
+drops after the count has reached P - 1. The run holds the 79 multiframes to
+that bound and the ten after them to zero, with the counters read every ten
+multiframes. The bound is worked out in the bench from the format and the
+client rate.
+
+Ring master
+~~~~~~~~~~~
+
+The ring master keeps to the figures of the register ring. It gives up on an
+access after 2 x 1024 core cycles plus 32 ring cycles, because an access may
+wait out an access that a reset abandoned before its own bus time-out of 1024
+core cycles, and the ring cycles cover the synchronizers, a forwarded frame
+that the response must wait for, and the response itself. The time-out is set
+in time, so it holds whether or not the ring clock follows the core clock. In
+ring reset the slave acts at the third ring edge after the fall (RTL
+simulation never shows the late first flop), and ``ring_out`` must be idle
+from then on. The master samples ``ring_out`` at each edge before that edge
+takes effect, so it checks idle from its fourth sample in reset.
 
 Where the specification is silent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,14 +338,26 @@ The bench takes these readings where the specification leaves a choice open.
 Run time
 ~~~~~~~~
 
-The runs take 97 s together in the sign-off's bench check, against a budget of
-40 s. About nine tenths of the time goes into the design itself, most of it into
-the simulator's trigger work for the 330 gated clocks of the clock gates. The
-calendar, pages, errors and workload runs drive the ring clock from the falling
-core edge, so that register accesses take fewer time steps; the ring run and the
-others keep its own 5 ns clock, and ``+ring_own_clock`` keeps it in every run
-(the power run needs it). A run writes only the calendar words and counts that
-differ from what the page already holds.
+The runs take 87 to 97 s together in the sign-off's bench check, against a budget
+of 40 s, and this stands as an open item (``bench_seconds`` in the pending
+list). The simulator runs the design at about 7.5 us of simulated time a
+second, some 11,000 core cycles. A profile of the ``calendar`` run puts 98% of
+the time into the design's evaluation and under 3% into the bench model. A
+third of it is the simulator's dispatch of its triggers (its act and NBA
+loops and trigger vectors), with one trigger for each of the 330 gated clocks
+of the clock gates, and most of the rest is logic clocked by them. With the
+clock gate replaced by a plain wire the same build runs at 14 to 18 us a
+second, about twice as fast, which bounds what fewer gated clocks could give.
+The simulator's options are the sign-off's own and cannot be set from the
+bench.
+
+The calendar, pages, errors and workload runs drive the ring clock from the
+falling core edge, so that register accesses take fewer time steps. The
+lanes and wide runs keep the 5 ns ring clock but load their pages over that
+fast ring, and the ring and resets runs keep their own clock throughout.
+``+ring_own_clock`` keeps the 5 ns clock in every run (the power run needs
+it). A run writes only the calendar words and counts that differ from what the
+page already holds.
 
 .. list-table::
    :header-rows: 1
@@ -306,54 +366,65 @@ differ from what the page already holds.
      - core cycles
      - seconds
    * - ``workload``
-     - 374,244
-     - 54
+     - 356,068
+     - 33.6
    * - ``calendar``
      - 39,304
-     - 6
+     - 3.6
    * - ``pages``
      - 45,658
-     - 7
+     - 4.1
    * - ``errors``
      - 42,627
-     - 6
+     - 4.2
    * - ``lanes``
-     - 50,178
-     - 7
+     - 42,867
+     - 4.4
    * - ``resets``
-     - 193,365
-     - 38
+     - 247,090
+     - 23.8
    * - ``ring``
-     - 103,308
-     - 16
+     - 103,293
+     - 9.7
    * - ``wide``
-     - 21,069
-     - 3
+     - 40,116
+     - 3.6
 
-The seconds are from four runs at a time against the RTL at commit 18b6c26.
+The seconds are from the sign-off's bench check with four runs at a time, on
+the frozen RTL. They vary by about a tenth from one check to the next with the
+load of the machine. The record of the bench run time in the runs folder gives
+the three attempts and what each gained.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The drop check of the ``wide`` run depends on the multiframe in which the
-  client starts: at a client share of 99.8% the queue ends its ramp nearly full,
-  and a start one multiframe later counted two transmit drops. The run keeps
-  the 5 ns ring clock and rewrites every page word so that its start is as
-  before; the check itself needs a margin that follows from the queue's ramp.
-  With seed 3 it counts one transmit drop.
-- The ring master's time-out of 400 ring cycles is only 400 core cycles where
-  the ring clock follows the core clock, below the 1,024 core cycles after
-  which the register bus refuses an access, so a slow target would show as
-  lost rather than refused in those runs.
-- After a ring reset the ring master expects idle from the fifth ring edge,
-  one edge later than the specification's reset window allows.
-- The unit benches of the ring slave, the line loopback, the calendar pages,
-  the modulator array and the receive demapper are run by hand;
-  ``tests/unit/run.sh`` builds only the wrappers, the block buffer and the
-  mapper into demapper benches.
+- The runs take more than twice the 40 s budget (see run time above).
+- The transmit loop of the ``wide`` channel keeps dropping after the
+  start-up. With seed 1 it dropped 1 block in the first ten multiframes after
+  its count reached P - 1 and 8 in the 79 that the start-up bound covers,
+  about one in every ten multiframes, with the count moving between 126 and
+  127 from the eighth multiframe on. By the count rule the loop has left its
+  clamp there and holds the readable fill near Q/2 + 4 at its decisions, which
+  leaves 16 blocks of room against the 14 of the longest stretch without
+  data, so a settled loop should not drop. The run passes because the ten
+  multiframes after the bound happen to drop nothing with seed 1. This is
+  taken as a fault of the design and is not changed in the RTL.
+- With the pages of the ``resets`` run loaded over the fast ring, the run
+  takes 9 s instead of 22 s, but with seed 1 its last epoch (full rate from a
+  core reset) shows channel 19 with 97 transmit blocks lost and 96 drops
+  counted. One lost block was not counted. The cause has not been found, so
+  the run keeps the 5 ns ring clock for its page loads.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
+
+The unit testbenches are built and run by ``tests/unit/run.sh``, which the
+landing check runs (``make unit``): the memories and wrappers, the block buffer
+in both directions at 64, 72 and 24 channels, the mapper into demapper loop
+(random, start-up and saturation runs), the ring slave, the line loopback, the
+calendar pages, the modulator array and the receive demapper. All fifteen
+pass. A failing one passes the landing only while the pending list names it
+as ``unit:NAME``. The script took 10.5 minutes, most of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
