@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
   $(PROJECT)/design.json 2>/dev/null || (cd $(PROJECT) && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv))
 RTL := $(abspath $(addprefix $(PROJECT)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
-.PHONY: synth floorplan place cts route final check-floorplan check-clocks check-cases clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-clocks lane-table check-cases clean FORCE
 .PHONY: views
 
 synth: $(BUILD)/1_synth.v
@@ -99,20 +99,42 @@ CASE_CLOCK_DEF ?= $(BUILD)/4_cts.def
 SYNTH_AREA = $(shell awk '$$1 == "cell_area_um2" {print $$2}' $(BUILD)/2_floorplan.rpt 2>/dev/null)
 CASES := $(PROJECT)/tests/cases/layout
 
-check-floorplan: $(CHECK_DEF)
+# the DEF is not a prerequisite, so that a check never starts a stage; a missing DEF fails the check
+check-floorplan:
+	@mkdir -p $(LOGS); status=0; \
 	FLOORPLAN_DEF=$(CHECK_DEF) SYNTH_AREA=$(SYNTH_AREA) $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan.log 2>&1; status=$$?; grep -E "^(FAIL|chain|core|utilization|starting|floorplan check)" $(LOGS)/check_floorplan.log; exit $$status
-	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF)
+	  > $(LOGS)/check_floorplan.log 2>&1 || status=1; \
+	grep -E "^(FAIL|chain|core|utilization|starting|floorplan check)" $(LOGS)/check_floorplan.log; \
+	grep -q "^floorplan check:" $(LOGS)/check_floorplan.log || { tail -5 $(LOGS)/check_floorplan.log; echo "floorplan check: FAIL, did not finish"; status=1; }; \
+	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF) || status=1; \
+	exit $$status
 
 # clock trees and line lanes at both corners, with the lane table
 CLOCK_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/5_eco.def $(BUILD)/5_route.def $(BUILD)/4_cts.def))
 
+CLOCK_SPEF ?=
+
 check-clocks:
-	@status=0; for corner in ss ff; do \
-	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner CLOCK_OUT=$(BUILD)/lanes_$$corner.txt \
+	@mkdir -p $(LOGS); status=0; for corner in ss ff; do \
+	  rm -f $(BUILD)/lanes_$$corner.txt; \
+	  CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_OUT=$(BUILD)/lanes_$$corner.txt \
 	    $(PNR_CMD) $(PROJECT)/scripts/clock_report.tcl > $(LOGS)/clocks_$$corner.log 2>&1 || status=1; \
-	  grep -E "^FAIL|^clock check" $(LOGS)/clocks_$$corner.log; cat $(BUILD)/lanes_$$corner.txt; \
+	  grep -E "^FAIL|^clock check" $(LOGS)/clocks_$$corner.log || { tail -5 $(LOGS)/clocks_$$corner.log; status=1; }; \
+	  cat $(BUILD)/lanes_$$corner.txt; \
 	done; exit $$status
+
+# the lane table in doc/, from the final layout and the routed extraction; the table is written
+# even when a lane misses, so that the miss can be read in it
+LANE_TABLE ?= $(PROJECT)/doc/lane_table.rst
+LAYOUT_RUN ?= the layout in $(BUILD)
+LAYOUT_COMMIT ?= $(shell git -C $(PROJECT) describe --always --dirty 2>/dev/null || echo unknown)
+
+lane-table:
+	@status=0; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/5_eco.spef || status=1; \
+	python3 $(PROJECT)/scripts/lane_table.py --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
+	  --settings $(PROJECT)/flow/settings/cts.tcl $(BUILD)/lanes_ss.txt $(BUILD)/lanes_ff.txt $(LANE_TABLE) || status=1; \
+	exit $$status
 
 # each check must fail on its bad input
 check-cases: $(CHECK_DEF)
