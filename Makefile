@@ -3,7 +3,8 @@ SIGNOFF_CONFIG := signoff/fgm.toml
 FLOW_BUILD := build/flow
 JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow unit flow-gate check-cases early floorplan-check equivalence-gate signoff views clean
+.PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check equivalence-gate
+.PHONY: signoff own-checks own-xcheck own-scan-shift own-equivalence own-clocks own-floorplan lane-table picture views clean
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -43,11 +44,28 @@ flow-gate:
 	python3 scripts/flow_gate.py $(FLOW_BUILD) signoff/pending
 
 # the gate must fail on a run whose setup miss is not listed
-check-cases:
+check-cases: lane-table-cases
 	! python3 scripts/flow_gate.py tests/cases/flow_gate tests/cases/flow_gate/pending
 	! python3 scripts/unit_gate.py tests/cases/unit_gate/summary.txt tests/cases/unit_gate/pending
 	$(MAKE) -C flow check-cases
 	$(MAKE) xcheck-case scan-shift-case
+
+# a lane out of its window, a figure that is not a number, a report cut short
+LANE_CASES := tests/cases/lane_table
+
+lane-table-cases:
+	@mkdir -p build/cases; failed=0; \
+	for case in late_ss.txt:ff.txt nan_ss.txt:ff.txt ss.txt:cut_ff.txt; do \
+	  ss=$${case%%:*}; ff=$${case##*:}; \
+	  if python3 scripts/lane_table.py --run case --commit case --settings flow/settings/cts.tcl \
+	    $(LANE_CASES)/$$ss $(LANE_CASES)/$$ff build/cases/lane_table.rst > build/cases/lane_table.log 2>&1; then \
+	    failed=1; echo "missed $$ss $$ff"; \
+	  elif grep -q "^FAIL" build/cases/lane_table.log; then \
+	    echo "caught $$ss $$ff: $$(grep -m1 '^FAIL' build/cases/lane_table.log)"; \
+	  else \
+	    failed=1; echo "missed $$ss $$ff: no finding"; \
+	  fi; \
+	done; exit $$failed
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(JOBS) --out build/signoff-ci/early
@@ -57,11 +75,50 @@ floorplan-check:
 
 -include tools/checks.mk
 
-# the whole sign-off from a clean build
+# the whole sign-off from a clean build; every own check reports and the sign-off command runs
+# before a miss of any of them fails the make
 signoff:
 	$(MAKE) -C flow final
-	$(MAKE) xcheck scan-shift
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	exit $$status
+
+# own checks of the final layout and its netlists
+OWN_CHECKS := xcheck scan-shift equivalence clocks floorplan
+FINAL_NETLIST := $(abspath $(FLOW_BUILD))/6_final.v
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  if $(MAKE) --no-print-directory own-$$check; then \
+	    echo "own check $$check: pass"; \
+	  else \
+	    echo "own check $$check: FAIL"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL ($${failed# })"; exit 1; fi; \
+	echo "own checks: pass"
+
+own-xcheck:
+	@$(MAKE) --no-print-directory xcheck
+
+own-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift CHECKS_NETLIST=$(FINAL_NETLIST)
+
+own-equivalence:
+	@$(MAKE) --no-print-directory equivalence CHECKS_NETLIST=$(FINAL_NETLIST)
+
+own-clocks:
+	@$(MAKE) --no-print-directory -C flow lane-table
+
+own-floorplan:
+	@$(MAKE) --no-print-directory -C flow check-floorplan CHECK_DEF=$(abspath $(FLOW_BUILD))/6_final.def
+
+# the lane table in doc/ from the final layout, at SS and FF
+lane-table:
+	$(MAKE) -C flow lane-table
 
 # views for the chip, from the final layout, each read back by its check
 views:

@@ -8,7 +8,11 @@ if {$limit eq ""} {
 set counts [dict create R 0 L 0 SL 0]
 set physical 0
 set in_components 0
-set file [open $def_file]
+if {[catch {open $def_file} file]} {
+  puts "FAIL $file"
+  puts "slvt check: not run"
+  exit 1
+}
 while {[gets $file line] >= 0} {
   if {[string match "COMPONENTS *" $line]} {
     set in_components 1
@@ -31,6 +35,7 @@ close $file
 set total [tcl::mathop::+ {*}[dict values $counts]]
 if {!$total} {
   puts "FAIL no standard cells in $def_file"
+  puts "slvt check: 1 failure"
   exit 1
 }
 set share [expr {double([dict get $counts SL]) / $total}]
@@ -38,6 +43,7 @@ puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%), physical cells left ou
   $total [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {100 * $share}] $physical]
 if {$share > $limit} {
   puts [format "FAIL SLVT share %.1f%% over %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+  puts "slvt check: 1 failure"
   exit 1
 }
 puts "slvt check: pass"
