@@ -52,5 +52,9 @@ python3 "$tools/candidate.py" "$netlist" in/net.v scan_out
 status=0
 eqcheck --config job.yaml > eq.out 2>&1 || status=$?
 grep -h "Verdict" eq.log || tail -5 eq.out
-echo "equivalence: exit $status"
+if [ $status -eq 0 ]; then
+  echo "equivalence: pass"
+else
+  echo "equivalence: FAIL, exit $status"
+fi
 exit $status
