@@ -120,6 +120,10 @@ own-floorplan:
 lane-table:
 	$(MAKE) -C flow lane-table
 
+# the README's floorplan picture from the final layout
+picture:
+	$(MAKE) -C flow picture
+
 # views for the chip, from the final layout, each read back by its check
 views:
 	$(MAKE) -C flow views

@@ -185,3 +185,11 @@ $(VIEW_MODELS): $(VIEWS)/fgm_%.lib: $(BUILD)/views.inputs
 
 views: $(VIEWS)/fgm.lef $(VIEW_MODELS)
 	python3 $(PROJECT)/scripts/check_views.py $(VIEWS) $(BUILD)
+
+# floorplan picture for the README from the final DEF: cells by unit, macros and pin sides
+PYTHON_EXE ?= python3
+PICTURE ?= $(PROJECT)/doc/images/floorplan.png
+
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) $(PROJECT)/scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) $(BUILD)/6_final.def $(PICTURE)

@@ -7,12 +7,15 @@ divided into 480 sub-slots, and demaps the receive direction. It is one flat
 level in ASAP7 at 1.475 GHz, with 22 SRAM macros, in the modes `func` and
 `shift`. The chip holds four copies, one for each line group.
 
-![Routed fgm, transmit macro band at the top, receive band at the bottom, west edge on the left](doc/images/layout.png)
+![Floorplan of fgm: transmit macro band at the top, receive band at the bottom, cells coloured by unit, line and client pins on the west edge](doc/images/floorplan.png)
 
-The picture shows layers up to M5 of the final GDS of flow run 14 (made by
-`scripts/layout_picture.py`), which is the layout of the frozen RTL of commit
-5081d1c with the flow of commit b1b8361. Sign-off figures come from the first
-whole sign-off run (`runs/09-whole-signoff.rst`), which judged flow run 10, the
+The picture shows the final layout of flow run 14 (`make picture`, from the
+final DEF by `scripts/layout_picture.py`), which is the layout of the frozen RTL
+of commit 5081d1c with the flow of commit b1b8361. Registers are coloured by the
+unit in their instance name and other cells by the unit of the registers they
+connect to. The ticks on the west and east edges are the signal pins.
+
+Sign-off figures come from the first whole sign-off run (`runs/09-whole-signoff.rst`), which judged flow run 10, the
 layout of the RTL just before the freeze, and from a sign-off run of the timing
 group on flow run 14; flow figures come from flow run 14, timed one corner a
 session as sign-off does (`runs/README.rst`). Figures that
