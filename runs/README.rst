@@ -47,6 +47,7 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 15  clock tree   117,140  +0.2     0        +3.9 FF   -         -     35,511
 15  global route 117,140  +7.3     0        +3.3 FF   0         -
 15  detail route 117,140  +11.1    0        +3.0 FF   -         0     35,900
+16  detail route 117,140  +11.1    0        +3.0 FF   -         0     35,900
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -72,6 +73,9 @@ Records
 - ``10-rtl-freeze.rst``: the frozen RTL and the outline that its netlist gives.
 - ``11-signoff-frozen-layout.rst``: timing and power sign-off on flow run 14, the frozen RTL's layout.
 - ``12-macro-clock-leaves.rst``: the clock slew at the leaves that carried macro clock pins, and their own leaf buffers.
+- ``13-calendar-merge.rst``: the calendar line merge in constant selects, and its proof against the frozen RTL.
+- ``14-whole-signoff-run16.rst``: the whole sign-off run on flow run 16, from a clean checkout.
+- ``bench-run-time.rst``: what the bench's run time goes into, and three attempts to shorten it.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
@@ -84,6 +88,8 @@ met every clock target of the clock report (core skew 49.3 ps and insertion
 320.6 ps at SS).
 Run 15 rebuilt run 14 from its placement with a leaf buffer for each macro
 clock pin (commit a6606fd) and the flow of commit ca4ec05.
+Run 16 is the whole flow on a clean checkout of commit 5981120, whose sources
+synthesize to run 14's netlist; it repeated run 15's figures.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
