@@ -1,52 +1,224 @@
 Integration notes
 =================
 
-The block is delivered as one hardened macro ``fgm`` with its GDS, LEF, a
-Liberty view for each corner, the routed netlist, the extracted parasitics of
-each corner and the constraints of both modes. ``make views`` builds them from
-the routed database into ``build/views``.
+The block is delivered as one hardened macro ``fgm`` of 167.886 um by
+300.78 um, with its GDS, an abstract LEF, a Liberty model for each corner, the
+routed netlists, the extracted parasitics of each corner and the constraints of
+both modes. The chip holds four copies, one for each line group. They need no
+strap or address pin, because the register ring addresses each copy by its hop
+count. Figures below are from the final layout of flow run 14 unless another
+run is named.
 
 Placement on the chip
 ---------------------
 
-The long west edge abuts the PCS neighbor and carries every wide interface in
-the neighbor's pin order, on M4. The east edge carries the core clock, the
-resets, the register ring and the scan ports, also on M4. The block's supply
-pins are the M8 and M9 straps of its mesh (``VDD`` and ``VSS``); the chip's
-grid connects to them from above. Signal routing inside the block stays on M1 to
-M7, so the chip may route over it on M8 and above only where its own straps
-leave room.
+The long west edge abuts the PCS neighbor and carries the line lanes and the
+client ports. The east edge carries the core clock, the resets, the register
+ring and the scan ports. Every signal pin is on M4. Signal routing inside the
+block stays on M1 to M7, so the chip may route over it on M8 and above only
+where the block's own straps leave room.
 
-The four copies on the chip need no strap or address pin: the register ring
-addresses each copy by its hop count.
+The transmit macro band lies along the north edge and the receive band along
+the south edge (see the specification, Floorplan). The picture in the README
+shows the final layout with the units' cells coloured.
+
+West edge
+~~~~~~~~~
+
+The west pins stand in four quadrants, north to south, with the narrow client
+signals and ``tx_line_clk`` between quadrants 1 and 2. Within a bus the lowest
+bit is to the north. Each forwarded clock stands amid the 33 data pins of its
+lane. The positions are pin centres in um above the south edge of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - quadrant
+     - pins, north to south
+     - position (um)
+   * - 0
+     - ``client_in_data0[15:0]``, ``client_in_data1[15:0]``, ``rx_lane0_data``
+       with ``rx_lane0_clk``, ``tx_lane0_data`` with ``tx_lane0_clk``,
+       ``client_out_data0[15:0]``, ``client_out_data1[15:0]``
+     - 299.4 to 230.8 (``rx_lane0_clk`` 273.8, ``tx_lane0_clk`` 255.9)
+   * - 1
+     - the same with bits [32:16] and lane 1
+     - 230.3 to 159.6 (``rx_lane1_clk`` 203.6, ``tx_lane1_clk`` 185.8)
+   * - middle
+     - ``client_in_chan0``, ``client_in_chan1``, ``client_in_valid``,
+       ``client_in_ready``, ``tx_line_clk``, ``client_out_valid``,
+       ``client_out_chan0``, ``client_out_chan1``
+     - 159.0 to 141.8 (``tx_line_clk`` 150.1)
+   * - 2
+     - the same as quadrant 0 with bits [48:33] and lane 2
+     - 141.2 to 72.6 (``rx_lane2_clk`` 115.5, ``tx_lane2_clk`` 97.7)
+   * - 3
+     - the same as quadrant 0 with bits [65:49] and lane 3
+     - 72.1 to 1.4 (``rx_lane3_clk`` 45.4, ``tx_lane3_clk`` 27.5)
+
+On the east edge ``core_clk`` stands at 149.8 um, with the resets,
+``ring_clk``, ``ring_in`` and ``ring_out`` around it. The scan inputs and
+outputs are spread along the whole edge, ``scan_in[0]`` to the north.
+
+Power
+~~~~~
+
+The supply pins are the block's M8 and M9 mesh (``VDD`` and ``VSS``), and the
+chip's grid connects to them from above. Sign-off's static IR analysis on flow
+run 14 found a drop of 2.16% on ``VDD`` and 2.47% on ``VSS`` at 203.1 mW on the
+workload at TT, with ideal supplies at the block's M9 pin shapes (7 of
+``VDD``, 8 of ``VSS``). The drop of the chip's own grid down to those pins adds
+to it, so the chip's budget must leave the block its share of the 3%.
 
 Clocks
 ------
 
-``core_clk`` must arrive at the east pin from the chip's core clock tree.
-The block's own tree from that pin is balanced to its registers and macros; its
-insertion delay is given in the Liberty view and in the lane table, so the
-chip's tree can be balanced to it. The receive forwarded clocks come from the
-line neighbor with the data and are not balanced to anything on the chip. The
-transmit line clock comes from the line PLL; each transmit forwarded clock
-leaves the block on its own pin beside its data.
+.. list-table::
+   :header-rows: 1
 
-Constraints
------------
+   * - clock
+     - period
+     - source on the chip
+     - relation
+   * - ``core_clk``
+     - 677.9 ps
+     - the chip's core clock tree
+     - asynchronous to every other clock
+   * - ``rx_lane0_clk`` to ``rx_lane3_clk``
+     - 1280 ps
+     - forwarded by the line neighbor with the data
+     - asynchronous to every other clock and to each other
+   * - ``tx_line_clk``
+     - 1280 ps
+     - the line PLL
+     - asynchronous to ``core_clk`` and ``ring_clk``
+   * - ``tx_lane0_clk`` to ``tx_lane3_clk``
+     - 1280 ps
+     - output of the block, inverted from ``tx_line_clk``
+     - generated clocks, one per lane beside its data
+   * - ``ring_clk``
+     - 5000 ps
+     - the ring master
+     - asynchronous
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` are the block's own
-constraints. They state the port budgets of the specification against the
-mean clock arrival at the port registers (client and ring ports) or against the
-lane clock at its pin (line ports). A chip that times the block by its Liberty
-views needs only the clocks at the block's pins and its own budgets outside.
+The block's core tree from the ``core_clk`` pin is balanced to its registers
+and macros. Its insertion delay is given in the Liberty models and in the lane
+table (see Lane table, Core clock), so the chip's tree can be balanced to it.
+The receive forwarded clocks are balanced to nothing on the chip. Every
+crossing between asynchronous clocks is inside the block and bounded there to
+one core period without latency (see the specification, Clocks and modes), so
+the chip needs no constraint of its own between these clocks.
+
+Port budgets
+------------
+
+The constraints state each budget against the mean clock arrival at the port
+registers (client and ring ports) or against the lane clock at its pin (line
+ports). A chip that times the block by its Liberty models needs only the clocks
+at the block's pins and its own budgets outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - ``client_in_*`` and ``client_out_*``, ``client_in_ready``
+     - 270 ps each way, hold 0 ps, against the mean arrival of ``core_clk`` at
+       the port registers
+   * - ``rx_laneN_data``
+     - valid from 480 ps before to 480 ps after the rising edge of
+       ``rx_laneN_clk`` at the pins (input delay 800 ps at most, 480 ps at
+       least)
+   * - ``tx_laneN_data``
+     - changes within 90 ps of the falling edge of ``tx_laneN_clk`` at its
+       pin, met inside the block
+   * - ``ring_in``, ``ring_out``
+     - 2.5 ns each way, hold 0 ps, against the mean arrival of ``ring_clk``
+   * - resets
+     - asynchronous, no timing outside the block
+
+The line lanes' measured timing at SS and FF is in the lane table. The
+transmit lanes are checked with a multicycle of 0 for setup and -1 for hold from
+``tx_line_clk`` to each ``tx_laneN_clk``, because data and forwarded clock
+leave on the same line edge. A chip that times the lanes must carry these
+exceptions as ``constraints/func.sdc`` gives them.
+
+Hold for flat timing
+~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold inside the block to a margin of 10 ps at its own
+extraction, and sign-off's extraction leaves +2.3 ps of hold slack at its worst
+corner (flow run 14). A chip that times the block flat, with the block's SPEF
+under its own, should keep at least the same 10 ps of hold margin on its paths
+to and from the block's pins, and should not repair hold inside the block: a
+change of the block's netlist voids its sign-off. Internal paths that miss hold
+in flat timing point to a difference in extraction or derates, and must be
+taken back to the block.
 
 Resets
 ------
 
-Every reset is asynchronous at the pin and synchronized inside. The minimum
-lengths are given in the specification (Resets). The chip must hold
-``core_rst_n`` asserted while it writes the format registers, and release it
-no sooner than 64 core cycles after the response to the last format write.
+Every reset is asynchronous at the pin and synchronized inside in every clock
+that it reaches. What each reset clears is given in the specification
+(Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - ``core_rst_n``
+     - 50 ns
+   * - ``rx_rst_n``
+     - 20 ns
+   * - ``tx_rst_n``
+     - 20 ns
+   * - ``ring_rst_n``
+     - 50 ns (10 ring cycles)
+
+The chip must hold ``core_rst_n`` asserted while it writes the format
+registers, and release it no sooner than 64 core cycles after the response to
+the last format write.
+
+Scan
+----
+
+In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at
+10 ns. ``scan_mode`` also bypasses the reset synchronizers, so the tester owns
+every flop. The scan ports are timed at 2 ns each way against the mean arrival
+of the clock of their chain. Each chain holds the flops of one clock. The
+lengths and polarities below are those of flow run 14, traced in the routed
+netlist and flushed by the scan shift check. They follow the scan stitch of
+each layout, whose report is ``build/flow/scan_chains.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 5, 6, 8
+     - ``core_clk``
+     - 3311
+     - inverted
+   * - 2, 4, 7, 9
+     - ``core_clk``
+     - 3312
+     - true
+   * - 10 to 13
+     - ``rx_lane0_clk`` to ``rx_lane3_clk``
+     - 311 each
+     - inverted
+   * - 14
+     - ``tx_line_clk``
+     - 326
+     - true
+   * - 15
+     - ``ring_clk``
+     - 145
+     - inverted
 
 Views
 -----
@@ -57,52 +229,54 @@ libraries.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 48 30
 
    * - file
      - contents
-     - corner or mode
+     - left out
    * - ``fgm.gds``
-     - layout with the cells merged. The three memory macros are empty cells
-       of their own names, which the chip's memory layouts replace.
-     - 
+     - layout with the cells merged
+     - the three memory macros are empty cells of their own names, which the
+       chip's memory layouts replace
    * - ``fgm.lef``
-     - abstract of 167.886 um by 300.78 um: 626 signal pins on M4, ``VDD`` and
-       ``VSS`` on the M8 and M9 straps, and M1 to M7 obstructed over the whole
-       block, macros included
-     - 
+     - abstract: 626 signal pins on M4, ``VDD`` and ``VSS`` on the M8 and M9
+       straps, M1 to M7 obstructed over the whole block, macros included
+     - any routing track over the block below M8
    * - ``fgm.v``
-     - routed netlist without supply connections, fill or tap cells, for timing
-       and simulation
-     - 
+     - routed netlist, for timing and simulation
+     - supply connections, fill and tap cells
    * - ``fgm_pg.v``
      - routed netlist of every instance with its ``VDD`` and ``VSS``
        connections, for LVS
      - 
    * - ``fgm_SS.lib``, ``fgm_TT.lib``, ``fgm_FF.lib``
-     - timing model, cell ``fgm`` in library ``fgm_SS``, ``fgm_TT`` or ``fgm_FF``
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - timing model, cell ``fgm`` in library ``fgm_SS``, ``fgm_TT`` or
+       ``fgm_FF``, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C)
+     - ports' driving cells, clock uncertainty, on-chip variation on the
+       delay arcs, exceptions given with ``-to`` or ``-through``
    * - ``fgm_SS.spef``, ``fgm_TT.spef``, ``fgm_FF.spef``
      - extracted parasitics of the block
-     - as the model of the same name
+     - 
    * - ``fgm_func.sdc``, ``fgm_shift.sdc``
      - the block's constraints as the layout read them, clocks propagated and
        port budgets resolved to their reference registers
-     - functional and scan shift mode
+     - 
 
 Each model and its parasitics are written in a session with only that
 corner's libraries loaded. With several corners in one session, the fast model
 would take the slow corner's clock-to-output delays and hide hold misses at the
-chip. The kit has one set of extraction rules, so the three SPEF files come from
-the same extraction, with the via resistances of the platform's wire estimates.
+chip. The kit has one set of extraction rules, so the three SPEF files come
+from the same extraction, with the via resistances of the platform's wire
+estimates.
 
 The models are written from the functional constraints without the ports'
 driving cells, because the model would count a driver into every arc from its
-port. Clock uncertainty is not in the models. Their delay arcs carry no on-chip
-variation, and the chip must derate the ``fgm`` cell as it derates its own cells
-(the block uses 5% early and late, and 10% on the memories). The setup and hold
-arcs already include the derates of the paths inside the block. Path exceptions given with ``-to`` or ``-through`` are not
-carried into the models, so the multicycle paths of the transmit lanes must
-stand in the chip's constraints as they stand in ``constraints/func.sdc``.
+port. The chip must derate the ``fgm`` cell as it derates its own cells (the
+block uses 5% early and late, and 10% on the memories). The setup and hold arcs
+already include the derates of the paths inside the block. The multicycle
+paths of the transmit lanes must stand in the chip's constraints, as given
+under Port budgets.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -132,3 +306,15 @@ and fails when one is missing, empty or disagrees with the layout.
    * - SDC
      - clocks present, ``scan_en`` held at 0 in the functional mode and at 1 in
        the shift mode
+
+Rebuilding the block
+--------------------
+
+From a clean checkout, ``make -C flow final`` builds the block from the RTL to
+the final layout in ``build/flow`` (about half an hour at four threads). ``make
+views`` then writes and checks the views. ``make signoff`` builds the final
+layout, runs the project's own checks on it and the whole sign-off, and fails
+when any of them fails; its own checks also write the lane table again.
+``make lane-table`` and ``make picture`` write the lane table and the README's
+picture from an existing final layout. A flow stage runs again only when the
+content of one of its inputs changed.
