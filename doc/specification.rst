@@ -12,7 +12,7 @@ handles up to two positions a cycle in each direction. A full group averages
 2 x 781.25 / 1475 = 1.0593 positions a core cycle.
 
 The block is one flat level with top module ``fgm`` in ASAP7 and holds 22 SRAM
-macros. The channel count is the parameter ``N_CHANNELS`` (default 64, accepted
+macros. The channel count is the parameter ``N_CHANNELS`` (default 24, accepted
 range 24 to 72). Channel numbers are 7 bits wide. Four copies of the block sit on
 the chip, one for each 100 Gb/s line group.
 
@@ -537,3 +537,41 @@ gets a BUFx8 of its own beside the pin (25 fF and a few um of wire, about
 40 ps). Its input joins the net that feeds the nearest register leaf, and with
 a similar load it adds about the same delay as that leaf, so the macro is
 clocked at the depth of the registers around it.
+
+Size
+----
+
+The plan estimated 80,000 cells at 64 channels. Every channel costs about
+1,400 cells on top of some 113,000 that do not depend on the channel count, so
+no accepted count comes near the estimate, and the block is built at 24
+channels, the lowest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - channels
+     - cells
+   * - plan estimate
+     - 64
+     - 80,000
+   * - first trial synthesis
+     - 64
+     - 204,007
+   * - first trial synthesis
+     - 24
+     - 146,592
+   * - frozen RTL, synthesized (flow run 14)
+     - 24
+     - 117,140
+   * - frozen RTL, final layout (flow run 14)
+     - 24
+     - 138,711 with scan, clock trees, repair and hold buffers, fill and tap
+       cells left out
+
+Only 24 channels are laid out and signed off. Other channel counts are accepted
+by the RTL but neither laid out nor signed off. Above 24 the queue of each
+channel shrinks (Q = 4 x floor(256 / N_CHANNELS)), and the design review case
+RC-1 (one channel owning every sub-slot overflows its queue across the FG
+overhead row) stands at 40 or more channels, where Q is 24 or less. Counts from
+25 to 39 have not been run against it.
