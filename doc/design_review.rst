@@ -97,7 +97,7 @@ verification plan).
        midpoint at SS against 51.6 ps allowed
      - high
      - the forwarded-clock path carries a delay matched to the launch flop
-     - lane table from the extracted layout at SS and FF (``make -C flow check-clocks``)
+     - lane table from the extracted layout at SS and FF (``make lane-table``, see Lane table)
    * - DR-13
      - with fully blocked channels 18,761 um2 stay free and the flops, scan and
        hold buffers take 69% of it before layout growth

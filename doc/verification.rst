@@ -414,6 +414,17 @@ Known weaknesses
   core reset) shows channel 19 with 97 transmit blocks lost and 96 drops
   counted. One lost block was not counted. The cause has not been found, so
   the run keeps the 5 ns ring clock for its page loads.
+- The lane table and the clock report time the flow's own extraction of the
+  layout, not sign-off's, and their transmit windows rest on the multicycle
+  exceptions of the transmit lanes, which static timing takes as given.
+- ``make signoff`` with all its own checks has not been run whole from a clean
+  checkout. Flow run 16 ran the earlier form, with the four-state and scan
+  shift checks only, and the other own checks were run on the final layouts of
+  flow runs 14 and 16.
+- From random starts, seven of eight gate-level runs fail on both netlists
+  because transmit lane 2 leaves each marker one word after lane 0 at the far
+  end. The register-level runs start every register at zero and do not show
+  it, so the bench has no register-level run from a random start.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
@@ -450,6 +461,17 @@ shift check flushes a pattern through every chain of the routed netlist at zero
 delay; shift timing is left to static timing. Each check was seen to fail on
 its bad input (an inverter before the ``client_in_ready`` register, a modulator
 clock gate held shut, a cut chain).
+
+``make signoff`` runs these three checks on the final netlist together with
+the layout checks of the project: the clock report and lane table at SS and FF,
+the floorplan and scan check with the density of the free area, and the SLVT
+share, all on the final layout. Each prints its figures and a verdict, all of
+them run before the make fails on a miss, and the sign-off command runs after
+them. The lane table was seen to fail on a transmit lane outside its window, a
+figure that is not a number and a report cut short (``make check-cases``). On
+the final layout of flow run 14 every own check passes except the density of
+the free area (75.6% against 75%, listed as open), so ``make signoff`` fails
+there until that item is closed.
 
 The transmit multicycle constraints compare each lane's data with the
 forwarded clock's falling edge. The bench asserts, on every rising edge of each
