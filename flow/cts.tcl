@@ -142,6 +142,8 @@ foreach lane {0 1 2 3} {
   puts "forwarded clock of lane $lane: [$gate getName] on $leaf with [dict get $counts $leaf] launch flops, placed at [expr {$x / $dbu}] [expr {$y / $dbu}]"
 }
 
+source $flow_dir/scan_reorder.tcl
+
 # the port budgets now count from the tree
 set ::clock_tree_built 1
 read_constraints func
