@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
   $(PROJECT)/design.json 2>/dev/null || (cd $(PROJECT) && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv))
 RTL := $(abspath $(addprefix $(PROJECT)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
-.PHONY: synth floorplan place cts route final check-floorplan check-clocks lane-table check-cases clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-clocks lane-table check-cases hold-report clean FORCE
 .PHONY: views
 
 synth: $(BUILD)/1_synth.v
@@ -135,6 +135,19 @@ lane-table:
 	python3 $(PROJECT)/scripts/lane_table.py --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
 	  --settings $(PROJECT)/flow/settings/cts.tcl $(BUILD)/lanes_ss.txt $(BUILD)/lanes_ff.txt $(LANE_TABLE) || status=1; \
 	exit $$status
+
+# where the hold cells of a layout sit, by endpoint class, by the views that need them and along the chains
+HOLD_DEF ?= $(firstword $(wildcard $(BUILD)/5_eco.def $(BUILD)/4_cts.def))
+HOLD_SPEF ?= $(if $(findstring 5_eco,$(HOLD_DEF)),$(HOLD_DEF:.def=.spef))
+HOLD_OUT ?= $(BUILD)/hold/$(basename $(notdir $(HOLD_DEF)))
+
+hold-report:
+	@rm -rf $(HOLD_OUT); mkdir -p $(HOLD_OUT)
+	@status=0; for view in func:ff func:ss shift:ss shift:ff; do \
+	  mode=$${view%%:*}; corner=$${view##*:}; \
+	  HOLD_DEF=$(HOLD_DEF) HOLD_SPEF=$(HOLD_SPEF) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_OUT=$(HOLD_OUT) \
+	    $(PNR_CMD) $(PROJECT)/scripts/hold_report.tcl > $(HOLD_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	done; cat $(HOLD_OUT)/hold_shift_ff.rpt; exit $$status
 
 # each check must fail on its bad input
 check-cases: $(CHECK_DEF)
