@@ -460,6 +460,34 @@ inverter, so the forwarded-clock path carries a delay matched to the launch
 flop, and each lane's margin is read at SS and FF. The ring ports have 2.5 ns
 outside each way at 5 ns.
 
+The hold repair at the clock tree and at the global route aims 5 ps above the
+hold requirement at both corners. The margin covers what is lost between the
+repair's view and the view that signs off, and what the chip may read worse.
+
+.. list-table:: Hold margin of the repair
+   :header-rows: 1
+
+   * - loss
+     - ps
+     - source
+   * - global-route estimate to extracted wires, registers at FF
+     - 1.5
+     - flow run 14: aimed at 10, worst register path 8.5 after extraction
+   * - flow's one-corner timing to sign-off
+     - 0.5
+     - flow run 14: +2.8 ps at FF in the flow, +2.3 ps at sign-off
+   * - block views to flat timing at the chip
+     - 3.0
+     - tolerance of the views' check (Integration notes, Checks of the views)
+   * - margin
+     - 5.0
+     -
+
+A register pin that still misses hold at FF on extracted wires is mended by
+the ECO stage. Scan paths are stitched after the clock tree, so a chain link
+crosses between two leaves only where its chain changes leaf, and a link within
+one leaf sees no skew beyond the leaf's own wire.
+
 Floorplan
 ---------
 
