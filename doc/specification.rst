@@ -484,9 +484,9 @@ repair's view and the view that signs off, and what the chip may read worse.
      -
 
 A register pin that still misses hold at FF on extracted wires is mended by
-the ECO stage. Scan paths are stitched after the clock tree, so a chain link
-crosses between two leaves only where its chain changes leaf, and a link within
-one leaf sees no skew beyond the leaf's own wire.
+the ECO stage. The scan chains are stitched by location at placement and
+again after the clock tree, leaf by leaf, so that a chain link meets the skew
+between two leaves only where its chain moves on to the next leaf.
 
 Floorplan
 ---------
