@@ -425,6 +425,12 @@ Known weaknesses
   because transmit lane 2 leaves each marker one word after lane 0 at the far
   end. The register-level runs pass, and whether any of them starts from a
   random state was not checked.
+- The hold report splits hold cells into needed, margin and spare by taking
+  each group's delay off the slack at its pins, without the load that the
+  group adds or removes, so the split is an estimate.
+- The clock tree's own repair after the chain reorder moves flops between
+  leaves, so a chain crosses leaves more often than the reorder left it (2,693
+  links against 1,688 on flow run 17).
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,9 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 15  global route 117,140  +7.3     0        +3.3 FF   0         -
 15  detail route 117,140  +11.1    0        +3.0 FF   -         0     35,900
 16  detail route 117,140  +11.1    0        +3.0 FF   -         0     35,900
+17  clock tree   117,140  -2.7     -5.0     +5.3 FF   -         -     35,359
+17  global route 117,140  +4.4     0        +5.6 FF   0         -
+17  detail route 117,140  +5.8     0        +5.9 FF   -         0     35,624
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -76,6 +79,7 @@ Records
 - ``13-calendar-merge.rst``: the calendar line merge in constant selects, and its proof against the frozen RTL.
 - ``14-whole-signoff-run16.rst``: the whole sign-off run on flow run 16, from a clean checkout.
 - ``bench-run-time.rst``: what the bench's run time goes into, and three attempts to shorten it.
+- ``15-scan-hold.rst``: where the hold cells sat, the chains stitched again after the clock tree, and the free-area density back under 75%.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
@@ -90,6 +94,10 @@ Run 15 rebuilt run 14 from its placement with a leaf buffer for each macro
 clock pin (commit a6606fd) and the flow of commit ca4ec05.
 Run 16 is the whole flow on a clean checkout of commit 5981120, whose sources
 synthesize to run 14's netlist; it repeated run 15's figures.
+Run 17 took run 14's placement and ran the clock tree with the scan chains
+stitched again by leaf and the hold margin at 5 ps, but without the macro clock
+leaves of run 15, then the route, the ECO stage and both corner timings; its
+routed layout fills 74.5% of the free area.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
