@@ -97,6 +97,7 @@ foreach pin $macro_clocks {
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
 }
+global_connect
 puts "macro clock pins: [llength $macro_clocks] on leaf buffers of their own ($macro_clock_buffer)"
 
 # forwarded clocks: each lane's clock gate on the leaf that clocks most of its launch flops
