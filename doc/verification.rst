@@ -423,8 +423,10 @@ Known weaknesses
   flow runs 14 and 16.
 - From random starts, seven of eight gate-level runs fail on both netlists
   because transmit lane 2 leaves each marker one word after lane 0 at the far
-  end. The register-level runs pass, and whether any of them starts from a
-  random state was not checked.
+  end. The register-level runs start from zero and pass; from a random
+  initial state they show the same miss, so no run of the bench starts from
+  a random state at register level. The count unit's assertions are judged
+  before the reset is first asserted and can stop such a run at time 0.
 - The hold report splits hold cells into needed, margin and spare by taking
   each group's delay off the slack at its pins, without the load that the
   group adds or removes, so the split is an estimate.

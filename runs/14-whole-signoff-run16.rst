@@ -55,12 +55,14 @@ Open after this run:
   starts, seven of eight runs fail on both netlists, because transmit lane 2
   leaves each marker one word after lane 0 at the far end. The register-level
   bench passes, so the likely cause is a state that the resets leave undefined
-  at gate level. The transmit lanes share one line reset. Reading the RTL
-  afterwards points at the lane FIFOs: their pointer synchronizers have no
-  reset, so for two cycles after reset a lane's read level and write full flag
-  come from the random start, and one lane can drop or pop a block that the
-  others do not. No run has confirmed this yet, and the fix (a reset on those
-  synchronizers) changes the netlist.
+  at gate level. The transmit lanes share one line reset. The register-level
+  bench, built as the bench check builds it and run with a random initial
+  state, shows the same miss (calendar run, seeds 1 and 3; seed 5 has lane 3
+  one word ahead; seed 4 passes), so the design leaves some state undefined
+  after reset. A build with a reset on the lane FIFOs' pointer synchronizers
+  gave the same results, so they are not the cause, which is not found yet.
+  With seed 2 the run stops at time 0 on an assertion of the count unit that
+  is judged before the reset is asserted.
 - Mutants. The unmutated runs now pass on the design as the check reads it,
   and the check judges the bench: 25 of 30 (at least 26) and 13 of 20 (at least
   14) are caught. The survivors need tests that see them.
