@@ -39,6 +39,7 @@
     want_mf = 1 << int'(image[3970]);
     want_rows = int'(image[3971]);
     want_am = int'(image[3972]);
+    void'($value$plusargs("fg_slots=%h", want_fg_mask));
     void'($value$plusargs("am_spacing=%d", want_am));
     void'($value$plusargs("group_rows=%d", want_rows));
   endtask
