@@ -111,6 +111,7 @@
       "+test=calendar",
       "+test=pages",
       "+test=errors",
+      "+test=errors +fg_slots=20212",
       "+test=lanes",
       "+test=resets",
       "+test=ring",
