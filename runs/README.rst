@@ -80,6 +80,7 @@ Records
 - ``14-whole-signoff-run16.rst``: the whole sign-off run on flow run 16, from a clean checkout.
 - ``bench-run-time.rst``: what the bench's run time goes into, and three attempts to shorten it.
 - ``15-scan-hold.rst``: where the hold cells sat, the chains stitched again after the clock tree, and the free-area density back under 75%.
+- ``16-mutants.rst``: the first mutants check that judges the bench, its survivors and the run with FG slots above 7.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
