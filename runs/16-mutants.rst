@@ -1,7 +1,7 @@
 Mutants check on the design as read
 ===================================
 
-With the calendar line merge written in constant selects (record 12), every
+With the calendar line merge written in constant selects (record 13), every
 bench run passes with no mutant on in the mutants check, and the check judges
 the bench for the first time. Its draw holds 30 mutants over all modules and
 20 in control logic, with one of the first replaced as proved equivalent.
