@@ -223,6 +223,11 @@ check failed.
        model. After a core reset, one transmit and one receive parity
        inversion, each giving one error block and one counted parity error
      - DR-10, parity
+   * - ``errors`` with ``+fg_slots=20212``
+     - The same run with FG slots 1, 4, 9 and 17 in place of 0 to 3, so that
+       slots above 7 carry channels and every FG index from 0 to 3 lies on a
+       slot of another number
+     - DR-10, FG_SLOTS
    * - ``lanes``
      - Swapped lanes with a skew of 4 blocks, then, with the lanes stopped
        while they are rerouted, another order and skew;
@@ -377,6 +382,9 @@ page already holds.
    * - ``errors``
      - 42,627
      - 4.2
+   * - ``errors`` with ``+fg_slots=20212``
+     - 42,627
+     - 6
    * - ``lanes``
      - 42,867
      - 4.4
@@ -391,9 +399,11 @@ page already holds.
      - 3.6
 
 The seconds are from the sign-off's bench check with four runs at a time, on
-the frozen RTL. They vary by about a tenth from one check to the next with the
-load of the machine. The record of the bench run time in the runs folder gives
-the three attempts and what each gained.
+the frozen RTL, except those of the run with ``+fg_slots=20212``, which come
+from the bench check of record 16, beside a mutants check on the same machine.
+They vary by about a tenth from one check to the next with the load of the
+machine. The record of the bench run time in the runs folder gives the three
+attempts and what each gained.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -433,6 +443,22 @@ Known weaknesses
 - The clock tree's own repair after the chain reorder moves flops between
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
+- Eleven mutants of the sign-off's mutants check survive every run (check
+  run m2 of record 16), four of the 30 over all modules and seven of the 20 in
+  control logic, so the control share of 65% stays below its bar of 70%. The
+  receive empty-queue counter stayed at 0 in the six runs in which it was
+  printed, so a receive counter that clears itself every cycle (mutant 107)
+  reads the same. The reciprocal
+  sweep of the receive loop filter and its guards against a channel already
+  in the pipeline (mutants 96, 98, 102 and 108) only decide when a channel's
+  frequency word is worked out again within a multiframe, and no run changes
+  the multiframe length; this was read from the RTL and not shown in a run.
+  No test was found for the restart of the transmit calendar cache (mutant
+  94) or for the read enable of receive bank 3 on the second read slot
+  (mutant 97). Over all modules, a high bit of a modulator sum (mutant 0),
+  the first flop of the core reset synchronizer in the ring clock (17), an
+  arbiter mask without its reset (23) and the marker lock status of one lane
+  (6) survive.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
@@ -448,10 +474,10 @@ as ``unit:NAME``. The script took 10.5 minutes, most of it in the builds.
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
 model of the ASAP7 platform and ``tb/fgm_tb.sv``, and runs from the project root
-with ``+test=NAME +period_ns=0.6779``. ``+am_spacing=N`` and ``+group_rows=N``
-replace the format of a run, and ``+lane_order=DDDD`` and ``+lane_delay=HHHH``
-(transmit lane and delay in blocks for each receive lane) replace the first
-loopback of the ``lanes`` run, to isolate a fault. The calendars are
+with ``+test=NAME +period_ns=0.6779``. ``+fg_slots=H``, ``+am_spacing=N`` and
+``+group_rows=N`` replace the format of a run, and ``+lane_order=DDDD`` and
+``+lane_delay=HHHH`` (transmit lane and delay in blocks for each receive lane)
+replace the first loopback of the ``lanes`` run, to isolate a fault. The calendars are
 regenerated with ``python3 model/make_cases.py``.
 
 Netlist checks
