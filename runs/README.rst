@@ -51,6 +51,9 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 17  clock tree   117,140  -2.7     -5.0     +5.3 FF   -         -     35,359
 17  global route 117,140  +4.4     0        +5.6 FF   0         -
 17  detail route 117,140  +5.8     0        +5.9 FF   -         0     35,624
+18  clock tree   117,140  -2.1     -3.2     +6.3 FF   -         -     35,299
+18  global route 117,140  +3.3     0        +5.8 FF   0         -
+18  detail route 117,140  +7.8     0        +4.6 FF   -         0     35,378
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -99,6 +102,12 @@ Run 17 took run 14's placement and ran the clock tree with the scan chains
 stitched again by leaf and the hold margin at 5 ps, but without the macro clock
 leaves of run 15, then the route, the ECO stage and both corner timings; its
 routed layout fills 74.5% of the free area.
+Run 18 is the landing check's flow on a clean checkout of commit adc57c5,
+with the macro clock leaves and the chains stitched again after the tree at a
+5 ps hold margin: 3,400 hold cells in all (2,506 at the tree, 894 at the
+route), free-area density 73.7% on the routed layout, core skew 33.3 ps and
+insertion 315.8 ps at SS, every lane target met, and no ECO cell. No sign-off
+run was made on it.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
