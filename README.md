@@ -19,8 +19,12 @@ Sign-off figures come from the whole sign-off run on flow run 16
 (`runs/14-whole-signoff-run16.rst`), which is `make signoff` on a clean
 checkout of commit 5981120; flow figures come from the same run, timed one
 corner a session as sign-off does (`runs/README.rst`). Run 16's sources
-synthesize to the netlist of the frozen RTL. Figures that cross a macro rest
-on its typical-only view and are estimates.
+synthesize to the netlist of the frozen RTL. The layout that main builds now
+is flow run 18 (the landing check's flow on commit adc57c5), which adds the
+chains stitched again after the clock tree and a 5 ps hold margin: 3,404 hold
+cells against 8,991, setup +7.8 ps and hold +19.3 ps SS and +4.6 ps FF in the
+flow. No sign-off run was made on it. Figures that cross a macro rest on its
+typical-only view and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -29,9 +33,9 @@ on its typical-only view and are estimates.
 | shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off slack, run 16 |
 | slew, capacitance | Liberty's limits | met | sign-off electrical, run 16 |
 | clock slew | 60 ps | 28.5 ps at TT, 0 of 34,919 register clock pins over (80.8 ps on run 14, before the macro clock pins got leaves of their own) | sign-off clocks, run 16 |
-| core clock skew / insertion | <= 60 / <= 380 ps | 34.3 / 316.1 ps at SS | clock report, run 15 |
-| receive clock spread / insertion | <= 60 / <= 380 ps | 2.7 / 141.5 ps worst lane, SS | clock report, run 15 |
-| transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +40.5 ps, early -19.5 ps worst lane at SS; inside at FF | clock report, run 15 |
+| core clock skew / insertion | <= 60 / <= 380 ps | 34.3 / 316.1 ps at SS (33.3 / 315.8 on run 18) | clock report, runs 16 and 18 |
+| receive clock spread / insertion | <= 60 / <= 380 ps | 2.7 / 141.5 ps worst lane, SS (2.5 / 141.9 on run 18) | lane table, run 16 |
+| transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +40.5 ps, early -19.5 ps worst lane at SS; inside at FF (+43.8 / -17.7 on run 18) | lane table, run 16 |
 | SLVT share | <= 25% of cells | 11.7% | run 16 |
 | router violations, DRC, LVS | 0 | 0; DRC and LVS pass | sign-off, run 16 |
 | netlist against RTL | equal | sign-off's equiv and rtl checks pass | sign-off, run 16 |
@@ -41,11 +45,11 @@ on its typical-only view and are estimates.
 | bench run time | 40 s for all runs | 87 to 97 s | sign-off bench; runs record on bench run time |
 | coverage of lines and branches | >= 90% | met | sign-off, run 16 |
 | gate-level runs | all pass | all runs pass from the all-ones start; from random starts transmit lane 2 is one word late at the far end in seven of eight runs | sign-off gatesim, run 16 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | sign-off mutants, run 16 |
+| mutants | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 on run 16; 26 of 30, 13 of 20 with the run on FG slots above 7 | sign-off mutants, run 16 and check run m2 (`runs/16-mutants.rst`) |
 | project faults | each caught | all eight caught | sign-off faults, run 16 |
 | power, static IR drop | IR <= 3% per rail | 203.7 mW on the workload at TT; drop 2.16% on VDD, 2.47% on VSS (fed over the block's M9 pins) | sign-off power and IR, run 16 |
 | outline | die <= 50,500 um2, aspect 1.78 to 1.82 | 50,497 um2, 1.79 | sign-off goals, run 16 |
-| free-area density after repair | <= 75% | 75.4% | floorplan check, run 16 |
+| free-area density after repair | <= 75% | 73.7% with the chains stitched after the tree (75.4% on run 16) | floorplan check, run 18 |
 | synthesized cells | planned 80,000 at 64 channels | 117,140 at 24 channels | run 16 |
 
 ## Status
@@ -66,10 +70,11 @@ views`); the lane table (`doc/lane_table.rst`, from flow run 14); and, in the
 whole run on flow run 16, every sign-off check but the three below.
 
 Open, each with its figure and cause in `signoff/pending`: gate-level runs from
-random starts (transmit lane 2 one word behind lane 0 at the far end, cause
-not yet found), mutants (one short of each bar, survivors without a test), the
-record (no whole run has passed), the density of the free area after repair
-(75.4%), and the bench's run time (87 to 97 s against 40 s, half of it the
+random starts (transmit lane 2 one word behind lane 0 at the far end; the
+register-level bench shows it too from a random initial state, cause not yet
+found), mutants (control logic one short of its bar, survivors without a
+test), the record (no whole run has passed), a whole sign-off run on flow run
+18, and the bench's run time (87 to 97 s against 40 s, half of it the
 simulator's work for the 330 gated clocks). The smallest case of the
 simulator's misreading of a negative-base select stays in
 `runs/mutants-design-as-read.rst`. N_CHANNELS is 24, the lowest accepted value,
