@@ -22,7 +22,7 @@ corner a session as sign-off does (`runs/README.rst`). Run 16's sources
 synthesize to the netlist of the frozen RTL. The layout that main builds now
 is flow run 18 (the landing check's flow on commit adc57c5), which adds the
 chains stitched again after the clock tree and a 5 ps hold margin: 3,404 hold
-cells against 8,991, setup +7.8 ps and hold +19.3 ps SS and +4.6 ps FF in the
+cells against 8,071 on run 16, setup +7.8 ps and hold +19.3 ps SS and +4.6 ps FF in the
 flow. No sign-off run was made on it. Figures that cross a macro rest on its
 typical-only view and are estimates.
 
