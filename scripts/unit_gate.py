@@ -4,17 +4,10 @@ import re
 import sys
 from pathlib import Path
 
+from flow_gate import read_pending
+
 RESULT = re.compile(r"^([a-z0-9_]+): (pass|FAIL.*)$")
 CLOSING = re.compile(r"^unit: (\d+) of (\d+) passed$")
-
-
-def read_pending(path):
-    keys = set()
-    for line in Path(path).read_text().splitlines():
-        line = line.strip()
-        if line and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
 
 
 def main():
