@@ -165,10 +165,25 @@ module fgm_tb;
   always @(negedge rx_lane_clk[2]) rx_lane_data[2] <= m.looped_word(2);
   always @(negedge rx_lane_clk[3]) rx_lane_data[3] <= m.looped_word(3);
 
-  always @(posedge tx_lane_clk[0]) m.lane_word(0, tx_lane_data[0]);
-  always @(posedge tx_lane_clk[1]) m.lane_word(1, tx_lane_data[1]);
-  always @(posedge tx_lane_clk[2]) m.lane_word(2, tx_lane_data[2]);
-  always @(posedge tx_lane_clk[3]) m.lane_word(3, tx_lane_data[3]);
+  // the far end counts the line's words from the power-up reset on. From a random start a lane
+  // clock can show a rising edge before the reset has acted (at time zero as well), which sends
+  // no word, and counting it would put that lane one word ahead of the others for the whole run.
+  // The specification's resets table gives core_rst_n a minimum length of 50 ns, by which it has
+  // acted on every clock; the power-up holds it from time zero for at least that long
+  bit line_words_counted = 1'b0;
+
+  initial begin : line_words_start
+    #50;
+    if (core_rst_n) begin
+      fail("the power-up reset ended before its minimum length of 50 ns");
+    end
+    line_words_counted = 1'b1;
+  end
+
+  always @(posedge tx_lane_clk[0]) if (line_words_counted) m.lane_word(0, tx_lane_data[0]);
+  always @(posedge tx_lane_clk[1]) if (line_words_counted) m.lane_word(1, tx_lane_data[1]);
+  always @(posedge tx_lane_clk[2]) if (line_words_counted) m.lane_word(2, tx_lane_data[2]);
+  always @(posedge tx_lane_clk[3]) if (line_words_counted) m.lane_word(3, tx_lane_data[3]);
 
   // the transmit constraints time each lane's data against the forwarded clock's falling edge
   // (multicycle 0 and -1), which holds only if the data changes at that edge and never at the rising one
