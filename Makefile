@@ -76,12 +76,14 @@ floorplan-check:
 -include tools/checks.mk
 
 # the whole sign-off from a clean build; every own check reports and the sign-off command runs
-# before a miss of any of them fails the make
+# before a miss of any of them fails the make; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) -C flow final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # own checks of the final layout and its netlists
