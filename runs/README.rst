@@ -54,6 +54,7 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 18  clock tree   117,140  -2.1     -3.2     +6.3 FF   -         -     35,299
 18  global route 117,140  +3.3     0        +5.8 FF   0         -
 18  detail route 117,140  +7.8     0        +4.6 FF   -         0     35,378
+19  detail route 117,140  +7.8     0        +4.6 FF   -         0     35,378
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -84,6 +85,9 @@ Records
 - ``bench-run-time.rst``: what the bench's run time goes into, and three attempts to shorten it.
 - ``15-scan-hold.rst``: where the hold cells sat, the chains stitched again after the clock tree, and the free-area density back under 75%.
 - ``16-mutants.rst``: the first mutants check that judges the bench, its survivors and the run with FG slots above 7.
+- ``17-random-start-lanes.rst``: the gate-level runs from random starts, a lane clock edge before reset, and the bench's fix.
+- ``18-control-survivors.rst``: what each surviving control mutant changes at the ports, in all nine runs.
+- ``19-whole-signoff-run19.rst``: the whole sign-off run on flow run 19, from a clean checkout, and the recorded figures.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
@@ -108,6 +112,9 @@ with the macro clock leaves and the chains stitched again after the tree at a
 route), free-area density 73.7% on the routed layout, core skew 33.3 ps and
 insertion 315.8 ps at SS, every lane target met, and no ECO cell. No sign-off
 run was made on it.
+Run 19 is ``make signoff`` on a clean checkout of commit 714cbf2, with run 18's
+RTL and flow, and gave run 18's figures to the tenth of a picosecond; its
+whole sign-off run (record 19) is the one recorded in ``signoff.csv``.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
