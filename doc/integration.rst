@@ -6,8 +6,9 @@ The block is delivered as one hardened macro ``fgm`` of 167.886 um by
 routed netlists, the extracted parasitics of each corner and the constraints of
 both modes. The chip holds four copies, one for each line group. They need no
 strap or address pin, because the register ring addresses each copy by its hop
-count. Figures below are from the final layout of flow run 14 unless another
-run is named.
+count. Figures below are from the final layout of flow run 19, whose whole
+sign-off run is recorded in the runs folder (record 19), unless another run is
+named.
 
 Placement on the chip
 ---------------------
@@ -66,7 +67,7 @@ Power
 
 The supply pins are the block's M8 and M9 mesh (``VDD`` and ``VSS``), and the
 chip's grid connects to them from above. Sign-off's static IR analysis on flow
-run 14 found a drop of 2.16% on ``VDD`` and 2.47% on ``VSS`` at 203.1 mW on the
+run 19 found a drop of 2.16% on ``VDD`` and 2.47% on ``VSS`` at 202.9 mW on the
 workload at TT, with ideal supplies at the block's M9 pin shapes (7 of
 ``VDD``, 8 of ``VSS``). The drop of the chip's own grid down to those pins adds
 to it, so the chip's budget must leave the block its share of the 3%.
@@ -147,11 +148,13 @@ exceptions as ``constraints/func.sdc`` gives them.
 Hold for flat timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The flow repairs hold inside the block to a margin of 10 ps at its own
-extraction, and sign-off's extraction leaves +2.3 ps of hold slack at its worst
-corner (flow run 14). A chip that times the block flat, with the block's SPEF
-under its own, should keep at least the same 10 ps of hold margin on its paths
-to and from the block's pins, and should not repair hold inside the block: a
+The flow repairs hold inside the block to a margin of 5 ps at its own
+extraction (see the specification, Budgets), and sign-off's extraction leaves
++5.6 ps of hold slack at its worst view (shift mode, FF, at the receive lane 2
+input) and +6.1 ps in function mode at FF (flow run 19). A chip that times the
+block flat, with the block's SPEF under its own, should keep at least the same
+5 ps of hold margin on its paths to and from the block's pins, and should not
+repair hold inside the block: a
 change of the block's netlist voids its sign-off. Internal paths that miss hold
 in flat timing point to a difference in extraction or derates, and must be
 taken back to the block.
@@ -188,7 +191,7 @@ In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at
 10 ns. ``scan_mode`` also bypasses the reset synchronizers, so the tester owns
 every flop. The scan ports are timed at 2 ns each way against the mean arrival
 of the clock of their chain. Each chain holds the flops of one clock. The
-lengths and polarities below are those of flow run 14, traced in the routed
+lengths and polarities below are those of flow runs 14 and 19, traced in the routed
 netlist and flushed by the scan shift check. They follow the scan stitch of
 each layout, whose report is ``build/flow/scan_chains.rpt``.
 
@@ -306,6 +309,10 @@ and fails when one is missing, empty or disagrees with the layout.
    * - SDC
      - clocks present, ``scan_en`` held at 0 in the functional mode and at 1 in
        the shift mode
+
+On flow run 19, ``make views`` on the clean checkout of its whole sign-off run
+(commit 714cbf2) passed this check, with the Liberty models' twelve port
+figures within 0.48 ps (SS), 0.37 ps (TT) and 0.32 ps (FF) of flat timing.
 
 Rebuilding the block
 --------------------

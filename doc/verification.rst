@@ -427,16 +427,15 @@ Known weaknesses
 - The lane table and the clock report time the flow's own extraction of the
   layout, not sign-off's, and their transmit windows rest on the multicycle
   exceptions of the transmit lanes, which static timing takes as given.
-- ``make signoff`` with all its own checks has not been run whole from a clean
-  checkout. Flow run 16 ran the earlier form, with the four-state and scan
-  shift checks only, and the other own checks were run on the final layouts of
-  flow runs 14 and 16.
-- From random starts, seven of eight gate-level runs fail on both netlists
-  because transmit lane 2 leaves each marker one word after lane 0 at the far
-  end. The register-level runs start from zero and pass; from a random
-  initial state they show the same miss, so no run of the bench starts from
-  a random state at register level. The count unit's assertions are judged
-  before the reset is first asserted and can stop such a run at time 0.
+- Gate-level runs from random starts pass on both netlists in the whole
+  run on flow run 19. They used to fail because the far end counted a lane
+  clock edge at time 0, before the reset had acted (record 17); the bench now
+  counts lane words only after the power-up reset has lasted its minimum
+  length. At register level from a random start, the count unit's assertions
+  are judged before the reset is first asserted and can stop a run at time 0
+  (seed 2 of a local build stops every run there); the sign-off's gate-level
+  runs carry no assertions, so only register-level runs from random starts
+  meet it.
 - The hold report splits hold cells into needed, margin and spare by taking
   each group's delay off the slack at its pins, without the load that the
   group adds or removes, so the split is an estimate.
@@ -444,21 +443,19 @@ Known weaknesses
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
 - Eleven mutants of the sign-off's mutants check survive every run (check
-  run m2 of record 16), four of the 30 over all modules and seven of the 20 in
-  control logic, so the control share of 65% stays below its bar of 70%. The
-  receive empty-queue counter stayed at 0 in the six runs in which it was
-  printed, so a receive counter that clears itself every cycle (mutant 107)
-  reads the same. The reciprocal
-  sweep of the receive loop filter and its guards against a channel already
-  in the pipeline (mutants 96, 98, 102 and 108) only decide when a channel's
-  frequency word is worked out again within a multiframe, and no run changes
-  the multiframe length; this was read from the RTL and not shown in a run.
-  No test was found for the restart of the transmit calendar cache (mutant
-  94) or for the read enable of receive bank 3 on the second read slot
-  (mutant 97). Over all modules, a high bit of a modulator sum (mutant 0),
-  the first flop of the core reset synchronizer in the ring clock (17), an
-  arbiter mask without its reset (23) and the marker lock status of one lane
-  (6) survive.
+  run m2 of record 16, and again in the whole run on flow run 19), four of the
+  30 over all modules and seven of the 20 in control logic, so the control
+  share of 65% stays below its bar of 70%. A trace of every output port of the
+  block in all nine runs, on the RTL with each control survivor written in by
+  hand (record 18), shows that mutants 94, 98, 102 and 107 change no output at
+  any cycle, mutant 97 changes only client output data under a low valid bit,
+  and mutants 96 and 108 move the cycle at which blocks leave by less than one
+  block interval of their channel. No run of the bench can see the first five,
+  and the other two need a cycle-exact reference of the loop filter, which the
+  specification does not define. Over all modules, a high bit of a modulator
+  sum (mutant 0), the first flop of the core reset synchronizer in the ring
+  clock (17), an arbiter mask without its reset (23) and the marker lock status
+  of one lane (6) survive; they were not traced.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
