@@ -9,76 +9,74 @@ level in ASAP7 at 1.475 GHz, with 22 SRAM macros, in the modes `func` and
 
 ![Floorplan of fgm: transmit macro band at the top, receive band at the bottom, cells coloured by unit, line and client pins on the west edge](doc/images/floorplan.png)
 
-The picture shows the final layout of flow run 14 (`make picture`, from the
-final DEF by `scripts/layout_picture.py`), which is the layout of the frozen RTL
-of commit 5081d1c with the flow of commit b1b8361. Registers are coloured by the
-unit in their instance name and other cells by the unit of the registers they
-connect to. The ticks on the west and east edges are the signal pins.
+The picture shows the final layout of flow run 19 (`make picture`, from the
+final DEF by `scripts/layout_picture.py`). Registers are coloured by the unit
+in their instance name and other cells by the unit of the registers they
+connect to; the grey blocks are the 22 SRAM macros, in a transmit band at the
+top and a receive band at the bottom. The ticks on the west and east edges are
+the signal pins.
 
-Sign-off figures come from the whole sign-off run on flow run 16
-(`runs/14-whole-signoff-run16.rst`), which is `make signoff` on a clean
-checkout of commit 5981120; flow figures come from the same run, timed one
-corner a session as sign-off does (`runs/README.rst`). Run 16's sources
-synthesize to the netlist of the frozen RTL. The layout that main builds now
-is flow run 18 (the landing check's flow on commit adc57c5), which adds the
-chains stitched again after the clock tree and a 5 ps hold margin: 3,404 hold
-cells against 8,071 on run 16, setup +7.8 ps and hold +19.3 ps SS and +4.6 ps FF in the
-flow. No sign-off run was made on it. Figures that cross a macro rest on its
-typical-only view and are estimates.
+All figures come from flow run 19, which is `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 714cbf2: the flow, every own check and the whole
+sign-off run (`runs/19-whole-signoff-run19.rst`), whose figures are recorded
+in `runs/signoff.csv`. Later commits change only documents and the pending
+list. Figures that cross a macro rest on its typical-only view and are
+estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | +8.2 ps (transmit lane 2 output at SS); +11.1 ps in the flow | sign-off slack, run 16 |
-| hold | >= 0 at SS, TT, FF | +3.1 ps at FF; +14.7 ps SS, +3.0 ps FF in the flow (no ECO cell needed) | sign-off slack, run 16 |
-| shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off slack, run 16 |
-| slew, capacitance | Liberty's limits | met | sign-off electrical, run 16 |
-| clock slew | 60 ps | 28.5 ps at TT, 0 of 34,919 register clock pins over (80.8 ps on run 14, before the macro clock pins got leaves of their own) | sign-off clocks, run 16 |
-| core clock skew / insertion | <= 60 / <= 380 ps | 34.3 / 316.1 ps at SS (33.3 / 315.8 on run 18) | clock report, runs 16 and 18 |
-| receive clock spread / insertion | <= 60 / <= 380 ps | 2.7 / 141.5 ps worst lane, SS (2.5 / 141.9 on run 18) | lane table, run 16 |
-| transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +40.5 ps, early -19.5 ps worst lane at SS; inside at FF (+43.8 / -17.7 on run 18) | lane table, run 16 |
-| SLVT share | <= 25% of cells | 11.7% | run 16 |
-| router violations, DRC, LVS | 0 | 0; DRC and LVS pass | sign-off, run 16 |
-| netlist against RTL | equal | sign-off's equiv and rtl checks pass | sign-off, run 16 |
-| crossings, structure, size, exceptions, SDC | pass | pass | sign-off, run 16 |
-| bench group figure | >= 1058 per kcycle | 1059.3 | sign-off bench, run 16 |
-| bench client figure | >= 418 per kcycle | 421.5 (ideal 421.5 at 24 channels) | sign-off bench, run 16 |
-| bench run time | 40 s for all runs | 87 to 97 s | sign-off bench; runs record on bench run time |
-| coverage of lines and branches | >= 90% | met | sign-off, run 16 |
-| gate-level runs | all pass | all runs pass from the all-ones start; from random starts transmit lane 2 is one word late at the far end in seven of eight runs | sign-off gatesim, run 16 |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 on run 16; 26 of 30, 13 of 20 with the run on FG slots above 7 | sign-off mutants, run 16 and check run m2 (`runs/16-mutants.rst`) |
-| project faults | each caught | all eight caught | sign-off faults, run 16 |
-| power, static IR drop | IR <= 3% per rail | 203.7 mW on the workload at TT; drop 2.16% on VDD, 2.47% on VSS (fed over the block's M9 pins) | sign-off power and IR, run 16 |
-| outline | die <= 50,500 um2, aspect 1.78 to 1.82 | 50,497 um2, 1.79 | sign-off goals, run 16 |
-| free-area density after repair | <= 75% | 73.7% with the chains stitched after the tree (75.4% on run 16) | floorplan check, run 18 |
-| synthesized cells | planned 80,000 at 64 channels | 117,140 at 24 channels | run 16 |
+| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | +6.8 ps (transmit lane 2 output at SS); +15.5 ps register to register; +7.8 ps in the flow | sign-off slack |
+| hold | >= 0 at SS, TT, FF | +5.6 ps (shift mode, FF), +6.1 ps in function mode at FF | sign-off slack |
+| shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off slack |
+| slew, capacitance | Liberty's limits | met, 0 pins over in either mode | sign-off electrical |
+| clock slew | 60 ps | 29.6 ps at TT, 0 of 34,919 register clock pins over | sign-off clocks |
+| core clock skew / insertion | <= 60 / <= 380 ps | 33.3 / 315.8 ps at SS | own clock report |
+| receive clock spread / insertion | <= 60 / <= 380 ps | 2.5 / 141.9 ps worst lane, SS | lane table |
+| transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +43.8 ps, early -17.7 ps worst lane at SS; inside at FF | lane table |
+| SLVT share | <= 25% of cells | 6.1% | own floorplan check |
+| free-area density after repair | <= 75% | 73.7% | own floorplan check |
+| router violations, DRC, LVS | 0 | 0; DRC and LVS pass | sign-off routing, drc, lvs |
+| netlist against RTL | equal | sign-off's equiv and rtl checks pass; own equivalence of the final netlist passes | sign-off, own check |
+| crossings, structure, size, exceptions, SDC | pass | pass | sign-off |
+| bench group figure | >= 1058 per kcycle | 1059.3 | sign-off bench |
+| bench client figure | >= 418 per kcycle | 421.4 (ideal 421.5 at 24 channels) | sign-off bench |
+| bench run time | 40 s for all runs | 87 to 109 s | runs record on bench run time |
+| coverage of lines / branches | >= 90% | 98.6% / 97.0% | sign-off coverage |
+| gate-level runs | all pass | all nine runs pass on both netlists from three random starts and all ones | sign-off gatesim |
+| mutants | 26 of 30, 14 of 20 | 26 of 30; **13 of 20** in control logic | sign-off mutants |
+| project faults | each caught | all seven caught | sign-off faults |
+| power, static IR drop | IR <= 3% per rail | 202.9 mW on the workload at TT; drop 2.16% on VDD, 2.47% on VSS (fed over the block's M9 pins) | sign-off power and IR |
+| outline | die <= 50,500 um2, aspect 1.78 to 1.82 | 50,497 um2, 1.79 | sign-off goals |
+| hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.48 ps of flat timing, SPEF, netlists, SDC of both modes | `make views` on run 19 |
+| synthesized cells | planned 80,000 at 64 channels | 117,118 at 24 channels | sign-off size |
 
 ## Status
 
-The block is **not signed off**: the whole run on flow run 16 ends in SIGNOFF
-FAIL with 24 checks passed, clocks and faults met (their pending rows were
-still in that run), and gate-level runs, mutants and the record open. The RTL
-is **frozen at commit 5081d1c**; the calendar line merge was rewritten since in
-constant selects (commit 5981120), which synthesizes to the same netlist. Its
-outline at the 63% starting utilization is a die of 167.9 x 300.8 um and a
-core of 165.7 x 298.6 um (`runs/10-rtl-freeze.rst`).
+The block is **not signed off**. The whole run on flow run 19 passes 27
+checks and meets gate-level runs and the record (which failed there only on
+their pending rows, now removed); it ends in SIGNOFF FAIL because the mutants
+check stays open: control logic 13 of 20 against a bar of 14. So release 1.0
+was not made, and `signoff run --release` was not run. The RTL is **frozen at
+commit 5081d1c**; the calendar line merge was rewritten since in constant
+selects, which synthesizes to the same netlist.
 
-Closed: the RTL of every unit; the top-level bench, whose eight runs pass and
+Closed: the RTL of every unit; the top-level bench, whose nine runs pass and
 whose workload meets both throughput goals; the unit benches, all fifteen run
 by the landing check; constraints of both modes; the flow at full size through
-scan, clock trees, routing, an ECO stage and GDS; the hand-off views (`make
-views`); the lane table (`doc/lane_table.rst`, from flow run 14); and, in the
-whole run on flow run 16, every sign-off check but the three below.
+scan, clock trees, routing, an ECO stage and GDS; gate-level runs from random
+starts (the bench counted a lane clock edge before reset, record 17); the
+hand-off views; the lane table (`doc/lane_table.rst`, from run 19); the
+integration notes; and every sign-off check but mutants.
 
-Open, each with its figure and cause in `signoff/pending`: gate-level runs from
-random starts (transmit lane 2 one word behind lane 0 at the far end; the
-register-level bench shows it too from a random initial state, cause not yet
-found), mutants (control logic one short of its bar, survivors without a
-test), the record (no whole run has passed), a whole sign-off run on flow run
-18, and the bench's run time (87 to 97 s against 40 s, half of it the
-simulator's work for the 330 gated clocks). The smallest case of the
-simulator's misreading of a negative-base select stays in
-`runs/mutants-design-as-read.rst`. N_CHANNELS is 24, the lowest accepted value,
-because the design is above the planned 80,000 cells at every channel count
+Open, each with its figure and cause in `signoff/pending`: mutants, where the
+seven control survivors were traced at every output port in all nine runs
+(`runs/18-control-survivors.rst`): four change no output, one changes only
+client data under a low valid bit, and two move block departure by less than
+one block interval, which no test can see without a cycle-exact reference of
+the loop filter that the specification does not define; and the bench's run
+time (87 to 109 s against 40 s, half of it the simulator's work for the 330
+gated clocks). N_CHANNELS is 24, the lowest accepted value, because the design
+is above the planned 80,000 cells at every channel count
 (`runs/trial-synthesis.rst`).
 
 ## Using the repository
