@@ -40,7 +40,7 @@ estimates.
 | crossings, structure, size, exceptions, SDC | pass | pass | sign-off |
 | bench group figure | >= 1058 per kcycle | 1059.3 | sign-off bench |
 | bench client figure | >= 418 per kcycle | 421.4 (ideal 421.5 at 24 channels) | sign-off bench |
-| bench run time | 40 s for all runs | 87 to 109 s | runs record on bench run time |
+| bench run time | 40 s for all runs | 87 to 111 s | runs record on bench run time |
 | coverage of lines / branches | >= 90% | 98.6% / 97.0% | sign-off coverage |
 | gate-level runs | all pass | all nine runs pass on both netlists from three random starts and all ones | sign-off gatesim |
 | mutants | 26 of 30, 14 of 20 | 26 of 30; **13 of 20** in control logic | sign-off mutants |
@@ -55,8 +55,11 @@ estimates.
 The block is **not signed off**. The whole run on flow run 19 passes 27
 checks and meets gate-level runs and the record (which failed there only on
 their pending rows, now removed); it ends in SIGNOFF FAIL because the mutants
-check stays open: control logic 13 of 20 against a bar of 14. So release 1.0
-was not made, and `signoff run --release` was not run. The RTL is **frozen at
+check stays open: control logic 13 of 20 against a bar of 14. Release 1.0 is
+the layout of flow run 19 (commit 714cbf2) with its views, lane table and
+integration notes, handed off **not signed off**: the mutants bar for control
+logic is unmet, so `signoff run --release` (which fails on any open item) was
+not run. The RTL is **frozen at
 commit 5081d1c**; the calendar line merge was rewritten since in constant
 selects, which synthesizes to the same netlist.
 
@@ -74,7 +77,7 @@ seven control survivors were traced at every output port in all nine runs
 client data under a low valid bit, and two move block departure by less than
 one block interval, which no test can see without a cycle-exact reference of
 the loop filter that the specification does not define; and the bench's run
-time (87 to 109 s against 40 s, half of it the simulator's work for the 330
+time (87 to 111 s against 40 s, half of it the simulator's work for the 330
 gated clocks). N_CHANNELS is 24, the lowest accepted value, because the design
 is above the planned 80,000 cells at every channel count
 (`runs/trial-synthesis.rst`).
