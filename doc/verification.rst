@@ -343,8 +343,8 @@ The bench takes these readings where the specification leaves a choice open.
 Run time
 ~~~~~~~~
 
-The runs take 87 to 97 s together in the sign-off's bench check, against a budget
-of 40 s, and this stands as an open item (``bench_seconds`` in the pending
+The runs take 87 to 97 s together in the sign-off's bench check (111 s with
+nine runs in the landing check of commit d6ee5db), against a budget of 40 s, and this stands as an open item (``bench_seconds`` in the pending
 list). The simulator runs the design at about 7.5 us of simulated time a
 second, some 11,000 core cycles. A profile of the ``calendar`` run puts 98% of
 the time into the design's evaluation and under 3% into the bench model. A
