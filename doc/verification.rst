@@ -450,8 +450,9 @@ Known weaknesses
   hand (record 18), shows that mutants 94, 98, 102 and 107 change no output at
   any cycle, mutant 97 changes only client output data under a low valid bit,
   and mutants 96 and 108 move the cycle at which blocks leave by less than one
-  block interval of their channel. No run of the bench can see the first five,
-  and the other two need a cycle-exact reference of the loop filter, which the
+  block interval of their channel. No present run sees the first five (for 94
+  and 107 a reading of the RTL, not a proof, says no input reaches them), and
+  the other two need a cycle-exact reference of the loop filter, which the
   specification does not define. Over all modules, a high bit of a modulator
   sum (mutant 0), the first flop of the core reset synchronizer in the ring
   clock (17), an arbiter mask without its reset (23) and the marker lock status

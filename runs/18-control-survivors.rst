@@ -25,7 +25,8 @@ the events that the mutated lines act on, in each run from seed 1.
 Results
 -------
 
-Every mutated build passes all nine runs, as in the check.
+Every mutated build passes all nine runs, as in the check (mutant 97 with the
+RTL assertions switched off, as the check reads the design).
 
 ====== ======================================== ==================================================
 Mutant Change                                   Effect at the ports, nine runs
@@ -51,12 +52,13 @@ Mutant Change                                   Effect at the ports, nine runs
 Reading of the RTL behind the table:
 
 - 107: receive output is granted only to a channel with readable blocks, and
-  the grant logic counts the reads in flight, so a receive read never meets an
-  empty queue (0 in every run). The receive empty-queue counter then never
-  counts, in the RTL as in the mutant.
+  the grant logic counts the reads in flight, so by this reading a receive
+  read never meets an empty queue (0 in every run). The receive empty-queue
+  counter then never counts, in the RTL as in the mutant. This reading was not
+  proven.
 - 94: the transmit frames advance without a gap from the first frame after
   reset, so a transmit frame start always finds the cache on the expected row
-  and page.
+  and page (read from the RTL, not proven).
 - 98, 102: the sweep's recompute of a channel rewrites the frequency word from
   the stored count and loop terms; running it again changes nothing. Two counts
   of one channel never come within the four pipeline stages of each other,
@@ -73,7 +75,7 @@ Outcome
 -------
 
 No test was added. Five survivors change no output that the specification
-defines (97 only changes data under a low valid bit), and the other two change
+defines in any of the nine runs (97 only changes data under a low valid bit), and the other two change
 only the cycle at which a block leaves, by less than one block interval of its
 channel. A test that sees them needs a reference of the NCO and loop filter exact
 to the core cycle, and the specification defines the loop filter only as a

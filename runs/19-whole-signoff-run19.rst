@@ -5,8 +5,11 @@ Flow run 19 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
 commit 714cbf2 (build folder empty): synthesis to the final GDS, every own
 check, then ``signoff run signoff/fgm.toml -j 8 --record``. Its RTL and flow
 are those of flow run 18, and its flow gave run 18's figures to the tenth of a
-picosecond (setup +7.8 ps SS, hold +19.3 ps SS and +6.0 ps FF at the route, 3,404 hold
-cells, design area 35,378 um2). Its bench carries the fix of record 17. The make took 167
+picosecond (setup +7.8 ps SS, hold +19.3 ps SS and +6.0 ps FF in the route's
+two-corner view, 3,404 hold cells, design area 35,378 um2). ``make signoff``
+builds no timing one corner a session; its ECO-stage netlist and DEF are
+byte for byte those of the landing check of commit d6ee5db, whose one-corner
+timing reads hold +4.6 ps at FF, as on run 18. Its bench carries the fix of record 17. The make took 167
 minutes: 15 for the flow, 3 for the own checks and 149 for the sign-off run,
 beside local simulations on the same machine.
 

@@ -114,7 +114,9 @@ insertion 315.8 ps at SS, every lane target met, and no ECO cell. No sign-off
 run was made on it.
 Run 19 is ``make signoff`` on a clean checkout of commit 714cbf2, with run 18's
 RTL and flow, and gave run 18's figures to the tenth of a picosecond; its
-whole sign-off run (record 19) is the one recorded in ``signoff.csv``.
+whole sign-off run (record 19) is the one recorded in ``signoff.csv``. Its
+row's one-corner timing is that of the landing check of commit d6ee5db,
+whose ECO-stage netlist and DEF are byte for byte run 19's.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 

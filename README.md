@@ -40,7 +40,7 @@ estimates.
 | crossings, structure, size, exceptions, SDC | pass | pass | sign-off |
 | bench group figure | >= 1058 per kcycle | 1059.3 | sign-off bench |
 | bench client figure | >= 418 per kcycle | 421.4 (ideal 421.5 at 24 channels) | sign-off bench |
-| bench run time | 40 s for all runs | 87 to 111 s | runs record on bench run time |
+| bench run time | 40 s for all runs | 87 to 111 s | runs record on bench run time; 111 s in the landing check of d6ee5db |
 | coverage of lines / branches | >= 90% | 98.6% / 97.0% | sign-off coverage |
 | gate-level runs | all pass | all nine runs pass on both netlists from three random starts and all ones | sign-off gatesim |
 | mutants | 26 of 30, 14 of 20 | 26 of 30; **13 of 20** in control logic | sign-off mutants |
@@ -73,7 +73,7 @@ integration notes; and every sign-off check but mutants.
 
 Open, each with its figure and cause in `signoff/pending`: mutants, where the
 seven control survivors were traced at every output port in all nine runs
-(`runs/18-control-survivors.rst`): four change no output, one changes only
+(`runs/18-control-survivors.rst`): four change no output in any run, one changes only
 client data under a low valid bit, and two move block departure by less than
 one block interval, which no test can see without a cycle-exact reference of
 the loop filter that the specification does not define; and the bench's run
