@@ -501,9 +501,9 @@ share, all on the final layout. Each prints its figures and a verdict, all of
 them run before the make fails on a miss, and the sign-off command runs after
 them. The lane table was seen to fail on a transmit lane outside its window, a
 figure that is not a number and a report cut short (``make check-cases``). On
-the final layout of flow run 14 every own check passes except the density of
-the free area (75.6% against 75%, listed as open), so ``make signoff`` fails
-there until that item is closed.
+the final layout of flow run 19 every own check passes (record on the whole
+sign-off run of flow run 19), with the density of the free area at 73.7%
+against 75%.
 
 The transmit multicycle constraints compare each lane's data with the
 forwarded clock's falling edge. The bench asserts, on every rising edge of each
