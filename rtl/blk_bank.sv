@@ -175,8 +175,17 @@ module blk_bank #(
     end
   end
 
-  a_read_not_staged: assert property (@(posedge clk) disable iff (rst) !(read_en && read_staged));
-  a_one_access: assert property (@(posedge clk) disable iff (rst) !(write && read_en));
-  a_staging_room: assert property (@(posedge clk) disable iff (rst) staged_next <= 3'(SLOTS));
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_read_not_staged: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(read_en && read_staged));
+  a_one_access: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(write && read_en));
+  a_staging_room: assert property (@(posedge clk) disable iff (rst || !reset_seen) staged_next <= 3'(SLOTS));
 
 endmodule

@@ -869,10 +869,19 @@ module blk_buffer
     end
   end
 
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  a_read_pair: assert property (@(posedge clk) disable iff (rst)
+  a_read_pair: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(issue[1] && !slot_err[0] && !slot_err[1] && slot_bank[0] == slot_bank[1]));
-  a_read_after_write: assert property (@(posedge clk) disable iff (rst)
+  a_read_after_write: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(WRITES_WIN != 0 && |(read_en & busy)));
 
 endmodule

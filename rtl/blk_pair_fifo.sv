@@ -94,9 +94,18 @@ module blk_pair_fifo #(
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst)
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     32'(count) + 32'(push_count) <= 32'(DEPTH) + 32'(pop_count));
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst)
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     32'(pop_count) <= 32'(count));
 
 endmodule

@@ -53,6 +53,15 @@ module dmp_nco #(
   assign freq_load = rst ? 32'd0 : freq_value;
   assign cur_enable = mf_start | rst;
 
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < N_CHANNELS; c++) begin : g_chan
     logic [FILL_BITS-1:0] fill;
     logic next_enable;
@@ -133,8 +142,8 @@ module dmp_nco #(
     end
 
     // a read needs a credit, and a block comes back only for a read in flight
-    assert property (@(posedge clk) disable iff (rst) granted[c] |-> (credits != '0));
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) granted[c] |-> (credits != '0));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       ({1'b0, flight} + {{FLIGHT_BITS{1'b0}}, granted[c]}) >= (FLIGHT_BITS+1)'(returned[c]));
 
     always_ff @(posedge clk) begin

@@ -249,8 +249,17 @@ module dmp_update #(
     end
   end
 
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one row holds at most eight channel overheads
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     {2'd0, queue_level} + {3'd0, enqueue_count} - {4'd0, issue_head} <= 6'd8);
 
   // state register file

@@ -383,8 +383,17 @@ module map_count
     end
   end
 
-  a_pending_room: assert property (@(posedge clk) disable iff (rst) !pending_high);
-  a_move_done: assert property (@(posedge clk) disable iff (rst) !(sweeping && (s1_move || s2_move)));
-  a_one_write: assert property (@(posedge clk) disable iff (rst) !(s2_move && (wr_valid || clearing)));
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_pending_room: assert property (@(posedge clk) disable iff (rst || !reset_seen) !pending_high);
+  a_move_done: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(sweeping && (s1_move || s2_move)));
+  a_one_write: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(s2_move && (wr_valid || clearing)));
 
 endmodule
