@@ -416,6 +416,7 @@
 
   task automatic run_resets();
     watchdog_ns = 300000.0;
+    fast_page_loads = 1'b1;
     power_up("resets", 1'b1);
     load_and_switch("resets");
     program_page(0, "resets");
