@@ -1212,6 +1212,13 @@ class bench_model;
         wr_time[c][wr_seq[c] % SEQ_WINDOW] = now_cycle + 1;
         wr_seq[c]++;
         client_written++;
+
+        // A write taken after core_rst_n falls, before the core acts on the reset, is lost with it.
+        // It belongs to the epoch that the reset ends and is no gap of the next one.
+        if (in_reset) begin
+          tx_min_seq[c] = wr_seq[c];
+          fe_last_seq[c] = wr_seq[c] - 1;
+        end
         if (client_mode != 2 && client_pending[c] > 0) begin
           client_pending[c]--;
         end
