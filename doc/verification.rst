@@ -120,6 +120,12 @@ An epoch that contains a transmit reset is not held to the transmit rules,
 because blocks in flight and blocks sent before the far end relocks are lost
 without being counted.
 
+The core acts on a reset at the third rising ``core_clk`` edge after
+``core_rst_n`` falls, and ``client_in_ready`` falls at that edge. A client
+write taken up to that edge is lost with the reset and counted nowhere. The
+bench closes the old epoch with every write taken while ``core_rst_n`` is low,
+and does not take such a write as a gap of the new epoch.
+
 Figures
 ~~~~~~~
 
@@ -244,7 +250,9 @@ check failed.
        rate from the first cycle after that reset, with order, overflow and
        drop counts checked. After a core reset the stream must restart at
        multiframe 0 on the cleared page A, the pages are loaded again, and no
-       block written or received before the reset may appear
+       block written or received before the reset may appear. The pages are
+       loaded over the fast ring, and every other access uses the 5 ns ring
+       clock
      - each reset, DR-7, DR-9, RC-3
    * - ``ring``
      - Hop-count forwarding, a response passing unchanged, a stray byte during
@@ -358,8 +366,8 @@ bench.
 
 The calendar, pages, errors and workload runs drive the ring clock from the
 falling core edge, so that register accesses take fewer time steps. The
-lanes and wide runs keep the 5 ns ring clock but load their pages over that
-fast ring, and the ring and resets runs keep their own clock throughout.
+lanes, resets and wide runs keep the 5 ns ring clock but load their pages over
+that fast ring, and the ring run keeps its own clock throughout.
 ``+ring_own_clock`` keeps the 5 ns clock in every run (the power run needs
 it). A run writes only the calendar words and counts that differ from what the
 page already holds.
@@ -389,8 +397,8 @@ page already holds.
      - 42,867
      - 4.4
    * - ``resets``
-     - 247,090
-     - 23.8
+     - 113,732
+     - 9.8
    * - ``ring``
      - 103,293
      - 9.7
@@ -400,7 +408,11 @@ page already holds.
 
 The seconds are from the sign-off's bench check with four runs at a time, on
 the frozen RTL, except those of the run with ``+fg_slots=20212``, which come
-from the bench check of record 16, beside a mutants check on the same machine.
+from the bench check of record 16, beside a mutants check on the same machine,
+and those of the ``resets`` run, which come from the bench check of record 21
+with three runs at a time (76 s for all nine runs). With the 5 ns ring clock
+for its page loads (``+ring_own_clock``) the same build ran it in 247,090
+cycles and 24.4 s.
 They vary by about a tenth from one check to the next with the load of the
 machine. The record of the bench run time in the runs folder gives the three
 attempts and what each gained.
@@ -419,11 +431,10 @@ Known weaknesses
   data, so a settled loop should not drop. The run passes because the ten
   multiframes after the bound happen to drop nothing with seed 1. This is
   taken as a fault of the design and is not changed in the RTL.
-- With the pages of the ``resets`` run loaded over the fast ring, the run
-  takes 9 s instead of 22 s, but with seed 1 its last epoch (full rate from a
-  core reset) shows channel 19 with 97 transmit blocks lost and 96 drops
-  counted. One lost block was not counted. The cause has not been found, so
-  the run keeps the 5 ns ring clock for its page loads.
+- The bench lets ``client_in_ready`` stay high for up to 6 core cycles after
+  ``core_rst_n`` falls, and writes taken while ``core_rst_n`` is low close the
+  old epoch. A ready that fell up to three cycles later than the design's
+  would not be seen.
 - The lane table and the clock report time the flow's own extraction of the
   layout, not sign-off's, and their transmit windows rest on the multicycle
   exceptions of the transmit lanes, which static timing takes as given.
