@@ -33,7 +33,7 @@ estimates.
 | core clock skew / insertion | <= 60 / <= 380 ps | 33.3 / 315.8 ps at SS | own clock report |
 | receive clock spread / insertion | <= 60 / <= 380 ps | 2.5 / 141.9 ps worst lane, SS | lane table |
 | transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +43.8 ps, early -17.7 ps worst lane at SS; inside at FF | lane table |
-| SLVT share | <= 25% of cells | 6.1% | own floorplan check |
+| SLVT share | <= 25% of standard cells, fillers and taps left out | 6.1% | own floorplan check (record 24) |
 | free-area density after repair | <= 75% | 73.7% | own floorplan check |
 | router violations, DRC, LVS | 0 | 0; DRC and LVS pass | sign-off routing, drc, lvs |
 | netlist against RTL | equal | sign-off's equiv and rtl checks pass; own equivalence of the final netlist passes | sign-off, own check |
