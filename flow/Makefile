@@ -43,7 +43,7 @@ $(BUILD)/3_place.inputs: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,place) $(addprefix $(PROJECT)/flow/,settings/place.tcl place.tcl scan_stitch.tcl)
 
 $(BUILD)/4_cts.inputs: $(BUILD)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,cts) $(addprefix $(PROJECT)/flow/,settings/cts.tcl cts.tcl scan_reorder.tcl)
+	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,cts) $(addprefix $(PROJECT)/flow/,settings/cts.tcl cts.tcl nets.tcl scan_reorder.tcl)
 
 $(BUILD)/5_route.inputs: $(BUILD)/4_cts.odb FORCE
 	@$(STAMP) $@ $< $(COMMON) $(call hooks_of,route) $(addprefix $(PROJECT)/flow/,settings/route.tcl corner.tcl route.tcl)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/nets.tcl
 
 load_stage 3_place
 read_constraints func
@@ -49,16 +50,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# the driver of a net, and the net at that driver's input
-proc driver_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return [$pin getInst]
-    }
-  }
-  return NULL
-}
-
 # each macro clock pin on a leaf buffer of its own, fed by the net that feeds its nearest register
 # leaf, so that it sits at the register leaves' depth; a pin's 25 fF on a register leaf would
 # slow that leaf's edge past the slew limit

@@ -2,36 +2,9 @@
 
 source $project_dir/constraints/scan_chains.tcl
 
-proc scan_driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
 proc scan_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# the scan input pins behind a net, through the buffers that placement put on it
-proc scan_inputs_of {net} {
-  set found {}
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$pin getMTerm] getName] eq "SI"} {
-      lappend found $pin
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend found {*}[scan_inputs_of [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
 }
 
 # the pin that carries a chain to its scan_out port: the input of the buffers that serve the port alone
@@ -39,11 +12,11 @@ proc scan_out_pin {bterm} {
   set net [$bterm getNet]
   set pin $bterm
   while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
-    set driver [scan_driver $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       break
     }
-    set pin [[$driver getInst] findITerm A]
+    set pin [$driver findITerm A]
     set net [$pin getNet]
   }
   return $pin
@@ -54,11 +27,10 @@ proc drop_unloaded {net} {
   if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
     return
   }
-  set driver [scan_driver $net]
-  if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+  set inst [driver_of $net]
+  if {$inst eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
     return
   }
-  set inst [$driver getInst]
   set upstream [[$inst findITerm A] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
@@ -135,8 +107,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_in getNet]
   set members {}
-  while {[llength [set next [scan_inputs_of $net]]] == 1} {
-    set flop [[lindex $next 0] getInst]
+  while {[llength [set next [next_scan_inputs $net]]] == 1} {
+    set flop [lindex $next 0]
     if {$flop in $members} {
       error "scan reorder: chain $chain meets [$flop getName] twice"
     }

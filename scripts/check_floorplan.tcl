@@ -2,6 +2,7 @@
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $project_dir/flow/settings.tcl
+source $project_dir/flow/nets.tcl
 source $project_dir/constraints/scan_chains.tcl
 set def_file $::env(FLOORPLAN_DEF)
 set synth_area [expr {[info exists ::env(SYNTH_AREA)] ? $::env(SYNTH_AREA) : 0}]
@@ -264,24 +265,6 @@ proc clock_root {iterm} {
     }
   }
   return ""
-}
-
-# the scan input of the next flop behind a net, through buffers and inverters
-proc next_scan_inputs {net} {
-  set found {}
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$pin getMTerm] getName] eq "SI"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      lappend found {*}[next_scan_inputs [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
 }
 
 proc reaches_port {net port} {

@@ -5,6 +5,8 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 source $project_dir/flow/settings.tcl
+source $project_dir/flow/corner.tcl
+source $project_dir/flow/nets.tcl
 source $project_dir/constraints/scan_chains.tcl
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
@@ -20,16 +22,7 @@ foreach flavor {R L SL} {
 foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
+read_corner_libraries $tag
 read_def $::env(HOLD_DEF)
 set block [ord::get_db_block]
 
@@ -48,15 +41,6 @@ proc is_hold {inst} {
   regexp {^(hold|eco_hold)[0-9]*$} [$inst getName]
 }
 
-proc driver_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
 # the input port behind a net, through plain buffers and inverters
 proc input_port {net} {
   while {$net ne "NULL"} {
@@ -66,10 +50,10 @@ proc input_port {net} {
       }
     }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
       return ""
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
@@ -108,7 +92,7 @@ foreach inst [$block getInsts] {
   }
   set input_net [[$inst findITerm A] getNet]
   set driver [driver_of $input_net]
-  if {$driver ne "NULL" && [is_hold [$driver getInst]]} {
+  if {$driver ne "NULL" && [is_hold $driver]} {
     continue
   }
   set members {}
@@ -238,24 +222,6 @@ foreach class {"scan SI" functional crossing synchronizer "macro pin" "scan_in p
   }
 }
 
-# chains from scan_in to scan_out: leaves and clock arrivals of each launch and capture pair
-proc next_flops {net} {
-  set found {}
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      continue
-    }
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$pin getMTerm] getName] eq "SI"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend found {*}[next_flops [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
 # hold cells between a net and the next scan input
 proc cells_ahead {net} {
   set count 0
@@ -279,6 +245,7 @@ proc clock_arrival {flop} {
   expr {$value eq "" || abs($value) > 1e20 ? 0.0 : $value}
 }
 
+# chains from scan_in to scan_out: leaves and clock arrivals of each launch and capture pair
 say ""
 say [format "%-5s %-13s %6s %6s %7s %8s %8s %8s %7s %7s" chain clock links leaves skew>0 skew>10 "max ps" "mean ps" "cells" "across"]
 set sums [dict create links 0 leaves 0 late 0 later 0 cells 0 across 0]
@@ -293,7 +260,7 @@ for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
   set sum 0.0
   set cells 0
   set across 0
-  while {[llength [set next [next_flops $net]]] == 1} {
+  while {[llength [set next [next_scan_inputs $net]]] == 1} {
     set flop [lindex $next 0]
     if {$previous ne ""} {
       set skew [expr {[clock_arrival $flop] - [clock_arrival $previous]}]
