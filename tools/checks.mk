@@ -9,8 +9,8 @@ export CHECKS_THREADS ?= 4
 # the newest layout netlist: routed, or final where that stage ran after the route
 CHECKS_NETLIST ?= $(firstword $(shell ls -t $(CHECKS_FLOW)/6_final.v $(CHECKS_FLOW)/5_eco.v 2>/dev/null) $(CHECKS_FLOW)/6_final.v)
 
-.PHONY: equivalence equivalence-rtl xcheck scan-shift equivalence-case equivalence-rtl-case xcheck-case scan-shift-case \
-  checks-cases
+.PHONY: equivalence equivalence-rtl equivalence-units xcheck scan-shift equivalence-case equivalence-rtl-case \
+  equivalence-units-case xcheck-case scan-shift-case checks-cases
 
 # routed netlist against the source, scan held off
 equivalence:
@@ -24,6 +24,16 @@ equivalence-rtl:
 	mkdir -p $(CHECKS)/frozen
 	git -C $(CHECKS_PROJECT) archive $(RTL_FROZEN) design.json rtl | tar -x -C $(CHECKS)/frozen
 	$(CHECKS_TOOLS)/eqcheck/rtl.sh $(CHECKS)/frozen $(CHECKS_PROJECT) $(CHECKS)/eq-rtl
+
+# the same proof with the units named in UNITS taken from the present sources on both sides,
+# for an RTL change that touches only those units
+UNITS ?=
+
+equivalence-units:
+	rm -rf $(CHECKS)/frozen-units
+	mkdir -p $(CHECKS)/frozen-units
+	git -C $(CHECKS_PROJECT) archive $(RTL_FROZEN) design.json rtl | tar -x -C $(CHECKS)/frozen-units
+	$(CHECKS_TOOLS)/eqcheck/units.sh $(CHECKS)/frozen-units $(CHECKS_PROJECT) $(CHECKS)/eq-units $(UNITS)
 
 # synthesized netlist from x through every reset at its minimum length
 xcheck:
@@ -46,6 +56,20 @@ equivalence-rtl-case:
 	$(CHECKS_TOOLS)/eqcheck/rtl.sh $(CHECKS_PROJECT) $(CHECKS)/cases/early_ready $(CHECKS)/cases/eq-rtl; \
 	  status=$$?; [ $$status -eq 1 ] && echo "equivalence-rtl-case: caught" || { echo "equivalence-rtl-case: missed"; exit 1; }
 
+# a transmit lane idle word changed: caught with the lane unnamed, equal with it named
+equivalence-units-case:
+	rm -rf $(CHECKS)/cases/frozen
+	mkdir -p $(CHECKS)/cases/frozen
+	git -C $(CHECKS_PROJECT) archive $(RTL_FROZEN) design.json rtl | tar -x -C $(CHECKS)/cases/frozen
+	python3 $(CHECKS_CASES)/equivalence/idle_word.py $(CHECKS_PROJECT) $(CHECKS)/cases/idle_word
+	$(CHECKS_TOOLS)/eqcheck/units.sh $(CHECKS)/cases/frozen $(CHECKS)/cases/idle_word $(CHECKS)/cases/eq-unnamed \
+	  map_count blk_buffer; \
+	  status=$$?; [ $$status -eq 1 ] && echo "equivalence-units-case: caught" || { echo "equivalence-units-case: missed"; exit 1; }
+	$(CHECKS_TOOLS)/eqcheck/units.sh $(CHECKS)/cases/frozen $(CHECKS)/cases/idle_word $(CHECKS)/cases/eq-named \
+	  map_count blk_buffer ltx_lane; \
+	  status=$$?; [ $$status -eq 0 ] && echo "equivalence-units-case: equal with ltx_lane named" \
+	  || { echo "equivalence-units-case: ltx_lane named, exit $$status"; exit 1; }
+
 xcheck-case:
 	mkdir -p $(CHECKS)/cases
 	python3 $(CHECKS_CASES)/xcheck/shut_gate.py $(CHECKS_FLOW)/1_synth.v $(CHECKS)/cases/shut_gate.v
@@ -61,4 +85,4 @@ scan-shift-case:
 	  status=$$?; [ $$status -ne 0 ] && grep -q "scan shift: FAIL" $(CHECKS)/cases/scan/sim.log \
 	  && echo "scan-shift-case: caught" || { echo "scan-shift-case: missed"; exit 1; }
 
-checks-cases: equivalence-case equivalence-rtl-case xcheck-case scan-shift-case
+checks-cases: equivalence-case equivalence-rtl-case equivalence-units-case xcheck-case scan-shift-case
