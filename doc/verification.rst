@@ -494,6 +494,27 @@ delay; shift timing is left to static timing. Each check was seen to fail on
 its bad input (an inverter before the ``client_in_ready`` register, a modulator
 clock gate held shut, a cut chain).
 
+Changes to the RTL after the freeze (commit 5081d1c) are proved against the
+frozen sources. ``make equivalence-rtl`` synthesizes the present sources as the
+flow does and proves that netlist equal to both the frozen and the present
+sources, so that the two are equal through it. A change made at the cause of a
+failing run is meant to alter its modules, so that proof fails for it. For
+such a change ``make equivalence-units UNITS="map_count blk_buffer"`` takes the
+frozen sources with the files of the named modules replaced by their present
+ones as the frozen side. The proof can then fail only where a module that is
+not named differs from the freeze, and it says nothing about the named
+modules themselves, which are left to the bench. A named module must keep its
+ports and parameters, or the module above it must be named too. Both proofs
+hold scan off and start from all four resets, as the proof of the routed
+netlist does. The unit proof passed on the sources of commit 6c6bbea with
+``map_count`` and ``blk_buffer`` named, in 2.6 minutes at four threads
+(``CHECKS_THREADS``) held to three cores. It failed on a copy of the sources
+whose transmit lanes send the idle block's low word with bit 0 inverted, and
+passed on the same copy with ``ltx_lane`` named (``equivalence-units-case``,
+14 minutes for both). Finding that difference took 8 of the 14 minutes that a
+proof may run, so a difference that lies deeper can end with no answer, which
+fails the proof.
+
 ``make signoff`` runs these three checks on the final netlist together with
 the layout checks of the project: the clock report and lane table at SS and FF,
 the floorplan and scan check with the density of the free area, and the SLVT
