@@ -511,9 +511,9 @@ netlist does. The unit proof passed on the sources of commit 6c6bbea with
 (``CHECKS_THREADS``) held to three cores. It failed on a copy of the sources
 whose transmit lanes send the idle block's low word with bit 0 inverted, and
 passed on the same copy with ``ltx_lane`` named (``equivalence-units-case``,
-14 minutes for both). Finding that difference took 8 of the 14 minutes that a
-proof may run, so a difference that lies deeper can end with no answer, which
-fails the proof.
+14 to 17 minutes for both in two runs). Finding that difference took 8 and
+10.5 of the 14 minutes that a proof may run, so a difference that lies deeper
+can end with no answer, which fails the proof.
 
 ``make signoff`` runs these three checks on the final netlist together with
 the layout checks of the project: the clock report and lane table at SS and FF,
