@@ -137,6 +137,22 @@ Ports
 The client ports carry no back-pressure on the output side. A block on
 ``client_in`` with a channel number of ``N_CHANNELS`` or more is discarded.
 
+The client output pins are registers that load in every core cycle. While bit
+i of ``client_out_valid`` is 0, ``client_out_data{i}`` and
+``client_out_chan{i}`` carry no block, but they hold defined values:
+
+- ``client_out_data{i}`` shows either the error block or the last block read
+  from one of the four receive banks. That is the last block delivered from
+  that bank, where the k-th block of a channel delivered since the core reset
+  (counting from 0) lies in bank k mod 4 (see the specification, Buffers). A
+  block therefore never shows before it is delivered. After a core reset a
+  bank's value is undefined until its first block after the reset has been
+  delivered.
+- ``client_out_chan{i}`` shows the channel of a read that the output pacing
+  has requested, which is below ``N_CHANNELS`` once 48 blocks have been
+  delivered since the core reset. The read requests pass a 48-entry queue that
+  no reset clears, and before that its unused entries are undefined.
+
 Registers
 ---------
 

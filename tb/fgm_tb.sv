@@ -150,6 +150,7 @@ module fgm_tb;
   end
 
   bench_model m = new();
+  output_hold hold = new();
 
   // loopback: receive lane j is transmit lane lane_source[j], m.delay_words[j] words late
   int lane_source [4] = '{0, 1, 2, 3};
@@ -208,6 +209,8 @@ module fgm_tb;
     client_in_data1 = m.drive_data1;
     m.output_cycle(!core_rst_n, client_out_valid, client_out_chan0, client_out_data0, client_out_chan1,
                    client_out_data1);
+    hold.output_cycle(!core_rst_n, client_out_valid, client_out_chan0, client_out_data0, client_out_chan1,
+                      client_out_data1);
   end
 
   `include "ring_master.sv"

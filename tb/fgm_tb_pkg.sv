@@ -48,5 +48,6 @@ package fgm_tb_pkg;
 
 `include "blocks.sv"
 `include "bench_model.sv"
+`include "output_hold.sv"
 
 endpackage

@@ -500,6 +500,8 @@
              m.client_written, m.fe_client_blocks, m.rx_delivered, m.rx_lenient, m.rx_unchecked);
     $display("summary: far end locked %0d times, receive model lost lock %0d times and regained it %0d times",
              m.fe_locks, m.rx_losses, m.rx_relocks);
+    $display("summary: idle client_out lanes checked for data in %0d cycles, for channel in %0d",
+             hold.data_checked, hold.chan_checked);
     $display("FIGURE cycles %0d", cycle - run_started_at);
     if (errors == 0) begin
       $display("BENCH PASS");
