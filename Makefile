@@ -5,6 +5,7 @@ JOBS ?= 4
 
 .PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check equivalence-gate
 .PHONY: signoff own-checks own-xcheck own-scan-shift own-equivalence own-clocks own-floorplan lane-table picture views clean
+.PHONY: formal
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -129,6 +130,18 @@ picture:
 # views for the chip, from the final layout, each read back by its check
 views:
 	$(MAKE) -C flow views
+
+# the receive output pacing never reads an empty queue: a proof by induction, and a cover that reaches a read
+# in the same setup; the RTL is read without its own concurrent assertions
+FORMAL_BUILD := build/formal
+FORMAL_RTL := fgm_pkg blk_buffer blk_bank blk_pair_fifo dmp_nco rr_arbiter
+
+formal:
+	rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)/rtl
+	for f in $(FORMAL_RTL); do perl -0pe 's/(\w+:\s*)?assert property\s*\([^;]*\);//g' rtl/$$f.sv > $(FORMAL_BUILD)/rtl/$$f.sv; done
+	cp tests/formal/rx_read_grant.sv tests/formal/rx_read_grant_models.sv tests/formal/rx_read_grant_*.sby $(FORMAL_BUILD)/
+	cd $(FORMAL_BUILD) && sby -f rx_read_grant_cover.sby
+	cd $(FORMAL_BUILD) && sby -f rx_read_grant_prove.sby
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-ci build/views
