@@ -93,6 +93,21 @@ delivered is a gap. While the stream is broken by a deliberate disturbance (a
 lane change, a transmit reset, the undefined page before the first switch)
 ``client_out`` is not checked.
 
+Idle client output
+~~~~~~~~~~~~~~~~~~
+
+The pins of a client output lane are also checked in the cycles where its
+valid bit is low, against the values that the interface reference gives them
+(Ports). A monitor beside the receive scoreboard (``tb/output_hold.sv``) counts
+each channel's blocks delivered since the last core reset and keeps the last
+block delivered from each receive bank, block k of a channel going to bank k
+mod 4. The blocks of both lanes of a cycle are taken first. An idle lane must
+then show the error block or one of the four banks' blocks, once every bank
+has delivered a block since the reset, and a channel below ``N_CHANNELS`` once
+48 blocks have been delivered since the reset. The monitor holds nothing in
+core reset and reads only the pins, so it works through lock losses and
+chaos, and it checks every run that delivers blocks (all but ``ring``).
+
 Accounting
 ~~~~~~~~~~
 
@@ -450,9 +465,16 @@ Known weaknesses
   hand (record 18), shows that mutants 94, 98, 102 and 107 change no output at
   any cycle, mutant 97 changes only client output data under a low valid bit,
   and mutants 96 and 108 move the cycle at which blocks leave by less than one
-  block interval of their channel. No present run sees the first five (for 94
-  and 107 a reading of the RTL, not a proof, says no input reaches them), and
-  the other two need a cycle-exact reference of the loop filter, which the
+  block interval of their channel. The idle client output check now fails on
+  mutant 97 in seven of the nine runs (record 22), which should bring control
+  logic to 14 of 20; the mutants check has not been run on it. Mutant 94 is
+  reached only in a format with no FG slot, where it changes nothing but the
+  wait of a ring access to the active transmit page, which the specification
+  does not bound (a reading of the RTL, not a proof, record 22). Mutant 107
+  changes no output while no receive read meets an empty queue, which the
+  formal unit of ``make formal`` is to prove; its induction is undecided so
+  far (record 22). No present run sees 98 and 102, and
+  96 and 108 need a cycle-exact reference of the loop filter, which the
   specification does not define. Over all modules, a high bit of a modulator
   sum (mutant 0), the first flop of the core reset synchronizer in the ring
   clock (17), an arbiter mask without its reset (23) and the marker lock status
