@@ -143,6 +143,15 @@ def calendars(n):
             wide.assign(fg_index, sub, 0)
     wide.count_subslots()
     result.append(wide)
+
+    # pacing run: fg slot f belongs to channel (f + 1) mod 8, so the eight channel overheads fill row 1
+    # ahead of the divider's result, and channel 0's comes last, after channel 7's
+    pacing = fm.Calendar("pacing", wide_fmt)
+    for fg_index in range(8):
+        for sub in range(8):
+            pacing.assign(fg_index, sub, (fg_index + 1) % 8)
+    pacing.count_subslots()
+    result.append(pacing)
     return result
 
 
