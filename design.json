@@ -115,7 +115,8 @@
       "+test=lanes",
       "+test=resets",
       "+test=ring",
-      "+test=wide"
+      "+test=wide",
+      "+test=pacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -743,6 +743,7 @@
       "resets": run_resets();
       "ring": run_ring();
       "wide": run_wide();
+      "pacing": run_pacing();
       default: verdict($sformatf("no run named %s", name));
     endcase
   endtask

@@ -490,6 +490,7 @@
   endtask
 
   `include "run_list.sv"
+  `include "run_pacing.sv"
 
   task automatic finish_run();
     if (finished) begin
