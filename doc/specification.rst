@@ -254,6 +254,69 @@ at most 8 core cycles. A channel starts output, with zero credits, once its
 queue first holds Q / 2 blocks; if its queue runs empty with credits owed, its
 credits are cleared and it waits for Q / 2 blocks again.
 
+The frequency word is the channel's rate in blocks a multiframe (the count plus
+the loop's terms, with 6 fraction bits) times 2^32 / T, where T is the length of
+the last multiframe in core cycles, counted between the receive multiframe
+starts. A length is taken only if it is at least 64 and below 2^20 - 1 cycles,
+so the first multiframe after a core reset, and one that ends an outage of
+2^20 - 1 cycles or more, keep the length before. Until the first length is
+taken, a channel with a non-zero rate gets the word 0xffffffff and releases its
+blocks as they become readable.
+
+At each multiframe start that ends a length, a serial divider forms 2^39 / T in
+s + 21 core cycles, where s is 20 less the bit length of T (11 at T = 346).
+The update then works out the word of every channel again from its stored count
+and loop terms, one channel a cycle. Counts go first, and a channel's recompute
+waits while a count of that channel is in the four stages before its state is
+written back. Every word therefore carries the new length s + 21 + N_CHANNELS +
+8 + k cycles after the multiframe start, where k is the number of counts taken
+in that time (at most one a channel). This is 64 + k cycles at 24 channels and
+T = 346. In the shortest format (N_SUB = 1 and MF_FRAMES = 2, 80 positions or at
+least 75.5 cycles, and at most 8 channels) it is at most 66 + 8 = 74 cycles. A count taken after the divider's
+result uses the new length directly. The words loaded at the start of
+multiframe m + 1 therefore carry the length of multiframe m in every format.
+
+The departure phase of a channel is the number of its blocks that have left
+client_out less the sum of the counts carried for the multiframes that have
+passed on the line, sampled at each multiframe start. Once a channel's output
+runs, with no drop and no empty read, this phase stays within a window whose
+width follows from the loop's design:
+
+.. list-table:: Departure phase window, channel of one FG slot
+   :header-rows: 1
+
+   * - term
+     - blocks
+     - source
+   * - NCO word (2^-32 block a cycle) and reciprocal (2^-19 relative)
+     - below 0.03
+     - over a multiframe of at most 2^20 cycles, at C of at most 15,359 (one
+       FG slot at the default format)
+   * - paced multiframe against the measured one
+     - 0.37 a multiframe
+     - C / T at most one block in 20 / 1.0593 = 18.9 cycles, times a length change
+       of up to 7 cycles (one cycle of beat at each end, one group overhead
+       and one marker round); a 200 ppm step of the line clock adds 0.07
+       cycles at T = 346
+   * - loop response
+     - 0.6 either way
+     - the proportional (1/2) and integral (1/8) terms take back 5/8 of a
+       phase error in the next multiframe, so 0.37 a multiframe leaves at most
+       0.37 / (5/8)
+   * - fill range middle against the mean
+     - 1
+     - the loop samples the middle of the lowest and highest fill since the
+       last count, half a block either way
+   * - sampling
+     - 2
+     - one block in flight at each end
+   * - window
+     - 4
+     - 4.2, and the phase is a whole number
+
+A channel with more FG slots has a proportionally larger share of the length
+term.
+
 Receive line
 ------------
 
@@ -412,6 +475,11 @@ Clocks and modes
      - port
      - 5000 ps
      - asynchronous
+
+The line clocks (``rx_lane0_clk`` to ``rx_lane3_clk`` and ``tx_line_clk``) are
+within 100 ppm of their period, and may drift or step anywhere within that
+range while the block runs. The multiframe length that the receive pacing
+measures follows them (Receive output pacing).
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns
 with ``scan_en`` and ``scan_mode`` at 1. Setup uncertainty is 3% of each period
