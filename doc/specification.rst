@@ -263,7 +263,7 @@ so the first multiframe after a core reset, and one that ends an outage of
 taken, a channel with a non-zero rate gets the word 0xffffffff and releases its
 blocks as they become readable.
 
-At each multiframe start that ends a length, a serial divider forms 2^39 / T in
+At each multiframe start that ends a length, a serial divider forms 1 / T in
 s + 21 core cycles, where s is 20 less the bit length of T (11 at T = 346).
 The update then works out the word of every channel again from its stored count
 and loop terms, one channel a cycle. Counts go first, and a channel's recompute

@@ -266,6 +266,14 @@ check failed.
        settles, with no receive drop and no empty queue, and then ten
        multiframes pass with no drop and no empty queue in either direction
      - RC-1
+   * - ``pacing``
+     - Eight channels of one FG slot each (N_SUB 8), every channel overhead in
+       row 1 ahead of the divider's result, clients at 99.8% of capacity. The
+       line clock runs 100 ppm slow for ten multiframes and 100 ppm fast for
+       ten more, and each channel's departure phase must stay within the
+       window of 4 blocks of Receive output pacing, with drops and empty
+       reads accounted
+     - receive pacing across a line clock step
 
 Start-up of the wide channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,6 +405,9 @@ page already holds.
    * - ``wide``
      - 40,116
      - 3.6
+   * - ``pacing``
+     - 23,320
+     - 2.1 to 2.7 alone
 
 The seconds are from the sign-off's bench check with four runs at a time, on
 the frozen RTL, except those of the run with ``+fg_slots=20212``, which come
@@ -456,7 +467,13 @@ Known weaknesses
   specification does not define. Over all modules, a high bit of a modulator
   sum (mutant 0), the first flop of the core reset synchronizer in the ring
   clock (17), an arbiter mask without its reset (23) and the marker lock status
-  of one lane (6) survive; they were not traced.
+  of one lane (6) survive; they were not traced. The ``pacing`` run (record
+  23) steps the line clock across its tolerance and checks every channel's
+  departure phase; it passes on mutants 96, 98, 102 and 108 alike, because a
+  200 ppm step moves the multiframe length by 0.07 core cycles against 7
+  cycles of variation from one multiframe to the next, and the stale length
+  that 96 and 108 leave costs at most 0.3 blocks a multiframe, inside the
+  window that the unmutated loop needs.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
