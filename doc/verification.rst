@@ -407,7 +407,7 @@ page already holds.
      - 3.6
    * - ``pacing``
      - 23,320
-     - 2.1 to 2.7 alone
+     - 2.0 to 2.7 alone
 
 The seconds are from the sign-off's bench check with four runs at a time, on
 the frozen RTL, except those of the run with ``+fg_slots=20212``, which come

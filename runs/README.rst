@@ -88,6 +88,7 @@ Records
 - ``17-random-start-lanes.rst``: the gate-level runs from random starts, a lane clock edge before reset, and the bench's fix.
 - ``18-control-survivors.rst``: what each surviving control mutant changes at the ports, in all nine runs.
 - ``19-whole-signoff-run19.rst``: the whole sign-off run on flow run 19, from a clean checkout, and the recorded figures.
+- ``23-control-survivor-tests-b.rst``: run ``pacing``, a line clock step across its tolerance, and why control mutants 96, 98, 102 and 108 still survive it.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
