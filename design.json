@@ -116,6 +116,7 @@
       "+test=resets",
       "+test=ring",
       "+test=wide",
+      "+test=wide +seed=3",
       "+test=pacing"
     ]
   },

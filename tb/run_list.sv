@@ -679,6 +679,9 @@
     return int'($ceil(blocks_per_cycle * gap_blocks * m.line_period_ns / (2.0 * m.core_period_ns)));
   endfunction
 
+  // multiframes of the wide run after its loop has settled, enough to see a drop that comes once in ten
+  localparam int SETTLED_SPANS = 40;
+
   // one channel that owns every sub-slot, at full rate: start-up drops within the bound while the count is held
   // at p - 1, then none once the loop has left it
   task automatic run_wide();
@@ -722,12 +725,18 @@
           && m.rx_empty_count[0] == 0, "wide channel while the loop settles: drops within the start-up bound only");
     m.new_epoch();
 
-    wait_spans(10);
-    read_counters(0, 0, 0);
-    read_counters(1, 0, 0);
+    for (int window = 0; window < SETTLED_SPANS; window += 10) begin
+      wait_spans(10);
+      read_counters(0, 0, 0);
+      read_counters(1, 0, 0);
+      $display("wide channel up to multiframe %0d of %0d once settled: transmit drops %0d, empty %0d; receive drops %0d, empty %0d",
+               window + 10, SETTLED_SPANS, m.tx_drop_count[0], m.tx_empty_count[0], m.rx_drop_count[0],
+               m.rx_empty_count[0]);
+    end
     check(m.tx_drop_count[0] == 0 && m.tx_empty_count[0] == 0 && m.rx_drop_count[0] == 0 && m.rx_empty_count[0] == 0,
-          $sformatf("wide channel once settled: transmit drops %0d, empty %0d; receive drops %0d, empty %0d",
-                    m.tx_drop_count[0], m.tx_empty_count[0], m.rx_drop_count[0], m.rx_empty_count[0]));
+          $sformatf("wide channel over %0d settled multiframes: transmit drops %0d, empty %0d; receive drops %0d, empty %0d",
+                    SETTLED_SPANS, m.tx_drop_count[0], m.tx_empty_count[0], m.rx_drop_count[0],
+                    m.rx_empty_count[0]));
   endtask
 
   task automatic run_test(string name);
