@@ -282,12 +282,14 @@ check failed.
        edges after the fall of either reset, and after a core reset it must
        be whole
      - DR-8
-   * - ``wide``
+   * - ``wide``, and ``wide`` with ``+seed=3``
      - One channel owns all 64 sub-slots of eight FG slots (N_SUB 8) and its
        client sends at 99.8% of capacity. After its count reaches P - 1, the
        transmit drops stay within the start-up bound below while the loop
-       settles, with no receive drop and no empty queue, and then ten
-       multiframes pass with no drop and no empty queue in either direction
+       settles, with no receive drop and no empty queue, and then forty
+       multiframes pass with no drop and no empty queue in either direction,
+       enough to see a drop that comes once in ten multiframes. Seed 3 is a
+       second run because the drops depend on the clock phases
      - RC-1
    * - ``pacing``
      - Eight channels of one FG slot each (N_SUB 8), every channel overhead in
@@ -317,7 +319,7 @@ the channel overhead, and one group overhead and one round of four markers
 that may fall into them, 38 group blocks or 35.9 core cycles. At 0.366 client
 blocks a cycle that is at most 14 blocks, so the start-up can cause at most 14
 drops after the count has reached P - 1. The run holds the 79 multiframes to
-that bound and the ten after them to zero, with the counters read every ten
+that bound and the forty after them to zero, with the counters read every ten
 multiframes. The bound is worked out in the bench from the format and the
 client rate.
 
@@ -375,7 +377,8 @@ Run time
 ~~~~~~~~
 
 The runs take 87 to 97 s together in the sign-off's bench check (111 s with
-nine runs in the landing check of commit d6ee5db), against a budget of 40 s, and this stands as an open item (``bench_seconds`` in the pending
+nine runs in the landing check of commit d6ee5db, and 111 s with ten runs at
+two at a time in the bench check of record 20), against a budget of 40 s, and this stands as an open item (``bench_seconds`` in the pending
 list). The simulator runs the design at about 7.5 us of simulated time a
 second, some 11,000 core cycles. A profile of the ``calendar`` run puts 98% of
 the time into the design's evaluation and under 3% into the bench model. A
@@ -426,8 +429,11 @@ page already holds.
      - 103,293
      - 9.7
    * - ``wide``
-     - 40,116
-     - 3.6
+     - 51,541
+     - 5.0
+   * - ``wide`` with ``+seed=3``
+     - 51,540
+     - 4.4
    * - ``pacing``
      - 23,320
      - 2.0 to 2.7 alone
@@ -436,8 +442,10 @@ The seconds are from the sign-off's bench check with four runs at a time, on
 the frozen RTL, except those of the run with ``+fg_slots=20212``, which come
 from the bench check of record 16, beside a mutants check on the same machine,
 and those of the ``resets`` run, which come from the bench check of record 21
-with three runs at a time (76 s for all nine runs). With the 5 ns ring clock
-for its page loads (``+ring_own_clock``) the same build ran it in 247,090
+with three runs at a time (76 s for all nine runs), and those of the two
+``wide`` runs, which come from single runs of the bench check's build with
+forty settled multiframes (record 20). With the 5 ns ring clock
+for its page loads (``+ring_own_clock``) the same build ran the ``resets`` run in 247,090
 cycles and 24.4 s.
 They vary by about a tenth from one check to the next with the load of the
 machine. The record of the bench run time in the runs folder gives the three
@@ -447,16 +455,16 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - The runs take more than twice the 40 s budget (see run time above).
-- The transmit loop of the ``wide`` channel keeps dropping after the
-  start-up. With seed 1 it dropped 1 block in the first ten multiframes after
-  its count reached P - 1 and 8 in the 79 that the start-up bound covers,
-  about one in every ten multiframes, with the count moving between 126 and
-  127 from the eighth multiframe on. By the count rule the loop has left its
-  clamp there and holds the readable fill near Q/2 + 4 at its decisions, which
-  leaves 16 blocks of room against the 14 of the longest stretch without
-  data, so a settled loop should not drop. The run passes because the ten
-  multiframes after the bound happen to drop nothing with seed 1. This is
-  taken as a fault of the design and is not changed in the RTL.
+- The transmit loop of the ``wide`` channel drops after it has settled, and
+  the ``wide`` runs with seeds 1 and 3 fail (1 and 3 drops in their forty
+  settled multiframes, record 20). The RTL follows the count rule at every
+  decision. The rule does not hold the readable fill near Q/2 for a client
+  just below P - 1: while the count stands at P - 1 the clamp cuts the fill
+  term, 1.1 blocks a decision on average, and the loop settles with the fill
+  at 23 to 29 at its decisions. The occupancy stands up to 6 blocks above the
+  readable fill and rises 10 to 15 above it before the next decision, so a
+  fill of 26 or more can end in a drop. The fix is a change of the count rule,
+  which is open.
 - The bench lets ``client_in_ready`` stay high for up to 6 core cycles after
   ``core_rst_n`` falls, and writes taken while ``core_rst_n`` is low close the
   old epoch. A ready that fell up to three cycles later than the design's

@@ -88,10 +88,11 @@ Records
 - ``17-random-start-lanes.rst``: the gate-level runs from random starts, a lane clock edge before reset, and the bench's fix.
 - ``18-control-survivors.rst``: what each surviving control mutant changes at the ports, in all nine runs.
 - ``19-whole-signoff-run19.rst``: the whole sign-off run on flow run 19, from a clean checkout, and the recorded figures.
+- ``20-wide-settled-drops.rst``: the wide channel's drops once its loop has settled, and why the count rule lets the fill stand too high.
 - ``21-resets-fast-ring.rst``: the resets run with its pages over the fast ring, a client write taken as a core reset falls, and the bench's epoch boundary.
-- ``24-slvt-share.rst``: the SLVT share of flow runs 16 and 19 stage by stage, and why the post-tree repair set it apart.
 - ``22-control-survivor-tests-a.rst``: control survivors 97 (caught by the idle client output check), 94 (reached only with no FG slot) and 107 (the empty-read proof, undecided).
 - ``23-control-survivor-tests-b.rst``: run ``pacing``, a line clock step across its tolerance, and why control mutants 96, 98, 102 and 108 still survive it.
+- ``24-slvt-share.rst``: the SLVT share of flow runs 16 and 19 stage by stage, and why the post-tree repair set it apart.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10

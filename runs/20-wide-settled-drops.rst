@@ -1,0 +1,105 @@
+Wide channel: drops once the loop has settled
+=============================================
+
+Failing lines
+-------------
+
+The ``wide`` run used to check ten multiframes after the start-up bound, and
+passed because with seed 1 those ten dropped nothing, although the 79 before
+them dropped 8 blocks. The run now checks forty settled multiframes, with the
+counters read every ten, and fails with seeds 1, 2 and 3::
+
+    wide channel up to multiframe 79 of 79 after start-up: transmit drops 8 (bound 14), empty 0; receive drops 0, empty 0
+    wide channel up to multiframe 10 of 40 once settled: transmit drops 0, empty 0; receive drops 0, empty 0
+    wide channel up to multiframe 20 of 40 once settled: transmit drops 0, empty 0; receive drops 0, empty 0
+    wide channel up to multiframe 30 of 40 once settled: transmit drops 1, empty 0; receive drops 0, empty 0
+    wide channel up to multiframe 40 of 40 once settled: transmit drops 1, empty 0; receive drops 0, empty 0
+    ERROR 34939524 ns cycle 51541: wide channel over 40 settled multiframes: transmit drops 1, empty 0; receive drops 0, empty 0
+
+The run with seed 3 is added to the bench's run list. Both runs stand in the
+pending list until the count rule is changed.
+
+Diagnosis
+---------
+
+A local build of the bench on a copy of the RTL with prints in the count unit
+and the transmit buffer (not kept) gave, for channel 0 of the ``wide`` run, F,
+F', C and D at every decision, the count decided, the queue's occupancy (the
+entries that a write is checked against) and its readable fill in every cycle,
+and every drop. Seeds 1 to 3 show the same picture.
+
+The RTL follows the count rule. All 111 decisions of each seed give the count
+that the rule gives from the sampled F, F', C and D, and the drops taken into
+the decisions equal the drops reported (293, 295 and 290). The client is paced
+as intended: the settled counts average 126.66 to 126.70 against 0.998 x 127 =
+126.75.
+
+The loop does not hold the readable fill near Q/2. Over the 99
+decisions of seed 1 after the start-up the fill at a decision lies between 23 and 29 (26 most
+often), the fill term floor((F - Q/2) / 4) averages +1.05, and the clamp at
+P - 1 cuts the sum by 1.12 blocks a decision on average. The client needs the
+count at P - 1 three multiframes in four. While the count stands there, a rise
+of F - F' or a positive fill term is cut by the clamp, and a fall lowers the
+count in full. Small changes of the sampled fill from one decision to the next
+therefore lower the count more often than they raise it, and each lowered
+count adds blocks that drain at only 0.25 a multiframe. The loop settles where
+the average fill term equals what the clamp cuts, which with the rounding
+toward minus infinity is a fill of Q/2 + 4 or more.
+
+The queue's occupancy stands 1 to 6 blocks above the readable fill at a
+decision (5 most often), for the writes that are accepted but not yet
+readable. Between two decisions the
+occupancy rises 10 to 15 blocks above the fill of the first, with the 36
+cycles without data around the FG overhead row. With a fill of 26 or more at
+a decision the queue reaches Q = 40. Over the three seeds (the probe build ran
+the run as it stood before, 89 multiframes after the start-up), no decision at
+a fill of 25 or less was followed by a drop:
+
+=============================== ==== ==== ==== ==== ==== ==== ==== ====
+fill F at a decision            22   23   24   25   26   27   28   29
+=============================== ==== ==== ==== ==== ==== ==== ==== ====
+decisions, seeds 1 to 3         2    11   47   73   82   59   19   7
+followed by one or more drops   0    0    0    0    5    8    9    2
+=============================== ==== ==== ==== ==== ==== ==== ==== ====
+
+The derivation in the verification plan took the fill at the decisions to be
+at most Q/2 + 4 and left out the blocks that are written but not yet readable.
+Neither holds, so the room of 16 blocks against the 14 of the longest stretch
+without data is not there.
+
+Fix
+---
+
+The count rule as written cannot hold the fill of a client that runs just
+below P - 1, so the fix is a change of the rule in the specification, which
+needs a review against the requirements before the RTL follows it. No RTL was
+changed. A cycle-level sketch of the loop (not kept), with noise of a few
+cycles on the write and sample times, reproduces the settled fill of 24 to 29
+for the rule as written and gives it for rules under review: the fill term
+rounded toward plus infinity lowers the settled fill by about three blocks,
+and a rule that holds a rate estimate apart from the fill offset, so that the
+clamp no longer cuts the fill term, keeps it within about two blocks of Q/2
+on average. Either would be run
+against all bench runs before it is taken.
+
+Result
+------
+
+Transmit drops of the frozen RTL, from the run's own lines (counters read
+every ten multiframes). No change has been made yet, so there is no column
+after a fix.
+
+====== ============================== ==================================
+seed   the 79 multiframes that the    the 40 settled multiframes after
+       start-up bound covers          them, by ten
+====== ============================== ==================================
+1      8 (1.0 per ten)                1 (0, 0, 1, 0)
+2      10 (1.3 per ten)               2 (0, 1, 0, 1)
+3      5 (0.6 per ten)                3 (0, 3, 0, 0)
+====== ============================== ==================================
+
+No run had a receive drop or an empty queue in either direction. The wide run
+now takes about 51,540 core cycles instead of 40,116, and the count bounds of
+the generated cases cover only the first 120 multiframes after the clients
+start, so the last few multiframes of the run are held only to the far end's
+limit of P - 1.

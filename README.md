@@ -63,13 +63,14 @@ not run. The RTL is **frozen at
 commit 5081d1c**; the calendar line merge was rewritten since in constant
 selects, which synthesizes to the same netlist.
 
-Closed: the RTL of every unit; the top-level bench, whose nine runs pass and
-whose workload meets both throughput goals; the unit benches, all fifteen run
+Closed: the RTL of every unit; the
+top-level bench's workload, which meets both throughput goals; the unit benches, all fifteen run
 by the landing check; constraints of both modes; the flow at full size through
 scan, clock trees, routing, an ECO stage and GDS; gate-level runs from random
 starts (the bench counted a lane clock edge before reset, record 17); the
 hand-off views; the lane table (`doc/lane_table.rst`, from run 19); the
-integration notes; and every sign-off check but mutants.
+integration notes; and every sign-off check but mutants and the two wide runs of
+the bench.
 
 Open, each with its figure and cause in `signoff/pending`: mutants, where the
 seven control survivors were traced at every output port in all nine runs
@@ -78,7 +79,11 @@ client data under a low valid bit, and two move block departure by less than
 one block interval, which no test can see without a cycle-exact reference of
 the loop filter that the specification does not define; and the bench's run
 time (87 to 111 s against 40 s, half of it the simulator's work for the 330
-gated clocks). N_CHANNELS is 24, the lowest accepted value, because the design
+gated clocks); and the wide channel, which drops 0.25 to 1.3 blocks in ten
+multiframes after its start-up, so that its two runs fail
+(`runs/20-wide-settled-drops.rst`): the RTL follows the count rule, and the
+rule lets the queue stand too full for a client just below P - 1, so the fix is
+a change of the rule. N_CHANNELS is 24, the lowest accepted value, because the design
 is above the planned 80,000 cells at every channel count
 (`runs/trial-synthesis.rst`).
 
