@@ -41,8 +41,9 @@ P - 1 cuts the sum by 1.12 blocks a decision on average. The client needs the
 count at P - 1 three multiframes in four. While the count stands there, a rise
 of F - F' or a positive fill term is cut by the clamp, and a fall lowers the
 count in full. Small changes of the sampled fill from one decision to the next
-therefore lower the count more often than they raise it, and each lowered
-count adds blocks that drain at only 0.25 a multiframe. The loop settles where
+therefore lower the count more often than they raise it. A lowered count is
+the C of the decision two multiframes on, so it stays until the fill term lifts
+it again, and the blocks it adds drain at only 0.25 a multiframe. The loop settles where
 the average fill term equals what the clamp cuts, which with the rounding
 toward minus infinity is a fill of Q/2 + 4 or more.
 
@@ -75,12 +76,22 @@ below P - 1, so the fix is a change of the rule in the specification, which
 needs a review against the requirements before the RTL follows it. No RTL was
 changed. A cycle-level sketch of the loop (not kept), with noise of a few
 cycles on the write and sample times, reproduces the settled fill of 24 to 29
-for the rule as written and gives it for rules under review: the fill term
-rounded toward plus infinity lowers the settled fill by about three blocks,
-and a rule that holds a rate estimate apart from the fill offset, so that the
-clamp no longer cuts the fill term, keeps it within about two blocks of Q/2
-on average. Either would be run
-against all bench runs before it is taken.
+for the rule as written. The smallest change, the fill term rounded toward plus
+infinity, was tried on a local copy of the RTL (one line of the count unit, not
+kept): the fill at the decisions fell by about two blocks (21 to 27 at most
+decisions), but each seed still dropped one block after the start-up, and the
+run with seed 3 still failed (1 drop in its forty settled multiframes). A
+rounding alone therefore does not give the room. In the sketch, which
+dropped nothing with that rounding at the lower noise and so reads the RTL
+somewhat kindly, the mean fill at the decisions stays near 22 to 23 at either
+noise only with a rule that keeps a rate estimate apart from the fill offset
+(the count is the estimate plus half the offset, and the estimate alone takes
+the drops and the fill term), so that a low sample of the fill lowers only
+the one count decided from it.
+A fill target 4 blocks below Q/2, a gain of one half or the other rounding
+each lower the mean fill by 2 to 3 blocks at the lower noise, and it rises
+again with more. Any of them must be reviewed against the requirements and run
+against every bench run before the RTL follows it.
 
 Result
 ------
