@@ -79,19 +79,33 @@ cycles on the write and sample times, reproduces the settled fill of 24 to 29
 for the rule as written. The smallest change, the fill term rounded toward plus
 infinity, was tried on a local copy of the RTL (one line of the count unit, not
 kept): the fill at the decisions fell by about two blocks (21 to 27 at most
-decisions), but each seed still dropped one block after the start-up, and the
-run with seed 3 still failed (1 drop in its forty settled multiframes). A
-rounding alone therefore does not give the room. In the sketch, which
-dropped nothing with that rounding at the lower noise and so reads the RTL
-somewhat kindly, the mean fill at the decisions stays near 22 to 23 at either
-noise only with a rule that keeps a rate estimate apart from the fill offset
-(the count is the estimate plus half the offset, and the estimate alone takes
-the drops and the fill term), so that a low sample of the fill lowers only
-the one count decided from it.
-A fill target 4 blocks below Q/2, a gain of one half or the other rounding
-each lower the mean fill by 2 to 3 blocks at the lower noise, and it rises
-again with more. Any of them must be reviewed against the requirements and run
-against every bench run before the RTL follows it.
+decisions), but the run with seed 3 still failed (1 drop in its forty settled
+multiframes), and seed 2 still dropped 1 block within the start-up bound. A
+rounding alone therefore does not give the room.
+
+Two rule changes were tried the same way, each on a local copy of the RTL
+that also carried the prints, with all ten runs of the bench (not kept):
+
+- A fill term of floor((F - Q/2) / 2), twice the gain, is one shift in the
+  count unit. All ten runs pass, the wide runs with seeds 1 to 3 drop nothing
+  in either window, the fill at the decisions lies at 21 to 28, and the
+  occupancy peaks at 34 to 39 between decisions (36 to 40 with the rule as
+  written).
+- A rule that keeps a rate estimate apart from the fill offset (the estimate
+  takes the drops and the fill term floor((F - Q/2) / 4), is held to 0 to
+  P - 1 and is kept in the count unit's state word, and the count is the
+  estimate plus floor((F - Q/2) / 2)), so that a low sample of the fill lowers
+  only the one count decided from it. The wide runs with seeds 1 to 3 drop
+  nothing, the fill at the decisions lies at 18 to 28 and the occupancy peaks
+  at 32 to 39, but the ``pages`` run no longer reaches its repeated-count case
+  and both ``errors`` runs miss a receive parity count, so the bench would
+  need changes with it.
+
+Both leave a single block of room at the worst peak seen, so neither is shown
+to hold for other phases and calendars. A cycle-level sketch of the loop (not
+kept) with more noise on the write and sample times drops again with either.
+The choice of rule must be reviewed against the requirements, and its margin
+worked out, before the RTL follows it.
 
 Result
 ------
