@@ -34,25 +34,24 @@ the decisions equal the drops reported (293, 295 and 290). The client is paced
 as intended: the settled counts average 126.66 to 126.70 against 0.998 x 127 =
 126.75.
 
-The loop does not hold the readable fill near Q/2. Over the 99
-decisions of seed 1 after the start-up the fill at a decision lies between 23 and 29 (26 most
-often), the fill term floor((F - Q/2) / 4) averages +1.05, and the clamp at
+The loop does not hold the readable fill near Q/2. Over the 99 decisions of
+seed 1 after the start-up the fill at a decision lies between 23 and 29 (26
+most often), the fill term floor((F - Q/2) / 4) averages +1.05, and the clamp at
 P - 1 cuts the sum by 1.12 blocks a decision on average. The client needs the
 count at P - 1 three multiframes in four. While the count stands there, a rise
 of F - F' or a positive fill term is cut by the clamp, and a fall lowers the
 count in full. Small changes of the sampled fill from one decision to the next
 therefore lower the count more often than they raise it. A lowered count is
 the C of the decision two multiframes on, so it stays until the fill term lifts
-it again, and the blocks it adds drain at only 0.25 a multiframe. The loop settles where
-the average fill term equals what the clamp cuts, which with the rounding
+it again, and the blocks it adds drain at only 0.25 a multiframe. The loop
+settles where the average fill term equals what the clamp cuts, which with the rounding
 toward minus infinity is a fill of Q/2 + 4 or more.
 
 The queue's occupancy stands 1 to 6 blocks above the readable fill at a
 decision (5 most often), for the writes that are accepted but not yet
-readable. Between two decisions the
-occupancy rises 10 to 15 blocks above the fill of the first, with the 36
-cycles without data around the FG overhead row. With a fill of 26 or more at
-a decision the queue reaches Q = 40. Over the three seeds (the probe build ran
+readable. Between two decisions the occupancy rises 10 to 15 blocks above the
+fill of the first, with the 36 cycles without data around the FG overhead
+row. With a fill of 26 or more at a decision the queue can reach Q = 40. Over the three seeds (the probe build ran
 the run as it stood before, 89 multiframes after the start-up), no decision at
 a fill of 25 or less was followed by a drop:
 
