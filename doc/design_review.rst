@@ -146,3 +146,101 @@ verification plan).
      - every received, corrected or repeated count is limited to P - 1 of the
        multiframe that it governs
      - bench run ``pages`` (a shrinking channel with double errors in the announcing multiframe)
+   * - RC-6
+     - one channel on all 64 sub-slots of the ``wide`` format at 0.998 of
+       capacity holds its count at P - 1, where the clamp cuts the upward
+       swings of the count rule, so the readable fill at the decisions settles
+       at 22 to 31 instead of near Q/2 = 20 and the occupancy then rises up to
+       15 blocks more across the FG overhead row, which reaches Q = 40 (one to
+       five drops in a settled stretch)
+     - high
+     - a lower fill target (see RC-7). With Q/4 a cycle-level sketch of the
+       transmit loop settles the fill at 12 to 22, with a peak occupancy of 29
+       to 32 and no drop in 170 settled multiframes (three seeds); with 3Q/8
+       the fill settles at 17 to 26, peak 34 to 36, no drop
+     - bench runs ``wide`` and ``wide`` with ``+seed=3``, which fail on the
+       frozen RTL (record of the wide channel's settled drops)
+   * - RC-7
+     - the fill target Q/4 breaks the same channel below P - 1: at 0.5 and 0.9
+       of capacity the count is not clamped, the fill at the decisions lies at
+       8 to 16, and the readable fill reaches 0 within the eight data positions
+       of one row, giving 4 and 5 error blocks in 140 settled multiframes of the
+       sketch (Q/2 gives none there, but drops 4 and 5 blocks at 0.9)
+     - high
+     - Q/4 is rejected. The cases support a target of 3Q/8 (15 at Q = 40) with
+       gain 1/4: fill 13 to 26 at the decisions, at least 4 readable blocks at
+       every data position, occupancy at most 36, and no drop or error block in
+       nine sketch runs (0.5, 0.9 and 0.998 of capacity, seeds 1 to 3). The
+       bench must show the same at these three rates before the count unit
+       follows
+     - none yet; the ``wide`` runs offer only 0.998 of capacity
+   * - RC-8
+     - at 64 and 72 channels (Q = 16 and 12) a channel whose positions come
+       eight in a row needs about eight readable blocks at each burst, but Q/4
+       holds the fill at 4 or 3, so the sketch gives 10 to 15 error blocks in 60
+       settled multiframes at 0.998 of capacity and 500 to 750 at 0.9 (Q/2: none
+       at 0.998, 1 to 3 at Q = 16 and about 550 at Q = 12 at 0.9)
+     - medium
+     - none at 24 channels. At 40 or more channels the target must not fall
+       below the largest burst of one row, which no target at Q = 12 meets
+       together with the room of RC-1, so the case stands with RC-1
+     - none; only 24 channels are built and run
+   * - RC-9
+     - a client that stops leaves the count to fall by the fill term at F = 0
+       each decision, -5 with Q/2 at Q = 40 and -3 with Q/4, so after a wide
+       client stops the sketch sends about 2,700 error blocks with Q/2 and 4,700
+       with Q/4 before the count reaches 0 (3Q/8 gives -4)
+     - medium
+     - none; a data position that meets an empty queue carries a counted error
+       block (Buffers), and a lower target lengthens the tail
+     - bench run ``calendar`` (stopped client, error blocks counted)
+   * - RC-10
+     - a client that starts against a full queue must have the count P - 1 from
+       its second decision. With a lower target the sum before the clamp is
+       never below that of Q/2 for the same F, F', C and D, and the fill term
+       at F = 0 rises from -Q/8 to -Q/16 (Q/4) or -3Q/32 (3Q/8), so the drops
+       needed fall and D, exact up to 131,071, still covers them. The largest
+       fill term rises to 3Q/16 and 5Q/32, within the term's width
+     - low
+     - the bound stated under Modulator becomes P - 1 + Q + Q/16 (Q/4) or
+       P - 1 + Q + 3Q/32 (3Q/8), and the count's range stays 0 to P - 1
+     - bench runs ``calendar`` and ``wide`` (full rate from reset)
+   * - RC-11
+     - a count step from half rate to full rate on the ``wide`` page outruns the
+       two decisions of delay, so both targets drop about 130 to 150 blocks in
+       the multiframes after the step; with Q/2 the loop then keeps dropping as
+       in RC-6, with Q/4 the last drop comes 4 multiframes after the step. A
+       client that starts at half rate meets the lower target with more error
+       blocks in its first multiframes after reset (about 80 against 25, Cm = 0
+       in the first multiframe and after a page that adds the channel)
+     - low
+     - none; a step larger than the room of Q is dropped and counted under
+       any target, and the start-up error blocks are counted
+     - bench run ``pages`` (count changes); none for a step on the ``wide``
+       page
+   * - RC-12
+     - a page switch that changes P clamps the next count to the new P - 1
+       whatever the target, so the target changes only where the fill settles
+       after the switch (read from the rule, not run in the sketch)
+     - low
+     - none
+     - bench run ``pages`` (one shrinking and one added channel)
+   * - RC-13
+     - the reference model and its generated count bounds (``counts_wide``,
+       ``counts_workload``) carry the fill term of Q/2, so a count unit with
+       another target disagrees with the bench's bounds
+     - medium
+     - the model's rule, the generated cases and the count unit change
+       together, in one commit that names the failing ``wide`` runs
+     - bench runs ``workload`` and ``wide`` (count bounds)
+   * - RC-14
+     - the receive direction might depend on the transmit fill target
+     - low
+     - none needed. The receive side sees only the counts, whose range is
+       unchanged. Its output start threshold of Q/2 and its loop filter work on
+       the receive queue's own fill and are not part of the count rule. A lower
+       transmit target shortens the delay of a transmit queue (10 or 15 blocks
+       instead of 20 at Q = 40), leaves Q and the buffer sizes as they are, and
+       leaves the group and client figures unchanged while no error block is
+       sent
+     - bench runs ``workload`` (figures) and ``errors``
