@@ -171,19 +171,37 @@ first multiframe on a page that adds the channel. A channel whose count S is 0
 on the page in use has no overhead and no data, and its entries carry idle
 blocks.
 
-The transmit count follows the client's rate and holds the queue near half
-full. It is decided for every channel at row 0 of the last FG frame of
-multiframe m - 1, from the queue's readable fill F at that moment, the fill F'
-at the previous decision and the count C in force:
-Cnext = clamp(C + F - F' + D + (F - Q/2) / 4, 0, P(m+1) - 1), with the
+The transmit count follows the client's rate and holds the queue's readable
+fill near the target T = floor(3Q / 8) (15 blocks at Q = 40). It is decided for
+every channel at row 0 of the last FG frame of multiframe m - 1, from the
+queue's readable fill F at that moment, the fill F' at the previous decision
+and the count C in force:
+Cnext = clamp(C + F - F' + D + (F - T) / 4, 0, P(m+1) - 1), with the
 division rounding toward minus infinity. C is the count in force in the
 multiframe that ends at the decision, and D the number of the channel's blocks
 dropped at a full queue since the previous decision. A drop that the buffer
 reports at least two core cycles before the decision reads the channel counts
 in that decision, a later one in the next. D is exact up to 131,071, which
-exceeds every P - 1 + Q + Q/8, so a client that starts against a full queue
+exceeds every P - 1 + Q + T/4, so a client that starts against a full queue
 has the count P - 1 from its second decision. The decisions take one core cycle a channel,
 and the position generator waits at a multiframe start until they are done.
+
+The target sits below Q/2 because of the clamp. A client that runs just below
+P - 1 needs the count at P - 1 in most multiframes. There the clamp cuts a
+rise of F - F' or of the fill term, while a fall lowers the count in full, so
+the loop settles with F some blocks above its target. Above F, the occupancy
+that a write is checked against also holds the writes that are accepted but
+not yet readable (up to 6) and the writes of the channel's longest stretch
+without data positions, around the FG overhead row (up to 14 blocks at full
+rate). With the target at Q/2 a client at 0.998 of P - 1 on every sub-slot
+settled with F at 23 to 29 and the queue reached Q. With T = 3Q/8 the same
+client settles with F at 18 to 25 and a peak occupancy of 36 to 38, while
+below F the readable fill at a data position stays at 17 or more; at 0.9 and
+0.5 of capacity F settles at 4 to 19 and the readable fill at a data position
+stays at 2 or more (runs record on the wide channel's settled drops). A lower
+target (Q/4) left a channel whose positions come eight in a row too few
+blocks at its bursts below P - 1 in the loop sketch of the design review
+(RC-7).
 
 Pages and switches
 ------------------
