@@ -333,7 +333,7 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
                     change = fill[ch] - previous_fill[ch]
                     if drop_aware:
                         change += dropped_since[ch]
-                    value = base + change + math.floor((fill[ch] - q / 2) / 4)
+                    value = base + change + math.floor((fill[ch] - 3 * q // 8) / 4)
                     counts[ch][mf + 2] = max(0, min(value, max(p_target - 1, 0)))
                     previous_fill[ch] = fill[ch]
                     dropped_since[ch] = 0

@@ -711,8 +711,9 @@
     m.new_epoch();
 
     // the queue ends the start-up at most full and drains by at least (1 - share) x (p - 1) a multiframe while
-    // the count is held at p - 1, so the loop has settled after held multiframes
-    held = int'($ceil(real'(fgm_q()) / 2.0 / ((1.0 - FULL_SHARE) * real'(m.fe_p[0] - 1))));
+    // the count is held at p - 1, so it is down to the fill target 3q / 8 and the loop has settled after held
+    // multiframes
+    held = int'($ceil(real'(fgm_q() - fgm_q() * 3 / 8) / ((1.0 - FULL_SHARE) * real'(m.fe_p[0] - 1))));
     for (int window = 0; window < held; window += 10) begin
       wait_spans(window + 10 <= held ? 10 : held - window);
       read_counters(0, 0, 0);

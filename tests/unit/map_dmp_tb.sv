@@ -427,7 +427,7 @@ module map_dmp_tb;
         case ($urandom_range(0, 9))
           0, 1: fill_now[c] = $urandom_range(0, 60);
           2: fill_now[c] = $urandom_range(0, 2047);
-          default: fill_now[c] = $urandom_range(Q / 2 - 3, Q / 2 + 6);
+          default: fill_now[c] = $urandom_range(Q * 3 / 8 - 3, Q * 3 / 8 + 6);
         endcase
         queue_fill[11*c +: 11] = 11'(fill_now[c]);
       end
@@ -489,7 +489,7 @@ module map_dmp_tb;
     if (mf == 0) return 0;
     f = fill_at[mf - 1][c];
     previous = mf >= 2 ? fill_at[mf - 2][c] : 0;
-    value = force_history[mf - 1][c] + f - previous + drops_at[mf - 1][c] + ((f - Q / 2) >>> 2);
+    value = force_history[mf - 1][c] + f - previous + drops_at[mf - 1][c] + ((f - Q * 3 / 8) >>> 2);
     limit = limit_of(tx_announce, c);
     if (value < 0) value = 0;
     if (value > limit) value = limit;
