@@ -247,7 +247,7 @@ module map_count
     endcase
   end
 
-  assign fill_offset = $signed({2'b0, s1_fill}) - GAIN_BITS'(QUEUE / 2);
+  assign fill_offset = $signed({2'b0, s1_fill}) - GAIN_BITS'(QUEUE * 3 / 8);
 
   always_ff @(posedge clk) begin
     if (rst) begin
