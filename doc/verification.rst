@@ -309,16 +309,16 @@ multiframe and drops until the count rule, which adds the drops D, gives P - 1
 from its second decision. The queue then stands at most full. At count P - 1
 every position but the channel overhead carries data, and the client offers
 0.998 x 127 = 126.75 blocks a multiframe against 127 taken. The term
-(F - Q/2) / 4 cannot lower a count that is clamped to P - 1, so the queue
-drains by only 0.25 blocks a multiframe and comes back to Q/2 after at most
-Q / 2 / 0.254 = 79 multiframes. Over that time a block is dropped only when a
+(F - T) / 4 cannot lower a count that is clamped to P - 1, so the queue
+drains by only 0.25 blocks a multiframe and comes down to the target
+T = 15 after at most (Q - T) / 0.254 = 99 multiframes. Over that time a block is dropped only when a
 write meets a full queue. The fill can rise above its value at any earlier
 moment by at most the writes in the longest stretch of the channel's positions
 without data: the 12 slots after FG slot 7, the FG overhead row of 20 slots,
 the channel overhead, and one group overhead and one round of four markers
 that may fall into them, 38 group blocks or 35.9 core cycles. At 0.366 client
 blocks a cycle that is at most 14 blocks, so the start-up can cause at most 14
-drops after the count has reached P - 1. The run holds the 79 multiframes to
+drops after the count has reached P - 1. The run holds the 99 multiframes to
 that bound and the forty after them to zero, with the counters read every ten
 multiframes. The bound is worked out in the bench from the format and the
 client rate.
@@ -455,16 +455,14 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - The runs take more than twice the 40 s budget (see run time above).
-- The transmit loop of the ``wide`` channel drops after it has settled, and
-  the ``wide`` runs with seeds 1 and 3 fail (1 and 3 drops in their forty
-  settled multiframes, record 20). The RTL follows the count rule at every
-  decision. The rule does not hold the readable fill near Q/2 for a client
-  just below P - 1: while the count stands at P - 1 the clamp cuts the fill
-  term, 1.1 blocks a decision on average, and the loop settles with the fill
-  at 23 to 29 at its decisions. The occupancy stands up to 6 blocks above the
-  readable fill and rises 10 to 15 above it before the next decision, so a
-  fill of 26 or more can end in a drop. The fix is a change of the count rule,
-  which is open.
+- The count rule's target of 3Q/8 was chosen from the ``wide`` runs at 0.998
+  of capacity and from local runs of the same page at 0.9 and 0.5 (record 20).
+  At 0.998 the peak occupancy once settled reached 38 of 40 with seed 3, and
+  the start-up drops of seeds 2 and 6 came within the bound. At 0.9 and 0.5 a
+  client that starts against a full queue meets 5 to 9 empty reads in the two
+  multiframes after its count first reaches P - 1, which are counted, and the
+  lowest readable fill at a data position once settled is 2. No bench run
+  offers these lower rates on the ``wide`` page.
 - The bench lets ``client_in_ready`` stay high for up to 6 core cycles after
   ``core_rst_n`` falls, and writes taken while ``core_rst_n`` is low close the
   old epoch. A ready that fell up to three cycles later than the design's

@@ -259,7 +259,7 @@ module map_count
     end
   end
 
-  // floor((F - Q/2) / 4) is an arithmetic shift
+  // floor((F - 3Q/8) / 4) is an arithmetic shift
   always_ff @(posedge clk) begin
     s2_chan <= s1_chan;
     s2_fill <= s1_fill;

@@ -101,29 +101,72 @@ that also carried the prints, with all ten runs of the bench (not kept):
   need changes with it.
 
 Both leave a single block of room at the worst peak seen, so neither is shown
-to hold for other phases and calendars. A cycle-level sketch of the loop (not
-kept) with more noise on the write and sample times drops again with either.
-The choice of rule must be reviewed against the requirements, and its margin
-worked out, before the RTL follows it.
+to hold for other phases and calendars.
+
+Rule taken
+----------
+
+The review of the rule (design review, RC-6 to RC-14) worked the cases in a
+loop sketch of its own. It rejected a target of Q/4, which cures the drops at
+0.998 of capacity but lets the readable fill reach 0 inside a burst of eight
+positions at 0.9 and 0.5 of capacity, and found that a target of 3Q/8 holds the
+``wide`` page at all three rates. The specification now takes
+T = floor(3Q / 8), which is 15 at Q = 40, and the count unit follows it in one
+constant. The model, the generated count cases, the unit bench of the mapper
+into demapper loop and the wide run's start-up bound (now (Q - T) / 0.254 = 99
+multiframes) follow the same target.
+
+On a local copy of the RTL with the target 3Q/8 and the prints (not kept), the
+wide run with the start-up bound of 79 multiframes gave:
+
+====== ============== ============== =========== ============ ============
+seed   start-up       settled        F settled   peak         lowest
+       drops / empty  drops / empty  (most       occupancy,   readable fill
+                                     often)      start-up /   at a read,
+                                                 settled      settled
+====== ============== ============== =========== ============ ============
+1      0 / 0          0 / 0          20-23 (23)  38 / 36      18
+2      1 / 0          0 / 0          19-24 (22)  40 / 36      18
+3      0 / 0          0 / 0          18-25 (22)  39 / 38      17
+4      0 / 0          0 / 0          19-24 (22)  39 / 36      18
+5      0 / 0          0 / 0          20-23 (23)  38 / 36      18
+6      1 / 0          0 / 0          19-24 (22)  39 / 36      19
+====== ============== ============== =========== ============ ============
+
+With the client's share changed in a local copy of the bench (not kept), the
+same page settled with no drop and no empty read at 0.9 and 0.5 of capacity
+(seeds 1 to 3), with F at 6 to 19 and 4 to 17 at the decisions and a lowest
+readable fill at a read of 6 and 2. In the one or two multiframes after the
+count first reaches P - 1 from a full queue these runs read the queue empty 5
+to 9 times, which the buffer counts; the bench offers no run at these rates.
+The workload run (seed 1) passed with no drop and no empty read in its
+measured window, where the loops are still draining from the start-up, with
+group and client figures of 1059.3 and 421.4 blocks per kilocycle.
+
+A target of Q/4 was also run on a local copy: the wide runs with seeds 1 to 6
+dropped nothing once settled, with F at 15 to 20 and a peak occupancy of 32 to
+34, and all ten runs passed. It was not taken, on the review's finding at the
+lower rates, which was not run on the RTL.
 
 Result
 ------
 
-Transmit drops of the frozen RTL, from the run's own lines (counters read
-every ten multiframes). No change has been made yet, so there is no column
-after a fix.
+Transmit drops in the wide run, from the run's own lines (counters read every
+ten multiframes). Before: the frozen RTL with the start-up bound of 79
+multiframes. After: the committed RTL and bench (start-up bound 99
+multiframes), in the sign-off's bench check of the merged tree, where all
+eleven runs pass.
 
-====== ============================== ==================================
-seed   the 79 multiframes that the    the 40 settled multiframes after
-       start-up bound covers          them, by ten
-====== ============================== ==================================
-1      8 (1.0 per ten)                1 (0, 0, 1, 0)
-2      10 (1.3 per ten)               2 (0, 1, 0, 1)
-3      5 (0.6 per ten)                3 (0, 3, 0, 0)
-====== ============================== ==================================
+====== ================ ================= ================ =================
+seed   start-up, before settled, before   start-up, after  settled, after
+====== ================ ================= ================ =================
+1      8 (1.0 per ten)  1 (0, 0, 1, 0)    0                0 (0, 0, 0, 0)
+2      10 (1.3 per ten) 2 (0, 1, 0, 1)    not run          not run
+3      5 (0.6 per ten)  3 (0, 3, 0, 0)    0                0 (0, 0, 0, 0)
+====== ================ ================= ================ =================
 
 No run had a receive drop or an empty queue in either direction. The wide run
-now takes about 51,540 core cycles instead of 40,116, and the count bounds of
-the generated cases cover only the first 120 multiframes after the clients
-start, so the last few multiframes of the run are held only to the far end's
-limit of P - 1.
+takes 59,167 core cycles with the longer start-up, and the count bounds of the
+generated cases cover only the first 120 multiframes after the clients start,
+so the last multiframes of the run are held only to the far end's limit of
+P - 1.
