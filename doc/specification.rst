@@ -195,10 +195,13 @@ not yet readable (up to 6) and the writes of the channel's longest stretch
 without data positions, around the FG overhead row (up to 14 blocks at full
 rate). With the target at Q/2 a client at 0.998 of P - 1 on every sub-slot
 settled with F at 23 to 29 and the queue reached Q. With T = 3Q/8 the same
-client settles with F at 18 to 25 and a peak occupancy of 36 to 38, while
-below F the readable fill at a data position stays at 17 or more; at 0.9 and
-0.5 of capacity F settles at 4 to 19 and the readable fill at a data position
-stays at 2 or more (runs record on the wide channel's settled drops). A lower
+client settles with F at 18 to 27 and a peak occupancy of 36 to 40, while
+below F the readable fill at a data position stays at 17 or more. The margin
+above F is therefore 0 to 4 blocks, and one of six seeds still dropped one
+block after its fill had settled, because the clamp still lifts F above the
+target. At 0.9 and 0.5 of capacity F settles at 4 to 19 and the readable fill
+at a data position stays at 2 or more (runs record on the wide channel's
+settled drops). A lower
 target (Q/4) left a channel whose positions come eight in a row too few
 blocks at its bursts below P - 1 in the loop sketch of the design review
 (RC-7).

@@ -458,7 +458,9 @@ Known weaknesses
 - The count rule's target of 3Q/8 was chosen from the ``wide`` runs at 0.998
   of capacity and from local runs of the same page at 0.9 and 0.5 (record 20).
   At 0.998 the peak occupancy once settled reached 38 of 40 with seed 3, and
-  the start-up drops of seeds 2 and 6 came within the bound. At 0.9 and 0.5 a
+  seed 6 dropped one block 72 multiframes into the start-up window after its
+  fill had settled (within the bound, so the run passes), so the margin
+  against a full queue is 0 to 2 blocks. At 0.9 and 0.5 a
   client that starts against a full queue meets 5 to 9 empty reads in the two
   multiframes after its count first reaches P - 1, which are counted, and the
   lowest readable fill at a data position once settled is 2. No bench run

@@ -133,12 +133,25 @@ seed   start-up       settled        F settled   peak         lowest
 6      1 / 0          0 / 0          19-24 (22)  39 / 36      19
 ====== ============== ============== =========== ============ ============
 
+Seed 6 dropped one block 72 multiframes into the start-up window, where its
+fill at the decisions had settled at 24 to 27 and the occupancy reached 39
+just before the drop (``alloc=39 ready=34``). The bench counts it in the
+start-up window, within the bound of 14, but it is a drop of a settled loop:
+the target of 3Q/8 lowers F at the decisions by about 4 blocks against a
+shift of 5 in the target, since the clamp at P - 1 still biases it upward, and
+the margin against a full queue at 0.998 of capacity is 0 to 2 blocks. A rule
+without that bias (a count kept apart from the clamp) was not taken.
+
 With the client's share changed in a local copy of the bench (not kept), the
 same page settled with no drop and no empty read at 0.9 and 0.5 of capacity
 (seeds 1 to 3), with F at 6 to 19 and 4 to 17 at the decisions and a lowest
 readable fill at a read of 6 and 2. In the one or two multiframes after the
 count first reaches P - 1 from a full queue these runs read the queue empty 5
-to 9 times, which the buffer counts; the bench offers no run at these rates.
+to 9 times, which the buffer counts. At 0.9 the target Q/2 gives the same
+(5 to 8 empty reads): the drops that the rule adds back hold the count at
+P - 1 while the full queue drains at 12.7 blocks a multiframe until it runs
+dry. At 0.5 the target Q/2 came within 2 blocks of an empty read and 3Q/8
+reads 5 or 6 times empty. The bench offers no run at these rates.
 The workload run (seed 1) passed with no drop and no empty read in its
 measured window, where the loops are still draining from the start-up, with
 group and client figures of 1059.3 and 421.4 blocks per kilocycle.
