@@ -159,7 +159,8 @@ verification plan).
        to 32 and no drop in 170 settled multiframes (three seeds); with 3Q/8
        the fill settles at 17 to 26, peak 34 to 36, no drop
      - bench runs ``wide`` and ``wide`` with ``+seed=3``, which fail on the
-       frozen RTL (record of the wide channel's settled drops)
+       frozen RTL and pass with the target 3Q/8 (record of the wide
+       channel's settled drops)
    * - RC-7
      - the fill target Q/4 breaks the same channel below P - 1: at 0.5 and 0.9
        of capacity the count is not clamped, the fill at the decisions lies at
@@ -173,7 +174,11 @@ verification plan).
        nine sketch runs (0.5, 0.9 and 0.998 of capacity, seeds 1 to 3). The
        bench must show the same at these three rates before the count unit
        follows
-     - none yet; the ``wide`` runs offer only 0.998 of capacity
+     - local runs of the ``wide`` page at 0.9 and 0.5 of capacity on the RTL
+       with the target 3Q/8: no drop or empty read once settled, but 5 to 9
+       empty reads just after a start against a full queue, as with Q/2 at
+       0.9 (record of the wide channel's settled drops); no bench run offers
+       these rates
    * - RC-8
      - at 64 and 72 channels (Q = 16 and 12) a channel whose positions come
        eight in a row needs about eight readable blocks at each burst, but Q/4
