@@ -191,7 +191,7 @@ In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at
 10 ns. ``scan_mode`` also bypasses the reset synchronizers, so the tester owns
 every flop. The scan ports are timed at 2 ns each way against the mean arrival
 of the clock of their chain. Each chain holds the flops of one clock. The
-lengths and polarities below are those of flow runs 14 and 19, traced in the routed
+lengths and polarities below are those of flow run 20, traced in the routed
 netlist and flushed by the scan shift check. They follow the scan stitch of
 each layout, whose report is ``build/flow/scan_chains.rpt``.
 
@@ -202,18 +202,30 @@ each layout, whose report is ``build/flow/scan_chains.rpt``.
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5, 6, 8
+   * - 0, 1, 3, 5, 8
      - ``core_clk``
      - 3311
      - inverted
-   * - 2, 4, 7, 9
+   * - 6
+     - ``core_clk``
+     - 3311
+     - true
+   * - 2, 4
      - ``core_clk``
      - 3312
      - true
-   * - 10 to 13
-     - ``rx_lane0_clk`` to ``rx_lane3_clk``
+   * - 7, 9
+     - ``core_clk``
+     - 3312
+     - inverted
+   * - 10, 11
+     - ``rx_lane0_clk``, ``rx_lane1_clk``
      - 311 each
      - inverted
+   * - 12, 13
+     - ``rx_lane2_clk``, ``rx_lane3_clk``
+     - 311 each
+     - true
    * - 14
      - ``tx_line_clk``
      - 326
@@ -221,7 +233,7 @@ each layout, whose report is ``build/flow/scan_chains.rpt``.
    * - 15
      - ``ring_clk``
      - 145
-     - inverted
+     - true
 
 Views
 -----
@@ -310,9 +322,9 @@ and fails when one is missing, empty or disagrees with the layout.
      - clocks present, ``scan_en`` held at 0 in the functional mode and at 1 in
        the shift mode
 
-On flow run 19, ``make views`` on the clean checkout of its whole sign-off run
-(commit 714cbf2) passed this check, with the Liberty models' twelve port
-figures within 0.48 ps (SS), 0.37 ps (TT) and 0.32 ps (FF) of flat timing.
+On flow run 20, ``make views`` on the clean checkout of its whole sign-off run
+(commit 6a8a8cf) passed this check, with the Liberty models' twelve port
+figures within 0.31 ps (SS), 0.31 ps (TT) and 0.26 ps (FF) of flat timing.
 
 Rebuilding the block
 --------------------

@@ -476,11 +476,10 @@ Known weaknesses
   run on flow run 19. They used to fail because the far end counted a lane
   clock edge at time 0, before the reset had acted (record 17); the bench now
   counts lane words only after the power-up reset has lasted its minimum
-  length. At register level from a random start, the count unit's assertions
-  are judged before the reset is first asserted and can stop a run at time 0
-  (seed 2 of a local build stops every run there); the sign-off's gate-level
-  runs carry no assertions, so only register-level runs from random starts
-  meet it.
+  length. The RTL assertions now wait for the first reset of their unit, since
+  from a random start the simulator can show a clock edge at time 0 before
+  the reset; they used to stop the calendar run at time 0 with five of the
+  first twelve simulator seeds.
 - The hold report splits hold cells into needed, margin and spare by taking
   each group's delay off the slack at its pins, without the load that the
   group adds or removes, so the split is an estimate.

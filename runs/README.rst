@@ -55,6 +55,10 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 18  global route 117,140  +3.3     0        +5.8 FF   0         -
 18  detail route 117,140  +7.8     0        +4.6 FF   -         0     35,378
 19  detail route 117,140  +7.8     0        +4.6 FF   -         0     35,378
+20  placement    116,442  -33.7    -2039.1  -12.1 FF  -         -     34,639
+20  clock tree   116,442  +7.2     0        +6.1 FF   -         -     35,308
+20  global route 116,442  +12.0    0        +6.0 FF   0         -
+20  detail route 116,442  +15.9    0        +6.2 FF   -         0     35,376
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -122,6 +126,14 @@ RTL and flow, and gave run 18's figures to the tenth of a picosecond; its
 whole sign-off run (record 19) is the one recorded in ``signoff.csv``. Its
 row's one-corner timing is that of the landing check of commit d6ee5db,
 whose ECO-stage netlist and DEF are byte for byte run 19's.
+Run 20 is ``make signoff`` on a clean checkout of commit 6a8a8cf: the count
+unit with the fill target 3Q/8, the RTL assertions that wait for the first
+reset, and the flow with one shared copy of the net-driver helper. Its
+synthesized netlist, floorplan and ECO-stage DEF are byte for byte those of a
+trial flow of the same sources in a second work folder, whose per-corner
+timing gives the row's one-corner hold (+6.2 ps at FF, setup +25.2 ps at FF).
+Its global route reported no congested cell. Core skew 39.0 ps and insertion
+300.2 ps at SS, free-area density 73.8%, every lane target met.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
