@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-The block is delivered as one hardened macro ``fgm`` of 167.886 um by
+The block is delivered as one hardened macro ``fgm`` of 167.778 um by
 300.78 um, with its GDS, an abstract LEF, a Liberty model for each corner, the
 routed netlists, the extracted parasitics of each corner and the constraints of
 both modes. The chip holds four copies, one for each line group. They need no
 strap or address pin, because the register ring addresses each copy by its hop
-count. Figures below are from the final layout of flow run 19, whose whole
-sign-off run is recorded in the runs folder (record 19), unless another run is
+count. Figures below are from the final layout of flow run 20, whose whole
+sign-off run is recorded in the runs folder (record 25), unless another run is
 named.
 
 Placement on the chip
@@ -67,7 +67,7 @@ Power
 
 The supply pins are the block's M8 and M9 mesh (``VDD`` and ``VSS``), and the
 chip's grid connects to them from above. Sign-off's static IR analysis on flow
-run 19 found a drop of 2.16% on ``VDD`` and 2.47% on ``VSS`` at 202.9 mW on the
+run 20 found a drop of 2.16% on ``VDD`` and 2.51% on ``VSS`` at 203.0 mW on the
 workload at TT, with ideal supplies at the block's M9 pin shapes (7 of
 ``VDD``, 8 of ``VSS``). The drop of the chip's own grid down to those pins adds
 to it, so the chip's budget must leave the block its share of the 3%.
@@ -150,8 +150,8 @@ Hold for flat timing
 
 The flow repairs hold inside the block to a margin of 5 ps at its own
 extraction (see the specification, Budgets), and sign-off's extraction leaves
-+5.6 ps of hold slack at its worst view (shift mode, FF, at the receive lane 2
-input) and +6.1 ps in function mode at FF (flow run 19). A chip that times the
++5.7 ps of hold slack at its worst view (shift mode, FF, at the receive lane 3
+input) and +6.2 ps in function mode at FF (flow run 20). A chip that times the
 block flat, with the block's SPEF under its own, should keep at least the same
 5 ps of hold margin on its paths to and from the block's pins, and should not
 repair hold inside the block: a

@@ -376,10 +376,11 @@ The bench takes these readings where the specification leaves a choice open.
 Run time
 ~~~~~~~~
 
-The runs take 87 to 97 s together in the sign-off's bench check (111 s with
-nine runs in the landing check of commit d6ee5db, and 111 s with ten runs at
-two at a time in the bench check of record 20), against a budget of 40 s, and this stands as an open item (``bench_seconds`` in the pending
-list). The simulator runs the design at about 7.5 us of simulated time a
+The eleven runs take 108 s together in the sign-off's bench check of the
+whole run on flow run 20 and 96 s in a landing check of commit 00e315d on the
+same machine, against a budget of 40 s (nine runs took 87 to 111 s in earlier
+checks). The figure moves by about a third with the load of the machine, and
+it stands as an open item (``bench_seconds`` in the pending list). The simulator runs the design at about 7.5 us of simulated time a
 second, some 11,000 core cycles. A profile of the ``calendar`` run puts 98% of
 the time into the design's evaluation and under 3% into the bench model. A
 third of it is the simulator's dispatch of its triggers (its act and NBA
@@ -473,7 +474,7 @@ Known weaknesses
   layout, not sign-off's, and their transmit windows rest on the multicycle
   exceptions of the transmit lanes, which static timing takes as given.
 - Gate-level runs from random starts pass on both netlists in the whole
-  run on flow run 19. They used to fail because the far end counted a lane
+  runs on flow runs 19 and 20. They used to fail because the far end counted a lane
   clock edge at time 0, before the reset had acted (record 17); the bench now
   counts lane words only after the power-up reset has lasted its minimum
   length. The RTL assertions now wait for the first reset of their unit, since
@@ -486,34 +487,27 @@ Known weaknesses
 - The clock tree's own repair after the chain reorder moves flops between
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
-- Eleven mutants of the sign-off's mutants check survive every run (check
-  run m2 of record 16, and again in the whole run on flow run 19), four of the
-  30 over all modules and seven of the 20 in control logic, so the control
-  share of 65% stays below its bar of 70%. A trace of every output port of the
-  block in all nine runs, on the RTL with each control survivor written in by
-  hand (record 18), shows that mutants 94, 98, 102 and 107 change no output at
-  any cycle, mutant 97 changes only client output data under a low valid bit,
-  and mutants 96 and 108 move the cycle at which blocks leave by less than one
-  block interval of their channel. The idle client output check now fails on
-  mutant 97 in seven of the nine runs (record 22), which should bring control
-  logic to 14 of 20; the mutants check has not been run on it. Mutant 94 is
-  reached only in a format with no FG slot, where it changes nothing but the
-  wait of a ring access to the active transmit page, which the specification
-  does not bound (a reading of the RTL, not a proof, record 22). Mutant 107
-  changes no output while no receive read meets an empty queue, which the
-  formal unit of ``make formal`` is to prove; its induction is undecided so
-  far (record 22). No present run sees 98 and 102, and
-  96 and 108 need a cycle-exact reference of the loop filter, which the
-  specification does not define. Over all modules, a high bit of a modulator
-  sum (mutant 0), the first flop of the core reset synchronizer in the ring
-  clock (17), an arbiter mask without its reset (23) and the marker lock status
-  of one lane (6) survive; they were not traced. The ``pacing`` run (record
-  23) steps the line clock across its tolerance and checks every channel's
-  departure phase; it passes on mutants 96, 98, 102 and 108 alike, because a
-  200 ppm step moves the multiframe length by 0.07 core cycles against 7
-  cycles of variation from one multiframe to the next, and the stale length
-  that 96 and 108 leave costs at most 0.3 blocks a multiframe, inside the
-  window that the unmutated loop needs.
+- Ten mutants of the sign-off's mutants check survive every run in the whole
+  run on flow run 20, four of the 30 over all modules and six of the 20 in
+  control logic, so the check passes at 26 of 30 and 14 of 20, the control
+  bar exactly. The idle client output check catches mutant 97 (record 22).
+  Mutant 94 is reached only in a format with no FG slot, where it changes
+  nothing but the wait of a ring access to the active transmit page, which
+  the specification does not bound (a reading of the RTL, not a proof, record
+  22). Mutant 107 changes no output while no receive read meets an empty
+  queue, which the formal unit of ``make formal`` is to prove; its induction
+  stayed undecided after more than two hours (records 22 and 25). The
+  ``pacing`` run (record 23) steps the line clock across its tolerance and
+  checks every channel's departure phase; it passes on mutants 96, 98, 102 and
+  108 alike, because a 200 ppm step moves the multiframe length by 0.07 core
+  cycles against 7 cycles of variation from one multiframe to the next, the
+  stale length that 96 and 108 leave costs at most 0.3 blocks a multiframe,
+  inside the window that the unmutated loop needs, 98 only repeats a
+  recompute that gives the same word, and 102 can only delay a queued count by
+  one cycle. Over all modules, a high bit of a modulator sum (mutant 0), the
+  first flop of the core reset synchronizer in the ring clock (17), an arbiter
+  mask without its reset (23) and the marker lock status of one lane (6)
+  survive; they were not traced.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
@@ -579,8 +573,8 @@ share, all on the final layout. Each prints its figures and a verdict, all of
 them run before the make fails on a miss, and the sign-off command runs after
 them. The lane table was seen to fail on a transmit lane outside its window, a
 figure that is not a number and a report cut short (``make check-cases``). On
-the final layout of flow run 19 every own check passes (record on the whole
-sign-off run of flow run 19), with the density of the free area at 73.7%
+the final layout of flow run 20 every own check passes (record on the whole
+sign-off run of flow run 20), with the density of the free area at 73.8%
 against 75%.
 
 The transmit multicycle constraints compare each lane's data with the

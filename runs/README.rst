@@ -97,6 +97,7 @@ Records
 - ``22-control-survivor-tests-a.rst``: control survivors 97 (caught by the idle client output check), 94 (reached only with no FG slot) and 107 (the empty-read proof, undecided).
 - ``23-control-survivor-tests-b.rst``: run ``pacing``, a line clock step across its tolerance, and why control mutants 96, 98, 102 and 108 still survive it.
 - ``24-slvt-share.rst``: the SLVT share of flow runs 16 and 19 stage by stage, and why the post-tree repair set it apart.
+- ``25-whole-signoff-run20.rst``: the whole sign-off run on flow run 20, from a clean checkout, SIGNOFF PASS and the recorded figures.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
