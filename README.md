@@ -57,7 +57,8 @@ PASS with all 29 applicable checks passed (`runs/25-whole-signoff-run20.rst`).
 Release 1.1 is the layout of flow run 20 (commit 6a8a8cf) with its views, lane
 table and integration notes. The release run (`signoff run --release`), which
 must compare its figures with a recorded run and so needs a whole run of its
-own, was **not made**. Release 1.0 (flow run 19) went out not signed off, with
+own, was started on the same checkout after the recorded run and had not
+ended when this commit was made, so its verdict is **not known** (record 25). Release 1.0 (flow run 19) went out not signed off, with
 control mutants at 13 of 20.
 
 Since release 1.0 the RTL changed in two places, each at a failing run. The
