@@ -84,7 +84,7 @@ Not run
 The release run (``signoff run signoff/fgm.toml --release``) needs a whole run
 of its own after this one. It was started on the same checkout and build at
 04:10, with ``-j 14`` and its own output folder, once the recorded run had
-ended. When this record was written it had passed its first twelve checks
+ended. When this record was written it had passed its first eleven checks
 (lock, size, design, structure, placement, bench, coverage, equiv, crossings,
 lvs and grid, with antenna not applicable) and was still running its
 gate-level runs, mutants and layout checks, so its verdict is not known. The formal unit of the receive read grant (``make formal``) ran
