@@ -84,9 +84,11 @@ Not run
 The release run (``signoff run signoff/fgm.toml --release``) needs a whole run
 of its own after this one. It was started on the same checkout and build at
 04:10, with ``-j 14`` and its own output folder, once the recorded run had
-ended. When this record was written it had passed its first eleven checks
-(lock, size, design, structure, placement, bench, coverage, equiv, crossings,
-lvs and grid, with antenna not applicable) and was still running its
-gate-level runs, mutants and layout checks, so its verdict is not known. The formal unit of the receive read grant (``make formal``) ran
+ended. At 05:33, when this record was last written, it had passed twenty
+checks and failed none (lock, size, design, structure, placement, bench,
+coverage, equiv, crossings, lvs, grid, electrical, parasitics, slack, corners,
+macros, mutants at 14 of 20 in control logic, gatesim, drc and routing) and was
+still running power, IR, clocks, SDC, constraints, exceptions, rtl, faults,
+record and goals, so its verdict is not known. The formal unit of the receive read grant (``make formal``) ran
 beside the sign-off and its induction was still undecided after more than two
 hours (record 22).
