@@ -129,7 +129,7 @@ row's one-corner timing is that of the landing check of commit d6ee5db,
 whose ECO-stage netlist and DEF are byte for byte run 19's.
 Run 20 is ``make signoff`` on a clean checkout of commit 6a8a8cf: the count
 unit with the fill target 3Q/8, the RTL assertions that wait for the first
-reset, and the flow with one shared copy of the net-driver helper. Its
+reset, and the flow whose scan reorder, hold report and floorplan check share flow/nets.tcl. Its
 synthesized netlist, floorplan and ECO-stage DEF are byte for byte those of a
 trial flow of the same sources in a second work folder, whose per-corner
 timing gives the row's one-corner hold (+6.2 ps at FF, setup +25.2 ps at FF).
