@@ -8,7 +8,7 @@ export FLOW_HOOKS
 
 STAMP := $(PROJECT)/flow/stamp.sh
 CONSTRAINTS := $(wildcard $(PROJECT)/constraints/*)
-COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(PROJECT)/flow/settings/common.tcl $(CONSTRAINTS)
+COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/nets.tcl $(PROJECT)/flow/settings.tcl $(PROJECT)/flow/settings/common.tcl $(CONSTRAINTS)
 
 # sources from the design description, else every file in rtl/ with the package first
 RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \

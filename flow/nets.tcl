@@ -25,3 +25,40 @@ proc next_scan_inputs {net} {
   }
   return $found
 }
+
+# the clock port behind a clock pin, through buffers, inverters and clock gates, and whether a gate was passed
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  set gated 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $gated]
+      }
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      set gated 1
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc clock_root {iterm} {
+  lindex [clock_source $iterm] 0
+}

@@ -4,6 +4,7 @@ set build_dir [file normalize $::env(FLOW_BUILD)]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 source $flow_dir/settings.tcl
+source $flow_dir/nets.tcl
 
 set_thread_count $flow_threads
 
@@ -40,43 +41,6 @@ foreach {corner tag} {ss SS ff FF} {
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
-}
-
-# the clock port behind a clock pin, through buffers, inverters and clock gates, and whether a gate was passed
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  set gated 0
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list [$bterm getName] $gated]
-      }
-    }
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-      set gated 1
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return {}
-    }
-  }
-  return {}
-}
-
-proc clock_root {iterm} {
-  lindex [clock_source $iterm] 0
 }
 
 proc load_stage {name} {
