@@ -12,7 +12,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff-ci/function
 	$(MAKE) unit
 
 # unit testbenches; a failing one passes the landing only while signoff/pending lists it as unit:NAME
