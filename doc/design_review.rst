@@ -249,3 +249,193 @@ verification plan).
        leaves the group and client figures unchanged while no error block is
        sent
      - bench runs ``workload`` (figures) and ``errors``
+   * - RC-15
+     - with the count in force as the read estimate the loop has an undamped
+       mode at MF_FRAMES = 2. The reads between two decisions are the mean of
+       two successive counts, so a count that alternates leaves F - F'
+       unchanged and C + F - F' repeats it (linear root at -1; at
+       MF_FRAMES = 1 the root is -1.36 and the loop runs into a limit cycle).
+       In the loop sketch a start against a full queue on the ``wide`` page
+       reads empty 38 to 40 times at 0.5 of capacity and 8 to 10 times at
+       0.9, the ``workload`` page 367 and 190 times, the ``wide`` calendar
+       with MF_FRAMES = 32 reads empty 191 times at 0.9, and with
+       MF_FRAMES = 1 the settled loop at 0.9 drops 2,520 blocks in 100
+       multiframes
+     - high
+     - the candidate's read estimate R = C - floor((C - C') / MF_FRAMES)
+       makes R + F - F' + D the client's blocks since the previous decision,
+       so the next count is the rate plus the fill term. The linear roots
+       fall to 0.77, 0.68, 0.62 and 0.52 in magnitude at MF_FRAMES 1, 2, 4
+       and 32. No start at Q = 40 reads empty in the sketch, at any of 0.02,
+       0.1, 0.5, 0.9, 0.95, 0.97 and 0.998 of capacity on ``wide`` or at 0.5,
+       0.9 and 0.998 on every other page of the bench, at MF_FRAMES 1, 2 and
+       32, except the ``contiguous`` page at 0.9 (one empty read, see RC-18).
+       R is exact at MF_FRAMES = 1 (R = C') and within a block at the
+       other values, since the channel overhead takes the first position
+     - count loop sketch (``model/count_loop.py``, three seeds each); the
+       bench rerun on the candidate
+   * - RC-16
+     - the settle time of the candidate loop. Below the clamp the fill error
+       e = F - T follows e(k) = e(k-1) - ((MF - 1) e(k-2) + e(k-3)) / (4 MF),
+       whose largest root rho is 0.68 at MF_FRAMES = 2 and 0.52 at 32. A rate
+       step of s blocks a multiframe lifts the fill by up to (2 + 1/MF) s
+       before the count follows. Near full rate the clamp holds the count at
+       P - 1 while floor((F - T) / 4) + E is at least d = (P - 1) - r (r the
+       client's blocks a multiframe), so the fill drains at d a multiframe and E, once the fill term falls below d,
+       unwinds at d to 1 + d a decision
+     - medium
+     - stated bounds. Linear part: the fill is within a block of its settled
+       range 2 + ln(e0) / ln(1/rho) multiframes after the start or step, with e0
+       the larger of the starting fill error and (2 + 1/MF) s. At MF_FRAMES = 2
+       this gives 11 multiframes from a full queue at Q = 40 (e0 = 25), 8 at
+       Q = 16 and 16 after the step 0.5 to 0.998 of ``wide`` (s = 63). Clamped
+       part: 3 + (Q - T) / d + (15 - 4) / (1 + d) multiframes, which is 111 for
+       ``wide`` at 0.998 (d = 0.254) at Q = 40 and 52 at Q = 16. The sketch
+       reaches the end of the E tail near multiframe 75, because the first
+       FG overhead rows after the start shed the top of the queue. The start-up
+       bound of 99 multiframes of the wide run becomes 111, with no drop or
+       empty read in the added tail (fill at least T - 3). With E limited to 4
+       (RC-18) the last term goes and the bound is 102. A channel with
+       P - 1 = 15 (``spread``, ``lanes``, ``pacing``, eight-sub-slot channels of
+       ``resets``) has d = 0.03 at 0.998, so its fill needs about 830
+       multiframes to come down from Q under either rule, and the sketch still
+       has it at 33 to 36 after 200
+     - count loop sketch (``--share 0.998``, ``--trace`` for the E tail);
+       linear roots from the recurrence
+   * - RC-17
+     - a client that starts against a full queue keeps losing blocks after its
+       count has reached its rate. The queue is full when the first such
+       count comes into force, and the writes of the longest stretch without
+       data at that count then meet a full queue. The loss is 4 blocks at 0.5
+       and 7 or 8 at 0.9 to 0.998 on ``wide`` in the sketch, and 0 to 2 on the
+       other pages of the bench, under either rule
+     - medium
+     - the requirement cannot hold as worded, so the bound is stated instead.
+       Drops end within the first multiframe whose count is at least the
+       rate, and number at most the client's writes in the channel's longest
+       stretch without data at that count. From reset that is multiframe 3 at
+       MF_FRAMES = 2, because the first decision sees only the part of
+       multiframe 0 before it, and on ``wide`` the sketch's drops end within
+       it. For ``wide`` at 0.998 that is 14 blocks at Q = 40,
+       the bound that the wide run already holds. No empty read follows at
+       Q = 40 with the candidate (RC-18 gives the exceptions)
+     - bench run ``wide`` (start-up bound); count loop sketch
+   * - RC-18
+     - the carried excess E winds up. The clamp cuts the fill term of every
+       decision while the fill stays high, and E collects these cuts although
+       the next decision asserts the same fill error again, so E reaches 15
+       within three decisions of a full queue and is spent as up to 15 extra
+       reads once the clamp lets go, two multiframes late. In the sketch the
+       readable fill reaches 0 (one empty read in three seeds) after channel 5
+       of ``pages_a`` at 0.9 is shrunk below its rate by ``pages_b`` and
+       restored (least fill 11 with the current rule), falls to 4 after
+       channel 9 is added by ``pages_b`` to a full queue at 0.9 (13), and a ``wide`` client that starts at 0.998 and
+       steps to 0.95 at multiframe 30 meets 11 to 14 empty reads (none with
+       the current rule). Full starts at 0.9 on ``contiguous`` read empty
+       once in each seed, and on ``resets``, ``errors``, ``lanes`` and
+       ``spread`` leave 5 blocks against 15. At 0.998 on ``workload`` the least readable fill
+       after the start is 1 against 9. At Q = 16 and 12 a full E exceeds the
+       queue
+     - high
+     - limit E to 4, the sampling noise of F - F' that the clamp cuts at the
+       settled fill (cause 2). With the limit the two page cases keep a least
+       readable fill of 11, the step to 0.95 gives no empty read (at 6 blocks
+       a multiframe it exceeds the lossless step of RC-20, and the fill still
+       touches 0), and the settled ``wide`` fill at 0.998 stays at 14 to 18 as
+       with 15. The limit was not run on the other pages. The candidate as
+       written is worse than the current rule in all these cases
+     - count loop sketch, rules ``candidate`` and ``cap4``
+       (``--switch shrink --channel 5 --capacity 63``, ``--switch added
+       --channel 9 --capacity 31``, ``--step-mf 30 --step-share 0.95``)
+   * - RC-19
+     - a data position that meets an empty queue takes no block, but R (and C
+       in the current rule) counts it as a read. The rate estimate then
+       exceeds the client by the empty reads and holds the count up while the
+       queue is empty, until the fill term at F = 0 (floor(-T/4) = -4 at
+       Q = 40) brings it down. R exceeds C while the count falls, so the
+       candidate lengthens the tail of RC-9. A ``wide`` client that stops at
+       0.998 leaves 4,870 to 4,950 error blocks with the candidate against
+       3,585 to 3,590 with the current rule, at 0.5 1,114 to 1,153 against 829 to 860,
+       and a step from 0.998 to 0.5 gives 1,257 to 1,287 against 858 to 915
+     - medium
+     - take out the empty reads U since the previous decision, S = R - U +
+       F - F' + D + floor((F - T) / 4) + E, using the buffer's per-channel
+       count of empty reads in the same way as D. The sketch then gives 298 to
+       299 and 140 to 142 error blocks after a stop and 142 to 143 after the
+       step down, which
+       meets the bound of RC-20. U needs a pending counter and a field of the
+       state word like D
+     - count loop sketch, rule ``candidate+u`` (``--stop-mf 150``,
+       ``--step-mf 150 --step-share 0.5``)
+   * - RC-20
+     - rate steps. A step up of s blocks a multiframe raises the occupancy by
+       up to (2 + 1/MF) s above its settled peak before the count follows, and
+       a step down lowers the readable fill by as much below its settled least
+       value
+     - medium
+     - stated bounds. No block is lost while s is at most (Q - peak) /
+       (2 + 1/MF) up and least / (2 + 1/MF) down, with the settled peak
+       occupancy and least readable fill at the new rate. For ``wide`` at
+       Q = 40 and MF_FRAMES = 2 (peak 22 and 26, least 10 and 7 at 0.5 and
+       0.9) this gives 7.2 and 5.6 up, 4.0 and 2.8 down. A search in whole
+       blocks in the sketch (three seeds, two step times) gives 8 and 6 up
+       and 5, 3 and 3 down from 0.5, 0.9 and 0.97 with the candidate, and 7,
+       5 up and 5, 3, 4 down with the current rule. At Q = 16 (settled peak 13,
+       least 1 at 0.5) the bounds allow one block up and none down (not
+       searched in the sketch). A
+       larger step loses (2 + 1/MF) s less that room. From 0.5 to 0.998 this
+       is 140 blocks, and the sketch drops 132 to 137 under either rule. From
+       0.998 to 0.5 it is 148 error blocks, which the sketch meets only with
+       U (143, see RC-19)
+     - count loop sketch (``--step-mf``, ``--step-share``); no bench run
+       steps the ``wide`` client (RC-11)
+   * - RC-21
+     - at 64 and 72 channels the ``wide`` page cannot be held at high rates
+       under either rule. At Q = 16 the candidate holds 0.5 of capacity and
+       below with no drop or empty read (least readable fill 1), where the
+       current rule reads empty 200 times after the start at 0.5 and keeps
+       reading empty at 0.02, but both drop and read empty once settled at
+       0.9 and above. At Q = 12 the candidate reads empty 4 times in 100
+       settled multiframes already at 0.5
+     - medium
+     - none. The case stands with RC-1 and RC-8, and holds with any target,
+       because T + w + 6 is above Q = 16 for the 14 blocks w of the longest
+       stretch without data at 0.998, and T = 4 at Q = 12 is below the burst
+       of eight reads in a row
+     - count loop sketch (``--channels 64`` and ``--channels 72``); only 24
+       channels are built and run
+   * - RC-22
+     - MF_FRAMES = 1 lies outside the format range, but the format register
+       takes any value of its 3-bit field and the count unit computes P for
+       it. There the decision falls at the multiframe start and the current
+       rule is unstable (RC-15)
+     - low
+     - none needed with the candidate, which holds the ``wide`` calendar at
+       MF_FRAMES = 1 with no drop or empty read once settled at 0.5, 0.9 and
+       0.998 in the sketch. The register's range is not checked, which is
+       written down here rather than changed
+     - count loop sketch (``--mf-frames 1``, ``--mf-frames 32``)
+   * - RC-23
+     - the state word, the sum's width and the drop counter's saturation
+       with the candidate
+     - low
+     - none needed. The fill (11 bits), the stored drops (17), C' (18) and E
+       (4, or 3 with the limit of RC-18) take 50 of the 64 bits of the state
+       word. S is below 122,879 + 40 + 131,071 + 6 + 15, inside the 21-bit
+       signed sum. A saturated D of 131,071 exceeds every P - 1 (at most
+       122,879), so the count still goes to P - 1 and E to its limit. At the
+       lower clamp the cut is not carried, and a client at 0.02 of capacity
+       settles with F at 14 to 17
+     - count loop sketch (``--share 0.02``); read from the count unit
+   * - RC-24
+     - whether the target should move with the candidate
+     - low
+     - keep T = floor(3Q/8). With R and E the fill settles at T - 2 to T + 3
+       (sketch 13 to 18, the RTL probe 13 to 19), so the clamp no longer lifts
+       it. At Q = 40 and 0.998 the sketch's settled peak occupancy of 28
+       leaves 12 blocks above (8 to 9 on the probe, peak 31 to 32), and its
+       least readable fill at a read leaves 7 to 9 below (12 to 14 on the
+       probe), so 3Q/8 is close to the middle. The room below is what the
+       windup of RC-18 takes, which is reason to limit E rather than to raise T
+     - count loop sketch at 0.5, 0.9 and 0.998; RTL probe figures as given
+       for the candidate
