@@ -270,10 +270,18 @@ verification plan).
        0.1, 0.5, 0.9, 0.95, 0.97 and 0.998 of capacity on ``wide`` or at 0.5,
        0.9 and 0.998 on every other page of the bench, at MF_FRAMES 1, 2 and
        32, except the ``contiguous`` page at 0.9 (one empty read, see RC-18).
+       With the rule as taken (RC-25) no start at Q = 40 reads empty at 0.5,
+       0.9 and 0.998 on any page of the bench, nor on ``wide`` at MF_FRAMES
+       1, 4 and 32, except a start against a full queue at 0.5 on the
+       32-sub-slot channel 1 of ``pages_a``, ``pages_b`` and ``pages_c``,
+       which reads empty twice in every seed (45 times with the current rule).
+       There the first decision takes the whole queue as the client's blocks
+       and the count of 62 drains it in two multiframes.
        R is exact at MF_FRAMES = 1 (R = C') and within a block at the
        other values, since the channel overhead takes the first position
      - count loop sketch (``model/count_loop.py``, three seeds each); the
-       bench rerun on the candidate
+       bench rerun on the candidate; for channel 1, ``--page pages_a
+       --channel 1 --share 0.5 --full --rule cap4+u``
    * - RC-16
      - the settle time of the candidate loop. Below the clamp the fill error
        e = F - T follows e(k) = e(k-1) - ((MF - 1) e(k-2) + e(k-3)) / (4 MF),
@@ -295,7 +303,8 @@ verification plan).
        FG overhead rows after the start shed the top of the queue. The start-up
        bound of 99 multiframes of the wide run becomes 111, with no drop or
        empty read in the added tail (fill at least T - 3). With E limited to 4
-       (RC-18) the last term goes and the bound is 102. A channel with
+       (RC-18, the rule as taken) the last term goes and the bound is 102
+       multiframes at Q = 40 and 43 at Q = 16. A channel with
        P - 1 = 15 (``spread``, ``lanes``, ``pacing``, eight-sub-slot channels of
        ``resets``) has d = 0.03 at 0.998, so its fill needs about 830
        multiframes to come down from Q under either rule, and the sketch still
@@ -318,7 +327,12 @@ verification plan).
        multiframe 0 before it, and on ``wide`` the sketch's drops end within
        it. For ``wide`` at 0.998 that is 14 blocks at Q = 40,
        the bound that the wide run already holds. No empty read follows at
-       Q = 40 with the candidate (RC-18 gives the exceptions)
+       Q = 40 with the candidate (RC-18 gives the exceptions). With the rule
+       as taken the ``wide`` drops within that multiframe are 4, 4 to 5 and 7
+       at 0.5, 0.9 and 0.998, at most 2 on ``workload``, ``pages_a``,
+       ``contiguous`` and ``spread``, and on no page of the bench do drops
+       come later at Q = 40. The only empty reads after a full start are the two
+       of RC-15
      - bench run ``wide`` (start-up bound); count loop sketch
    * - RC-18
      - the carried excess E winds up. The clamp cuts the fill term of every
@@ -339,14 +353,18 @@ verification plan).
      - high
      - limit E to 4, the sampling noise of F - F' that the clamp cuts at the
        settled fill (cause 2). With the limit the two page cases keep a least
-       readable fill of 11, the step to 0.95 gives no empty read (at 6 blocks
-       a multiframe it exceeds the lossless step of RC-20, and the fill still
-       touches 0), and the settled ``wide`` fill at 0.998 stays at 14 to 18 as
-       with 15. The limit was not run on the other pages. The candidate as
-       written is worse than the current rule in all these cases
+       readable fill of 9 to 11, the step to 0.95 gives 0, 1 and 1 empty
+       reads in seeds 1 to 3 (at 6 blocks a multiframe it exceeds the
+       lossless step of RC-20), and the settled ``wide`` fill at 0.998 stays
+       at 13 to 18 as with 15. On the other pages at Q = 40 the limit (with U,
+       RC-25) gives no empty read after a full start at 0.9, with a least
+       readable fill of 7 on ``contiguous`` and 11 on ``resets``, ``errors``,
+       ``lanes`` and ``spread``, and 5 at 0.998 on ``workload``. The
+       candidate as written is worse than the current rule in all these cases
      - count loop sketch, rules ``candidate`` and ``cap4``
        (``--switch shrink --channel 5 --capacity 63``, ``--switch added
-       --channel 9 --capacity 31``, ``--step-mf 30 --step-share 0.95``)
+       --channel 9 --capacity 31``, ``--step-mf 30 --step-share 0.95
+       --split 30``), rule ``cap4+u`` on every page
    * - RC-19
      - a data position that meets an empty queue takes no block, but R (and C
        in the current rule) counts it as a read. The rate estimate then
@@ -363,8 +381,9 @@ verification plan).
        count of empty reads in the same way as D. The sketch then gives 298 to
        299 and 140 to 142 error blocks after a stop and 142 to 143 after the
        step down, which
-       meets the bound of RC-20. U needs a pending counter and a field of the
-       state word like D
+       meets the bound of RC-20. U is taken into the rule, counted by the
+       buffer together with the drops as the signed net D - U (RC-23), and
+       the rule ``cap4+u`` gives the same figures
      - count loop sketch, rule ``candidate+u`` (``--stop-mf 150``,
        ``--step-mf 150 --step-share 0.5``)
    * - RC-20
@@ -377,17 +396,27 @@ verification plan).
        (2 + 1/MF) up and least / (2 + 1/MF) down, with the settled peak
        occupancy and least readable fill at the new rate. For ``wide`` at
        Q = 40 and MF_FRAMES = 2 (peak 22 and 26, least 10 and 7 at 0.5 and
-       0.9) this gives 7.2 and 5.6 up, 4.0 and 2.8 down. A search in whole
+       0.9) this gives 7.2 and 5.6 up, 4.0 and 2.8 down. With the rule as
+       taken (peak 23 and 27, least 10 and 7) it gives 6.8 and 5.2 up, 4.0
+       and 2.8 down, and the search finds 8, 5 and 3 up (3 is the largest
+       step from 0.97 that stays within 0.998) and 4 down from each of 0.5,
+       0.9 and 0.97. A search in whole
        blocks in the sketch (three seeds, two step times) gives 8 and 6 up
        and 5, 3 and 3 down from 0.5, 0.9 and 0.97 with the candidate, and 7,
        5 up and 5, 3, 4 down with the current rule. At Q = 16 (settled peak 13,
        least 1 at 0.5) the bounds allow one block up and none down (not
-       searched in the sketch). A
+       searched in the sketch). With the rule as taken the settled peak at
+       Q = 16 and 0.5 is 13 to 14, so the bounds give none either way, and
+       the search finds one block up and one down. From 0.9 no step is
+       lossless, because the settled loop already loses (RC-21). A
        larger step loses (2 + 1/MF) s less that room. From 0.5 to 0.998 this
        is 140 blocks, and the sketch drops 132 to 137 under either rule. From
        0.998 to 0.5 it is 148 error blocks, which the sketch meets only with
-       U (143, see RC-19)
-     - count loop sketch (``--step-mf``, ``--step-share``); no bench run
+       U (143, see RC-19). With the rule as taken the step up loses 141 by
+       the bound and 132 to 134 in the sketch, the step down 150 and 142 to
+       143
+     - count loop sketch (``--step-mf``, ``--step-share``, three seeds and
+       steps at multiframes 150 and 151); no bench run
        steps the ``wide`` client (RC-11)
    * - RC-21
      - at 64 and 72 channels the ``wide`` page cannot be held at high rates
@@ -396,7 +425,18 @@ verification plan).
        current rule reads empty 200 times after the start at 0.5 and keeps
        reading empty at 0.02, but both drop and read empty once settled at
        0.9 and above. At Q = 12 the candidate reads empty 4 times in 100
-       settled multiframes already at 0.5
+       settled multiframes already at 0.5. With the rule as taken, at Q = 16
+       ``wide`` holds 0.02, 0.1 and 0.5 once settled (least readable fill 1
+       at 0.5), but a full start reads empty 5 times at 0.02 and once at 0.1.
+       In 150 settled multiframes at 0.9 it drops 9 to 16 blocks and reads
+       empty 6 to 11 times, at 0.998 30 to 35 and 7 to 8 (24 to 27 and 1 to
+       10 without U). At Q = 12 ``wide`` reads empty 4 to 7 times at 0.5, and
+       at 0.9 drops 444 to 468 blocks and reads empty 461 to 485 times (375
+       to 390 and about 2,290 without U, 372 to 390 and 2,274 to 2,294 with
+       the current rule). ``workload`` at Q = 16 reads empty 40 to 42 times
+       at 0.9 (2,493 to 2,943 without U) and 42 times at 0.998, where the
+       current rule reads empty none, because its clamp lifts the fill to 8
+       or 9 against T = 6
      - medium
      - none. The case stands with RC-1 and RC-8, and holds with any target,
        because T + w + 6 is above Q = 16 for the 14 blocks w of the longest
@@ -412,7 +452,10 @@ verification plan).
      - low
      - none needed with the candidate, which holds the ``wide`` calendar at
        MF_FRAMES = 1 with no drop or empty read once settled at 0.5, 0.9 and
-       0.998 in the sketch. The register's range is not checked, which is
+       0.998 in the sketch, and the rule as taken does so with no empty read
+       from either start (least readable fill 6), where the current rule
+       drops 3,780 blocks in 150 settled multiframes at 0.9. The register's
+       range is not checked, which is
        written down here rather than changed
      - count loop sketch (``--mf-frames 1``, ``--mf-frames 32``)
    * - RC-23
@@ -423,7 +466,17 @@ verification plan).
        (4, or 3 with the limit of RC-18) take 50 of the 64 bits of the state
        word. S is below 122,879 + 40 + 131,071 + 6 + 15, inside the 21-bit
        signed sum. A saturated D of 131,071 exceeds every P - 1 (at most
-       122,879), so the count still goes to P - 1 and E to its limit. At the
+       122,879), so the count still goes to P - 1 and E to its limit. With
+       the rule as taken the stored drops become the signed net D - U of 18
+       bits (fill 11, net 18, C' 18 and E 3, again 50 bits), and S lies
+       between -131,115 and 254,000. The net never reaches -131,071, because
+       U is at most the reads since the previous decision, which are fewer
+       than P. Once it has saturated at +131,071, later empty reads lower it
+       by at most the reads that follow, which R counts to within a block, so
+       S is still at least
+       131,071 - Q - 4 - 1, above every P - 1, and the decision is the same as
+       with an exact net (count P - 1, E = 4). The pending part of the
+       counter must be signed as well. At the
        lower clamp the cut is not carried, and a client at 0.02 of capacity
        settles with F at 14 to 17
      - count loop sketch (``--share 0.02``); read from the count unit
@@ -439,3 +492,59 @@ verification plan).
        windup of RC-18 takes, which is reason to limit E rather than to raise T
      - count loop sketch at 0.5, 0.9 and 0.998; RTL probe figures as given
        for the candidate
+   * - RC-25
+     - the rule as taken (``cap4+u``) is S = R + F - F' + (D - U) +
+       floor((F - T) / 4) + E with R = C - floor((C - C') / MF_FRAMES),
+       Cnext = clamp(S, 0, P(m+1) - 1), E = min(S - (P(m+1) - 1), 4) when
+       S exceeds P(m+1) - 1 > 0 and 0 otherwise, T = floor(3Q/8), and D - U
+       the signed net of drops and empty reads since the previous decision,
+       saturating at +-131,071. It removes the undamped mode of RC-15 (on
+       ``wide`` a start at 0.5 reads empty none against 38 to 68 times, on
+       ``workload`` none against 361 to 367, at MF_FRAMES = 32 and 0.9 none
+       against 187 to 193), the windup of RC-18, the long tail of RC-9 and
+       RC-19 (298 to 299 error blocks after a stop at 0.998 against 3,585 to
+       3,590) and the lift of cause 2 (settled ``wide`` fill 13 to 18 at
+       0.998 against 17 to 22). At Q = 40 no settled loop on any page of the
+       bench, nor on ``wide`` at MF_FRAMES 1, 4 and 32, drops or reads empty
+       at 0.5, 0.9 or 0.998, and no full start drops after its count first
+       reaches the rate. It leaves RC-1, RC-8 and RC-21 at Q = 16 and 12, the slow drain
+       of RC-16 on channels of 8 and 16 sub-slots (fill 30 to 34 after 300
+       multiframes at 0.998 on ``spread``, ``lanes`` and ``pacing``, 20 to 30
+       on ``resets`` and ``errors``), the two empty reads of RC-15 on the
+       pages, the start-up drops of RC-17 and the losses of large steps
+       (RC-20). It is worse than the current rule on ``workload`` at Q = 16
+       and 0.998 (RC-21)
+     - high
+     - taken. The empty reads take nothing from the client's estimate.
+       R - U + F - F' + D counts each client block once, as readable or
+       dropped. In the runs below it stays within -2.3 and +2.7 blocks of
+       the client's rate at every decision after the third, also at the
+       decisions that follow empty reads. The count then falls below the
+       rate only through the fill term, which is what refills the queue. From an empty start at 0.5 and
+       0.9, ``wide`` and ``workload`` (positions eight in a row) read empty
+       none at Q = 40, so U is 0 there. At Q = 16 and 12 U cuts the empty
+       reads (RC-21), and the ``wide`` count at 0.9 came out a block below
+       the rate with F at or above T at 0 to 18 decisions in 300, within the
+       sampling of the estimate. Bounds for the rule as taken, with
+       rho = 0.68 at MF_FRAMES = 2 and d = (P - 1) - r:
+
+       - the linear part settles in 2 + ln(e0) / ln(1/rho) multiframes, 11
+         from a full queue at Q = 40 (e0 = 25), 8 at Q = 16 (e0 = 10), 16
+         after the step 0.5 to 0.998 of ``wide`` (e0 = 157)
+       - the clamped part settles in 3 + (Q - T) / d multiframes, 102 for
+         ``wide`` at 0.998 (d = 0.254) at Q = 40, 43 at Q = 16
+       - after a full start drops end within the first multiframe whose
+         count is at least the rate (multiframe 3 at MF_FRAMES = 2) and number at most
+         the client's writes in the longest stretch without data, 14 on
+         ``wide`` at 0.998. At Q = 16 this fails at 0.9 and above, where the
+         drops go on (2 to 10 in the next 37 multiframes)
+       - a step is lossless while s is at most (Q - peak) / (2 + 1/MF) up and
+         least / (2 + 1/MF) down, 6.8 and 5.2 up and 4.0 and 2.8 down from
+         0.5 and 0.9 on ``wide`` at Q = 40, 0.8 up and 0.4 down from 0.5 at
+         Q = 16, none from 0.9 at Q = 16
+     - count loop sketch, rule ``cap4+u``: every page at 0.5, 0.9 and 0.998
+       from both starts, ``wide`` at ``--mf-frames`` 1, 4 and 32 and at
+       ``--channels`` 64 and 72 (also 0.02 and 0.1), steps, stop and page
+       switches, seeds 1 to 3; ``--estimate`` on ``wide`` and ``workload`` at
+       0.5 and 0.9 from an empty start at 24, 64 and 72 channels. Not rerun
+       on the RTL probe or the bench

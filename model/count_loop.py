@@ -44,6 +44,7 @@ def decide(rule, state, fill, dropped, empty, count_now, p_next):
     else:
         mf_frames = state["mf_frames"]
         reads = count_now - math.floor((count_now - state["count"]) / mf_frames)
+        state["estimate"] = reads + change - empty
         total = reads + change + term
         if rule != "reads":
             total += state["excess"]
@@ -120,7 +121,8 @@ def run(fmt, pages, client, multiframes, rule, seed=1, full=False, target=None, 
                 p_next = limit(fmt, pages(mf + 2), channel)
                 value = decide(rule, state, readable, dropped, empty, counts[mf], p_next)
                 counts[mf + 2] = value if channel in carrying.subslots else 0
-                log.append(dict(mf=mf, fill=readable, excess=state["excess"], count=counts[mf + 2]))
+                log.append(dict(mf=mf, fill=readable, excess=state["excess"], count=counts[mf + 2],
+                                estimate=state.get("estimate"), seen_empty=empty))
                 dropped = empty = 0
         log[-1].update(drops=mf_drops, empty=mf_empty, low=low, high=high, rate=share * capacity,
                        in_force=counts[mf])
@@ -172,6 +174,7 @@ def main():
     parser.add_argument("--channel", type=int, default=0)
     parser.add_argument("--capacity", type=int, default=None)
     parser.add_argument("--trace", action="store_true")
+    parser.add_argument("--estimate", action="store_true")
     args = parser.parse_args()
     by_name = cases()
     page = with_channels(by_name[args.page], args.channels, args.mf_frames)
@@ -190,6 +193,15 @@ def main():
         for x in log:
             print(x)
     split = args.split
+    if args.estimate and args.rule != "current":
+        # R - U + F - F' + D against the client's blocks a multiframe, from the fourth decision
+        later = log[3:]
+        errors = [x["estimate"] - x["rate"] for x in later]
+        low = [x for x in later if x["seen_empty"] and x["count"] < x["rate"] - 0.5
+               and x["fill"] >= 3 * fmt.queue_depth // 8]
+        print(f"estimate - rate {min(errors):.1f}..{max(errors):.1f}; "
+              f"decisions after empty reads {sum(1 for x in later if x['seen_empty'])}, "
+              f"count below the rate with F >= T {len(low)}")
     print(f"first {split}: {summary(log, 0, split)}; after: {summary(log, split)}")
 
 
