@@ -507,7 +507,8 @@ verification plan).
        0.998 against 17 to 22). At Q = 40 no settled loop on any page of the
        bench, nor on ``wide`` at MF_FRAMES 1, 4 and 32, drops or reads empty
        at 0.5, 0.9 or 0.998, and no full start drops after its count first
-       reaches the rate. It leaves RC-1, RC-8 and RC-21 at Q = 16 and 12, the slow drain
+       reaches the rate. It leaves RC-1, RC-8 and RC-21 at Q = 16 and 12,
+       the slow drain
        of RC-16 on channels of 8 and 16 sub-slots (fill 30 to 34 after 300
        multiframes at 0.998 on ``spread``, ``lanes`` and ``pacing``, 20 to 30
        on ``resets`` and ``errors``), the two empty reads of RC-15 on the
@@ -520,7 +521,8 @@ verification plan).
        dropped. In the runs below it stays within -2.3 and +2.7 blocks of
        the client's rate at every decision after the third, also at the
        decisions that follow empty reads. The count then falls below the
-       rate only through the fill term, which is what refills the queue. From an empty start at 0.5 and
+       rate only through the fill term, which is what refills the queue.
+       From an empty start at 0.5 and
        0.9, ``wide`` and ``workload`` (positions eight in a row) read empty
        none at Q = 40, so U is 0 there. At Q = 16 and 12 U cuts the empty
        reads (RC-21), and the ``wide`` count at 0.9 came out a block below
@@ -534,7 +536,8 @@ verification plan).
        - the clamped part settles in 3 + (Q - T) / d multiframes, 102 for
          ``wide`` at 0.998 (d = 0.254) at Q = 40, 43 at Q = 16
        - after a full start drops end within the first multiframe whose
-         count is at least the rate (multiframe 3 at MF_FRAMES = 2) and number at most
+         count is at least the rate (multiframe 3 at MF_FRAMES = 2) and
+         number at most
          the client's writes in the longest stretch without data, 14 on
          ``wide`` at 0.998. At Q = 16 this fails at 0.9 and above, where the
          drops go on (2 to 10 in the next 37 multiframes)
