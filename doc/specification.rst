@@ -173,38 +173,98 @@ blocks.
 
 The transmit count follows the client's rate and holds the queue's readable
 fill near the target T = floor(3Q / 8) (15 blocks at Q = 40). It is decided for
-every channel at row 0 of the last FG frame of multiframe m - 1, from the
-queue's readable fill F at that moment, the fill F' at the previous decision
-and the count C in force:
-Cnext = clamp(C + F - F' + D + (F - T) / 4, 0, P(m+1) - 1), with the
-division rounding toward minus infinity. C is the count in force in the
-multiframe that ends at the decision, and D the number of the channel's blocks
-dropped at a full queue since the previous decision. A drop that the buffer
-reports at least two core cycles before the decision reads the channel counts
-in that decision, a later one in the next. D is exact up to 131,071, which
-exceeds every P - 1 + Q + T/4, so a client that starts against a full queue
-has the count P - 1 from its second decision. The decisions take one core cycle a channel,
+every channel at row 0 of the last FG frame of multiframe m - 1 from the terms
+below, and governs multiframe m + 1.
+
+.. list-table:: Terms of the transmit count decision
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - F
+     - the queue's readable fill at the decision
+   * - F'
+     - the fill at the channel's previous decision
+   * - C
+     - the count in force in the multiframe of the decision
+   * - C'
+     - the count that was in force at the previous decision
+   * - D
+     - the channel's blocks dropped at a full queue since the previous decision
+   * - U
+     - the channel's data positions that met an empty queue since then
+   * - E
+     - what the clamp cut from the sum at the previous decision, at most 4
+
+The count is::
+
+    R = C - floor((C - C') / MF_FRAMES)
+
+    S = R + F - F' + D - U + floor((F - T) / 4) + E
+
+    Cnext = clamp(S, 0, P(m+1) - 1)
+
+with every division rounding toward minus infinity. The decision then keeps
+E = min(S - (P(m+1) - 1), 4) for the next one where S exceeds P(m+1) - 1 and
+P(m+1) - 1 is above 0, and E = 0 otherwise. F', C', E and D - U are kept per
+channel and are 0 after reset. D - U is signed and exact within +-131,071, which
+exceeds every P - 1 + Q + T/4, so a client that starts against a full queue has
+a count of at least its rate from its second decision. A drop or empty read that
+the buffer reports at least two core cycles before the decision counts in that
+decision, a later one in the next. The decisions take one core cycle a channel,
 and the position generator waits at a multiframe start until they are done.
 
-The target sits below Q/2 because of the clamp. A client that runs just below
-P - 1 needs the count at P - 1 in most multiframes. There the clamp cuts a
-rise of F - F' or of the fill term, while a fall lowers the count in full, so
-the loop settles with F some blocks above its target. Above F, the occupancy
-that a write is checked against also holds the writes that are accepted but
-not yet readable (up to 6) and the writes of the channel's longest stretch
-without data positions, around the FG overhead row (up to 14 blocks at full
-rate). With the target at Q/2 a client at 0.998 of P - 1 on every sub-slot
-settled with F at 23 to 29 and the queue reached Q. With T = 3Q/8 the same
-client settles with F at 18 to 27 and a peak occupancy of 36 to 40, while
-below F the readable fill at a data position stays at 17 or more. The margin
-above F is therefore 0 to 4 blocks, and one of six seeds still dropped one
-block after its fill had settled, because the clamp still lifts F above the
-target. At 0.9 and 0.5 of capacity F settles at 4 to 19 and the readable fill
-at a data position stays at 2 or more (runs record on the wide channel's
-settled drops). A lower
-target (Q/4) left a channel whose positions come eight in a row too few
-blocks at its bursts below P - 1 in the loop sketch of the design review
-(RC-7).
+R is the number of data positions since the previous decision: the last FG
+frame of the previous multiframe at C' and the rest of this one at C. With the
+blocks read (R - U), dropped (D) and gained in the queue (F - F'), the first
+terms of S give the blocks that the client offered since the previous decision,
+and the fill term steers F toward T. A client that runs just below P - 1 needs
+the count at P - 1 in most multiframes, where the clamp cuts the upward swings
+of the sampled fill while the downward ones pass. E gives a cut swing back at
+the next decision, so the fill settles at T - 2 to T + 3 instead of rising by
+the average cut. E is limited to 4 because a longer carry winds up while a
+full queue drains or a page holds the channel below its client's rate, and then
+holds the count at P - 1 after the fill has come down. Release 1.1 used
+Cnext = clamp(C + F - F' + D + floor((F - T) / 4), 0, P(m+1) - 1), which
+overstates the rate by (C - C') / MF_FRAMES while the count rises and leaves
+the settled fill above T (design review RC-15 to RC-19).
+
+The loop's behaviour follows from the rule. A client's rate r and a rate step
+delta are in blocks a multiframe, Q - T is the room above the target, and d =
+(P - 1) - r is the rate at which a full queue drains while the count is held at
+P - 1.
+
+.. list-table:: Transmit count loop, derived bounds
+   :header-rows: 1
+
+   * - case
+     - bound
+   * - settling after a start or a step
+     - N = 14 + ceil((Q - T) / d) multiframes: the two multiframes of delay,
+       at most (Q - T) / d multiframes held at P - 1, and 11 multiframes for
+       the linear part of the loop to bring the fill within a block of its
+       band (113 at 0.998 of capacity on one channel of all 64 sub-slots of
+       the ``wide`` format, 14 plus one or two at 0.9 and 0.5)
+   * - settled loop
+     - no drop and no empty read while T + 3 plus the writes accepted but not
+       yet readable (up to 6) plus the writes of the channel's longest stretch
+       without data positions stay within Q, and T - 2 covers the reads of the
+       channel's longest burst of positions
+   * - start against a full queue
+     - drops only until the end of the multiframe in which the count carried
+       first reaches the client's rate, at most the writes of the channel's
+       longest stretch without data positions within that multiframe, and no
+       empty read
+   * - step of the client's rate
+     - at most ceil((2 + 1 / MF_FRAMES) x abs(delta)) blocks lost (drops on a
+       step up, empty reads on a step down), all within the first 3 multiframes
+       after the step; a step within the room of the settled loop loses
+       nothing
+
+At 24 channels (Q = 40) these hold on every format of the bench. At 40 or more
+channels (Q of 24 or less) a channel with many sub-slots at high rate has too
+little room above T for its stretch around the FG overhead row (design review
+RC-1, RC-8 and RC-21).
 
 Pages and switches
 ------------------
@@ -283,6 +343,16 @@ so the first multiframe after a core reset, and one that ends an outage of
 2^20 - 1 cycles or more, keep the length before. Until the first length is
 taken, a channel with a non-zero rate gets the word 0xffffffff and releases its
 blocks as they become readable.
+
+A loss of lock shorter than 2^20 - 1 cycles ends a length that spans the
+outage, and that length is taken, so the words of the first multiframe in lock
+are far below the channels' rates. No data is decoded in that multiframe,
+because decoding starts only in the multiframe after a channel's first good
+overhead since lock, and the next multiframe start takes a normal length again.
+While the line is down the words in force keep draining the queues, and a queue
+that runs empty clears its credits and waits for Q / 2 blocks again, so its
+output restarts with the words of normal lengths. A channel whose queue still
+holds blocks when the line relocks sends at the low word for one multiframe.
 
 At each multiframe start that ends a length, a serial divider forms 1 / T in
 s + 21 core cycles, where s is 20 less the bit length of T (11 at T = 346).
@@ -410,7 +480,10 @@ Resets
 The resets core_rst_n, rx_rst_n (all four receive lanes), tx_rst_n and
 ring_rst_n are active low and asserted asynchronously. Each is synchronized in
 every clock it reaches and then passes two more flops, so that logic sees it
-assert and release on its own clock edge. Control state has a synchronous reset;
+assert and release on its own clock edge. The core acts on core_rst_n at the third
+rising edge of core_clk after its fall, and client_in_ready is low from that
+edge. At power-up, where the reset is low from the start, the synchronizer
+first clears at an edge, and the core acts at the fourth edge at the latest. Control state has a synchronous reset;
 data stores have none. Both sides of an asynchronous FIFO and both halves of the
 ring handshake are held in reset while either side's reset is asserted.
 
