@@ -10,6 +10,10 @@ specification and the interface reference, not from the RTL. It instantiates
 expectations come from a reference model (``model/fgm_model.py``), whose
 generator (``model/make_cases.py``) writes the calendar pages of every run, with
 their format, and the count bounds of the long runs into ``tests/cases/``.
+The bounds cover 16 multiframes from the clients' start for the ``workload``
+run, which checks 7 of them with seed 1, and 200 for the ``wide`` runs, which
+check 160 with seeds 1 and 3. A run that goes on past the end of its bounds
+fails.
 
 The bench runs the clocks at their specified periods: ``core_clk`` at the
 ``+period_ns`` argument (0.6779 ns), ``tx_line_clk`` at 1.28 ns and ``ring_clk``
@@ -86,10 +90,15 @@ that the receive page names. The receive scoreboard matches every block on
 The model follows the lock rules of the specification (32 good headers, two
 markers, two group overheads, FG frame 0 then 1; loss after 4 bad headers, 3
 missing markers, 3 missing group overheads or 3 bad FG overheads) to know when
-the receiver must be decoding. Blocks queued in the first three multiframes after
-lock, or shortly before a disturbance, are optional: they may be delivered or
-not. Every other queued block is required, and a required block that is never
-delivered is a gap. While the stream is broken by a deliberate disturbance (a
+the receiver must be decoding. Blocks queued in the multiframe in which the
+model takes lock and in the next one, or shortly before a disturbance, are
+optional: they may be delivered or not. The specification does not say
+whether the lanes are aligned at the marker round that completes marker lock
+or at the next round. When the model's group lock counted a group overhead
+that came between the two, the receiver may lock a multiframe later, so the
+blocks of the multiframe after those two are optional as well. Every other
+queued block is required, and a required block that is never delivered is a
+gap. While the stream is broken by a deliberate disturbance (a
 lane change, a transmit reset, the undefined page before the first switch)
 ``client_out`` is not checked.
 
@@ -136,10 +145,23 @@ because blocks in flight and blocks sent before the far end relocks are lost
 without being counted.
 
 The core acts on a reset at the third rising ``core_clk`` edge after
-``core_rst_n`` falls, and ``client_in_ready`` falls at that edge. A client
-write taken up to that edge is lost with the reset and counted nowhere. The
-bench closes the old epoch with every write taken while ``core_rst_n`` is low,
-and does not take such a write as a gap of the new epoch.
+``core_rst_n`` falls, and ``client_in_ready`` falls at that edge. The bench
+counts the rising edges after each fall (an edge in the same time step as the
+fall is not counted) and fails a ready that is still 1 once the third has
+passed. The power-up reset is low from time zero and has no fall, so the
+synchronizer is cleared only at the first edge, and ready may stay high one
+edge longer. A first synchronizer flop that resolves late would also add an
+edge; simulation never shows it, and the bench does not allow it. The check
+was seen to fail on a copy of the RTL whose ready falls one edge late: the
+``ring`` run, whose core resets come while the clients are idle and ready is
+high, failed at 32 of them. The full-rate clients of the ``resets`` run held
+ready low at that edge at each of its four core resets after power-up (seed
+1), so that run catches such a fault only by chance.
+
+A client write taken up to that edge is lost with the reset and counted
+nowhere. The bench closes the old epoch with every write taken while
+``core_rst_n`` is low, and does not take such a write as a gap of the new
+epoch.
 
 Figures
 ~~~~~~~
@@ -296,9 +318,15 @@ check failed.
        row 1 ahead of the divider's result, clients at 99.8% of capacity. The
        line clock runs 100 ppm slow for ten multiframes and 100 ppm fast for
        ten more, and each channel's departure phase must stay within the
-       window of 4 blocks of Receive output pacing, with drops and empty
-       reads accounted
-     - receive pacing across a line clock step
+       window of 4 blocks of Receive output pacing. Then the line stops for
+       1024 line cycles in mid-traffic, and the model locks again about 3,200
+       core cycles after the stop, so the receiver takes a multiframe length
+       that spans the outage. Within twelve multiframes of the relock every
+       channel must depart again, and from the multiframe after its first
+       departure its phase must stay within the same window. No receive drop
+       and no empty read may come during the outage or after it, and drops
+       and empty reads are accounted
+     - receive pacing across a line clock step and after a short loss of lock
 
 Start-up of the wide channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,6 +350,27 @@ drops after the count has reached P - 1. The run holds the 99 multiframes to
 that bound and the forty after them to zero, with the counters read every ten
 multiframes. The bound is worked out in the bench from the format and the
 client rate.
+
+Outage in the pacing run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ``pacing`` format a multiframe lasts about 346 core cycles and each
+channel leaves 15 blocks in it, so the Q / 2 = 20 blocks that its queue holds
+last about 460 cycles. Relock alone takes longer than that (32 good headers,
+two markers, two group overheads and FG frames 0 and 1), so every channel runs
+empty during any loss of lock and starts again at Q / 2 with zero credits.
+The receiver takes the length from its last multiframe start before the loss
+to its first in lock (3,807 core cycles with seed 1) and works out every word
+from it. The words of that first multiframe are about a tenth of the
+channels' rates, but no data is decoded in it, and the next start takes a
+normal length again. The blocks of the outage are lost, so the phase cannot
+carry on across it, and each channel's phase starts afresh at the first
+multiframe start after it has departed again.
+
+These checks were seen to fail on a copy of the RTL whose receive update
+ignores the three lengths that follow one of 1024 cycles or more: every
+channel's phase spanned 30 or 31 blocks against the window of 4, and 138 receive
+drops were counted.
 
 Ring master
 ~~~~~~~~~~~
@@ -372,13 +421,22 @@ The bench takes these readings where the specification leaves a choice open.
        six bytes) is not done
    * - an empty queue in the receive direction
      - no empty-queue event at steady rate or across a count step
+   * - the marker round at which the lanes are aligned once all four are
+       marker-locked
+     - the round that completes marker lock, or the next one
+   * - receive pacing after a loss of lock shorter than 2^20 - 1 cycles
+     - the first multiframe in lock, whose length spans the outage and in
+       which no data is decoded yet, may run with words far too low; a channel
+       whose queue ran empty starts again at Q / 2 with zero credits, and from
+       its first departure on keeps its window with no drop and no empty read
 
 Run time
 ~~~~~~~~
 
 The eleven runs take 108 s together in the sign-off's bench check of the
 whole run on flow run 20 and 96 s in a landing check of commit 00e315d on the
-same machine, against a budget of 40 s (nine runs took 87 to 111 s in earlier
+same machine (97 s in the bench check of commit a18ad59, which adds the
+outage to the ``pacing`` run, three runs at a time), against a budget of 40 s (nine runs took 87 to 111 s in earlier
 checks). The figure moves by about a third with the load of the machine, and
 it stands as an open item (``bench_seconds`` in the pending list). The simulator runs the design at about 7.5 us of simulated time a
 second, some 11,000 core cycles. A profile of the ``calendar`` run puts 98% of
@@ -436,8 +494,8 @@ page already holds.
      - 51,540
      - 4.4
    * - ``pacing``
-     - 23,320
-     - 2.0 to 2.7 alone
+     - 31,972
+     - 3.6
 
 The seconds are from the sign-off's bench check with four runs at a time, on
 the frozen RTL, except those of the run with ``+fg_slots=20212``, which come
@@ -445,7 +503,8 @@ from the bench check of record 16, beside a mutants check on the same machine,
 and those of the ``resets`` run, which come from the bench check of record 21
 with three runs at a time (76 s for all nine runs), and those of the two
 ``wide`` runs, which come from single runs of the bench check's build with
-forty settled multiframes (record 20). With the 5 ns ring clock
+forty settled multiframes (record 20), and those of the ``pacing`` run, which
+come from the bench check of commit a18ad59 with three runs at a time. With the 5 ns ring clock
 for its page loads (``+ring_own_clock``) the same build ran the ``resets`` run in 247,090
 cycles and 24.4 s.
 They vary by about a tenth from one check to the next with the load of the
@@ -466,10 +525,9 @@ Known weaknesses
   multiframes after its count first reaches P - 1, which are counted, and the
   lowest readable fill at a data position once settled is 2. No bench run
   offers these lower rates on the ``wide`` page.
-- The bench lets ``client_in_ready`` stay high for up to 6 core cycles after
-  ``core_rst_n`` falls, and writes taken while ``core_rst_n`` is low close the
-  old epoch. A ready that fell up to three cycles later than the design's
-  would not be seen.
+- ``client_out_valid`` may still be set for up to 6 core cycles after
+  ``core_rst_n`` falls, because the specification gives no cycle at which the
+  client output stops.
 - The lane table and the clock report time the flow's own extraction of the
   layout, not sign-off's, and their transmit windows rest on the multicycle
   exceptions of the transmit lanes, which static timing takes as given.
