@@ -12,9 +12,12 @@ CHECKS_NETLIST ?= $(firstword $(shell ls -t $(CHECKS_FLOW)/6_final.v $(CHECKS_FL
 .PHONY: equivalence equivalence-rtl equivalence-units xcheck scan-shift equivalence-case equivalence-rtl-case \
   equivalence-units-case xcheck-case scan-shift-case checks-cases
 
-# routed netlist against the source, scan held off
+# routed netlist against the source, scan held off; an ECO names its own sources and synthesized netlist
+CHECKS_SOURCES ?= $(CHECKS_PROJECT)
+CHECKS_SYNTH ?= $(CHECKS_FLOW)/1_synth.v
+
 equivalence:
-	$(CHECKS_TOOLS)/eqcheck/run.sh $(CHECKS_NETLIST) $(CHECKS)/eq
+	CHECKS_SOURCES=$(CHECKS_SOURCES) CHECKS_SYNTH=$(CHECKS_SYNTH) $(CHECKS_TOOLS)/eqcheck/run.sh $(CHECKS_NETLIST) $(CHECKS)/eq
 
 # the sources against those of the RTL freeze, through the synthesized netlist
 RTL_FROZEN ?= 5081d1c

@@ -5,6 +5,9 @@ netlist=$(realpath "$1")
 mkdir -p "$2"
 tools=$(cd "$(dirname "$0")" && pwd -P)
 project=$(dirname "$(dirname "$tools")")
+# the sources and the synthesized netlist that the layout was built from: the project's, or those of an ECO
+sources_tree=$(realpath "${CHECKS_SOURCES:-$project}")
+synthesized=$(realpath "${CHECKS_SYNTH:-$project/build/flow/1_synth.v}")
 threads=${CHECKS_THREADS:-4}
 
 # eqcheck refuses a path through a link and inputs in its working folder
@@ -25,15 +28,15 @@ for macro in fakeram7_256x34 fakeram_256x128 fakeregfile_128x64; do
   libs="$libs $nldm/$macro.lib"
 done
 sources=$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
-  "$project/design.json" "$project")
+  "$sources_tree/design.json" "$sources_tree")
 
 # hints: the inner stages of the flow's synthesis, run again on the same sources
 rm -rf synth
 mkdir synth
-STAGES_DIR=$work/in/st gatesyn "$tools/stages.tcl" "$work/synth/synth.v" "$work/synth" "$project/constraints/func.sdc" \
+STAGES_DIR=$work/in/st gatesyn "$tools/stages.tcl" "$work/synth/synth.v" "$work/synth" "$sources_tree/constraints/func.sdc" \
   $sources > synth/synth.log 2>&1 || { tail -5 synth/synth.log; exit 5; }
 # a netlist of older sources would run to the end of the budget with no answer
-if ! cmp -s synth/synth.v "$project/build/flow/1_synth.v"; then
+if ! cmp -s synth/synth.v "$synthesized"; then
   echo "equivalence: FAIL, the sources no longer give the flow's synthesized netlist, so its layout is out of date"
   exit 4
 fi
