@@ -10,17 +10,20 @@ set_thread_count $flow_threads
 set corner $::env(TIMING_CORNER)
 read_corner_libraries $corner
 
-read_db $build_dir/5_eco.odb
+# the ECO stage's layout unless another is named
+set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "5_eco"}]
+set report [expr {[info exists ::env(TIMING_REPORT)] ? $::env(TIMING_REPORT) : "5_route"}]
+read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
-read_spef $build_dir/5_eco.spef
+read_spef $build_dir/$stage.spef
 
 set name [string tolower $corner]
-set out [open $build_dir/5_route_$name.timing w]
+set out [open $build_dir/${report}_$name.timing w]
 puts $out [format "setup_wns_%s %.1f" $name [worst_slack -max]]
 puts $out [format "setup_tns_%s %.1f" $name [total_negative_slack -max]]
 puts $out [format "hold_wns_%s %.1f" $name [worst_slack -min]]
 puts $out [format "hold_tns_%s %.1f" $name [total_negative_slack -min]]
 close $out
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/5_route_$name.hold.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/5_route_$name.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build_dir/${report}_$name.hold.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/${report}_$name.setup.rpt

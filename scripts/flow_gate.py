@@ -27,7 +27,9 @@ def read_pending(path):
 
 def main():
     build, pending_file = Path(sys.argv[1]), sys.argv[2]
-    gate = build / "5_route.gate"
+    # an ECO names its own gate file and the start of its pending keys
+    gate = build / (sys.argv[3] if len(sys.argv) > 3 else "5_route.gate")
+    prefix = sys.argv[4] if len(sys.argv) > 4 else "flow"
     if not gate.exists():
         print(f"FAIL no gate file {gate}")
         return 1
@@ -47,6 +49,7 @@ def main():
     pending = read_pending(pending_file)
     failed = 0
     for name, bound, key in RULES:
+        key = prefix + key[len("flow"):]
         if name not in figures:
             print(f"FAIL {name}: missing from {gate}")
             failed += 1

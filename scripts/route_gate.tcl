@@ -1,7 +1,10 @@
 # figures of the routed design for the landing gate, one "name value" a line
 set build_dir [file normalize $::env(FLOW_BUILD)]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set gate_file $build_dir/5_route.gate
+# the flow's ECO stage and its timing unless another stage is named
+set stage [expr {[info exists ::env(GATE_STAGE)] ? $::env(GATE_STAGE) : "5_eco"}]
+set timing_stage [expr {[info exists ::env(GATE_TIMING)] ? $::env(GATE_TIMING) : "5_route"}]
+set gate_file $build_dir/$timing_stage.gate
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -10,7 +13,7 @@ foreach tag {R L SL} {
 foreach macro {fakeram7_256x34 fakeram_256x128 fakeregfile_128x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
-read_def $build_dir/5_eco.def
+read_def $build_dir/$stage.def
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -86,7 +89,7 @@ foreach net [$block getNets] {
 
 # router markers
 set drc_violations 0
-set report [open $build_dir/5_eco_drc.rpt]
+set report [open $build_dir/${stage}_drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[string match "violation type:*" $line]} {
     incr drc_violations
@@ -97,7 +100,7 @@ close $report
 # slack on extracted wires, one corner a session
 array set timing {}
 foreach corner {ss ff} {
-  set summary [open $build_dir/5_route_$corner.timing]
+  set summary [open $build_dir/${timing_stage}_$corner.timing]
   foreach line [split [read $summary] "\n"] {
     if {[llength $line] == 2} {
       set timing([lindex $line 0]) [lindex $line 1]
