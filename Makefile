@@ -51,7 +51,7 @@ check-cases: lane-table-cases
 	$(MAKE) -C flow check-cases
 	$(MAKE) xcheck-case scan-shift-case
 
-# a lane out of its window, a figure that is not a number, a report cut short
+# a lane out of its window, a figure that is not a number, a report cut short, a lane worse than the frozen layout's
 LANE_CASES := tests/cases/lane_table
 
 lane-table-cases:
@@ -66,7 +66,16 @@ lane-table-cases:
 	  else \
 	    failed=1; echo "missed $$ss $$ff: no finding"; \
 	  fi; \
-	done; exit $$failed
+	done; \
+	if python3 scripts/lane_table.py --run case --commit case --settings flow/settings/cts.tcl \
+	  --frozen $(LANE_CASES)/frozen_ss.txt $(LANE_CASES)/ff.txt $(LANE_CASES)/ss.txt $(LANE_CASES)/ff.txt \
+	  build/cases/lane_table.rst > build/cases/lane_table.log 2>&1; then \
+	  failed=1; echo "missed a lane that lost 4 ps against the frozen layout"; \
+	elif grep -q "^FAIL tx lane 2 latest change" build/cases/lane_table.log; then \
+	  echo "caught a lane that lost 4 ps: $$(grep -m1 '^FAIL' build/cases/lane_table.log)"; \
+	else \
+	  failed=1; echo "missed a lane that lost 4 ps: no finding"; \
+	fi; exit $$failed
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(JOBS) --out build/signoff-ci/early

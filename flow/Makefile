@@ -128,12 +128,17 @@ check-clocks:
 LANE_TABLE ?= $(PROJECT)/doc/lane_table.rst
 LAYOUT_RUN ?= the layout in $(BUILD)
 LAYOUT_COMMIT ?= $(shell git -C $(PROJECT) describe --always --dirty 2>/dev/null || echo unknown)
+LANE_DEF ?= $(BUILD)/6_final.def
+LANE_SPEF ?= $(BUILD)/5_eco.spef
+# an ECO's lanes are held to the frozen layout's reports
+LANE_FROZEN ?=
 
 lane-table:
 	@status=0; \
-	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF=$(BUILD)/5_eco.spef || status=1; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(LANE_DEF) CLOCK_SPEF=$(LANE_SPEF) || status=1; \
 	python3 $(PROJECT)/scripts/lane_table.py --run "$(LAYOUT_RUN)" --commit "$(LAYOUT_COMMIT)" \
-	  --settings $(PROJECT)/flow/settings/cts.tcl $(BUILD)/lanes_ss.txt $(BUILD)/lanes_ff.txt $(LANE_TABLE) || status=1; \
+	  --settings $(PROJECT)/flow/settings/cts.tcl $(if $(LANE_FROZEN),--frozen $(LANE_FROZEN)) \
+	  $(BUILD)/lanes_ss.txt $(BUILD)/lanes_ff.txt $(LANE_TABLE) || status=1; \
 	exit $$status
 
 # where the hold cells of a layout sit, by endpoint class, by the views that need them and along the chains

@@ -87,6 +87,24 @@ def judge(reports, limits):
     return misses
 
 
+# each figure of a later layout against the same figure of the frozen one, by no more than the tolerance
+def compare(reports, frozen, tolerance):
+    misses = []
+    for corner, report in reports.items():
+        before = frozen[corner]
+        checks = [("core_clk skew", report["core"][3], before["core"][3], 1),
+                  ("core_clk insertion", report["core"][2], before["core"][2], 1)]
+        for lane in LANES:
+            for name, index, sign in (("spread", 0, 1), ("insertion", 1, 1), ("setup slack", 2, -1), ("hold slack", 3, -1)):
+                checks.append((f"rx lane {lane} {name}", report["rx"][lane][index], before["rx"][lane][index], sign))
+            checks.append((f"tx lane {lane} latest change", report["tx"][lane][0], before["tx"][lane][0], 1))
+            checks.append((f"tx lane {lane} earliest change", report["tx"][lane][1], before["tx"][lane][1], -1))
+        for name, value, reference, sign in checks:
+            if sign * (value - reference) > tolerance:
+                misses.append(f"{name} at {corner}: {value:.1f} ps, frozen layout {reference:.1f} ps")
+    return misses
+
+
 def table(header, rows, widths):
     out = [".. list-table::", "   :header-rows: 1", f"   :widths: {' '.join(map(str, widths))}", ""]
     for row in [header] + rows:
@@ -191,11 +209,15 @@ def main():
     parser.add_argument("ss")
     parser.add_argument("ff")
     parser.add_argument("page")
+    parser.add_argument("--frozen", nargs=2, metavar=("SS", "FF"), help="reports of the frozen layout to hold the lanes to")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="ps that a figure may lose against the frozen layout")
     args = parser.parse_args()
 
     try:
         limits = read_limits(args.settings)
         reports = {"ss": read_report(args.ss, "ss"), "ff": read_report(args.ff, "ff")}
+        if args.frozen:
+            frozen = {"ss": read_report(args.frozen[0], "ss"), "ff": read_report(args.frozen[1], "ff")}
     except Unreadable as error:
         print(f"FAIL {error}")
         print("lane table: not written")
@@ -211,6 +233,8 @@ def main():
 
     write_page(args.page, reports, limits, args.run, args.commit)
     misses = judge(reports, limits)
+    if args.frozen:
+        misses += compare(reports, frozen, args.tolerance)
     for miss in misses:
         print(f"FAIL {miss}")
     print(f"lane table: {len(misses)} out of budget" if misses else "lane table: pass")
