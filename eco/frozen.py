@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import argparse
+import hashlib
+import re
+
+parser = argparse.ArgumentParser()
+parser.add_argument("start", help="final DEF of the frozen layout")
+parser.add_argument("final", help="final DEF of the ECO")
+parser.add_argument("changes", help="cells that the patch stage removed and registers that it added")
+parser.add_argument("toml", help="the [frozen] exceptions and goals for sign-off")
+args = parser.parse_args()
+
+
+# each signal net's pins and wiring, as one digest
+def nets(path):
+    found = {}
+    with open(path) as def_file:
+        inside = False
+        name = None
+        digest = None
+        for line in def_file:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            words = line.split()
+            if words and words[0] == "-" and name is None:
+                name = words[1]
+                digest = hashlib.sha1()
+            if name is not None:
+                digest.update(" ".join(words).encode())
+                if line.rstrip().endswith(";"):
+                    found[name] = digest.hexdigest()
+                    name = None
+    if not found:
+        raise SystemExit(f"FAIL no nets in {path}")
+    return found
+
+
+before = nets(args.start)
+after = nets(args.final)
+rerouted = sum(1 for name, digest in after.items() if before.get(name) != digest)
+gone = sum(1 for name in before if name not in after)
+
+removed = []
+added = []
+with open(args.changes) as changes:
+    for line in changes:
+        kind, name = line.split(None, 1)
+        name = name.strip().replace("\\", "")
+        if kind == "removed":
+            removed.append(name)
+        elif kind in ("register", "clocked"):
+            added.append(name)
+        elif kind != "added":
+            raise SystemExit(f"FAIL {args.changes}: {line.strip()}")
+cells_added = sum(1 for line in open(args.changes) if line.split()[0] in ("added", "register"))
+registers = sum(1 for line in open(args.changes) if line.split()[0] == "register")
+
+
+def quoted(names):
+    return "[" + ", ".join('"' + name.replace('"', '\\"') + '"' for name in names) + "]"
+
+
+with open(args.toml, "w") as out:
+    out.write(f"# written by eco/frozen.py from {args.changes}, {args.start} and {args.final}\n")
+    out.write("[frozen]\n")
+    out.write(f"except = {quoted(removed + added)}\n")
+    out.write('reason = "the ECO removes the cells of the old cones that nothing reads any more, and puts its new registers, '
+              'and any whose clock the patch changes, on the clock leaves of their nearest frozen registers"\n\n')
+    for figure, value in (("cells_added", cells_added), ("cells_removed", len(removed)), ("nets_rerouted", rerouted + gone)):
+        out.write(f'[[goal]]\nfigure = "{figure}"\nmax = {value}\n\n')
+
+print(f"frozen: {cells_added} cells added, {len(removed)} removed, {registers} of the added are registers, "
+      f"{len(added) - registers} frozen registers on another clock")
+print(f"frozen: {rerouted} nets with other pins or wires, {gone} nets gone, of {len(before)} in the frozen layout")

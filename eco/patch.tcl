@@ -1,0 +1,629 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+source $flow_dir/nets.tcl
+source $project_dir/constraints/scan_chains.tcl
+
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints func
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source $build_dir/2_cones.tcl
+
+# the cells of the frozen layout keep their places and sizes: locked for the whole stage
+remove_fillers
+set frozen_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set frozen_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+
+# every pin that the patch connects or frees, for the router and the report
+set touched [dict create]
+proc attach {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+  }
+  if {$net ne "NULL"} {
+    $iterm connect $net
+    dict set ::touched [$net getName] 1
+  }
+  return $old
+}
+
+# the pin that carries an output port's logic: the input of the buffers that serve the port alone
+proc port_pin {bterm} {
+  set pin $bterm
+  set net [$bterm getNet]
+  while {[llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+  return $pin
+}
+
+proc unique_name {kind name} {
+  set base $::eco_prefix[string trim $name _]
+  set candidate $base
+  set index 1
+  while {[$::block find$kind $candidate] ne "NULL"} {
+    set candidate ${base}_$index
+    incr index
+  }
+  return $candidate
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block [unique_name Net $name]]
+    attach $iterm $net
+  }
+  return $net
+}
+
+# a scan twin where the frozen flow gives one: synchronizer first stages stay plain
+proc scan_master {master name} {
+  if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt] && ![regexp $::sync_first_stage $name]} {
+    return SDF${edge}x${drive}_ASAP7_75t_$vt
+  }
+  return $master
+}
+
+# new registers, under their names in the patched netlist
+set added_cells {}
+set added_registers {}
+foreach {name master clock pins} $eco_added {
+  set lib_master [[ord::get_db] findMaster [scan_master $master $name]]
+  if {$lib_master eq "NULL"} {
+    error "eco: no master [scan_master $master $name] for $name"
+  }
+  set inst [odb::dbInst_create $block $lib_master $name]
+  lappend added_cells $inst
+  lappend added_registers [list $inst $clock $pins]
+}
+
+# the nets of the patched cones, from the leaves of the layout or from new cells
+set built [dict create]
+set made [dict create]
+set reused 0
+proc cone_net {net} {
+  if {[dict exists $::built $net]} {
+    return [dict get $::built $net]
+  }
+  set source [dict get $::eco_drivers $net]
+  switch [lindex $source 0] {
+    port {
+      set db_net [[$::block findBTerm [lindex $source 1]] getNet]
+      # past the port's own buffer, where it has one
+      while {[llength [$db_net getITerms]] == 1} {
+        set load [lindex [$db_net getITerms] 0]
+        if {[$load isOutputSignal] || ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+          break
+        }
+        set db_net [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+    pin {
+      lassign $source - name pin
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $name in the layout"
+      }
+      set db_net [output_net [$inst findITerm $pin] ${name}_$pin]
+    }
+    tie {
+      set master [[ord::get_db] findMaster [lindex $source 1]]
+      set inst [odb::dbInst_create $::block $master [unique_name Inst tie]]
+      lappend ::added_cells $inst
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          set db_net [output_net $term tie]
+        }
+      }
+    }
+    gate {
+      lassign $source - name pin
+      if {[dict exists $::eco_reuse $net]} {
+        lassign [dict get $::eco_reuse $net] old_net old_cell old_pin
+        set db_net [$::block findNet $old_net]
+        if {$db_net ne "NULL"} {
+          set driver [$db_net getFirstOutput]
+          if {$driver ne "NULL" && [[$driver getInst] getName] eq $old_cell && [[$driver getMTerm] getName] eq $old_pin} {
+            incr ::reused
+            dict set ::built $net $db_net
+            return $db_net
+          }
+        }
+      }
+      set inst [cone_cell $name]
+      set db_net [output_net [$inst findITerm $pin] $net]
+    }
+  }
+  dict set ::built $net $db_net
+  return $db_net
+}
+
+proc cone_cell {name} {
+  if {[dict exists $::made $name]} {
+    return [dict get $::made $name]
+  }
+  lassign [dict get $::eco_gates $name] master pins
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] [unique_name Inst $name]]
+  lappend ::added_cells $inst
+  dict set ::made $name $inst
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {![$iterm isOutputSignal]} {
+      attach $iterm [cone_net $net]
+    }
+  }
+  return $inst
+}
+
+foreach item $added_registers {
+  lassign $item inst clock pins
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [$inst getName] has no pin $pin"
+    }
+    if {![$iterm isOutputSignal]} {
+      attach $iterm [cone_net $net]
+    }
+  }
+}
+
+# changed pins move to their new cones; the old cones are swept once nothing reads them
+set released {}
+foreach {kind target pin net} $eco_endpoints {
+  set new_net [cone_net $net]
+  if {$kind eq "pin"} {
+    set iterm [[$block findInst $target] findITerm $pin]
+  } else {
+    set iterm [port_pin [$block findBTerm $target]]
+  }
+  set old [attach $iterm $new_net]
+  if {$old ne "NULL"} {
+    lappend released [$old getName]
+  }
+}
+puts "eco: [llength $added_cells] cells added for [expr {[llength $eco_endpoints] / 4}] changed pins and [expr {[llength $eco_added] / 4}] new registers, $reused nets of the layout reused"
+
+# registers that the patch drops leave their chain, which closes over them
+set removed_cells 0
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name in the layout"
+  }
+  set output [$inst findITerm QN]
+  set input [$inst findITerm SI]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set net [$output getNet]
+    set link [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        continue
+      }
+      set master [[[$pin getInst] getMaster] getName]
+      if {!([string match SDF* $master] && [[$pin getMTerm] getName] eq "SI") && ![regexp {^(BUF|HB|INV)} $master]} {
+        error "eco: register $name still drives [[$pin getInst] getName]"
+      }
+      attach $pin $link
+    }
+    foreach port [$net getBTerms] {
+      attach $port $link
+    }
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![$pin isOutputSignal] && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+      lappend released [[attach $pin NULL] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed_cells
+}
+
+# gates, ties and buffers that nothing reads any more
+proc sweep {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
+    return
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      return
+    }
+  }
+  set inst [driver_of $net]
+  dict unset ::touched [$net getName]
+  if {$inst eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+    return
+  }
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+      return
+    }
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend inputs [$pin getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ::removed_cells
+  foreach input $inputs {
+    dict set ::touched [$input getName] 1
+    sweep $input
+  }
+}
+foreach name $released {
+  sweep [$block findNet $name]
+}
+puts "eco: $removed_cells cells removed"
+
+# new cells where their logic is: at the mean of the placed cells and pins that they connect to
+proc neighbours {inst} {
+  set points {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
+        lappend points [$cell getLocation]
+      }
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $points
+}
+set unplaced $added_cells
+while {[llength $unplaced]} {
+  set left {}
+  foreach inst $unplaced {
+    set points [neighbours $inst]
+    if {![llength $points]} {
+      lappend left $inst
+      continue
+    }
+    set x [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]) / [llength $points]}]
+    set y [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]) / [llength $points]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $left] == [llength $unplaced]} {
+    error "eco: [llength $left] new cells connect to nothing placed"
+  }
+  set unplaced $left
+}
+
+# nearest frozen register of a kind
+proc nearest_register {inst test} {
+  lassign [$inst getLocation] x y
+  set keyed {}
+  foreach other $::frozen_registers {
+    lassign [$other getLocation] ox oy
+    lappend keyed [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  foreach item [lsort -integer -index 0 $keyed] {
+    if {[{*}$test [lindex $item 1]]} {
+      return [lindex $item 1]
+    }
+  }
+  return NULL
+}
+set frozen_registers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] && [$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getType] ne "BLOCK"
+      && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend frozen_registers $inst
+  }
+}
+
+# the clock gate or port behind a clock pin
+proc clock_origin {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [list gate [$driver getName]]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# each new register on the clock leaf of its nearest frozen register of the same clock, and on that one's scan enable
+proc same_origin {origin other} {
+  expr {[clock_origin [$other findITerm CLK]] eq $origin}
+}
+proc is_scan_flop {other} {
+  string match SDF* [[$other getMaster] getName]
+}
+foreach item $added_registers {
+  lassign $item inst clock
+  lassign $clock kind name inverted
+  if {$inverted} {
+    error "eco: [$inst getName] is clocked through an inverter, which the patch cannot follow"
+  }
+  set neighbour [nearest_register $inst [list same_origin [list $kind $name]]]
+  if {$neighbour eq "NULL"} {
+    error "eco: no frozen register on $kind $name for [$inst getName]"
+  }
+  attach [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+  if {[$inst findITerm SE] ne "NULL"} {
+    set scan_neighbour [nearest_register $inst is_scan_flop]
+    attach [$inst findITerm SE] [[$scan_neighbour findITerm SE] getNet]
+  }
+  puts "eco: [$inst getName] on clock net [[[$neighbour findITerm CLK] getNet] getName] of [$neighbour getName]"
+}
+
+# a frozen register whose clock the patch changes goes to a leaf of its new clock in the same way
+set reclocked {}
+foreach {name clock} $eco_clock_changes {
+  set inst [$block findInst $name]
+  lassign $clock kind origin inverted
+  set neighbour [nearest_register $inst [list same_origin [list $kind $origin]]]
+  if {$inverted || $neighbour eq "NULL"} {
+    error "eco: no clock leaf of $kind $origin for $name"
+  }
+  attach [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+  lappend reclocked $name
+}
+
+# each new scan flop into the chain of its nearest rising-edge scan flop of the same chain clock, after it,
+# or ahead of it where that one ends its chain; falling-edge flops keep the ends of their chains
+proc chain_root {iterm} {
+  lindex [clock_source $iterm] 0
+}
+proc chained_rising {root other} {
+  expr {[string match SDFH* [[$other getMaster] getName]] && [[$other findITerm SI] getNet] ne "NULL"
+    && [chain_root [$other findITerm CLK]] eq $root}
+}
+set stitched 0
+foreach item $added_registers {
+  set inst [lindex $item 0]
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set root [chain_root [$inst findITerm CLK]]
+  if {$root ni $scan_chain_clocks} {
+    error "eco: [$inst getName] is clocked by $root, which has no scan chain"
+  }
+  set before [nearest_register $inst [list chained_rising $root]]
+  set output [output_net [$inst findITerm QN] [$inst getName]_QN]
+  set next [next_scan_inputs [[$before findITerm QN] getNet]]
+  if {[llength $next] == 1} {
+    set pin [[lindex $next 0] findITerm SI]
+    attach [$inst findITerm SI] [$pin getNet]
+    attach $pin $output
+  } else {
+    set pin [$before findITerm SI]
+    attach [$inst findITerm SI] [$pin getNet]
+    attach $pin $output
+  }
+  incr stitched
+}
+puts "eco: $stitched new scan flops stitched"
+
+# only the new cells move
+proc legalize {} {
+  detailed_placement
+  check_placement -verbose
+}
+legalize
+estimate_parasitics -placement
+
+# the wires of every net whose pins changed go; the router lays them again
+proc destroy_wires {} {
+  set count 0
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+puts "eco: wires of [destroy_wires] changed nets destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/3_patch_congestion.rpt
+estimate_parasitics -global_routing
+timing_summary 3_patch_before_repair
+
+# repair on the global routes. The frozen cells are held, so that only new cells are sized and only their nets
+# and those of the changed pins take buffers. Hold is repaired where it misses; the flow's margin is asked only
+# of the new cones' own ends, since frozen ends that the sign-off passed stand below it in this view.
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set eco_pins {}
+foreach {kind target pin net} $eco_endpoints {
+  if {$kind eq "pin"} {
+    lappend eco_pins "$target/$pin"
+  }
+}
+foreach item $added_registers {
+  set inst [lindex $item 0]
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ni {CLK SE}} {
+      lappend eco_pins [$inst getName]/[[$pin getMTerm] getName]
+    }
+  }
+  foreach flop [next_scan_inputs [[$inst findITerm QN] getNet]] {
+    lappend eco_pins [$flop getName]/SI
+  }
+}
+proc pad_hold {pins margin} {
+  set wanted [dict create]
+  foreach pin $pins {
+    dict set wanted $pin 1
+  }
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 20000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {![dict exists $wanted $name]} {
+        continue
+      }
+      lassign [[[$::block findITerm $name] getInst] getLocation] x y
+      insert_buffer -buffer_cell $::eco_hold_cell -load_pins [list [get_property $path endpoint]] -buffer_name eco_hold \
+        -net_name eco_hold -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+      incr padded
+    }
+    incr count $padded
+    if {!$padded} {
+      break
+    }
+  }
+  return $count
+}
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+set transmit_nets [get_nets [transmit_data_nets]]
+set_dont_touch $transmit_nets
+shift_hold_view on
+# a margin just under zero, or the repair pads frozen ends that meet hold narrowly
+repair_timing -hold -hold_margin -0.01 -skip_cell_moves
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+puts "eco: [pad_hold $eco_pins $hold_margin] delay cells at ends of the new cones"
+shift_hold_view off
+unset_dont_touch $transmit_nets
+legalize
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_cells [$inst getName]]} {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$pin getNet] getName] 1
+      }
+    }
+  }
+}
+puts "eco: wires of [destroy_wires] nets changed by the repair destroyed"
+global_route -end_incremental -congestion_report_file $build_dir/3_patch_congestion_after.rpt
+estimate_parasitics -global_routing
+timing_summary 3_patch
+
+# frozen cells back to their own status; none may have moved or changed size
+set moved 0
+dict for {name start} $frozen_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign $start master location status
+  $inst setPlacementStatus $status
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    puts "eco: frozen cell $name moved or resized"
+    incr moved
+  }
+}
+if {$moved} {
+  error "eco: $moved frozen cells moved or resized"
+}
+
+global_connect
+save_stage 3_patch
+write_verilog $build_dir/3_patch.v
+
+# what the patch changed, and the chains as they now run
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_cells [$inst getName]]} {
+    incr added
+  }
+}
+set removed [expr {[dict size $frozen_cells] - ([llength [$block getInsts]] - $added)}]
+set routed 0
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL"} {
+    incr routed
+  }
+}
+set out [open $build_dir/3_patch.changes w]
+foreach name [dict keys $frozen_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $out "removed $name"
+  }
+}
+set registers [dict create]
+foreach item $added_registers {
+  puts $out "register [[lindex $item 0] getName]"
+  dict set registers [[lindex $item 0] getName] 1
+}
+foreach name $reclocked {
+  puts $out "clocked $name"
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_cells [$inst getName]] && ![dict exists $registers [$inst getName]]} {
+    puts $out "added [$inst getName]"
+  }
+}
+close $out
+
+set out [open $build_dir/3_patch.rpt w]
+puts $out "cells_added $added"
+puts $out "cells_removed $removed"
+puts $out "registers_added [expr {[llength $eco_added] / 4}]"
+puts $out "registers_removed [llength $eco_removed]"
+puts $out "pins_changed [expr {[llength $eco_endpoints] / 4}]"
+puts $out "nets_reused $reused"
+puts $out "nets_touched $routed"
+close $out
+
+set report [open $build_dir/scan_chains.rpt w]
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {[llength [set next [next_scan_inputs $net]]] == 1} {
+    lappend members [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  puts $report "chain $chain [lindex $scan_chain_clocks $chain] [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+}
+close $report
