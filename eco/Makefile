@@ -23,7 +23,7 @@ $(LOGS):
 	mkdir -p $@
 
 # the frozen sources with the patch applied, and their description for sign-off
-FROZEN_SOURCES := design.json $(shell cd $(PROJECT) && git ls-files rtl tb tests model constraints)
+FROZEN_SOURCES := design.json $(shell cd $(PROJECT) && find rtl tb tests model constraints -type f | sort)
 
 $(BUILD)/src.inputs: FORCE | $(LOGS)
 	@cd $(PROJECT) && $(STAMP) $@ $(PATCH) $(FROZEN_SOURCES)
@@ -33,7 +33,7 @@ $(SOURCES)/design.json: $(BUILD)/src.inputs
 	mkdir -p $(SOURCES)
 	cd $(PROJECT) && tar -cf - $(FROZEN_SOURCES) | tar -xf - -C $(SOURCES)
 	patch -d $(SOURCES) -p1 -s --no-backup-if-mismatch < $(PATCH) > $(LOGS)/patch.log 2>&1 || (cat $(LOGS)/patch.log; rm -rf $(SOURCES); exit 1)
-	python3 $(PROJECT)/eco/design.py $(SOURCES)/design.json build/eco/src $(BUILD)/design.json
+	python3 $(PROJECT)/eco/design.py $(SOURCES)/design.json $(patsubst $(PROJECT)/%,%,$(SOURCES)) $(BUILD)/design.json
 	touch $@
 
 ECO_RTL = $(addprefix $(SOURCES)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -67,7 +67,7 @@ $(BUILD)/2_cones.tcl: $(BUILD)/2_cones.inputs
 START := $(FROZEN)/6_final.odb
 COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(PROJECT)/flow/settings/common.tcl \
   $(PROJECT)/flow/nets.tcl $(wildcard $(PROJECT)/constraints/*) $(PROJECT)/tools/tools.mk
-ECO_ENV := FLOW_BUILD=$(BUILD) ECO_START=$(START) FROZEN_BUILD=$(FROZEN)
+ECO_ENV := FLOW_BUILD=$(BUILD) ECO_START=$(START)
 
 $(BUILD)/3_patch.inputs: $(BUILD)/2_cones.tcl FORCE
 	@$(STAMP) $@ $< $(START) $(COMMON) $(PROJECT)/flow/settings/route.tcl $(PROJECT)/eco/patch.tcl

@@ -426,6 +426,9 @@ foreach item $added_registers {
   if {$root ni $scan_chain_clocks} {
     error "eco: [$inst getName] is clocked by $root, which has no scan chain"
   }
+  if {[string match SDFL* [[$inst getMaster] getName]]} {
+    error "eco: [$inst getName] takes the falling edge and belongs at the end of a chain, which the patch stage does not stitch"
+  }
   set before [nearest_register $inst [list chained_rising $root]]
   set output [output_net [$inst findITerm QN] [$inst getName]_QN]
   set next [next_scan_inputs [[$before findITerm QN] getNet]]
