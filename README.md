@@ -61,6 +61,11 @@ own, was started on the same checkout after the recorded run and had not
 ended when this commit was made, so its verdict is **not known** (record 25). Release 1.0 (flow run 19) went out not signed off, with
 control mutants at 13 of 20.
 
+Release 1.2 is **not signed off**. Its final RTL change is not given yet, and
+the ECO that takes it into the frozen layout has run only on the development
+stand-in patch (record 26), with its own checks and the sign-off's frozen,
+equivalence, routing and slack checks, not with a whole sign-off run.
+
 Since release 1.0 the RTL changed in two places, each at a failing run. The
 count unit's transmit fill target is 3Q/8 instead of Q/2 (the `wide` runs
 dropped blocks after their loop had settled, record 20; design review RC-6 to
@@ -85,6 +90,44 @@ that no receive read meets an empty queue is undecided. N_CHANNELS is 24, the
 lowest accepted value, because the design is above the planned 80,000 cells
 at every channel count (`runs/trial-synthesis.rst`).
 
+## Release 1.2 as an ECO
+
+Release 1.1 is frozen: its sources, scripts and `make -C flow final` keep
+rebuilding the layout of flow run 20. Release 1.2 changes the transmit count
+rule in the count unit (`u_map.u_count`) only, and goes into that layout as a
+functional ECO, which `make eco` (`eco/Makefile`) builds in `build/eco/`.
+
+The RTL and test changes stand as a patch of `rtl/`, `tb/`, `tests/` and
+`model/` against the frozen tree, applied with `patch -p1`. The ECO takes
+`eco/release-1.2.patch` where it exists, and otherwise the development
+stand-in `eco/release-1.2-standin.patch`, which keeps the remainder of the fill
+term as a signed 8-bit carry in bits 28 to 35 of the channel's state word and
+adds it at the channel's next decision. The final change goes in as
+`eco/release-1.2.patch`, a plain `git diff` of the four folders, with the
+stand-in removed, and `make eco` then runs again every stage whose inputs
+changed.
+
+| stage | writes | work |
+|---|---|---|
+| sources | `src/`, `design.json` | the frozen sources and constraints with the patch applied, and their description for sign-off |
+| `1_synth` | `1_synth.v` | the flow's synthesis with its settings, so that register names match the frozen netlist |
+| `2_cones` | `2_cones.tcl`, `2_cones.rpt` | the register, clock gate and macro input pins and the outputs whose fan-in differs from the frozen netlist's |
+| `3_patch` | `3_patch.odb` | the changed cones into `build/flow/6_final.odb`, dead cells swept, new flops made scan flops on the clock leaf and scan enable of their nearest frozen flop and stitched into its chain, new cells legalized with every frozen cell locked, repair that sizes and buffers only new cells, global route of the changed nets |
+| `4_route` | `4_route.odb`, `4_route.spef` | detailed route of the nets without wires, extraction, timing one corner a session |
+| `5_final` | `5_final.def`, `.v`, `.gds`, `frozen.toml` | fill, stream-out, and the cells and counts that sign-off's frozen check is given |
+
+Each stage runs again only when the content of one of its inputs changed. A
+pin is taken as changed when its fan-in differs from the frozen one both in
+structure (cell functions and leaves, sizes and buffers left out) and in value
+under 4,096 random patterns at the leaves. A pin whose structure alone differs
+keeps its frozen cone, and the equivalence checks of the ECO netlist prove
+that this was right. `make eco-checks` runs the project's own checks on the
+ECO layout (four-state reset, scan shift through every chain, equivalence of
+the final netlist with the patched sources, the clock report with each lane
+figure held within 1 ps of the frozen layout's, floorplan and scan), and
+`signoff/fgm-eco.toml` signs it off, with the frozen check against
+`build/flow/6_final.def`. Record 26 gives the figures of the stand-in.
+
 ## Using the repository
 
 The test command, which the landing check runs on a clean checkout, is
@@ -94,10 +137,11 @@ The test command, which the landing check runs on a clean checkout, is
 It runs the sign-off command's lock, design, bench and mutant checks, the unit
 benches, the
 layout flow at full size through detailed routing and the ECO stage with its
-gate on unlisted failures, the early sign-off on the placed design, the floorplan and scan check
-and the equivalence check of the routed netlist. `make signoff` rebuilds the
-block from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks. `make views` writes the hand-off views (GDS, abstract
+gate on unlisted failures, the early sign-off on the placed design, the floorplan and scan check,
+the equivalence check of the routed netlist, and the release 1.2 ECO through
+detailed routing with its own gate (`make ci-eco`). `make signoff` rebuilds the
+block and the ECO from a clean checkout to GDS and runs the whole sign-off of
+both and the project's own checks of both. `make views` writes the hand-off views (GDS, abstract
 LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of
 each mode) from the final layout and reads each back.
 
@@ -114,6 +158,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `model/` | the transaction-level reference model |
 | `constraints/` | the SDC of each mode |
 | `flow/` | the layout scripts, by stage |
+| `eco/` | the release 1.2 patch and the ECO that takes it into the frozen layout |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
