@@ -264,15 +264,20 @@ proc sweep {net} {
       return
     }
     if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      lappend inputs [$pin getNet]
+      lappend inputs [[$pin getNet] getName]
     }
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   incr ::removed_cells
-  foreach input $inputs {
-    dict set ::touched [$input getName] 1
-    sweep $input
+
+  # by name, since sweeping one input can remove another that fed the same cone
+  foreach name [lsort -unique $inputs] {
+    set input [$::block findNet $name]
+    if {$input ne "NULL"} {
+      dict set ::touched $name 1
+      sweep $input
+    }
   }
 }
 foreach name $released {
@@ -319,6 +324,44 @@ while {[llength $unplaced]} {
     error "eco: [llength $left] new cells connect to nothing placed"
   }
   set unplaced $left
+}
+
+# Nets that reach across the block, such as enables and resets, pull a new cell to the middle of the die,
+# so a few rounds move each new cell to the mean of its neighbours on nets of at most 16 pins, new cells
+# included, which draws each cone together next to the frozen cells that it feeds.
+proc local_points {inst} {
+  set points {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 16} {
+      continue
+    }
+    foreach other $pins {
+      set cell [$other getInst]
+      if {$cell ne $inst} {
+        lappend points [$cell getLocation]
+      }
+    }
+    foreach port [$net getBTerms] {
+      set box [$port getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $points
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $added_cells {
+    set points [local_points $inst]
+    if {[llength $points]} {
+      set x [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]) / [llength $points]}]
+      set y [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]) / [llength $points]}]
+      $inst setLocation $x $y
+    }
+  }
 }
 
 # nearest frozen register of a kind
