@@ -7,8 +7,8 @@ include $(PROJECT)/tools/tools.mk
 
 STAMP := $(PROJECT)/flow/stamp.sh
 
-# the release patch once it is in eco/, else the development stand-in
-PATCH ?= $(firstword $(wildcard $(PROJECT)/eco/release-1.2.patch) $(PROJECT)/eco/release-1.2-standin.patch)
+# the release patch
+PATCH ?= $(PROJECT)/eco/release-1.2.patch
 
 .PHONY: sources synth cones patch route final clean FORCE
 
