@@ -6,7 +6,7 @@ JOBS ?= 4
 .PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check equivalence-gate
 .PHONY: signoff own-checks own-xcheck own-scan-shift own-equivalence own-clocks own-floorplan lane-table picture views clean
 .PHONY: formal
-.PHONY: eco ci-eco eco-gate eco-checks eco-xcheck eco-scan-shift eco-equivalence eco-clocks eco-floorplan
+.PHONY: eco signoff-eco ci-eco eco-gate eco-checks eco-xcheck eco-scan-shift eco-equivalence eco-clocks eco-floorplan
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -93,6 +93,14 @@ floorplan-check:
 # of this layout needs most of the machine's memory.
 SIGNOFF_ARGS ?=
 
+# the ECO's part alone, on a frozen layout that is already built
+signoff-eco:
+	$(MAKE) eco
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
 signoff:
 	$(MAKE) -C flow final
 	$(MAKE) eco
@@ -167,11 +175,13 @@ ECO_CONFIG := signoff/fgm-eco.toml
 eco:
 	$(MAKE) -C eco final
 
-# the landing check's part: the ECO through detailed routing, with its gate on unlisted misses
+# the landing check's part: the ECO to its final layout, with its gate on unlisted misses, and the sign-off's
+# function checks of the patched sources
 ci-eco:
 	$(MAKE) -C flow $(abspath $(FLOW_BUILD))/6_final.def
-	$(MAKE) -C eco route
+	$(MAKE) -C eco final
 	$(MAKE) eco-gate
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff-ci/eco-function
 
 eco-gate:
 	FLOW_BUILD=$(ECO_BUILD) GATE_STAGE=4_route GATE_TIMING=4_route openroad -exit -no_init -no_splash scripts/route_gate.tcl \
