@@ -257,9 +257,11 @@ P - 1.
        empty read
    * - step of the client's rate
      - at most ceil((2 + 1 / MF_FRAMES) x abs(delta)) blocks lost (drops on a
-       step up, empty reads on a step down), all within the first 3 multiframes
-       after the step; a step within the room of the settled loop loses
-       nothing
+       step up, empty reads on a step down), all within the multiframe of the
+       step and the three after it, because a step inside a decision interval
+       is measured in full only by the second decision after it, whose count
+       governs the multiframe two later; a step within the room of the
+       settled loop loses nothing
 
 At 24 channels (Q = 40) these hold on every format of the bench. At 40 or more
 channels (Q of 24 or less) a channel with many sub-slots at high rate has too
