@@ -254,14 +254,23 @@ P - 1.
      - drops only until the end of the multiframe in which the count carried
        first reaches the client's rate, at most the writes of the channel's
        longest stretch without data positions within that multiframe, and no
-       empty read
+       empty read; for a client within (Q - T) / 4 of P - 1 up to 20 more
+       drops before the settle bound (see below)
    * - step of the client's rate
      - at most ceil((2 + 1 / MF_FRAMES) x abs(delta)) blocks lost (drops on a
        step up, empty reads on a step down), all within the multiframe of the
        step and the three after it, because a step inside a decision interval
        is measured in full only by the second decision after it, whose count
-       governs the multiframe two later; a step within the room of the
-       settled loop loses nothing
+       governs the multiframe two later; a step up to within (Q - T) / 4 of
+       P - 1 may then drop up to 20 more blocks before the settle bound (see
+       below); a step within the room of the settled loop loses nothing
+
+A client within (Q - T) / 4 of P - 1 holds its count at P - 1 while a full
+queue drains, and the queue then falls by only d blocks a multiframe. Until
+its fill is below Q less the writes of the channel's longest stretch without
+data positions (at most 14) and the 6 writes not yet readable, such a stretch
+can still meet a full queue, so up to 20 blocks can be dropped in that time,
+at most (14 + 6) / d multiframes, which lies within the settle bound.
 
 At 24 channels (Q = 40) these hold on every format of the bench. At 40 or more
 channels (Q of 24 or less) a channel with many sub-slots at high rate has too
