@@ -192,7 +192,9 @@ below, and governs multiframe m + 1.
    * - D
      - the channel's blocks dropped at a full queue since the previous decision
    * - U
-     - the channel's data positions that met an empty queue since then
+     - the channel's data positions that met an empty queue since then,
+       counted up to 127 between a decision and the next move of the
+       channel's drops
    * - E
      - what the clamp cut from the sum at the previous decision, at most 4
 
