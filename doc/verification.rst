@@ -327,6 +327,24 @@ check failed.
        and no empty read may come during the outage or after it, and drops
        and empty reads are accounted
      - receive pacing across a line clock step and after a short loss of lock
+   * - ``rates``
+     - Eight channels on calendar ``rates`` (N_SUB 40, two frames, P - 1 of
+       9, 9, 79, 99, 99, 99, 119 and 119) at 0.5, 0.9 and 0.998 of capacity,
+       each from an empty queue (the client starts in the first multiframe on
+       the page that adds the channel) and against a full one (the client
+       writes from before the switch, so that its queue fills and drops), and
+       two clients that step from 0.998 to 0.5 and from 0.5 to 0.998. Each
+       channel has a settle bound of 14 + ceil((Q - T) / ((P - 1) - r))
+       multiframes after its start or step, and after it no drop and no empty
+       read for forty multiframes, in the counters and on the line. A full
+       start may drop only until the end of the first multiframe whose count
+       in force reaches the client's rate (and, within (Q - T) / 4 of P - 1, up
+       to 20 more blocks before its bound), and never reads its queue empty. A
+       step of d blocks a multiframe may lose ceil((2 + 1 / MF_FRAMES) x d)
+       blocks, only in the multiframe of the step and the three after it (and a
+       step up to within (Q - T) / 4 of P - 1 up to 20 more drops before its
+       bound). The run is part of the release 1.2 bench (the ECO's patch)
+     - RC-7, RC-10, RC-11, RC-15 to RC-25
 
 Start-up of the wide channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,6 +514,9 @@ page already holds.
    * - ``pacing``
      - 31,972
      - 3.6
+   * - ``rates``
+     - 359,275
+     - 39 to 50
 
 The seconds are from the sign-off's bench check with four runs at a time, on
 the frozen RTL, except those of the run with ``+fg_slots=20212``, which come
@@ -504,7 +525,10 @@ and those of the ``resets`` run, which come from the bench check of record 21
 with three runs at a time (76 s for all nine runs), and those of the two
 ``wide`` runs, which come from single runs of the bench check's build with
 forty settled multiframes (record 20), and those of the ``pacing`` run, which
-come from the bench check of commit a18ad59 with three runs at a time. With the 5 ns ring clock
+come from the bench check of commit a18ad59 with three runs at a time. 
+Those of the ``rates`` run come from
+six seeds of a local build of the bench, four runs at a time beside other work
+(runs record on the count loop at three client rates). With the 5 ns ring clock
 for its page loads (``+ring_own_clock``) the same build ran the ``resets`` run in 247,090
 cycles and 24.4 s.
 They vary by about a tenth from one check to the next with the load of the
@@ -515,19 +539,29 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - The runs take more than twice the 40 s budget (see run time above).
-- The count rule's target of 3Q/8 was chosen from the ``wide`` runs at 0.998
-  of capacity and from local runs of the same page at 0.9 and 0.5 (record 20).
-  At 0.998 the peak occupancy once settled reached 38 of 40 with seed 3, and
-  seed 6 dropped one block 72 multiframes into the start-up window after its
-  fill had settled (within the bound, so the run passes), so the margin
-  against a full queue is 0 to 2 blocks. At 0.9 and 0.5 a
-  client that starts against a full queue meets 5 to 9 empty reads in the two
-  multiframes after its count first reaches P - 1, which are counted, and the
-  lowest readable fill at a data position once settled is 2. No bench run
-  offers these lower rates on the ``wide`` page.
+- Release 1.1's count rule (target 3Q/8 with the count in force in place of
+  the reads) left a margin of 0 to 2 blocks against a full queue at 0.998 of
+  capacity and 5 to 9 empty reads after a full start at 0.9 and 0.5 (record
+  20). The rule of release 1.2 removes both in the ``wide`` and ``rates``
+  runs. What it leaves: at 40 or more channels (Q of 24 or less) a channel of
+  many sub-slots at high rate still drops or reads its queue empty (design
+  review RC-1, RC-8 and RC-21, not run, since only 24 channels are built); in
+  the review's loop sketch a channel of 32 sub-slots started against a full
+  queue at 0.5 reads it empty twice (RC-15), a case that no bench run has; the
+  empty reads of a channel are counted only up to 127 between a decision and
+  the next move of its drops; and a client near P - 1 may drop up to 20 blocks
+  while a full queue drains after its start or a step (specification,
+  Modulator).
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
+- The ``rates`` run fails on the frozen RTL (release 1.1) through the full
+  start at 0.5 (24 empty reads) and the step down to 0.5 (413 or 414 empty
+  reads from the third multiframe after the step to its bound and 127 after
+  it), but its full start at 0.9 passes there. The line places a drop by the
+  earliest skipped sequence numbers, which can move it one multiframe early at
+  an edge, and the counters saturate at 255 between reads in the full starts
+  (the line is exact there).
 - The lane table and the clock report time the flow's own extraction of the
   layout, not sign-off's, and their transmit windows rest on the multicycle
   exceptions of the transmit lanes, which static timing takes as given.

@@ -60,6 +60,11 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 20  global route 116,442  +12.0    0        +6.0 FF   0         -
 20  detail route 116,442  +15.9    0        +6.2 FF   -         0     35,376
 21  ECO route    116,564  +15.9    0        +6.2 FF   -         0     35,395
+22  ECO patch    -        -409.6   -47391.5 +2.1 FF   -         -
+23  ECO patch    -        -306.3   -20610.9 +1.0 FF   -         -
+24  ECO patch    -        -312.8   -43269.4 +6.0 FF   -         -
+25  ECO patch    119,562  +7.5     0        +5.4 FF   -         -
+25  ECO route    119,562  +15.9    0        +6.2 FF   -         0     35,704
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -99,7 +104,9 @@ Records
 - ``23-control-survivor-tests-b.rst``: run ``pacing``, a line clock step across its tolerance, and why control mutants 96, 98, 102 and 108 still survive it.
 - ``24-slvt-share.rst``: the SLVT share of flow runs 16 and 19 stage by stage, and why the post-tree repair set it apart.
 - ``25-whole-signoff-run20.rst``: the whole sign-off run on flow run 20, from a clean checkout, SIGNOFF PASS and the recorded figures.
-- ``26-eco-standin.rst``: the ECO of the release 1.2 stand-in on flow run 20, its changed cones, repair, route, checks and time.
+- ``26-count-loop-rates.rst``: run ``rates``, the count loop at 0.5, 0.9 and 0.998 of capacity from empty and full starts and across rate steps, on the frozen RTL and on the rule of release 1.2.
+- ``27-eco-standin.rst``: the ECO of the release 1.2 stand-in on flow run 20, its changed cones, repair, route, checks and time.
+- ``28-eco-release-1.2.rst``: the ECO of the release 1.2 patch, the count unit's new paths that missed setup by up to 409 ps and the structure that met it.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
@@ -138,8 +145,15 @@ timing gives the row's one-corner hold (+6.2 ps at FF, setup +25.2 ps at FF).
 Its global route reported no congested cell. Core skew 39.0 ps and insertion
 300.2 ps at SS, free-area density 73.8%, every lane target met.
 Run 21 is the ECO of the release 1.2 development stand-in on the final database
-of run 20 (``make eco``, record 26). Its cells are those of the patched
+of run 20 (``make eco``, record 27). Its cells are those of the patched
 sources' netlist; its layout keeps every cell of run 20 in place and adds 186.
+Runs 22 to 25 are the ECO of the release 1.2 patch on the same database, at
+the patch stage (global-route timing after the ECO's repair): 22 with the first
+form of the count unit, 23 with the take of a channel's pending counts one
+cycle late, 24 with drops and empty reads in counters of their own, and 25
+with the drop counters and the mover as in release 1.1 (record 28). Run 25's
+cells are those of the patched sources' netlist (the earlier forms' counts
+were not kept); its layout adds 2,714 cells to run 20's and removes 138.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
