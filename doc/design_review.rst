@@ -551,3 +551,18 @@ verification plan).
        switches, seeds 1 to 3; ``--estimate`` on ``wide`` and ``workload`` at
        0.5 and 0.9 from an empty start at 24, 64 and 72 channels. Not rerun
        on the RTL probe or the bench
+   * - RC-26
+     - the rule as first built kept drops less empty reads in one signed
+       counter per channel, cleared by a take, and the ECO could not meet
+       setup on it (the take path missed by 306 to 594 ps with the frozen
+       cells held in place)
+     - high
+     - the drop counters, the mover and their take stay as in release 1.1.
+       Empty reads have counters of their own, which a take leaves one cycle
+       later through stage 1, and the mover does not start on them, so a
+       channel's empty reads can wait up to a multiframe and are counted up
+       to 127 (specification, Modulator). A channel is never taken in two
+       cycles in a row (assertion ``a_take_spacing``)
+     - unit bench of the mapper into demapper loop (random drops and empty
+       reads beside the channel being decided, three runs); runs ``rates``,
+       ``wide`` and ``wide`` with ``+seed=3``; the ECO's timing (record 28)
