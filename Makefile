@@ -6,7 +6,7 @@ JOBS ?= 4
 .PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check equivalence-gate
 .PHONY: signoff own-checks own-xcheck own-scan-shift own-equivalence own-clocks own-floorplan lane-table picture views clean
 .PHONY: formal
-.PHONY: eco signoff-eco ci-eco eco-gate eco-checks eco-xcheck eco-scan-shift eco-equivalence eco-clocks eco-floorplan
+.PHONY: eco-views eco-picture eco signoff-eco ci-eco eco-gate eco-checks eco-xcheck eco-scan-shift eco-equivalence eco-clocks eco-floorplan
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -154,6 +154,15 @@ picture:
 # views for the chip, from the final layout, each read back by its check
 views:
 	$(MAKE) -C flow views
+
+# the same views and picture from the ECO's final layout
+ECO_VIEW_VARS = BUILD=$(abspath $(ECO_BUILD)) VIEWS=$(abspath $(ECO_BUILD))/views VIEW_FINAL=5_final VIEW_SPEF=4_route.spef
+
+eco-views:
+	$(MAKE) -C flow views $(ECO_VIEW_VARS)
+
+eco-picture:
+	$(MAKE) -C flow picture $(ECO_VIEW_VARS)
 
 # the receive output pacing never reads an empty queue: a proof by induction, and a cover that reaches a read
 # in the same setup; the RTL is read without its own concurrent assertions

@@ -182,11 +182,15 @@ check-cases: $(CHECK_DEF)
 # hand-off views from the final layout, the timing models one corner a session
 VIEWS := $(PROJECT)/build/views
 VIEW_CORNERS := SS TT FF
+VIEW_FINAL ?= 6_final
+VIEW_SPEF ?= 5_eco.spef
+export VIEWS_FINAL := $(VIEW_FINAL)
+export VIEWS_SPEF := $(VIEW_SPEF)
 VIEWS_SCRIPT := $(PROJECT)/flow/views.tcl
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fgm_$(corner).lib)
 
-$(BUILD)/views.inputs: $(BUILD)/6_final.gds FORCE
-	@$(STAMP) $@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/5_eco.spef $(COMMON) $(VIEWS_SCRIPT) $(PROJECT)/tools/tools.mk
+$(BUILD)/views.inputs: $(BUILD)/$(VIEW_FINAL).gds FORCE
+	@$(STAMP) $@ $(BUILD)/$(VIEW_FINAL).odb $(BUILD)/$(VIEW_FINAL).gds $(BUILD)/$(VIEW_SPEF) $(COMMON) $(VIEWS_SCRIPT) $(PROJECT)/tools/tools.mk
 
 $(VIEWS)/fgm.lef: $(BUILD)/views.inputs
 	mkdir -p $(VIEWS)
@@ -202,7 +206,7 @@ $(VIEW_MODELS): $(VIEWS)/fgm_%.lib: $(BUILD)/views.inputs
 .NOTPARALLEL: views
 
 views: $(VIEWS)/fgm.lef $(VIEW_MODELS)
-	python3 $(PROJECT)/scripts/check_views.py $(VIEWS) $(BUILD)
+	python3 $(PROJECT)/scripts/check_views.py $(VIEWS) $(BUILD) $(VIEW_FINAL)
 
 # floorplan picture for the README from the final DEF: cells by unit, macros and pin sides
 PYTHON_EXE ?= python3
@@ -210,4 +214,4 @@ PICTURE ?= $(PROJECT)/doc/images/floorplan.png
 
 .PHONY: picture
 picture:
-	$(PYTHON_EXE) $(PROJECT)/scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) $(BUILD)/6_final.def $(PICTURE)
+	$(PYTHON_EXE) $(PROJECT)/scripts/layout_picture.py $(addprefix --lef ,$(LEFS)) $(BUILD)/$(VIEW_FINAL).def $(PICTURE)

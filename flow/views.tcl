@@ -14,7 +14,10 @@ file mkdir $views_dir
 set corner $::env(VIEWS_CORNER)
 read_corner_libraries $corner
 
-read_db $build_dir/6_final.odb
+# the frozen flow's final stage, or another layout's (the ECO's) where one is named
+set final_stage [expr {[info exists ::env(VIEWS_FINAL)] ? $::env(VIEWS_FINAL) : "6_final"}]
+set final_spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "5_eco.spef"}]
+read_db $build_dir/$final_stage.odb
 set ::clock_tree_built 1
 
 # layout views: abstract, netlists, gds and the constraints of both modes
@@ -46,10 +49,10 @@ if {$::env(VIEWS_PART) eq "layout"} {
 
   write_verilog -remove_cells [concat $fill_cells $tap_cell] $views_dir/fgm.v
   write_verilog -include_pwr_gnd $views_dir/fgm_pg.v
-  file copy -force $build_dir/6_final.gds $views_dir/fgm.gds
+  file copy -force $build_dir/$final_stage.gds $views_dir/fgm.gds
 
   # the constraints on the routed wires, each mode with a scene of its own so that mean arrivals follow its case analysis
-  read_spef $build_dir/5_eco.spef
+  read_spef $build_dir/$final_spef
   set libraries {}
   foreach lib [get_libs *] {
     lappend libraries [get_name $lib]

@@ -331,8 +331,8 @@ foreach bus {{client_out_data0 client_out_data1}} {{
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_views.py VIEWS_DIR FLOW_BUILD")
+    if len(sys.argv) not in (3, 4):
+        print("usage: check_views.py VIEWS_DIR FLOW_BUILD [FINAL_STAGE]")
         return 2
     views = Path(sys.argv[1])
     flow = Path(sys.argv[2])
@@ -342,7 +342,8 @@ def main():
     if failures:
         print(f"views check: FAIL ({len(failures)})")
         return 1
-    design = read_def(flow / "6_final.def")
+    final_stage = sys.argv[3] if len(sys.argv) == 4 else "6_final"
+    design = read_def(flow / f"{final_stage}.def")
     check_lef(views, design, platform)
     check_netlists(views, design)
     check_spef(views)
