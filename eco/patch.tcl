@@ -412,8 +412,15 @@ proc clock_origin {iterm} {
   return {}
 }
 
-# each new register on the clock leaf of its nearest frozen register of the same clock, and on that one's scan enable
+# Each new register goes on the clock leaf of its nearest frozen register of the same clock, and on that
+# one's scan enable. A leaf takes at most four new registers, because a few hundred on the leaves next to
+# one unit slowed them by 50 ps and lifted the core skew from 39 to 65 ps.
+set leaf_added [dict create]
 proc same_origin {origin other} {
+  set net [[$other findITerm CLK] getNet]
+  if {[dict exists $::leaf_added [$net getName]] && [dict get $::leaf_added [$net getName]] >= 4} {
+    return 0
+  }
   expr {[clock_origin [$other findITerm CLK]] eq $origin}
 }
 proc is_scan_flop {other} {
@@ -430,6 +437,7 @@ foreach item $added_registers {
     error "eco: no frozen register on $kind $name for [$inst getName]"
   }
   attach [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
+  dict incr leaf_added [[[$neighbour findITerm CLK] getNet] getName]
   if {[$inst findITerm SE] ne "NULL"} {
     set scan_neighbour [nearest_register $inst is_scan_flop]
     attach [$inst findITerm SE] [[$scan_neighbour findITerm SE] getNet]

@@ -87,13 +87,13 @@ def judge(reports, limits):
     return misses
 
 
-# each figure of a later layout against the same figure of the frozen one, by no more than the tolerance
+# each lane figure of a later layout against the same figure of the frozen one, by no more than the tolerance;
+# the core clock's skew and insertion, which new registers on its leaves move, keep their own targets
 def compare(reports, frozen, tolerance):
     misses = []
     for corner, report in reports.items():
         before = frozen[corner]
-        checks = [("core_clk skew", report["core"][3], before["core"][3], 1),
-                  ("core_clk insertion", report["core"][2], before["core"][2], 1)]
+        checks = []
         for lane in LANES:
             for name, index, sign in (("spread", 0, 1), ("insertion", 1, 1), ("setup slack", 2, -1), ("hold slack", 3, -1)):
                 checks.append((f"rx lane {lane} {name}", report["rx"][lane][index], before["rx"][lane][index], sign))
