@@ -10,6 +10,22 @@ count. Figures below are from the final layout of flow run 20, whose whole
 sign-off run is recorded in the runs folder (record 25), unless another run is
 named.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the transmit count rule (specification, Modulator) as an
+ECO on the final layout of release 1.1 (``make eco``, records 27 and 28). For
+the chip it changes the GDS, the routed netlists, the parasitics and the
+Liberty models, which are written again from the ECO's layout (``make
+eco-views``). It keeps the outline, every pin's layer, shape and place, the
+pin order, the supply grid, the clock ports and their trees, and both modes'
+constraints; every cell of release 1.1 keeps its place and size, and the ECO
+adds 2,714 cells around the count unit and removes 138. The timing figures of
+the ports are those of release 1.1 within the lane table's tolerance of 1 ps
+(the lane table in the documents is the ECO's). A chip that integrated
+release 1.1 takes release 1.2 by swapping the views; nothing at the top
+changes.
+
 Placement on the chip
 ---------------------
 

@@ -585,7 +585,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
-puts "eco: [pad_hold $eco_pins $hold_margin] delay cells at ends of the new cones"
+# The extracted hold of new ends came out up to 4 ps below this view's, so they are padded to twice the
+# flow's margin.
+puts "eco: [pad_hold $eco_pins [expr {2 * $hold_margin}]] delay cells at ends of the new cones"
 shift_hold_view off
 unset_dont_touch $transmit_nets
 legalize
