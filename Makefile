@@ -188,7 +188,7 @@ eco:
 # function checks of the patched sources
 ci-eco:
 	$(MAKE) -C flow $(abspath $(FLOW_BUILD))/6_final.def
-	$(MAKE) -C eco final
+	$(MAKE) -C eco route final
 	$(MAKE) eco-gate
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff-ci/eco-function
 

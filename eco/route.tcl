@@ -22,18 +22,18 @@ read_spef $build_dir/4_route.spef
 timing_summary 4_route
 
 # The extracted hold of a few new registers at FF fell below zero where the patch stage's view of their new
-# clock wires gave them margin. A delay cell goes in front of each register pin that misses hold, beside it,
-# with every other cell locked, and the changed nets are routed again.
+# clock wires gave them margin. A delay cell goes in front of each register pin within 3 ps of missing hold,
+# beside it, with every other cell locked, and the changed nets are routed again.
 set block [ord::get_db_block]
 set hold_cell HB1xp67_ASAP7_75t_R
 set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {![get_property $pin is_port]} {
     lappend misses $pin
   }
 }
-puts "eco: [llength $misses] register pins miss hold after routing"
+puts "eco: [llength $misses] register pins within 3 ps of missing hold after routing"
 if {[llength $misses]} {
   set status [dict create]
   foreach inst [$block getInsts] {
