@@ -55,10 +55,12 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 
 $(BUILD)/2_cones.inputs: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(FROZEN)/1_synth.v $(PROJECT)/eco/cones.py
+	@$(STAMP) $@ $< $(FROZEN)/1_synth.v $(FROZEN)/6_final.v $(PROJECT)/eco/cones.py
+
+CELL_VIEWS := $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --lib ,$(CELL_LIBS))
 
 $(BUILD)/2_cones.tcl: $(BUILD)/2_cones.inputs
-	python3 $(PROJECT)/eco/cones.py $(FROZEN)/1_synth.v $(BUILD)/1_synth.v $@ $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --lib ,$(CELL_LIBS)) \
+	python3 $(PROJECT)/eco/cones.py $(FROZEN)/1_synth.v $(BUILD)/1_synth.v $@ --layout $(FROZEN)/6_final.v $(CELL_VIEWS) \
 	  > $(BUILD)/2_cones.rpt 2> $(LOGS)/2_cones.log || (cat $(LOGS)/2_cones.log; rm -f $@; exit 1)
 	head -4 $(BUILD)/2_cones.rpt
 
@@ -70,10 +72,13 @@ COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(PROJECT)/flow
 ECO_ENV := FLOW_BUILD=$(BUILD) ECO_START=$(START)
 
 $(BUILD)/3_patch.inputs: $(BUILD)/2_cones.tcl FORCE
-	@$(STAMP) $@ $< $(START) $(COMMON) $(PROJECT)/flow/settings/route.tcl $(PROJECT)/eco/patch.tcl
+	@$(STAMP) $@ $< $(START) $(COMMON) $(PROJECT)/flow/settings/route.tcl $(PROJECT)/eco/patch.tcl $(PROJECT)/eco/cones.py
 
+# the patched layout must agree with the patched netlist at every register, macro and output pin
 $(BUILD)/3_patch.odb: $(BUILD)/3_patch.inputs
 	$(ECO_ENV) $(PNR_CMD) $(PROJECT)/eco/patch.tcl > $(LOGS)/3_patch.log 2>&1 || (tail -30 $(LOGS)/3_patch.log; exit 1)
+	python3 $(PROJECT)/eco/cones.py --check $(BUILD)/3_patch.v $(BUILD)/1_synth.v $(BUILD)/3_patch.agreement $(CELL_VIEWS) \
+	  || (rm -f $@; exit 1)
 	cat $(BUILD)/3_patch.rpt
 
 # detailed route of the nets without wires, then extraction

@@ -14,6 +14,9 @@ parser.add_argument("--lef", action="append", default=[], help="cell and macro L
 parser.add_argument("--lib", action="append", default=[], help="cell Liberty, for the functions")
 parser.add_argument("--patterns", type=int, default=4096, help="random patterns of the simulation")
 parser.add_argument("--prefix", default="eco_", help="start of the names of new cells and nets")
+parser.add_argument("--layout", help="netlist of the frozen layout, whose nets new cones may reuse")
+parser.add_argument("--check", action="store_true",
+                    help="the first netlist is the ECO layout's: report every pin whose values differ from the patched netlist's")
 args = parser.parse_args()
 
 # pin directions of every master
@@ -239,6 +242,26 @@ class Netlist:
 frozen = Netlist(args.frozen)
 patched = Netlist(args.patched)
 
+# the layout against the patched netlist: every pin of a register, clock gate or macro, and every output
+if args.check:
+    layout_points = frozen.endpoints()
+    compared = 0
+    differ = []
+    for key, net in sorted(patched.endpoints().items()):
+        if (key[0] == "port" and key[1].startswith("scan_out")) or key[1] in CLOCK_PINS:
+            continue
+        compared += 1
+        if key not in layout_points:
+            differ.append(f"FAIL {key[0]}/{key[1]} is not in the layout")
+        elif frozen.values(layout_points[key]) != patched.values(net):
+            differ.append(f"FAIL {key[0]}/{key[1]} differs from the patched netlist")
+    with open(args.tcl, "w") as out:
+        out.write("\n".join(differ + [f"agreement: {compared} pins compared, {len(differ)} differ"]) + "\n")
+    for line in differ[:20]:
+        print(line)
+    print(f"agreement: {compared} pins compared under {args.patterns} random patterns, {len(differ)} differ")
+    raise SystemExit(1 if differ else 0)
+
 
 old_points = frozen.endpoints()
 new_points = patched.endpoints()
@@ -254,7 +277,7 @@ for name in set(patched.cells) & set(frozen.cells):
 # under every pattern keeps it too; the equivalence checks of the layout prove that it was right to.
 changed = []
 clock_changes = []
-restructured = 0
+restructured = set()
 for key, net in sorted(new_points.items()):
     if key[0] == "port" and key[1].startswith("scan_out"):
         continue
@@ -264,7 +287,7 @@ for key, net in sorted(new_points.items()):
     if old_net is not None and frozen.signature(old_net) == patched.signature(net):
         continue
     if old_net is not None and frozen.values(old_net) == patched.values(net):
-        restructured += 1
+        restructured.add(key)
         continue
     if key[1] in CLOCK_PINS:
         if patched.cells[key[0]][0].startswith("fake"):
@@ -275,6 +298,44 @@ for key, net in sorted(new_points.items()):
 for key in old_points:
     if key not in new_points and key[0] not in removed:
         raise SystemExit(f"FAIL pin {key[0]}/{key[1]} of the frozen netlist is not in the patched one")
+
+# Every pin and net that a removed register reaches loses a leaf, whatever its values say, in the frozen
+# netlist and in the frozen layout, whose repairs may have taken the register into other cones.
+def fanout(netlist):
+    pins = set()
+    stack = [net for name in removed if name in netlist.cells for pin, net in netlist.cells[name][1].items()
+             if pin_direction(netlist.cells[name][0], pin) == "OUTPUT"]
+    nets = set()
+    while stack:
+        net = stack.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        for name, pin in netlist.loads.get(net, []):
+            master, connections = netlist.cells[name]
+            if boundary(master):
+                if pin not in ("SI", "SE"):
+                    pins.add((name, pin))
+            else:
+                stack.extend(other for other_pin, other in connections.items() if pin_direction(master, other_pin) == "OUTPUT")
+        if netlist.ports.get(net) == "output":
+            pins.add(("port", net))
+    return pins, nets
+
+
+layout = Netlist(args.layout) if args.layout else None
+reached, _ = fanout(frozen)
+layout_tainted = set()
+if layout:
+    layout_reached, layout_tainted = fanout(layout)
+    reached |= layout_reached
+for key in sorted(reached):
+    if key in new_points and key not in changed and key not in clock_changes and key[0] not in added:
+        if key[1] in CLOCK_PINS:
+            clock_changes.append(key)
+        else:
+            changed.append(key)
+        restructured.discard(key)
 
 
 # where a cone ends: a port, an output of a register, clock gate or macro, or a tie
@@ -293,11 +354,19 @@ def leaf_of(net):
     return None
 
 
+# A net of the frozen layout serves a new cone where its values equal the new net's. The layout's own netlist
+# decides, not the synthesized one, because the repairs of the flow moved inverters across nets and so left
+# some synthesized names on the complement.
 reuse = {}
-by_signature = {}
-for net, (kind, name, pin) in frozen.driver.items():
-    if kind == "cell" and not boundary(frozen.cells[name][0]) and kind_of(frozen.cells[name][0]) not in ("TIELO", "TIEHI"):
-        by_signature.setdefault(frozen.signature(net), (net, name, pin))
+by_values = {}
+if layout:
+    for net, (kind, name, pin) in layout.driver.items():
+        master = layout.cells[name][0] if kind == "cell" else ""
+        if kind != "cell" or boundary(master) or kind_of(master) in ("TIELO", "TIEHI") or net in layout_tainted:
+            continue
+        value = layout.values(net)
+        if value not in (0, MASK):
+            by_values.setdefault(value, (net, name, pin))
 
 roots = [new_points[key] for key in changed]
 for name in added:
@@ -319,9 +388,8 @@ while stack:
         continue
     _, name, pin = patched.driver[net]
     drivers[net] = ["gate", name, pin]
-    signature = patched.signature(net)
-    if signature in by_signature:
-        reuse[net] = by_signature[signature]
+    if patched.values(net) in by_values:
+        reuse[net] = by_values[patched.values(net)]
     if name in gates:
         continue
     master, nets = patched.cells[name]
@@ -400,9 +468,9 @@ with open(args.tcl, "w") as out:
 
 units = Counter(key[0].split(".")[0] if key[0] != "port" else "ports" for key in changed)
 print(f"cones: {len(new_points)} pins compared, {len(changed)} changed, {len(clock_changes)} clock pins changed, "
-      f"{restructured} restructured with equal values under {args.patterns} random patterns")
+      f"{len(restructured)} restructured with equal values under {args.patterns} random patterns")
 print(f"cones: registers {len(added)} added, {len(removed)} removed")
-print(f"cones: {len(gates)} cells in the patched cones, {len(reuse)} of their nets match a frozen net")
+print(f"cones: {len(gates)} cells in the patched cones, {len(reuse)} of their nets match a net of the frozen layout")
 for unit, count in sorted(units.items()):
     print(f"changed in {unit}: {count}")
 for key in changed:

@@ -203,8 +203,67 @@ foreach {kind target pin net} $eco_endpoints {
 }
 puts "eco: [llength $added_cells] cells added for [expr {[llength $eco_endpoints] / 4}] changed pins and [expr {[llength $eco_added] / 4}] new registers, $reused nets of the layout reused"
 
-# registers that the patch drops leave their chain, which closes over them
+# gates, ties and buffers that nothing reads any more, first those of the old cones
+proc unread {net} {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc sweep {net} {
+  if {$net eq "NULL" || ![unread $net]} {
+    return
+  }
+  set inst [driver_of $net]
+  if {$inst eq "NULL"} {
+    dict unset ::touched [$net getName]
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+    return
+  }
+  # a cell with two outputs, such as a full adder, goes once neither is read
+  set outputs {}
+  set inputs {}
+  foreach pin [$inst getITerms] {
+    set other [$pin getNet]
+    if {$other eq "NULL"} {
+      continue
+    }
+    if {[$pin isOutputSignal]} {
+      if {![unread $other]} {
+        return
+      }
+      lappend outputs $other
+    } elseif {[$pin isInputSignal]} {
+      lappend inputs [$other getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach output $outputs {
+    dict unset ::touched [$output getName]
+    odb::dbNet_destroy $output
+  }
+  incr ::removed_cells
+  foreach name [lsort -unique $inputs] {
+    dict set ::touched $name 1
+    sweep [$::block findNet $name]
+  }
+}
 set removed_cells 0
+foreach name $released {
+  sweep [$block findNet $name]
+}
+
+# registers that the patch drops leave their chain, which closes over them
 foreach name $eco_removed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -237,47 +296,10 @@ foreach name $eco_removed {
   odb::dbInst_destroy $inst
   incr removed_cells
 }
-
-# gates, ties and buffers that nothing reads any more
-proc sweep {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
-    return
-  }
-  foreach pin [$net getITerms] {
-    if {![$pin isOutputSignal]} {
-      return
-    }
-  }
-  set inst [driver_of $net]
-  dict unset ::touched [$net getName]
-  if {$inst eq "NULL"} {
-    odb::dbNet_destroy $net
-    return
-  }
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
-    return
-  }
-  set inputs {}
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
-      return
-    }
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      lappend inputs [$pin getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  incr ::removed_cells
-  foreach input $inputs {
-    dict set ::touched [$input getName] 1
-    sweep $input
-  }
-}
 foreach name $released {
   sweep [$block findNet $name]
 }
+
 puts "eco: $removed_cells cells removed"
 
 # new cells where their logic is: at the mean of the placed cells and pins that they connect to
