@@ -591,7 +591,9 @@ proc pad_hold {pins margin} {
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+# new cells may also move here, since every frozen cell is held and locked; the margin covers what the
+# detailed route and extraction took from the global route's view (6.7 ps at most so far)
+repair_timing -setup -setup_margin 15
 set transmit_nets [get_nets [transmit_data_nets]]
 set_dont_touch $transmit_nets
 shift_hold_view on

@@ -32,7 +32,7 @@ set changes [open $build_dir/3_patch.changes]
 foreach line [split [read $changes] \n] {
   lassign $line kind name
   if {$kind in {added register}} {
-    dict set new_cells $name 1
+    dict set new_cells [string map {\\ ""} $name] 1
   }
 }
 close $changes
@@ -59,7 +59,7 @@ set before [cell_state]
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
-  if {![dict exists $new_cells [$inst getName]]} {
+  if {![dict exists $new_cells [string map {\\ ""} [$inst getName]]]} {
     $inst setDoNotTouch 1
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
