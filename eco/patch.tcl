@@ -83,13 +83,21 @@ proc scan_master {master name} {
   return $master
 }
 
-# new registers, under their names in the patched netlist
+# New registers, under their names in the patched netlist. A new scan flop takes at least drive 3, since the
+# repair here sizes no register, and an x1 flop of the empty-read counters drove 14 fF at 184 ps of slew.
+proc new_register_master {master name} {
+  set chosen [scan_master $master $name]
+  if {[regexp {^SDF([HL])x([12])_ASAP7_75t_([A-Z]+)$} $chosen -> edge drive vt]} {
+    set chosen SDF${edge}x3_ASAP7_75t_$vt
+  }
+  return $chosen
+}
 set added_cells {}
 set added_registers {}
 foreach {name master clock pins} $eco_added {
-  set lib_master [[ord::get_db] findMaster [scan_master $master $name]]
+  set lib_master [[ord::get_db] findMaster [new_register_master $master $name]]
   if {$lib_master eq "NULL"} {
-    error "eco: no master [scan_master $master $name] for $name"
+    error "eco: no master [new_register_master $master $name] for $name"
   }
   set inst [odb::dbInst_create $block $lib_master $name]
   lappend added_cells $inst
@@ -591,9 +599,7 @@ proc pad_hold {pins margin} {
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
 global_route -start_incremental
-# new cells may also move here, since every frozen cell is held and locked; the margin covers what the
-# detailed route and extraction took from the global route's view (6.7 ps at most so far)
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 set transmit_nets [get_nets [transmit_data_nets]]
 set_dont_touch $transmit_nets
 shift_hold_view on
