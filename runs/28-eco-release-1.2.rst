@@ -47,7 +47,15 @@ the same with the router's slew repair ahead            -        -418.5    +5.1
 drop and empty-read counters apart, take as before      -903.6   -312.8    +6.0
 drop counters and mover as in release 1.1; empty reads  -586.4   +7.5      +5.4
 leave their counters one cycle after a take
+the same, four new registers a clock leaf at most       -        +9.3      +0.2
+frozen nets reused only where their values agree        -        -4.0      +0.1
+the same, repair with moves and a 15 ps margin          -        -23.8     +0.8
+new scan flops at drive 3 at least                      -        -3.2      +6.0
 ======================================================= ======== ========= =========
+
+The last four rows are at the patch stage before the route stage's repair;
+after routing they gave +9.3/-3.8, -6.7/+4.2, -9.7/+6.2 and +6.0/+6.2 ps of
+setup and hold.
 
 Drawing each new cell to the mean of its neighbours on nets of at most 16 pins
 (twenty rounds, new cells included) cut the unrepaired miss from about 2 ns
@@ -63,18 +71,48 @@ so that cycle of delay loses nothing. Since the mover does not start on empty
 reads alone, a channel's count of them can grow for a multiframe, and it stops
 at 127. Drops and empty reads meet in the mover's and the decision's sums.
 
+Clock leaves, hold and reused nets
+----------------------------------
+
+That layout passed the router and the setup and hold figures above, but the
+ECO's own clock check found the core skew at 64.8 ps against the limit of 60
+(39.0 ps in release 1.1), because every new register had gone onto the clock
+leaf of its nearest frozen register, and the leaves next to the count unit
+took about 300 of them (latest register 327.2 ps against 300.2 ps). A leaf
+now takes at most four new registers. The new registers then sit on leaves
+further out, and the extracted hold of three scan inputs at FF came out at
+-3.8 ps where the patch stage's view had given them its margin. The route
+stage now sizes and buffers new cells for setup once more on the extracted
+wires and puts a delay cell before each register pin within 3 ps of missing
+hold, with every frozen cell held and locked, and routes the changed nets
+again.
+
+In the same round the patch stage stopped taking a frozen net into a new cone
+by its name alone: the flow's repairs had left synthesized net names on the
+complement of a value, so a frozen net now serves a new cone only where the
+frozen netlist gives it the new net's values, and the patched layout must
+agree with the patched netlist at every register, macro and output pin under
+4,096 random patterns or the stage fails. With that, 125 frozen nets are
+reused, 201 cells are removed, and setup came out at -6.7 ps after routing,
+on empty-read counter paths whose new x1 flops drove 14 fF at 184 ps of slew.
+Letting the patch stage's repair move new cells with a 15 ps margin made it
+worse (-23.8 ps at the patch stage, -9.7 ps routed) and was taken back. New
+scan flops now start at drive 3, since the patch stage's repair sizes no
+register.
+
 Result
 ------
 
-The last form routed with no router violation. Setup +15.9 ps at SS and hold
-+6.2 ps at FF after detailed routing (``build/eco/4_route.timing``), the
-figures of release 1.1. The patch stage found 78 changed register and macro
-pins and 299 new registers, added 2,714 cells and removed 138, touched 3,247
-nets, and moved or resized no frozen cell; the ECO took 7 minutes from the
-frozen database to GDS. The unit bench of the mapper into demapper loop (three
-runs) and the twelve runs of the top-level bench pass on the patched sources
-(``signoff run signoff/fgm.toml --only bench`` on the patched tree, 147 s for
-all runs).
+The last layout (``make eco`` at commit 8fab0e2, the ECO of the whole sign-off
+run in record 29) gives setup +6.0 ps at SS and hold +6.2 ps at FF after
+detailed routing (``build/eco/4_route.timing``; 3.2 ps short of zero at the
+patch stage before the route stage's repair), with no router violation. The
+patch stage found 78 changed register and macro pins and 299 new registers,
+added 2,839 cells and removed 201, touched 3,437 nets, and moved or resized
+no frozen cell; the route stage added no delay cell. The unit bench of the
+mapper into demapper loop (three runs) and the twelve runs of the top-level
+bench pass on the patched sources (``signoff run signoff/fgm.toml --only
+bench`` on the patched tree).
 
 Not done: the first forms were not kept as patches; their cell counts were
 not recorded.

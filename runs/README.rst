@@ -65,6 +65,10 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 24  ECO patch    -        -312.8   -43269.4 +6.0 FF   -         -
 25  ECO patch    119,562  +7.5     0        +5.4 FF   -         -
 25  ECO route    119,562  +15.9    0        +6.2 FF   -         0     35,704
+26  ECO route    119,562  +9.3     0        -3.8 FF   -         0     -
+27  ECO route    119,562  -6.7     -23.2    +4.2 FF   -         0     -
+28  ECO patch    119,562  -3.2     -3.4     +6.0 FF   -         -
+28  ECO route    119,562  +6.0     0        +6.2 FF   -         0     35,705
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -106,7 +110,7 @@ Records
 - ``25-whole-signoff-run20.rst``: the whole sign-off run on flow run 20, from a clean checkout, SIGNOFF PASS and the recorded figures.
 - ``26-count-loop-rates.rst``: run ``rates``, the count loop at 0.5, 0.9 and 0.998 of capacity from empty and full starts and across rate steps, on the frozen RTL and on the rule of release 1.2.
 - ``27-eco-standin.rst``: the ECO of the release 1.2 stand-in on flow run 20, its changed cones, repair, route, checks and time.
-- ``28-eco-release-1.2.rst``: the ECO of the release 1.2 patch, the count unit's new paths that missed setup by up to 409 ps and the structure that met it.
+- ``28-eco-release-1.2.rst``: the ECO of the release 1.2 patch: the count unit's new paths that missed setup by up to 594 ps and the structure that met it, the clock leaves, hold after routing and the reuse of frozen nets.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
@@ -153,7 +157,11 @@ form of the count unit, 23 with the take of a channel's pending counts one
 cycle late, 24 with drops and empty reads in counters of their own, and 25
 with the drop counters and the mover as in release 1.1 (record 28). Run 25's
 cells are those of the patched sources' netlist (the earlier forms' counts
-were not kept); its layout adds 2,714 cells to run 20's and removes 138.
+were not kept); its layout adds 2,714 cells to run 20's and removes 138. Run 26 puts at most four new registers on a
+clock leaf (core skew 64.8 ps in run 25's own clock check), run 27 reuses a
+frozen net only where its values agree and mends hold and setup once more
+after routing, and run 28 starts new scan flops at drive 3; run 28 is the
+layout of release 1.2 (record 28), which adds 2,839 cells and removes 201.
 
 Run 9 took the RTL of commit 94ced9b with the flow and constraints of commit 3301cee; its figures before the route were not kept. Run 10 took the RTL of commit b3c59c6 (the ring slave's reset fix) and its flow. Run 10's hold at the clock tree is the flow's two-corner view, in which the transmit lanes' forwarded clocks keep the slow latency (record 08).
 
