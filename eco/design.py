@@ -2,8 +2,8 @@
 import json
 import sys
 
-# the patched design description with its paths from the project's root; the bench reads its cases
-# from tests/cases of the root, where it runs, so that folder keeps its frozen path
+# the patched design description with its paths from the project's root; the bench runs at the root and
+# reads the patched copy of its cases, which +cases names
 source, prefix, target = sys.argv[1:4]
 design = json.load(open(source))
 
@@ -16,6 +16,8 @@ design["files"] = [moved(path) for path in design["files"]]
 design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
+design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
+design["bench"]["plusargs"] = [f"{args} +cases={prefix}/tests/cases" for args in design["bench"]["plusargs"]]
 design["model"] = moved(design["model"])
 design["flow"]["config"] = "eco/Makefile"
 design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
