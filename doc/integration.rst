@@ -8,7 +8,7 @@ both modes. The chip holds four copies, one for each line group. They need no
 strap or address pin, because the register ring addresses each copy by its hop
 count. Figures below are from the final layout of flow run 20, whose whole
 sign-off run is recorded in the runs folder (record 25), unless another run is
-named.
+named; release 1.2 keeps them except where the section below says otherwise.
 
 Release 1.2
 -----------
@@ -20,9 +20,10 @@ Liberty models, which are written again from the ECO's layout (``make
 eco-views``). It keeps the outline, every pin's layer, shape and place, the
 pin order, the supply grid, the clock ports and their trees, and both modes'
 constraints; every cell of release 1.1 keeps its place and size, and the ECO
-adds 2,714 cells around the count unit and removes 138. The timing figures of
-the ports are those of release 1.1 within the lane table's tolerance of 1 ps
-(the lane table in the documents is the ECO's). A chip that integrated
+adds 2,839 cells around the count unit and removes 201 (records 28 and 29).
+The lanes' timing figures are those of release 1.1 within 1 ps (the lane table
+in the documents is the ECO's), and the Liberty models of the ECO's layout
+read back within 0.31 ps of flat timing. A chip that integrated
 release 1.1 takes release 1.2 by swapping the views; nothing at the top
 changes.
 
