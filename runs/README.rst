@@ -111,6 +111,7 @@ Records
 - ``26-count-loop-rates.rst``: run ``rates``, the count loop at 0.5, 0.9 and 0.998 of capacity from empty and full starts and across rate steps, on the frozen RTL and on the rule of release 1.2.
 - ``27-eco-standin.rst``: the ECO of the release 1.2 stand-in on flow run 20, its changed cones, repair, route, checks and time.
 - ``28-eco-release-1.2.rst``: the ECO of the release 1.2 patch: the count unit's new paths that missed setup by up to 594 ps and the structure that met it, the clock leaves, hold after routing and the reuse of frozen nets.
+- ``29-whole-signoff-eco.rst``: the whole sign-off run of the release 1.2 ECO layout: its own checks and the sign-off's equivalence miss against the patched sources' netlist.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10

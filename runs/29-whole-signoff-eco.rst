@@ -1,0 +1,77 @@
+Whole sign-off run of the release 1.2 ECO
+=========================================
+
+The run took a clean checkout of commit dc03d5e with the frozen layout of
+release 1.1 in ``build/flow`` (a copy of the clean rebuild at commit fda6f66,
+whose DEFs and netlists are byte for byte flow run 20's, with its stage stamps
+moved to the new folder, so that ``make -C flow final`` had nothing to do), and
+ran ``make eco``, ``make eco-checks`` and ``signoff run signoff/fgm-eco.toml
+-j 8 --record`` beside each other, with a landing check of the same commit on
+the machine and trial runs of the ECO in another work folder. The ECO gave the
+layout of record 28 (run 28) byte for byte.
+
+Two earlier starts were ended: one on commit 8fab0e2, whose bench read release
+1.1's cases from ``tests/cases`` (the ``wide`` runs' count bounds of 120
+multiframes and no ``rates`` calendar), so that three runs failed before the
+bench learned ``+cases``, and one on commit 4327227, whose layout put 299 new
+registers on few clock leaves (core skew 64.8 ps).
+
+Results
+-------
+
+Own checks (``make eco-checks``):
+
+=============== ========================================================================
+check           result
+=============== ========================================================================
+xcheck          pass
+scan shift      pass: all 16 chains shift, 0 bits wrong
+equivalence     FAIL: inconclusive, no relation between the registers within 1,628 s
+clocks          pass: core skew 47.6 ps and insertion 310.0 ps at SS (36.5 and 189.1 at
+                FF); every lane figure within 1 ps of release 1.1's; lane table pass
+floorplan       FAIL: core scan chains from 3,311 to 3,491 flops (5% allowed)
+=============== ========================================================================
+
+Sign-off checks, as far as the run had come when this record was written::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 150 s
+    PASS  structure    6 of 6 items passed, 256 s
+    PASS  design       14 of 14 items passed, 277 s
+    PASS  placement    4 of 4 items passed, 309 s
+    PASS  bench        21 of 21 items passed, 424 s
+    PASS  coverage     3 of 3 items passed, 911 s
+    PASS  crossings    8 of 8 items passed, 1173 s
+    PASS  frozen       7 of 7 items passed, 1292 s
+    PASS  lvs          7 of 7 items passed, 1905 s
+    FAIL  equiv        4 of 6 items passed, 2100 s
+            fail registers: 67 of 35222 registers' next states differ from the synthesised netlist: u_map.u_count.empties[0][5], u_map.u_count.empties[0][6], u_map.u_count.empties[10][0], u_map.u_count.empties[10][3], u_map.u_count.empties[10][5] and 62 more
+            fail macros: 1 of 1568 macro inputs differ from the synthesised netlist: u_map.u_count.u_state.u_macro/wdata_in[27]
+    PASS  grid         7 of 7 items passed, 2443 s
+
+The bench's twelve runs took 130 s in all. The frozen check passed: ports,
+pins, pin order, outline, placement and clock tree as release 1.1's, with the
+ECO's exceptions.
+
+Diagnosis
+---------
+
+The points that differ are the empty-read counters of 19 channels, bits 17 to
+19 of ``s3_base``, bit 17 of ``s3_force``, ``write_carry`` and the state
+word's input bit 27 (the stored net of drops less empty reads). The patch
+stage's own check of its layout against the same synthesized netlist had
+agreed at all 37,727 compared register, macro and output pins under 4,096
+random patterns, and the routed netlist agrees there too (``eco/cones.py
+--check`` on ``4_route.v``, run again after the sign-off's finding). The
+difference therefore lies in states that random patterns do not reach: bit
+17 of a count, which no count sets (P - 1 is at most 122,879), and the saturation of the
+counters are the likely places, and a frozen net reused where it agrees only
+on reachable values would give it. It was not diagnosed further in this
+round, so release 1.2 is not signed off, and the item stands in the pending
+list with this one attempt.
+
+Not done: the run's later checks (slack, electrical, clocks, drc, antenna,
+power, IR, gate-level runs, mutants, faults, goals and the record of figures)
+had not ended when the work of this round stopped; their verdicts and
+``runs/signoff.csv`` rows under ``fgm-eco`` are not recorded here. The release
+run (``--release``) was not made for either configuration in this round.
