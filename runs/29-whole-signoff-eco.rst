@@ -48,8 +48,16 @@ Sign-off checks, as far as the run had come when this record was written::
             fail registers: 67 of 35222 registers' next states differ from the synthesised netlist: u_map.u_count.empties[0][5], u_map.u_count.empties[0][6], u_map.u_count.empties[10][0], u_map.u_count.empties[10][3], u_map.u_count.empties[10][5] and 62 more
             fail macros: 1 of 1568 macro inputs differ from the synthesised netlist: u_map.u_count.u_state.u_macro/wdata_in[27]
     PASS  grid         7 of 7 items passed, 2443 s
+    ERROR power        0 of 1 items passed, 1134 s
+            error run: power.workload is plusargs, or one of the bench's runs: test=workload,cases=cases, test=calendar,cases=cases, ...
+    ERROR ir           0 of 1 items passed, 1134 s
 
-The bench's twelve runs took 130 s in all. The frozen check passed: ports,
+The bench's twelve runs took 130 s in all. The power and IR checks could not
+run: the configuration's workload, ``test=workload +ring_own_clock
++cases=build/eco/src/tests/cases``, was not taken as plusargs, and the bench's
+runs, whose names the sign-off shortens to ``test=workload,cases=cases``, do
+not carry ``+ring_own_clock``; the workload needs a form that the command
+takes (not found in this round). The frozen check passed: ports,
 pins, pin order, outline, placement and clock tree as release 1.1's, with the
 ECO's exceptions.
 
@@ -68,10 +76,10 @@ difference therefore lies in states that random patterns do not reach: bit
 counters are the likely places, and a frozen net reused where it agrees only
 on reachable values would give it. It was not diagnosed further in this
 round, so release 1.2 is not signed off, and the item stands in the pending
-list with this one attempt.
+list with this one attempt, as do the power and IR checks.
 
 Not done: the run's later checks (slack, electrical, clocks, drc, antenna,
-power, IR, gate-level runs, mutants, faults, goals and the record of figures)
+gate-level runs, mutants, faults, goals and the record of figures)
 had not ended when the work of this round stopped; their verdicts and
 ``runs/signoff.csv`` rows under ``fgm-eco`` are not recorded here. The release
 run (``--release``) was not made for either configuration in this round.
