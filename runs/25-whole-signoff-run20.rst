@@ -92,3 +92,12 @@ still running power, IR, clocks, SDC, constraints, exceptions, rtl, faults,
 record and goals, so its verdict is not known. The formal unit of the receive read grant (``make formal``) ran
 beside the sign-off and its induction was still undecided after more than two
 hours (record 22).
+
+That run ended with the session. The release run was made again later as a
+whole run of its own, ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of commit cea41a0 (the RTL, bench, flow and configuration of
+6a8a8cf) with the locked limits at hand: SIGNOFF PASS with 30 checks passed,
+lock and record among them, the record's 24 figures within 2%, the release
+bars on and nothing left unrun, in 81 minutes, with setup +14.06 ps, hold
++5.68 ps, 202.97 mW and a die of 50,464 um2 at 1.79, and the eleven bench runs
+taking 26 s of simulation.

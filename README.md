@@ -9,124 +9,135 @@ level in ASAP7 at 1.475 GHz, with 22 SRAM macros, in the modes `func` and
 
 ![Floorplan of fgm: transmit macro band at the top, receive band at the bottom, cells coloured by unit, line and client pins on the west edge](doc/images/floorplan.png)
 
-The picture shows the final layout of flow run 20 (`make picture`, from the
-final DEF by `scripts/layout_picture.py`). Registers are coloured by the unit
-in their instance name and other cells by the unit of the registers they
-connect to; the grey blocks are the 22 SRAM macros, in a transmit band at the
-top and a receive band at the bottom. The ticks on the west and east edges are
-the signal pins.
+The picture shows the layout of release 1.2 (flow run 28, the ECO on the
+final layout of flow run 20) (`make eco-picture`, from the final DEF by
+`scripts/layout_picture.py`). Registers are coloured by the unit in their
+instance name and other cells by the unit of the registers they connect to;
+the grey blocks are the 22 SRAM macros, in a transmit band at the top and a
+receive band at the bottom. The ticks on the west and east edges are the
+signal pins.
 
-All figures come from flow run 20, which is `make signoff` on a clean checkout
-of commit 6a8a8cf: the flow, every own check and the whole sign-off run
-(`runs/25-whole-signoff-run20.rst`), whose figures are recorded in
-`runs/signoff.csv`. Later commits change only documents, the pending list and
-the recorded figures. Figures that cross a macro rest on its typical-only view
-and are estimates.
+The figures of release 1.2 come from its ECO layout (flow run 28 on the final
+layout of flow run 20) and the whole sign-off run of it on a clean checkout of
+commit dc03d5e (record 29), as far as that run had come; those of release 1.1
+from its whole run (flow run 20 at commit 6a8a8cf, record 25). Later commits
+change only documents, records, the pending list and the lane table. Figures that cross
+a macro rest on its typical-only view and are estimates.
 
-| target | limit | measured | source |
+| target | limit | release 1.2 (ECO) | release 1.1 |
 |---|---|---|---|
-| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | +14.1 ps (transmit lane 2 output at SS); +20.4 ps register to register; +15.9 ps in the flow | sign-off slack |
-| hold | >= 0 at SS, TT, FF | +5.7 ps (shift mode, FF), +6.2 ps in function mode at FF | sign-off slack |
-| shift mode (10 ns) | setup and hold >= 0 | met at SS, TT, FF | sign-off slack |
-| slew, capacitance | Liberty's limits | met, 0 pins over in either mode | sign-off electrical |
-| clock slew | 60 ps | 27.3 ps at TT, 0 of 34,919 register clock pins over | sign-off clocks |
-| core clock skew / insertion | <= 60 / <= 380 ps | 39.0 / 300.2 ps at SS | own clock report |
-| receive clock spread / insertion | <= 60 / <= 380 ps | 1.4 / 135.2 ps worst lane, SS | lane table |
-| transmit lanes inside +-90 ps | -82.0 / +51.6 ps after uncertainty | late +35.7 ps, early -15.4 ps worst lane at SS; inside at FF | lane table |
-| SLVT share | <= 25% of standard cells, fillers and taps left out | 8.3% | own floorplan check (record 24) |
-| free-area density after repair | <= 75% | 73.8% | own floorplan check |
-| router violations, DRC, LVS | 0 | 0; DRC and LVS pass | sign-off routing, drc, lvs |
-| netlist against RTL | equal | sign-off's equiv and rtl checks pass; own equivalence of the final netlist passes | sign-off, own check |
-| crossings, structure, size, exceptions, SDC | pass | pass | sign-off |
-| bench group figure | >= 1058 per kcycle | 1059.3 | sign-off bench |
-| bench client figure | >= 418 per kcycle | 421.4 (ideal 421.5 at 24 channels) | sign-off bench |
-| bench run time | 40 s for all runs | 108 s for eleven runs | sign-off bench; 96 s in a landing check of 00e315d |
-| coverage of lines / branches | >= 90% | 98.6% / 97.0% | sign-off coverage |
-| gate-level runs | all pass | all eleven runs pass on both netlists from three random starts and all ones | sign-off gatesim |
-| mutants | 26 of 30, 14 of 20 | 26 of 30; 14 of 20 in control logic | sign-off mutants |
-| project faults | each caught | all seven caught | sign-off faults |
-| power, static IR drop | IR <= 3% per rail | 203.0 mW on the workload at TT; drop 2.16% on VDD, 2.51% on VSS (fed over the block's M9 pins) | sign-off power and IR |
-| outline | die <= 50,500 um2, aspect 1.78 to 1.82 | 50,464 um2, 1.79 | sign-off goals |
-| hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.31 ps of flat timing, SPEF, netlists, SDC of both modes | `make views` on run 20 |
-| synthesized cells | planned 80,000 at 64 channels | 116,420 at 24 channels | sign-off size |
+| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | +6.0 ps at SS in the ECO's route stage (run 28); sign-off slack not recorded | +14.1 ps sign-off, +15.9 ps in the flow |
+| hold | >= 0 at SS, TT, FF | +6.2 ps at FF in the ECO's route stage; sign-off not recorded | +5.7 ps sign-off (shift mode, FF) |
+| core clock skew / insertion | <= 60 / <= 380 ps | 47.6 / 310.0 ps at SS | 39.0 / 300.2 ps at SS |
+| receive and transmit lanes | as release 1.1, within 1 ps | every lane figure within 1 ps of release 1.1's | see `doc/lane_table.rst` of record 25 |
+| frozen layout | cells of release 1.1 in place, ports, pins, outline, clock tree | sign-off frozen check passes; 2,839 cells added, 201 removed | - |
+| router violations, LVS | 0 | 0; LVS passes | 0; DRC and LVS pass |
+| netlist against RTL | equal | **FAIL**: sign-off equiv finds 67 registers and 1 macro input differing from the patched sources' netlist; own equivalence undecided | equal |
+| scan chains | core chains within 5% | **FAIL**: 3,311 to 3,491 flops | within 5% |
+| crossings, structure, size, grid | pass | pass | pass |
+| bench group / client figure | >= 1058 / >= 418 per kcycle | 1059.3 / 421.4 | 1059.3 / 421.4 |
+| bench run time | 40 s for all runs | 130 s for twelve runs | 108 s for eleven runs |
+| coverage of lines / branches | >= 90% | pass | 98.6% / 97.0% |
+| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | not recorded | all pass; 26 of 30, 14 of 20; all seven caught |
+| power, static IR drop | IR <= 3% per rail | **error**: the checks could not take the ECO's workload | 203.0 mW; 2.16% VDD, 2.51% VSS |
+| outline | die <= 50,500 um2, aspect 1.78 to 1.82 | as release 1.1 (frozen) | 50,464 um2, 1.79 |
+| hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.31/0.32/0.27 ps of flat timing, SPEF, netlists, SDC (`make eco-views`) | within 0.31/0.31/0.26 ps |
+| synthesized cells | planned 80,000 at 64 channels | 119,562 at 24 channels | 116,420 at 24 channels |
 
 ## Status
 
-The block is **signed off**: the whole run on flow run 20 ends in SIGNOFF
-PASS with all 29 applicable checks passed (`runs/25-whole-signoff-run20.rst`).
-Release 1.1 is the layout of flow run 20 (commit 6a8a8cf) with its views, lane
-table and integration notes. The release run (`signoff run --release`), which
-must compare its figures with a recorded run and so needs a whole run of its
-own, was started on the same checkout after the recorded run and had not
-ended when this commit was made, so its verdict is **not known** (record 25). Release 1.0 (flow run 19) went out not signed off, with
-control mutants at 13 of 20.
+Release 1.2 is **not signed off**. Its count rule is in place and its bench
+passes, but the whole sign-off run of its ECO layout (record 29) finds 67
+registers and one macro input of the layout differing from the netlist that
+the patched sources synthesize to, on the empty-read counters and the high
+bits of the decision's sums (not diagnosed; the ECO's own check under random
+patterns agreed at every compared pin); its power and IR checks could not take the ECO's
+workload; and two of the project's own checks miss (the equivalence check
+undecided, and the core scan chains 5.4% apart where 5% is allowed). The
+run's other checks had not ended when this round stopped.
+Its layout keeps every cell of release 1.1 that it does not remove in place,
+with the ports, pins, outline and clock tree that the frozen check holds, and adds 2,839
+cells around the count unit and removes 201 (record 28). Its hand-off views
+(`make eco-views`) read back with the Liberty models within 0.32 ps of flat
+timing, and the lane table (`doc/lane_table.rst`) is the ECO's, each lane
+figure within 1 ps of release 1.1's.
 
-Release 1.2 is **not signed off**. Its final RTL change is not given yet, and
-the ECO that takes it into the frozen layout has run only on the development
-stand-in patch (record 26), with its own checks and the sign-off's frozen,
-equivalence, routing and slack checks, not with a whole sign-off run.
+Release 1.1 (flow run 20, commit 6a8a8cf) is signed off (record 25). Its
+release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+commit cea41a0, ended in SIGNOFF PASS with 30 checks passed, the recorded
+figures within 2%, in 81 minutes. Its sources and scripts still rebuild it:
+`make -C flow final` on a clean checkout of commit fda6f66, whose flow scripts
+are this tree's, gave byte-identical DEFs and netlists at every stage, and the
+project's own checks passed on it. A whole sign-off run of that rebuild this
+round was ended by the machine's memory after its first nine checks had passed
+(the ECO's trial runs were on the machine beside it) and was not repeated, so
+release 1.1's last whole run remains record 25's.
 
-Since release 1.0 the RTL changed in two places, each at a failing run. The
-count unit's transmit fill target is 3Q/8 instead of Q/2 (the `wide` runs
-dropped blocks after their loop had settled, record 20; design review RC-6 to
-RC-14), and the RTL assertions wait for the first reset (from a random start
-they stopped runs at time 0). Every other unit is proved equal to the RTL
-frozen at commit 5081d1c (`make equivalence-units UNITS=map_count`).
+Since release 1.1 the transmit count rule changed (specification, Modulator;
+design review RC-15 to RC-26): the count takes the reads since the previous
+decision in place of the count in force, which overstated the client's rate
+while the count rose and read a queue empty after a full start at 0.5 and 0.9
+of capacity; empty reads leave the estimate like drops; and what the clamp at
+P - 1 cuts is given back at the next decision (up to 4 blocks), so a client at
+0.998 of capacity no longer settles with its fill 5 to 11 blocks above the
+target. The new `rates` run fails on release 1.1 and passes on release 1.2
+with seeds 1 to 6 (record 26).
 
-Closed: the RTL of every unit; the top-level bench, whose eleven runs pass and
-whose workload meets both throughput goals; the unit benches, all fifteen run
-by the landing check; constraints of both modes; the flow at full size through
-scan, clock trees, routing, an ECO stage and GDS; the hand-off views; the lane
-table (`doc/lane_table.rst`, from run 20); the integration notes; and every
-sign-off check.
+Closed: release 1.1 in every part; the count rule of release 1.2 in the
+specification, the design review and the RTL of the patch; the release 1.2
+bench, whose twelve runs pass on it and whose `rates` run fails on release
+1.1; the unit benches; the ECO stages from the frozen database to GDS, with
+setup +6.0 ps and hold +6.2 ps after routing, no router violation, LVS, the
+frozen check and every lane figure within 1 ps of release 1.1's.
 
-Open, in `signoff/pending`: the bench's run time, 108 s against the advised
-40 s (half of it the simulator's work for the 330 gated clocks). Known
-weaknesses, listed in the verification plan: the count rule's margin against
-a full queue at 0.998 of capacity is 0 to 2 blocks (one of six seeds dropped
-a block inside the start-up window after its fill had settled), six control
-mutants survive with their reasons (records 22 and 23), and the formal proof
-that no receive read meets an empty queue is undecided. N_CHANNELS is 24, the
-lowest accepted value, because the design is above the planned 80,000 cells
-at every channel count (`runs/trial-synthesis.rst`).
+Open, in `signoff/pending`: the ECO layout's equivalence with its sources,
+its power and IR checks, its own equivalence check and scan chain balance
+(release 1.2), and the bench's run time, 130 s for the twelve runs of release
+1.2 against the advised 40 s. The release run was not made for release 1.2. Known weaknesses, listed in the
+verification plan and the design review: at 40 or more channels a channel of
+many sub-slots at high rate still drops or reads its queue empty (RC-1, RC-8,
+RC-21; only 24 channels are built); a channel of 32 sub-slots started against
+a full queue at 0.5 of capacity read its queue empty twice in the review's loop
+sketch (RC-15), a case that no bench run has; six control mutants of release
+1.1 survive with their reasons (records 22 and 23); and the formal proof that
+no receive read meets an empty queue is undecided. N_CHANNELS is 24, the
+lowest accepted value, because the design is above the planned 80,000 cells at
+every channel count (`runs/trial-synthesis.rst`).
 
 ## Release 1.2 as an ECO
 
 Release 1.1 is frozen: its sources, scripts and `make -C flow final` keep
-rebuilding the layout of flow run 20. Release 1.2 changes the transmit count
-rule in the count unit (`u_map.u_count`) only, and goes into that layout as a
+rebuilding the layout of flow run 20 (a clean rebuild at commit fda6f66 gave
+byte-identical DEFs and netlists at every stage). Release 1.2 changes the
+transmit count rule (specification, Modulator) and goes into that layout as a
 functional ECO, which `make eco` (`eco/Makefile`) builds in `build/eco/`.
 
-The RTL and test changes stand as a patch of `rtl/`, `tb/`, `tests/` and
-`model/` against the frozen tree, applied with `patch -p1`. The ECO takes
-`eco/release-1.2.patch` where it exists, and otherwise the development
-stand-in `eco/release-1.2-standin.patch`, which keeps the remainder of the fill
-term as a signed 8-bit carry in bits 28 to 35 of the channel's state word and
-adds it at the channel's next decision. The final change goes in as
-`eco/release-1.2.patch`, a plain `git diff` of the four folders, with the
-stand-in removed, and `make eco` then runs again every stage whose inputs
-changed.
+The RTL and test changes stand as one patch, `eco/release-1.2.patch`, of
+`rtl/`, `tb/`, `tests/`, `model/` and `design.json` against the frozen tree,
+which the ECO applies with `patch -p1` to a copy. It changes the count unit,
+the transmit buffer's ports (its empty reads go to the count unit) and the
+top's wiring, and it carries the release 1.2 bench: the `rates` run (record
+26), the exact reset edge of `client_in_ready`, count bounds over the whole
+`wide` runs and a line outage in the `pacing` run.
 
 | stage | writes | work |
 |---|---|---|
 | sources | `src/`, `design.json` | the frozen sources and constraints with the patch applied, and their description for sign-off |
 | `1_synth` | `1_synth.v` | the flow's synthesis with its settings, so that register names match the frozen netlist |
 | `2_cones` | `2_cones.tcl`, `2_cones.rpt` | the register, clock gate and macro input pins and the outputs whose fan-in differs from the frozen netlist's |
-| `3_patch` | `3_patch.odb` | the changed cones into `build/flow/6_final.odb`, dead cells swept, new flops made scan flops on the clock leaf and scan enable of their nearest frozen flop and stitched into its chain, new cells legalized with every frozen cell locked, repair that sizes and buffers only new cells, global route of the changed nets |
-| `4_route` | `4_route.odb`, `4_route.spef` | detailed route of the nets without wires, extraction, timing one corner a session |
+| `3_patch` | `3_patch.odb` | the changed cones into `build/flow/6_final.odb` (a frozen net serves a new cone only where its values agree), dead cells swept, new flops made scan flops of at least drive 3 on a clock leaf of a nearby frozen flop (four at most a leaf) and stitched into its chain, new cells drawn together and legalized with every frozen cell locked, repair that sizes and buffers only new cells, global route of the changed nets, and a check that the patched layout agrees with the patched netlist under random patterns |
+| `4_route` | `4_route.odb`, `4_route.spef` | detailed route of the nets without wires, extraction, setup and hold mended once more on the extracted wires with frozen cells locked, timing one corner a session |
 | `5_final` | `5_final.def`, `.v`, `.gds`, `frozen.toml` | fill, stream-out, and the cells and counts that sign-off's frozen check is given |
 
-Each stage runs again only when the content of one of its inputs changed. A
-pin is taken as changed when its fan-in differs from the frozen one both in
-structure (cell functions and leaves, sizes and buffers left out) and in value
-under 4,096 random patterns at the leaves. A pin whose structure alone differs
-keeps its frozen cone, and the equivalence checks of the ECO netlist prove
-that this was right. `make eco-checks` runs the project's own checks on the
-ECO layout (four-state reset, scan shift through every chain, equivalence of
-the final netlist with the patched sources, the clock report with each lane
-figure held within 1 ps of the frozen layout's, floorplan and scan), and
-`signoff/fgm-eco.toml` signs it off, with the frozen check against
-`build/flow/6_final.def`. Record 26 gives the figures of the stand-in.
+Each stage runs again only when the content of one of its inputs changed; the
+ECO takes about 8 minutes from the frozen database to GDS. `make eco-checks`
+runs the project's own checks on the ECO layout (four-state reset, scan shift
+through every chain, equivalence of the final netlist with the patched
+sources, the clock report with each lane figure held within 1 ps of the
+frozen layout's, floorplan and scan), `signoff/fgm-eco.toml` signs it off with
+the same locked limits and a [frozen] check against `build/flow/6_final.def`,
+and `make eco-views` and `make eco-picture` write its hand-off views and
+picture. Records 27 and 28 give the ECO's development and closure.
 
 ## Using the repository
 
@@ -134,16 +145,21 @@ The test command, which the landing check runs on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the unit
-benches, the
-layout flow at full size through detailed routing and the ECO stage with its
-gate on unlisted failures, the early sign-off on the placed design, the floorplan and scan check,
-the equivalence check of the routed netlist, and the release 1.2 ECO through
-detailed routing with its own gate (`make ci-eco`). `make signoff` rebuilds the
-block and the ECO from a clean checkout to GDS and runs the whole sign-off of
-both and the project's own checks of both. `make views` writes the hand-off views (GDS, abstract
-LEF, a Liberty model and SPEF for each corner, both netlists and the SDC of
-each mode) from the final layout and reads each back.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+on release 1.1's sources, the unit benches, the layout flow at full size
+through detailed routing and its ECO stage with the gate on unlisted
+failures, the early sign-off on the placed design, the floorplan and scan
+check, the equivalence check of the routed netlist, and the release 1.2 ECO
+through detailed routing and its final stage with its own gate, followed by
+the sign-off's lock, design, bench and coverage checks on the patched sources
+(`make ci-eco`). `make signoff` rebuilds the block and the ECO from a clean
+checkout to GDS and runs the project's own checks and the whole sign-off of
+both, one after the other, since one whole run needs about a third of the
+machine's memory; `make signoff-eco` does the ECO's part on a frozen layout
+that is already built. `make views` and `make eco-views` write the hand-off
+views (GDS, abstract LEF, a Liberty model and SPEF for each corner, both
+netlists and the SDC of each mode) from the frozen or the ECO's final layout
+and read each back.
 
 The project needs the sign-off command `signoff` (version 1.6d), which judges
 what the flow builds, and the synthesis, place-and-route, simulation and
@@ -153,14 +169,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level testbench and the macros' simulation models |
-| `model/` | the transaction-level reference model |
+| `rtl/` | the RTL of release 1.1, one module per file |
+| `tb/` | the top-level testbench of release 1.1 and the macros' simulation models |
+| `model/` | the transaction-level reference model and the count loop sketch of the design review |
 | `constraints/` | the SDC of each mode |
 | `flow/` | the layout scripts, by stage |
 | `eco/` | the release 1.2 patch and the ECO that takes it into the frozen layout |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the open items |
+| `doc/` | specification, interface, design review, verification plan, integration notes, lane table |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
