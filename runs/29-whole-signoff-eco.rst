@@ -71,10 +71,17 @@ stage's own check of its layout against the same synthesized netlist had
 agreed at all 37,727 compared register, macro and output pins under 4,096
 random patterns, and the routed netlist agrees there too (``eco/cones.py
 --check`` on ``4_route.v``, run again after the sign-off's finding). The
-difference therefore lies in states that random patterns do not reach: bit
-17 of a count, which no count sets (P - 1 is at most 122,879), and the saturation of the
-counters are the likely places, and a frozen net reused where it agrees only
-on reachable values would give it. It was not diagnosed further in this
+difference lies where random patterns do not reach, and one of the points
+shows how. In the ECO layout the D input of the new register
+``s3_force[17]`` is the frozen net ``_118421_``, which the patch stage
+reused: in the frozen netlist that net is ``s2_force[17]`` or not
+``_116678_``, an OR of other frozen signals, where the patched netlist gives
+``s3_force[17]`` plain ``s2_force[17]``. The two differ only where that OR
+is 0, which the 4,096 random patterns of the reuse check, under which a wide
+OR is almost always 1, never set, so the check admitted the net. Reusing
+frozen nets on random-pattern agreement is therefore unsound; the next attempt
+builds every new cone from its own cells, or proves each reused net equal
+before taking it. Neither was done in this
 round, so release 1.2 is not signed off, and the item stands in the pending
 list with this one attempt, as do the power and IR checks.
 
