@@ -50,8 +50,8 @@ Release 1.2 is **not signed off**. Its count rule is in place and its bench
 passes, but the whole sign-off run of its ECO layout (record 29) finds 67
 registers and one macro input of the layout differing from the netlist that
 the patched sources synthesize to, on the empty-read counters and the high
-bits of the decision's sums (not diagnosed; the ECO's own check under random
-patterns agreed at every compared pin); its power and IR checks could not take the ECO's
+bits of the decision's sums, because the patch stage reused frozen nets that
+agree with the new ones only under random patterns (record 29); its power and IR checks could not take the ECO's
 workload; and two of the project's own checks miss (the equivalence check
 undecided, and the core scan chains 5.4% apart where 5% is allowed). The
 run's other checks had not ended when this round stopped.
