@@ -48,11 +48,21 @@ Sign-off checks, as far as the run had come when this record was written::
             fail registers: 67 of 35222 registers' next states differ from the synthesised netlist: u_map.u_count.empties[0][5], u_map.u_count.empties[0][6], u_map.u_count.empties[10][0], u_map.u_count.empties[10][3], u_map.u_count.empties[10][5] and 62 more
             fail macros: 1 of 1568 macro inputs differ from the synthesised netlist: u_map.u_count.u_state.u_macro/wdata_in[27]
     PASS  grid         7 of 7 items passed, 2443 s
+    FAIL  electrical   7 of 13 items passed, 3714 s
+            fail slew/func/SS: 131 pins over; worst u_map.u_count.empties[17][3]$_SDFF_PP0_/SE 1.097 ns (at most 0.32), u_map.u_count.empties[11][2]$_SDFF_PP0_/SE 1.097 ns (at most 0.32)
+            (the same pins over at TT and FF and in shift mode)
+    PASS  parasitics   3 of 3 items passed, 3725 s
+    PASS  slack        39 of 39 items passed, 3750 s
+    PASS  corners      11 of 11 items passed, 3752 s
     ERROR power        0 of 1 items passed, 1134 s
             error run: power.workload is plusargs, or one of the bench's runs: test=workload,cases=cases, test=calendar,cases=cases, ...
     ERROR ir           0 of 1 items passed, 1134 s
 
-The bench's twelve runs took 130 s in all. The power and IR checks could not
+The bench's twelve runs took 130 s in all. Setup and hold pass in both modes at every
+corner. The slew misses are the scan enables of new flops: each new flop's SE
+went onto the scan-enable net of its nearest frozen scan flop, and the ECO's
+repair, which holds the frozen buffers, left the nets next to the count unit
+overloaded. The power and IR checks could not
 run: the configuration's workload, ``test=workload +ring_own_clock
 +cases=build/eco/src/tests/cases``, was not taken as plusargs, and the bench's
 runs, whose names the sign-off shortens to ``test=workload,cases=cases``, do
@@ -83,10 +93,11 @@ frozen nets on random-pattern agreement is therefore unsound; the next attempt
 builds every new cone from its own cells, or proves each reused net equal
 before taking it. Neither was done in this
 round, so release 1.2 is not signed off, and the item stands in the pending
-list with this one attempt, as do the power and IR checks.
+list with this one attempt, as do the scan-enable slew and the power and IR
+checks.
 
-Not done: the run's later checks (slack, electrical, clocks, drc, antenna,
-gate-level runs, mutants, faults, goals and the record of figures)
+Not done: the run's later checks (clocks, drc, gate-level runs, mutants,
+faults, goals and the record of figures)
 had not ended when the work of this round stopped; their verdicts and
 ``runs/signoff.csv`` rows under ``fgm-eco`` are not recorded here. The release
 run (``--release``) was not made for either configuration in this round.

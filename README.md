@@ -26,13 +26,14 @@ a macro rest on its typical-only view and are estimates.
 
 | target | limit | release 1.2 (ECO) | release 1.1 |
 |---|---|---|---|
-| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | +6.0 ps at SS in the ECO's route stage (run 28); sign-off slack not recorded | +14.1 ps sign-off, +15.9 ps in the flow |
-| hold | >= 0 at SS, TT, FF | +6.2 ps at FF in the ECO's route stage; sign-off not recorded | +5.7 ps sign-off (shift mode, FF) |
+| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | sign-off slack passes (39 of 39 items); +6.0 ps at SS in the ECO's route stage (run 28) | +14.1 ps sign-off, +15.9 ps in the flow |
+| hold | >= 0 at SS, TT, FF | sign-off slack passes; +6.2 ps at FF in the ECO's route stage | +5.7 ps sign-off (shift mode, FF) |
 | core clock skew / insertion | <= 60 / <= 380 ps | 47.6 / 310.0 ps at SS | 39.0 / 300.2 ps at SS |
 | receive and transmit lanes | as release 1.1, within 1 ps | every lane figure within 1 ps of release 1.1's | see `doc/lane_table.rst` of record 25 |
 | frozen layout | cells of release 1.1 in place, ports, pins, outline, clock tree | sign-off frozen check passes; 2,839 cells added, 201 removed | - |
 | router violations, LVS | 0 | 0; LVS passes | 0; DRC and LVS pass |
 | netlist against RTL | equal | **FAIL**: sign-off equiv finds 67 registers and 1 macro input differing from the patched sources' netlist; own equivalence undecided | equal |
+| slew, capacitance | Liberty's limits | **FAIL**: 131 scan-enable pins of new flops over 0.32 ns at SS | met |
 | scan chains | core chains within 5% | **FAIL**: 3,311 to 3,491 flops | within 5% |
 | crossings, structure, size, grid | pass | pass | pass |
 | bench group / client figure | >= 1058 / >= 418 per kcycle | 1059.3 / 421.4 | 1059.3 / 421.4 |
@@ -51,8 +52,9 @@ passes, but the whole sign-off run of its ECO layout (record 29) finds 67
 registers and one macro input of the layout differing from the netlist that
 the patched sources synthesize to, on the empty-read counters and the high
 bits of the decision's sums, because the patch stage reused frozen nets that
-agree with the new ones only under random patterns (record 29); its power and IR checks could not take the ECO's
-workload; and two of the project's own checks miss (the equivalence check
+agree with the new ones only under random patterns (record 29); the scan enables of new flops are over the slew limit
+(131 pins), since they went onto the nearest frozen flop's scan-enable net; its
+power and IR checks could not take the ECO's workload; and two of the project's own checks miss (the equivalence check
 undecided, and the core scan chains 5.4% apart where 5% is allowed). The
 run's other checks had not ended when this round stopped.
 Its layout keeps every cell of release 1.1 that it does not remove in place,
@@ -91,7 +93,7 @@ setup +6.0 ps and hold +6.2 ps after routing, no router violation, LVS, the
 frozen check and every lane figure within 1 ps of release 1.1's.
 
 Open, in `signoff/pending`: the ECO layout's equivalence with its sources,
-its power and IR checks, its own equivalence check and scan chain balance
+its scan-enable slew, its power and IR checks, its own equivalence check and scan chain balance
 (release 1.2), and the bench's run time, 130 s for the twelve runs of release
 1.2 against the advised 40 s. The release run was not made for release 1.2. Known weaknesses, listed in the
 verification plan and the design review: at 40 or more channels a channel of
