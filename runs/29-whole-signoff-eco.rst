@@ -96,6 +96,16 @@ round, so release 1.2 is not signed off, and the item stands in the pending
 list with this one attempt, as do the scan-enable slew and the power and IR
 checks.
 
+A second attempt was tried at the end of the round in another work folder and
+not committed: the cones built without any frozen net (the ECO's ``--layout``
+left out), from the same patch and scripts. It reused no net, added 2,713
+cells and removed 207, and came out of the route stage at -369.7 ps of setup
+at SS (hold +6.2 ps at FF), since the new cells then carry logic that the
+frozen layout had placed and repaired; its sign-off equivalence check had not
+ended when this record was written. So neither way gives a layout that is both
+equal to its sources and meets setup yet; a reuse that proves each net equal
+(by a SAT check of the two cones) is the next attempt.
+
 Not done: the run's later checks (clocks, drc, gate-level runs, mutants,
 faults, goals and the record of figures)
 had not ended when the work of this round stopped; their verdicts and
