@@ -55,8 +55,10 @@ bits of the decision's sums, because the patch stage reused frozen nets that
 agree with the new ones only under random patterns (record 29); the scan enables of new flops are over the slew limit
 (131 pins), since they went onto the nearest frozen flop's scan-enable net; its
 power and IR checks could not take the ECO's workload; and two of the project's own checks miss (the equivalence check
-undecided, and the core scan chains 5.4% apart where 5% is allowed). The
-run's other checks had not ended when this round stopped.
+undecided, and the core scan chains 5.4% apart where 5% is allowed). Setup
+and hold pass at every corner in both modes, as do the frozen, LVS, grid,
+crossings, structure, size, design, bench and coverage checks; the run's
+other checks had not ended when this round stopped.
 Its layout keeps every cell of release 1.1 that it does not remove in place,
 with the ports, pins, outline and clock tree that the frozen check holds, and adds 2,839
 cells around the count unit and removes 201 (record 28). Its hand-off views
