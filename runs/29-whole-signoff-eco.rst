@@ -101,10 +101,20 @@ not committed: the cones built without any frozen net (the ECO's ``--layout``
 left out), from the same patch and scripts. It reused no net, added 2,713
 cells and removed 207, and came out of the route stage at -369.7 ps of setup
 at SS (hold +6.2 ps at FF), since the new cells then carry logic that the
-frozen layout had placed and repaired; its sign-off equivalence check had not
-ended when this record was written. So neither way gives a layout that is both
-equal to its sources and meets setup yet; a reuse that proves each net equal
-(by a SAT check of the two cones) is the next attempt.
+frozen layout had placed and repaired. Its sign-off frozen check passed, and
+its equivalence check (``--only frozen,equiv``) proved every register equal,
+so the 67 register misses came from the reused nets; one point still
+differed::
+
+    fail macros: 1 of 1568 macro inputs differ from the synthesised netlist: u_map.u_count.u_state.u_macro/wdata_in[27]
+
+That pin keeps its frozen cone in both attempts, so the ECO took its fan-in as
+unchanged: its structure differs, but under the random patterns its value did
+not, which fits the saturation of the stored drops less empty reads (bit 27
+is their bit 16), a state that random patterns hardly reach. Neither way
+therefore gives a layout that is both equal to its sources and meets setup
+yet. The next attempt proves, by a SAT check of the two cones, both each
+reused net and each pin taken as unchanged.
 
 Not done: the run's later checks (clocks, drc, gate-level runs, mutants,
 faults, goals and the record of figures)
