@@ -6,6 +6,8 @@ import random
 import re
 from collections import Counter, defaultdict
 
+from prove import Prover
+
 parser = argparse.ArgumentParser()
 parser.add_argument("frozen", help="synthesized netlist of the frozen layout")
 parser.add_argument("patched", help="synthesized netlist of the patched sources")
@@ -16,7 +18,8 @@ parser.add_argument("--patterns", type=int, default=4096, help="random patterns 
 parser.add_argument("--prefix", default="eco_", help="start of the names of new cells and nets")
 parser.add_argument("--layout", help="netlist of the frozen layout, whose nets new cones may reuse")
 parser.add_argument("--check", action="store_true",
-                    help="the first netlist is the ECO layout's: report every pin whose values differ from the patched netlist's")
+                    help="the first netlist is the ECO layout's: report every pin that is not proved equal to the patched netlist's")
+parser.add_argument("--budget", type=int, default=20000, help="conflicts that the SAT solver may spend on one proof")
 args = parser.parse_args()
 
 # pin directions of every master
@@ -41,6 +44,7 @@ if not directions:
 
 # output functions of the cells, as Python expressions on their input pins
 functions = defaultdict(dict)
+codes = defaultdict(dict)
 for path in args.lib:
     opener = gzip.open if path.endswith(".gz") else open
     cell = pin = None
@@ -64,6 +68,7 @@ for path in args.lib:
                 else:
                     code = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text).replace("!", "~").replace("*", "&").replace("+", "|")
                 functions[cell][pin] = compile(code, f"{cell}.{pin}", "eval")
+                codes[cell][pin] = code
 if not functions:
     raise SystemExit("FAIL no Liberty functions read")
 MASK = (1 << args.patterns) - 1
@@ -165,6 +170,17 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.memo = {}
 
+    def boundary_cell(self, name):
+        return boundary(self.cells[name][0])
+
+    def input_pin(self, master, pin):
+        return pin_direction(master, pin) != "OUTPUT"
+
+    def function_code(self, master, pin):
+        if pin not in codes[master]:
+            raise SystemExit(f"FAIL no function for {master} pin {pin}")
+        return codes[master][pin]
+
     # structure of a net's fan-in, by function and leaves (sizes, thresholds, buffers and inverter pairs left out),
     # and its values under random patterns at the leaves, which are drawn by leaf name alike in both netlists
     def evaluate(self, net):
@@ -242,9 +258,11 @@ class Netlist:
 frozen = Netlist(args.frozen)
 patched = Netlist(args.patched)
 
-# the layout against the patched netlist: every pin of a register, clock gate or macro, and every output
+# The layout against the patched netlist: every pin of a register, clock gate or macro, and every output, first
+# under random patterns and then by a SAT proof, with the layout's nets swept against the patched netlist's.
 if args.check:
     layout_points = frozen.endpoints()
+    prover = Prover(patched, MASK, args.budget)
     compared = 0
     differ = []
     for key, net in sorted(patched.endpoints().items()):
@@ -254,12 +272,19 @@ if args.check:
         if key not in layout_points:
             differ.append(f"FAIL {key[0]}/{key[1]} is not in the layout")
         elif frozen.values(layout_points[key]) != patched.values(net):
-            differ.append(f"FAIL {key[0]}/{key[1]} differs from the patched netlist")
+            differ.append(f"FAIL {key[0]}/{key[1]} differs from the patched netlist under random patterns")
+        else:
+            proof = prover.prove(frozen, layout_points[key], patched, net)
+            if proof is not True:
+                differ.append(f"FAIL {key[0]}/{key[1]} " + ("differs from the patched netlist" if proof is False
+                                                              else "is not proved equal to the patched netlist"))
+    summary = (f"agreement: {compared} pins compared under {args.patterns} random patterns and proved by SAT, "
+               f"{len(differ)} differ or are not proved; {prover.summary()}")
     with open(args.tcl, "w") as out:
-        out.write("\n".join(differ + [f"agreement: {compared} pins compared, {len(differ)} differ"]) + "\n")
+        out.write("\n".join(differ + [summary]) + "\n")
     for line in differ[:20]:
         print(line)
-    print(f"agreement: {compared} pins compared under {args.patterns} random patterns, {len(differ)} differ")
+    print(summary)
     raise SystemExit(1 if differ else 0)
 
 
@@ -273,11 +298,15 @@ for name in set(patched.cells) & set(frozen.cells):
     if boundary(new_master) != boundary(old_master) or (boundary(new_master) and kind_of(new_master) != kind_of(old_master)):
         raise SystemExit(f"FAIL {name} is {old_master} in the frozen netlist and {new_master} in the patched one")
 
-# A pin whose fan-in has the frozen structure keeps its cone. One whose structure differs but whose values agree
-# under every pattern keeps it too; the equivalence checks of the layout prove that it was right to.
+# A pin whose fan-in has the frozen structure keeps its cone. One whose structure differs keeps it only where
+# its values agree under every random pattern and a SAT proof finds it equal to the frozen pin; a pin that the
+# proof finds different, or cannot decide within its budget, is rebuilt.
+prover = Prover(frozen, MASK, args.budget)
 changed = []
 clock_changes = []
 restructured = set()
+refuted = []
+undecided = []
 for key, net in sorted(new_points.items()):
     if key[0] == "port" and key[1].startswith("scan_out"):
         continue
@@ -287,8 +316,11 @@ for key, net in sorted(new_points.items()):
     if old_net is not None and frozen.signature(old_net) == patched.signature(net):
         continue
     if old_net is not None and frozen.values(old_net) == patched.values(net):
-        restructured.add(key)
-        continue
+        proof = prover.prove(patched, net, frozen, old_net)
+        if proof is True:
+            restructured.add(key)
+            continue
+        (refuted if proof is False else undecided).append(key)
     if key[1] in CLOCK_PINS:
         if patched.cells[key[0]][0].startswith("fake"):
             raise SystemExit(f"FAIL the clock of macro {key[0]} changes, which the ECO does not follow")
@@ -354,19 +386,29 @@ def leaf_of(net):
     return None
 
 
-# A net of the frozen layout serves a new cone where its values equal the new net's. The layout's own netlist
-# decides, not the synthesized one, because the repairs of the flow moved inverters across nets and so left
-# some synthesized names on the complement.
+# A net of the frozen layout serves a new cone where its values equal the new net's under the random patterns
+# and a SAT proof finds the two equal. The layout's own netlist decides, not the synthesized one, because the
+# repairs of the flow moved inverters across nets and so left some synthesized names on the complement.
 reuse = {}
-by_values = {}
+by_values = defaultdict(list)
+reuse_refuted = 0
 if layout:
     for net, (kind, name, pin) in layout.driver.items():
         master = layout.cells[name][0] if kind == "cell" else ""
         if kind != "cell" or boundary(master) or kind_of(master) in ("TIELO", "TIEHI") or net in layout_tainted:
             continue
         value = layout.values(net)
-        if value not in (0, MASK):
-            by_values.setdefault(value, (net, name, pin))
+        if value not in (0, MASK) and len(by_values[value]) < 4:
+            by_values[value].append((net, name, pin))
+
+
+def proved_reuse(net):
+    global reuse_refuted
+    for candidate in by_values.get(patched.values(net), []):
+        if prover.prove(patched, net, layout, candidate[0]) is True:
+            return candidate
+        reuse_refuted += 1
+    return None
 
 roots = [new_points[key] for key in changed]
 for name in added:
@@ -388,8 +430,9 @@ while stack:
         continue
     _, name, pin = patched.driver[net]
     drivers[net] = ["gate", name, pin]
-    if patched.values(net) in by_values:
-        reuse[net] = by_values[patched.values(net)]
+    candidate = proved_reuse(net) if layout else None
+    if candidate:
+        reuse[net] = candidate
     if name in gates:
         continue
     master, nets = patched.cells[name]
@@ -468,9 +511,16 @@ with open(args.tcl, "w") as out:
 
 units = Counter(key[0].split(".")[0] if key[0] != "port" else "ports" for key in changed)
 print(f"cones: {len(new_points)} pins compared, {len(changed)} changed, {len(clock_changes)} clock pins changed, "
-      f"{len(restructured)} restructured with equal values under {args.patterns} random patterns")
+      f"{len(restructured)} restructured and proved equal, {len(refuted)} with equal random-pattern values shown "
+      f"to differ, {len(undecided)} undecided and rebuilt")
 print(f"cones: registers {len(added)} added, {len(removed)} removed")
-print(f"cones: {len(gates)} cells in the patched cones, {len(reuse)} of their nets match a net of the frozen layout")
+print(f"cones: {len(gates)} cells in the patched cones, {len(reuse)} of their nets proved equal to a net of the "
+      f"frozen layout, {reuse_refuted} candidates with equal random-pattern values not proved")
+print(f"cones: {prover.summary()}")
+for key in refuted:
+    print(f"refuted {key[0]}/{key[1]}")
+for key in undecided:
+    print(f"undecided {key[0]}/{key[1]}")
 for unit, count in sorted(units.items()):
     print(f"changed in {unit}: {count}")
 for key in changed:
