@@ -4,6 +4,7 @@ BUILD := $(PROJECT)/build/eco
 SOURCES := $(BUILD)/src
 LOGS := $(BUILD)/logs
 include $(PROJECT)/tools/tools.mk
+export FLOW_HOOKS
 
 STAMP := $(PROJECT)/flow/stamp.sh
 
@@ -55,7 +56,7 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)))
 
 $(BUILD)/2_cones.inputs: $(BUILD)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(FROZEN)/1_synth.v $(FROZEN)/6_final.v $(PROJECT)/eco/cones.py
+	@$(STAMP) $@ $< $(FROZEN)/1_synth.v $(FROZEN)/6_final.v $(PROJECT)/eco/cones.py $(PROJECT)/eco/prove.py
 
 CELL_VIEWS := $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --lib ,$(CELL_LIBS))
 
@@ -72,7 +73,8 @@ COMMON := $(PROJECT)/flow/setup.tcl $(PROJECT)/flow/settings.tcl $(PROJECT)/flow
 ECO_ENV := FLOW_BUILD=$(BUILD) ECO_START=$(START)
 
 $(BUILD)/3_patch.inputs: $(BUILD)/2_cones.tcl FORCE
-	@$(STAMP) $@ $< $(START) $(COMMON) $(PROJECT)/flow/settings/route.tcl $(PROJECT)/eco/patch.tcl $(PROJECT)/eco/cones.py
+	@$(STAMP) $@ $< $(START) $(COMMON) $(PROJECT)/flow/settings/route.tcl $(PROJECT)/eco/patch.tcl $(PROJECT)/eco/cones.py $(PROJECT)/eco/prove.py \
+	  $(call hooks_of,eco_repair)
 
 # the patched layout must agree with the patched netlist at every register, macro and output pin
 $(BUILD)/3_patch.odb: $(BUILD)/3_patch.inputs
@@ -83,7 +85,7 @@ $(BUILD)/3_patch.odb: $(BUILD)/3_patch.inputs
 
 # detailed route of the nets without wires, then extraction
 $(BUILD)/4_route.inputs: $(BUILD)/3_patch.odb FORCE
-	@$(STAMP) $@ $< $(COMMON) $(PROJECT)/flow/corner.tcl $(PROJECT)/eco/route.tcl
+	@$(STAMP) $@ $< $(COMMON) $(PROJECT)/flow/corner.tcl $(PROJECT)/eco/route.tcl $(call hooks_of,eco_repair)
 
 $(BUILD)/4_route.odb: $(BUILD)/4_route.inputs
 	$(ECO_ENV) $(PNR_CMD) $(PROJECT)/eco/route.tcl > $(LOGS)/4_route.log 2>&1 || (tail -30 $(LOGS)/4_route.log; exit 1)

@@ -38,6 +38,25 @@ def nets(path):
     return found
 
 
+# the cells of a DEF, by name
+def components(path):
+    found = set()
+    with open(path) as def_file:
+        inside = False
+        for line in def_file:
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            words = line.split()
+            if len(words) > 2 and words[0] == "-":
+                found.add(words[1].replace("\\", ""))
+    if not found:
+        raise SystemExit(f"FAIL no components in {path}")
+    return found
+
+
 before = nets(args.start)
 after = nets(args.final)
 rerouted = sum(1 for name, digest in after.items() if before.get(name) != digest)
@@ -55,8 +74,18 @@ with open(args.changes) as changes:
             added.append(name)
         elif kind != "added":
             raise SystemExit(f"FAIL {args.changes}: {line.strip()}")
-cells_added = sum(1 for line in open(args.changes) if line.split()[0] in ("added", "register"))
 registers = sum(1 for line in open(args.changes) if line.split()[0] == "register")
+
+# the counts for the goals come from the two layouts, so that the cells that the route stage adds (buffers of
+# its repair, delay cells for hold, buffers that take new loads off frozen paths) count too; fill is left out
+start_cells = components(args.start)
+final_cells = components(args.final)
+fill = re.compile(r"^(FILLER|TAP|DECAP|PHY)")
+cells_added = sum(1 for name in final_cells - start_cells if not fill.match(name))
+cells_gone = sorted(name for name in start_cells - final_cells if not fill.match(name))
+if sorted(removed) != cells_gone:
+    raise SystemExit(f"FAIL {len(cells_gone)} cells of the frozen layout are gone from the final one, "
+                     f"where the patch stage removed {len(removed)}")
 
 
 def quoted(names):
@@ -68,7 +97,7 @@ with open(args.toml, "w") as out:
     out.write("[frozen]\n")
     out.write(f"except = {quoted(removed + added)}\n")
     out.write('reason = "the ECO removes the cells of the old cones that nothing reads any more, and puts its new registers, '
-              'and any whose clock the patch changes, on the clock leaves of their nearest frozen registers"\n\n')
+              'and any whose clock the patch changes, on clock leaves of nearby frozen registers"\n\n')
     for figure, value in (("cells_added", cells_added), ("cells_removed", len(removed)), ("nets_rerouted", rerouted + gone)):
         out.write(f'[[goal]]\nfigure = "{figure}"\nmax = {value}\n\n')
 

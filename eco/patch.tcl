@@ -451,24 +451,151 @@ proc same_origin {origin other} {
 proc is_scan_flop {other} {
   string match SDF* [[$other getMaster] getName]
 }
+
+# Of the leaves of the twelve nearest such registers, a new register takes the one whose clock arrives
+# closest to the mean arrival at the frozen registers that launch into it: on the nearest leaf alone, new
+# registers of the count unit were clocked up to 43 ps before the registers that feed them, and their paths
+# missed setup by up to 9 ps.
+proc nearest_registers {inst test count} {
+  lassign [$inst getLocation] x y
+  set keyed {}
+  foreach other $::frozen_registers {
+    lassign [$other getLocation] ox oy
+    lappend keyed [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  set found {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    if {[{*}$test [lindex $item 1]]} {
+      lappend found [lindex $item 1]
+      if {[llength $found] >= $count} {
+        break
+      }
+    }
+  }
+  return $found
+}
+proc clock_arrival {inst} {
+  get_property [get_pins [$inst getName]/CLK] arrival_max_rise
+}
+proc launch_arrival {inst} {
+  set arrivals {}
+  set seen [dict create]
+  set stack {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [[$pin getMTerm] getName] ni {CLK SE SI} && [$pin getNet] ne "NULL"} {
+      lappend stack [$pin getNet]
+    }
+  }
+  while {[llength $stack] && [dict size $seen] < 5000} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[$driver getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      if {[dict exists $::frozen_cells [$driver getName]]} {
+        lappend arrivals [clock_arrival $driver]
+      }
+      continue
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend stack [$pin getNet]
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    return ""
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+proc choose_leaf {inst kind name} {
+  set candidates [nearest_registers $inst [list same_origin [list $kind $name]] 12]
+  if {![llength $candidates]} {
+    error "eco: no frozen register on $kind $name for [$inst getName]"
+  }
+  set neighbour [lindex $candidates 0]
+  set target [launch_arrival $inst]
+  if {$target ne ""} {
+    set best ""
+    foreach other $candidates {
+      set gap [expr {abs([clock_arrival $other] - $target)}]
+      if {$best eq "" || $gap < $best} {
+        set best $gap
+        set neighbour $other
+      }
+    }
+  }
+  return $neighbour
+}
+estimate_parasitics -placement
 foreach item $added_registers {
   lassign $item inst clock
   lassign $clock kind name inverted
   if {$inverted} {
     error "eco: [$inst getName] is clocked through an inverter, which the patch cannot follow"
   }
-  set neighbour [nearest_register $inst [list same_origin [list $kind $name]]]
-  if {$neighbour eq "NULL"} {
-    error "eco: no frozen register on $kind $name for [$inst getName]"
-  }
+  set neighbour [choose_leaf $inst $kind $name]
   attach [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
   dict incr leaf_added [[[$neighbour findITerm CLK] getNet] getName]
-  if {[$inst findITerm SE] ne "NULL"} {
-    set scan_neighbour [nearest_register $inst is_scan_flop]
-    attach [$inst findITerm SE] [[$scan_neighbour findITerm SE] getNet]
-  }
   puts "eco: [$inst getName] on clock net [[[$neighbour findITerm CLK] getNet] getName] of [$neighbour getName]"
 }
+
+# The scan enables of new flops: groups of at most 16 flops within 20 um, each behind a buffer of its own,
+# whose input taps the scan-enable net of the nearest frozen scan flop, one buffer to a frozen net. Put on the
+# frozen nets directly, new flops had taken 131 scan-enable pins over the slew limit.
+set enable_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
+set enable_tapped [dict create]
+proc untapped_scan_flop {other} {
+  expr {[is_scan_flop $other] && ![dict exists $::enable_tapped [[[$other findITerm SE] getNet] getName]]}
+}
+set enable_free {}
+foreach item $added_registers {
+  if {[[lindex $item 0] findITerm SE] ne "NULL"} {
+    lappend enable_free [lindex $item 0]
+  }
+}
+set enable_buffers 0
+while {[llength $enable_free]} {
+  lassign [[lindex $enable_free 0] getLocation] sx sy
+  set keyed {}
+  foreach inst $enable_free {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {abs($x - $sx) + abs($y - $sy)}] $inst]
+  }
+  set group {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    if {[llength $group] >= 16 || [lindex $item 0] > 20 * $dbu} {
+      break
+    }
+    lappend group [lindex $item 1]
+  }
+  set enable_free [lmap inst $enable_free {if {$inst in $group} continue; set inst}]
+  set x [expr {([tcl::mathop::+ {*}[lmap inst $group {lindex [$inst getLocation] 0}]]) / [llength $group]}]
+  set y [expr {([tcl::mathop::+ {*}[lmap inst $group {lindex [$inst getLocation] 1}]]) / [llength $group]}]
+  set buffer [odb::dbInst_create $block $enable_master [unique_name Inst scan_enable_buffer]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added_cells $buffer
+  set tap [nearest_register $buffer untapped_scan_flop]
+  if {$tap eq "NULL"} {
+    error "eco: no frozen scan-enable net left for the buffer at $x $y"
+  }
+  set tap_net [[$tap findITerm SE] getNet]
+  dict set enable_tapped [$tap_net getName] 1
+  attach [$buffer findITerm A] $tap_net
+  set enable_net [output_net [$buffer findITerm Y] scan_enable]
+  foreach inst $group {
+    attach [$inst findITerm SE] $enable_net
+  }
+  incr enable_buffers
+}
+puts "eco: $enable_buffers scan-enable buffers for the new flops"
 
 # a frozen register whose clock the patch changes goes to a leaf of its new clock in the same way
 set reclocked {}
@@ -488,9 +615,43 @@ foreach {name clock} $eco_clock_changes {
 proc chain_root {iterm} {
   lindex [clock_source $iterm] 0
 }
-proc chained_rising {root other} {
+# The chains are kept within 4% of the shortest of their clock: a new flop joins the chain of its nearest flop
+# among those chains that are still shorter than that. Stitched into the chain of their nearest flop alone,
+# 180 new flops had gone into one chain, 5.4% longer than the others; held within 16 flops of the shortest,
+# they went into chains far from the count unit, whose long scan wires on the frozen flops' outputs and the
+# rerouted nets around them took 8 ps from frozen paths of the count unit.
+proc chain_members {chain} {
+  set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {[llength [set next [next_scan_inputs $net]]] == 1} {
+    lappend members [lindex $next 0]
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  return $members
+}
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
+  set members [chain_members $chain]
+  foreach member $members {
+    dict set chain_of [$member getName] $chain
+  }
+  dict set chain_length $chain [llength $members]
+}
+proc chain_bound {root} {
+  set lengths {}
+  dict for {chain length} $::chain_length {
+    if {[lindex $::scan_chain_clocks $chain] eq $root} {
+      lappend lengths $length
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  expr {$shortest + int(0.04 * $shortest)}
+}
+proc chained_rising {root bound other} {
   expr {[string match SDFH* [[$other getMaster] getName]] && [[$other findITerm SI] getNet] ne "NULL"
-    && [chain_root [$other findITerm CLK]] eq $root}
+    && [chain_root [$other findITerm CLK]] eq $root && [dict exists $::chain_of [$other getName]]
+    && [dict get $::chain_length [dict get $::chain_of [$other getName]]] < $bound}
 }
 set stitched 0
 foreach item $added_registers {
@@ -505,7 +666,11 @@ foreach item $added_registers {
   if {[string match SDFL* [[$inst getMaster] getName]]} {
     error "eco: [$inst getName] takes the falling edge and belongs at the end of a chain, which the patch stage does not stitch"
   }
-  set before [nearest_register $inst [list chained_rising $root]]
+  set before [nearest_register $inst [list chained_rising $root [chain_bound $root]]]
+  if {$before eq "NULL"} {
+    error "eco: no chain of $root for [$inst getName]"
+  }
+  dict incr chain_length [dict get $chain_of [$before getName]]
   set output [output_net [$inst findITerm QN] [$inst getName]_QN]
   set next [next_scan_inputs [[$before findITerm QN] getNet]]
   if {[llength $next] == 1} {
@@ -598,8 +763,82 @@ proc pad_hold {pins margin} {
 }
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 
+# The new cones are repaired for 10 ps more than the frozen flow asks: on the first ECO layout with the proved
+# nets, the extracted wires took the new cones' worst slack from -1.5 ps on these global routes to -9.4 ps.
+# The tool's own settings for the repair are in its hook.
+# The frozen cells' inputs keep their frozen drivers. The repair is free to buffer a frozen net for the new
+# loads on it, but it had also put two buffers between a frozen flop and its frozen loads, and the frozen path
+# through them missed setup by 2.5 ps after routing; held from the start, the frozen nets left the new
+# counters' wide fan-out on frozen flops and the repair at -892 ps. So after the first repair each frozen
+# input that it moved goes back to its net, the buffers left without loads are swept, and a second repair
+# with the frozen nets held mends the new cones alone.
+proc frozen_inputs {} {
+  set found [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::frozen_cells [$inst getName]]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![$pin isInputSignal] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {($driver ne "NULL" && [dict exists $::frozen_cells [$driver getName]]) || [llength [$net getBTerms]]} {
+        dict set found [list [$inst getName] [[$pin getMTerm] getName]] [$net getName]
+      }
+    }
+  }
+  return $found
+}
+proc restore_frozen_inputs {inputs} {
+  set restored 0
+  set released {}
+  dict for {key name} $inputs {
+    lassign $key inst_name pin_name
+    set pin [[$::block findInst $inst_name] findITerm $pin_name]
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getName] eq $name} {
+      continue
+    }
+    set frozen_net [$::block findNet $name]
+    if {$frozen_net eq "NULL"} {
+      error "eco: frozen net $name of $inst_name/$pin_name is gone after the repair"
+    }
+    set inst [$pin getInst]
+    $inst setDoNotTouch 0
+    set old [attach $pin $frozen_net]
+    $inst setDoNotTouch 1
+    if {$old ne "NULL"} {
+      lappend released [$old getName]
+    }
+    incr restored
+  }
+  foreach name [lsort -unique $released] {
+    sweep [$::block findNet $name]
+  }
+  return $restored
+}
+proc hold_frozen_nets {on} {
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {($driver ne "NULL" && [dict exists $::frozen_cells [$driver getName]]) || [llength [$net getBTerms]]} {
+      $net setDoNotTouch $on
+    }
+  }
+}
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+flow_hook eco_repair
+set inputs [frozen_inputs]
+repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_cell_moves
+set removed_before $removed_cells
+puts "eco: [restore_frozen_inputs $inputs] frozen inputs back on their frozen nets, [expr {$removed_cells - $removed_before}] buffers swept"
+hold_frozen_nets 1
+repair_timing -setup -setup_margin [expr {$setup_margin + 10}] -skip_cell_moves
+hold_frozen_nets 0
 set transmit_nets [get_nets [transmit_data_nets]]
 set_dont_touch $transmit_nets
 shift_hold_view on
@@ -699,12 +938,7 @@ close $out
 
 set report [open $build_dir/scan_chains.rpt w]
 for {set chain 0} {$chain < [llength $scan_chain_clocks]} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set members {}
-  while {[llength [set next [next_scan_inputs $net]]] == 1} {
-    lappend members [lindex $next 0]
-    set net [[[lindex $next 0] findITerm QN] getNet]
-  }
+  set members [chain_members $chain]
   puts $report "chain $chain [lindex $scan_chain_clocks $chain] [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
 }
 close $report

@@ -27,6 +27,7 @@ timing_summary 4_route
 # gave them margin. Frozen cells are held and locked; the nets whose pins changed lose their wires and are
 # routed again.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set new_cells [dict create]
 set changes [open $build_dir/3_patch.changes]
 foreach line [split [read $changes] \n] {
@@ -55,7 +56,51 @@ proc cell_state {} {
   return $state
 }
 
+# A path that misses setup on the extracted wires: the new loads on its frozen nets, other than the
+# path's own next pin, go behind a buffer beside the frozen driver. The new cones' loads had slowed a frozen
+# register's x1 output by about 40 ps, and its frozen path missed by 3.3 ps.
 set before [cell_state]
+set tap_cell BUFx2_ASAP7_75t_R
+set tapped [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set points [lmap point [get_property $path points] {get_property $point pin}]
+  for {set index 0} {$index < [llength $points] - 1} {incr index} {
+    set pin [lindex $points $index]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin [get_full_name $pin] in the layout"
+    }
+    set driver [$iterm getInst]
+    set net [$iterm getNet]
+    if {[dict exists $new_cells [string map {\\ ""} [$driver getName]]] || [dict exists $tapped [$net getName]]
+        || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set next [string map {\\ ""} [get_full_name [lindex $points [expr {$index + 1}]]]]
+    set loads {}
+    foreach load [$net getITerms] {
+      set name [[$load getInst] getName]
+      if {![$load isOutputSignal] && [dict exists $new_cells [string map {\\ ""} $name]]
+          && [string map {\\ ""} "$name/[[$load getMTerm] getName]"] ne $next} {
+        lappend loads [get_pins "$name/[[$load getMTerm] getName]"]
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    dict set tapped [$net getName] 1
+    lassign [$driver getLocation] x y
+    set cell [insert_buffer -buffer_cell $tap_cell -load_pins $loads -buffer_name eco_tap -net_name eco_tap \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    dict set new_cells [string map {\\ ""} [get_full_name $cell]] 1
+    puts "eco: [get_full_name $cell] takes [llength $loads] new loads of [$net getName] off the frozen path to [get_full_name [get_property $path endpoint]]"
+  }
+}
+puts "eco: [dict size $tapped] frozen nets of missing frozen paths with their new loads behind a buffer"
+
 set status [dict create]
 foreach inst [$block getInsts] {
   dict set status [$inst getName] [$inst getPlacementStatus]
@@ -66,11 +111,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the nets that frozen cells drive are held too, as in the patch stage
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {($driver ne "NULL" && ![dict exists $new_cells [string map {\\ ""} [$driver getName]]]) || [llength [$net getBTerms]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 global_route -start_incremental
+flow_hook eco_repair
 repair_timing -setup -setup_margin 5 -skip_cell_moves
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 set hold_cell HB1xp67_ASAP7_75t_R
-set dbu [$block getDefUnits]
 set padded 0
 foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 100 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]

@@ -73,7 +73,7 @@ reason = "format registers are written only in core reset, at least 64 core cycl
 
 [power]
 mode = "func"
-workload = "test=workload +ring_own_clock +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases +ring_own_clock"
 
 # the frozen cells keep their sizes and places
 [[goal]]
