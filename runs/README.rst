@@ -69,6 +69,19 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 27  ECO route    119,562  -6.7     -23.2    +4.2 FF   -         0     -
 28  ECO patch    119,562  -3.2     -3.4     +6.0 FF   -         -
 28  ECO route    119,562  +6.0     0        +6.2 FF   -         0     35,705
+29  ECO patch    119,562  -1.5     -1.5     +0.1 FF   -         -
+29  ECO route    119,562  -9.4     -42.0    +3.7 FF   -         -
+30  ECO patch    119,562  -6.2     -38.6    +0.9 FF   -         -
+30  ECO route    119,562  -7.9     -61.8    +4.1 FF   -         -
+31  ECO route    119,562  -7.9     -39.7    +6.2 FF   -         -
+32  ECO patch    119,562  +10.3    0        +1.3 FF   -         -
+32  ECO route    119,562  -2.5     -2.5     +5.3 FF   -         -
+33  ECO patch    119,562  -891.8   -135954  +5.9 FF   -         -
+34  ECO patch    119,562  -6.7     -25.1    +6.0 FF   -         -
+34  ECO route    119,562  -3.3     -6.5     +6.2 FF   -         -
+35  ECO route    119,562  +0.5     0        +6.2 FF   -         -
+36  ECO route    119,562  -14.2    -41.0    +6.2 FF   -         -
+37  ECO patch    119,562  -39.9    -992.2   +6.0 FF   -         -
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -112,6 +125,7 @@ Records
 - ``27-eco-standin.rst``: the ECO of the release 1.2 stand-in on flow run 20, its changed cones, repair, route, checks and time.
 - ``28-eco-release-1.2.rst``: the ECO of the release 1.2 patch: the count unit's new paths that missed setup by up to 594 ps and the structure that met it, the clock leaves, hold after routing and the reuse of frozen nets.
 - ``29-whole-signoff-eco.rst``: the whole sign-off run of the release 1.2 ECO layout: its own checks and the sign-off's equivalence miss against the patched sources' netlist.
+- ``30-eco-proved-cones.rst``: the ECO with SAT-proved cones, scan-enable buffers, even chains, clock leaves by launch arrival and frozen inputs kept on their nets (runs 29 to 38).
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
