@@ -73,7 +73,7 @@ Setup after routing
 -------------------
 
 ============================================================== ========= ========= =========
-layout (each row keeps the changes above it, unless taken back) patch     route     route
+layout (each keeps the changes above it, unless taken back)    patch     route     route
                                                                 setup     setup SS  hold FF
 ============================================================== ========= ========= =========
 29: proved cones, enable buffers, chains within 16 flops        -1.5      -9.4      +3.7
@@ -88,7 +88,7 @@ layout (each row keeps the changes above it, unless taken back) patch     route 
     (taken back)
 37: a second round of clock leaves, new launching registers     -39.9     not run   -
     counted (taken back)
-38: run 35 with the enable buffers' cells named apart from      RESULT38
+38: run 35 with the enable buffers' cells named apart from      -6.7      +0.5      +6.2
     their nets
 ============================================================== ========= ========= =========
 
@@ -135,4 +135,23 @@ from ``sweeping`` to ``pending[19][6]``, which met after routing).
 Result
 ------
 
-RESULT
+Run 38 (``make -C eco route final`` at commit ed82832, in a work folder whose
+``build/flow`` is a byte-identical rebuild of flow run 20) is the layout of
+release 1.2. The cone stage finds 79 changed register and macro pins (78 and
+``wdata_in[27]``) and 299 new registers; the patch stage adds 3,439 cells,
+removes 221, reuses 118 proved frozen nets, touches 3,999 nets, moves or
+resizes no frozen cell, and its check proves all 37,727 pins equal to the
+patched netlist. The route stage takes the new loads of six frozen nets behind
+buffers, adds no delay cell for hold, and ends with no router violation:
+setup +0.5 ps at SS and +25.2 ps at FF, hold +18.8 ps at SS and +6.2 ps at FF
+(``build/eco/4_route_ss.timing``, ``4_route_ff.timing``), 3,445 cells added in
+all, design area 35,769 um2 (72% of the core). The core scan chains hold 3,311
+to 3,443 flops, 22 enable buffers drive the new flops' scan enables.
+
+Sign-off's slack and electrical checks on run 35's layout, whose cells stand
+as run 38's (``signoff run signoff/fgm-eco.toml --only
+slack,electrical,frozen`` in a work folder): slack 39 of 39 with setup
++8.86 ps and hold +5.68 ps, electrical 13 of 13, and its frozen check erred on
+the clashing names, which led to run 38. Run 38's routes differ from run 35's,
+and its whole sign-off run (record 31) finds 8 scan-enable pins over the slew
+limit.

@@ -82,6 +82,10 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 35  ECO route    119,562  +0.5     0        +6.2 FF   -         -
 36  ECO route    119,562  -14.2    -41.0    +6.2 FF   -         -
 37  ECO patch    119,562  -39.9    -992.2   +6.0 FF   -         -
+38  ECO patch    119,562  -6.7     -25.1    +6.0 FF   -         -
+38  ECO route    119,562  +0.5     0        +6.2 FF   -         0     35,769
+39  ECO patch    119,562  -53.1    -2509.2  +6.0 FF   -         -
+39  ECO route    119,562  -57.4    -1978.9  +5.4 FF   -         -
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -126,6 +130,7 @@ Records
 - ``28-eco-release-1.2.rst``: the ECO of the release 1.2 patch: the count unit's new paths that missed setup by up to 594 ps and the structure that met it, the clock leaves, hold after routing and the reuse of frozen nets.
 - ``29-whole-signoff-eco.rst``: the whole sign-off run of the release 1.2 ECO layout: its own checks and the sign-off's equivalence miss against the patched sources' netlist.
 - ``30-eco-proved-cones.rst``: the ECO with SAT-proved cones, scan-enable buffers, even chains, clock leaves by launch arrival and frozen inputs kept on their nets (runs 29 to 38).
+- ``31-whole-signoff-both.rst``: the whole sign-off runs of release 1.1 (SIGNOFF PASS, record 25's figures) and of the release 1.2 ECO layout (run 38), and the scan-enable trial of run 39.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
