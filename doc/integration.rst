@@ -14,22 +14,23 @@ Release 1.2
 -----------
 
 Release 1.2 changes the transmit count rule (specification, Modulator) as an
-ECO on the final layout of release 1.1. It is not signed off yet: its
-netlist differs from the patched sources' netlist at 67 registers in the
-sign-off's equivalence check, and two of the project's own checks miss
-(record 29), so release 1.1 stays the one to integrate until they are closed.
-The ECO is built by ``make eco`` (records 27 and 28). For the chip it
-changes the GDS, the routed netlists, the parasitics and the
-Liberty models, which are written again from the ECO's layout (``make
-eco-views``). It keeps the outline, every pin's layer, shape and place, the
-pin order, the supply grid, the clock ports and their trees, and both modes'
-constraints; every cell of release 1.1 that it keeps stays in place (the
-sign-off's frozen check), and the ECO adds 2,839 cells around the count unit and removes 201 (records 28 and 29).
-The lanes' timing figures are those of release 1.1 within 1 ps (the lane table
-in the documents is the ECO's), and the Liberty models of the ECO's layout
-read back within 0.32 ps of flat timing. Once it is signed off, a chip that
-integrated release 1.1 takes release 1.2 by swapping the views; nothing at the
-top changes.
+ECO on the final layout of release 1.1 (run 38; records 30 and 31). It is not signed off yet:
+its whole sign-off run fails the electrical and clocks checks on the scan-enable
+and clock slew at some new flops (record 31), so release 1.1 stays the one to
+integrate until they are closed.
+The ECO is built by ``make eco``. For the chip it changes the GDS, the routed
+netlists, the parasitics and the Liberty models, which are written again from
+the ECO's layout (``make eco-views``). It keeps the outline, every pin's layer,
+shape and place, the pin order, the supply grid, the clock ports and their
+trees, and both modes' constraints; every cell of release 1.1 that it keeps
+stays in place (the sign-off's frozen check), and the ECO adds 3,445 cells
+around the count unit and removes 221. The new registers hang on existing
+clock leaves, so the core clock's insertion at SS reaches 314.6 ps (300.2 ps
+in release 1.1) and its skew 52.0 ps (39.0 ps). The lanes' timing figures are
+those of release 1.1 within 1 ps (the lane table in the documents is the
+ECO's), and the Liberty models of the ECO's layout read back within 0.31 ps of
+flat timing. A chip that integrated release 1.1 takes release 1.2 by swapping
+the views; nothing at the top changes.
 
 Placement on the chip
 ---------------------

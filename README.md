@@ -9,73 +9,77 @@ level in ASAP7 at 1.475 GHz, with 22 SRAM macros, in the modes `func` and
 
 ![Floorplan of fgm: transmit macro band at the top, receive band at the bottom, cells coloured by unit, line and client pins on the west edge](doc/images/floorplan.png)
 
-The picture shows the layout of release 1.2 (flow run 28, the ECO on the
-final layout of flow run 20) (`make eco-picture`, from the final DEF by
+The picture shows the layout of release 1.2 (run 38, the ECO on the final
+layout of flow run 20) (`make eco-picture`, from the final DEF by
 `scripts/layout_picture.py`). Registers are coloured by the unit in their
 instance name and other cells by the unit of the registers they connect to;
 the grey blocks are the 22 SRAM macros, in a transmit band at the top and a
 receive band at the bottom. The ticks on the west and east edges are the
 signal pins.
 
-The figures of release 1.2 come from its ECO layout (flow run 28 on the final
-layout of flow run 20) and the whole sign-off run of it on a clean checkout of
-commit dc03d5e (record 29), as far as that run had come; those of release 1.1
-from its whole run (flow run 20 at commit 6a8a8cf, record 25). Later commits
-change only documents, records, the pending list and the lane table. Figures that cross
-a macro rest on its typical-only view and are estimates.
+The figures of release 1.2 come from its ECO layout (run 38 on the final layout
+of flow run 20) and the whole sign-off run of it on a clean checkout of commit
+84823f5 (record 31); those of release 1.1 from its whole run at commit 6a8a8cf
+(record 25), which a whole run on a clean checkout of commit 6d8aad7 repeated
+this round with the same figures (record 31). Later commits change only
+documents, records, the pending list, the lane table and the picture. Figures
+that cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | release 1.2 (ECO) | release 1.1 |
 |---|---|---|---|
-| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | sign-off slack passes (39 of 39 items); +6.0 ps at SS in the ECO's route stage (run 28) | +14.1 ps sign-off, +15.9 ps in the flow |
+| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | sign-off slack passes (39 of 39 items); +0.5 ps at SS in the ECO's route stage (run 38) | +14.1 ps sign-off, +15.9 ps in the flow |
 | hold | >= 0 at SS, TT, FF | sign-off slack passes; +6.2 ps at FF in the ECO's route stage | +5.7 ps sign-off (shift mode, FF) |
-| core clock skew / insertion | <= 60 / <= 380 ps | 47.6 / 310.0 ps at SS | 39.0 / 300.2 ps at SS |
+| core clock skew / insertion | <= 60 / <= 380 ps | 52.0 / 314.6 ps at SS | 39.0 / 300.2 ps at SS |
+| clock slew at register pins | <= 60 ps | **FAIL**: 34 clock pins of new flops over, 77.8 ps at TT | met |
 | receive and transmit lanes | as release 1.1, within 1 ps | every lane figure within 1 ps of release 1.1's | see `doc/lane_table.rst` of record 25 |
-| frozen layout | cells of release 1.1 in place, ports, pins, outline, clock tree | sign-off frozen check passes; 2,839 cells added, 201 removed | - |
-| router violations, LVS | 0 | 0; LVS passes | 0; DRC and LVS pass |
-| netlist against RTL | equal | **FAIL**: sign-off equiv finds 67 registers and 1 macro input differing from the patched sources' netlist; own equivalence undecided | equal |
-| slew, capacitance | Liberty's limits | **FAIL**: 131 scan-enable pins of new flops over 0.32 ns at SS | met |
-| scan chains | core chains within 5% | **FAIL**: 3,311 to 3,491 flops | within 5% |
+| frozen layout | cells of release 1.1 in place, ports, pins, outline, clock tree | sign-off frozen check passes; 3,445 cells added, 221 removed | - |
+| router violations, LVS | 0 | 0; LVS passes; DRC passes | 0; DRC and LVS pass |
+| netlist against RTL | equal | sign-off equiv passes; own equivalence check passes | equal |
+| slew, capacitance | Liberty's limits | **FAIL**: 8 scan-enable pins of new flops over 0.32 ns at SS (worst 0.360 ns) | met |
+| scan chains | core chains within 5% | 3,311 to 3,443 flops (4.0%); all 16 chains shift | within 5% |
+| free-area density | <= 75% (own floorplan check) | **FAIL**: 75.1% | 73.8% |
 | crossings, structure, size, grid | pass | pass | pass |
 | bench group / client figure | >= 1058 / >= 418 per kcycle | 1059.3 / 421.4 | 1059.3 / 421.4 |
-| bench run time | 40 s for all runs | 130 s for twelve runs | 108 s for eleven runs |
+| bench run time | 40 s for all runs | 134 s for twelve runs | 91 s for eleven runs |
 | coverage of lines / branches | >= 90% | pass | 98.6% / 97.0% |
-| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | not recorded | all pass; 26 of 30, 14 of 20; all seven caught |
-| power, static IR drop | IR <= 3% per rail | **error**: the checks could not take the ECO's workload | 203.0 mW; 2.16% VDD, 2.51% VSS |
+| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | not reported when these notes were written (record 31) | all pass; 26 of 30, 14 of 20; all seven caught |
+| power, static IR drop | IR <= 3% per rail | power check passes; 2.16% VDD, 2.54% VSS | 203.0 mW; 2.16% VDD, 2.51% VSS |
 | outline | die <= 50,500 um2, aspect 1.78 to 1.82 | as release 1.1 (frozen) | 50,464 um2, 1.79 |
-| hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.31/0.32/0.27 ps of flat timing, SPEF, netlists, SDC (`make eco-views`) | within 0.31/0.31/0.26 ps |
+| hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.31/0.31/0.26 ps of flat timing, SPEF, netlists, SDC (`make eco-views`) | within 0.31/0.31/0.26 ps |
 | synthesized cells | planned 80,000 at 64 channels | 119,562 at 24 channels | 116,420 at 24 channels |
 
 ## Status
 
-Release 1.2 is **not signed off**. Its count rule is in place and its bench
-passes, but the whole sign-off run of its ECO layout (record 29) finds 67
-registers and one macro input of the layout differing from the netlist that
-the patched sources synthesize to, on the empty-read counters and the high
-bits of the decision's sums, because the patch stage reused frozen nets that
-agree with the new ones only under random patterns (record 29); the scan enables of new flops are over the slew limit
-(131 pins), since they went onto the nearest frozen flop's scan-enable net; its
-power and IR checks could not take the ECO's workload; and two of the project's own checks miss (the equivalence check
-undecided, and the core scan chains 5.4% apart where 5% is allowed). Setup
-and hold pass at every corner in both modes, as do the frozen, LVS, grid,
-crossings, structure, size, design, bench and coverage checks; the run's
-other checks had not ended when this round stopped.
-Its layout keeps every cell of release 1.1 that it does not remove in place,
-with the ports, pins, outline and clock tree that the frozen check holds, and adds 2,839
-cells around the count unit and removes 201 (record 28). Its hand-off views
-(`make eco-views`) read back with the Liberty models within 0.32 ps of flat
-timing, and the lane table (`doc/lane_table.rst`) is the ECO's, each lane
-figure within 1 ps of release 1.1's.
+Release 1.2 is **not signed off**. Its layout (run 38) now equals the
+patched sources (sign-off's equiv check and the project's own equivalence
+check both pass), meets setup and hold at every corner in both modes, and
+passes the frozen, LVS, grid, crossings, structure, size, design, bench and
+coverage checks, but the whole sign-off run of it (record 31) fails two checks: electrical, with 8 scan-enable pins
+of new flops over the slew limit (0.360 ns against 0.32), and clocks, with 34
+clock pins of new flops over the 60 ps clock slew limit at TT (77.8 ps).
+Power, IR drop, DRC, macros, constraints and exceptions pass as well.
+The ECO's cone stage now proves, by SAT, every frozen net that a new cone
+reuses and every restructured pin that keeps its frozen cone, and the patch
+stage proves every register, macro and output pin of its layout equal to the
+patched netlist (record 30); on run 28, the layout of record 29, that proof
+finds exactly the 68 pins that sign-off's equiv check had found. Its layout
+keeps every cell of release 1.1 that it does not remove in place, with the
+ports, pins, outline and clock tree that the frozen check holds, adds 3,445
+cells around the count unit and removes 221. Its hand-off views (`make
+eco-views`) read back with the Liberty models within 0.31 ps of flat timing,
+and the lane table (`doc/lane_table.rst`) is the ECO's, each lane figure
+within 1 ps of release 1.1's. The landing check rebuilt the ECO from the patch
+and gave run 38's final DEF and netlist byte for byte.
 
 Release 1.1 (flow run 20, commit 6a8a8cf) is signed off (record 25). Its
 release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
 commit cea41a0, ended in SIGNOFF PASS with 30 checks passed, the recorded
 figures within 2%, in 81 minutes. Its sources and scripts still rebuild it:
-`make -C flow final` on a clean checkout of commit fda6f66, whose flow scripts
-are this tree's, gave byte-identical DEFs and netlists at every stage, and the
-project's own checks passed on it. A whole sign-off run of that rebuild this
-round was ended by the machine's memory after its first nine checks had passed
-(the ECO's trial runs were on the machine beside it) and was not repeated, so
-release 1.1's last whole run remains record 25's.
+`make -C flow final` on a clean checkout of commit 6d8aad7 rebuilt flow run
+20's final DEF and netlist byte for byte, the project's own checks passed on
+it, and the whole sign-off run of it (`signoff run signoff/fgm.toml -j 8
+--record`) ended in SIGNOFF PASS with 29 checks passed and the figures of
+record 25 (record 31). No release run (`--release`) was made this round.
 
 Since release 1.1 the transmit count rule changed (specification, Modulator;
 design review RC-15 to RC-26): the count takes the reads since the previous
@@ -87,26 +91,30 @@ P - 1 cuts is given back at the next decision (up to 4 blocks), so a client at
 target. The new `rates` run fails on release 1.1 and passes on release 1.2
 with seeds 1 to 6 (record 26).
 
-Closed: release 1.1 in every part; the count rule of release 1.2 in the
-specification, the design review and the RTL of the patch; the release 1.2
-bench, whose twelve runs pass on it and whose `rates` run fails on release
-1.1; the unit benches; the ECO stages from the frozen database to GDS, with
-setup +6.0 ps and hold +6.2 ps after routing, no router violation, LVS, the
-frozen check and every lane figure within 1 ps of release 1.1's.
+Closed: release 1.1 in every part, with a whole run this round; the count rule
+of release 1.2 in the specification, the design review and the RTL of the
+patch; the release 1.2 bench, whose twelve runs pass on it and whose `rates`
+run fails on release 1.1; the unit benches; the ECO stages from the frozen
+database to GDS, with setup +0.5 ps and hold +6.2 ps after routing in the
+flow's own timing, no router violation, and its equivalence with the patched
+sources.
 
-Open, in `signoff/pending`: the ECO layout's equivalence with its sources,
-its scan-enable slew, its power and IR checks, its own equivalence check and scan chain balance
-(release 1.2), and the bench's run time, 130 s for the twelve runs of release
-1.2 against the advised 40 s. The release run was not made for release 1.2. Known weaknesses, listed in the
-verification plan and the design review: at 40 or more channels a channel of
-many sub-slots at high rate still drops or reads its queue empty (RC-1, RC-8,
-RC-21; only 24 channels are built); a channel of 32 sub-slots started against
-a full queue at 0.5 of capacity read its queue empty twice in the review's loop
-sketch (RC-15), a case that no bench run has; six control mutants of release
-1.1 survive with their reasons (records 22 and 23); and the formal proof that
-no receive read meets an empty queue is undecided. N_CHANNELS is 24, the
-lowest accepted value, because the design is above the planned 80,000 cells at
-every channel count (`runs/trial-synthesis.rst`).
+Open, in `signoff/pending`: the scan-enable slew of 8 new flops on the ECO
+layout (three attempts recorded), the density of its free area in the own
+floorplan check (75.1% against 75%), the clock slew at 34 clock pins of new flops (77.8 ps at TT against 60 ps, one attempt), and the bench's run time, 134 s
+for the twelve runs of release 1.2 against the advised 40 s. The release runs
+(`--release`) were not made this round for either release. Known weaknesses,
+listed in the verification plan and the design review: at 40 or more channels
+a channel of many sub-slots at high rate still drops or reads its queue empty
+(RC-1, RC-8, RC-21; only 24 channels are built); a channel of 32 sub-slots
+started against a full queue at 0.5 of capacity read its queue empty twice in
+the review's loop sketch (RC-15), a case that no bench run has; six control
+mutants of release 1.1 survive with their reasons (records 22 and 23); the
+formal proof that no receive read meets an empty queue is undecided; and the
+ECO's closure is narrow and fragile: setup +0.5 ps in the flow's timing, and a
+change as small as the scan-enable groups (run 39) moved it to -57.4 ps.
+N_CHANNELS is 24, the lowest accepted value, because the design is above the
+planned 80,000 cells at every channel count (`runs/trial-synthesis.rst`).
 
 ## Release 1.2 as an ECO
 
@@ -128,20 +136,23 @@ top's wiring, and it carries the release 1.2 bench: the `rates` run (record
 |---|---|---|
 | sources | `src/`, `design.json` | the frozen sources and constraints with the patch applied, and their description for sign-off |
 | `1_synth` | `1_synth.v` | the flow's synthesis with its settings, so that register names match the frozen netlist |
-| `2_cones` | `2_cones.tcl`, `2_cones.rpt` | the register, clock gate and macro input pins and the outputs whose fan-in differs from the frozen netlist's |
-| `3_patch` | `3_patch.odb` | the changed cones into `build/flow/6_final.odb` (a frozen net serves a new cone only where its values agree), dead cells swept, new flops made scan flops of at least drive 3 on a clock leaf of a nearby frozen flop (four at most a leaf) and stitched into its chain, new cells drawn together and legalized with every frozen cell locked, repair that sizes and buffers only new cells, global route of the changed nets, and a check that the patched layout agrees with the patched netlist under random patterns |
-| `4_route` | `4_route.odb`, `4_route.spef` | detailed route of the nets without wires, extraction, setup and hold mended once more on the extracted wires with frozen cells locked, timing one corner a session |
+| `2_cones` | `2_cones.tcl`, `2_cones.rpt` | the register, clock gate and macro input pins and the outputs whose fan-in differs from the frozen netlist's; a pin whose structure differs keeps its frozen cone only where a SAT proof (`eco/prove.py`) finds it equal, and a frozen net serves a new cone only where the proof finds the two equal |
+| `3_patch` | `3_patch.odb` | the changed cones into `build/flow/6_final.odb`, dead cells swept, new flops made scan flops of at least drive 3, each on the clock leaf (of its twelve nearest frozen registers, four new ones a leaf at most) whose arrival is closest to its frozen launching registers', their scan enables behind buffers of their own, stitched into the chain of the nearest flop among the chains under 4% longer than the shortest, new cells drawn together and legalized with every frozen cell locked, a repair that sizes and buffers only new cells, frozen inputs that it moved put back and a second repair with frozen nets held, global route of the changed nets, and a SAT proof that every register, macro and output pin of the patched layout equals the patched netlist |
+| `4_route` | `4_route.odb`, `4_route.spef` | detailed route of the nets without wires, extraction, the new loads of frozen nets on paths that miss setup put behind a buffer beside the frozen driver, setup and hold mended once more on the extracted wires with frozen cells locked, timing one corner a session |
 | `5_final` | `5_final.def`, `.v`, `.gds`, `frozen.toml` | fill, stream-out, and the cells and counts that sign-off's frozen check is given |
 
-Each stage runs again only when the content of one of its inputs changed; the
-ECO takes about 8 minutes from the frozen database to GDS. `make eco-checks`
+Each stage runs again only when the content of one of its inputs changed; from
+the synthesized netlist the cone stage takes about 7 minutes, and the patch
+stage (with its proof, about 7 minutes), the route and the final stage took 18
+minutes together for run 38. `make eco-checks`
 runs the project's own checks on the ECO layout (four-state reset, scan shift
 through every chain, equivalence of the final netlist with the patched
 sources, the clock report with each lane figure held within 1 ps of the
 frozen layout's, floorplan and scan), `signoff/fgm-eco.toml` signs it off with
 the same locked limits and a [frozen] check against `build/flow/6_final.def`,
 and `make eco-views` and `make eco-picture` write its hand-off views and
-picture. Records 27 and 28 give the ECO's development and closure.
+picture. Records 27, 28 and 30 give the ECO's development and closure, records
+29 and 31 its whole sign-off runs.
 
 ## Using the repository
 
@@ -168,8 +179,10 @@ and read each back.
 The project needs the sign-off command `signoff` (version 1.6d), which judges
 what the flow builds, and the synthesis, place-and-route, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst), with
-OpenROAD, Yosys, Verilator and KLayout, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`.
+OpenROAD, Yosys, Verilator and KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the Python package python-sat
+(1.9.dev27, whose CaDiCaL the ECO's cone proofs use; the landing check installs
+it where it is missing).
 
 | folder | contents |
 |---|---|
