@@ -16,7 +16,7 @@ Release 1.2
 Release 1.2 changes the transmit count rule (specification, Modulator) as an
 ECO on the final layout of release 1.1 (run 38; records 30 and 31). It is not signed off yet:
 its whole sign-off run fails the electrical and clocks checks on the scan-enable
-and clock slew at some new flops (record 31), so release 1.1 stays the one to
+and clock slew at some new flops, and its faults check errs (record 31), so release 1.1 stays the one to
 integrate until they are closed.
 The ECO is built by ``make eco``. For the chip it changes the GDS, the routed
 netlists, the parasitics and the Liberty models, which are written again from

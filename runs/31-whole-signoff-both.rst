@@ -79,8 +79,20 @@ Sign-off (``build/signoff_eco.log``, notes left out)::
     PASS  macros       15 of 15 items passed, 6236 s
     PASS  ir           2 of 2 items passed, 6450 s
     PASS  drc          3 of 3 items passed, 6707 s
+    PASS  gatesim      24 of 24 items passed, 7292 s
+    PASS  routing      5 of 5 items passed, 7330 s
+    PASS  mutants      2 of 2 items passed, 7622 s
+    PASS  rtl          7 of 7 items passed, 8037 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    ERROR faults       2 of 3 items passed, 96 s
+            error eco_chain_skipped: the command fails without the fault: [ERROR ORD-0003] ../build/eco/3_patch.def does not exist.; see /var/cache/fgm-se/signoff/fgm-eco/faults/clean-99b67fda.log
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fgm-eco (not signed off): 27 passed; failed: clocks, electrical, faults; not applicable: antenna, rebuilt, levels, record
 
-The run had not ended when this record was written; the checks not listed had not reported.
+Figures of the run::
+
+    figures: bench_probe_group_blocks_per_kcycle=637.7 bench_probe_client_blocks_per_kcycle=0 bench_measure_start_ns=2.0976e+05 bench_measure_end_ns=2.3439e+05 bench_group_blocks_per_kcycle=1059.3 bench_client_blocks_per_kcycle=421.4 bench_cycles=3.5607e+05 synth_cells=1.1954e+05 die_area_um2=50464 core_area_um2=49457 cell_area_um2=23325 wire_length_um=1.0042e+06 power_mw=204.46 period_ns=0.6779 setup
 
 The landing check of commit ed82832 (``.ci/run`` on a clean checkout with an
 empty HOME, exit 0 in about 70 minutes) built the ECO from the patch on its own
@@ -111,6 +123,14 @@ and the ECO holds the frozen clock buffers; the distance of each new flop to
 its leaf buffer was not measured. Not mended this round (one attempt, in the
 pending list). The IR check gives a static drop of 2.16% on VDD and 2.54% on
 VSS.
+
+The faults check errs on one of its three planted faults: the clean run of
+``eco_chain_skipped`` stops with ``../build/eco/3_patch.def does not exist``
+in the check's copy of the build, so that fault's catch is not judged; the
+other two faults are caught. Not looked into this round (pending list). The
+run wrote its 22 figures to ``runs/signoff.csv`` (rows ``fgm-eco``): setup
++8.86 ps, hold +5.68 ps, 204.46 mW, 119,540 synthesized cells. The whole run
+took 2 hours 17 minutes.
 
 Not done: the release runs (``signoff run --release``) of either
 configuration.

@@ -27,8 +27,8 @@ that cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | release 1.2 (ECO) | release 1.1 |
 |---|---|---|---|
-| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | sign-off slack passes (39 of 39 items); +0.5 ps at SS in the ECO's route stage (run 38) | +14.1 ps sign-off, +15.9 ps in the flow |
-| hold | >= 0 at SS, TT, FF | sign-off slack passes; +6.2 ps at FF in the ECO's route stage | +5.7 ps sign-off (shift mode, FF) |
+| core clock, setup | 677.9 ps (1.475 GHz), >= 0 at SS, TT, FF | +8.9 ps sign-off (39 of 39 items); +0.5 ps at SS in the ECO's route stage (run 38) | +14.1 ps sign-off, +15.9 ps in the flow |
+| hold | >= 0 at SS, TT, FF | +5.7 ps sign-off; +6.2 ps at FF in the ECO's route stage | +5.7 ps sign-off (shift mode, FF) |
 | core clock skew / insertion | <= 60 / <= 380 ps | 52.0 / 314.6 ps at SS | 39.0 / 300.2 ps at SS |
 | clock slew at register pins | <= 60 ps | **FAIL**: 34 clock pins of new flops over, 77.8 ps at TT | met |
 | receive and transmit lanes | as release 1.1, within 1 ps | every lane figure within 1 ps of release 1.1's | see `doc/lane_table.rst` of record 25 |
@@ -42,8 +42,8 @@ that cross a macro rest on its typical-only view and are estimates.
 | bench group / client figure | >= 1058 / >= 418 per kcycle | 1059.3 / 421.4 | 1059.3 / 421.4 |
 | bench run time | 40 s for all runs | 134 s for twelve runs | 91 s for eleven runs |
 | coverage of lines / branches | >= 90% | pass | 98.6% / 97.0% |
-| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | not reported when these notes were written (record 31) | all pass; 26 of 30, 14 of 20; all seven caught |
-| power, static IR drop | IR <= 3% per rail | power check passes; 2.16% VDD, 2.54% VSS | 203.0 mW; 2.16% VDD, 2.51% VSS |
+| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | gate-level runs 24 of 24 and mutants pass; **error**: faults, one of three planted faults not judged | all pass; 26 of 30, 14 of 20; all seven caught |
+| power, static IR drop | IR <= 3% per rail | 204.5 mW; 2.16% VDD, 2.54% VSS | 203.0 mW; 2.16% VDD, 2.51% VSS |
 | outline | die <= 50,500 um2, aspect 1.78 to 1.82 | as release 1.1 (frozen) | 50,464 um2, 1.79 |
 | hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.31/0.31/0.26 ps of flat timing, SPEF, netlists, SDC (`make eco-views`) | within 0.31/0.31/0.26 ps |
 | synthesized cells | planned 80,000 at 64 channels | 119,562 at 24 channels | 116,420 at 24 channels |
@@ -56,8 +56,10 @@ check both pass), meets setup and hold at every corner in both modes, and
 passes the frozen, LVS, grid, crossings, structure, size, design, bench and
 coverage checks, but the whole sign-off run of it (record 31) fails two checks: electrical, with 8 scan-enable pins
 of new flops over the slew limit (0.360 ns against 0.32), and clocks, with 34
-clock pins of new flops over the 60 ps clock slew limit at TT (77.8 ps).
-Power, IR drop, DRC, macros, constraints and exceptions pass as well.
+clock pins of new flops over the 60 ps clock slew limit at TT (77.8 ps), and
+its faults check errs on one planted fault whose clean run finds no patch
+DEF in the check's copy (SIGNOFF FAIL, 27 passed). Power, IR drop, DRC, the
+gate-level runs, mutants, routing, macros, constraints and goals pass as well.
 The ECO's cone stage now proves, by SAT, every frozen net that a new cone
 reuses and every restructured pin that keeps its frozen cone, and the patch
 stage proves every register, macro and output pin of its layout equal to the
@@ -101,7 +103,7 @@ sources.
 
 Open, in `signoff/pending`: the scan-enable slew of 8 new flops on the ECO
 layout (three attempts recorded), the density of its free area in the own
-floorplan check (75.1% against 75%), the clock slew at 34 clock pins of new flops (77.8 ps at TT against 60 ps, one attempt), and the bench's run time, 134 s
+floorplan check (75.1% against 75%), the clock slew at 34 clock pins of new flops (77.8 ps at TT against 60 ps, one attempt), the faults check's error on one planted fault, and the bench's run time, 134 s
 for the twelve runs of release 1.2 against the advised 40 s. The release runs
 (`--release`) were not made this round for either release. Known weaknesses,
 listed in the verification plan and the design review: at 40 or more channels
