@@ -11,28 +11,34 @@ parser.add_argument("toml", help="the [frozen] exceptions and goals for sign-off
 args = parser.parse_args()
 
 
+# the lines of one section of a DEF, between its heading and its END
+def section(path, heading):
+    with open(path) as def_file:
+        inside = False
+        for line in def_file:
+            if not inside:
+                inside = line.startswith(heading + " ")
+                continue
+            if line.startswith("END " + heading):
+                return
+            yield line
+
+
 # each signal net's pins and wiring, as one digest
 def nets(path):
     found = {}
-    with open(path) as def_file:
-        inside = False
-        name = None
-        digest = None
-        for line in def_file:
-            if not inside:
-                inside = line.startswith("NETS ")
-                continue
-            if line.startswith("END NETS"):
-                break
-            words = line.split()
-            if words and words[0] == "-" and name is None:
-                name = words[1]
-                digest = hashlib.sha1()
-            if name is not None:
-                digest.update(" ".join(words).encode())
-                if line.rstrip().endswith(";"):
-                    found[name] = digest.hexdigest()
-                    name = None
+    name = None
+    digest = None
+    for line in section(path, "NETS"):
+        words = line.split()
+        if words and words[0] == "-" and name is None:
+            name = words[1]
+            digest = hashlib.sha1()
+        if name is not None:
+            digest.update(" ".join(words).encode())
+            if line.rstrip().endswith(";"):
+                found[name] = digest.hexdigest()
+                name = None
     if not found:
         raise SystemExit(f"FAIL no nets in {path}")
     return found
@@ -41,17 +47,10 @@ def nets(path):
 # the cells of a DEF, by name
 def components(path):
     found = set()
-    with open(path) as def_file:
-        inside = False
-        for line in def_file:
-            if not inside:
-                inside = line.startswith("COMPONENTS ")
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            words = line.split()
-            if len(words) > 2 and words[0] == "-":
-                found.add(words[1].replace("\\", ""))
+    for line in section(path, "COMPONENTS"):
+        words = line.split()
+        if len(words) > 2 and words[0] == "-":
+            found.add(words[1].replace("\\", ""))
     if not found:
         raise SystemExit(f"FAIL no components in {path}")
     return found
