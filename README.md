@@ -22,7 +22,8 @@ of flow run 20) and the whole sign-off run of it on a clean checkout of commit
 84823f5 (record 31); those of release 1.1 from its whole run at commit 6a8a8cf
 (record 25), which a whole run on a clean checkout of commit 6d8aad7 repeated
 this round with the same figures (record 31). Later commits change only
-documents, records, the pending list, the lane table and the picture. Figures
+documents, records, the pending list, the lane table and the picture, and
+eco/frozen.py's DEF reader (its output for run 38 compared byte for byte). Figures
 that cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | release 1.2 (ECO) | release 1.1 |
