@@ -15,7 +15,7 @@ RTL_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(
   $(PROJECT)/design.json 2>/dev/null || (cd $(PROJECT) && ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v _pkg.sv))
 RTL := $(abspath $(addprefix $(PROJECT)/,$(filter-out /%,$(RTL_FILES))) $(filter /%,$(RTL_FILES)))
 
-.PHONY: synth floorplan place cts route final check-floorplan check-clocks lane-table check-cases hold-report clean FORCE
+.PHONY: synth floorplan place cts route final check-floorplan check-scan check-clocks lane-table check-cases hold-report clean FORCE
 .PHONY: views
 
 synth: $(BUILD)/1_synth.v
@@ -107,6 +107,15 @@ check-floorplan:
 	grep -E "^(FAIL|chain|core|utilization|starting|floorplan check)" $(LOGS)/check_floorplan.log; \
 	grep -q "^floorplan check:" $(LOGS)/check_floorplan.log || { tail -5 $(LOGS)/check_floorplan.log; echo "floorplan check: FAIL, did not finish"; status=1; }; \
 	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF) || status=1; \
+	exit $$status
+
+# the scan chains of a layout alone, by the same script
+check-scan:
+	@mkdir -p $(LOGS); status=0; \
+	FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_PARTS=scan $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_scan.log 2>&1 || status=1; \
+	grep -E "^(FAIL|chain|scan check)" $(LOGS)/check_scan.log; \
+	grep -q "^scan check:" $(LOGS)/check_scan.log || { tail -5 $(LOGS)/check_scan.log; echo "scan check: FAIL, did not finish"; status=1; }; \
 	exit $$status
 
 # clock trees and line lanes at both corners, with the lane table

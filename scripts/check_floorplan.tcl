@@ -5,6 +5,13 @@ source $project_dir/flow/settings.tcl
 source $project_dir/flow/nets.tcl
 source $project_dir/constraints/scan_chains.tcl
 set def_file $::env(FLOORPLAN_DEF)
+# FLOORPLAN_PARTS=scan judges the scan chains alone (the scan check); the rest is then printed as notes
+set parts [expr {[info exists ::env(FLOORPLAN_PARTS)] ? $::env(FLOORPLAN_PARTS) : "all"}]
+if {$parts ni {all scan}} {
+  puts "floorplan check: FAIL, FLOORPLAN_PARTS is $parts, not all or scan"
+  exit 1
+}
+set section floorplan
 set synth_area [expr {[info exists ::env(SYNTH_AREA)] ? $::env(SYNTH_AREA) : 0}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -21,6 +28,10 @@ set dbu [$block getDefUnits]
 set failures 0
 
 proc fail {text} {
+  if {$::parts eq "scan" && $::section ne "scan"} {
+    puts "note, not judged by the scan check: $text"
+    return
+  }
   puts "FAIL $text"
   incr ::failures
 }
@@ -237,6 +248,7 @@ if {$high} {
 }
 
 # scan chains: one clock each, from scan_in to scan_out, every scan flop once, no synchronizer at the end
+set section scan
 proc reaches_port {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $port} {
@@ -334,6 +346,7 @@ foreach inst [$block getInsts] {
 }
 
 # utilization of the core, and density in the area left for cells: the core less the macros and the channels between facing pins
+set section floorplan
 set channel_area 0.0
 foreach inst $macros {
   if {[$inst getOrient] ni {MY R180}} {
@@ -368,5 +381,6 @@ if {$density > $density_limit} {
   fail [format "density in the free area %.3f over %.2f" $density $density_limit]
 }
 
-puts [expr {$failures ? "floorplan check: $failures failures" : "floorplan check: pass"}]
+set check [expr {$parts eq "scan" ? "scan check" : "floorplan check"}]
+puts [expr {$failures ? "$check: $failures failures" : "$check: pass"}]
 exit [expr {$failures ? 1 : 0}]

@@ -100,7 +100,10 @@ says = "xcheck: FAIL"
 
 [[fault]]
 patch = "tests/faults/eco_chain_skipped.patch"
-needs = ["build/flow/1_synth.v", "build/flow/6_final.odb"]
+# a copied build over 3 GB holds a large file only if it is named here: the clean run reads the patched DEF,
+# and the rebuilt patch stage the frozen layout and netlists and the patched netlist
+needs = ["build/eco/3_patch.def", "build/eco/1_synth.v", "build/eco/2_cones.tcl", "build/flow/1_synth.v",
+  "build/flow/6_final.v", "build/flow/6_final.odb"]
 build = "make -C eco patch"
-command = "make -C flow check-floorplan BUILD=../build/eco CHECK_DEF=../build/eco/3_patch.def"
+command = "make -C flow check-scan BUILD=../build/eco CHECK_DEF=../build/eco/3_patch.def"
 says = "scan flops are in no chain"
