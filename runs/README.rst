@@ -86,6 +86,22 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 38  ECO route    119,562  +0.5     0        +6.2 FF   -         0     35,769
 39  ECO patch    119,562  -53.1    -2509.2  +6.0 FF   -         -
 39  ECO route    119,562  -57.4    -1978.9  +5.4 FF   -         -
+40  ECO patch    119,562  -48.9    -2289.3  +6.0 FF   -         -
+41  ECO patch    119,562  -48.9    -2289.3  +6.0 FF   -         -
+42  ECO patch    119,562  -40.1    -1283.7  +6.0 FF   -         -
+43  ECO patch    119,562  -54.0    -2539.1  +6.0 FF   -         -
+44  ECO patch    119,562  -30.7    -419.5   +6.0 FF   -         -
+44  ECO route    119,562  -19.2    -294.7   +6.2 FF   -         0     35,766
+45  ECO patch    119,562  -33.7    -545.0   +6.0 FF   -         -
+45  ECO route    119,562  -8.2     -39.9    +6.2 FF   -         0     35,756
+46  ECO patch    119,562  -21.3    -241.6   +6.0 FF   -         -
+46  ECO route    119,562  -89.2    -1610.5  +4.7 FF   -         0     35,778
+47  ECO patch    119,562  -9.1     -40.4    +6.0 FF   -         -
+47  ECO route    119,562  -91.9    -1494.6  +6.2 FF   -         0     35,768
+48  ECO patch    119,562  -12.0    -69.9    +6.0 FF   -         -
+48  ECO route    119,562  -16.5    -118.1   +6.2 FF   -         0     35,754
+49  ECO patch    119,562  -14.3    -86.2    +6.0 FF   -         -
+49  ECO route    119,562  -26.7    -224.6   +6.2 FF   -         0     35,762
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -131,6 +147,7 @@ Records
 - ``29-whole-signoff-eco.rst``: the whole sign-off run of the release 1.2 ECO layout: its own checks and the sign-off's equivalence miss against the patched sources' netlist.
 - ``30-eco-proved-cones.rst``: the ECO with SAT-proved cones, scan-enable buffers, even chains, clock leaves by launch arrival and frozen inputs kept on their nets (runs 29 to 38).
 - ``31-whole-signoff-both.rst``: the whole sign-off runs of release 1.1 (SIGNOFF PASS, record 25's figures) and of the release 1.2 ECO layout (run 38), and the scan-enable trial of run 39.
+- ``32-eco-clock-and-enable-slew.rst``: why the ECO's new flops break the clock and scan-enable slew limits, the scan check that catches the planted chain fault, and trial runs 40 to 48.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10

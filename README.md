@@ -22,8 +22,10 @@ of flow run 20) and the whole sign-off run of it on a clean checkout of commit
 84823f5 (record 31); those of release 1.1 from its whole run at commit 6a8a8cf
 (record 25), which a whole run on a clean checkout of commit 6d8aad7 repeated
 this round with the same figures (record 31). Later commits change only
-documents, records, the pending list, the lane table and the picture, and
-eco/frozen.py's DEF reader (its output for run 38 compared byte for byte). Figures
+documents, records, the pending list, the lane table and the picture,
+eco/frozen.py's DEF reader (its output for run 38 compared byte for byte), and
+the scan check with the faults configuration (commit fa0637c), which sign-off's
+faults check ran on run 38 (record 32). Figures
 that cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | release 1.2 (ECO) | release 1.1 |
@@ -43,7 +45,7 @@ that cross a macro rest on its typical-only view and are estimates.
 | bench group / client figure | >= 1058 / >= 418 per kcycle | 1059.3 / 421.4 | 1059.3 / 421.4 |
 | bench run time | 40 s for all runs | 134 s for twelve runs | 91 s for eleven runs |
 | coverage of lines / branches | >= 90% | pass | 98.6% / 97.0% |
-| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | gate-level runs 24 of 24 and mutants pass; **error**: faults, one of three planted faults not judged | all pass; 26 of 30, 14 of 20; all seven caught |
+| gate-level runs, mutants, faults | all pass; 26 of 30, 14 of 20; each caught | gate-level runs 24 of 24 and mutants pass; faults: all three planted faults caught (record 32) | all pass; 26 of 30, 14 of 20; all seven caught |
 | power, static IR drop | IR <= 3% per rail | 204.5 mW; 2.16% VDD, 2.54% VSS | 203.0 mW; 2.16% VDD, 2.51% VSS |
 | outline | die <= 50,500 um2, aspect 1.78 to 1.82 | as release 1.1 (frozen) | 50,464 um2, 1.79 |
 | hand-off views | read back | GDS, LEF, Liberty SS/TT/FF within 0.31/0.31/0.26 ps of flat timing, SPEF, netlists, SDC (`make eco-views`) | within 0.31/0.31/0.26 ps |
@@ -57,9 +59,14 @@ check both pass), meets setup and hold at every corner in both modes, and
 passes the frozen, LVS, grid, crossings, structure, size, design, bench and
 coverage checks, but the whole sign-off run of it (record 31) fails two checks: electrical, with 8 scan-enable pins
 of new flops over the slew limit (0.360 ns against 0.32), and clocks, with 34
-clock pins of new flops over the 60 ps clock slew limit at TT (77.8 ps), and
-its faults check errs on one planted fault whose clean run finds no patch
-DEF in the check's copy (SIGNOFF FAIL, 27 passed). Power, IR drop, DRC, the
+clock pins of new flops over the 60 ps clock slew limit at TT (77.8 ps)
+(SIGNOFF FAIL, 27 passed). Both slews arise because the new flops take
+their clock leaves and scan-enable groups before the legalizer moves them,
+by up to 44 um (record 32); trial layouts that mend both (runs 44, 47 and
+49) miss setup after routing by 19.2 to 91.9 ps in the flow's timing (run
+47: 65.0 ps in sign-off's, whose electrical check it passes), so run 38
+stands. Its faults check, which had erred on one planted fault, catches all
+three since the scan check of commit fa0637c (record 32). Power, IR drop, DRC, the
 gate-level runs, mutants, routing, macros, constraints and goals pass as well.
 The ECO's cone stage now proves, by SAT, every frozen net that a new cone
 reuses and every restructured pin that keeps its frozen cone, and the patch
@@ -103,8 +110,8 @@ flow's own timing, no router violation, and its equivalence with the patched
 sources.
 
 Open, in `signoff/pending`: the scan-enable slew of 8 new flops on the ECO
-layout (three attempts recorded), the density of its free area in the own
-floorplan check (75.1% against 75%), the clock slew at 34 clock pins of new flops (77.8 ps at TT against 60 ps, one attempt), the faults check's error on one planted fault, and the bench's run time, 134 s
+layout (four attempts recorded), the density of its free area in the own
+floorplan check (75.1% against 75%), the clock slew at 34 clock pins of new flops (77.8 ps at TT against 60 ps, three attempts recorded), and the bench's run time, 134 s
 for the twelve runs of release 1.2 against the advised 40 s. The release runs
 (`--release`) were not made this round for either release. Known weaknesses,
 listed in the verification plan and the design review: at 40 or more channels
