@@ -140,8 +140,8 @@ Not kept: none of the trials meets setup in the flow's own timing, which the
 landing check's ECO gate asks for, so main keeps run 38's patch stage and
 its layout stays the release 1.2 layout of record 31.
 
-Sign-off on run 47
-------------------
+Sign-off on runs 47 and 44
+--------------------------
 
 ``signoff run signoff/fgm-eco.toml --only clocks,electrical,slack -j 8`` in
 run 47's work folder gave, before it was stopped while the clocks check's
@@ -158,3 +158,21 @@ sign-off reads run 47's setup 27 ps better than the flow (-65.0 against
 -91.9 ps), as it read run 35's 8.4 ps better. The clock slew of run 47 was
 not judged by sign-off; the flow's extraction at TT, which read run 38 within
 0.5 ps of sign-off, gives 43.4 ps.
+
+Run 44 (the leaf that clocks most of a group's launching registers, copies
+amid the groups; its route stage from the rerun) came next, with ``--only
+electrical,slack -j 8`` in its work folder::
+
+    FAIL  electrical   13 of 14 items passed, 1463 s
+            fail pending/*: nothing fails under the pending row fgm-eco:electrical: remove the row
+    FAIL  slack        38 of 39 items passed, 1469 s
+            fail setup/func/SS: -0.009748 ns (at least 0), u_map.u_count.sweeping$_SDFFE_PP0P_/QN to u_map.u_count.pending[10][6]$_SDFF_PP0_/D; 6 of 71922 endpoints miss, by 0.04079 ns in all
+    figures: period_ns=0.6779 setup_slack_ns=-0.009748 hold_slack_ns=0.003679
+
+Sign-off reads its setup at -9.7 ps (6 endpoints, all the frozen
+``sweeping`` to ``pending`` paths), 9.5 ps better than the flow's -19.2 ps,
+and its hold at +3.7 ps; its electrical check passes, and the flow's
+extraction gives its worst clock pin 48.5 ps at TT. Of the trials it comes
+nearest to a layout that passes all three checks; what is left is the load
+that the ECO puts on the frozen count unit's ``sweeping`` paths. Its clock
+slew and the rest of sign-off were not run on it.

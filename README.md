@@ -63,9 +63,9 @@ clock pins of new flops over the 60 ps clock slew limit at TT (77.8 ps)
 (SIGNOFF FAIL, 27 passed). Both slews arise because the new flops take
 their clock leaves and scan-enable groups before the legalizer moves them,
 by up to 44 um (record 32); trial layouts that mend both (runs 44, 47 and
-49) miss setup after routing by 19.2 to 91.9 ps in the flow's timing (run
-47: 65.0 ps in sign-off's, whose electrical check it passes), so run 38
-stands. Its faults check, which had erred on one planted fault, catches all
+49) miss setup after routing by 19.2 to 91.9 ps in the flow's timing; in
+sign-off's, run 44 misses by 9.7 ps on frozen paths of the count unit and
+run 47 by 65.0 ps, and both pass its electrical check. Run 38 stands. Its faults check, which had erred on one planted fault, catches all
 three since the scan check of commit fa0637c (record 32). Power, IR drop, DRC, the
 gate-level runs, mutants, routing, macros, constraints and goals pass as well.
 The ECO's cone stage now proves, by SAT, every frozen net that a new cone
