@@ -6,7 +6,7 @@ failing: clocks (34 clock pins of new flops over the 60 ps clock slew limit
 at TT), electrical (8 scan-enable pins of new flops over 0.32 ns at SS) and
 faults (the planted fault ``eco_chain_skipped`` could not be judged). This
 record gives their causes, the fix that lands for the faults check, and
-runs 40 to 49, the trial ECO layouts that mended the two slews but not
+runs 40 to 50, the trial ECO layouts that mended the two slews but not
 setup. The trial scripts were edits of ``eco/patch.tcl`` in work folders
 beside the repository; none of them is committed, and ``eco/patch.tcl`` on
 main is still run 38's.
@@ -176,3 +176,8 @@ extraction gives its worst clock pin 48.5 ps at TT. Of the trials it comes
 nearest to a layout that passes all three checks; what is left is the load
 that the ECO puts on the frozen count unit's ``sweeping`` paths. Its clock
 slew and the rest of sign-off were not run on it.
+
+Run 50 reran run 44's route stage with the buffers for new loads on frozen
+nets given to every path within 10 ps of setup (``-slack_max 10``, 400
+paths) in place of those that miss: it buffered the same 16 frozen nets, and
+its final DEF is run 44's byte for byte (``cmp``).

@@ -102,6 +102,7 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 48  ECO route    119,562  -16.5    -118.1   +6.2 FF   -         0     35,754
 49  ECO patch    119,562  -14.3    -86.2    +6.0 FF   -         -
 49  ECO route    119,562  -26.7    -224.6   +6.2 FF   -         0     35,762
+50  ECO route    119,562  -19.2    -294.7   +6.2 FF   -         0     35,766
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
