@@ -99,23 +99,22 @@ CASE_CLOCK_DEF ?= $(BUILD)/4_cts.def
 SYNTH_AREA = $(shell awk '$$1 == "cell_area_um2" {print $$2}' $(BUILD)/2_floorplan.rpt 2>/dev/null)
 CASES := $(PROJECT)/tests/cases/layout
 
-# the DEF is not a prerequisite, so that a check never starts a stage; a missing DEF fails the check
-check-floorplan:
+# the DEF is not a prerequisite, so that a check never starts a stage; a missing DEF fails the check.
+# check-scan runs the same script on the scan chains alone, without the floorplan's SLVT share.
+check-floorplan: LAYOUT_PARTS = all
+check-floorplan: LAYOUT_CHECK = floorplan
+check-floorplan: LAYOUT_SHOWN = FAIL|chain|core|utilization|starting|floorplan check
+check-scan: LAYOUT_PARTS = scan
+check-scan: LAYOUT_CHECK = scan
+check-scan: LAYOUT_SHOWN = FAIL|chain|scan check
+check-floorplan check-scan:
 	@mkdir -p $(LOGS); status=0; \
-	FLOORPLAN_DEF=$(CHECK_DEF) SYNTH_AREA=$(SYNTH_AREA) $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan.log 2>&1 || status=1; \
-	grep -E "^(FAIL|chain|core|utilization|starting|floorplan check)" $(LOGS)/check_floorplan.log; \
-	grep -q "^floorplan check:" $(LOGS)/check_floorplan.log || { tail -5 $(LOGS)/check_floorplan.log; echo "floorplan check: FAIL, did not finish"; status=1; }; \
-	tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF) || status=1; \
-	exit $$status
-
-# the scan chains of a layout alone, by the same script
-check-scan:
-	@mkdir -p $(LOGS); status=0; \
-	FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_PARTS=scan $(OPENROAD) -exit -no_init $(PROJECT)/scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_scan.log 2>&1 || status=1; \
-	grep -E "^(FAIL|chain|scan check)" $(LOGS)/check_scan.log; \
-	grep -q "^scan check:" $(LOGS)/check_scan.log || { tail -5 $(LOGS)/check_scan.log; echo "scan check: FAIL, did not finish"; status=1; }; \
+	FLOORPLAN_DEF=$(CHECK_DEF) FLOORPLAN_PARTS=$(LAYOUT_PARTS) SYNTH_AREA=$(SYNTH_AREA) $(OPENROAD) -exit -no_init \
+	  $(PROJECT)/scripts/check_floorplan.tcl > $(LOGS)/check_$(LAYOUT_CHECK).log 2>&1 || status=1; \
+	grep -E "^($(LAYOUT_SHOWN))" $(LOGS)/check_$(LAYOUT_CHECK).log; \
+	grep -q "^$(LAYOUT_CHECK) check:" $(LOGS)/check_$(LAYOUT_CHECK).log \
+	  || { tail -5 $(LOGS)/check_$(LAYOUT_CHECK).log; echo "$(LAYOUT_CHECK) check: FAIL, did not finish"; status=1; }; \
+	$(if $(filter all,$(LAYOUT_PARTS)),tclsh $(PROJECT)/scripts/check_slvt.tcl $(CHECK_DEF) || status=1;) \
 	exit $$status
 
 # clock trees and line lanes at both corners, with the lane table
