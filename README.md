@@ -25,7 +25,8 @@ this round with the same figures (record 31). Later commits change only
 documents, records, the pending list, the lane table and the picture,
 eco/frozen.py's DEF reader (its output for run 38 compared byte for byte), and
 the scan check with the faults configuration (commit fa0637c), which sign-off's
-faults check ran on run 38 (record 32). Figures
+faults check ran on run 38 (record 32), whose make recipe commit 20771be shares
+with the floorplan check (outputs on run 38 as before). Figures
 that cross a macro rest on its typical-only view and are estimates.
 
 | target | limit | release 1.2 (ECO) | release 1.1 |
