@@ -117,7 +117,8 @@
       "+test=ring",
       "+test=wide",
       "+test=wide +seed=3",
-      "+test=pacing"
+      "+test=pacing",
+      "+test=rates"
     ]
   },
   "spec": "doc/specification.rst",

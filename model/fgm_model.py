@@ -289,6 +289,8 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
     phase = {c: 0.0 for c in channels}
     drops = {c: 0 for c in channels}
     dropped_since = {c: 0 for c in channels}
+    last_force = {c: 0 for c in channels}
+    carry = {c: 0 for c in channels}
     empties = {c: 0 for c in channels}
     peak = {c: 0 for c in channels}
     for mf in range(multiframes):
@@ -329,13 +331,19 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
                     if ch not in carrying_page.subslots:
                         counts[ch][mf + 2] = 0
                         continue
-                    base = counts[ch][mf] if in_force == "current" else counts[ch][mf + 1]
+                    # reads since the previous decision: the last frame of the previous multiframe at the
+                    # count then, the rest of this one at the count in force
+                    force = counts[ch][mf] if in_force == "current" else counts[ch][mf + 1]
+                    base = force - math.floor((force - last_force[ch]) / fmt.mf_frames)
                     change = fill[ch] - previous_fill[ch]
                     if drop_aware:
                         change += dropped_since[ch]
-                    value = base + change + math.floor((fill[ch] - 3 * q // 8) / 4)
-                    counts[ch][mf + 2] = max(0, min(value, max(p_target - 1, 0)))
+                    value = base + change + math.floor((fill[ch] - 3 * q // 8) / 4) + carry[ch]
+                    limit = max(p_target - 1, 0)
+                    counts[ch][mf + 2] = max(0, min(value, limit))
+                    carry[ch] = min(value - limit, 15) if value > limit and limit > 0 else 0
                     previous_fill[ch] = fill[ch]
+                    last_force[ch] = force
                     dropped_since[ch] = 0
     return counts, drops, empties, peak
 

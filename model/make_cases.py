@@ -152,7 +152,49 @@ def calendars(n):
             pacing.assign(fg_index, sub, (fg_index + 1) % 8)
     pacing.count_subslots()
     result.append(pacing)
+
+    # rates run: shares of a multiframe in eighths of an fg slot (sub-slots j with the same j mod 8), wide
+    # enough for the full starts at 0.5 and 0.9 to need large counts and for the 0.998 channels to settle
+    # within a few hundred multiframes
+    rates_fmt = fm.Format(fg_slots=0xFF, n_sub=40, mf_frames=2, group_rows=16, am_spacing=64, n_channels=n)
+    result.append(rates_calendar(rates_fmt, RATES_EIGHTHS))
     return result
+
+
+# eighths of an fg slot for channels 0 to 7 of the rates run, 64 in all
+RATES_EIGHTHS = (1, 1, 8, 10, 10, 10, 12, 12)
+
+
+def rates_calendar(fmt, eighths):
+    # every channel's eighths split into powers of two, largest first, and each piece placed on one residue
+    # class of the sub-slot index in the first fg slot that has it free and no other piece of the channel,
+    # so that the channel's sub-slots in that slot are evenly spaced
+    pieces = []
+    for channel, count in enumerate(eighths):
+        size = 8
+        while count:
+            if count >= size:
+                pieces.append((size, channel))
+                count -= size
+            else:
+                size //= 2
+    pieces.sort(key=lambda piece: -piece[0])
+    owner = [[None] * 8 for _ in range(fm.FG_SLOT_COUNT)]
+    for size, channel in pieces:
+        step = 8 // size
+        spot = next(((f, r) for f in range(fm.FG_SLOT_COUNT) if channel not in owner[f] for r in range(step)
+                     if all(owner[f][k] is None for k in range(r, 8, step))), None)
+        if spot is None:
+            raise SystemExit(f"rates calendar: no room for {size} eighths of channel {channel}")
+        f, r = spot
+        for k in range(r, 8, step):
+            owner[f][k] = channel
+    calendar = fm.Calendar("rates", fmt)
+    for f in range(fm.FG_SLOT_COUNT):
+        for sub in range(fmt.n_sub):
+            calendar.assign(f, sub, owner[f][sub % 8])
+    calendar.count_subslots()
+    return calendar
 
 
 def main():
@@ -168,7 +210,10 @@ def main():
         by_name[calendar.name] = calendar
         rule = "follows the calendar rule" if not violations else f"breaks the rule for channels {sorted({v[0] for v in violations})}"
         print(f"cal_{calendar.name}: {len(calendar.channels())} channels, {rule}")
-    for name, multiframes in (("workload", 16), ("wide", 120)):
+    # the bench fails a run that outlasts its bounds: the wide runs check 160 multiframes (up to 8 to reach
+    # p - 1, 99 held there while the queue drains, 40 settled, and the counter reads between them), the workload
+    # at most 11
+    for name, multiframes in (("workload", 16), ("wide", 200)):
         calendar = by_name[name]
         write_counts(folder, name, calendar.fmt, calendar, full_rate(calendar.fmt, calendar), multiframes)
         print(f"counts_{name}: {multiframes} multiframes")

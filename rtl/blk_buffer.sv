@@ -34,6 +34,9 @@ module blk_buffer
   output logic [1:0]  drop_valid,
   output logic [6:0]  drop_chan0,
   output logic [6:0]  drop_chan1,
+  output logic [1:0]  empty_valid,
+  output logic [6:0]  empty_chan0,
+  output logic [6:0]  empty_chan1,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -552,6 +555,11 @@ module blk_buffer
       p2_empty <= p1_live & ~pop;
     end
   end
+
+  // reads that found the queue empty, for the transmit count
+  assign empty_valid = p2_empty;
+  assign empty_chan0 = p2_chan[0];
+  assign empty_chan1 = p2_chan[1];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin

@@ -188,6 +188,9 @@ module fgm #(
   logic [1:0]  tx_drop_valid;
   logic [6:0]  tx_drop_chan0;
   logic [6:0]  tx_drop_chan1;
+  logic [1:0]  tx_empty_valid;
+  logic [6:0]  tx_empty_chan0;
+  logic [6:0]  tx_empty_chan1;
 
   blk_buffer #(.N_CHANNELS(N_CHANNELS), .WRITES_WIN(0), .DIRECTION(0)) u_tx_buffer (
     .clk(core_clk),
@@ -213,6 +216,9 @@ module fgm #(
     .drop_valid(tx_drop_valid),
     .drop_chan0(tx_drop_chan0),
     .drop_chan1(tx_drop_chan1),
+    .empty_valid(tx_empty_valid),
+    .empty_chan0(tx_empty_chan0),
+    .empty_chan1(tx_empty_chan1),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -252,6 +258,9 @@ module fgm #(
     .drop_valid(tx_drop_valid),
     .drop_chan0(tx_drop_chan0),
     .drop_chan1(tx_drop_chan1),
+    .empty_valid(tx_empty_valid),
+    .empty_chan0(tx_empty_chan0),
+    .empty_chan1(tx_empty_chan1),
     .init_done(tx_init_done),
     .reg_req(reg_req),
     .reg_write(reg_write),
@@ -534,6 +543,9 @@ module fgm #(
   logic [1:0]  rx_drop_valid_unused;
   logic [6:0]  rx_drop_chan0_unused;
   logic [6:0]  rx_drop_chan1_unused;
+  logic [1:0]  rx_empty_valid_unused;
+  logic [6:0]  rx_empty_chan0_unused;
+  logic [6:0]  rx_empty_chan1_unused;
 
   blk_buffer #(.N_CHANNELS(N_CHANNELS), .WRITES_WIN(1), .DIRECTION(1)) u_rx_buffer (
     .clk(core_clk),
@@ -559,6 +571,9 @@ module fgm #(
     .drop_valid(rx_drop_valid_unused),
     .drop_chan0(rx_drop_chan0_unused),
     .drop_chan1(rx_drop_chan1_unused),
+    .empty_valid(rx_empty_valid_unused),
+    .empty_chan0(rx_empty_chan0_unused),
+    .empty_chan1(rx_empty_chan1_unused),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

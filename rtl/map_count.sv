@@ -16,6 +16,9 @@ module map_count
   input  logic [1:0]            drop_valid,
   input  logic [6:0]            drop_chan0,
   input  logic [6:0]            drop_chan1,
+  input  logic [1:0]            empty_valid,
+  input  logic [6:0]            empty_chan0,
+  input  logic [6:0]            empty_chan1,
 
   output logic [6:0]            force_chan,
   input  logic [COUNT_BITS-1:0] force_count,
@@ -34,18 +37,25 @@ module map_count
   localparam int GAIN_BITS = FILL_BITS + 2;
   localparam int SUM_BITS = CB + 3;
 
-  // Stored drops saturate at 131071. P is at most 32 x 3840, so a saturated count of
-  // drops still lifts any count to P - 1 in one decision.
-  localparam int DB = CB - 1;
+  // Drops less empty reads are stored signed and saturate at +-131071. P is at most 32 x 3840, so
+  // a saturated count of drops still lifts any count to P - 1 in one decision.
+  localparam int DB = CB;
 
-  // Takes of a channel's pending drops are at most 2 x N_CHANNELS + 4 cycles apart, with
-  // two drops a cycle at most, and no client writes before the clear ends.
+  // Takes of a channel's pending drops and empty reads are at most 2 x N_CHANNELS + 4 cycles apart,
+  // with two of each a cycle at most, and no client writes before the clear ends.
   localparam int PB = $clog2(4 * N_CHANNELS + 16);
 
-  // state register file: the fill seen at the previous decision and the drops since, cleared after reset
+  // The state word also keeps the count in force at the previous decision and what the clamp cut from
+  // the sum there, up to 4 blocks, so that a cut swing of the fill is given back at the next decision.
+  localparam int LAST_AT = FILL_BITS + DB;
+  localparam int CARRY_AT = LAST_AT + CB;
+  localparam int CARRY_BITS = 3;
+  localparam int CARRY_MAX = 4;
+
+  // state register file: fill, drops, count and carry of the previous decision, cleared after reset
   logic        state_ren;
   logic [6:0]  state_raddr;
-  // the word holds only the fill and the drops, so its other bits are never read
+  // the word's top bits are never read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] state_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -111,32 +121,41 @@ module map_count
 
   assign force_chan = sweep_chan;
 
-  // drops reported by the buffer
+  // drops and empty reads reported by the buffer
   logic [1:0] drop_seen;
   logic [6:0] drop_chan [2];
+  logic [1:0] empty_seen;
+  logic [6:0] empty_chan [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_seen <= '0;
+      empty_seen <= '0;
     end else begin
       drop_seen <= drop_valid;
+      empty_seen <= empty_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     drop_chan[0] <= drop_chan0;
     drop_chan[1] <= drop_chan1;
+    empty_chan[0] <= empty_chan0;
+    empty_chan[1] <= empty_chan1;
   end
 
-  // Drops wait in a small counter per channel. Between decisions a mover takes one
-  // channel's pending drops a cycle into its state word, and a decision takes both.
+  // Drops and empty reads wait in small counters per channel. Between decisions a mover takes one
+  // channel's pending counts a cycle into its state word where the channel has drops, and a decision
+  // takes them all. Empty reads therefore wait up to a multiframe, and their counter stops at its top.
   logic [PB-1:0] pending [N_CHANNELS];
+  logic [PB-1:0] empties [N_CHANNELS];
   logic [6:0]    move_chan;
   logic          move_allowed;
   logic          move;
   logic          take;
   logic [6:0]    take_chan;
   logic [PB-1:0] pending_pick;
+  logic [PB-1:0] empties_pick;
 
   assign take_chan = sweeping ? sweep_chan : move_chan;
   assign move_allowed = ~clearing & ~start & ~start_seen & ~busy;
@@ -145,8 +164,10 @@ module map_count
 
   always_comb begin
     pending_pick = '0;
+    empties_pick = '0;
     for (int c = 0; c < N_CHANNELS; c++) begin
       pending_pick = pending_pick | (pending[c] & {PB{take_chan == 7'(c)}});
+      empties_pick = empties_pick | (empties[c] & {PB{take_chan == 7'(c)}});
     end
   end
 
@@ -203,6 +224,8 @@ module map_count
   logic [SB-1:0]        s1_subslots;
   logic [FILL_BITS-1:0] s1_fill;
   logic [PB-1:0]        s1_pending;
+  logic [PB-1:0]        s1_empties;
+  logic [1:0]           s1_empty_new;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -219,6 +242,35 @@ module map_count
     s1_subslots <= pick_subslots(page_plan ? count_page1 : count_page0, sweep_chan);
     s1_fill <= pick_fill(queue_fill, sweep_chan);
     s1_pending <= pending_pick;
+    s1_empties <= empties_pick;
+    s1_empty_new <= 2'(empty_seen[0] && empty_chan[0] == take_chan) + 2'(empty_seen[1] && empty_chan[1] == take_chan);
+  end
+
+  // A take leaves a channel's empty reads one cycle later, through stage 1, so that the mover's choice
+  // does not reach these counters in the cycle it is made; the empty reads of the take's own cycle stay.
+  // A channel is never taken in two cycles in a row: the sweep and the mover step on by one channel a
+  // cycle, and the mover waits while a sweep is in its pipeline.
+  logic taken;
+  logic [PB:0] empties_sum [N_CHANNELS];
+
+  assign taken = s1_valid | s1_move;
+
+  always_comb begin
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      empties_sum[c] = (PB+1)'((taken && s1_chan == 7'(c)) ? PB'(s1_empty_new) : empties[c])
+                     + (PB+1)'(empty_seen[0] && empty_chan[0] == 7'(c))
+                     + (PB+1)'(empty_seen[1] && empty_chan[1] == 7'(c));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (rst) begin
+        empties[c] <= '0;
+      end else begin
+        empties[c] <= empties_sum[c][PB] ? '1 : empties_sum[c][PB-1:0];
+      end
+    end
   end
 
   // stage 2: previous fill and stored drops straight from the register file, P - 1, the fill term
@@ -229,9 +281,12 @@ module map_count
   logic [FILL_BITS-1:0]        s2_previous;
   logic [DB-1:0]               s2_stored;
   logic [PB-1:0]               s2_pending;
+  logic [PB-1:0]               s2_empties;
   logic [CB-1:0]               s2_force;
   logic [CB-1:0]               s2_limit;
   logic signed [GAIN_BITS-1:0] s2_fill_term;
+  logic [CB-1:0]               s2_last;
+  logic [CARRY_BITS-1:0]       s2_carry;
 
   logic [CB-1:0]               positions;
   logic signed [GAIN_BITS-1:0] fill_offset;
@@ -265,19 +320,28 @@ module map_count
     s2_fill <= s1_fill;
     s2_previous <= state_rdata[FILL_BITS-1:0];
     s2_stored <= state_rdata[FILL_BITS +: DB];
+    s2_last <= state_rdata[LAST_AT +: CB];
+    s2_carry <= state_rdata[CARRY_AT +: CARRY_BITS];
     s2_pending <= s1_pending;
+    s2_empties <= s1_empties;
     s2_force <= force_count;
     s2_limit <= (s1_subslots == '0) ? '0 : positions - CB'(1);
     s2_fill_term <= fill_offset >>> 2;
   end
 
-  // stage 3: count in force plus drops, change of fill plus the fill term
+  // stage 3: count in force plus drops and carry, change of fill plus the fill term, and the share of the
+  // count's change that falls after the decision, (C - C') / MF_FRAMES
   logic                        s3_valid;
   logic [6:0]                  s3_chan;
   logic [FILL_BITS-1:0]        s3_fill;
-  logic [CB:0]                 s3_base;
+  logic signed [CB+1:0]        s3_base;
   logic [CB-1:0]               s3_limit;
   logic signed [GAIN_BITS+1:0] s3_change;
+  logic [CB-1:0]               s3_force;
+  logic signed [CB:0]          s3_step;
+  logic signed [CB:0]          count_change;
+
+  assign count_change = $signed({1'b0, s2_force}) - $signed({1'b0, s2_last});
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -290,17 +354,29 @@ module map_count
   always_ff @(posedge clk) begin
     s3_chan <= s2_chan;
     s3_fill <= s2_fill;
-    s3_base <= (CB+1)'(s2_force) + (CB+1)'(s2_stored) + (CB+1)'(s2_pending);
+    s3_base <= $signed({2'b0, s2_force}) + (CB+2)'($signed(s2_stored)) + $signed((CB+2)'(s2_pending))
+             - $signed((CB+2)'(s2_empties))
+             + $signed({{(CB-1){1'b0}}, s2_carry});
+    s3_force <= s2_force;
+    case (cfg_mf_log2)
+      3'd0: s3_step <= count_change;
+      3'd1: s3_step <= count_change >>> 1;
+      3'd2: s3_step <= count_change >>> 2;
+      3'd3: s3_step <= count_change >>> 3;
+      3'd4: s3_step <= count_change >>> 4;
+      default: s3_step <= count_change >>> 5;
+    endcase
     s3_limit <= s2_limit;
     s3_change <= $signed({3'b0, s2_fill}) - $signed({3'b0, s2_previous}) + (GAIN_BITS+2)'(s2_fill_term);
   end
 
-  // stage 4: new count before the limits
+  // stage 4: new count before the limits, with the reads since the previous decision in place of C
   logic                       s4_valid;
   logic [6:0]                 s4_chan;
   logic [FILL_BITS-1:0]       s4_fill;
   logic [CB-1:0]              s4_limit;
   logic signed [SUM_BITS-1:0] s4_sum;
+  logic [CB-1:0]              s4_force;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,7 +390,8 @@ module map_count
     s4_chan <= s3_chan;
     s4_fill <= s3_fill;
     s4_limit <= s3_limit;
-    s4_sum <= $signed({2'b0, s3_base}) + SUM_BITS'(s3_change);
+    s4_sum <= SUM_BITS'(s3_base) + SUM_BITS'(s3_change) - SUM_BITS'(s3_step);
+    s4_force <= s3_force;
   end
 
   // stage 5: clamp to 0 and P - 1, write the count and the fill
@@ -343,20 +420,45 @@ module map_count
     end
   end
 
-  logic [FILL_BITS-1:0] write_fill;
+  logic [FILL_BITS-1:0]  write_fill;
+  logic [CB-1:0]         write_force;
+  logic [CARRY_BITS-1:0] write_carry;
+  logic [SUM_BITS-1:0]   cut;
 
+  assign cut = s4_sum - SUM_BITS'(s4_limit);
+
+  // no carry for a channel without positions
   always_ff @(posedge clk) begin
     write_fill <= s4_fill;
+    write_force <= s4_force;
+    if (!above || s4_limit == '0) begin
+      write_carry <= '0;
+    end else if (cut > SUM_BITS'(CARRY_MAX)) begin
+      write_carry <= CARRY_BITS'(CARRY_MAX);
+    end else begin
+      write_carry <= cut[CARRY_BITS-1:0];
+    end
   end
 
-  // moved drops join the stored ones, which saturate
-  logic [DB:0] moved_sum;
-  logic [DB-1:0] moved;
+  // moved drops and empty reads join the stored ones, which saturate
+  localparam logic signed [DB:0] STORED_MAX = (DB+1)'((1 << (DB - 1)) - 1);
 
-  assign moved_sum = (DB+1)'(s2_stored) + (DB+1)'(s2_pending);
-  assign moved = moved_sum[DB] ? '1 : moved_sum[DB-1:0];
+  logic signed [DB:0]   moved_sum;
+  logic [DB-1:0]        moved;
 
-  // a decision leaves no stored drops
+  assign moved_sum = (DB+1)'($signed(s2_stored)) + $signed((DB+1)'(s2_pending)) - $signed((DB+1)'(s2_empties));
+
+  always_comb begin
+    if (moved_sum > STORED_MAX) begin
+      moved = STORED_MAX[DB-1:0];
+    end else if (moved_sum < -STORED_MAX) begin
+      moved = DB'(-STORED_MAX);
+    end else begin
+      moved = moved_sum[DB-1:0];
+    end
+  end
+
+  // a decision leaves no stored drops or empty reads
   always_comb begin
     state_wen = clearing | wr_valid | s2_move;
     if (clearing) begin
@@ -364,10 +466,10 @@ module map_count
       state_wdata = 64'd0;
     end else if (wr_valid) begin
       state_waddr = wr_chan;
-      state_wdata = 64'(write_fill);
+      state_wdata = 64'({write_carry, write_force, DB'(0), write_fill});
     end else begin
       state_waddr = s2_chan;
-      state_wdata = 64'({moved, s2_previous});
+      state_wdata = 64'({s2_carry, s2_last, moved, s2_previous});
     end
   end
 
@@ -394,6 +496,7 @@ module map_count
 
   a_pending_room: assert property (@(posedge clk) disable iff (rst || !reset_seen) !pending_high);
   a_move_done: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(sweeping && (s1_move || s2_move)));
+  a_take_spacing: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(take && taken && take_chan == s1_chan));
   a_one_write: assert property (@(posedge clk) disable iff (rst || !reset_seen) !(s2_move && (wr_valid || clearing)));
 
 endmodule

@@ -606,6 +606,9 @@ class bench_model;
   int rx_clean_steps = 0;
   int rx_marker_rows = 0;
   int rx_goh_seen = 0;
+  bit rx_align_open = 1'b0;
+  bit rx_lock_late = 1'b0;
+  int rx_lock_grace = GRACE;
   bit rx_hold = 1'b0;
   int rx_bad_header [4];
   int rx_missing_marker [4];
@@ -639,6 +642,8 @@ class bench_model;
     rx_stage = 0;
     rx_clean_steps = 0;
     rx_marker_rows = 0;
+    rx_align_open = 1'b0;
+    rx_lock_late = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       rx_bad_header[lane] = 0;
       rx_missing_marker[lane] = 0;
@@ -701,11 +706,15 @@ class bench_model;
         rx_disturb("marker lock");
       end
     end
+    if (lane == 3 && rx_stage != 0) begin
+      rx_align_open = 1'b0;
+    end
     if (lane == 3 && rx_stage == 0 && rx_clean_steps >= 32) begin
       rx_marker_rows++;
       if (rx_marker_rows == 2) begin
         rx_stage = 1;
         rx_goh_seen = 0;
+        rx_align_open = 1'b1;
       end
     end
   endfunction
@@ -714,6 +723,9 @@ class bench_model;
     if (value == group_block()) begin
       rx_missing_goh = 0;
       if (rx_stage == 1) begin
+        // the lanes may be aligned only at the marker round after the one that completed marker lock, and a
+        // group overhead before it may then be missed, which can put the receiver's lock a multiframe later
+        rx_lock_late |= rx_align_open;
         rx_goh_seen++;
         if (rx_goh_seen == 2) begin
           rx_stage = 2;
@@ -742,6 +754,7 @@ class bench_model;
         rx_stage = 4;
         rx_lock = 1'b1;
         rx_lock_span = fe_span;
+        rx_lock_grace = rx_lock_late ? GRACE + 1 : GRACE;
         rx_relocks++;
       end
     end else if (rx_lock) begin
@@ -833,7 +846,7 @@ class bench_model;
     rx_acc[c] += rx_cnt_cur[c];
     if (rx_acc[c] >= rx_p[c] - 1) begin
       rx_acc[c] -= rx_p[c] - 1;
-      required = rx_lock && fe_span >= rx_lock_span + GRACE && rx_good_span[c] > rx_lock_span
+      required = rx_lock && fe_span >= rx_lock_span + rx_lock_grace && rx_good_span[c] > rx_lock_span
                  && rx_good_span[c] < fe_span && span_clean[fe_span % SPANS];
       expect_out(c, value, required, value[1:0] != SYNC_DATA && value[1:0] != SYNC_CONTROL);
     end
@@ -854,6 +867,11 @@ class bench_model;
   int tx_min_seq [128];
   longint core_release_at = 0;
   longint core_assert_at = 0;
+  int core_reset_edges = 0;
+
+  // the power-up reset is low from time zero and has no fall, so the synchronizer clears only at the first
+  // edge and the core acts one edge later; every later reset falls while the clock runs
+  int core_ready_edge = CORE_RESET_EDGE + 1;
 
   // receive expectation, one queue a channel
   logic [65:0] ex_value [CHANNELS][EXPECT_DEPTH];
@@ -1201,10 +1219,13 @@ class bench_model;
     if (n != 0) begin
       client_offers++;
     end
-    if (in_reset || (core_release_at != 0 && now_cycle - core_release_at < 128)) begin
-      if (ready && now_cycle - core_assert_at > 6) begin
-        fail($sformatf("ready is 1 %0d cycles after core reset, expected 0 for 128", now_cycle - core_release_at));
-      end
+    if (ready && in_reset && core_reset_edges >= core_ready_edge) begin
+      fail($sformatf("client_in_ready is 1 after core_clk edge %0d since core_rst_n fell, expected 0 from edge %0d",
+                     core_reset_edges, core_ready_edge));
+    end
+    if (ready && !in_reset && core_release_at != 0 && now_cycle - core_release_at < 128) begin
+      fail($sformatf("client_in_ready is 1 %0d cycles after core reset, expected 0 for 128",
+                     now_cycle - core_release_at));
     end
     if (ready) begin
       for (int i = 0; i < n; i++) begin
@@ -1268,10 +1289,12 @@ class bench_model;
     set_rate(c, share * real'(fmt_mf * cal_s[0][page][c] - 1) / multiframe_cycles());
   endfunction
 
-  // count bounds from the reference model, checked at each multiframe start
-  logic [59:0] count_bounds [64 * 160];
+  // count bounds from the reference model, checked at each multiframe start; a run that outlasts its bounds fails
+  logic [59:0] count_bounds [64 * COUNT_MULTIFRAMES];
   int counts_base = UNKNOWN;
   int counts_multiframes = 0;
+  int counts_checked = 0;
+  bit counts_overrun = 1'b0;
   int settle_run = 0;
   bit settle_watch = 1'b0;
 
@@ -1295,6 +1318,11 @@ class bench_model;
                      int'(count_bounds[k * 64][19:0]));
           end
         end
+        counts_checked = k + 1;
+      end else if (k >= counts_multiframes && !counts_overrun) begin
+        counts_overrun = 1'b1;
+        fail($sformatf("the count bounds end after %0d multiframes, and the run goes on past them",
+                       counts_multiframes));
       end
     end
     if (settle_watch) begin

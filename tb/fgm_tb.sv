@@ -199,6 +199,22 @@ module fgm_tb;
     end
   end
 
+  // rising core_clk edges since core_rst_n fell; an edge in the same time step as the fall is not counted,
+  // whichever of the two the simulator takes first
+  realtime core_fell_at = 0.0;
+
+  always @(negedge core_rst_n) begin
+    core_fell_at = $realtime;
+    m.core_reset_edges = 0;
+    m.core_ready_edge = CORE_RESET_EDGE;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && $realtime > core_fell_at) begin
+      m.core_reset_edges++;
+    end
+  end
+
   // client ports, driven and watched on the falling edge
   always @(negedge core_clk) begin
     m.client_cycle(client_in_ready, !core_rst_n);

@@ -10,6 +10,11 @@ package fgm_tb_pkg;
   localparam int TX_LATENCY = 300;
   localparam int GRACE = 2;
   localparam int SETTLE_MARGIN = 4;
+  localparam int COUNT_MULTIFRAMES = 200;
+
+  // the core acts on core_rst_n at the third rising core_clk edge after its fall: the synchronizer clears at
+  // the fall and its two plain flops pass the reset on at the first two edges
+  localparam int CORE_RESET_EDGE = 3;
 
   // failures
   longint now_cycle = 0;

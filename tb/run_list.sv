@@ -692,7 +692,7 @@
     fast_page_loads = 1'b1;
     power_up("wide", 1'b1);
     load_and_switch("wide");
-    load_counts("wide", 120);
+    load_counts("wide", 200);
     clients_full(active_page[0], FULL_SHARE);
     bound = drop_bound(0);
     m.counts_base = m.fe_span;
@@ -710,10 +710,9 @@
     read_counters(1, 0, 0);
     m.new_epoch();
 
-    // the queue ends the start-up at most full and drains by at least (1 - share) x (p - 1) a multiframe while
-    // the count is held at p - 1, so it is down to the fill target 3q / 8 and the loop has settled after held
-    // multiframes
-    held = int'($ceil(real'(fgm_q() - fgm_q() * 3 / 8) / ((1.0 - FULL_SHARE) * real'(m.fe_p[0] - 1))));
+    // the specification's settle bound (Modulator): two multiframes of delay, the drain of a full queue at
+    // (1 - share) x (p - 1) a multiframe while the count is held at p - 1, and the loop's linear part
+    held = 14 + int'($ceil(real'(fgm_q() - fgm_q() * 3 / 8) / ((1.0 - FULL_SHARE) * real'(m.fe_p[0] - 1))));
     for (int window = 0; window < held; window += 10) begin
       wait_spans(window + 10 <= held ? 10 : held - window);
       read_counters(0, 0, 0);
@@ -755,6 +754,7 @@
       "ring": run_ring();
       "wide": run_wide();
       "pacing": run_pacing();
+      "rates": run_rates();
       default: verdict($sformatf("no run named %s", name));
     endcase
   endtask

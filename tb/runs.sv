@@ -15,7 +15,7 @@
   longint run_started_at = 0;
 
   logic [19:0] image [4096];
-  logic [59:0] count_file [64 * 160];
+  logic [59:0] count_file [64 * COUNT_MULTIFRAMES];
 
   function automatic void restore_defaults();
     reg_fg_mask = 'h000ff;
@@ -25,11 +25,19 @@
     reg_am = 16384;
   endfunction
 
+  // the cases' folder from the project's root, where the bench runs; +cases=DIR names another copy of them
+  function automatic string cases_dir();
+    string dir;
+    dir = "tests/cases";
+    void'($value$plusargs("cases=%s", dir));
+    return dir;
+  endfunction
+
   task automatic load_image(string name);
     for (int i = 0; i < 4096; i++) begin
       image[i] = '0;
     end
-    $readmemh({"tests/cases/cal_", name, ".memh"}, image);
+    $readmemh({cases_dir(), "/cal_", name, ".memh"}, image);
   endtask
 
   task automatic want_image_format(string name);
@@ -44,12 +52,22 @@
     void'($value$plusargs("group_rows=%d", want_rows));
   endtask
 
+  // entries that the file does not hold stay all ones, which no bound takes
   task automatic load_counts(string name, int multiframes);
-    $readmemh({"tests/cases/counts_", name, ".memh"}, count_file);
+    for (int i = 0; i < 64 * COUNT_MULTIFRAMES; i++) begin
+      count_file[i] = '1;
+    end
+    $readmemh({cases_dir(), "/counts_", name, ".memh"}, count_file);
+    if (multiframes > COUNT_MULTIFRAMES || count_file[64 * multiframes - 1] == '1) begin
+      verdict($sformatf("counts_%s.memh holds fewer than the %0d multiframes the run asks for", name, multiframes));
+      finish_run();
+    end
     for (int i = 0; i < 64 * multiframes; i++) begin
       m.count_bounds[i] = count_file[i];
     end
     m.counts_multiframes = multiframes;
+    m.counts_checked = 0;
+    m.counts_overrun = 1'b0;
   endtask
 
   function automatic int log2_of(int value);
@@ -491,6 +509,7 @@
 
   `include "run_list.sv"
   `include "run_pacing.sv"
+  `include "run_rates.sv"
 
   task automatic finish_run();
     if (finished) begin
@@ -503,6 +522,10 @@
              m.fe_locks, m.rx_losses, m.rx_relocks);
     $display("summary: idle client_out lanes checked for data in %0d cycles, for channel in %0d",
              hold.data_checked, hold.chan_checked);
+    if (m.counts_multiframes != 0) begin
+      $display("summary: counts checked against their bounds in %0d of %0d multiframes", m.counts_checked,
+               m.counts_multiframes);
+    end
     $display("FIGURE cycles %0d", cycle - run_started_at);
     if (errors == 0) begin
       $display("BENCH PASS");

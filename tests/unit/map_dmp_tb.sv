@@ -34,6 +34,9 @@ module map_dmp_tb;
   logic [1:0]  drop_valid;
   logic [6:0]  drop_chan0;
   logic [6:0]  drop_chan1;
+  logic [1:0]  empty_valid;
+  logic [6:0]  empty_chan0;
+  logic [6:0]  empty_chan1;
   logic        init_done;
   logic        tx_req;
   logic        tx_write;
@@ -51,6 +54,7 @@ module map_dmp_tb;
     .rsp_valid(rsp_valid), .rsp_chan0(rsp_chan0), .rsp_chan1(rsp_chan1),
     .rsp_data0(rsp_data0), .rsp_data1(rsp_data1), .rsp_error(rsp_error),
     .queue_fill(queue_fill), .drop_valid(drop_valid), .drop_chan0(drop_chan0), .drop_chan1(drop_chan1),
+    .empty_valid(empty_valid), .empty_chan0(empty_chan0), .empty_chan1(empty_chan1),
     .init_done(init_done),
     .reg_req(tx_req), .reg_write(tx_write), .reg_addr(tx_addr), .reg_wdata(tx_wdata),
     .reg_ack(tx_ack), .reg_rdata(tx_rdata), .reg_err(tx_err)
@@ -311,10 +315,32 @@ module map_dmp_tb;
     end
   endtask
 
+  // random empty reads, often of the channel being decided
+  task automatic random_empties();
+    empty_valid = '0;
+    if (hold_output) return;
+    for (int k = 0; k < 2; k++) begin
+      if ($urandom_range(0, 11) == 0) begin
+        empty_valid[k] = 1'b1;
+        if (u_map.u_count.sweeping && $urandom_range(0, 1) == 0) begin
+          if (k == 0) empty_chan0 = 7'((int'(u_map.u_count.sweep_chan) + $urandom_range(0, 3)) % N);
+          else empty_chan1 = 7'((int'(u_map.u_count.sweep_chan) + $urandom_range(0, 3)) % N);
+        end else begin
+          if (k == 0) empty_chan0 = 7'($urandom_range(0, N - 1));
+          else empty_chan1 = $urandom_range(0, 3) == 0 ? empty_chan0 : 7'($urandom_range(0, N - 1));
+        end
+      end
+    end
+  endtask
+
   always @(negedge clk) begin
     if (!rst) begin
+      empty_valid = '0;
       if (startup) client_step();
-      else random_drops();
+      else begin
+        random_drops();
+        random_empties();
+      end
       for (int k = 0; k < 2; k++) begin
         if (rd_req[k]) begin
           int c;
@@ -326,6 +352,9 @@ module map_dmp_tb;
           end else if (model_fill[c] == 0) begin
             pending_error.push_back(1'b1);
             empty_reads++;
+            empty_valid[k] = 1'b1;
+            if (k == 0) empty_chan0 = 7'(c);
+            else empty_chan1 = 7'(c);
           end else begin
             pending_error.push_back(1'b0);
             model_fill[c]--;
@@ -388,7 +417,7 @@ module map_dmp_tb;
         int c;
         c = int'(u_map.u_count.sweep_chan);
         fill_read[c] = int'(queue_fill[11*c +: 11]);
-        drops_read[c] = drops_open[c] > DROP_LIMIT ? DROP_LIMIT : drops_open[c];
+        drops_read[c] = drops_open[c] > DROP_LIMIT ? DROP_LIMIT : drops_open[c] < -DROP_LIMIT ? -DROP_LIMIT : drops_open[c];
         if (drops_open[c] > DROP_LIMIT) saturation_seen = 1;
         drops_decided += drops_open[c];
         drops_open[c] = 0;
@@ -403,6 +432,8 @@ module map_dmp_tb;
       end
       if (drop_valid[0]) drops_next[drop_chan0]++;
       if (drop_valid[1]) drops_next[drop_chan1]++;
+      if (empty_valid[0]) drops_next[empty_chan0]--;
+      if (empty_valid[1]) drops_next[empty_chan1]--;
     end
   end
 
@@ -480,16 +511,39 @@ module map_dmp_tb;
     return {8'h69, crc8_25({value, 7'(c)}), 6'd0, value[17:16], value[15:8], value[7:0], 1'b0, 7'(c), TAG_CHANNEL, TYPE_ORDERED, SYNC_CONTROL};
   endfunction
 
-  function automatic int expected_count(int c, int mf);
-    // count carried in multiframe mf, decided in mf - 1 from its fill and the count in force then
+  int announce_at [int];
+
+  // sum of the decision whose count is carried in multiframe mf, before the clamp
+  function automatic int decision_sum(int c, int mf);
     int f;
     int previous;
+    int force_now;
+    int force_before;
+    f = fill_at[mf - 1][c];
+    previous = mf >= 2 ? fill_at[mf - 2][c] : 0;
+    force_now = force_history[mf - 1][c];
+    force_before = mf >= 2 ? force_history[mf - 2][c] : 0;
+    return force_now - ((force_now - force_before) >>> mf_log2) + f - previous + drops_at[mf - 1][c]
+           + ((f - Q * 3 / 8) >>> 2) + carry_left(c, mf - 1);
+  endfunction
+
+  // what the clamp cut at that decision, up to 4, for a channel with positions
+  function automatic int carry_left(int c, int mf);
+    int value;
+    int limit;
+    if (mf <= 0) return 0;
+    value = decision_sum(c, mf);
+    limit = limit_of(announce_at[mf], c);
+    if (value <= limit || limit == 0) return 0;
+    return value - limit > 4 ? 4 : value - limit;
+  endfunction
+
+  function automatic int expected_count(int c, int mf);
+    // count carried in multiframe mf, decided in mf - 1 from its fill and the counts in force then and before
     int value;
     int limit;
     if (mf == 0) return 0;
-    f = fill_at[mf - 1][c];
-    previous = mf >= 2 ? fill_at[mf - 2][c] : 0;
-    value = force_history[mf - 1][c] + f - previous + drops_at[mf - 1][c] + ((f - Q * 3 / 8) >>> 2);
+    value = decision_sum(c, mf);
     limit = limit_of(tx_announce, c);
     if (value < 0) value = 0;
     if (value > limit) value = limit;
@@ -524,6 +578,7 @@ module map_dmp_tb;
       announced = int'(block[25]);
       if (tx_slot == first_fg_slot() && tx_frame == 0) begin
         tx_announce = announced;
+        announce_at[tx_mf] = announced;
         // the first multiframe after the decision that took the request announces the switch
         if ((announced != page) != (announce_mf.size() > switches_seen && announce_mf[switches_seen] == tx_mf)) begin
           fail($sformatf("multiframe %0d announces page %0d on page %0d", tx_mf, announced, page));
@@ -910,6 +965,9 @@ module map_dmp_tb;
     drop_valid = '0;
     drop_chan0 = '0;
     drop_chan1 = '0;
+    empty_valid = '0;
+    empty_chan0 = '0;
+    empty_chan1 = '0;
     tx_page.push_back(0);
     tx_announce = 0;
     tx_req = 1'b0;
