@@ -6,7 +6,6 @@ JOBS ?= 4
 .PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check equivalence-gate
 .PHONY: signoff own-checks own-xcheck own-scan-shift own-equivalence own-clocks own-floorplan lane-table picture views clean
 .PHONY: formal
-.PHONY: eco-views eco-picture eco signoff-eco ci-eco eco-gate eco-checks eco-xcheck eco-scan-shift eco-equivalence eco-clocks eco-floorplan
 
 # the landing check: function in parallel with the full-size flow through detailed routing
 ci:
@@ -29,7 +28,6 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) equivalence-gate
-	$(MAKE) ci-eco
 
 # the routed netlist against the RTL; a miss passes the landing only while signoff/pending lists it
 equivalence-gate:
@@ -87,28 +85,15 @@ floorplan-check:
 
 -include tools/checks.mk
 
-# the whole sign-off from a clean build, of the frozen layout and of the ECO on it; every own check reports and
-# the sign-off command runs before a miss of any of them fails the make; SIGNOFF_ARGS=--record writes the runs'
-# figures to runs/signoff.csv. The two configurations are signed off one after the other, because one whole run
-# of this layout needs most of the machine's memory.
+# the whole sign-off from a clean build: every own check reports and the sign-off command runs before a miss
+# of any of them fails the make; SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
-
-# the ECO's part alone, on a frozen layout that is already built
-signoff-eco:
-	$(MAKE) eco
-	@status=0; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
 
 signoff:
 	$(MAKE) -C flow final
-	$(MAKE) eco
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # own checks of the final layout and its netlists
@@ -155,15 +140,6 @@ picture:
 views:
 	$(MAKE) -C flow views
 
-# the same views and picture from the ECO's final layout
-ECO_VIEW_VARS = BUILD=$(abspath $(ECO_BUILD)) VIEWS=$(abspath $(ECO_BUILD))/views VIEW_FINAL=5_final VIEW_SPEF=4_route.spef
-
-eco-views:
-	$(MAKE) -C flow views $(ECO_VIEW_VARS)
-
-eco-picture:
-	$(MAKE) -C flow picture $(ECO_VIEW_VARS)
-
 # the receive output pacing never reads an empty queue: a proof by induction, and a cover that reaches a read
 # in the same setup; the RTL is read without its own concurrent assertions
 FORMAL_BUILD := build/formal
@@ -176,64 +152,5 @@ formal:
 	cd $(FORMAL_BUILD) && sby -f rx_read_grant_cover.sby
 	cd $(FORMAL_BUILD) && sby -f rx_read_grant_prove.sby
 
-# release 1.2 as an ECO on the frozen layout of release 1.1: the patch in eco/ applied to a copy of the sources,
-# its changed cones taken into the frozen database, routed and filled (eco/Makefile)
-ECO_BUILD := build/eco
-ECO_CONFIG := signoff/fgm-eco.toml
-
-eco:
-	$(MAKE) -C eco final
-
-# the landing check's part: the ECO to its final layout, with its gate on unlisted misses, and the sign-off's
-# function checks of the patched sources
-ci-eco:
-	$(MAKE) -C flow $(abspath $(FLOW_BUILD))/6_final.def
-	$(MAKE) -C eco route final
-	$(MAKE) eco-gate
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage -j $(JOBS) --out build/signoff-ci/eco-function
-
-eco-gate:
-	FLOW_BUILD=$(ECO_BUILD) GATE_STAGE=4_route GATE_TIMING=4_route openroad -exit -no_init -no_splash scripts/route_gate.tcl \
-	  > $(ECO_BUILD)/logs/route_gate.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/route_gate.log; exit 1)
-	python3 scripts/flow_gate.py $(ECO_BUILD) signoff/pending 4_route.gate eco
-
-# own checks of the ECO layout: the frozen flow's checks on the ECO's netlists, chains and final DEF
-ECO_CHECKS := xcheck scan-shift equivalence clocks floorplan
-ECO_NETLIST := $(abspath $(ECO_BUILD))/5_final.v
-ECO_OWN := CHECKS_FLOW=$(abspath $(ECO_BUILD)) CHECKS=$(abspath $(ECO_BUILD))/checks
-
-eco-checks:
-	@failed=""; \
-	for check in $(ECO_CHECKS); do \
-	  echo "eco check $$check"; \
-	  if $(MAKE) --no-print-directory eco-$$check; then \
-	    echo "eco check $$check: pass"; \
-	  else \
-	    echo "eco check $$check: FAIL"; failed="$$failed $$check"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco checks: FAIL ($${failed# })"; exit 1; fi; \
-	echo "eco checks: pass"
-
-eco-xcheck:
-	@$(MAKE) --no-print-directory xcheck $(ECO_OWN)
-
-eco-scan-shift:
-	@$(MAKE) --no-print-directory scan-shift $(ECO_OWN) CHECKS_NETLIST=$(ECO_NETLIST)
-
-eco-equivalence:
-	@$(MAKE) --no-print-directory equivalence $(ECO_OWN) CHECKS_NETLIST=$(ECO_NETLIST) \
-	  CHECKS_SOURCES=$(abspath $(ECO_BUILD))/src CHECKS_SYNTH=$(abspath $(ECO_BUILD))/1_synth.v
-
-# the lane table of the ECO layout, each figure held to the frozen layout's clock report (own-clocks writes it)
-eco-clocks:
-	@$(MAKE) --no-print-directory -C flow lane-table BUILD=$(abspath $(ECO_BUILD)) LANE_DEF=$(abspath $(ECO_BUILD))/5_final.def \
-	  LANE_SPEF=$(abspath $(ECO_BUILD))/4_route.spef LANE_TABLE=$(abspath $(ECO_BUILD))/lane_table.rst \
-	  LAYOUT_RUN="the ECO layout in $(ECO_BUILD)" LANE_FROZEN="$(abspath $(FLOW_BUILD))/lanes_ss.txt $(abspath $(FLOW_BUILD))/lanes_ff.txt"
-
-eco-floorplan:
-	@$(MAKE) --no-print-directory -C flow check-floorplan BUILD=$(abspath $(ECO_BUILD)) CHECK_DEF=$(abspath $(ECO_BUILD))/5_final.def \
-	  SYNTH_AREA=$$(awk '$$1 == "cell_area_um2" {print $$2}' $(FLOW_BUILD)/2_floorplan.rpt)
-
 clean:
-	rm -rf build/flow build/signoff build/signoff-ci build/views build/eco
+	rm -rf build/flow build/signoff build/signoff-ci build/views
