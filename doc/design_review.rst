@@ -560,8 +560,8 @@ verification plan).
      - the drop counters, the mover and their take stay as in release 1.1.
        Empty reads have counters of their own, which a take leaves one cycle
        later through stage 1, and the mover does not start on them, so a
-       channel's empty reads can wait up to a multiframe and are counted up
-       to 127 (specification, Modulator). A channel is never taken in two
+       channel's empty reads can wait up to a multiframe and their counter
+       saturates (specification, Modulator). A channel is never taken in two
        cycles in a row (assertion ``a_take_spacing``)
      - unit bench of the mapper into demapper loop (random drops and empty
        reads beside the channel being decided, three runs); runs ``rates``,

@@ -193,8 +193,10 @@ below, and governs multiframe m + 1.
      - the channel's blocks dropped at a full queue since the previous decision
    * - U
      - the channel's data positions that met an empty queue since then,
-       counted up to 127 between a decision and the next move of the
-       channel's drops
+       counted up to 2^b - 1, with b = ceil(log2(4 x N_CHANNELS + 16)) (127
+       at 24 channels, 511 at 72), between two moves of the channel's
+       counts, which take place at each decision and, between decisions,
+       when the channel has a drop
    * - E
      - what the clamp cut from the sum at the previous decision, at most 4
 

@@ -548,8 +548,8 @@ Known weaknesses
   review RC-1, RC-8 and RC-21, not run, since only 24 channels are built); in
   the review's loop sketch a channel of 32 sub-slots started against a full
   queue at 0.5 reads it empty twice (RC-15), a case that no bench run has; the
-  empty reads of a channel are counted only up to 127 between a decision and
-  the next move of its drops; and a client near P - 1 may drop up to 20 blocks
+  empty reads of a channel saturate between two moves of its counts (127 at
+  24 channels); and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
 - ``client_out_valid`` may still be set for up to 6 core cycles after
