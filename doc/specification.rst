@@ -255,8 +255,8 @@ P - 1.
        without data positions stay within Q, and T - 2 covers the reads of the
        channel's longest burst of positions
    * - start against a full queue
-     - drops only until the end of the multiframe in which the count carried
-       first reaches the client's rate, at most the writes of the channel's
+     - drops only until the end of the multiframe that the first count at
+       or above the client's rate governs, at most the writes of the channel's
        longest stretch without data positions within that multiframe, and no
        empty read; for a client within (Q - T) / 4 of P - 1 up to 20 more
        drops before the settle bound (see below)
