@@ -420,8 +420,10 @@ width follows from the loop's design:
      - 4
      - 4.2, and the phase is a whole number
 
-A channel with more FG slots has a proportionally larger share of the length
-term.
+A channel of k FG slots can have k times the count C and the rate C / T, so
+the reciprocal, paced-multiframe and loop-response terms grow k-fold, while
+the fill and sampling terms do not. Its window is floor(3 + 1.23 k) blocks
+(9 at five FG slots, 12 at eight).
 
 Receive line
 ------------
