@@ -478,7 +478,8 @@ The ring carries bytes on ring_in and ring_out, one per ring_clk cycle. Idle is
      - read data, or the write data
 
 Each slave forwards every byte with two ring cycles of delay, because the hop
-count must be seen before byte 0 is passed on. A request with hop count
+count must be seen before byte 0 is passed on, so the next device samples a
+byte two ring_clk edges after this slave sampled it. A request with hop count
 0 is taken by the slave, which sends idle in its place and then sends its
 response as soon as the access is done. A request with a non-zero hop count is
 forwarded with its hop count less one. Responses pass unchanged. The ring master
