@@ -139,7 +139,9 @@ Calendar
 Each direction has two calendar pages, A (0) and B (1). One is active, the other
 standby. A page holds one 8-bit entry for each (FG slot, sub-slot): bit 7 is
 valid and bits 6:0 the channel. Entries are stored 16 to a 128-bit word, word
-30 x FG slot + sub-slot / 16, entry sub-slot mod 16 at bits [8e+7:8e]. With each
+30 x FG slot + sub-slot / 16, entry sub-slot mod 16 at bits [8e+7:8e]. An
+entry whose channel is N_CHANNELS or more is stored as written, and its
+positions carry idle blocks in transmit and are ignored in receive. With each
 page, software writes each channel's sub-slot count S (the number of valid
 entries of that channel on the page).
 
