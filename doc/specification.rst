@@ -93,7 +93,8 @@ two line cycles, so the four markers of a round leave together. A round for whic
 any lane has no block yet is sent as an idle block on every lane. After a
 transmit reset the lanes restart on the round in which the framer stopped, and a
 lane whose block of that round was lost sends an idle block in its place, or its
-marker in a marker round.
+marker in a marker round. The idle rounds sent before that round are not lane
+blocks, so the markers keep their places on the framer's count.
 
 The group stream is a sequence of group frames. A group frame is one group
 overhead block followed by GROUP_ROWS rows of 20 positions. Within a row the
