@@ -306,7 +306,9 @@ At each channel overhead the receiver computes the syndrome. A zero syndrome
 takes the count as sent; a single-bit syndrome corrects it and counts a
 corrected count; any other syndrome, or a channel field that differs from the
 calendar's channel, is uncorrectable: the channel's last good count is repeated
-and an uncorrectable count is counted. Every count, received, corrected or
+and an uncorrectable count is counted. A channel overhead whose sync header,
+type byte or tag byte is not that of a channel overhead is uncorrectable.
+Every count, received, corrected or
 repeated, is then limited to P - 1 of the multiframe that it governs, before it
 reaches the modulator or the loop filter. The receiver decodes a channel's data
 positions only from the multiframe after its first good channel overhead since
