@@ -235,8 +235,10 @@ nothing. Fields not listed read as zero, and writes to them are ignored.
        that met an empty queue, both saturating
 
 Addresses outside these ranges are refused, and so are a word of 240 or more, a
-channel of ``N_CHANNELS`` or more, a write to an active page or its counts, a
-format write outside core reset and an out-of-range format value.
+channel of ``N_CHANNELS`` or more, a write to a register whose access is read
+(ID, STATUS, RX_PAGE, RX_STATUS, RX_COUNTS and QUEUE_COUNTERS), a write to an
+active page or its counts, a format write outside core reset and an
+out-of-range format value.
 
 Where requests meet
 -------------------
