@@ -203,8 +203,9 @@ nothing. Fields not listed read as zero, and writes to them are ignored.
    * - 0x1002
      - RX_STATUS
      - read
-     - [3:0] block lock of lanes 0 to 3, [7:4] marker lock, [8] lanes aligned,
-       [9] group lock, [10] FG lock
+     - [3:0] block lock of the ports ``rx_lane0_data`` to
+       ``rx_lane3_data``, [7:4] marker lock of the lanes by the lane number
+       in their markers, [8] lanes aligned, [9] group lock, [10] FG lock
    * - 0x1003
      - RX_COUNTS
      - read, clears
