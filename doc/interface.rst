@@ -65,7 +65,8 @@ Ports
      - 66
      - ``core_clk``
      - west
-     - client blocks, block 0 ahead of block 1
+     - client blocks, block 0 ahead of block 1. Blocks carry the sync header
+       01 or 10, and other headers are not allowed.
    * - ``client_in_chan0``, ``client_in_chan1``
      - in
      - 7
