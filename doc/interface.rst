@@ -91,7 +91,8 @@ Ports
      - 66
      - ``core_clk``
      - west
-     - client blocks, block 0 ahead of block 1
+     - client blocks, block 0 ahead of block 1. Both blocks of a cycle may be
+       of one channel.
    * - ``client_out_chan0``, ``client_out_chan1``
      - out
      - 7
