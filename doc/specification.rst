@@ -325,7 +325,12 @@ blocks of one channel in one cycle never meet in a bank.
 
 In transmit, the mapper's reads win over client writes, which wait in a
 four-entry staging queue for each bank, and client_in_ready falls before
-staging can overflow. Two reads of different channels that meet in one bank
+staging can overflow. With every queue empty, client_in takes transfers of two
+blocks at no less than 4 blocks in 7 cycles (0.57 blocks a cycle), the rate
+when both blocks of every transfer meet in one bank, which covers the 0.42
+blocks a cycle that eight FG slots carry. Transfers of one block are taken in
+one cycle of three (0.33 blocks a cycle), which covers six FG slots but not
+seven. Two reads of different channels that meet in one bank
 take two cycles, and the position generator's pacing absorbs the slip. In
 receive, line writes win; the second of two line writes that meet in a bank is
 staged, and output reads wait.

@@ -552,6 +552,10 @@ Known weaknesses
   24 channels); and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- A client that sends one block a transfer is taken at 0.33 blocks a cycle
+  at most, below the 0.42 of eight FG slots (specification, Buffers),
+  because client_in_ready charges every write still in flight, and the
+  transfers that its own two flops may still let through, to every bank.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
