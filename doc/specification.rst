@@ -536,7 +536,10 @@ ring handshake are held in reset while either side's reset is asserted.
      - 20 ns
    * - ring_rst_n
      - the ring slave and the ring handshake; the format registers return to
-       their defaults, which the core takes only at its next reset
+       their defaults, which the core takes only at its next reset. A ring
+       reset that falls less than 64 core cycles before core_rst_n is
+       released leaves the core either format, or a mix of the two where the
+       defaults are loaded at the core_clk edge of its last copy
      - 50 ns (10 ring cycles)
 
 A transmit reset loses the blocks held in the transmit lane FIFOs and any block
