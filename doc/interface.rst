@@ -65,7 +65,8 @@ Ports
      - 66
      - ``core_clk``
      - west
-     - client blocks, block 0 ahead of block 1
+     - client blocks, block 0 ahead of block 1. Blocks carry the sync header
+       01 or 10, and other headers are not allowed.
    * - ``client_in_chan0``, ``client_in_chan1``
      - in
      - 7
@@ -90,7 +91,8 @@ Ports
      - 66
      - ``core_clk``
      - west
-     - client blocks, block 0 ahead of block 1
+     - client blocks, block 0 ahead of block 1. Both blocks of a cycle may be
+       of one channel.
    * - ``client_out_chan0``, ``client_out_chan1``
      - out
      - 7
@@ -203,8 +205,9 @@ nothing. Fields not listed read as zero, and writes to them are ignored.
    * - 0x1002
      - RX_STATUS
      - read
-     - [3:0] block lock of lanes 0 to 3, [7:4] marker lock, [8] lanes aligned,
-       [9] group lock, [10] FG lock
+     - [3:0] block lock of the ports ``rx_lane0_data`` to
+       ``rx_lane3_data``, [7:4] marker lock of the lanes by the lane number
+       in their markers, [8] lanes aligned, [9] group lock, [10] FG lock
    * - 0x1003
      - RX_COUNTS
      - read, clears
@@ -235,8 +238,10 @@ nothing. Fields not listed read as zero, and writes to them are ignored.
        that met an empty queue, both saturating
 
 Addresses outside these ranges are refused, and so are a word of 240 or more, a
-channel of ``N_CHANNELS`` or more, a write to an active page or its counts, a
-format write outside core reset and an out-of-range format value.
+channel of ``N_CHANNELS`` or more, a write to a register whose access is read
+(ID, STATUS, RX_PAGE, RX_STATUS, RX_COUNTS and QUEUE_COUNTERS), a write to an
+active page or its counts, a format write outside core reset and an
+out-of-range format value.
 
 Where requests meet
 -------------------

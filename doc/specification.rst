@@ -93,7 +93,8 @@ two line cycles, so the four markers of a round leave together. A round for whic
 any lane has no block yet is sent as an idle block on every lane. After a
 transmit reset the lanes restart on the round in which the framer stopped, and a
 lane whose block of that round was lost sends an idle block in its place, or its
-marker in a marker round.
+marker in a marker round. The idle rounds sent before that round are not lane
+blocks, so the markers keep their places on the framer's count.
 
 The group stream is a sequence of group frames. A group frame is one group
 overhead block followed by GROUP_ROWS rows of 20 positions. Within a row the
@@ -139,7 +140,9 @@ Calendar
 Each direction has two calendar pages, A (0) and B (1). One is active, the other
 standby. A page holds one 8-bit entry for each (FG slot, sub-slot): bit 7 is
 valid and bits 6:0 the channel. Entries are stored 16 to a 128-bit word, word
-30 x FG slot + sub-slot / 16, entry sub-slot mod 16 at bits [8e+7:8e]. With each
+30 x FG slot + sub-slot / 16, entry sub-slot mod 16 at bits [8e+7:8e]. An
+entry whose channel is N_CHANNELS or more is stored as written, and its
+positions carry idle blocks in transmit and are ignored in receive. With each
 page, software writes each channel's sub-slot count S (the number of valid
 entries of that channel on the page).
 
@@ -193,8 +196,10 @@ below, and governs multiframe m + 1.
      - the channel's blocks dropped at a full queue since the previous decision
    * - U
      - the channel's data positions that met an empty queue since then,
-       counted up to 127 between a decision and the next move of the
-       channel's drops
+       counted up to 2^b - 1, with b = ceil(log2(4 x N_CHANNELS + 16)) (127
+       at 24 channels, 511 at 72), between two moves of the channel's
+       counts, which take place at each decision and, between decisions,
+       when the channel has a drop
    * - E
      - what the clamp cut from the sum at the previous decision, at most 4
 
@@ -253,8 +258,8 @@ P - 1.
        without data positions stay within Q, and T - 2 covers the reads of the
        channel's longest burst of positions
    * - start against a full queue
-     - drops only until the end of the multiframe in which the count carried
-       first reaches the client's rate, at most the writes of the channel's
+     - drops only until the end of the multiframe that the first count at
+       or above the client's rate governs, at most the writes of the channel's
        longest stretch without data positions within that multiframe, and no
        empty read; for a client within (Q - T) / 4 of P - 1 up to 20 more
        drops before the settle bound (see below)
@@ -301,7 +306,9 @@ At each channel overhead the receiver computes the syndrome. A zero syndrome
 takes the count as sent; a single-bit syndrome corrects it and counts a
 corrected count; any other syndrome, or a channel field that differs from the
 calendar's channel, is uncorrectable: the channel's last good count is repeated
-and an uncorrectable count is counted. Every count, received, corrected or
+and an uncorrectable count is counted. A channel overhead whose sync header,
+type byte or tag byte is not that of a channel overhead is uncorrectable.
+Every count, received, corrected or
 repeated, is then limited to P - 1 of the multiframe that it governs, before it
 reaches the modulator or the loop filter. The receiver decodes a channel's data
 positions only from the multiframe after its first good channel overhead since
@@ -318,7 +325,12 @@ blocks of one channel in one cycle never meet in a bank.
 
 In transmit, the mapper's reads win over client writes, which wait in a
 four-entry staging queue for each bank, and client_in_ready falls before
-staging can overflow. Two reads of different channels that meet in one bank
+staging can overflow. With every queue empty, client_in takes transfers of two
+blocks at no less than 4 blocks in 7 cycles (0.57 blocks a cycle), the rate
+when both blocks of every transfer meet in one bank, which covers the 0.42
+blocks a cycle that eight FG slots carry. Transfers of one block are taken in
+one cycle of three (0.33 blocks a cycle), which covers six FG slots but not
+seven. Two reads of different channels that meet in one bank
 take two cycles, and the position generator's pacing absorbs the slip. In
 receive, line writes win; the second of two line writes that meet in a bank is
 staged, and output reads wait.
@@ -418,8 +430,10 @@ width follows from the loop's design:
      - 4
      - 4.2, and the phase is a whole number
 
-A channel with more FG slots has a proportionally larger share of the length
-term.
+A channel of k FG slots can have k times the count C and the rate C / T, so
+the reciprocal, paced-multiframe and loop-response terms grow k-fold, while
+the fill and sampling terms do not. Its window is floor(3 + 1.23 k) blocks
+(9 at five FG slots, 12 at eight).
 
 Receive line
 ------------
@@ -474,7 +488,8 @@ The ring carries bytes on ring_in and ring_out, one per ring_clk cycle. Idle is
      - read data, or the write data
 
 Each slave forwards every byte with two ring cycles of delay, because the hop
-count must be seen before byte 0 is passed on. A request with hop count
+count must be seen before byte 0 is passed on, so the next device samples a
+byte two ring_clk edges after this slave sampled it. A request with hop count
 0 is taken by the slave, which sends idle in its place and then sends its
 response as soon as the access is done. A request with a non-zero hop count is
 forwarded with its hop count less one. Responses pass unchanged. The ring master
@@ -521,7 +536,10 @@ ring handshake are held in reset while either side's reset is asserted.
      - 20 ns
    * - ring_rst_n
      - the ring slave and the ring handshake; the format registers return to
-       their defaults, which the core takes only at its next reset
+       their defaults, which the core takes only at its next reset. A ring
+       reset that falls less than 64 core cycles before core_rst_n is
+       released leaves the core either format, or a mix of the two where the
+       defaults are loaded at the core_clk edge of its last copy
      - 50 ns (10 ring cycles)
 
 A transmit reset loses the blocks held in the transmit lane FIFOs and any block

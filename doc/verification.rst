@@ -548,10 +548,14 @@ Known weaknesses
   review RC-1, RC-8 and RC-21, not run, since only 24 channels are built); in
   the review's loop sketch a channel of 32 sub-slots started against a full
   queue at 0.5 reads it empty twice (RC-15), a case that no bench run has; the
-  empty reads of a channel are counted only up to 127 between a decision and
-  the next move of its drops; and a client near P - 1 may drop up to 20 blocks
+  empty reads of a channel saturate between two moves of its counts (127 at
+  24 channels); and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- A client that sends one block a transfer is taken at 0.33 blocks a cycle
+  at most, below the 0.42 of eight FG slots (specification, Buffers),
+  because client_in_ready charges every write still in flight, and the
+  transfers that its own two flops may still let through, to every bank.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
