@@ -110,6 +110,21 @@ verification plan).
      - medium
      - only control state is reset
      - first synthesis' cell count (runs/, trial synthesis record)
+   * - DR-15
+     - a client control block of type 0x4b with a lane number in byte 1 and the
+       marker's bytes 2 to 7 (0xa5 0x5a 0xc3 0x3c 0x96 0x69) passes unchanged
+       in the group stream, and a locked lane that met it away from its marker
+       position dropped marker lock at once, so every channel lost data until
+       the relock (``RX_STATUS`` 0x02f or 0x04f)
+     - high
+     - a locked lane checks only its expected marker positions, and a change
+       of lane order or skew is found at the third missing marker. The hunt
+       still takes such a block as a candidate, which delays lock by a marker
+       period, and locks on such blocks when two with the same lane number lie
+       AM_SPACING lane blocks apart on one lane. That case stands and is
+       listed (specification, Receive line)
+     - not yet covered: no committed bench sends such blocks (verification
+       plan, Known weaknesses)
    * - RC-1
      - one channel owning all 3,840 sub-slots gets no read for 33 to 39
        positions across the FG overhead row and overflows a 16-block queue

@@ -428,18 +428,35 @@ Each lane's 33-bit words are captured at the pins on the rising edge of the
 lane's forwarded clock and cross to the core clock through an 8-word FIFO.
 Block lock of a lane takes 32 consecutive blocks with a valid sync header at
 one word alignment, and is lost after 4 consecutive invalid headers. Marker
-lock of a lane takes two markers AM_SPACING lane blocks apart, and is lost after
-three consecutive missing markers. The lane number in the marker reorders the
-lanes. A lane that delivers no word for 16 core cycles loses block lock, and a marker
-found away from its expected position loses that lane's marker lock at once.
+lock of a lane takes two markers AM_SPACING lane blocks apart with the same
+lane number, and is lost after three consecutive missing markers. A locked lane
+checks only its expected marker positions, where a block other than a marker
+with the lane's number counts as missing. Client blocks can match a marker, so
+a match anywhere else is group stream data and is passed on like any other
+block. The lane number in the marker reorders the lanes. A lane that delivers
+no word for 16 core cycles loses block lock.
 Once all four lanes are marker-locked, the lanes are aligned on their markers,
 for up to 4 blocks between the earliest and the latest lane, and the group
 stream is rebuilt in order without the markers. Each lane's deskew buffer holds
 6 blocks. A loss of alignment ends group lock, and with it FG lock, at once.
-A change of lane order or skew that keeps block lock on every lane is seen only
-at each lane's next marker, and the blocks received until then are decoded in
-the old order. A line that reroutes its lanes must therefore first stop them
-long enough for every lane to lose block lock.
+
+A change of lane order or skew that keeps block lock on every lane is found
+through missing markers. A lane whose markers have moved, or that now carries
+another lane's markers, finds no marker of its own at its expected positions
+from the change on. It loses marker lock at the third of them and locks again
+on the next two of its markers, and the blocks received until the loss, up to
+three marker periods, are decoded in the old order. A line that reroutes its
+lanes must therefore first stop them long enough for every lane to lose block
+lock.
+
+A hunting lane takes the first block that matches a marker, with any lane
+number, as its candidate and checks the block AM_SPACING lane blocks later.
+A client block taken as the candidate delays marker lock by one marker period.
+The lane locks on client blocks when two that match a marker with the same
+lane number lie AM_SPACING lane blocks apart on it (4 x (AM_SPACING - 1) group
+stream blocks apart) and the first of them is the first match that the hunt
+sees. Such a lock holds while the client repeats the block at that distance,
+and is lost after three missing markers once it stops.
 
 Group lock takes two group overheads at the expected distance and is lost after
 three consecutive missing ones. Once in group lock, FG lock hunts for an FG

@@ -552,6 +552,15 @@ Known weaknesses
   the next move of its drops; and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- A lane that hunts for marker lock can lock on client blocks that match a
+  marker, when two with the same lane number lie AM_SPACING lane blocks apart
+  on it (specification, Receive line, and design review DR-15). By a reading
+  of the RTL, the group and FG hunts can be taken in the same way by client
+  blocks that match a group overhead, or an FG overhead of FG slot 0, at the
+  distance that each hunt checks. The bench's clients send data blocks only,
+  so no bench run has such blocks. A change of lane order or skew under block
+  lock is found only at the third missing marker, and the ``lanes`` run stops
+  the lanes before it reroutes them.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.

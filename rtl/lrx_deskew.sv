@@ -230,11 +230,9 @@ module lrx_deskew (
             end
           end
           default: begin
-            // a marker away from its place means the lane stream has moved, so the
-            // lock goes at once instead of after three missing markers
-            if (is_marker && !at_marker) begin
-              state <= HUNT;
-            end else if (at_marker) begin
+            // only the expected position is checked, because client blocks can match
+            // the marker anywhere else in the lane
+            if (at_marker) begin
               if (is_marker && same_lane) begin
                 missing <= 2'd0;
               end else if (missing == 2'd2) begin
