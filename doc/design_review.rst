@@ -125,6 +125,18 @@ verification plan).
        listed (specification, Receive line)
      - not yet covered: no committed bench sends such blocks (verification
        plan, Known weaknesses)
+   * - DR-16
+     - a core register access made while the core is held in reset (a read of
+       ``RX_STATUS`` 60 ns after ``core_rst_n`` falls) got no response, because
+       the ring slave dropped every core access while the ring handshake was in
+       reset
+     - medium
+     - a core request that the slave takes after it has acted on the core
+       reset, and that is complete while the reset lasts, is refused by the
+       slave without reaching the core. An access open at the fall of a reset
+       still gets no response (specification, Resets)
+     - not yet covered: the unit bench of the ring slave still expects no
+       response (verification plan, Known weaknesses)
    * - RC-1
      - one channel owning all 3,840 sub-slots gets no read for 33 to 39
        positions across the FG overhead row and overflows a 16-block queue

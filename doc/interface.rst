@@ -271,10 +271,13 @@ Where requests meet
      - the read goes first; the write waits in staging
    * - two client blocks of one channel in one cycle
      - block 0 is queued ahead of block 1
-   * - a ring access and a reset of either side
+   * - a ring access open at the fall of either reset
      - no response, unless its first byte leaves within two or three ring
        cycles of the fall (see the specification, Resets); a write that had
        crossed to the core before the reset is done, otherwise it is not; the
        first access after the reset works
+   * - a core register access made while the core is in reset
+     - refused by the ring slave, without reaching the core (see the
+       specification, Resets)
    * - a client transfer while the core is in reset
      - not possible: ``client_in_ready`` is 0 in reset and for 128 cycles after

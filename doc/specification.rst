@@ -502,7 +502,9 @@ the slave sends its response is dropped whole, and so is a request with hop
 count 0 that arrives while an access is open; either sets STATUS bit 1. The hop
 byte of a response is 0, a refused read returns data 0, and a write response
 echoes the write data. Ring-side addresses 0x0005 to 0x00ff are refused. A core
-access that no unit answers within 1024 core cycles of its request is refused.
+access that no unit answers within 1024 core cycles of its request is refused,
+and a core access made while the core is in reset is refused by the slave
+itself (see Resets).
 
 Resets
 ------
@@ -568,6 +570,16 @@ bus. The format registers may be written only while STATUS bit 0 reads 1, and
 the response to the last format write must arrive at least 64 core cycles
 before ``core_rst_n`` is released, because the core copies them in every cycle
 of its reset.
+
+The slave takes a request at the edge that samples its hop count. A core
+register request taken at or after the edge at which the slave acts on
+core_rst_n is refused by the slave itself once its last byte has arrived, if
+the slave still sees the reset then, and never reaches the core. Its response
+waits only for a frame being forwarded to end, as any response does, and does
+not depend on the core clock. A request taken before that edge counts as open
+at the fall, even when its first byte came after the fall. A request taken in
+the reset whose last byte arrives after the slave has seen the release is done
+as usual.
 
 Clocks and modes
 ----------------

@@ -561,6 +561,12 @@ Known weaknesses
   so no bench run has such blocks. A change of lane order or skew under block
   lock is found only at the third missing marker, and the ``lanes`` run stops
   the lanes before it reroutes them.
+- The unit bench of the ring slave still expects no response to a core access
+  while the ring handshake is in reset. Against the refusal of a core access
+  in core reset (specification, Resets) it fails 21 checks, in the core write
+  and the ``RX_STATUS`` read made in core reset and in the release sweep, whose
+  accesses at offsets 7 to 15 are complete before the slave sees the release.
+  No bench run makes a core access in core reset.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
@@ -617,9 +623,10 @@ The unit testbenches are built and run by ``tests/unit/run.sh``, which the
 landing check runs (``make unit``): the memories and wrappers, the block buffer
 in both directions at 64, 72 and 24 channels, the mapper into demapper loop
 (random, start-up and saturation runs), the ring slave, the line loopback, the
-calendar pages, the modulator array and the receive demapper. All fifteen
-pass. A failing one passes the landing only while the pending list names it
-as ``unit:NAME``. The script took 10.5 minutes, most of it in the builds.
+calendar pages, the modulator array and the receive demapper. Fourteen pass,
+and the ring slave's fails (see Known weaknesses). A failing one passes the
+landing only while the pending list names it as ``unit:NAME``. The script took
+10.5 minutes, most of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell

@@ -37,6 +37,7 @@ module ring_protocol (
   logic [2:0] send_index;
   logic       rsp_refused;
   logic       ack_seen;
+  logic       reset_since_take;
 
   // byte 1 of a frame is still on ring_in when byte 0 is decided, so the
   // slave forwards with two cycles of delay: in_byte, then ring_out
@@ -62,6 +63,7 @@ module ring_protocol (
   logic drop_frame;
   logic local_address;
   logic link_idle;
+  logic refuse_in_reset;
   logic abandon;
 
   assign start_request = !in_frame && (in_byte[7:1] == 7'b1000000);
@@ -77,9 +79,13 @@ module ring_protocol (
   assign link_idle = ack_seen == req_toggle;
   assign local_access = (state == STATE_ACCESS) && local_address;
 
+  // a core request taken while the link reset is seen is refused here, because
+  // the handshake stays in reset and nothing behind it can answer
+  assign refuse_in_reset = (state == STATE_ACCESS) && !local_address && link_rst && reset_since_take;
+
   // a core result that has not started to leave by the time the link reset is
   // seen is dropped, because the core may already have undone the access
-  assign abandon = link_rst && !local_address;
+  assign abandon = link_rst && !local_address && !reset_since_take;
 
   // a dropped or taken byte leaves as idle
   logic squash;
@@ -151,6 +157,15 @@ module ring_protocol (
     end
   end
 
+  // link reset held without a break since the request was taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_since_take <= 1'b0;
+    end else begin
+      reset_since_take <= link_rst && (take || reset_since_take);
+    end
+  end
+
   // request capture, reused for the response data
   always_ff @(posedge clk) begin
     if (take) begin
@@ -171,6 +186,12 @@ module ring_protocol (
       rsp_refused <= local_refused;
       if (!req_write) begin
         req_wdata <= local_rdata;
+      end
+    end
+    if (refuse_in_reset) begin
+      rsp_refused <= 1'b1;
+      if (!req_write) begin
+        req_wdata <= 32'd0;
       end
     end
     if (state == STATE_CORE && link_idle) begin
@@ -199,7 +220,7 @@ module ring_protocol (
           end
         end
         STATE_ACCESS: begin
-          if (local_address) begin
+          if (local_address || refuse_in_reset) begin
             state <= STATE_RESULT;
           end else if (link_rst) begin
             state <= STATE_IDLE;
