@@ -442,18 +442,35 @@ Each lane's 33-bit words are captured at the pins on the rising edge of the
 lane's forwarded clock and cross to the core clock through an 8-word FIFO.
 Block lock of a lane takes 32 consecutive blocks with a valid sync header at
 one word alignment, and is lost after 4 consecutive invalid headers. Marker
-lock of a lane takes two markers AM_SPACING lane blocks apart, and is lost after
-three consecutive missing markers. The lane number in the marker reorders the
-lanes. A lane that delivers no word for 16 core cycles loses block lock, and a marker
-found away from its expected position loses that lane's marker lock at once.
+lock of a lane takes two markers AM_SPACING lane blocks apart with the same
+lane number, and is lost after three consecutive missing markers. A locked lane
+checks only its expected marker positions, where a block other than a marker
+with the lane's number counts as missing. Client blocks can match a marker, so
+a match anywhere else is group stream data and is passed on like any other
+block. The lane number in the marker reorders the lanes. A lane that delivers
+no word for 16 core cycles loses block lock.
 Once all four lanes are marker-locked, the lanes are aligned on their markers,
 for up to 4 blocks between the earliest and the latest lane, and the group
 stream is rebuilt in order without the markers. Each lane's deskew buffer holds
 6 blocks. A loss of alignment ends group lock, and with it FG lock, at once.
-A change of lane order or skew that keeps block lock on every lane is seen only
-at each lane's next marker, and the blocks received until then are decoded in
-the old order. A line that reroutes its lanes must therefore first stop them
-long enough for every lane to lose block lock.
+
+A change of lane order or skew that keeps block lock on every lane is found
+through missing markers. A lane whose markers have moved, or that now carries
+another lane's markers, finds no marker of its own at its expected positions
+from the change on. It loses marker lock at the third of them and locks again
+on the next two of its markers, and the blocks received until the loss, up to
+three marker periods, are decoded in the old order. A line that reroutes its
+lanes must therefore first stop them long enough for every lane to lose block
+lock.
+
+A hunting lane takes the first block that matches a marker, with any lane
+number, as its candidate and checks the block AM_SPACING lane blocks later.
+A client block taken as the candidate delays marker lock by one marker period.
+The lane locks on client blocks when two that match a marker with the same
+lane number lie AM_SPACING lane blocks apart on it (4 x (AM_SPACING - 1) group
+stream blocks apart) and the first of them is the first match that the hunt
+sees. Such a lock holds while the client repeats the block at that distance,
+and is lost after three missing markers once it stops.
 
 Group lock takes two group overheads at the expected distance and is lost after
 three consecutive missing ones. Once in group lock, FG lock hunts for an FG
@@ -500,7 +517,9 @@ the slave sends its response is dropped whole, and so is a request with hop
 count 0 that arrives while an access is open; either sets STATUS bit 1. The hop
 byte of a response is 0, a refused read returns data 0, and a write response
 echoes the write data. Ring-side addresses 0x0005 to 0x00ff are refused. A core
-access that no unit answers within 1024 core cycles of its request is refused.
+access that no unit answers within 1024 core cycles of its request is refused,
+and a core access made while the core is in reset is refused by the slave
+itself (see Resets).
 
 Resets
 ------
@@ -569,6 +588,16 @@ bus. The format registers may be written only while STATUS bit 0 reads 1, and
 the response to the last format write must arrive at least 64 core cycles
 before ``core_rst_n`` is released, because the core copies them in every cycle
 of its reset.
+
+The slave takes a request at the edge that samples its hop count. A core
+register request taken at or after the edge at which the slave acts on
+core_rst_n is refused by the slave itself once its last byte has arrived, if
+the slave still sees the reset then, and never reaches the core. Its response
+waits only for a frame being forwarded to end, as any response does, and does
+not depend on the core clock. A request taken before that edge counts as open
+at the fall, even when its first byte came after the fall. A request taken in
+the reset whose last byte arrives after the slave has seen the release is done
+as usual.
 
 Clocks and modes
 ----------------
