@@ -566,3 +566,17 @@ verification plan).
      - unit bench of the mapper into demapper loop (random drops and empty
        reads beside the channel being decided, three runs); runs ``rates``,
        ``wide`` and ``wide`` with ``+seed=3``; the ECO's timing (record 28)
+   * - RC-27
+     - a loss of lock shorter than 2^20 - 1 cycles ends a multiframe length
+       that spans the outage, and the receive update takes it. Its words come
+       into force only at the multiframe start after it, so the first decoded
+       multiframe runs far below the channels' rates (about 1/64 after 60
+       multiframes without lock), and a channel of more than about Q / 2
+       blocks a multiframe overflows its queue
+     - high
+     - a loss of FG lock disarms the length count, and the first multiframe
+       start in lock only arms it again. The first decoded multiframe runs on
+       words of the last normal length
+     - case ``outage at a high rate`` (verification plan, Receive tails and
+       outages): 2 drops on release 1.2 in a run of the receive update and
+       NCO, none with the fix; bench run ``pacing`` passes with it

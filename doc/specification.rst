@@ -351,21 +351,27 @@ credits are cleared and it waits for Q / 2 blocks again.
 The frequency word is the channel's rate in blocks a multiframe (the count plus
 the loop's terms, with 6 fraction bits) times 2^32 / T, where T is the length of
 the last multiframe in core cycles, counted between the receive multiframe
-starts. A length is taken only if it is at least 64 and below 2^20 - 1 cycles,
-so the first multiframe after a core reset, and one that ends an outage of
-2^20 - 1 cycles or more, keep the length before. Until the first length is
-taken, a channel with a non-zero rate gets the word 0xffffffff and releases its
-blocks as they become readable.
+starts. A length is taken only if it ran entirely in FG lock and is at least
+64 and below 2^20 - 1 cycles. A core reset or a loss of FG lock disarms the
+count, and the next multiframe start only arms it again, so the first length
+taken after either is that of the first multiframe in lock. After a core reset
+it is taken at the second multiframe start in lock, and the words that carry it
+are loaded at the third. A channel with a non-zero rate gets the word
+0xffffffff from its first count until then, so that word is in force from the
+second multiframe start in lock to the third, which is the first multiframe
+that is decoded. A channel that starts in it releases its blocks as they
+become readable.
 
-A loss of lock shorter than 2^20 - 1 cycles ends a length that spans the
-outage, and that length is taken, so the words of the first multiframe in lock
-are far below the channels' rates. No data is decoded in that multiframe,
-because decoding starts only in the multiframe after a channel's first good
-overhead since lock, and the next multiframe start takes a normal length again.
-While the line is down the words in force keep draining the queues, and a queue
-that runs empty clears its credits and waits for Q / 2 blocks again, so its
-output restarts with the words of normal lengths. A channel whose queue still
-holds blocks when the line relocks sends at the low word for one multiframe.
+After a loss of lock no length is taken at the multiframe start that ends the
+outage, and the words stay those of the last normal length. The first
+multiframe in lock runs on the words worked out from the counts before the
+loss. No data is decoded in it, because decoding starts only in the multiframe
+after a channel's first good overhead since lock. The counts that it carries
+are worked out with the last normal length, so the first decoded multiframe
+runs at the channels' rates, and the next multiframe start takes the first
+length measured in lock. While the line is down the words in force keep
+draining the queues, and a queue that runs empty clears its credits and waits
+for Q / 2 blocks again.
 
 At each multiframe start that ends a length, a serial divider forms 1 / T in
 s + 21 core cycles, where s is 20 less the bit length of T (11 at T = 346).

@@ -377,13 +377,13 @@ channel leaves 15 blocks in it, so the Q / 2 = 20 blocks that its queue holds
 last about 460 cycles. Relock alone takes longer than that (32 good headers,
 two markers, two group overheads and FG frames 0 and 1), so every channel runs
 empty during any loss of lock and starts again at Q / 2 with zero credits.
-The receiver takes the length from its last multiframe start before the loss
-to its first in lock (3,807 core cycles with seed 1) and works out every word
-from it. The words of that first multiframe are about a tenth of the
-channels' rates, but no data is decoded in it, and the next start takes a
-normal length again. The blocks of the outage are lost, so the phase cannot
-carry on across it, and each channel's phase starts afresh at the first
-multiframe start after it has departed again.
+The first multiframe start in lock only arms the length count, so the words
+stay those of the last length before the loss. The blocks of the outage are
+lost, so the phase cannot carry on across it, and each channel's phase starts
+afresh at the first multiframe start after it has departed again. At 15
+blocks a multiframe a channel gains no more than Q / 2 in the first decoded
+multiframe, so this run passes whether or not the length that spans the
+outage is taken.
 
 These checks were seen to fail on a copy of the RTL whose receive update
 ignores the three lengths that follow one of 1024 cycles or more: every
@@ -442,11 +442,10 @@ The bench takes these readings where the specification leaves a choice open.
    * - the marker round at which the lanes are aligned once all four are
        marker-locked
      - the round that completes marker lock, or the next one
-   * - receive pacing after a loss of lock shorter than 2^20 - 1 cycles
-     - the first multiframe in lock, whose length spans the outage and in
-       which no data is decoded yet, may run with words far too low; a channel
-       whose queue ran empty starts again at Q / 2 with zero credits, and from
-       its first departure on keeps its window with no drop and no empty read
+   * - receive pacing after a loss of lock
+     - a channel whose queue ran empty starts again at Q / 2 with zero
+       credits, and from its first departure on keeps its window with no drop
+       and no empty read
 
 Run time
 ~~~~~~~~

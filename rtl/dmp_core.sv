@@ -41,6 +41,7 @@ module dmp_core
   output logic [17:0] cnt_value1,
 
   output logic        mf_start,
+  output logic        fg_lost,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -470,8 +471,10 @@ module dmp_core
   always_ff @(posedge clk) begin
     if (rst) begin
       mf_start <= 1'b0;
+      fg_lost <= 1'b0;
     end else begin
       mf_start <= o_marker;
+      fg_lost <= o_lock_lost;
     end
   end
 

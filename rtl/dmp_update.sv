@@ -10,6 +10,7 @@ module dmp_update #(
   input  logic [17:0] cnt_value0,
   input  logic [17:0] cnt_value1,
   input  logic        mf_start,
+  input  logic        lock_lost,
   input  logic [N_CHANNELS*11-1:0] queue_fill,
 
   output logic        freq_we,
@@ -530,7 +531,8 @@ module dmp_update #(
     freq_value <= freq_next;
   end
 
-  // multiframe length between mf_start pulses
+  // multiframe length between mf_start pulses; a loss of lock disarms the count, so the first start in lock
+  // only arms it again
   localparam logic [T_BITS-1:0] T_SATURATED = '1;
 
   logic [T_BITS-1:0] period_count;
@@ -542,12 +544,18 @@ module dmp_update #(
   always_ff @(posedge clk) begin
     if (rst) begin
       period_count <= '0;
-      period_armed <= 1'b0;
     end else if (mf_start) begin
       period_count <= T_BITS'(1);
-      period_armed <= 1'b1;
     end else if (period_count != T_SATURATED) begin
       period_count <= period_count + T_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | lock_lost) begin
+      period_armed <= 1'b0;
+    end else if (mf_start) begin
+      period_armed <= 1'b1;
     end
   end
 

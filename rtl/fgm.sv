@@ -487,6 +487,7 @@ module fgm #(
   logic [17:0] rx_cnt_value0;
   logic [17:0] rx_cnt_value1;
   logic        rx_mf_start;
+  logic        rx_fg_lost;
 
   dmp_core #(.N_CHANNELS(N_CHANNELS)) u_dmp (
     .clk(core_clk),
@@ -519,6 +520,7 @@ module fgm #(
     .cnt_value0(rx_cnt_value0),
     .cnt_value1(rx_cnt_value1),
     .mf_start(rx_mf_start),
+    .fg_lost(rx_fg_lost),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -597,6 +599,7 @@ module fgm #(
     .cnt_value0(rx_cnt_value0),
     .cnt_value1(rx_cnt_value1),
     .mf_start(rx_mf_start),
+    .lock_lost(rx_fg_lost),
     .queue_fill(rx_fill),
     .freq_we(rx_freq_we),
     .freq_chan(rx_freq_chan),
