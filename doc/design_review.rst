@@ -580,3 +580,29 @@ verification plan).
      - case ``outage at a high rate`` (verification plan, Receive tails and
        outages): 2 drops on release 1.2 in a run of the receive update and
        NCO, none with the fix; bench run ``pacing`` passes with it
+   * - RC-28
+     - a burst of fewer than Q / 2 blocks followed by counts of 0 never opens
+       the start gate, so its blocks stay queued for as long as the counts
+       stay at 0
+     - high
+     - a draining word opens the start gate once the queue holds a block, and
+       the tail drains in the second multiframe of count 0, or in the third
+       multiframe after the last count for a channel that leaves the page
+     - cases ``burst below Q / 2`` and ``channel that leaves the page``: the
+       burst stays queued on release 1.2 and leaves in multiframe m + 2 with
+       the fix
+   * - RC-29
+     - a single multiframe of count 0 drains a running channel's queue at the
+       highest fill since its last count, about 20 blocks at Q = 40, so the
+       departure phase moves by about Q / 2 and the output waits for Q / 2
+       again while the far end keeps sending
+     - high
+     - a count of 0 goes through the loop like any other count, and only a
+       second multiframe of count 0 in a row drains the tail. The previous
+       count is in the state word already, so the word keeps its width. Two
+       flops a channel count the multiframe starts since the channel's last
+       count, which shows a whole multiframe without one
+     - case ``single count of 0``: 20 blocks in that multiframe and a phase
+       span of 20 on release 1.2, 1 block and a span of 1 with the fix (P =
+       8 at 3 a multiframe); at P = 64 and 40 a multiframe 22 blocks and a
+       span of 25 on release 1.2, 2 blocks and a span of 2 with the fix

@@ -345,8 +345,9 @@ the queue fill by a proportional-integral loop filter on the receive state RAM,
 and is loaded at the start of multiframe m + 1, the multiframe that the count
 governs. Without contention a captured count reaches the written-back state in
 at most 8 core cycles. A channel starts output, with zero credits, once its
-queue first holds Q / 2 blocks; if its queue runs empty with credits owed, its
-credits are cleared and it waits for Q / 2 blocks again.
+queue first holds Q / 2 blocks, or one block while a draining word is in force
+(see below); if its queue runs empty with credits owed, its credits are cleared
+and it waits for Q / 2 blocks again.
 
 The frequency word is the channel's rate in blocks a multiframe (the count plus
 the loop's terms, with 6 fraction bits) times 2^32 / T, where T is the length of
@@ -373,10 +374,27 @@ length measured in lock. While the line is down the words in force keep
 draining the queues, and a queue that runs empty clears its credits and waits
 for Q / 2 blocks again.
 
+A count of 0 goes through the loop like any other count, and the word is then
+the loop's terms alone. A channel's tail drains once its count has been 0 for
+two multiframes in a row. This is known at a count of 0 whose channel's
+previous count was also 0 or that follows a whole multiframe without a count
+of the channel, and, for a channel that carries no count at all, at the
+recompute after the first multiframe start that ends a whole multiframe
+without one. The draining word takes the highest fill since the channel's
+last count as its rate, with the loop's terms cleared, and the loop waits for
+Q / 2 blocks again. A channel whose last blocks arrive in multiframe m
+therefore sends them within multiframe m + 2, or m + 3 if it has no position
+in multiframe m + 1, to within one block at the draining rate, as long as the
+receiver stays in FG lock. This also holds for a burst of fewer than Q / 2
+blocks, because the draining word opens the start gate. While the receiver is
+out of lock no multiframe start comes, and a tail that has not drained waits
+for the line.
+
 At each multiframe start that ends a length, a serial divider forms 1 / T in
 s + 21 core cycles, where s is 20 less the bit length of T (11 at T = 346).
 The update then works out the word of every channel again from its stored count
-and loop terms, one channel a cycle. Counts go first, and a channel's recompute
+and loop terms, one channel a cycle, except that a channel whose stored count is
+0 keeps its word unless it drains. Counts go first, and a channel's recompute
 waits while a count of that channel is in the four stages before its state is
 written back. Every word therefore carries the new length s + 21 + N_CHANNELS +
 8 + k cycles after the multiframe start, where k is the number of counts taken

@@ -9,6 +9,7 @@ module dmp_nco #(
   input  logic        freq_we,
   input  logic [6:0]  freq_chan,
   input  logic [31:0] freq_value,
+  input  logic        freq_drain,
   input  logic        mf_start,
   input  logic [N_CHANNELS*11-1:0] queue_fill,
 
@@ -48,9 +49,11 @@ module dmp_nco #(
 
   // shared load value, zero in reset so that every frequency word clears through its gate
   logic [31:0] freq_load;
+  logic        drain_load;
   logic        cur_enable;
 
   assign freq_load = rst ? 32'd0 : freq_value;
+  assign drain_load = ~rst & freq_drain;
   assign cur_enable = mf_start | rst;
 
   // assertions wait for the first reset, because a random start can show a clock edge before it
@@ -69,6 +72,8 @@ module dmp_nco #(
     logic cur_clk;
     logic [31:0] freq_next;
     logic [31:0] freq_cur;
+    logic        drain_next;
+    logic        drain_cur;
     logic [31:0] phase;
     logic        carry;
     logic [32:0] phase_sum;
@@ -101,10 +106,12 @@ module dmp_nco #(
 
     always_ff @(posedge next_clk) begin
       freq_next <= freq_load;
+      drain_next <= drain_load;
     end
 
     always_ff @(posedge cur_clk) begin
       freq_cur <= freq_next;
+      drain_cur <= drain_next;
     end
 
     // phase accumulator
@@ -120,7 +127,7 @@ module dmp_nco #(
       end
     end
 
-    // credits, reads in flight and the start gate
+    // credits, reads in flight and the start gate, which a draining word opens below half a queue
     assign earned = carry & started;
 
     always_comb begin
@@ -131,7 +138,7 @@ module dmp_nco #(
         credits_next = credits + CREDIT_BITS'(earned) - CREDIT_BITS'(granted[c]);
       end
       started_next = started;
-      if (~started & (fill >= FILL_BITS'(HALF_Q))) begin
+      if (~started & ((fill >= FILL_BITS'(HALF_Q)) | (drain_cur & (fill != '0)))) begin
         started_next = 1'b1;
         credits_next = '0;
       end else if (started & (credits != '0) & (fill == '0) & (flight == '0) & ~granted[c]) begin

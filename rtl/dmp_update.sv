@@ -16,6 +16,7 @@ module dmp_update #(
   output logic        freq_we,
   output logic [6:0]  freq_chan,
   output logic [31:0] freq_value,
+  output logic        freq_drain,
   output logic        init_done
 );
 
@@ -97,11 +98,13 @@ module dmp_update #(
   logic [17:0] s2_count;
   logic [LEVEL_BITS-1:0] s2_low;
   logic [LEVEL_BITS-1:0] s2_high;
+  logic        s2_absent;
   logic [59:0] s2_state;
 
   logic        s3_valid;
   logic        s3_write;
   logic        s3_live;
+  logic        s3_drain;
   logic [6:0]  s3_chan;
   logic [17:0] s3_count;
   logic [17:0] s3_base;
@@ -114,6 +117,7 @@ module dmp_update #(
   logic        s4_we;
   logic [6:0]  s4_chan;
   logic [U_BITS-1:0] s4_rate;
+  logic        s4_drain;
   logic [63:0] s4_state;
 
   logic        s5_valid;
@@ -123,6 +127,7 @@ module dmp_update #(
   logic [3:0]  s5_shift;
   logic        s5_known;
   logic        s5_live;
+  logic        s5_drain;
 
   logic        s6_valid;
   logic [6:0]  s6_chan;
@@ -131,6 +136,7 @@ module dmp_update #(
   logic [3:0]  s6_shift;
   logic        s6_known;
   logic        s6_live;
+  logic        s6_drain;
 
   logic        s7_valid;
   logic [6:0]  s7_chan;
@@ -138,6 +144,7 @@ module dmp_update #(
   logic [3:0]  s7_shift;
   logic        s7_known;
   logic        s7_live;
+  logic        s7_drain;
 
   // reciprocal, sweep and divider state
   logic [R_BITS-1:0] recip;
@@ -294,6 +301,9 @@ module dmp_update #(
   logic [LEVEL_BITS-1:0] fill_low [N_CHANNELS];
   logic [LEVEL_BITS-1:0] fill_high [N_CHANNELS];
 
+  // multiframe starts since the channel's last count, up to 2; at 2 a whole multiframe went by without one
+  logic [1:0] starts_missed [N_CHANNELS];
+
   for (genvar c = 0; c < N_CHANNELS; c++) begin : g_level
     logic [LEVEL_BITS-1:0] fill;
     logic sampled;
@@ -319,19 +329,32 @@ module dmp_update #(
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        starts_missed[c] <= 2'd0;
+      end else if (sampled) begin
+        starts_missed[c] <= 2'd0;
+      end else if (mf_start & ~starts_missed[c][1]) begin
+        starts_missed[c] <= starts_missed[c] + 2'd1;
+      end
+    end
   end
 
   // stage 1: fill range of the channel while the state word is read
   logic [LEVEL_BITS-1:0] low_selected;
   logic [LEVEL_BITS-1:0] high_selected;
+  logic                  absent_selected;
 
   always_comb begin
     low_selected = '0;
     high_selected = '0;
+    absent_selected = 1'b0;
     for (int c = 0; c < N_CHANNELS; c++) begin
       if (s1_chan == 7'(c)) begin
         low_selected = fill_low[c];
         high_selected = fill_high[c];
+        absent_selected = starts_missed[c][1];
       end
     end
   end
@@ -368,6 +391,7 @@ module dmp_update #(
     s2_count <= s1_count;
     s2_low <= low_selected;
     s2_high <= high_selected;
+    s2_absent <= absent_selected;
     s2_state <= state_rdata[59:0];
   end
 
@@ -380,6 +404,7 @@ module dmp_update #(
   logic signed [CORR_BITS:0]   fill_error;
   logic        emptied;
   logic        reached;
+  logic        drain;
   logic        track;
   logic        keep;
 
@@ -393,8 +418,15 @@ module dmp_update #(
     fill_error = fill_scaled - $signed((CORR_BITS+1)'(HALF_Q << FRAC)) - (CORR_BITS+1)'(old_prop);
     emptied = s2_low == '0;
     reached = s2_high >= LEVEL_BITS'(HALF_Q);
-    keep = s2_op == OP_RECOMPUTE;
-    track = (s2_op == OP_COUNT) & (s2_count != 18'd0) & (old_phase == LOOP_RUN) & ~emptied;
+
+    // two multiframes of count 0 in a row, the second known from its count or from a multiframe without one
+    if (s2_op == OP_COUNT) begin
+      drain = (s2_count == 18'd0) & ((old_count == 18'd0) | s2_absent);
+    end else begin
+      drain = s2_absent;
+    end
+    keep = (s2_op == OP_RECOMPUTE) & ~s2_absent;
+    track = (s2_op == OP_COUNT) & ~drain & (old_phase == LOOP_RUN) & ~emptied;
   end
 
   // what the count does to the loop: track the fill, keep the stored terms, or leave the loop out;
@@ -406,15 +438,16 @@ module dmp_update #(
     s3_prop <= keep ? old_prop : '0;
     s3_integ <= (track | keep) ? old_integ : '0;
     s3_write <= s2_op == OP_COUNT;
-    s3_live <= (s2_op == OP_COUNT) | (old_count != 18'd0);
+    s3_live <= (s2_op == OP_COUNT) | (old_count != 18'd0) | s2_absent;
+    s3_drain <= drain;
     s3_base <= s2_count;
     s3_phase <= LOOP_RUN;
-    if (keep) begin
-      s3_base <= old_count;
-    end else if (s2_count == 18'd0) begin
-      // a channel without data next multiframe drains what its queue holds
+    if (drain) begin
+      // the tail goes out within a multiframe, through the start gate if need be
       s3_base <= 18'(s2_high);
       s3_phase <= LOOP_WAIT;
+    end else if (keep) begin
+      s3_base <= old_count;
     end else if ((old_phase != LOOP_RUN) | emptied) begin
       // the output gate fills the queue to Q/2 at a start, so the loop waits one whole interval after it
       if (old_phase == LOOP_WAIT) begin
@@ -460,6 +493,7 @@ module dmp_update #(
   always_ff @(posedge clk) begin
     s4_chan <= s3_chan;
     s4_rate <= rate_next;
+    s4_drain <= s3_drain;
     s4_state <= pack_state(s3_count, s3_phase, prop_next, integ_next);
   end
 
@@ -473,6 +507,7 @@ module dmp_update #(
     s5_shift <= 4'd13 - recip_shift;
     s5_known <= recip_valid;
     s5_live <= s4_rate != '0;
+    s5_drain <= s4_drain;
   end
 
   logic [LOW_BITS-1:0]  low_sum;
@@ -494,12 +529,14 @@ module dmp_update #(
     s6_shift <= s5_shift;
     s6_known <= s5_known;
     s6_live <= s5_live;
+    s6_drain <= s5_drain;
 
     s7_chan <= s6_chan;
     s7_product <= PROD_BITS'(s6_low) + (PROD_BITS'(s6_high) << RATE_LOW);
     s7_shift <= s6_shift;
     s7_known <= s6_known;
     s7_live <= s6_live;
+    s7_drain <= s6_drain;
   end
 
   // stage 7: the normalizing shift
@@ -529,6 +566,7 @@ module dmp_update #(
   always_ff @(posedge clk) begin
     freq_chan <= s7_chan;
     freq_value <= freq_next;
+    freq_drain <= s7_drain;
   end
 
   // multiframe length between mf_start pulses; a loss of lock disarms the count, so the first start in lock

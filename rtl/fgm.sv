@@ -588,6 +588,7 @@ module fgm #(
   logic        rx_freq_we;
   logic [6:0]  rx_freq_chan;
   logic [31:0] rx_freq_value;
+  logic        rx_freq_drain;
   logic        rx_init_done;
 
   dmp_update #(.N_CHANNELS(N_CHANNELS)) u_dmp_update (
@@ -604,6 +605,7 @@ module fgm #(
     .freq_we(rx_freq_we),
     .freq_chan(rx_freq_chan),
     .freq_value(rx_freq_value),
+    .freq_drain(rx_freq_drain),
     .init_done(rx_init_done)
   );
 
@@ -621,6 +623,7 @@ module fgm #(
     .freq_we(rx_freq_we),
     .freq_chan(rx_freq_chan),
     .freq_value(rx_freq_value),
+    .freq_drain(rx_freq_drain),
     .mf_start(rx_mf_start),
     .queue_fill(rx_fill),
     .rd_room(rx_rd_room),
