@@ -606,3 +606,15 @@ verification plan).
        span of 20 on release 1.2, 1 block and a span of 1 with the fix (P =
        8 at 3 a multiframe); at P = 64 and 40 a multiframe 22 blocks and a
        span of 25 on release 1.2, 2 blocks and a span of 2 with the fix
+   * - RC-30
+     - the departure phase window was stated for any running output, but
+       after a core reset a channel that starts under the word 0xffffffff
+       releases its queue, and a release that the third multiframe start in
+       lock cuts short leaves the output running below Q / 2
+     - medium
+     - the specification states when the window applies (from the first
+       multiframe start after a start at Q / 2 with measured words, and from
+       the 20th multiframe start in lock after a core reset) and when the
+       word 0xffffffff ends. The design is unchanged
+     - case ``start after a core reset``; runs of the receive update and NCO
+       with fill errors of 7 to 16 blocks at Q = 40

@@ -406,9 +406,13 @@ multiframe m + 1 therefore carry the length of multiframe m in every format.
 
 The departure phase of a channel is the number of its blocks that have left
 client_out less the sum of the counts carried for the multiframes that have
-passed on the line, sampled at each multiframe start. Once a channel's output
-runs, with no drop and no empty read, this phase stays within a window whose
-width follows from the loop's design:
+passed on the line, sampled at each multiframe start. While the channel's
+output runs with no drop, no empty read and no drain of its tail, this phase
+stays within a window whose width follows from the loop's design. The window
+applies from the first multiframe start after the output has started at Q / 2
+blocks with the words of a measured length in force, and a single multiframe
+of count 0 lies within it. After a drain it applies again from the first
+multiframe start after the output has started again.
 
 .. list-table:: Departure phase window, channel of one FG slot
    :header-rows: 1
@@ -444,6 +448,23 @@ width follows from the loop's design:
 
 A channel with more FG slots has a proportionally larger share of the length
 term.
+
+After a core reset a channel that starts under the word 0xffffffff releases
+its queue in a few cycles. If the queue runs empty before the third multiframe
+start in lock, the channel waits for Q / 2 blocks again and starts with
+measured words, which moves its phase once by the blocks of that refill. If
+the third start comes while the release is still under way, the output runs
+on with fewer than Q / 2 blocks queued, after the phase has gained up to Q / 2
+blocks. The loop then takes the queue back to Q / 2. Because a count samples
+the fill range since the previous count, the loop enters its start phase at
+the count of the third multiframe in lock and first corrects at the count of
+the fifth, in force from the sixth multiframe start. The proportional and
+integral terms take the fill error back with an overshoot of about 0.7 times
+the error, so the phase falls by up to 1.7 times the error, and it comes within
+2 blocks of its final value 14 multiframes after the first correction for an
+error of 15 blocks at Q = 40. For such a channel the window therefore applies
+from the 20th multiframe start in lock after a core reset, the 17th after the
+words carry a measured length.
 
 Receive line
 ------------

@@ -390,6 +390,59 @@ ignores the three lengths that follow one of 1024 cycles or more: every
 channel's phase spanned 30 or 31 blocks against the window of 4, and 138 receive
 drops were counted.
 
+Receive tails and outages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases check the receive rules for a loss of lock, counts of 0 and the
+start after a core reset (specification, Receive output pacing). Each input
+is given at 24 channels (Q = 40), with the far end's counts as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - required
+   * - outage at a high rate
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 2, GROUP_ROWS 14, AM_SPACING 24,
+       channel 0 on all sub-slots of FG slots 0 to 3 (P = 64) at a count of
+       40; once settled, the four receive lane clocks stop for 60
+       multiframes and run again
+     - no receive drop, and every block of the second multiframe in lock and
+       later delivered in order
+   * - burst below Q / 2
+     - the same format, channel 0 on the 8 sub-slots of FG slot 0 (P = 16),
+       one multiframe m at a count of 15 and 0 in all others
+     - all 15 blocks delivered by the end of multiframe m + 2, to within one
+       block at the draining rate
+   * - channel that leaves the page
+     - the same format, channel 0 on FG slots 0 and 1 (P = 32) at a count of
+       20, then a page without it from multiframe m + 1
+     - its last blocks delivered by the end of multiframe m + 3, to within
+       one block at the draining rate
+   * - single count of 0
+     - FG_SLOTS 0x3, N_SUB 4, MF_FRAMES 2, GROUP_ROWS 5, AM_SPACING 32,
+       channel 0 on the 4 sub-slots of FG slot 0 (P = 8) at a count of 3,
+       once settled one multiframe at 0
+     - at most 3 blocks in that multiframe, the departure phase within the
+       window of 4 throughout, and no multiframe without departures after it
+   * - two counts of 0
+     - as above with two multiframes at 0
+     - the queue drained in the second, and the output started again at
+       Q / 2
+   * - start after a core reset
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 4, GROUP_ROWS 13, AM_SPACING 24,
+       four channels of 16 sub-slots at counts of 33 to 48 from the first
+       multiframe
+     - each channel's departure phase within its window from the 20th
+       multiframe start in lock
+
+Release 1.2 fails three of them. After the outage its first decoded
+multiframe runs at about 1/64 of the rate and the queue overflows, the burst
+never reaches the start gate and stays queued, and the single count of 0
+releases the whole queue (about 20 blocks) and leaves the output waiting for
+Q / 2 again.
+
 Ring master
 ~~~~~~~~~~~
 
@@ -551,6 +604,13 @@ Known weaknesses
   the next move of its drops; and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- After a core reset a channel's departure phase keeps its window only from
+  the 20th multiframe start in lock, because a release under the word
+  0xffffffff that the third start cuts short leaves the loop a fill error of
+  up to Q / 2 (specification, Receive output pacing). The figure comes from
+  runs of the receive update and NCO with a fill error of 15 blocks. A tail
+  that has not drained when the receiver loses lock waits for the line to
+  come back.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
