@@ -593,3 +593,55 @@ verification plan).
      - unit bench of the mapper into demapper loop (random drops and empty
        reads beside the channel being decided, three runs); runs ``rates``,
        ``wide`` and ``wide`` with ``+seed=3``; the ECO's timing (record 28)
+   * - RC-27
+     - a loss of lock shorter than 2^20 - 1 cycles ends a multiframe length
+       that spans the outage, and the receive update takes it. Its words come
+       into force only at the multiframe start after it, so the first decoded
+       multiframe runs far below the channels' rates (about 1/64 after 60
+       multiframes without lock), and a channel of more than about Q / 2
+       blocks a multiframe overflows its queue
+     - high
+     - a loss of FG lock disarms the length count, and the first multiframe
+       start in lock only arms it again. The first decoded multiframe runs on
+       words of the last normal length
+     - case ``outage at a high rate`` (verification plan, Receive tails and
+       outages): 2 drops on release 1.2 in a run of the receive update and
+       NCO, none with the fix; bench run ``pacing`` passes with it
+   * - RC-28
+     - a burst of fewer than Q / 2 blocks followed by counts of 0 never opens
+       the start gate, so its blocks stay queued for as long as the counts
+       stay at 0
+     - high
+     - a draining word opens the start gate once the queue holds a block, and
+       the tail drains in the second multiframe of count 0, or in the third
+       multiframe after the last count for a channel that leaves the page
+     - cases ``burst below Q / 2`` and ``channel that leaves the page``: the
+       burst stays queued on release 1.2 and leaves in multiframe m + 2 with
+       the fix
+   * - RC-29
+     - a single multiframe of count 0 drains a running channel's queue at the
+       highest fill since its last count, about 20 blocks at Q = 40, so the
+       departure phase moves by about Q / 2 and the output waits for Q / 2
+       again while the far end keeps sending
+     - high
+     - a count of 0 goes through the loop like any other count, and only a
+       second multiframe of count 0 in a row drains the tail. The previous
+       count is in the state word already, so the word keeps its width. Two
+       flops a channel count the multiframe starts since the channel's last
+       count, which shows a whole multiframe without one
+     - case ``single count of 0``: 20 blocks in that multiframe and a phase
+       span of 20 on release 1.2, 1 block and a span of 1 with the fix (P =
+       8 at 3 a multiframe); at P = 64 and 40 a multiframe 22 blocks and a
+       span of 25 on release 1.2, 2 blocks and a span of 2 with the fix
+   * - RC-30
+     - the departure phase window was stated for any running output, but
+       after a core reset a channel that starts under the word 0xffffffff
+       releases its queue, and a release that the third multiframe start in
+       lock cuts short leaves the output running below Q / 2
+     - medium
+     - the specification states when the window applies (from the first
+       multiframe start after a start at Q / 2 with measured words, and from
+       the 20th multiframe start in lock after a core reset) and when the
+       word 0xffffffff ends. The design is unchanged
+     - case ``start after a core reset``; runs of the receive update and NCO
+       with fill errors of 7 to 16 blocks at Q = 40

@@ -357,32 +357,56 @@ the queue fill by a proportional-integral loop filter on the receive state RAM,
 and is loaded at the start of multiframe m + 1, the multiframe that the count
 governs. Without contention a captured count reaches the written-back state in
 at most 8 core cycles. A channel starts output, with zero credits, once its
-queue first holds Q / 2 blocks; if its queue runs empty with credits owed, its
-credits are cleared and it waits for Q / 2 blocks again.
+queue first holds Q / 2 blocks, or one block while a draining word is in force
+(see below); if its queue runs empty with credits owed, its credits are cleared
+and it waits for Q / 2 blocks again.
 
 The frequency word is the channel's rate in blocks a multiframe (the count plus
 the loop's terms, with 6 fraction bits) times 2^32 / T, where T is the length of
 the last multiframe in core cycles, counted between the receive multiframe
-starts. A length is taken only if it is at least 64 and below 2^20 - 1 cycles,
-so the first multiframe after a core reset, and one that ends an outage of
-2^20 - 1 cycles or more, keep the length before. Until the first length is
-taken, a channel with a non-zero rate gets the word 0xffffffff and releases its
-blocks as they become readable.
+starts. A length is taken only if it ran entirely in FG lock and is at least
+64 and below 2^20 - 1 cycles. A core reset or a loss of FG lock disarms the
+count, and the next multiframe start only arms it again, so the first length
+taken after either is that of the first multiframe in lock. After a core reset
+it is taken at the second multiframe start in lock, and the words that carry it
+are loaded at the third. A channel with a non-zero rate gets the word
+0xffffffff from its first count until then, so that word is in force from the
+second multiframe start in lock to the third, which is the first multiframe
+that is decoded. A channel that starts in it releases its blocks as they
+become readable.
 
-A loss of lock shorter than 2^20 - 1 cycles ends a length that spans the
-outage, and that length is taken, so the words of the first multiframe in lock
-are far below the channels' rates. No data is decoded in that multiframe,
-because decoding starts only in the multiframe after a channel's first good
-overhead since lock, and the next multiframe start takes a normal length again.
-While the line is down the words in force keep draining the queues, and a queue
-that runs empty clears its credits and waits for Q / 2 blocks again, so its
-output restarts with the words of normal lengths. A channel whose queue still
-holds blocks when the line relocks sends at the low word for one multiframe.
+After a loss of lock no length is taken at the multiframe start that ends the
+outage, and the words stay those of the last normal length. The first
+multiframe in lock runs on the words worked out from the counts before the
+loss. No data is decoded in it, because decoding starts only in the multiframe
+after a channel's first good overhead since lock. The counts that it carries
+are worked out with the last normal length, so the first decoded multiframe
+runs at the channels' rates, and the next multiframe start takes the first
+length measured in lock. While the line is down the words in force keep
+draining the queues, and a queue that runs empty clears its credits and waits
+for Q / 2 blocks again.
+
+A count of 0 goes through the loop like any other count, and the word is then
+the loop's terms alone. A channel's tail drains once its count has been 0 for
+two multiframes in a row. This is known at a count of 0 whose channel's
+previous count was also 0 or that follows a whole multiframe without a count
+of the channel, and, for a channel that carries no count at all, at the
+recompute after the first multiframe start that ends a whole multiframe
+without one. The draining word takes the highest fill since the channel's
+last count as its rate, with the loop's terms cleared, and the loop waits for
+Q / 2 blocks again. A channel whose last blocks arrive in multiframe m
+therefore sends them within multiframe m + 2, or m + 3 if it has no position
+in multiframe m + 1, to within one block at the draining rate, as long as the
+receiver stays in FG lock. This also holds for a burst of fewer than Q / 2
+blocks, because the draining word opens the start gate. While the receiver is
+out of lock no multiframe start comes, and a tail that has not drained waits
+for the line.
 
 At each multiframe start that ends a length, a serial divider forms 1 / T in
 s + 21 core cycles, where s is 20 less the bit length of T (11 at T = 346).
 The update then works out the word of every channel again from its stored count
-and loop terms, one channel a cycle. Counts go first, and a channel's recompute
+and loop terms, one channel a cycle, except that a channel whose stored count is
+0 keeps its word unless it drains. Counts go first, and a channel's recompute
 waits while a count of that channel is in the four stages before its state is
 written back. Every word therefore carries the new length s + 21 + N_CHANNELS +
 8 + k cycles after the multiframe start, where k is the number of counts taken
@@ -394,9 +418,13 @@ multiframe m + 1 therefore carry the length of multiframe m in every format.
 
 The departure phase of a channel is the number of its blocks that have left
 client_out less the sum of the counts carried for the multiframes that have
-passed on the line, sampled at each multiframe start. Once a channel's output
-runs, with no drop and no empty read, this phase stays within a window whose
-width follows from the loop's design:
+passed on the line, sampled at each multiframe start. While the channel's
+output runs with no drop, no empty read and no drain of its tail, this phase
+stays within a window whose width follows from the loop's design. The window
+applies from the first multiframe start after the output has started at Q / 2
+blocks with the words of a measured length in force, and a single multiframe
+of count 0 lies within it. After a drain it applies again from the first
+multiframe start after the output has started again.
 
 .. list-table:: Departure phase window, channel of one FG slot
    :header-rows: 1
@@ -434,6 +462,23 @@ A channel of k FG slots can have k times the count C and the rate C / T, so
 the reciprocal, paced-multiframe and loop-response terms grow k-fold, while
 the fill and sampling terms do not. Its window is floor(3 + 1.23 k) blocks
 (9 at five FG slots, 12 at eight).
+
+After a core reset a channel that starts under the word 0xffffffff releases
+its queue in a few cycles. If the queue runs empty before the third multiframe
+start in lock, the channel waits for Q / 2 blocks again and starts with
+measured words, which moves its phase once by the blocks of that refill. If
+the third start comes while the release is still under way, the output runs
+on with fewer than Q / 2 blocks queued, after the phase has gained up to Q / 2
+blocks. The loop then takes the queue back to Q / 2. Because a count samples
+the fill range since the previous count, the loop enters its start phase at
+the count of the third multiframe in lock and first corrects at the count of
+the fifth, in force from the sixth multiframe start. The proportional and
+integral terms take the fill error back with an overshoot of about 0.7 times
+the error, so the phase falls by up to 1.7 times the error, and it comes within
+2 blocks of its final value 14 multiframes after the first correction for an
+error of 15 blocks at Q = 40. For such a channel the window therefore applies
+from the 20th multiframe start in lock after a core reset, the 17th after the
+words carry a measured length.
 
 Receive line
 ------------

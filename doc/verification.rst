@@ -377,18 +377,71 @@ channel leaves 15 blocks in it, so the Q / 2 = 20 blocks that its queue holds
 last about 460 cycles. Relock alone takes longer than that (32 good headers,
 two markers, two group overheads and FG frames 0 and 1), so every channel runs
 empty during any loss of lock and starts again at Q / 2 with zero credits.
-The receiver takes the length from its last multiframe start before the loss
-to its first in lock (3,807 core cycles with seed 1) and works out every word
-from it. The words of that first multiframe are about a tenth of the
-channels' rates, but no data is decoded in it, and the next start takes a
-normal length again. The blocks of the outage are lost, so the phase cannot
-carry on across it, and each channel's phase starts afresh at the first
-multiframe start after it has departed again.
+The first multiframe start in lock only arms the length count, so the words
+stay those of the last length before the loss. The blocks of the outage are
+lost, so the phase cannot carry on across it, and each channel's phase starts
+afresh at the first multiframe start after it has departed again. At 15
+blocks a multiframe a channel gains no more than Q / 2 in the first decoded
+multiframe, so this run passes whether or not the length that spans the
+outage is taken.
 
 These checks were seen to fail on a copy of the RTL whose receive update
 ignores the three lengths that follow one of 1024 cycles or more: every
 channel's phase spanned 30 or 31 blocks against the window of 4, and 138 receive
 drops were counted.
+
+Receive tails and outages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases check the receive rules for a loss of lock, counts of 0 and the
+start after a core reset (specification, Receive output pacing). Each input
+is given at 24 channels (Q = 40), with the far end's counts as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - required
+   * - outage at a high rate
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 2, GROUP_ROWS 14, AM_SPACING 24,
+       channel 0 on all sub-slots of FG slots 0 to 3 (P = 64) at a count of
+       40; once settled, the four receive lane clocks stop for 60
+       multiframes and run again
+     - no receive drop, and every block of the second multiframe in lock and
+       later delivered in order
+   * - burst below Q / 2
+     - the same format, channel 0 on the 8 sub-slots of FG slot 0 (P = 16),
+       one multiframe m at a count of 15 and 0 in all others
+     - all 15 blocks delivered by the end of multiframe m + 2, to within one
+       block at the draining rate
+   * - channel that leaves the page
+     - the same format, channel 0 on FG slots 0 and 1 (P = 32) at a count of
+       20, then a page without it from multiframe m + 1
+     - its last blocks delivered by the end of multiframe m + 3, to within
+       one block at the draining rate
+   * - single count of 0
+     - FG_SLOTS 0x3, N_SUB 4, MF_FRAMES 2, GROUP_ROWS 5, AM_SPACING 32,
+       channel 0 on the 4 sub-slots of FG slot 0 (P = 8) at a count of 3,
+       once settled one multiframe at 0
+     - at most 3 blocks in that multiframe, the departure phase within the
+       window of 4 throughout, and no multiframe without departures after it
+   * - two counts of 0
+     - as above with two multiframes at 0
+     - the queue drained in the second, and the output started again at
+       Q / 2
+   * - start after a core reset
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 4, GROUP_ROWS 13, AM_SPACING 24,
+       four channels of 16 sub-slots at counts of 33 to 48 from the first
+       multiframe
+     - each channel's departure phase within its window from the 20th
+       multiframe start in lock
+
+Release 1.2 fails three of them. After the outage its first decoded
+multiframe runs at about 1/64 of the rate and the queue overflows, the burst
+never reaches the start gate and stays queued, and the single count of 0
+releases the whole queue (about 20 blocks) and leaves the output waiting for
+Q / 2 again.
 
 Ring master
 ~~~~~~~~~~~
@@ -442,11 +495,10 @@ The bench takes these readings where the specification leaves a choice open.
    * - the marker round at which the lanes are aligned once all four are
        marker-locked
      - the round that completes marker lock, or the next one
-   * - receive pacing after a loss of lock shorter than 2^20 - 1 cycles
-     - the first multiframe in lock, whose length spans the outage and in
-       which no data is decoded yet, may run with words far too low; a channel
-       whose queue ran empty starts again at Q / 2 with zero credits, and from
-       its first departure on keeps its window with no drop and no empty read
+   * - receive pacing after a loss of lock
+     - a channel whose queue ran empty starts again at Q / 2 with zero
+       credits, and from its first departure on keeps its window with no drop
+       and no empty read
 
 Run time
 ~~~~~~~~
@@ -571,6 +623,13 @@ Known weaknesses
   and the ``RX_STATUS`` read made in core reset and in the release sweep, whose
   accesses at offsets 7 to 15 are complete before the slave sees the release.
   No bench run makes a core access in core reset.
+- After a core reset a channel's departure phase keeps its window only from
+  the 20th multiframe start in lock, because a release under the word
+  0xffffffff that the third start cuts short leaves the loop a fill error of
+  up to Q / 2 (specification, Receive output pacing). The figure comes from
+  runs of the receive update and NCO with a fill error of 15 blocks. A tail
+  that has not drained when the receiver loses lock waits for the line to
+  come back.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.

@@ -487,6 +487,7 @@ module fgm #(
   logic [17:0] rx_cnt_value0;
   logic [17:0] rx_cnt_value1;
   logic        rx_mf_start;
+  logic        rx_fg_lost;
 
   dmp_core #(.N_CHANNELS(N_CHANNELS)) u_dmp (
     .clk(core_clk),
@@ -519,6 +520,7 @@ module fgm #(
     .cnt_value0(rx_cnt_value0),
     .cnt_value1(rx_cnt_value1),
     .mf_start(rx_mf_start),
+    .fg_lost(rx_fg_lost),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -586,6 +588,7 @@ module fgm #(
   logic        rx_freq_we;
   logic [6:0]  rx_freq_chan;
   logic [31:0] rx_freq_value;
+  logic        rx_freq_drain;
   logic        rx_init_done;
 
   dmp_update #(.N_CHANNELS(N_CHANNELS)) u_dmp_update (
@@ -597,10 +600,12 @@ module fgm #(
     .cnt_value0(rx_cnt_value0),
     .cnt_value1(rx_cnt_value1),
     .mf_start(rx_mf_start),
+    .lock_lost(rx_fg_lost),
     .queue_fill(rx_fill),
     .freq_we(rx_freq_we),
     .freq_chan(rx_freq_chan),
     .freq_value(rx_freq_value),
+    .freq_drain(rx_freq_drain),
     .init_done(rx_init_done)
   );
 
@@ -618,6 +623,7 @@ module fgm #(
     .freq_we(rx_freq_we),
     .freq_chan(rx_freq_chan),
     .freq_value(rx_freq_value),
+    .freq_drain(rx_freq_drain),
     .mf_start(rx_mf_start),
     .queue_fill(rx_fill),
     .rd_room(rx_rd_room),
