@@ -5,6 +5,7 @@ module rx_read_grant (
   input  logic        freq_we,
   input  logic [6:0]  freq_chan,
   input  logic [31:0] freq_value,
+  input  logic        freq_drain,
   input  logic        mf_start,
   input  logic [1:0]  wr_valid,
   input  logic [6:0]  wr_chan0,
@@ -45,7 +46,7 @@ module rx_read_grant (
 
   dmp_nco #(.N_CHANNELS(N_CHANNELS)) u_nco (
     .clk(clk), .rst(rst), .scan_en(1'b0), .init_done(init_done),
-    .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .mf_start(mf_start),
+    .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .freq_drain(freq_drain), .mf_start(mf_start),
     .queue_fill(fill), .rd_room(rd_room), .rd_req(rd_req), .rd_chan0(rd_chan0), .rd_chan1(rd_chan1),
     .rsp_valid(rsp_valid), .rsp_chan0(rsp_chan0), .rsp_chan1(rsp_chan1), .rsp_data0(rsp_data0),
     .rsp_data1(rsp_data1), .rsp_error(rsp_error),
