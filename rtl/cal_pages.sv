@@ -47,6 +47,7 @@ module cal_pages
 );
 
   localparam int SB = SUBSLOT_COUNT_BITS;
+  localparam bit RECEIVE = DIRECTION != 0;
   localparam int WORDS = 240;
   localparam int WORDS_PER_SLOT = 30;
 
@@ -118,6 +119,7 @@ module cal_pages
   logic         bank_page [2];
   logic [1:0]   bank_valid;
   logic [1:0]   bank_wanted;
+  logic [1:0]   bank_held;
 
   // rows: the current FG row and the next one, one entry for each FG slot
   logic [63:0]  row_entries [2];
@@ -193,26 +195,58 @@ module cal_pages
   assign frame_after_following = !following_last_row ? row_frame[FOLLOWING] : (following_last_frame ? 5'd0 : row_frame[FOLLOWING] + 5'd1);
   assign page_after_following = (following_last_row && following_last_frame) ? page_next : row_page[FOLLOWING];
 
+  // The receive page of the next multiframe is known only once the last frame's FG overhead
+  // is taken, which the first lookup of that frame's rows follows. Words and rows of the next
+  // multiframe wait for it. The transmit page is known a multiframe ahead.
+  logic settled;
+
+  if (RECEIVE) begin : g_settle
+    logic look_last;
+    logic known;
+
+    assign look_last = look_valid[1] ? (look_frame1 == last_frame) : (look_frame0 == last_frame);
+
+    // a frame start ends the wait only at frame 0, where a lookup of the old frame can share the cycle
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        known <= 1'b0;
+      end else if (frame_start && frame_number != 5'd0) begin
+        known <= 1'b0;
+      end else if (|look_valid) begin
+        known <= look_last;
+      end
+    end
+
+    assign settled = known;
+  end else begin : g_ahead
+    assign settled = 1'b1;
+  end
+
   // the next row is wanted once its tag is set, and filled when its word is in a bank
   logic       pending;
   logic [4:0] pending_frame;
   logic [8:0] pending_row;
   logic       pending_page;
   logic [4:0] pending_index;
+  logic [1:0] bank_tagged;
   logic [1:0] bank_match;
+  logic       pending_held;
   logic       extract;
   logic       extract_bank;
 
   assign pending_index = 5'((pending_row - 9'd1) >> 4);
 
   for (genvar b = 0; b < 2; b++) begin : g_match
-    assign bank_match[b] = bank_valid[b] & (bank_frame[b] == pending_frame) & (bank_index[b] == pending_index) & (bank_page[b] == pending_page);
+    assign bank_tagged[b] = ~bank_held[b] & (bank_frame[b] == pending_frame) & (bank_index[b] == pending_index) & (bank_page[b] == pending_page);
+    assign bank_match[b] = bank_valid[b] & bank_tagged[b];
   end
 
-  assign extract = pending & (|bank_match);
+  assign extract = pending & ~pending_held & (|bank_match);
   assign extract_bank = ~bank_match[0];
 
-  // a frame start that finds the cache on another row or page starts the cache afresh
+  // A frame start that finds the cache on another row or page starts the cache afresh. In receive
+  // so does one whose next row has no bank for its word, which a loss of lock can leave behind,
+  // because tags do not tell multiframes apart.
   logic [4:0] expected_frame;
   logic [8:0] expected_row;
   logic       expected_page;
@@ -228,7 +262,7 @@ module cal_pages
       expected_frame = pending_frame;
       expected_row = pending_row;
       expected_page = pending_page;
-      expected_known = 1'b1;
+      expected_known = ~RECEIVE | (|bank_tagged);
     end else begin
       expected_frame = row_frame[FOLLOWING];
       expected_row = row_number[FOLLOWING];
@@ -285,6 +319,17 @@ module cal_pages
       word_after_page = page_next;
     end
   end
+
+  // a word or row of the next multiframe taken before the page is settled is held, then given the page
+  logic       word_after_wraps;
+  logic       row_after_wraps;
+  logic       restart_second_wraps;
+  logic       release_held;
+
+  assign word_after_wraps = (moved_index == last_word) & (moved_frame == last_frame);
+  assign row_after_wraps = following_last_row & following_last_frame;
+  assign restart_second_wraps = (last_word == 5'd0) & (restart_frame == last_frame);
+  assign release_held = settled & (pending_held | (|bank_held));
 
   // words of the restart: word 0 of the frame and the word after it
   logic [4:0] restart_second_frame;
@@ -387,20 +432,33 @@ module cal_pages
   end
 
   // bank and row state
+  logic restart_held;
+
+  assign restart_held = restart & restart_second_wraps & ~settled;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_valid <= '0;
       bank_wanted <= '0;
+      bank_held <= '0;
       row_valid <= '0;
       pending <= 1'b0;
+      pending_held <= 1'b0;
       current_bank <= 1'b0;
     end else if (restart || (clearing && clear_addr == 8'(WORDS - 1))) begin
       bank_valid <= '0;
-      bank_wanted <= 2'b11;
+      bank_wanted <= {~restart_held, 1'b1};
+      bank_held <= {restart_held, 1'b0};
       row_valid <= '0;
       pending <= 1'b1;
+      pending_held <= 1'b0;
       current_bank <= 1'b0;
     end else begin
+      if (release_held) begin
+        bank_wanted <= bank_wanted | bank_held;
+        bank_held <= '0;
+        pending_held <= 1'b0;
+      end
       if (fill_start) begin
         bank_wanted[fill_pick] <= 1'b0;
       end
@@ -410,12 +468,14 @@ module cal_pages
       if (moved_on) begin
         current_bank <= extract_bank;
         bank_valid[~extract_bank] <= 1'b0;
-        bank_wanted[~extract_bank] <= 1'b1;
+        bank_wanted[~extract_bank] <= ~(word_after_wraps & ~settled);
+        bank_held[~extract_bank] <= word_after_wraps & ~settled;
       end
       if (advance) begin
         row_valid[CURRENT] <= 1'b1;
         row_valid[FOLLOWING] <= 1'b0;
         pending <= 1'b1;
+        pending_held <= row_after_wraps & ~settled;
       end else if (extract) begin
         row_valid[FOLLOWING] <= 1'b1;
         pending <= 1'b0;
@@ -442,6 +502,16 @@ module cal_pages
       pending_row <= 9'd1;
       pending_page <= start_page;
     end else begin
+      if (release_held) begin
+        for (int b = 0; b < 2; b++) begin
+          if (bank_held[b]) begin
+            bank_page[b] <= page_next;
+          end
+        end
+        if (pending_held) begin
+          pending_page <= page_next;
+        end
+      end
       if (moved_on) begin
         bank_frame[~extract_bank] <= word_after_frame;
         bank_index[~extract_bank] <= word_after_index;

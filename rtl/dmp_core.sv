@@ -94,7 +94,9 @@ module dmp_core
     end
   end
 
-  // the announcement is taken from rows 1 and up, after the row 0 overheads of the frame
+  // The announcement is taken from rows 1 and up, after the row 0 overheads of the frame. It is
+  // also taken out of lock, because the framer holds it from the FG hunt and the first multiframe
+  // start in lock must take the page announced before it.
   logic announced;
   logic active;
   logic switch_now;
@@ -103,7 +105,7 @@ module dmp_core
   always_ff @(posedge clk) begin
     if (rst) begin
       announced <= 1'b0;
-    end else if (|(locked & ~row_zero)) begin
+    end else if (|(rxp_valid & ~row_zero)) begin
       announced <= rxp_page_next;
     end
   end
