@@ -566,3 +566,24 @@ verification plan).
      - unit bench of the mapper into demapper loop (random drops and empty
        reads beside the channel being decided, three runs); runs ``rates``,
        ``wide`` and ``wide`` with ``+seed=3``; the ECO's timing (record 28)
+   * - RC-27
+     - a receive multiframe whose FG overheads of FG slot 0 announce the
+       standby page in every FG frame but the last, and a first lock or a
+       relock on a far end that runs on the other page, leave FG frame 0 of
+       the next multiframe without its calendar words, because they were read
+       with an earlier announcement. Every lookup of frame 0 misses, blocks
+       are skipped, and each channel's first lookup in frame 1 is taken as its
+       overhead and counted uncorrectable
+     - high
+     - the receive calendar holds the words and rows of the next multiframe
+       until a lookup of the last FG frame's rows shows that its announcement
+       is taken, and a frame start whose next row has no word in the calendar
+       starts it afresh. The announcement is taken in and out of lock, so a
+       lock takes the page announced before it (specification, Pages and
+       switches). The loop filter limits a count on the page announced
+       when the channel overhead arrives, because the count goes on at once
+       and the page is known only in the last FG frame, so the case stands for
+       that limit (specification, Receive count handling)
+     - cases of a lock on page B with page A empty, a relock after the far end
+       changed its page, and a late announcement, at 24 and 72 channels; unit
+       benches of the calendar pages and of the mapper into demapper loop

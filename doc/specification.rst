@@ -290,9 +290,14 @@ From the request until the switch is taken, writes to the transmit standby page
 and its sub-slot counts are refused, and so is a second request; each refusal is
 flagged in TX_PAGE. The receive direction switches at the start of a multiframe
 to the page that the FG overheads of the previous multiframe announced (the
-value of the last FG overhead of FG slot 0 with a good CRC). While a receive
-switch is announced and not yet taken, writes to the receive standby page and
-its counts are refused.
+value of the last FG overhead of FG slot 0 with a good CRC). It takes a page
+only at a multiframe start in FG lock. The first one after a lock follows the
+same rule, since the announcements are taken from the frame 0 overhead that
+the FG hunt finds onwards. The receive calendar reads the words of a multiframe's
+first rows only after the FG overhead of the last FG frame before it has been
+taken, so every lookup of FG frame 0 uses the page taken, whatever the earlier
+FG frames announced. While a receive switch is announced and not yet taken,
+writes to the receive standby page and its counts are refused.
 
 Receive count handling
 ----------------------
@@ -302,10 +307,13 @@ takes the count as sent; a single-bit syndrome corrects it and counts a
 corrected count; any other syndrome, or a channel field that differs from the
 calendar's channel, is uncorrectable: the channel's last good count is repeated
 and an uncorrectable count is counted. Every count, received, corrected or
-repeated, is then limited to P - 1 of the multiframe that it governs, before it
-reaches the modulator or the loop filter. The receiver decodes a channel's data
-positions only from the multiframe after its first good channel overhead since
-multiframe lock.
+repeated, is then limited to P - 1 before it reaches the modulator or the loop
+filter. The modulator takes P - 1 of the multiframe that the count governs. The
+loop filter takes the count at once, so its P - 1 is that of the page announced
+when the channel overhead arrives, which differs only when a later FG overhead
+of the same multiframe announces the other page. The receiver decodes a
+channel's data positions only from the multiframe after its first good channel
+overhead since multiframe lock.
 
 Buffers
 -------

@@ -552,6 +552,13 @@ Known weaknesses
   the next move of its drops; and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- A restart of the receive calendar at a frame start (at a lock, or where a
+  loss of lock has left its look-ahead stale) has the first row's words
+  about 13 core cycles later, while row 1 starts at least 19 positions after
+  the frame start. This holds while row 0 comes at up to about 1.4
+  positions a cycle, above the line's 1.06, but not at two positions a cycle
+  for a whole row. No run checks the loop filter's count limit after a late
+  announcement of the other page (specification, Receive count handling).
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
