@@ -554,6 +554,18 @@ module cal_pages
 
   assign ready = ~clearing & (row_valid[FOLLOWING] | row_valid[CURRENT]);
 
+  // assertions wait for the first reset, because a random start can show a clock edge before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the lookup that moves the next row into the next multiframe also settles its page
+  a_held_row: assert property (@(posedge clk) disable iff (rst || !reset_seen) pending_held |=> !pending_held);
+
   // sub-slot counts of both pages
   logic [N_CHANNELS*SB-1:0] counts [2];
 
