@@ -582,8 +582,12 @@ verification plan).
        lock takes the page announced before it (specification, Pages and
        switches). The loop filter limits a count on the page announced
        when the channel overhead arrives, because the count goes on at once
-       and the page is known only in the last FG frame, so the case stands for
-       that limit (specification, Receive count handling)
+       and the page is known only in the last FG frame. The case stands for
+       that limit: after a late announcement of the other page the loop
+       filter works for one multiframe from a count limited on the page
+       that FG frame 0 announced, which is 0 for a channel that page does not
+       carry
+       (specification, Receive count handling)
      - cases of a lock on page B with page A empty, a relock after the far end
        changed its page, and a late announcement, at 24 and 72 channels; unit
        benches of the calendar pages and of the mapper into demapper loop
