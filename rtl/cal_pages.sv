@@ -237,8 +237,8 @@ module cal_pages
   assign pending_index = 5'((pending_row - 9'd1) >> 4);
 
   for (genvar b = 0; b < 2; b++) begin : g_match
+    assign bank_match[b] = bank_valid[b] & (bank_frame[b] == pending_frame) & (bank_index[b] == pending_index) & (bank_page[b] == pending_page);
     assign bank_tagged[b] = ~bank_held[b] & (bank_frame[b] == pending_frame) & (bank_index[b] == pending_index) & (bank_page[b] == pending_page);
-    assign bank_match[b] = bank_valid[b] & bank_tagged[b];
   end
 
   assign extract = pending & ~pending_held & (|bank_match);
@@ -565,6 +565,9 @@ module cal_pages
 
   // the lookup that moves the next row into the next multiframe also settles its page
   a_held_row: assert property (@(posedge clk) disable iff (rst || !reset_seen) pending_held |=> !pending_held);
+
+  // a held bank is never filled, so the extraction does not look at the hold
+  a_held_bank: assert property (@(posedge clk) disable iff (rst || !reset_seen) (bank_held & bank_valid) == 2'b00);
 
   // sub-slot counts of both pages
   logic [N_CHANNELS*SB-1:0] counts [2];
