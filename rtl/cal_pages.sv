@@ -195,9 +195,8 @@ module cal_pages
   assign frame_after_following = !following_last_row ? row_frame[FOLLOWING] : (following_last_frame ? 5'd0 : row_frame[FOLLOWING] + 5'd1);
   assign page_after_following = (following_last_row && following_last_frame) ? page_next : row_page[FOLLOWING];
 
-  // The receive page of the next multiframe is known only once the last frame's FG overhead
-  // is taken, which the first lookup of that frame's rows follows. Words and rows of the next
-  // multiframe wait for it. The transmit page is known a multiframe ahead.
+  // the receive page of the next multiframe is settled once the last frame's FG overhead is taken,
+  // which the first lookup of that frame's rows follows; the transmit page is known a multiframe ahead
   logic settled;
 
   if (RECEIVE) begin : g_settle
@@ -244,9 +243,9 @@ module cal_pages
   assign extract = pending & ~pending_held & (|bank_match);
   assign extract_bank = ~bank_match[0];
 
-  // A frame start that finds the cache on another row or page starts the cache afresh. In receive
-  // so does one whose next row has no bank for its word, which a loss of lock can leave behind,
-  // because tags do not tell multiframes apart.
+  // a frame start that finds the cache on another row or page starts the cache afresh, and in
+  // receive so does one whose next row has no bank, which a loss of lock can leave behind because
+  // tags do not tell multiframes apart
   logic [4:0] expected_frame;
   logic [8:0] expected_row;
   logic       expected_page;

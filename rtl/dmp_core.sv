@@ -94,9 +94,8 @@ module dmp_core
     end
   end
 
-  // The announcement is taken from rows 1 and up, after the row 0 overheads of the frame. It is
-  // also taken out of lock, because the framer holds it from the FG hunt and the first multiframe
-  // start in lock must take the page announced before it.
+  // the announcement is taken from rows 1 and up, after the row 0 overheads of the frame, and also
+  // out of lock, because the framer holds it from the FG hunt and a lock takes the page announced before it
   logic announced;
   logic active;
   logic switch_now;
