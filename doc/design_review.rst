@@ -586,8 +586,7 @@ verification plan).
        that limit: after a late announcement of the other page the loop
        filter works for one multiframe from a count limited on the page
        that FG frame 0 announced, which is 0 for a channel that page does not
-       carry
-       (specification, Receive count handling)
+       carry (specification, Receive count handling)
      - cases of a lock on page B with page A empty, a relock after the far end
        changed its page, and a late announcement, at 24 and 72 channels; unit
        benches of the calendar pages and of the mapper into demapper loop

@@ -293,11 +293,11 @@ to the page that the FG overheads of the previous multiframe announced (the
 value of the last FG overhead of FG slot 0 with a good CRC). It takes a page
 only at a multiframe start in FG lock. The first one after a lock follows the
 same rule, since the announcements are taken from the frame 0 overhead that
-the FG hunt finds onwards. The receive calendar reads the words of a multiframe's
-first rows only after the FG overhead of the last FG frame before it has been
-taken, so every lookup of FG frame 0 uses the page taken, whatever the earlier
-FG frames announced. While a receive switch is announced and not yet taken,
-writes to the receive standby page and its counts are refused.
+the FG hunt finds onwards. The receive calendar reads the words of a
+multiframe's first rows only after the FG overhead of the last FG frame before
+it has been taken, so every lookup of FG frame 0 uses the page taken, whatever
+the earlier FG frames announced. While a receive switch is announced and not
+yet taken, writes to the receive standby page and its counts are refused.
 
 Receive count handling
 ----------------------
@@ -310,7 +310,7 @@ and an uncorrectable count is counted. Every count, received, corrected or
 repeated, is then limited to P - 1 before it reaches the modulator or the loop
 filter. The modulator takes P - 1 of the multiframe that the count governs. The
 loop filter takes the count at once, so its P - 1 is that of the page announced
-when the channel overhead arrives, which differs only when a later FG overhead
+when the channel overhead arrives. The two differ only when a later FG overhead
 of the same multiframe announces the other page. The receiver decodes a
 channel's data positions only from the multiframe after its first good channel
 overhead since multiframe lock.
