@@ -630,6 +630,13 @@ Known weaknesses
   runs of the receive update and NCO with a fill error of 15 blocks. A tail
   that has not drained when the receiver loses lock waits for the line to
   come back.
+- A restart of the receive calendar at a frame start (at a lock, or where a
+  loss of lock has left its look-ahead stale) has the first row's words
+  about 13 core cycles later, while row 1 starts at least 19 positions after
+  the frame start. This holds while row 0 comes at up to about 1.4
+  positions a cycle, above the line's 1.06, but not at two positions a cycle
+  for a whole row. No run checks the loop filter's count limit after a late
+  announcement of the other page (specification, Receive count handling).
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.

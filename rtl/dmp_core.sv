@@ -95,7 +95,8 @@ module dmp_core
     end
   end
 
-  // the announcement is taken from rows 1 and up, after the row 0 overheads of the frame
+  // the announcement is taken from rows 1 and up, after the row 0 overheads of the frame, and also
+  // out of lock, because the framer holds it from the FG hunt and a lock takes the page announced before it
   logic announced;
   logic active;
   logic switch_now;
@@ -104,7 +105,7 @@ module dmp_core
   always_ff @(posedge clk) begin
     if (rst) begin
       announced <= 1'b0;
-    end else if (|(locked & ~row_zero)) begin
+    end else if (|(rxp_valid & ~row_zero)) begin
       announced <= rxp_page_next;
     end
   end
