@@ -112,5 +112,20 @@ else
   failed=$((failed + 1))
 fi
 
+# receive path, framer positions to client_out
+for channels in 24 72; do
+  bench=rx_path_n$channels
+  if build $bench $lint_off --top-module rx_path_tb -GN_CHANNELS=$channels -f tests/unit/rx_path.f; then
+    tests="burst zero lock_page announce"
+    [ $channels -eq 24 ] && tests="outage $tests"
+    for test in $tests; do
+      $out/$bench/Vrx_path_tb +test=$test > $out/${bench}_$test.log 2>&1
+      judge ${bench}_$test "^PASS$" $?
+    done
+  else
+    failed=$((failed + 1))
+  fi
+done
+
 echo "unit: $passed of $((passed + failed)) passed"
 [ $failed -eq 0 ]
