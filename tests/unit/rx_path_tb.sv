@@ -748,13 +748,26 @@ module rx_path_tb;
     if (total(empties) != 0) fail($sformatf("%0d empty reads", total(empties)));
   endtask
 
-  // a burst of fewer than Q / 2 blocks on a channel whose count is otherwise 0
-  localparam int TAIL_MF = 3;
+  // a burst of fewer than Q / 2 blocks on a channel whose count is otherwise 0; blocks that arrive in
+  // multiframe m must leave within m + 2, to within one block at the draining rate
+  localparam int TAIL_MF = 2;
+  localparam int READ_LATENCY = 12;
+
+  int rx_mf_cycle [$];
+
+  always @(posedge clk) if (!rst && mf_start) rx_mf_cycle.push_back(cycle);
+
+  function automatic int rx_start_after(int from);
+    foreach (rx_mf_cycle[i]) if (rx_mf_cycle[i] >= from) return rx_mf_cycle[i];
+    return -1;
+  endfunction
 
   task automatic run_burst();
     int sent;
     int arrival_mf;
-    int deadline_mf;
+    int end_start;
+    int length;
+    int deadline;
     int out_at_deadline;
     set_format(20'hff, 8, 2, 14, 24);
     for (int s = 0; s < 8; s++) place(1, 0, 0, s);
@@ -766,27 +779,27 @@ module rx_path_tb;
     wait_line_mf(4);
     burst_mf = fe_mf + 1;
     arrival_mf = burst_mf + 1;
-    deadline_mf = arrival_mf + TAIL_MF;
     wait_fe_mf(arrival_mf + 1);
     sent = fe_seq[0];
     $display("burst: count %0d carried in multiframe %0d (Q / 2 - 2 = %0d, P - 1 = %0d), %0d blocks on the line",
              sent, burst_mf, Q / 2 - 2, limit_of(1, 0), sent);
-    wait_fe_mf(deadline_mf + 1);
+    if (sent == 0) fail("no burst on the line");
+    wait_fe_mf(arrival_mf + TAIL_MF + 1);
+    while (rx_start_after(fe_mf_cycle[arrival_mf + TAIL_MF + 1]) < 0 && cycle < watchdog_cycles) @(negedge clk);
+    end_start = rx_start_after(fe_mf_cycle[arrival_mf + TAIL_MF + 1]);
+    length = end_start - rx_start_after(fe_mf_cycle[arrival_mf + TAIL_MF]);
+    deadline = end_start + (length + sent - 1) / (sent > 0 ? sent : 1) + READ_LATENCY;
+    while (cycle <= deadline) @(negedge clk);
     out_at_deadline = departed_total[0];
     wait_fe_mf(arrival_mf + 40);
-    $display("burst: %0d of %0d blocks out by the end of multiframe %0d (%0d after the one that carried them), %0d by 40 multiframes after",
-             out_at_deadline, sent, deadline_mf, TAIL_MF, departed_total[0]);
+    $display("burst: %0d of %0d blocks out by cycle %0d, the receiver's start of multiframe %0d plus one block at %0d a multiframe and %0d cycles of read latency; %0d by 40 multiframes after",
+             out_at_deadline, sent, deadline, arrival_mf + TAIL_MF + 1, sent, READ_LATENCY, departed_total[0]);
     if (last_out_cycle[0] >= 0) begin
-      for (int m = arrival_mf; m <= fe_mf; m++) begin
-        if (fe_mf_cycle.exists(m + 1) && last_out_cycle[0] < fe_mf_cycle[m + 1]) begin
-          $display("burst: last block out in multiframe %0d, %0d after the one that carried it", m, m - arrival_mf);
-          break;
-        end
-      end
+      $display("burst: last block out at cycle %0d, %0d cycles after the receiver's start of multiframe %0d",
+               last_out_cycle[0], last_out_cycle[0] - end_start, arrival_mf + TAIL_MF + 1);
     end
-    if (sent == 0) fail("no burst on the line");
-    if (out_at_deadline != sent) fail($sformatf("%0d of %0d blocks out within %0d multiframes", out_at_deadline, sent,
-                                                TAIL_MF));
+    if (out_at_deadline != sent) fail($sformatf("%0d of %0d blocks out within multiframe %0d, %0d after their arrival",
+                                                out_at_deadline, sent, arrival_mf + TAIL_MF, TAIL_MF));
     if (total(drops) != 0 || total(empties) != 0) fail($sformatf("%0d drops and %0d empty reads", total(drops),
                                                                  total(empties)));
   endtask
