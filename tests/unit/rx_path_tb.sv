@@ -890,19 +890,27 @@ module rx_path_tb;
         place(1, c, f, c);
         place(1, c, f, c + 4);
       end
-      for (int f = 0; f < 2; f++) place(0, c, f, 7 - c);
+      place(0, c, 0, 7 - c);
     end
     start_up();
     load_standby(1);
     lanes_start();
     wait_lock();
     far_end_switch(1);
+    phase_restart(1'b1);
     load_standby(0);
     wait_line_mf(6);
     read_rx_counts(corrected, uncorrectable);
     skipped_before = skipped;
     odd_mf = fe_mf + 1;
-    wait_fe_mf(odd_mf + 4);
+    wait_fe_mf(odd_mf + 6);
+    for (int i = 0; i < departed_mf.size(); i++) begin
+      if (line_mf_cycle[i] > fe_mf_cycle[odd_mf - 2]) begin
+        $display("announce: line multiframe %0d departures %0d %0d %0d, counts in force %0d %0d %0d", i,
+                 departed_mf[i][0], departed_mf[i][1], departed_mf[i][2], cm_mf[i][0], cm_mf[i][1], cm_mf[i][2]);
+      end
+    end
+    for (int c = 0; c < 3; c++) check_phase(c, "announcement taken back");
     read_rx_counts(corrected, uncorrectable);
     read_rx_page(active, pending);
     $display("announce: page %0d announced in frames 0 to %0d of multiframe %0d, page %0d in frame %0d", 1 - fe_page,
