@@ -302,7 +302,7 @@ module rx_path_tb;
       "burst": return (c == 0 && m == burst_mf) ? Q / 2 - 2 : 0;
       "zero": return (c == 0 && m != zero_mf) ? 3 : 0;
       "lock_page": return Q / 2 + c;
-      "announce": return (Q / 2 > 8 ? Q / 2 : 8) + c;
+      "announce", "announce_equal": return (Q / 2 > 8 ? Q / 2 : 8) + c;
       default: return 0;
     endcase
   endfunction
@@ -877,8 +877,9 @@ module rx_path_tb;
                                                                  total(empties)));
   endtask
 
-  // an announcement of the standby page in frames 0 to 2 taken back in frame 3
-  task automatic run_announce();
+  // an announcement of the standby page in frames 0 to 2 taken back in frame 3; the standby page gives each
+  // channel one sub-slot, or as many as the page in use
+  task automatic run_announce(bit equal);
     int corrected;
     int uncorrectable;
     int active;
@@ -890,7 +891,14 @@ module rx_path_tb;
         place(1, c, f, c);
         place(1, c, f, c + 4);
       end
-      place(0, c, 0, 7 - c);
+      if (equal) begin
+        for (int f = 0; f < 4; f++) begin
+          place(0, c, f, 7 - c);
+          place(0, c, f, 3 - c);
+        end
+      end else begin
+        place(0, c, 0, 7 - c);
+      end
     end
     start_up();
     load_standby(1);
@@ -972,7 +980,8 @@ module rx_path_tb;
       "burst": run_burst();
       "zero": run_zero();
       "lock_page": run_lock_page();
-      "announce": run_announce();
+      "announce": run_announce(1'b0);
+      "announce_equal": run_announce(1'b1);
       default: fail($sformatf("no test %s", test_name));
     endcase
 
