@@ -600,6 +600,9 @@ Known weaknesses
   first flop of the core reset synchronizer in the ring clock (17), an arbiter
   mask without its reset (23) and the marker lock status of one lane (6)
   survive; they were not traced.
+- The ``announce`` run of the receive path testbench fails, because a count
+  that arrives while the standby page is announced reaches the loop filter
+  limited to that page's P - 1 (see Receive path testbench).
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
@@ -608,9 +611,11 @@ The unit testbenches are built and run by ``tests/unit/run.sh``, which the
 landing check runs (``make unit``): the memories and wrappers, the block buffer
 in both directions at 64, 72 and 24 channels, the mapper into demapper loop
 (random, start-up and saturation runs), the ring slave, the line loopback, the
-calendar pages, the modulator array and the receive demapper. All fifteen
-pass. A failing one passes the landing only while the pending list names it
-as ``unit:NAME``. The script took 10.5 minutes, most of it in the builds.
+calendar pages, the modulator array, the receive demapper, and the receive
+path at 24 and 72 channels (six runs each, see Receive path testbench). A failing one passes
+the landing only while the pending list names it as ``unit:NAME``. The script
+took 10.5 minutes without the receive path, most of it in the builds, and
+each build of the receive path takes about 45 seconds at two threads.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
@@ -620,6 +625,118 @@ with ``+test=NAME +period_ns=0.6779``. ``+fg_slots=H``, ``+am_spacing=N`` and
 ``+lane_delay=HHHH`` (transmit lane and delay in blocks for each receive lane)
 replace the first loopback of the ``lanes`` run, to isolate a fault. The calendars are
 regenerated with ``python3 model/make_cases.py``.
+
+Receive path testbench
+----------------------
+
+The unit testbench ``rx_path_tb`` (``tests/unit/rx_path_tb.sv``) connects the
+demapper, the receive buffer, the receive update, the NCO and the client
+output as the top level does, and drives the positions, FG lock and the
+announced page in place of the receive framer. It is built at 24 and 72
+channels (``-GN_CHANNELS``) and each run is selected with ``+test=NAME``.
+
+Its far end builds the group stream from the block and line formats: FG
+overheads with their frame number, announced page and CRC, channel overheads
+with their count and CRC, and at the other positions of a channel the data
+blocks that the modulator places, each holding its channel and a sequence
+number. Group blocks arrive at 1.0593 a core cycle, and markers and group
+overheads take their place in the stream without giving a position. After the
+lanes start, positions are given only after block lock (32 blocks a lane), two
+marker rounds and two group overheads. FG lock then follows the framer: an FG
+overhead of FG slot 0 with a good CRC and frame 0, then one of frame 1 a frame
+later. The announced page is taken from every FG overhead of FG slot 0 with a
+good CRC from the FG hunt on, as the framer holds it. A stop of the lanes ends
+the positions at once and FG lock 18 cycles later.
+
+The checks use only the outputs and the registers. Every block on
+``client_out`` must be the next data block of its channel. Only the first
+block after each lock may skip ahead, and any other skipped block, an idle or
+error block, a drop or an empty read of the receive buffer fails the run. The
+departure phase is sampled at each multiframe start of the line, as the top-level
+bench does, and starts afresh at the first start after a channel has departed
+again. ``RX_PAGE`` and ``RX_COUNTS`` are read on the core side of the register
+ring. A run prints ``PASS`` as its last line when no check failed, and prints
+what it measured before that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``outage``
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 2, GROUP_ROWS 14, AM_SPACING 24.
+       Channel 0 on all 8 sub-slots of FG slots 0 to 3 (P = 64) at a count of
+       40. Once the output has settled, the lanes stop for 60 multiframes
+       (21,351 cycles, with FG lock again 22,242 cycles after the stop). No
+       drop and no empty read, and the departure phase within the window of
+       4 before the stop and from the first multiframe start after the
+       channel has departed again
+     - case outage at a high rate (Receive tails and outages)
+   * - ``burst``
+     - The same format, channel 0 on the 8 sub-slots of FG slot 0 (P = 16).
+       The far end carries Q / 2 - 2 for one multiframe and 0 in all others
+       (15 at 24 channels, where the limit P - 1 applies, and 4 at 72). The
+       blocks arrive in multiframe m, and every one must have left by the
+       receiver's start of multiframe m + 3, plus one block at the draining
+       rate and 12 cycles for the read
+     - case burst below Q / 2 (Receive tails and outages)
+   * - ``zero``
+     - FG_SLOTS 0x3, N_SUB 4, MF_FRAMES 2, GROUP_ROWS 5, AM_SPACING 32.
+       Channel 0 on the 4 sub-slots of FG slot 0 (P = 8) at a count of 3,
+       and once the output has settled one multiframe at 0. At most 3 blocks
+       in the multiframe that the 0 governs, at least one block in every
+       multiframe after it, and the phase within the window of 4 throughout
+     - case single count of 0 (Receive tails and outages)
+   * - ``lock_page``
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 2, GROUP_ROWS 14, AM_SPACING 24.
+       The far end runs on page B from its start with four channels of 16
+       sub-slots, the receive page B holds the same entries and page A is
+       empty, and the lanes come up after the core reset. Ten multiframes
+       after FG lock ``RX_COUNTS`` must read 0, page B must be in use and
+       every channel must deliver its blocks in order
+     - Pages and switches at a first lock
+   * - ``announce``
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 4, GROUP_ROWS 13, AM_SPACING 24.
+       Three channels on page B (8 sub-slots, P = 32) and on page A in other
+       sub-slots (one sub-slot, P - 1 = 3), at counts of Q / 2 or 8,
+       whichever is higher, plus the channel number. Page B is in use. In one
+       multiframe the FG overheads of frames 0 to 2 announce page A with a
+       good CRC and that of frame 3 announces page B. Page B stays in use,
+       ``RX_COUNTS`` reads 0, no block is skipped or replaced, there is no
+       drop, and each channel's phase stays within the window of 4 from its
+       start through six multiframes after the announcement
+     - Pages and switches, Receive count handling
+   * - ``announce_equal``
+     - As ``announce``, with page A giving each channel 8 other sub-slots, so
+       that P - 1 is 31 on both pages and the count limit cannot differ
+     - Pages and switches
+
+Release 1.2 fails every run. After the outage 4 blocks are dropped (32 at 72
+channels) and the phase spans 27 blocks. None of the burst leaves, even 40
+multiframes later. The single count of 0 releases 19 blocks (7 at 72
+channels) in its multiframe and stops the output for the next 6 multiframes
+(2). After the first lock ``RX_COUNTS`` reads 4 uncorrectable counts. The
+announcement taken back gives 3 uncorrectable counts, 10 to 13 skipped blocks
+a channel and idle blocks delivered as data in both announce runs.
+
+With the receive pacing and calendar changes all runs but ``announce`` pass
+at both channel counts. After the outage the phase spans 0 to 4 blocks at 24
+channels and 0 to 2 at 72. The burst's last block leaves 6 cycles before the
+receiver's start of multiframe m + 3 (71 at 72 channels). In the multiframe of
+count 0 no block leaves, and the phase stays within 0 to 1. After the
+announcement taken back the phases span at most 2 blocks.
+
+The ``announce`` run is a known miss at 24 and 72 channels. The lookups no
+longer miss and ``RX_COUNTS`` reads 0, but the counts of channels 1 and 2,
+whose overheads come after the FG overhead that announces page A, reach the
+loop filter limited to 3, the P - 1 of page A (specification, Receive count
+handling). Their next multiframe sends 4 blocks (3 at 72 channels) against
+counts of 21 and 22 (9 and 10), their phases span 22 and 23 blocks (7 and 9),
+and 3 blocks are dropped (4 at 72 channels). Channel 0, whose overhead is the
+first position of row 1, still sees the announcement from before that FG
+overhead and keeps its window.
 
 Netlist checks
 --------------
