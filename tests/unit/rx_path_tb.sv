@@ -61,6 +61,7 @@ module rx_path_tb;
   logic [17:0] cnt_value0;
   logic [17:0] cnt_value1;
   logic        mf_start;
+  logic        fg_lost;
 
   dmp_core #(.N_CHANNELS(N)) u_dmp (
     .clk(clk), .rst(rst), .scan_en(1'b0),
@@ -72,7 +73,7 @@ module rx_path_tb;
     .wr_valid(wr_valid), .wr_chan0(wr_chan0), .wr_chan1(wr_chan1), .wr_data0(wr_data0), .wr_data1(wr_data1),
     .cnt_valid(cnt_valid), .cnt_chan0(cnt_chan0), .cnt_chan1(cnt_chan1),
     .cnt_value0(cnt_value0), .cnt_value1(cnt_value1),
-    .mf_start(mf_start),
+    .mf_start(mf_start), .fg_lost(fg_lost),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(dmp_reg_ack), .reg_rdata(dmp_reg_rdata), .reg_err(dmp_reg_err)
   );
@@ -113,14 +114,16 @@ module rx_path_tb;
   logic        freq_we;
   logic [6:0]  freq_chan;
   logic [31:0] freq_value;
+  logic        freq_drain;
   logic        init_done;
 
   dmp_update #(.N_CHANNELS(N)) u_update (
     .clk(clk), .rst(rst),
     .cnt_valid(cnt_valid), .cnt_chan0(cnt_chan0), .cnt_chan1(cnt_chan1),
     .cnt_value0(cnt_value0), .cnt_value1(cnt_value1),
-    .mf_start(mf_start), .queue_fill(queue_fill),
-    .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .init_done(init_done)
+    .mf_start(mf_start), .lock_lost(fg_lost), .queue_fill(queue_fill),
+    .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .freq_drain(freq_drain),
+    .init_done(init_done)
   );
 
   logic [1:0]  out_valid;
@@ -131,7 +134,7 @@ module rx_path_tb;
 
   dmp_nco #(.N_CHANNELS(N)) u_nco (
     .clk(clk), .rst(rst), .scan_en(1'b0), .init_done(init_done),
-    .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value),
+    .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .freq_drain(freq_drain),
     .mf_start(mf_start), .queue_fill(queue_fill),
     .rd_room(rd_room), .rd_req(rd_req), .rd_chan0(rd_chan0), .rd_chan1(rd_chan1),
     .rsp_valid(rsp_valid), .rsp_chan0(rsp_chan0), .rsp_chan1(rsp_chan1),
