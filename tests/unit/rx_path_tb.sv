@@ -520,9 +520,7 @@ module rx_path_tb;
   int departed [N];
   int departed_total [N];
   int skipped [N];
-  int first_out_cycle [N];
   int last_out_cycle [N];
-  int not_data = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -534,10 +532,8 @@ module rx_path_tb;
           b = k == 0 ? client_out_data0 : client_out_data1;
           departed[c]++;
           departed_total[c]++;
-          if (first_out_cycle[c] < 0) first_out_cycle[c] = cycle;
           last_out_cycle[c] = cycle;
           if (b[1:0] != SYNC_DATA || int'(b[40:34]) != c || b[65:41] != '0) begin
-            not_data++;
             fail($sformatf("channel %0d delivered %h, not one of its data blocks", c, b));
           end else begin
             int s;
@@ -598,7 +594,6 @@ module rx_path_tb;
   int line_mf_cycle [$];
 
   task automatic line_mf_start();
-    int snapshot [N];
     line_mf++;
     line_mf_cycle.push_back(cycle);
     departed_mf.push_back(departed);
@@ -607,7 +602,7 @@ module rx_path_tb;
       for (int c = 0; c < N; c++) begin
         if (phase_waiting[c] && departed[c] != 0) begin
           phase_waiting[c] = 1'b0;
-          phase_known[c] = 1'b0;
+          phase_known[c] = 1'b1;
           phase[c] = 0;
           phase_low[c] = 0;
           phase_high[c] = 0;
@@ -955,7 +950,6 @@ module rx_path_tb;
       departed[c] = 0;
       departed_total[c] = 0;
       skipped[c] = 0;
-      first_out_cycle[c] = -1;
       last_out_cycle[c] = -1;
       drops[c] = 0;
       empties[c] = 0;
