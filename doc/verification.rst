@@ -726,7 +726,8 @@ at both channel counts. After the outage the phase spans 0 to 4 blocks at 24
 channels and 0 to 2 at 72. The burst's last block leaves 6 cycles before the
 receiver's start of multiframe m + 3 (71 at 72 channels). In the multiframe of
 count 0 no block leaves, and the phase stays within 0 to 1. After the
-announcement taken back the phases span at most 2 blocks.
+announcement taken back in the ``announce_equal`` run the phases span at
+most 3 blocks (2 at 72 channels).
 
 The ``announce`` run is a known miss at 24 and 72 channels. The lookups no
 longer miss and ``RX_COUNTS`` reads 0, but the counts of channels 1 and 2,
