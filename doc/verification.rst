@@ -719,7 +719,8 @@ multiframes later. The single count of 0 releases 19 blocks (7 at 72
 channels) in its multiframe and stops the output for the next 6 multiframes
 (2). After the first lock ``RX_COUNTS`` reads 4 uncorrectable counts. The
 announcement taken back gives 3 uncorrectable counts, 10 to 13 skipped blocks
-a channel and idle blocks delivered as data in both announce runs.
+a channel (3 to 10 at 72 channels) and idle blocks delivered as data in both
+announce runs.
 
 With the receive pacing and calendar changes all runs but ``announce`` pass
 at both channel counts. After the outage the phase spans 0 to 4 blocks at 24
