@@ -749,6 +749,9 @@ module rx_path_tb;
   // a burst of fewer than Q / 2 blocks on a channel whose count is otherwise 0; blocks that arrive in
   // multiframe m must leave within m + 2, to within one block at the draining rate
   localparam int TAIL_MF = 2;
+
+  // a block leaves client_out about 12 cycles after its credit: the eligibility and request registers, the
+  // buffer's 8 cycles, and the NCO's output and pin registers
   localparam int READ_LATENCY = 12;
 
   int rx_mf_cycle [$];
