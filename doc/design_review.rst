@@ -659,13 +659,12 @@ verification plan).
        is taken, and a frame start whose next row has no word in the calendar
        starts it afresh. The announcement is taken in and out of lock, so a
        lock takes the page announced before it (specification, Pages and
-       switches). The loop filter limits a count on the page announced
-       when the channel overhead arrives, because the count goes on at once
-       and the page is known only in the last FG frame. The case stands for
-       that limit: after a late announcement of the other page the loop
-       filter works for one multiframe from a count limited on the page
-       that FG frame 0 announced, which is 0 for a channel that page does not
-       carry (specification, Receive count handling)
+       switches). The loop filter takes a count at once, while the page is
+       known only in the last FG frame, so while a switch is announced it
+       limits the count to the larger P - 1 of the two pages, which cuts no
+       count that is valid on either (specification, Receive count
+       handling). A count repeated for an uncorrectable overhead of a channel
+       that leaves the page then reaches it uncut for one multiframe
      - cases of a lock on page B with page A empty, a relock after the far end
        changed its page, and a late announcement, at 24 and 72 channels; unit
        benches of the calendar pages and of the mapper into demapper loop

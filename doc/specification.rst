@@ -315,10 +315,11 @@ and an uncorrectable count is counted. A channel overhead whose sync header,
 type byte or tag byte is not that of a channel overhead is uncorrectable.
 Every count, received, corrected or repeated, is then limited to P - 1 before
 it reaches the modulator or the loop filter. The modulator takes P - 1 of the
-multiframe that the count governs. The loop filter takes the count at once, so
-its P - 1 is that of the page announced when the channel overhead arrives. The
-two differ only when a later FG overhead of the same multiframe announces the
-other page. The receiver decodes a channel's data positions only from the
+multiframe that the count governs. The loop filter takes the count at once,
+while the page is settled only by the last FG overhead of the multiframe, so
+it takes P - 1 of the page announced when the channel overhead arrives, and
+the larger P - 1 of the two pages while that page is not the one in use. The
+receiver decodes a channel's data positions only from the
 multiframe after its first good channel overhead since multiframe lock.
 
 Buffers

@@ -635,8 +635,7 @@ Known weaknesses
   about 13 core cycles later, while row 1 starts at least 19 positions after
   the frame start. This holds while row 0 comes at up to about 1.4
   positions a cycle, above the line's 1.06, but not at two positions a cycle
-  for a whole row. No run checks the loop filter's count limit after a late
-  announcement of the other page (specification, Receive count handling).
+  for a whole row.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
@@ -685,9 +684,11 @@ Known weaknesses
   first flop of the core reset synchronizer in the ring clock (17), an arbiter
   mask without its reset (23) and the marker lock status of one lane (6)
   survive; they were not traced.
-- The ``announce`` run of the receive path testbench fails, because a count
-  that arrives while the standby page is announced reaches the loop filter
-  limited to that page's P - 1 (see Receive path testbench).
+- While a switch is announced, a count repeated for an uncorrectable channel
+  overhead reaches the loop filter limited to the larger P - 1 of the two
+  pages, so a channel that leaves the page can get one multiframe's word
+  from its old count (specification, Receive count handling). No run checks
+  it.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
@@ -807,23 +808,21 @@ announcement taken back gives 3 uncorrectable counts, 10 to 13 skipped blocks
 a channel (3 to 10 at 72 channels) and idle blocks delivered as data in both
 announce runs.
 
-With the receive pacing and calendar changes all runs but ``announce`` pass
-at both channel counts. After the outage the phase spans 0 to 4 blocks at 24
+With the receive pacing and calendar changes and the count limit taken from
+both pages while a switch is announced, all runs pass at both channel counts. After the outage the phase spans 0 to 4 blocks at 24
 channels and 0 to 2 at 72. The burst's last block leaves 6 cycles before the
 receiver's start of multiframe m + 3 (71 at 72 channels). In the multiframe of
 count 0 no block leaves, and the phase stays within 0 to 1. After the
 announcement taken back in the ``announce_equal`` run the phases span at
 most 3 blocks (2 at 72 channels).
 
-The ``announce`` run is a known miss at 24 and 72 channels. The lookups no
-longer miss and ``RX_COUNTS`` reads 0, but the counts of channels 1 and 2,
-whose overheads come after the FG overhead that announces page A, reach the
-loop filter limited to 3, the P - 1 of page A (specification, Receive count
-handling). Their next multiframe sends 4 blocks (3 at 72 channels) against
-counts of 21 and 22 (9 and 10), their phases span 22 and 23 blocks (7 and 9),
-and 3 blocks are dropped (4 at 72 channels). Channel 0, whose overhead is the
-first position of row 1, still sees the announcement from before that FG
-overhead and keeps its window.
+With the calendar change alone the ``announce`` run still failed at 24 and
+72 channels. The lookups no longer missed and ``RX_COUNTS`` read 0, but the
+counts of channels 1 and 2, whose overheads come after the FG overhead that
+announces page A, reached the loop filter limited to 3, the P - 1 of page A.
+Their next multiframe sent 4 blocks (3 at 72 channels) against counts of 21
+and 22 (9 and 10), their phases spanned 22 and 23 blocks (7 and 9), and 3
+blocks were dropped (4 at 72 channels).
 
 Netlist checks
 --------------

@@ -122,6 +122,7 @@ module sdm_array
   logic [SB-1:0] a_subslots_next0;
   logic [SB-1:0] a_subslots_next1;
   logic          a_mf_start;
+  logic          a_switch;
   logic [TAG_BITS-1:0] a_tag;
 
   logic [SB-1:0] page0_subslots0;
@@ -157,6 +158,7 @@ module sdm_array
     a_subslots_now1 <= in_page ? page1_subslots1 : page0_subslots1;
     a_subslots_next0 <= in_page_next ? page1_subslots0 : page0_subslots0;
     a_subslots_next1 <= in_page_next ? page1_subslots1 : page0_subslots1;
+    a_switch <= in_page ^ in_page_next;
     a_tag <= in_tag;
   end
 
@@ -175,6 +177,7 @@ module sdm_array
   logic [CB-1:0] b_limit_next0;
   logic [CB-1:0] b_limit_next1;
   logic          b_mf_start;
+  logic          b_switch;
   logic [TAG_BITS-1:0] b_tag;
 
   always_ff @(posedge clk) begin
@@ -201,6 +204,7 @@ module sdm_array
     b_limit1 <= last_position(a_subslots_now1, cfg_mf_log2);
     b_limit_next0 <= last_position(a_subslots_next0, cfg_mf_log2);
     b_limit_next1 <= last_position(a_subslots_next1, cfg_mf_log2);
+    b_switch <= a_switch;
     b_tag <= a_tag;
   end
 
@@ -299,8 +303,10 @@ module sdm_array
     c_after_lane1[1] <= b_valid[1] & c_valid[1] & (c_chan1 == b_chan1);
     c_next0 <= b_next0;
     c_next1 <= b_next1;
-    c_limit_next0 <= b_limit_next0;
-    c_limit_next1 <= b_limit_next1;
+    // while a switch is announced the announcement can still change until the last FG frame, so the
+    // limit is the larger of both pages', which cuts no count that is valid on either
+    c_limit_next0 <= (b_switch & (b_limit0 > b_limit_next0)) ? b_limit0 : b_limit_next0;
+    c_limit_next1 <= (b_switch & (b_limit1 > b_limit_next1)) ? b_limit1 : b_limit_next1;
     c_tag <= b_tag;
   end
 

@@ -730,7 +730,9 @@ module map_dmp_tb;
             uncorrectable++;
           end
         endcase
+        // while a switch is announced, the larger limit of the two pages
         limit = limit_of(rx_announced, c);
+        if (rx_announced != rx_active && limit_of(rx_active, c) > limit) limit = limit_of(rx_active, c);
         if (taken > limit) taken = limit;
         want_count_chan.push_back(c);
         want_count.push_back(taken);

@@ -127,6 +127,7 @@ module sdm_array_tb;
     result.valid = 1;
     result.count = next_model[d][c];
     result.limit = last_position(subslots(page_next, c));
+    if (page != page_next && last_position(s) > result.limit) result.limit = last_position(s);
     positions_seen[d][c]++;
     if (first[d][c] != 0) begin
       first[d][c] = 0;
