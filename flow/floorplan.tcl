@@ -8,7 +8,7 @@ set_wire_values
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# outline from the synthesized area
+# synthesized area
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,15 +32,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area / $core_aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width * $core_aspect / $row_height))}]
-if {$rows % 2} {
-  incr rows
-}
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+# the core stays at the outline of the RTL freeze, which the chip holds; the synthesized area only
+# gives the starting utilization, which the floorplan check holds near its target
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set margin_x [expr {round($die_margin / $site_width) * $site_width}]
 set margin_y [expr {round($die_margin / $row_height) * $row_height}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]

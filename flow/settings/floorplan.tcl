@@ -1,6 +1,7 @@
 # floorplan
 set target_utilization 0.63
-set core_aspect 1.8
+set core_sites 3067
+set core_rows 1106
 set macro_area_planned 12181
 set die_margin 1.08
 set west_strip 20.0
