@@ -197,6 +197,10 @@ below, and governs multiframe m + 1.
        channel's drops
    * - E
      - what the clamp cut from the sum at the previous decision, at most 4
+   * - G
+     - the count decided at the previous decision, kept up to 2047
+   * - W
+     - the drain state left by the previous decision
 
 The count is::
 
@@ -208,13 +212,35 @@ The count is::
 
 with every division rounding toward minus infinity. The decision then keeps
 E = min(S - (P(m+1) - 1), 4) for the next one where S exceeds P(m+1) - 1 and
-P(m+1) - 1 is above 0, and E = 0 otherwise. F', C', E and D - U are kept per
-channel and are 0 after reset. D - U is signed and exact within +-131,071, which
-exceeds every P - 1 + Q + T/4, so a client that starts against a full queue has
-a count of at least its rate from its second decision. A drop or empty read that
-the buffer reports at least two core cycles before the decision counts in that
-decision, a later one in the next. The decisions take one core cycle a channel,
-and the position generator waits at a multiframe start until they are done.
+P(m+1) - 1 is above 0, and E = 0 otherwise. F', C', E, G, W and D - U are kept
+per channel and are 0 after reset. D - U is signed and exact within +-131,071,
+which exceeds every P - 1 + Q + T/4, so a client that starts against a full
+queue has a count of at least its rate from its second decision. A drop or empty
+read that the buffer reports at least two core cycles before the decision counts
+in that decision, a later one in the next.
+
+A decision is quiet when C = 0, C' = 0, F = F' and D - U = 0, so that nothing
+was read, written, dropped or found empty since the previous one. W is set by a
+quiet decision and stays set at each later decision with F <= F' and D - U = 0.
+Every other decision clears it. While W is set the queue is drained instead::
+
+    Cnext = clamp(F - C - G, 0, P(m+1) - 1)
+
+and E = 0. The reads still due before multiframe m + 1 are at most C + G, so the
+drain never meets an empty queue. Without it a silent client would leave up to
+T + 3 blocks in its queue, where the fill term is 0 or below, for as long as it
+stays silent. A client that writes in every interval between decisions never
+sets W, so the loop below is unchanged for it.
+
+The decisions visit, in channel order and one a core cycle, only the channels
+whose sub-slot count S is not 0 on page A or on page B. A channel with S = 0 on
+both pages has no position in the multiframe of the decision or in the next
+two, its count in force is 0 and the count decided at its last visit was 0. It
+keeps F', C', E, G and W of that visit, and the count for the next multiframe,
+and its drops and empty reads keep adding to D - U. When it is next visited, on
+joining a page, its terms therefore cover the whole time since its last visit.
+The position generator waits at a multiframe start until the decisions are
+done.
 
 R is the number of data positions since the previous decision: the last FG
 frame of the previous multiframe at C' and the rest of this one at C. With the
@@ -258,6 +284,11 @@ P - 1.
        longest stretch without data positions within that multiframe, and no
        empty read; for a client within (Q - T) / 4 of P - 1 up to 20 more
        drops before the settle bound (see below)
+   * - client that stops
+     - its queue is empty within ceil(Q / (P - 1)) + 6 multiframes of its
+       last write, and a channel that joins a page sends the blocks that its
+       queue holds within ceil(Q / (P - 1)) + 4 multiframes of its first
+       multiframe on the page, with no empty read from the drain
    * - step of the client's rate
      - at most ceil((2 + 1 / MF_FRAMES) x abs(delta)) blocks lost (drops on a
        step up, empty reads on a step down), all within the multiframe of the
