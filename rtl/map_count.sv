@@ -52,6 +52,11 @@ module map_count
   localparam int CARRY_BITS = 3;
   localparam int CARRY_MAX = 4;
 
+  // The count decided at the previous decision is kept only up to the largest fill, which is
+  // enough to see whether the reads still due leave anything to drain.
+  localparam int DECIDED_AT = CARRY_AT + CARRY_BITS;
+  localparam int DRAIN_AT = DECIDED_AT + FILL_BITS;
+
   // state register file: fill, drops, count and carry of the previous decision, cleared after reset
   logic        state_ren;
   logic [6:0]  state_raddr;
@@ -90,11 +95,37 @@ module map_count
 
   assign init_done = ~clearing;
 
-  // Sweep over the channels, one a cycle. It starts a cycle after the request, so that
-  // the last move of drops into the register file is written before the sweep reads it.
+  // Sweep over the channels with sub-slots on either page, one a cycle. It starts a cycle after
+  // the request, so that the last move of drops into the register file is written before the
+  // sweep reads it.
   logic       start_seen;
   logic       sweeping;
   logic [6:0] sweep_chan;
+
+  logic [N_CHANNELS-1:0] present;
+  logic [N_CHANNELS-1:0] remaining;
+  logic [N_CHANNELS-1:0] visit_from;
+  logic [N_CHANNELS-1:0] visit_rest;
+  logic [N_CHANNELS-1:0] visit_first;
+  logic [6:0]            visit_chan;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      present[c] <= (count_page0[c*SB +: SB] != '0) | (count_page1[c*SB +: SB] != '0);
+    end
+  end
+
+  // lowest channel still to visit
+  assign visit_from = sweeping ? remaining : present;
+  assign visit_rest = visit_from & (visit_from - N_CHANNELS'(1));
+  assign visit_first = visit_from & ~visit_rest;
+
+  always_comb begin
+    visit_chan = '0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      visit_chan = visit_chan | (7'(c) & {7{visit_first[c]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,14 +139,11 @@ module map_count
     if (rst) begin
       sweeping <= 1'b0;
       sweep_chan <= '0;
-    end else if (sweeping) begin
-      sweep_chan <= sweep_chan + 7'd1;
-      if (sweep_chan == 7'(N_CHANNELS - 1)) begin
-        sweeping <= 1'b0;
-      end
-    end else if (start_seen) begin
-      sweeping <= 1'b1;
-      sweep_chan <= '0;
+      remaining <= '0;
+    end else if (sweeping || start_seen) begin
+      sweeping <= visit_from != '0;
+      sweep_chan <= visit_chan;
+      remaining <= visit_rest;
     end
   end
 
@@ -287,6 +315,8 @@ module map_count
   logic signed [GAIN_BITS-1:0] s2_fill_term;
   logic [CB-1:0]               s2_last;
   logic [CARRY_BITS-1:0]       s2_carry;
+  logic [FILL_BITS-1:0]        s2_decided;
+  logic                        s2_drain;
 
   logic [CB-1:0]               positions;
   logic signed [GAIN_BITS-1:0] fill_offset;
@@ -322,6 +352,8 @@ module map_count
     s2_stored <= state_rdata[FILL_BITS +: DB];
     s2_last <= state_rdata[LAST_AT +: CB];
     s2_carry <= state_rdata[CARRY_AT +: CARRY_BITS];
+    s2_decided <= state_rdata[DECIDED_AT +: FILL_BITS];
+    s2_drain <= state_rdata[DRAIN_AT];
     s2_pending <= s1_pending;
     s2_empties <= s1_empties;
     s2_force <= force_count;
@@ -340,6 +372,12 @@ module map_count
   logic [CB-1:0]               s3_force;
   logic signed [CB:0]          s3_step;
   logic signed [CB:0]          count_change;
+  logic signed [CB+1:0]        s3_drain_count;
+  logic                        s3_no_counts;
+  logic                        s3_fill_same;
+  logic                        s3_fill_kept;
+  logic                        s3_balanced;
+  logic                        s3_drain;
 
   assign count_change = $signed({1'b0, s2_force}) - $signed({1'b0, s2_last});
 
@@ -377,6 +415,8 @@ module map_count
   logic [CB-1:0]              s4_limit;
   logic signed [SUM_BITS-1:0] s4_sum;
   logic [CB-1:0]              s4_force;
+  logic signed [CB+1:0]       s4_drain_count;
+  logic                       s4_drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,46 +432,91 @@ module map_count
     s4_limit <= s3_limit;
     s4_sum <= SUM_BITS'(s3_base) + SUM_BITS'(s3_change) - SUM_BITS'(s3_step);
     s4_force <= s3_force;
+    s4_drain_count <= s3_drain_count;
+    s4_drain <= s3_balanced & ((s3_no_counts & s3_fill_same) | (s3_drain & s3_fill_kept));
+  end
+
+  // stage d: a drain takes the place of the sum
+  logic                       sd_valid;
+  logic [6:0]                 sd_chan;
+  logic [FILL_BITS-1:0]       sd_fill;
+  logic [CB-1:0]              sd_limit;
+  logic signed [SUM_BITS-1:0] sd_sum;
+  logic [CB-1:0]              sd_force;
+  logic                       sd_drain;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sd_valid <= 1'b0;
+    end else begin
+      sd_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sd_chan <= s4_chan;
+    sd_fill <= s4_fill;
+    sd_limit <= s4_limit;
+    sd_sum <= s4_drain ? SUM_BITS'(s4_drain_count) : s4_sum;
+    sd_force <= s4_force;
+    sd_drain <= s4_drain;
   end
 
   // stage 5: clamp to 0 and P - 1, write the count and the fill
   logic below;
   logic above;
 
-  assign below = s4_sum[SUM_BITS-1];
-  assign above = ~below & (s4_sum[SUM_BITS-2:0] > (SUM_BITS-1)'(s4_limit));
+  assign below = sd_sum[SUM_BITS-1];
+  assign above = ~below & (sd_sum[SUM_BITS-2:0] > (SUM_BITS-1)'(sd_limit));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= 1'b0;
     end else begin
-      wr_valid <= s4_valid;
+      wr_valid <= sd_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_chan <= s4_chan;
+    wr_chan <= sd_chan;
     if (below) begin
       wr_count <= '0;
     end else if (above) begin
-      wr_count <= s4_limit;
+      wr_count <= sd_limit;
     end else begin
-      wr_count <= s4_sum[CB-1:0];
+      wr_count <= sd_sum[CB-1:0];
     end
   end
 
   logic [FILL_BITS-1:0]  write_fill;
   logic [CB-1:0]         write_force;
   logic [CARRY_BITS-1:0] write_carry;
+  logic [FILL_BITS-1:0]  write_decided;
+  logic                  write_drain;
   logic [SUM_BITS-1:0]   cut;
+  logic [FILL_BITS-1:0]  sum_kept;
+  logic [FILL_BITS-1:0]  limit_kept;
 
-  assign cut = s4_sum - SUM_BITS'(s4_limit);
+  assign cut = sd_sum - SUM_BITS'(sd_limit);
+  assign sum_kept = (sd_sum[SUM_BITS-2:FILL_BITS] != '0) ? '1 : sd_sum[FILL_BITS-1:0];
+  assign limit_kept = (sd_limit[CB-1:FILL_BITS] != '0) ? '1 : sd_limit[FILL_BITS-1:0];
 
-  // no carry for a channel without positions
   always_ff @(posedge clk) begin
-    write_fill <= s4_fill;
-    write_force <= s4_force;
-    if (!above || s4_limit == '0) begin
+    write_drain <= sd_drain;
+    if (below) begin
+      write_decided <= '0;
+    end else if (above) begin
+      write_decided <= limit_kept;
+    end else begin
+      write_decided <= sum_kept;
+    end
+  end
+
+  // no carry for a channel without positions or in a drain
+  always_ff @(posedge clk) begin
+    write_fill <= sd_fill;
+    write_force <= sd_force;
+    if (!above || sd_limit == '0 || sd_drain) begin
       write_carry <= '0;
     end else if (cut > SUM_BITS'(CARRY_MAX)) begin
       write_carry <= CARRY_BITS'(CARRY_MAX);
@@ -458,6 +543,17 @@ module map_count
     end
   end
 
+  // drain terms: F - C - G, and whether anything was read, written, dropped or found empty
+  always_ff @(posedge clk) begin
+    s3_drain_count <= $signed({{(CB-FILL_BITS+2){1'b0}}, s2_fill}) - $signed({2'b0, s2_force})
+                    - $signed({{(CB-FILL_BITS+2){1'b0}}, s2_decided});
+    s3_no_counts <= (s2_force == '0) & (s2_last == '0);
+    s3_fill_same <= s2_fill == s2_previous;
+    s3_fill_kept <= s2_fill <= s2_previous;
+    s3_balanced <= moved_sum == '0;
+    s3_drain <= s2_drain;
+  end
+
   // a decision leaves no stored drops or empty reads
   always_comb begin
     state_wen = clearing | wr_valid | s2_move;
@@ -466,14 +562,14 @@ module map_count
       state_wdata = 64'd0;
     end else if (wr_valid) begin
       state_waddr = wr_chan;
-      state_wdata = 64'({write_carry, write_force, DB'(0), write_fill});
+      state_wdata = 64'({write_drain, write_decided, write_carry, write_force, DB'(0), write_fill});
     end else begin
       state_waddr = s2_chan;
-      state_wdata = 64'({s2_carry, s2_last, moved, s2_previous});
+      state_wdata = 64'({s2_drain, s2_decided, s2_carry, s2_last, moved, s2_previous});
     end
   end
 
-  assign busy = start_seen | sweeping | s1_valid | s2_valid | s3_valid | s4_valid | wr_valid;
+  assign busy = start_seen | sweeping | s1_valid | s2_valid | s3_valid | s4_valid | sd_valid | wr_valid;
 
   // no pending counter comes within two of wrapping
   logic pending_high;
