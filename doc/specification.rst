@@ -239,8 +239,30 @@ two, its count in force is 0 and the count decided at its last visit was 0. It
 keeps F', C', E, G and W of that visit, and the count for the next multiframe,
 and its drops and empty reads keep adding to D - U. When it is next visited, on
 joining a page, its terms therefore cover the whole time since its last visit.
+
+The decision point is the core cycle g in which the position generator issues
+the first pair of row 0 of the last FG frame. The generator issues a pair only
+while fewer than 16 pairs are in flight to the line, so g can come some 30 core
+cycles after the generator has reached that row. The k-th visited channel (k
+from 0) reads its fill, its counts and its drops in core cycle g + 3 + k, and
+its count is written in cycle g + 9 + k. A block that client_in takes at least
+4 core cycles before the channel's cycle counts in that decision as a drop when
+its queue is full, and at least 6 core cycles before as part of F otherwise,
+when no write of its bank is staged. A drop written 45 core cycles after the
+generator reached row 0 thus counts in the decision of channel 14 of 24 when g
+came 28 or more cycles after that.
+
 The position generator waits at a multiframe start until the decisions are
-done.
+done, so the group stream keeps its form only while the last decision ends
+before the generator arrives there. Paced by the line, the generator takes
+about 1.9 core cycles a pair and arrives about 19 x (N_SUB + 1) core cycles
+after the decision point. With pages whose counts S match their entries, at
+most 16 x N_SUB channels are visited (8 FG slots of N_SUB sub-slots on each
+page), and 16 x N_SUB + 9 stays below 19 x (N_SUB + 1) in every format, so the
+generator never waits. A page whose counts S name channels without entries
+adds them to the sweep. At N_SUB 1 more than about 29 visited channels make the
+generator wait, and with 72 of them the line is starved at every multiframe
+start.
 
 R is the number of data positions since the previous decision: the last FG
 frame of the previous multiframe at C' and the rest of this one at C. With the
