@@ -275,10 +275,11 @@ def ideal_figures(fmt, calendar):
     return group, client
 
 
-def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="current", drop_aware=True):
+def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="current", drop_aware=True, stop_mf=None):
     # transaction-level transmit side: client blocks arrive at a steady
-    # rate (blocks per core cycle), the mapper reads at the data positions,
-    # and the count is decided at row 0 of the last frame of each multiframe
+    # rate (blocks per core cycle) from start_mf until stop_mf, the mapper
+    # reads at the data positions, and the count is decided at row 0 of the
+    # last frame of each multiframe for the channels on any page in use
     q = fmt.queue_depth
     period = fmt.core_cycles_per_multiframe()
     decide_at = (fmt.mf_frames - 1) / fmt.mf_frames
@@ -289,8 +290,11 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
     phase = {c: 0.0 for c in channels}
     drops = {c: 0 for c in channels}
     dropped_since = {c: 0 for c in channels}
+    empty_since = {c: 0 for c in channels}
     last_force = {c: 0 for c in channels}
     carry = {c: 0 for c in channels}
+    decided = {c: 0 for c in channels}
+    drain = {c: False for c in channels}
     empties = {c: 0 for c in channels}
     peak = {c: 0 for c in channels}
     for mf in range(multiframes):
@@ -304,7 +308,8 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
             if times:
                 decisions = modulate(p, counts[c][mf], len(times) - 1)
                 events += [(t, 1, c) for t, d in zip(times[1:], decisions) if d]
-            if mf >= start_mf and rates[c] > 0:
+            running = mf >= start_mf and (stop_mf is None or mf < stop_mf)
+            if running and rates[c] > 0:
                 t = phase[c]
                 while t < period:
                     events.append((t, 0, c))
@@ -325,10 +330,12 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
                     fill[c] -= 1
                 else:
                     empties[c] += 1
+                    empty_since[c] += 1
             else:
                 for ch in channels:
-                    p_target = fmt.mf_frames * target_page.subslots.get(ch, 0)
-                    if ch not in carrying_page.subslots:
+                    # a channel on none of the pages is not visited, so its next decision
+                    # takes every term since its last one
+                    if all(ch not in pg.subslots for pg in (page, carrying_page, target_page)):
                         counts[ch][mf + 2] = 0
                         continue
                     # reads since the previous decision: the last frame of the previous multiframe at the
@@ -336,15 +343,28 @@ def simulate_counts(fmt, pages, rates, multiframes, start_mf=0, in_force="curren
                     force = counts[ch][mf] if in_force == "current" else counts[ch][mf + 1]
                     base = force - math.floor((force - last_force[ch]) / fmt.mf_frames)
                     change = fill[ch] - previous_fill[ch]
+                    balance = dropped_since[ch] - empty_since[ch]
                     if drop_aware:
-                        change += dropped_since[ch]
+                        change += balance
                     value = base + change + math.floor((fill[ch] - 3 * q // 8) / 4) + carry[ch]
+                    p_target = fmt.mf_frames * target_page.subslots.get(ch, 0)
                     limit = max(p_target - 1, 0)
-                    counts[ch][mf + 2] = max(0, min(value, limit))
-                    carry[ch] = min(value - limit, 15) if value > limit and limit > 0 else 0
+                    count = max(0, min(value, limit))
+                    # drain: from a decision with nothing written, read, dropped or found empty,
+                    # and while the fill does not rise, the queue less the reads still due is sent
+                    quiet = force == 0 and last_force[ch] == 0 and fill[ch] == previous_fill[ch] and balance == 0
+                    drain[ch] = quiet or (drain[ch] and fill[ch] <= previous_fill[ch] and balance == 0)
+                    if drain[ch]:
+                        count = max(0, min(fill[ch] - force - decided[ch], limit))
+                        carry[ch] = 0
+                    else:
+                        carry[ch] = min(value - limit, 15) if value > limit and limit > 0 else 0
+                    decided[ch] = min(count, 2047)
+                    counts[ch][mf + 2] = count if ch in carrying_page.subslots else 0
                     previous_fill[ch] = fill[ch]
                     last_force[ch] = force
                     dropped_since[ch] = 0
+                    empty_since[ch] = 0
     return counts, drops, empties, peak
 
 
