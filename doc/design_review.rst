@@ -566,3 +566,44 @@ verification plan).
      - unit bench of the mapper into demapper loop (random drops and empty
        reads beside the channel being decided, three runs); runs ``rates``,
        ``wide`` and ``wide`` with ``+seed=3``; the ECO's timing (record 28)
+   * - RC-27
+     - a client that stops leaves up to T + 3 blocks in its queue for as long
+       as it stays silent, because with the count at 0 the terms R, F - F',
+       D - U and E are 0 and floor((F - T) / 4) is 0 or below. At 24 channels
+       a client at half its rate leaves 6 blocks, and a channel that joins a
+       page with T + 3 blocks in its queue keeps them (40 multiframes seen)
+     - high
+     - a quiet decision (C = 0, C' = 0, F = F', D - U = 0) sets the drain
+       state W, kept while F <= F' and D - U = 0, and under W the count is
+       clamp(F - C - G, 0, P - 1) with G the previous decision's count, so the
+       reads still due are never counted twice and the drain never reads empty
+       (specification, Modulator). The drain replaces S instead of raising
+       it, because S beside a drain over-read the queue by a block in the
+       model. A client that writes in every interval between decisions never
+       sets W. The reference model bounds the last blocks at
+       ceil(Q / (P - 1)) + 5 multiframes after a stop and
+       ceil(Q / (P - 1)) + 4 after joining a page
+     - reference model over 24 to 72 channels and N_SUB 1 to 480; mapper
+       unit testbench of the joining case (18 of 18 blocks sent by the fifth
+       multiframe on the page, none before the mend); runs ``rates``,
+       ``wide`` and ``workload`` unchanged
+   * - RC-28
+     - at N_SUB 1 and 72 channels the decisions of every channel (72 cycles
+       and the pipeline) outlast the two rows between the decision point and
+       the multiframe start, so the generator waits there and the line meets
+       an empty round at every multiframe start
+     - high
+     - the hold at the multiframe start stays, because the counts carried in
+       the multiframe's overheads and the counts in force are loaded there.
+       The sweep visits only the channels with a non-zero count S on either
+       page. A channel off both pages has no position and a count of 0 in
+       the multiframes that the skipped decisions govern, so its state is kept
+       and its next decision covers the whole time since its last one. With
+       counts that match the page entries at most 16 x N_SUB channels are
+       visited, which ends before the generator arrives in every format. A
+       page whose counts name channels without entries can still make the
+       generator wait at N_SUB 1 (specification, Modulator)
+     - mapper unit testbench at 72 channels, N_SUB 1: longest wait at the
+       multiframe start 60 cycles before the mend and 0 after with 16
+       channels on the pages, 61 with all 72 given a count; top-level bench
+       unchanged (21 of 21)

@@ -552,6 +552,21 @@ Known weaknesses
   the next move of its drops; and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- The drain of a silent channel (specification, Modulator) starts only after
+  a decision interval in which nothing was read, so after a stop the count
+  must first reach 0 at two decisions in a row. Its bound and its freedom from
+  empty reads come from the reference model, and the top-level runs have no
+  client that stops or joins a page with blocks queued. The mapper-to-demapper
+  unit testbench still models the count rule without the drain and a sweep
+  over every channel, so its three runs fail on the RTL with the drain. A
+  client that writes less than one block between decisions sets the drain
+  state, so the loop bounds do not apply to it. The reference model still
+  limits E to 15 where the specification and the RTL limit it to 4.
+- The cycles at which a client_in write counts in a decision follow from the
+  buffer's stated delays and were not measured on their own. A page whose
+  counts S name channels without entries makes the sweep longer than the
+  format allows at N_SUB 1 (more than about 29 visited channels), and the line
+  is then starved at the multiframe start. No run covers that page.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
