@@ -242,15 +242,15 @@ joining a page, its terms therefore cover the whole time since its last visit.
 
 The decision point is the core cycle g in which the position generator issues
 the first pair of row 0 of the last FG frame. The generator issues a pair only
-while fewer than 16 pairs are in flight to the line, so g can come some 30 core
-cycles after the generator has reached that row. The k-th visited channel (k
+while fewer than 16 pairs are in flight to the line, so g can come 30 core
+cycles or more after the generator has reached that row. The k-th visited channel (k
 from 0) reads its fill, its counts and its drops in core cycle g + 3 + k, and
 its count is written in cycle g + 9 + k. A block that client_in takes at least
 4 core cycles before the channel's cycle counts in that decision as a drop when
 its queue is full, and at least 6 core cycles before as part of F otherwise,
 when no write of its bank is staged. A drop written 45 core cycles after the
-generator reached row 0 thus counts in the decision of channel 14 of 24 when g
-came 28 or more cycles after that.
+generator reached row 0 thus counts in the decision of channel 14 of 24 (k =
+14) when g came 32 or more cycles after that.
 
 The position generator waits at a multiframe start until the decisions are
 done, so the group stream keeps its form only while the last decision ends
