@@ -606,4 +606,7 @@ verification plan).
      - mapper unit testbench at 72 channels, N_SUB 1: longest wait at the
        multiframe start 60 cycles before the mend and 0 after with 16
        channels on the pages, 61 with all 72 given a count; top-level bench
-       unchanged (21 of 21)
+       unchanged (21 of 21); synthesis of the count unit alone at 64
+       channels meets 678 ps by its layout estimate with 2 ps to spare (0 ps
+       before), the worst path still the take of the pending drops, and the
+       pick of the next channel ends at about 550 ps
