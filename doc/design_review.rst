@@ -585,7 +585,10 @@ verification plan).
        ceil(Q / (P - 1)) + 4 after joining a page
      - reference model over 24 to 72 channels and N_SUB 1 to 480; mapper
        unit testbench of the joining case (18 of 18 blocks sent by the fifth
-       multiframe on the page, none before the mend); runs ``rates``,
+       multiframe on the page, none before the mend) and of a stop at 0.2,
+       0.5 and 0.9 of P - 1 with S = 4 (10, 6 and 0 blocks left before the
+       mend, none after, the last read within 6 multiframes of the stop and
+       no empty read but the one of the step at 0.9); runs ``rates``,
        ``wide`` and ``workload`` unchanged
    * - RC-28
      - at N_SUB 1 and 72 channels the decisions of every channel (72 cycles
