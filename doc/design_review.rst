@@ -583,13 +583,14 @@ verification plan).
        sets W. The reference model bounds the last blocks at
        ceil(Q / (P - 1)) + 5 multiframes after a stop and
        ceil(Q / (P - 1)) + 4 after joining a page
-     - reference model over 24 to 72 channels and N_SUB 1 to 480; mapper
-       unit testbench of the joining case (18 of 18 blocks sent by the fifth
-       multiframe on the page, none before the mend) and of a stop at 0.2,
-       0.5 and 0.9 of P - 1 with S = 4 (10, 6 and 0 blocks left before the
-       mend, none after, the last read within 6 multiframes of the stop and
-       no empty read but the one of the step at 0.9); runs ``rates``,
-       ``wide`` and ``workload`` unchanged
+     - reference model over 24 to 72 channels and N_SUB 1 to 480; a
+       testbench of the mapper alone, not kept in the project, on the joining
+       case (18 of 18 blocks sent by the fifth multiframe on the page, none
+       before the mend) and on a stop at 0.2, 0.5 and 0.9 of P - 1 with
+       S = 4 (10, 6 and 0 blocks left before the mend, none after, the last
+       read within 6 multiframes of the stop and no empty read but the one
+       of the step at 0.9); runs ``rates``, ``wide`` and ``workload``
+       unchanged
    * - RC-28
      - at N_SUB 1 and 72 channels the decisions of every channel (72 cycles
        and the pipeline) outlast the two rows between the decision point and
@@ -606,9 +607,10 @@ verification plan).
        visited, which ends before the generator arrives in every format. A
        page whose counts name channels without entries can still make the
        generator wait at N_SUB 1 (specification, Modulator)
-     - mapper unit testbench at 72 channels, N_SUB 1: longest wait at the
-       multiframe start 60 cycles before the mend and 0 after with 16
-       channels on the pages, 61 with all 72 given a count; top-level bench
+     - a testbench of the mapper alone, not kept in the project, at 72
+       channels and N_SUB 1: longest wait at the multiframe start 60 cycles
+       before the mend and 0 after with 16 channels on the pages, 61 with all
+       72 given a count; top-level bench
        unchanged (21 of 21); synthesis of the count unit alone at 64
        channels meets 678 ps by its layout estimate with 2 ps to spare (0 ps
        before), the worst path still the take of the pending drops, and the
