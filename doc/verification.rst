@@ -640,9 +640,7 @@ Known weaknesses
   a decision interval in which nothing was read, so after a stop the count
   must first reach 0 at two decisions in a row. Its bound and its freedom from
   empty reads come from the reference model, and the top-level runs have no
-  client that stops or joins a page with blocks queued. The mapper-to-demapper
-  unit testbench still models the count rule without the drain and a sweep
-  over every channel, so its three runs fail on the RTL with the drain. A
+  client that stops or joins a page with blocks queued. A
   client that writes less than one block between decisions sets the drain
   state, so the loop bounds do not apply to it. The reference model still
   limits E to 15 where the specification and the RTL limit it to 4.

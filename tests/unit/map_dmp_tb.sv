@@ -421,10 +421,14 @@ module map_dmp_tb;
         if (drops_open[c] > DROP_LIMIT) saturation_seen = 1;
         drops_decided += drops_open[c];
         drops_open[c] = 0;
-        if (c == N - 1) begin
+        if (u_map.u_count.remaining == 0) begin
           fill_at.push_back(fill_read);
           drops_at.push_back(drops_read);
         end
+      end
+      if (u_map.u_count.start_seen && u_map.u_count.present == 0) begin
+        fill_at.push_back(fill_read);
+        drops_at.push_back(drops_read);
       end
       for (int c = 0; c < N; c++) begin
         drops_open[c] += drops_next[c];
@@ -532,6 +536,7 @@ module map_dmp_tb;
     int value;
     int limit;
     if (mf <= 0) return 0;
+    if (drain_at(c, mf)) return 0;
     value = decision_sum(c, mf);
     limit = limit_of(announce_at[mf], c);
     if (value <= limit || limit == 0) return 0;
@@ -543,11 +548,35 @@ module map_dmp_tb;
     int value;
     int limit;
     if (mf == 0) return 0;
-    value = decision_sum(c, mf);
-    limit = limit_of(tx_announce, c);
+    limit = limit_of(announce_at[mf], c);
+    if (drain_at(c, mf)) begin
+      int g;
+      g = expected_count(c, mf - 1);
+      if (g > 2047) g = 2047;
+      value = fill_at[mf - 1][c] - force_history[mf - 1][c] - g;
+    end else begin
+      value = decision_sum(c, mf);
+    end
     if (value < 0) value = 0;
     if (value > limit) value = limit;
     return value;
+  endfunction
+
+  function automatic bit drain_at(int c, int mf);
+    int f;
+    int previous;
+    int force_now;
+    int force_before;
+    int d;
+    bit quiet;
+    if (mf <= 0) return 0;
+    f = fill_at[mf - 1][c];
+    previous = mf >= 2 ? fill_at[mf - 2][c] : 0;
+    force_now = force_history[mf - 1][c];
+    force_before = mf >= 2 ? force_history[mf - 2][c] : 0;
+    d = drops_at[mf - 1][c];
+    quiet = force_now == 0 && force_before == 0 && f == previous && d == 0;
+    return quiet || (drain_at(c, mf - 1) && f <= previous && d == 0);
   endfunction
 
   task automatic tx_position(logic [65:0] block);
