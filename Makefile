@@ -3,7 +3,7 @@ SIGNOFF_CONFIG := signoff/fgm.toml
 FLOW_BUILD := build/flow
 JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check equivalence-gate
+.PHONY: ci ci-function ci-flow unit flow-gate check-cases lane-table-cases early floorplan-check floorplan-gate equivalence-gate
 .PHONY: signoff own-checks own-xcheck own-scan-shift own-equivalence own-clocks own-floorplan lane-table picture views clean
 .PHONY: formal
 
@@ -48,6 +48,8 @@ flow-gate:
 check-cases: lane-table-cases
 	! python3 scripts/flow_gate.py tests/cases/flow_gate tests/cases/flow_gate/pending
 	! python3 scripts/unit_gate.py tests/cases/unit_gate/summary.txt tests/cases/unit_gate/pending
+	! python3 scripts/floorplan_gate.py tests/cases/floorplan_gate/density.log tests/cases/floorplan_gate/pending
+	! python3 scripts/floorplan_gate.py tests/cases/floorplan_gate/chain_cut.log tests/cases/floorplan_gate/pending_both
 	$(MAKE) -C flow check-cases
 	$(MAKE) xcheck-case scan-shift-case
 
@@ -80,8 +82,16 @@ lane-table-cases:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def -j $(JOBS) --out build/signoff-ci/early
 
+# the floorplan and scan check of the placed design; a finding passes the landing only while signoff/pending
+# holds it under its key (scripts/floorplan_gate.py)
 floorplan-check:
-	$(MAKE) -C flow check-floorplan
+	@$(MAKE) --no-print-directory floorplan-gate CHECK_DEF=$(abspath $(FLOW_BUILD))/3_place.def
+
+floorplan-gate:
+	@$(MAKE) --no-print-directory -C flow check-floorplan CHECK_DEF=$(CHECK_DEF) > $(FLOW_BUILD)/logs/floorplan_gate.log 2>&1; \
+	cat $(FLOW_BUILD)/logs/floorplan_gate.log; \
+	grep -q "^slvt check: pass" $(FLOW_BUILD)/logs/floorplan_gate.log || { echo "floorplan gate: FAIL (SLVT share)"; exit 1; }; \
+	python3 scripts/floorplan_gate.py $(FLOW_BUILD)/logs/check_floorplan.log signoff/pending
 
 -include tools/checks.mk
 
@@ -126,7 +136,7 @@ own-clocks:
 	@$(MAKE) --no-print-directory -C flow lane-table
 
 own-floorplan:
-	@$(MAKE) --no-print-directory -C flow check-floorplan CHECK_DEF=$(abspath $(FLOW_BUILD))/6_final.def
+	@$(MAKE) --no-print-directory floorplan-gate CHECK_DEF=$(abspath $(FLOW_BUILD))/6_final.def
 
 # the lane table in doc/ from the final layout, at SS and FF
 lane-table:
