@@ -61,6 +61,9 @@ module line_loopback_tb;
   assign cfg_group_rows = 10'(GROUP_ROWS);
   assign cfg_am_spacing = 15'(AM_SPACING);
 
+  // client blocks that look like lane markers, by group stream position and lane number
+  int unsigned lookalike [int unsigned];
+
   // reference format: the block at each group stream position
   function automatic logic [65:0] position_block(input int unsigned index);
     int unsigned slot;
@@ -86,6 +89,9 @@ module line_loopback_tb;
       tag = TAG_FG + {5'd0, fg_index};
       field = {1'(multiframe / 3), 2'b00, 5'(frame)};
       return {32'h6996_3cc3, crc8_16({tag, field}), field, tag, TYPE_ORDERED, SYNC_CONTROL};
+    end
+    if (lookalike.exists(index)) begin
+      return {48'h6996_3cc3_5aa5, 6'd0, 2'(lookalike[index]), TYPE_ORDERED, SYNC_CONTROL};
     end
     return {32'(index), ~32'(index), SYNC_DATA};
   endfunction
@@ -180,6 +186,7 @@ module line_loopback_tb;
   int          marker_cycles = 0;
   int          marker_skews = 0;
   int          mid_round_restarts = 0;
+  int          lookalikes_sent = 0;
 
   always @(posedge core_clk) begin
     if (u_tx_framer.restart && u_tx_framer.refill_lanes != 4'd0) begin
@@ -195,6 +202,8 @@ module line_loopback_tb;
     end
     if (powered && marker_now == 4'hf) begin
       marker_cycles = marker_cycles + 1;
+    end else if (powered && lookalike.num() != 0 && $onehot(marker_now)) begin
+      lookalikes_sent = lookalikes_sent + 1;
     end else if (powered && marker_now != 4'h0) begin
       marker_skews = marker_skews + 1;
       fail($sformatf("transmit markers %b alone in their line cycle", marker_now));
@@ -347,6 +356,7 @@ module line_loopback_tb;
   logic        allow_header = 1'b0;
   logic        hold_off = 1'b0;
   int unsigned expect_index;
+  int          lookalikes_delivered = 0;
 
   task automatic fail(input string what);
     errors = errors + 1;
@@ -394,6 +404,9 @@ module line_loopback_tb;
           fg_index = 0;
           for (int s = 0; s < int'(slot); s++) begin
             fg_index = fg_index + int'(FG_MASK[s]);
+          end
+          if (lookalike.exists(expect_index) && block == want) begin
+            lookalikes_delivered = lookalikes_delivered + 1;
           end
           if (block[65:2] != want[65:2]) begin
             fail($sformatf("position %0d: block %h, want %h", expect_index, block, want));
@@ -589,6 +602,41 @@ module line_loopback_tb;
     lane_phase = '{0, 170, 333, 517};
     bring_up("skew +4");
     check_positions("skew +4", 3000);
+
+    // Six data blocks that match a lane marker, lane numbers 0 to 3, half a multiframe apart and
+    // one position further each time so that they fall on every lane. They are group stream
+    // content, so no lane may lose marker lock and each must arrive at its position.
+    begin
+      int unsigned first;
+      int unsigned half;
+      logic [10:0] status_seen;
+      half = 20 * (N_SUB + 1) * (1 << MF_LOG2) / 2;
+      first = next_index + 400;
+      for (int k = 0; k < 6; k++) begin
+        int unsigned index;
+        index = first + k * (half + 1);
+        while (FG_MASK[index % 20] && (index / 20) % (N_SUB + 1) == 0) begin
+          index = index + 20;
+        end
+        lookalike[index] = k % 4;
+      end
+      status_seen = 11'h7ff;
+      repeat (12 * half) begin
+        @(posedge core_clk);
+        status_seen = status_seen & {fg_lock, group_lock, aligned, marker_lock, block_lock};
+      end
+      $display("%t client blocks like markers: receive status held %h", $time, status_seen);
+      if (status_seen != 11'h7ff) begin
+        fail($sformatf("client blocks like markers: receive status fell to %h, want 7ff", status_seen));
+      end
+      check_positions("after client blocks like markers", 1000);
+      $display("%t client blocks like markers: %0d of 6 delivered at their positions, %0d sent on the lane of their number",
+               $time, lookalikes_delivered, lookalikes_sent);
+      if (lookalikes_delivered != 6) begin
+        fail($sformatf("client blocks like markers: %0d of 6 delivered", lookalikes_delivered));
+      end
+      lookalike.delete();
+    end
 
     // one bad marker is tolerated
     clean = 1'b0;
