@@ -1,6 +1,7 @@
-module ring_slave_tb;
+module ring_slave_tb #(
+  parameter int N_CHANNELS = 64
+);
 
-  localparam int N_CHANNELS = 64;
   localparam int RING_PERIOD = 5000;
   localparam int CORE_PERIOD = 678;
   localparam int TIMEOUT_CYCLES = 1024;
@@ -860,6 +861,46 @@ module ring_slave_tb;
     check(answered > 0 && answered < 16, $sformatf("release sweep answered %0d of 16", answered));
   endtask
 
+  // A core access that arrives while the core is held in reset is refused within the bus
+  // time-out; the ring cycles cover the request frame, the synchronizers and the response start.
+  task automatic test_access_in_core_reset();
+    bit got;
+    frame_t frame;
+    longint latency;
+    longint bound;
+    logic [31:0] old_value;
+    $display("core accesses in core reset");
+    bound = (longint'(TIMEOUT_CYCLES) * CORE_PERIOD + 40 * RING_PERIOD) / RING_PERIOD;
+    old_value = store[16'h2010];
+    clear_receiver();
+    core_rst_n = 1'b0;
+    #60000;
+    access(1'b0, fgm_pkg::ADDR_RX_STATUS, 32'd0, 600, got, frame, latency);
+    $display("RX_STATUS read in core reset: %s after %0d ring cycles (%0d core cycles), bound %0d ring cycles",
+             got ? $sformatf("response %016x", frame) : "no response", latency, latency * RING_PERIOD / CORE_PERIOD, bound);
+    check(got, "RX_STATUS read in core reset: no response in 600 ring cycles");
+    if (got) begin
+      check(frame == response(1'b0, 1'b1, fgm_pkg::ADDR_RX_STATUS, 32'd0), $sformatf("RX_STATUS read in core reset: response %016x", frame));
+      check(latency <= bound, $sformatf("RX_STATUS read in core reset: response after %0d ring cycles", latency));
+    end
+    access(1'b1, 16'h2010, 32'h0bad_cafe, 600, got, frame, latency);
+    $display("calendar write in core reset: %s after %0d ring cycles",
+             got ? $sformatf("response %016x", frame) : "no response", latency);
+    check(got, "calendar write in core reset: no response in 600 ring cycles");
+    if (got) begin
+      check(frame == response(1'b1, 1'b1, 16'h2010, 32'h0bad_cafe), $sformatf("calendar write in core reset: response %016x", frame));
+      check(latency <= bound, $sformatf("calendar write in core reset: response after %0d ring cycles", latency));
+    end
+    check(stray_byte.size() == 0, "stray bytes in core reset");
+    release_core_reset();
+    check(store[16'h2010] == old_value, "calendar write in core reset was done");
+    rx_status = 16'h07ff;
+    expect_read(fgm_pkg::ADDR_RX_STATUS, 32'h0000_07ff, "RX_STATUS after core reset");
+    rx_status = 16'h0000;
+    expect_read(16'h2010, old_value, "calendar read after core reset");
+    clear_receiver();
+  endtask
+
   int last_offset = 36;
   int passes = 3;
 
@@ -900,6 +941,7 @@ module ring_slave_tb;
     test_core_access();
     test_timeout();
     test_drop();
+    test_access_in_core_reset();
     test_reset_sweep(last_offset, passes);
     test_release_sweep();
 

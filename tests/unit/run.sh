@@ -70,13 +70,19 @@ else
   failed=$((failed + 1))
 fi
 
-# ring slave
-if build ring_slave $lint_off --top-module ring_slave_tb -f tests/unit/ring_slave.f; then
-  $out/ring_slave/Vring_slave_tb > $out/ring_slave.log 2>&1
-  judge ring_slave "^PASS ring_slave_tb" $?
-else
-  failed=$((failed + 1))
-fi
+# ring slave, and at the two ends of the accepted channel range
+for channels in 64 24 72; do
+  name=ring_slave
+  if [ $channels -ne 64 ]; then
+    name=ring_slave_n$channels
+  fi
+  if build $name $lint_off --top-module ring_slave_tb -GN_CHANNELS=$channels -f tests/unit/ring_slave.f; then
+    $out/$name/Vring_slave_tb > $out/$name.log 2>&1
+    judge $name "^PASS ring_slave_tb" $?
+  else
+    failed=$((failed + 1))
+  fi
+done
 
 # line loopback
 if build line_loopback $lint_off --top-module line_loopback_tb -f tests/unit/line_loopback.f; then
