@@ -446,7 +446,7 @@ module ring_slave_tb #(
     expect_write(fgm_pkg::ADDR_GROUP, {1'b0, 15'd16384, 6'd0, 10'd1023}, 1'b0, "GROUP highest");
     expect_write(fgm_pkg::ADDR_GROUP, {1'b0, 15'd200, 6'd0, 10'd17}, 1'b0, "GROUP final");
 
-    // a core access while the core is in reset gets no response
+    // a core access while the core is in reset is refused without a bus access
     begin
       int earlier;
       bit got;
@@ -454,9 +454,9 @@ module ring_slave_tb #(
       longint latency;
       earlier = bus_requests;
       access(1'b1, 16'h2003, 32'h1111_2222, 200, got, frame, latency);
-      check(!got, "response to a core write in core reset");
+      check(got && frame == response(1'b1, 1'b1, 16'h2003, 32'h1111_2222), $sformatf("core write in core reset: %0d, %016x", got, frame));
       access(1'b0, 16'h1002, 32'd0, 200, got, frame, latency);
-      check(!got, "response to an RX_STATUS read in core reset");
+      check(got && frame == response(1'b0, 1'b1, 16'h1002, 32'd0), $sformatf("RX_STATUS read in core reset: %0d, %016x", got, frame));
       check(bus_requests == earlier, "register bus used in core reset");
       check(store[16'h2003] != 32'h1111_2222, "core write done in core reset");
     end
@@ -818,8 +818,8 @@ module ring_slave_tb #(
     $display("%0d answered, %0d cut short, %0d unanswered; %0d writes crossed, %0d done", answered_whole, answered_cut, unanswered, writes_crossed, writes_done);
   endtask
 
-  // an access whose core request is made around the end of a core reset gets
-  // no response while the handshake is still in reset, and works otherwise
+  // an access made around the end of a core reset is refused while the handshake is still in
+  // reset, and answered otherwise
   logic launch_in_reset = 1'b0;
 
   always @(posedge ring_clk) begin
@@ -834,7 +834,9 @@ module ring_slave_tb #(
     longint latency;
     logic [15:0] addr;
     int answered;
+    int refused;
     answered = 0;
+    refused = 0;
     $display("accesses around the end of a core reset");
     for (int offset = 0; offset < 16; offset++) begin
       addr = 16'h2800 + 16'(offset);
@@ -848,8 +850,11 @@ module ring_slave_tb #(
         end
         access(1'b0, addr, 32'd0, 200, got, frame, latency);
       join
-      check(got == !launch_in_reset, $sformatf("release offset %0d: response %0d, handshake in reset %0d", offset, got, launch_in_reset));
-      if (got) begin
+      check(got, $sformatf("release offset %0d: no response, handshake in reset %0d", offset, launch_in_reset));
+      if (got && launch_in_reset) begin
+        refused++;
+        check(frame == response(1'b0, 1'b1, addr, 32'd0), $sformatf("release offset %0d: response %016x in reset", offset, frame));
+      end else if (got) begin
         answered++;
         check(frame == response(1'b0, 1'b0, addr, store[addr]), $sformatf("release offset %0d: response %016x", offset, frame));
       end
@@ -858,7 +863,8 @@ module ring_slave_tb #(
       end
       expect_read(addr, store[addr], $sformatf("release offset %0d: next read", offset));
     end
-    check(answered > 0 && answered < 16, $sformatf("release sweep answered %0d of 16", answered));
+    $display("release sweep: %0d of 16 answered, %0d refused in reset", answered, refused);
+    check(answered > 0 && refused > 0, $sformatf("release sweep answered %0d and refused %0d of 16", answered, refused));
   endtask
 
   // A core access that arrives while the core is held in reset is refused within the bus
