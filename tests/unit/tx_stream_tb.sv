@@ -1,0 +1,532 @@
+`timescale 1ps/1ps
+
+// the whole block, judged at the transmit pins, with the transmit lanes looped to the receive lanes
+module tx_stream_tb #(
+  parameter int N_CHANNELS = 24
+);
+  import fgm_pkg::*;
+
+  localparam int Q = 4 * (256 / N_CHANNELS);
+  localparam int T = 3 * Q / 8;
+  localparam int CORE_PERIOD = 678;
+
+  // format, written over the ring while the core is in reset
+  logic [19:0] fg_slots = 20'h000ff;
+  int          n_sub = 8;
+  int          mf_log2 = 1;
+  int          group_rows = 1023;
+  int          am_spacing = 16384;
+
+  // clocks
+  logic core_clk = 1'b0;
+  logic tx_line_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  always #339 core_clk = ~core_clk;
+  always #640 tx_line_clk = ~tx_line_clk;
+  always #2500 ring_clk = ~ring_clk;
+
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic [65:0] client_in_data0 = '0;
+  logic [65:0] client_in_data1 = '0;
+  logic [6:0]  client_in_chan0 = '0;
+  logic [6:0]  client_in_chan1 = '0;
+  logic [1:0]  client_in_valid = '0;
+  logic        client_in_ready;
+  logic [65:0] client_out_data0;
+  logic [65:0] client_out_data1;
+  logic [6:0]  client_out_chan0;
+  logic [6:0]  client_out_chan1;
+  logic [1:0]  client_out_valid;
+  logic [7:0]  ring_in = 8'h00;
+  logic [7:0]  ring_out;
+  logic [3:0]  tx_clk;
+  logic [32:0] tx_data [4];
+  logic [15:0] scan_out;
+
+  fgm #(.N_CHANNELS(N_CHANNELS)) dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n), .rx_rst_n(rx_rst_n), .tx_rst_n(tx_rst_n),
+    .rx_lane0_clk(tx_clk[0]), .rx_lane0_data(tx_data[0]),
+    .rx_lane1_clk(tx_clk[1]), .rx_lane1_data(tx_data[1]),
+    .rx_lane2_clk(tx_clk[2]), .rx_lane2_data(tx_data[2]),
+    .rx_lane3_clk(tx_clk[3]), .rx_lane3_data(tx_data[3]),
+    .tx_line_clk(tx_line_clk),
+    .tx_lane0_clk(tx_clk[0]), .tx_lane0_data(tx_data[0]),
+    .tx_lane1_clk(tx_clk[1]), .tx_lane1_data(tx_data[1]),
+    .tx_lane2_clk(tx_clk[2]), .tx_lane2_data(tx_data[2]),
+    .tx_lane3_clk(tx_clk[3]), .tx_lane3_data(tx_data[3]),
+    .client_in_data0(client_in_data0), .client_in_data1(client_in_data1),
+    .client_in_chan0(client_in_chan0), .client_in_chan1(client_in_chan1),
+    .client_in_valid(client_in_valid), .client_in_ready(client_in_ready),
+    .client_out_data0(client_out_data0), .client_out_data1(client_out_data1),
+    .client_out_chan0(client_out_chan0), .client_out_chan1(client_out_chan1),
+    .client_out_valid(client_out_valid),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .ring_in(ring_in), .ring_out(ring_out),
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(16'h0), .scan_out(scan_out)
+  );
+
+  int errors = 0;
+  longint core_cycle = 0;
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20) $display("%t ERROR %s", $time, what);
+  endtask
+
+  // ring master, one request outstanding
+  logic [63:0] ring_rx;
+  int          ring_rx_count = 0;
+  logic [63:0] ring_frames [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_rx_count == 0 && ring_out != 8'h00) begin
+      ring_rx = {ring_out, 56'd0};
+      ring_rx_count = 1;
+    end else if (ring_rx_count != 0) begin
+      ring_rx[63 - 8 * ring_rx_count -: 8] = ring_out;
+      ring_rx_count++;
+      if (ring_rx_count == 8) begin
+        ring_frames.push_back(ring_rx);
+        ring_rx_count = 0;
+      end
+    end
+  end
+
+  task automatic ring_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                             output logic [31:0] rdata, output bit refused);
+    logic [63:0] frame;
+    int waited;
+    frame = {write ? 8'h81 : 8'h80, 8'h00, addr, write ? data : 32'h0};
+    @(negedge ring_clk);
+    for (int i = 0; i < 8; i++) begin
+      ring_in = frame[63 - 8 * i -: 8];
+      @(negedge ring_clk);
+    end
+    ring_in = 8'h00;
+    waited = 0;
+    while (ring_frames.size() == 0 && waited < 1000) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    rdata = 32'h0;
+    refused = 1'b1;
+    if (ring_frames.size() == 0) begin
+      fail($sformatf("no ring response to an access of %04h", addr));
+    end else begin
+      frame = ring_frames.pop_front();
+      refused = frame[57];
+      rdata = frame[31:0];
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit refused;
+    ring_access(1'b1, addr, data, rdata, refused);
+    if (refused) fail($sformatf("write %08h to %04h refused", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    bit refused;
+    ring_access(1'b0, addr, 32'h0, data, refused);
+    if (refused) fail($sformatf("read of %04h refused", addr));
+  endtask
+
+  // calendar pages as written, entry (FG slot, sub-slot) -> valid and channel
+  int entry [2][8][480];
+  int count_s [2][N_CHANNELS];
+
+  function automatic int fg_index_of(input int slot);
+    int index;
+    index = 0;
+    for (int s = 0; s < slot; s++) index += int'(fg_slots[s]);
+    return index;
+  endfunction
+
+  // standby page p: entries, then the counts, then a switch that is waited for
+  task automatic load_standby(input int p);
+    for (int f = 0; f < 8; f++) begin
+      for (int w = 0; w < 30; w++) begin
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] value;
+          bit used;
+          used = 0;
+          for (int j = 0; j < 4; j++) begin
+            int e;
+            e = entry[p][f][16 * w + 4 * k + j];
+            value[8 * j +: 8] = 8'(e);
+            if (e != 0) used = 1;
+          end
+          if (used) reg_write(ADDR_CALENDAR + 16'((30 * f + w) * 4 + k), value);
+        end
+      end
+    end
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (count_s[p][c] != 0) reg_write(ADDR_SUBSLOTS + 16'(c), 32'(count_s[p][c]));
+    end
+  endtask
+
+  task automatic switch_page(input int p);
+    logic [31:0] rdata;
+    reg_write(ADDR_TX_PAGE, 32'h1);
+    rdata = 32'h1;
+    while (rdata[0] || rdata[1] != 1'(p)) begin
+      repeat (20) @(posedge ring_clk);
+      reg_read(ADDR_TX_PAGE, rdata);
+    end
+  endtask
+
+  // client: each channel writes the blocks it is given, numbered in order, one a cycle
+  int client_due [N_CHANNELS];
+  int client_written [N_CHANNELS];
+  int client_gap [N_CHANNELS];
+  longint client_next [N_CHANNELS];
+
+  function automatic logic [65:0] client_block(input int c, input int seq);
+    return {24'(seq), 8'(c), 32'hc0de_5a5a, SYNC_DATA};
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (client_in_valid[0] && client_in_ready) begin
+      client_written[int'(client_in_chan0)]++;
+      client_next[int'(client_in_chan0)] = core_cycle + client_gap[int'(client_in_chan0)];
+    end
+  end
+
+  always @(negedge core_clk) begin
+    client_in_valid = 2'b00;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (client_written[c] < client_due[c] && core_cycle >= client_next[c] && client_in_valid == 2'b00) begin
+        client_in_valid = 2'b01;
+        client_in_chan0 = 7'(c);
+        client_in_data0 = client_block(c, client_written[c]);
+      end
+    end
+  end
+
+  // far end: the four lanes, rounds, markers and the group stream with its positions
+  logic [32:0] low_word [4];
+  bit          lanes_aligned = 0;
+  bit          high_half = 0;
+  longint      round = 0;
+  longint      group_index = 0;
+  longint      row = 0;
+  int          slot = 0;
+  int          multiframe = 0;
+  int          page_of [$];
+  int          announced = 0;
+  int          stream_errors = 0;
+  longint      blocks_checked = 0;
+  longint      first_bad = -1;
+  bit          first_seen [N_CHANNELS];
+  int          carried [N_CHANNELS];
+  int          in_force [N_CHANNELS];
+  bit          had_position [N_CHANNELS];
+  int          data_positions [N_CHANNELS];
+  int          sent [N_CHANNELS];
+  int          last_sent_mf [N_CHANNELS];
+  int          error_blocks [N_CHANNELS];
+  int          count_log [$];
+  bit          group_started = 0;
+
+  function automatic logic [65:0] lane_marker(input int lane);
+    return {48'h6996_3cc3_5aa5, 6'd0, 2'(lane), TYPE_ORDERED, SYNC_CONTROL};
+  endfunction
+
+  function automatic logic [65:0] group_overhead();
+    return {48'h6996_3cc3_5aa5, TAG_GROUP, TYPE_ORDERED, SYNC_CONTROL};
+  endfunction
+
+  function automatic logic [65:0] fg_overhead(input int index, input int frame, input int page);
+    logic [7:0] tag;
+    logic [7:0] field;
+    tag = TAG_FG + 8'(index);
+    field = {1'(page), 2'b00, 5'(frame)};
+    return {32'h6996_3cc3, crc8_16({tag, field}), field, tag, TYPE_ORDERED, SYNC_CONTROL};
+  endfunction
+
+  function automatic logic [65:0] channel_overhead(input int c, input int count);
+    logic [17:0] value;
+    value = 18'(count);
+    return {8'h69, crc8_25({value, 7'(c)}), 6'd0, value[17:16], value[15:8], value[7:0], 1'b0, 7'(c), TAG_CHANNEL,
+            TYPE_ORDERED, SYNC_CONTROL};
+  endfunction
+
+  task automatic stream_fail(input string what);
+    stream_errors++;
+    if (first_bad < 0) first_bad = group_index;
+    fail($sformatf("group position %0d (multiframe %0d, row %0d, slot %0d): %s", group_index, multiframe,
+                   row % (n_sub + 1), slot, what));
+  endtask
+
+  // multiframe end: each channel moved exactly the count carried in the multiframe before
+  task automatic close_multiframe();
+    int page;
+    page = page_of[multiframe];
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (count_s[page][c] != 0 && first_seen[c] && data_positions[c] != in_force[c]) begin
+        stream_fail($sformatf("channel %0d: %0d data positions, count in force %0d", c, data_positions[c], in_force[c]));
+      end
+      in_force[c] = first_seen[c] ? carried[c] : 0;
+      count_log.push_back(first_seen[c] ? carried[c] : -1);
+      first_seen[c] = 0;
+      data_positions[c] = 0;
+    end
+    page_of.push_back(announced);
+    multiframe++;
+  endtask
+
+  task automatic group_position(input logic [65:0] block);
+    int fg_row;
+    int frame;
+    int page;
+    blocks_checked++;
+    if (slot == 0 && row % group_rows == 0 && !group_started) begin
+      if (block != group_overhead()) stream_fail($sformatf("%h where the group overhead is due", block));
+      group_started = 1;
+      group_index++;
+      return;
+    end
+    fg_row = int'(row % (n_sub + 1));
+    frame = int'((row / (n_sub + 1)) % (1 << mf_log2));
+    page = page_of[multiframe];
+    if (!fg_slots[slot]) begin
+      if (block != BLOCK_IDLE) stream_fail($sformatf("%h in a slot that is not fine-grain", block));
+    end else if (fg_row == 0) begin
+      int index;
+      index = fg_index_of(slot);
+      if (index == 0 && block[17:2] == {TAG_FG, TYPE_ORDERED}) announced = int'(block[25]);
+      if (block != fg_overhead(index, frame, announced)) begin
+        stream_fail($sformatf("%h where the FG overhead of FG slot %0d frame %0d is due", block, index, frame));
+      end
+    end else begin
+      int e;
+      int c;
+      e = entry[page][fg_index_of(slot)][fg_row - 1];
+      c = e & 127;
+      if (e < 128 || c >= N_CHANNELS || count_s[page][c] == 0) begin
+        if (block != BLOCK_IDLE) stream_fail($sformatf("%h in an unused sub-slot", block));
+      end else if (!first_seen[c]) begin
+        first_seen[c] = 1;
+        carried[c] = int'(block[43:26]);
+        if (block != channel_overhead(c, carried[c])) stream_fail($sformatf("%h where channel %0d's overhead is due", block, c));
+      end else if (block == BLOCK_ERROR) begin
+        data_positions[c]++;
+        error_blocks[c]++;
+      end else if (block[1:0] == SYNC_DATA) begin
+        data_positions[c]++;
+        if (block != client_block(c, sent[c])) stream_fail($sformatf("%h where channel %0d's block %0d is due", block, c, sent[c]));
+        sent[c]++;
+        last_sent_mf[c] = multiframe;
+      end else if (block != BLOCK_IDLE) begin
+        stream_fail($sformatf("%h at a position of channel %0d", block, c));
+      end
+    end
+    group_index++;
+    slot++;
+    if (slot == 20) begin
+      slot = 0;
+      row++;
+      group_started = 0;
+      if (row % ((n_sub + 1) << mf_log2) == 0) close_multiframe();
+    end
+  endtask
+
+  always @(posedge tx_clk[0]) begin
+    logic [65:0] blocks [4];
+    for (int t = 0; t < 4; t++) blocks[t] = {tx_data[t], low_word[t]};
+    if (!lanes_aligned) begin
+      if (core_rst_n && tx_rst_n && blocks[0] == lane_marker(0) && blocks[1] == lane_marker(1) && blocks[2] == lane_marker(2)
+          && blocks[3] == lane_marker(3)) begin
+        lanes_aligned = 1;
+        high_half = 0;
+        round = 1;
+      end
+    end else if (high_half) begin
+      if (round % am_spacing == 0) begin
+        for (int t = 0; t < 4; t++) begin
+          if (blocks[t] != lane_marker(t)) fail($sformatf("round %0d lane %0d: %h where the marker is due", round, t, blocks[t]));
+        end
+      end else begin
+        for (int t = 0; t < 4; t++) group_position(blocks[t]);
+      end
+      round++;
+      high_half = 0;
+    end else begin
+      high_half = 1;
+    end
+    for (int t = 0; t < 4; t++) low_word[t] = tx_data[t];
+  end
+
+  // bring-up with the format under test
+  task automatic bring_up();
+    logic [31:0] rdata;
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    #60ns;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    reg_write(ADDR_FG_SLOTS, 32'(fg_slots));
+    reg_write(ADDR_FG_FRAME, {13'd0, 3'(mf_log2), 7'd0, 9'(n_sub)});
+    reg_write(ADDR_GROUP, {1'b0, 15'(am_spacing), 6'd0, 10'(group_rows)});
+    reg_read(ADDR_STATUS, rdata);
+    if (!rdata[0]) fail("STATUS does not show the core in reset");
+    for (int p = 0; p < 2; p++) begin
+      for (int f = 0; f < 8; f++) for (int s = 0; s < 480; s++) entry[p][f][s] = 0;
+      for (int c = 0; c < N_CHANNELS; c++) count_s[p][c] = 0;
+    end
+    page_of.delete();
+    page_of.push_back(0);
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      client_due[c] = 0;
+      client_written[c] = 0;
+      client_gap[c] = 0;
+      client_next[c] = 0;
+      first_seen[c] = 0;
+      carried[c] = 0;
+      in_force[c] = 0;
+      data_positions[c] = 0;
+      sent[c] = 0;
+      last_sent_mf[c] = -1;
+      error_blocks[c] = 0;
+    end
+    repeat (100) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    while (!client_in_ready) @(posedge core_clk);
+  endtask
+
+  task automatic wait_multiframes(input int count);
+    int last;
+    last = multiframe + count;
+    while (multiframe < last) @(posedge core_clk);
+  endtask
+
+  task automatic print_counts(input int c, input int from);
+    string text;
+    text = "";
+    for (int m = from; m < count_log.size() / N_CHANNELS; m++) text = {text, $sformatf(" %0d", count_log[m * N_CHANNELS + c])};
+    $display("channel %0d counts carried from multiframe %0d (-1 none):%s", c, from, text);
+  endtask
+
+  // The first multiframe start meets the decisions of every channel; the stream must stay as
+  // the format defines it
+  task automatic run_short_multiframe();
+    fg_slots = 20'h000ff;
+    n_sub = 1;
+    mf_log2 = 1;
+    group_rows = 1023;
+    am_spacing = 16384;
+    bring_up();
+    wait_multiframes(40);
+    $display("short multiframe at %0d channels: %0d multiframes, %0d group positions checked, %0d stream errors, first at group position %0d",
+             N_CHANNELS, multiframe, blocks_checked, stream_errors, first_bad);
+    if (!lanes_aligned || multiframe < 40) fail("the transmit stream did not run");
+  endtask
+
+  // Channel 0 is on no page in use while its client writes T + 3 blocks and stops; a later
+  // switch takes a page with channel 0 on four sub-slots of FG slot 0. Every block must leave.
+  int bound_multiframes = 0;
+
+  task automatic run_silent_join();
+    int stop_mf;
+    int switch_mf;
+    fg_slots = 20'h000ff;
+    n_sub = 8;
+    mf_log2 = 1;
+    group_rows = 1023;
+    am_spacing = 16384;
+    bring_up();
+    entry[1][1][0] = 128 + 1;
+    count_s[1][1] = 1;
+    load_standby(1);
+    switch_page(1);
+    entry[0] = entry[1];
+    count_s[0] = count_s[1];
+    for (int s = 0; s < 4; s++) entry[0][0][s] = 128 + 0;
+    count_s[0][0] = 4;
+    load_standby(0);
+    client_due[0] = T + 3;
+    while (client_written[0] < T + 3) @(posedge core_clk);
+    stop_mf = multiframe;
+    wait_multiframes(2);
+    switch_page(0);
+    wait_multiframes(40);
+    switch_mf = 0;
+    for (int m = 1; m < page_of.size(); m++) begin
+      if (switch_mf == 0 && page_of[m - 1] == 1 && page_of[m] == 0) switch_mf = m;
+    end
+    $display("silent client at %0d channels: %0d blocks written by multiframe %0d, switch taken at multiframe %0d, %0d blocks sent, last in multiframe %0d (%0d after the switch), %0d error blocks, bound %0d multiframes",
+             N_CHANNELS, client_written[0], stop_mf, switch_mf, sent[0], last_sent_mf[0], last_sent_mf[0] - switch_mf, error_blocks[0],
+             bound_multiframes);
+    print_counts(0, switch_mf);
+    if (sent[0] != client_written[0]) fail($sformatf("%0d of %0d blocks sent in 40 multiframes", sent[0], client_written[0]));
+    else if (last_sent_mf[0] - switch_mf >= bound_multiframes) fail("the last block left after the bound");
+  endtask
+
+  // Channel 0 on four sub-slots runs at half its capacity and stops; its queue must empty.
+  task automatic run_stop();
+    int stop_mf;
+    int left;
+    fg_slots = 20'h000ff;
+    n_sub = 8;
+    mf_log2 = 1;
+    group_rows = 1023;
+    am_spacing = 16384;
+    bring_up();
+    entry[1][1][0] = 128 + 1;
+    count_s[1][1] = 1;
+    for (int s = 0; s < 4; s++) entry[1][0][2 * s] = 128 + 0;
+    count_s[1][0] = 4;
+    load_standby(1);
+    switch_page(1);
+    // (P - 1) / 2 = 3.5 blocks a multiframe of about 340 core cycles
+    client_gap[0] = 97;
+    client_due[0] = 1000000;
+    wait_multiframes(30);
+    client_due[0] = client_written[0] + 1;
+    while (client_written[0] < client_due[0]) @(posedge core_clk);
+    stop_mf = multiframe;
+    left = client_written[0] - sent[0];
+    wait_multiframes(40);
+    $display("stopped client at %0d channels: %0d blocks written, %0d not yet sent at the stop in multiframe %0d, %0d sent, last in multiframe %0d (%0d after the stop), %0d error blocks, bound %0d multiframes",
+             N_CHANNELS, client_written[0], left, stop_mf, sent[0], last_sent_mf[0], last_sent_mf[0] - stop_mf, error_blocks[0],
+             bound_multiframes);
+    print_counts(0, stop_mf - 4);
+    if (sent[0] != client_written[0]) fail($sformatf("%0d of %0d blocks sent 40 multiframes after the stop", sent[0], client_written[0]));
+    else if (last_sent_mf[0] - stop_mf >= bound_multiframes) fail("the last block left after the bound");
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("case=%s", name)) name = "short";
+    if (!$value$plusargs("bound=%d", bound_multiframes)) bound_multiframes = 40;
+    case (name)
+      "short": run_short_multiframe();
+      "silent": run_silent_join();
+      "stop": run_stop();
+      default: fail($sformatf("no case %s", name));
+    endcase
+    if (stream_errors > 0) fail($sformatf("%0d stream errors", stream_errors));
+    if (errors == 0) $display("PASS tx_stream %s", name);
+    else $display("FAIL tx_stream %s: %0d errors", name, errors);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    fail("time-out");
+    $display("FAIL tx_stream: time-out");
+    $finish;
+  end
+
+endmodule
