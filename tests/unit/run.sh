@@ -79,7 +79,7 @@ for channels in 24 72; do
       judge $name "^PASS tx_stream $run" $?
     done
   else
-    failed=$((failed + 3))
+    failed=$((failed + 1))
   fi
 done
 
