@@ -607,10 +607,12 @@ Building and running
 The unit testbenches are built and run by ``tests/unit/run.sh``, which the
 landing check runs (``make unit``): the memories and wrappers, the block buffer
 in both directions at 64, 72 and 24 channels, the mapper into demapper loop
-(random, start-up and saturation runs), the ring slave, the line loopback, the
-calendar pages, the modulator array and the receive demapper. All fifteen
-pass. A failing one passes the landing only while the pending list names it
-as ``unit:NAME``. The script took 10.5 minutes, most of it in the builds.
+(random, start-up and saturation runs), the whole block at the transmit pins
+at 24 and 72 channels (three runs each, see Unit testbenches below), the ring
+slave at 64, 24 and 72 channels, the line loopback, the calendar pages, the
+modulator array and the receive demapper. A failing one passes the landing
+only while the pending list names it as ``unit:NAME``. The script took 10.5
+minutes, most of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
@@ -620,6 +622,73 @@ with ``+test=NAME +period_ns=0.6779``. ``+fg_slots=H``, ``+am_spacing=N`` and
 ``+lane_delay=HHHH`` (transmit lane and delay in blocks for each receive lane)
 replace the first loopback of the ``lanes`` run, to isolate a fault. The calendars are
 regenerated with ``python3 model/make_cases.py``.
+
+Unit testbenches
+----------------
+
+The unit testbenches in ``tests/unit`` drive one unit, or the whole block at a
+channel count that the top-level testbench does not build, and judge it
+against the specification. The runs below check the transmit stream, the
+receive line and the register ring. Each prints what it measured. The whole
+block at the transmit pins (``tx_stream_tb``) is built once for each channel
+count and takes the run as ``+case=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - what it does and checks
+     - channels
+   * - ``tx_stream`` ``short``
+     - The whole block with FG_SLOTS 0xff, N_SUB 1, MF_FRAMES 2, GROUP_ROWS
+       1023, AM_SPACING 16384 and no traffic, so that a multiframe is four
+       rows and the count decisions of every channel meet each multiframe
+       start. A far end at the transmit pins aligns the lanes on the first
+       marker round, checks every later marker round, and checks every group
+       stream position of 40 multiframes against the format: group overheads,
+       FG overheads with their frame number, announced page and CRC, and idle
+       blocks elsewhere. The transmit lanes are looped to the receive lanes,
+       but the receive side is not judged, because at this AM_SPACING it
+       takes two marker periods (about 84 us) to lock
+     - 24, 72
+   * - ``tx_stream`` ``silent``
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 2, channel 1 on sub-slot 0 of FG
+       slot 1 throughout. The client of channel 0 writes T + 3 blocks (18 at
+       24 channels, 7 at 72) while channel 0 is on no page in use and then
+       stops, and four multiframes later a switch takes a page with channel 0
+       on sub-slots 0 to 3 of FG slot 0. Every block written must leave in
+       order within 40 multiframes of the switch. The far end also checks
+       every channel overhead, and that each channel moves exactly the count
+       carried in the multiframe before
+     - 24, 72
+   * - ``tx_stream`` ``stop``
+     - The same format with channel 0 on four evenly spread sub-slots of FG
+       slot 0 (P - 1 = 7). Its client writes a block every 97 core cycles,
+       half of that rate, for 30 multiframes and stops. Every block written
+       must leave within 40 multiframes of the stop
+     - 24, 72
+   * - ``line_loopback``
+     - After the first lock, six data positions of the group stream carry a
+       control block of type 0x4b with a lane number 0 to 3 in byte 1 and the
+       marker's bytes 2 to 7, half a multiframe apart and one position
+       further each time, so that they fall on every lane. Block lock, marker
+       lock, alignment, group lock and FG lock (the bits of ``RX_STATUS``)
+       must hold throughout, and each block must arrive at its position. The
+       transmit check that markers leave in whole rounds accepts a match on
+       one lane while these blocks are in flight
+     - the lanes have no channel parameter
+   * - ``ring_slave``
+     - With ``core_rst_n`` held low, a read of ``RX_STATUS`` made 60 ns after
+       the fall and a calendar write must each be refused (0xc2 with data 0,
+       0xc3 with the write data) within 1024 core cycles and 40 ring cycles
+       of the request's first byte, without a register bus access. The write
+       is not done, and the next accesses after the release are answered. In
+       the register test the core write and the ``RX_STATUS`` read in core
+       reset expect the same refusal, and in the sweep of accesses around
+       the release of a core reset an access that the slave launches while
+       it still sees the reset must be refused and every other one answered
+     - 64, 24, 72
 
 Netlist checks
 --------------
