@@ -665,8 +665,10 @@ count and takes the run as ``+case=NAME``.
    * - ``tx_stream`` ``stop``
      - The same format with channel 0 on four evenly spread sub-slots of FG
        slot 0 (P - 1 = 7). Its client writes a block every 97 core cycles,
-       half of that rate, for 30 multiframes and stops. Every block written
-       must leave within 40 multiframes of the stop
+       half of that rate, for 30 multiframes and stops. The 10 multiframes
+       before the stop must carry no error block, and every block written
+       must leave within 40 multiframes of the stop. Every run also fails a
+       block lost or sent out of order
      - 24, 72
    * - ``line_loopback``
      - After the first lock, six data positions of the group stream carry a

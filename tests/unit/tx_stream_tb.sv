@@ -319,6 +319,7 @@ module tx_stream_tb #(
       end else if (block == BLOCK_ERROR) begin
         data_positions[c]++;
         error_blocks[c]++;
+        $display("%t channel %0d: error block in multiframe %0d", $time, c, multiframe);
       end else if (block[1:0] == SYNC_DATA) begin
         data_positions[c]++;
         if (block != client_block(c, sent[c])) stream_fail($sformatf("%h where channel %0d's block %0d is due", block, c, sent[c]));
@@ -477,6 +478,7 @@ module tx_stream_tb #(
   task automatic run_stop();
     int stop_mf;
     int left;
+    int settled_errors;
     fg_slots = 20'h000ff;
     n_sub = 8;
     mf_log2 = 1;
@@ -492,15 +494,19 @@ module tx_stream_tb #(
     // (P - 1) / 2 = 3.5 blocks a multiframe of about 340 core cycles
     client_gap[0] = 97;
     client_due[0] = 1000000;
-    wait_multiframes(30);
+    wait_multiframes(20);
+    settled_errors = error_blocks[0];
+    wait_multiframes(10);
+    settled_errors = error_blocks[0] - settled_errors;
     client_due[0] = client_written[0] + 1;
     while (client_written[0] < client_due[0]) @(posedge core_clk);
     stop_mf = multiframe;
     left = client_written[0] - sent[0];
     wait_multiframes(40);
-    $display("stopped client at %0d channels: %0d blocks written, %0d not yet sent at the stop in multiframe %0d, %0d sent, last in multiframe %0d (%0d after the stop), %0d error blocks, bound %0d multiframes",
+    $display("stopped client at %0d channels: %0d blocks written, %0d not yet sent at the stop in multiframe %0d, %0d sent, last in multiframe %0d (%0d after the stop), %0d error blocks, %0d in the 10 multiframes before the stop, bound %0d multiframes",
              N_CHANNELS, client_written[0], left, stop_mf, sent[0], last_sent_mf[0], last_sent_mf[0] - stop_mf, error_blocks[0],
-             bound_multiframes);
+             settled_errors, bound_multiframes);
+    if (settled_errors != 0) fail("error blocks while the client ran settled");
     print_counts(0, stop_mf - 4);
     if (sent[0] != client_written[0]) fail($sformatf("%0d of %0d blocks sent 40 multiframes after the stop", sent[0], client_written[0]));
     else if (last_sent_mf[0] - stop_mf >= bound_multiframes) fail("the last block left after the bound");
