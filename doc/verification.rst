@@ -646,9 +646,12 @@ count and takes the run as ``+case=NAME``.
        rows and the count decisions of every channel meet each multiframe
        start. A far end at the transmit pins aligns the lanes on the first
        marker round, checks every later marker round, and checks every group
-       stream position of 40 multiframes against the format: group overheads,
-       FG overheads with their frame number, announced page and CRC, and idle
-       blocks elsewhere. The transmit lanes are looped to the receive lanes,
+       stream position against the format: group overheads, FG overheads with
+       their frame number, announced page and CRC, channel overheads and idle
+       blocks. It runs 20 multiframes with both pages empty, and then with
+       channels 0 to 7 on page B and the last eight channels on page A, one
+       sub-slot each, the most that both pages of this format can hold. The
+       transmit lanes are looped to the receive lanes,
        but the receive side is not judged, because at this AM_SPACING it
        takes two marker periods (about 84 us) to lock
      - 24, 72
@@ -658,17 +661,21 @@ count and takes the run as ``+case=NAME``.
        24 channels, 7 at 72) while channel 0 is on no page in use and then
        stops, and four multiframes later a switch takes a page with channel 0
        on sub-slots 0 to 3 of FG slot 0. Every block written must leave in
-       order within 40 multiframes of the switch. The far end also checks
-       every channel overhead, and that each channel moves exactly the count
-       carried in the multiframe before
+       order, with no error block, within ceil(Q / (P - 1)) + 4 multiframes
+       of the start of the channel's first multiframe on the page (10 at 24
+       channels, 6 at 72), measured in core cycles against the mean
+       multiframe length. The far end also checks every channel overhead,
+       and that each channel moves exactly the count carried in the
+       multiframe before
      - 24, 72
    * - ``tx_stream`` ``stop``
      - The same format with channel 0 on four evenly spread sub-slots of FG
        slot 0 (P - 1 = 7). Its client writes a block every 97 core cycles,
        half of that rate, for 30 multiframes and stops. The 10 multiframes
        before the stop must carry no error block, and every block written
-       must leave within 40 multiframes of the stop. Every run also fails a
-       block lost or sent out of order
+       must leave within ceil(Q / (P - 1)) + 6 multiframes of the last write
+       (12 at 24 channels, 8 at 72). Every run also fails a block lost or
+       sent out of order
      - 24, 72
    * - ``line_loopback``
      - After the first lock, six data positions of the group stream carry a

@@ -231,6 +231,8 @@ module tx_stream_tb #(
   int          data_positions [N_CHANNELS];
   int          sent [N_CHANNELS];
   int          last_sent_mf [N_CHANNELS];
+  longint      last_sent_cycle [N_CHANNELS];
+  longint      mf_start_cycle [$];
   int          error_blocks [N_CHANNELS];
   int          count_log [$];
   bit          group_started = 0;
@@ -279,6 +281,7 @@ module tx_stream_tb #(
       data_positions[c] = 0;
     end
     page_of.push_back(announced);
+    mf_start_cycle.push_back(core_cycle);
     multiframe++;
   endtask
 
@@ -325,6 +328,7 @@ module tx_stream_tb #(
         if (block != client_block(c, sent[c])) stream_fail($sformatf("%h where channel %0d's block %0d is due", block, c, sent[c]));
         sent[c]++;
         last_sent_mf[c] = multiframe;
+        last_sent_cycle[c] = core_cycle;
       end else if (block != BLOCK_IDLE) begin
         stream_fail($sformatf("%h at a position of channel %0d", block, c));
       end
@@ -386,6 +390,8 @@ module tx_stream_tb #(
     end
     page_of.delete();
     page_of.push_back(0);
+    mf_start_cycle.delete();
+    mf_start_cycle.push_back(0);
     for (int c = 0; c < N_CHANNELS; c++) begin
       client_due[c] = 0;
       client_written[c] = 0;
@@ -397,6 +403,7 @@ module tx_stream_tb #(
       data_positions[c] = 0;
       sent[c] = 0;
       last_sent_mf[c] = -1;
+      last_sent_cycle[c] = 0;
       error_blocks[c] = 0;
     end
     repeat (100) @(posedge core_clk);
@@ -420,27 +427,55 @@ module tx_stream_tb #(
   endtask
 
   // The first multiframe start meets the decisions of every channel; the stream must stay as
-  // the format defines it
+  // the format defines it, first with empty pages, then with eight channels on each page (the
+  // lowest on page B, the highest on page A), the most that a multiframe of one sub-slot row holds
   task automatic run_short_multiframe();
+    int empty_errors;
     fg_slots = 20'h000ff;
     n_sub = 1;
     mf_log2 = 1;
     group_rows = 1023;
     am_spacing = 16384;
     bring_up();
-    wait_multiframes(40);
-    $display("short multiframe at %0d channels: %0d multiframes, %0d group positions checked, %0d stream errors, first at group position %0d",
-             N_CHANNELS, multiframe, blocks_checked, stream_errors, first_bad);
+    wait_multiframes(20);
+    empty_errors = stream_errors;
+    for (int f = 0; f < 8; f++) begin
+      entry[1][f][0] = 128 + f;
+      count_s[1][f] = 1;
+    end
+    load_standby(1);
+    switch_page(1);
+    for (int f = 0; f < 8; f++) begin
+      entry[0][f][0] = 128 + N_CHANNELS - 8 + f;
+      count_s[0][N_CHANNELS - 8 + f] = 1;
+    end
+    load_standby(0);
+    wait_multiframes(20);
+    $display("short multiframe at %0d channels: %0d multiframes, %0d group positions checked, %0d stream errors (%0d with empty pages), first at group position %0d",
+             N_CHANNELS, multiframe, blocks_checked, stream_errors, empty_errors, first_bad);
     if (!lanes_aligned || multiframe < 40) fail("the transmit stream did not run");
   endtask
 
-  // Channel 0 is on no page in use while its client writes T + 3 blocks and stops; a later
-  // switch takes a page with channel 0 on four sub-slots of FG slot 0. Every block must leave.
-  int bound_multiframes = 0;
+  // mean multiframe length in core cycles over the multiframes seen so far
+  function automatic real multiframe_cycles();
+    int last;
+    last = mf_start_cycle.size() - 1;
+    return real'(mf_start_cycle[last] - mf_start_cycle[1]) / real'(last - 1);
+  endfunction
 
+  function automatic int ceil_div(input int a, input int b);
+    return (a + b - 1) / b;
+  endfunction
+
+  // Channel 0 is on no page in use while its client writes T + 3 blocks and stops; four
+  // multiframes later a switch takes a page with channel 0 on sub-slots 0 to 3 of FG slot 0.
+  // Its queue must be sent within ceil(Q / (P - 1)) + 4 multiframes of its first multiframe on
+  // the page, with no error block.
   task automatic run_silent_join();
     int stop_mf;
     int switch_mf;
+    int bound;
+    real took;
     fg_slots = 20'h000ff;
     n_sub = 8;
     mf_log2 = 1;
@@ -466,19 +501,27 @@ module tx_stream_tb #(
     for (int m = 1; m < page_of.size(); m++) begin
       if (switch_mf == 0 && page_of[m - 1] == 1 && page_of[m] == 0) switch_mf = m;
     end
-    $display("silent client at %0d channels: %0d blocks written by multiframe %0d, switch taken at multiframe %0d, %0d blocks sent, last in multiframe %0d (%0d after the switch), %0d error blocks, bound %0d multiframes",
-             N_CHANNELS, client_written[0], stop_mf, switch_mf, sent[0], last_sent_mf[0], last_sent_mf[0] - switch_mf, error_blocks[0],
-             bound_multiframes);
+    bound = ceil_div(Q, (count_s[0][0] << mf_log2) - 1) + 4;
+    took = real'(last_sent_cycle[0] - mf_start_cycle[switch_mf]) / multiframe_cycles();
+    $display("silent client at %0d channels: %0d blocks written by multiframe %0d, switch taken at multiframe %0d, %0d blocks sent, the last in multiframe %0d, %.2f multiframes after the switch, bound %0d; %0d error blocks",
+             N_CHANNELS, client_written[0], stop_mf, switch_mf, sent[0], last_sent_mf[0], sent[0] > 0 ? took : -1.0, bound,
+             error_blocks[0]);
     print_counts(0, switch_mf);
     if (sent[0] != client_written[0]) fail($sformatf("%0d of %0d blocks sent in 40 multiframes", sent[0], client_written[0]));
-    else if (last_sent_mf[0] - switch_mf >= bound_multiframes) fail("the last block left after the bound");
+    else if (took > real'(bound)) fail("the last block left after the bound");
+    if (error_blocks[0] != 0) fail("error blocks on a joining channel");
   endtask
 
-  // Channel 0 on four sub-slots runs at half its capacity and stops; its queue must empty.
+  // Channel 0 on four sub-slots runs at half its capacity and stops. The 10 settled
+  // multiframes before the stop carry no error block, and the queue is empty within
+  // ceil(Q / (P - 1)) + 6 multiframes of the last write.
   task automatic run_stop();
     int stop_mf;
+    longint stop_cycle;
     int left;
     int settled_errors;
+    int bound;
+    real took;
     fg_slots = 20'h000ff;
     n_sub = 8;
     mf_log2 = 1;
@@ -501,21 +544,22 @@ module tx_stream_tb #(
     client_due[0] = client_written[0] + 1;
     while (client_written[0] < client_due[0]) @(posedge core_clk);
     stop_mf = multiframe;
+    stop_cycle = core_cycle;
     left = client_written[0] - sent[0];
     wait_multiframes(40);
-    $display("stopped client at %0d channels: %0d blocks written, %0d not yet sent at the stop in multiframe %0d, %0d sent, last in multiframe %0d (%0d after the stop), %0d error blocks, %0d in the 10 multiframes before the stop, bound %0d multiframes",
-             N_CHANNELS, client_written[0], left, stop_mf, sent[0], last_sent_mf[0], last_sent_mf[0] - stop_mf, error_blocks[0],
-             settled_errors, bound_multiframes);
-    if (settled_errors != 0) fail("error blocks while the client ran settled");
+    bound = ceil_div(Q, (count_s[1][0] << mf_log2) - 1) + 6;
+    took = real'(last_sent_cycle[0] - stop_cycle) / multiframe_cycles();
+    $display("stopped client at %0d channels: %0d blocks written, %0d not yet sent at the stop in multiframe %0d, %0d sent, the last in multiframe %0d, %.2f multiframes after the last write, bound %0d; %0d error blocks, %0d in the 10 multiframes before the stop",
+             N_CHANNELS, client_written[0], left, stop_mf, sent[0], last_sent_mf[0], took, bound, error_blocks[0], settled_errors);
     print_counts(0, stop_mf - 4);
+    if (settled_errors != 0) fail("error blocks while the client ran settled");
     if (sent[0] != client_written[0]) fail($sformatf("%0d of %0d blocks sent 40 multiframes after the stop", sent[0], client_written[0]));
-    else if (last_sent_mf[0] - stop_mf >= bound_multiframes) fail("the last block left after the bound");
+    else if (took > real'(bound)) fail("the last block left after the bound");
   endtask
 
   initial begin
     string name;
     if (!$value$plusargs("case=%s", name)) name = "short";
-    if (!$value$plusargs("bound=%d", bound_multiframes)) bound_multiframes = 40;
     case (name)
       "short": run_short_multiframe();
       "silent": run_silent_join();
