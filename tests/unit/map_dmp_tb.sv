@@ -404,6 +404,9 @@ module map_dmp_tb;
   localparam int DROP_LIMIT = 131071;
   int fill_at [$][N];
   int drops_at [$][N];
+  bit visited_at [$][N];
+  bit visited [N];
+  bit generator_started = 0;
   int fill_read [N];
   int drops_read [N];
   int drops_next [N];
@@ -421,10 +424,17 @@ module map_dmp_tb;
         if (drops_open[c] > DROP_LIMIT) saturation_seen = 1;
         drops_decided += drops_open[c];
         drops_open[c] = 0;
-        if (c == N - 1) begin
+        visited[c] = 1;
+      end
+      // the sweep of a multiframe is done before the generator passes the next multiframe start
+      if (u_map.go && u_map.at_mf_start) begin
+        if (generator_started) begin
           fill_at.push_back(fill_read);
           drops_at.push_back(drops_read);
+          visited_at.push_back(visited);
         end
+        generator_started = 1;
+        for (int c = 0; c < N; c++) visited[c] = 0;
       end
       for (int c = 0; c < N; c++) begin
         drops_open[c] += drops_next[c];
@@ -513,41 +523,58 @@ module map_dmp_tb;
 
   int announce_at [int];
 
-  // sum of the decision whose count is carried in multiframe mf, before the clamp
-  function automatic int decision_sum(int c, int mf);
+  // A channel's state after the sweep of multiframe j. A channel that the sweep does not visit
+  // keeps the state of its last visit. A quiet decision (no count in force now or before, the
+  // same fill, no drop or empty read) starts a drain, which holds while the fill does not rise
+  // and nothing is dropped or found empty, and sends the fill less the reads still due.
+  typedef struct {
+    int fill;
+    int in_force;
+    int carry;
+    int decided;
+    bit drain;
+    int count;
+  } decision_t;
+
+  function automatic decision_t decide(int c, int j);
+    decision_t last;
+    decision_t after;
     int f;
-    int previous;
     int force_now;
-    int force_before;
-    f = fill_at[mf - 1][c];
-    previous = mf >= 2 ? fill_at[mf - 2][c] : 0;
-    force_now = force_history[mf - 1][c];
-    force_before = mf >= 2 ? force_history[mf - 2][c] : 0;
-    return force_now - ((force_now - force_before) >>> mf_log2) + f - previous + drops_at[mf - 1][c]
-           + ((f - Q * 3 / 8) >>> 2) + carry_left(c, mf - 1);
-  endfunction
-
-  // what the clamp cut at that decision, up to 4, for a channel with positions
-  function automatic int carry_left(int c, int mf);
-    int value;
+    int balance;
+    int sum;
     int limit;
-    if (mf <= 0) return 0;
-    value = decision_sum(c, mf);
-    limit = limit_of(announce_at[mf], c);
-    if (value <= limit || limit == 0) return 0;
-    return value - limit > 4 ? 4 : value - limit;
+    bit quiet;
+    after = '{fill: 0, in_force: 0, carry: 0, decided: 0, drain: 0, count: 0};
+    if (j < 0) return after;
+    last = decide(c, j - 1);
+    if (!visited_at[j][c]) return last;
+    f = fill_at[j][c];
+    force_now = force_history[j][c];
+    balance = drops_at[j][c];
+    limit = limit_of(announce_at[j + 1], c);
+    quiet = force_now == 0 && last.in_force == 0 && f == last.fill && balance == 0;
+    after.drain = quiet || (last.drain && f <= last.fill && balance == 0);
+    if (after.drain) begin
+      sum = f - force_now - last.decided;
+    end else begin
+      sum = force_now - ((force_now - last.in_force) >>> mf_log2) + f - last.fill + balance
+            + ((f - Q * 3 / 8) >>> 2) + last.carry;
+      if (sum > limit && limit > 0) after.carry = sum - limit > 4 ? 4 : sum - limit;
+    end
+    after.count = sum < 0 ? 0 : sum > limit ? limit : sum;
+    after.decided = after.count > 2047 ? 2047 : after.count;
+    after.fill = f;
+    after.in_force = force_now;
+    return after;
   endfunction
 
+  // count carried in multiframe mf, decided in mf - 1
   function automatic int expected_count(int c, int mf);
-    // count carried in multiframe mf, decided in mf - 1 from its fill and the counts in force then and before
-    int value;
-    int limit;
+    decision_t d;
     if (mf == 0) return 0;
-    value = decision_sum(c, mf);
-    limit = limit_of(tx_announce, c);
-    if (value < 0) value = 0;
-    if (value > limit) value = limit;
-    return value;
+    d = decide(c, mf - 1);
+    return d.count;
   endfunction
 
   task automatic tx_position(logic [65:0] block);
