@@ -552,6 +552,18 @@ Known weaknesses
   the next move of its drops; and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
+- The ``stop`` run at 72 channels passes whether or not the queue is drained
+  after a quiet decision, because at Q = 12 the counts in force when the
+  client stops already take the 4 blocks left. Only the 24-channel run, which
+  leaves 15 blocks, depends on the drain.
+- No run has a page whose counts S name channels without entries at N_SUB 1,
+  where the specification (Modulator) states that the position generator
+  waits at the multiframe start and the line is starved.
+- The ``tx_stream`` runs judge the transmit pins only. At AM_SPACING 16384 the
+  looped receive side takes two marker periods to lock, longer than the runs.
+- The client blocks that match a lane marker are checked in the line
+  loopback, where the mapper is a model that places them in the group
+  stream. No run sends them through ``client_in`` of the whole block.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
@@ -610,9 +622,10 @@ in both directions at 64, 72 and 24 channels, the mapper into demapper loop
 (random, start-up and saturation runs), the whole block at the transmit pins
 at 24 and 72 channels (three runs each, see Unit testbenches below), the ring
 slave at 64, 24 and 72 channels, the line loopback, the calendar pages, the
-modulator array and the receive demapper. A failing one passes the landing
-only while the pending list names it as ``unit:NAME``. The script took 10.5
-minutes, most of it in the builds.
+modulator array and the receive demapper, 23 runs in all. A failing one
+passes the landing only while the pending list names it as ``unit:NAME``.
+With the compiler held to two threads the script takes about 16 minutes, most
+of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
@@ -698,6 +711,12 @@ count and takes the run as ``+case=NAME``.
        the release of a core reset an access that the slave launches while
        it still sees the reset must be refused and every other one answered
      - 64, 24, 72
+
+All of these runs pass. The ``silent`` run sends the 18 blocks of the
+24-channel case within 5.7 multiframes of the switch (bound 10) and the 7 of
+the 72-channel case within 2.7 (bound 6). The ``stop`` run empties the queue
+6.8 multiframes after the last write at 24 channels (bound 12) and 1.3 at 72
+(bound 8).
 
 Netlist checks
 --------------
