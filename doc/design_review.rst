@@ -123,8 +123,9 @@ verification plan).
        period, and locks on such blocks when two with the same lane number lie
        AM_SPACING lane blocks apart on one lane. That case stands and is
        listed (specification, Receive line)
-     - not yet covered: no committed bench sends such blocks (verification
-       plan, Known weaknesses)
+     - unit bench of the line loopback: six such blocks of lanes 0 to 3, half
+       a multiframe apart, arrive at their positions with ``RX_STATUS`` at
+       0x7ff; release 1.2 without the fix fell to 0x04f and lost all six
    * - DR-16
      - a core register access made while the core is held in reset (a read of
        ``RX_STATUS`` 60 ns after ``core_rst_n`` falls) got no response, because
@@ -135,8 +136,11 @@ verification plan).
        reset, and that is complete while the reset lasts, is refused by the
        slave without reaching the core. An access open at the fall of a reset
        still gets no response (specification, Resets)
-     - not yet covered: the unit bench of the ring slave still expects no
-       response (verification plan, Known weaknesses)
+     - unit bench of the ring slave at 64, 24 and 72 channels: a read of
+       ``RX_STATUS`` and a calendar write 60 ns into a held core reset are
+       refused within the time-out and the write is not done, and the sweep
+       over the reset's release sees refused and answered accesses; release
+       1.2 without the fix gave no response
    * - RC-1
      - one channel owning all 3,840 sub-slots gets no read for 33 to 39
        positions across the FG overhead row and overflows a 16-block queue

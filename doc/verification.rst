@@ -617,12 +617,6 @@ Known weaknesses
   so no bench run has such blocks. A change of lane order or skew under block
   lock is found only at the third missing marker, and the ``lanes`` run stops
   the lanes before it reroutes them.
-- The unit bench of the ring slave still expects no response to a core access
-  while the ring handshake is in reset. Against the refusal of a core access
-  in core reset (specification, Resets) it fails 21 checks, in the core write
-  and the ``RX_STATUS`` read made in core reset and in the release sweep, whose
-  accesses at offsets 7 to 15 are complete before the slave sees the release.
-  No bench run makes a core access in core reset.
 - After a core reset a channel's departure phase keeps its window only from
   the 20th multiframe start in lock, because a release under the word
   0xffffffff that the third start cuts short leaves the loop a fill error of
@@ -649,6 +643,18 @@ Known weaknesses
   counts S name channels without entries makes the sweep longer than the
   format allows at N_SUB 1 (more than about 29 visited channels), and the line
   is then starved at the multiframe start. No run covers that page.
+- The ``stop`` run at 72 channels passes whether or not the queue is drained
+  after a quiet decision, because at Q = 12 the counts in force when the
+  client stops already take the 4 blocks left. Only the 24-channel run, which
+  leaves 15 blocks, depends on the drain.
+- No run has a page whose counts S name channels without entries at N_SUB 1,
+  where the specification (Modulator) states that the position generator
+  waits at the multiframe start and the line is starved.
+- The ``tx_stream`` runs judge the transmit pins only. At AM_SPACING 16384 the
+  looped receive side takes two marker periods to lock, longer than the runs.
+- The client blocks that match a lane marker are checked in the line
+  loopback, where the mapper is a model that places them in the group
+  stream. No run sends them through ``client_in`` of the whole block.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
@@ -709,12 +715,12 @@ Building and running
 The unit testbenches are built and run by ``tests/unit/run.sh``, which the
 landing check runs (``make unit``): the memories and wrappers, the block buffer
 in both directions at 64, 72 and 24 channels, the mapper into demapper loop
-(random, start-up and saturation runs), the ring slave, the line loopback, the
-calendar pages, the modulator array, the receive demapper, and the receive
-path at 24 and 72 channels (six runs each, see Receive path testbench). A failing one passes
-the landing only while the pending list names it as ``unit:NAME``. The script
-took 10.5 minutes without the receive path, most of it in the builds, and
-each build of the receive path takes about 45 seconds at two threads.
+(random, start-up and saturation runs), the whole block at the transmit pins
+at 24 and 72 channels (three runs each, see Unit testbenches below), the ring
+slave at 64, 24 and 72 channels, the line loopback, the calendar pages, the
+modulator array, the receive demapper, and the receive path at 24 and 72
+channels (six runs each, see Receive path testbench). A failing one passes the
+landing only while the pending list names it as ``unit:NAME``.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
@@ -836,6 +842,87 @@ announces page A, reached the loop filter limited to 3, the P - 1 of page A.
 Their next multiframe sent 4 blocks (3 at 72 channels) against counts of 21
 and 22 (9 and 10), their phases spanned 22 and 23 blocks (7 and 9), and 3
 blocks were dropped (4 at 72 channels).
+Unit testbenches
+----------------
+
+The unit testbenches in ``tests/unit`` drive one unit, or the whole block at a
+channel count that the top-level testbench does not build, and judge it
+against the specification. The runs below check the transmit stream, the
+receive line and the register ring. Each prints what it measured. The whole
+block at the transmit pins (``tx_stream_tb``) is built once for each channel
+count and takes the run as ``+case=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - run
+     - what it does and checks
+     - channels
+   * - ``tx_stream`` ``short``
+     - The whole block with FG_SLOTS 0xff, N_SUB 1, MF_FRAMES 2, GROUP_ROWS
+       1023, AM_SPACING 16384 and no traffic, so that a multiframe is four
+       rows and the count decisions of every channel meet each multiframe
+       start. A far end at the transmit pins aligns the lanes on the first
+       marker round, checks every later marker round, and checks every group
+       stream position against the format: group overheads, FG overheads with
+       their frame number, announced page and CRC, channel overheads and idle
+       blocks. It runs 20 multiframes with both pages empty, and then with
+       channels 0 to 7 on page B and the last eight channels on page A, one
+       sub-slot each, the most that both pages of this format can hold. The
+       transmit lanes are looped to the receive lanes,
+       but the receive side is not judged, because at this AM_SPACING it
+       takes two marker periods (about 84 us) to lock
+     - 24, 72
+   * - ``tx_stream`` ``silent``
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 2, channel 1 on sub-slot 0 of FG
+       slot 1 throughout. The client of channel 0 writes T + 3 blocks (18 at
+       24 channels, 7 at 72) while channel 0 is on no page in use and then
+       stops, and four multiframes later a switch takes a page with channel 0
+       on sub-slots 0 to 3 of FG slot 0. Every block written must leave in
+       order, with no error block, within ceil(Q / (P - 1)) + 4 multiframes
+       of the start of the channel's first multiframe on the page (10 at 24
+       channels, 6 at 72), measured in core cycles against the mean
+       multiframe length. The far end also checks every channel overhead,
+       and that each channel moves exactly the count carried in the
+       multiframe before
+     - 24, 72
+   * - ``tx_stream`` ``stop``
+     - The same format with channel 0 on four evenly spread sub-slots of FG
+       slot 0 (P - 1 = 7). Its client writes a block every 97 core cycles,
+       half of that rate, for 30 multiframes and stops. The 10 multiframes
+       before the stop must carry no error block, and every block written
+       must leave within ceil(Q / (P - 1)) + 6 multiframes of the last write
+       (12 at 24 channels, 8 at 72). Every run also fails a block lost or
+       sent out of order
+     - 24, 72
+   * - ``line_loopback``
+     - After the first lock, six data positions of the group stream carry a
+       control block of type 0x4b with a lane number 0 to 3 in byte 1 and the
+       marker's bytes 2 to 7, half a multiframe apart and one position
+       further each time, so that they fall on every lane. Block lock, marker
+       lock, alignment, group lock and FG lock (the bits of ``RX_STATUS``)
+       must hold throughout, and each block must arrive at its position. The
+       transmit check that markers leave in whole rounds accepts a match on
+       one lane while these blocks are in flight
+     - the lanes have no channel parameter
+   * - ``ring_slave``
+     - With ``core_rst_n`` held low, a read of ``RX_STATUS`` made 60 ns after
+       the fall and a calendar write must each be refused (0xc2 with data 0,
+       0xc3 with the write data) within 1024 core cycles and 40 ring cycles
+       of the request's first byte, without a register bus access. The write
+       is not done, and the next accesses after the release are answered. In
+       the register test the core write and the ``RX_STATUS`` read in core
+       reset expect the same refusal, and in the sweep of accesses around
+       the release of a core reset an access that the slave launches while
+       it still sees the reset must be refused and every other one answered
+     - 64, 24, 72
+
+All of these runs pass. The ``silent`` run sends the 18 blocks of the
+24-channel case within 5.7 multiframes of the switch (bound 10) and the 7 of
+the 72-channel case within 2.7 (bound 6). The ``stop`` run empties the queue
+6.8 multiframes after the last write at 24 channels (bound 12) and 1.3 at 72
+(bound 8).
 
 Netlist checks
 --------------
