@@ -608,9 +608,10 @@ verification plan).
      - a loss of FG lock disarms the length count, and the first multiframe
        start in lock only arms it again. The first decoded multiframe runs on
        words of the last normal length
-     - case ``outage at a high rate`` (verification plan, Receive tails and
-       outages): 2 drops on release 1.2 in a run of the receive update and
-       NCO, none with the fix; bench run ``pacing`` passes with it
+     - unit bench of the receive path, run ``outage`` at 24 and 72 channels:
+       4 drops (32 at 72 channels) and a phase span of 27 blocks after the
+       relock on release 1.2 without the fix, none and a span of 0 to 4 with
+       it; bench run ``pacing`` passes
    * - RC-28
      - a burst of fewer than Q / 2 blocks followed by counts of 0 never opens
        the start gate, so its blocks stay queued for as long as the counts
@@ -619,9 +620,10 @@ verification plan).
      - a draining word opens the start gate once the queue holds a block, and
        the tail drains in the second multiframe of count 0, or in the third
        multiframe after the last count for a channel that leaves the page
-     - cases ``burst below Q / 2`` and ``channel that leaves the page``: the
-       burst stays queued on release 1.2 and leaves in multiframe m + 2 with
-       the fix
+     - unit bench of the receive path, run ``burst`` at 24 and 72 channels:
+       none of the burst leaves in 40 multiframes on release 1.2 without the
+       fix; with it the last block leaves before the receiver's start of
+       multiframe m + 3
    * - RC-29
      - a single multiframe of count 0 drains a running channel's queue at the
        highest fill since its last count, about 20 blocks at Q = 40, so the
@@ -633,10 +635,10 @@ verification plan).
        count is in the state word already, so the word keeps its width. Two
        flops a channel count the multiframe starts since the channel's last
        count, which shows a whole multiframe without one
-     - case ``single count of 0``: 20 blocks in that multiframe and a phase
-       span of 20 on release 1.2, 1 block and a span of 1 with the fix (P =
-       8 at 3 a multiframe); at P = 64 and 40 a multiframe 22 blocks and a
-       span of 25 on release 1.2, 2 blocks and a span of 2 with the fix
+     - unit bench of the receive path, run ``zero`` at 24 and 72 channels: 19
+       blocks (7 at 72 channels) leave in the multiframe of count 0 and the
+       output stops for 6 multiframes (2) on release 1.2 without the fix; with
+       it none leaves and the phase stays within 0 to 1
    * - RC-30
      - the departure phase window was stated for any running output, but
        after a core reset a channel that starts under the word 0xffffffff
@@ -647,8 +649,9 @@ verification plan).
        multiframe start after a start at Q / 2 with measured words, and from
        the 20th multiframe start in lock after a core reset) and when the
        word 0xffffffff ends. The design is unchanged
-     - case ``start after a core reset``; runs of the receive update and NCO
-       with fill errors of 7 to 16 blocks at Q = 40
+     - runs of the receive update and NCO with fill errors of 7 to 16 blocks
+       at Q = 40, in a testbench not kept in the project; no committed run
+       starts the output after a core reset against the window
    * - RC-31
      - a receive multiframe whose FG overheads of FG slot 0 announce the
        standby page in every FG frame but the last, and a first lock or a
@@ -669,9 +672,14 @@ verification plan).
        count that is valid on either (specification, Receive count
        handling). A count repeated for an uncorrectable overhead of a channel
        that leaves the page then reaches it uncut for one multiframe
-     - cases of a lock on page B with page A empty, a relock after the far end
-       changed its page, and a late announcement, at 24 and 72 channels; unit
-       benches of the calendar pages and of the mapper into demapper loop
+     - unit bench of the receive path at 24 and 72 channels: run
+       ``lock_page`` (4 uncorrectable counts on release 1.2 without the fix,
+       none with it), runs ``announce_equal`` and ``announce`` (3
+       uncorrectable counts, 10 to 13 skipped blocks a channel and idle blocks
+       delivered as data without the fix; with the calendar fix alone
+       ``announce`` still dropped 3 blocks through the count limit; with both
+       every phase stays within the window); unit benches of the calendar
+       pages and of the mapper into demapper loop
    * - RC-32
      - a client that stops leaves up to T + 3 blocks in its queue for as long
        as it stays silent, because with the count at 0 the terms R, F - F',
@@ -689,14 +697,13 @@ verification plan).
        sets W. The reference model bounds the last blocks at
        ceil(Q / (P - 1)) + 5 multiframes after a stop and
        ceil(Q / (P - 1)) + 4 after joining a page
-     - reference model over 24 to 72 channels and N_SUB 1 to 480; a
-       testbench of the mapper alone, not kept in the project, on the joining
-       case (18 of 18 blocks sent by the fifth multiframe on the page, none
-       before the mend) and on a stop at 0.2, 0.5 and 0.9 of P - 1 with
-       S = 4 (10, 6 and 0 blocks left before the mend, none after, the last
-       read within 6 multiframes of the stop and no empty read but the one
-       of the step at 0.9); runs ``rates``, ``wide`` and ``workload``
-       unchanged
+     - unit bench of the whole block at the transmit pins, runs ``silent`` and
+       ``stop`` at 24 and 72 channels: on release 1.2 without the fix 0 of
+       18 blocks (0 of 7 at 72 channels) are sent after the channel joins and
+       5 of 103 stay queued after the stop; with it the last block leaves
+       5.72 multiframes after the switch (bound 10) and 6.81 after the last
+       write (bound 12); the reference model over 24 to 72 channels and
+       N_SUB 1 to 480
    * - RC-33
      - at N_SUB 1 and 72 channels the decisions of every channel (72 cycles
        and the pipeline) outlast the two rows between the decision point and
@@ -713,11 +720,7 @@ verification plan).
        visited, which ends before the generator arrives in every format. A
        page whose counts name channels without entries can still make the
        generator wait at N_SUB 1 (specification, Modulator)
-     - a testbench of the mapper alone, not kept in the project, at 72
-       channels and N_SUB 1: longest wait at the multiframe start 60 cycles
-       before the mend and 0 after with 16 channels on the pages, 61 with all
-       72 given a count; top-level bench
-       unchanged (21 of 21); synthesis of the count unit alone at 64
-       channels meets 678 ps by its layout estimate with 2 ps to spare (0 ps
-       before), the worst path still the take of the pending drops, and the
-       pick of the next channel ends at about 550 ps
+     - unit bench of the whole block at the transmit pins, run ``short`` at
+       72 channels (N_SUB 1, MF_FRAMES 2): idle blocks at group positions 81
+       to 88 where the FG overheads are due on release 1.2 without the fix,
+       none with it; the same at 24 channels passes both
