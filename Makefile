@@ -121,7 +121,7 @@ own-checks:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL ($${failed# })"; exit 1; fi; \
-	echo "own checks: pass"
+	echo "own checks: pass, but for the items that signoff/pending holds open (printed as open above)"
 
 own-xcheck:
 	@$(MAKE) --no-print-directory xcheck

@@ -43,7 +43,7 @@ def main():
     for start, key in KEYS:
         if key in pending and key not in found:
             print(f"note: {key} is listed, and this layout meets it")
-    print("floorplan gate: " + ("FAIL" if failed else "pass"))
+    print("floorplan gate: " + ("FAIL" if failed else "open, listed in pending" if found else "pass"))
     return 1 if failed else 0
 
 
