@@ -213,8 +213,8 @@ In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at
 10 ns. ``scan_mode`` also bypasses the reset synchronizers, so the tester owns
 every flop. The scan ports are timed at 2 ns each way against the mean arrival
 of the clock of their chain. Each chain holds the flops of one clock. The
-lengths and polarities below are those of flow run 20, traced in the routed
-netlist and flushed by the scan shift check. They follow the scan stitch of
+lengths and polarities below are those of flow run 58, release 1.2's layout,
+traced in the routed netlist and flushed by the scan shift check. They follow the scan stitch of
 each layout, whose report is ``build/flow/scan_chains.rpt``.
 
 .. list-table::
@@ -224,37 +224,33 @@ each layout, whose report is ``build/flow/scan_chains.rpt``.
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5, 8
+   * - 0, 1, 2, 4, 6, 7
      - ``core_clk``
-     - 3311
-     - inverted
-   * - 6
-     - ``core_clk``
-     - 3311
+     - 3372
      - true
-   * - 2, 4
+   * - 3, 5, 8
      - ``core_clk``
-     - 3312
-     - true
-   * - 7, 9
-     - ``core_clk``
-     - 3312
+     - 3372
      - inverted
-   * - 10, 11
-     - ``rx_lane0_clk``, ``rx_lane1_clk``
+   * - 9
+     - ``core_clk``
+     - 3373
+     - inverted
+   * - 10, 13
+     - ``rx_lane0_clk``, ``rx_lane3_clk``
      - 311 each
      - inverted
-   * - 12, 13
-     - ``rx_lane2_clk``, ``rx_lane3_clk``
+   * - 11, 12
+     - ``rx_lane1_clk``, ``rx_lane2_clk``
      - 311 each
      - true
    * - 14
      - ``tx_line_clk``
      - 326
-     - true
+     - inverted
    * - 15
      - ``ring_clk``
-     - 145
+     - 146
      - true
 
 Views
