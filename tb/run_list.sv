@@ -7,6 +7,10 @@
   localparam int MEASURED_SPANS = 2;
 
 
+  function automatic real rate_per_multiframe(int c);
+    return real'(m.client_rate[c]) / 4294967296.0 * m.multiframe_cycles();
+  endfunction
+
   // sustained full group, the probe with every count at zero, then two blocks a cycle
   task automatic run_workload();
     real group;
@@ -51,6 +55,18 @@
     sweep_on = 1'b1;
     m.settle_watch = 1'b1;
     start = m.fe_span;
+
+    // the queues are full at the first decision, half a multiframe after the start, so the second takes
+    // every write since then as a drop and must give at least the client's rate (Modulator)
+    while (m.fe_span < start + 3) begin
+      @(posedge core_clk);
+    end
+    for (int c = 0; c < n_channels; c++) begin
+      if (m.client_rate[c] != 0 && real'(m.fe_cm[c]) < rate_per_multiframe(c)) begin
+        verdict($sformatf("channel %0d count %0d from the second decision after its start, below its rate %0.1f",
+                          c, m.fe_cm[c], rate_per_multiframe(c)));
+      end
+    end
     while (m.settle_run < 2 && m.fe_span < start + 8) begin
       @(posedge core_clk);
     end

@@ -454,6 +454,10 @@
                          m.rx_drop_count[c], m.rx_gaps[c] + m.rx_optional_gaps[c]));
         end
       end
+      // the output reads only channels with readable blocks (Receive output pacing)
+      if (m.rx_empty_count[c] != 0) begin
+        verdict($sformatf("%s: channel %0d counted %0d receive reads of an empty queue", where, c, m.rx_empty_count[c]));
+      end
       if (pending > fgm_q() + 2) begin
         verdict($sformatf("%s: channel %0d never delivered %0d blocks", where, c, pending));
       end
