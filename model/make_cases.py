@@ -79,7 +79,7 @@ def calendars(n):
     result.append(contiguous)
 
     # page switches: channel 5 shrinks and channel 9 is added (a to b),
-    # channel 3 shrinks to 8 sub-slots (b to c)
+    # channel 3 shrinks to 8 sub-slots and channel 5 leaves (b to c)
     quarter = fm.Format(fg_slots=0x0F, n_sub=32, mf_frames=2, group_rows=32, am_spacing=128, n_channels=n)
     page_a = fm.Calendar("pages_a", quarter)
     for sub in range(0, 32, 2):
@@ -100,7 +100,7 @@ def calendars(n):
     page_b.count_subslots()
     result.append(page_b)
     page_c = fm.Calendar("pages_c", quarter)
-    page_c.entries = {k: v for k, v in page_b.entries.items() if v != 3}
+    page_c.entries = {k: v for k, v in page_b.entries.items() if v not in (3, 5)}
     for sub in range(0, 32, 4):
         page_c.assign(0, sub, 3)
     page_c.count_subslots()

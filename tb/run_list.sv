@@ -156,12 +156,18 @@
     check_epoch("calendar", 0, n_channels - 1);
   endtask
 
+  // the receiver's multiframe start and its last read behind the far end's multiframe start: the loopback,
+  // the receive lanes and framer, and the read
+  localparam longint RX_TAIL_DELAY = 200;
+
   // a switch requested in the last frame, refused writes and requests while it is pending,
   // count steps through the receive pacing, and a repeated count above the new p - 1
   task automatic run_pages();
     logic [31:0] data;
     int shrink;
     int previous_count;
+    int tail;
+    longint drain_deadline;
     watchdog_ns = 200000.0;
     ring_from_core();
     power_up("pages_a", 1'b1);
@@ -231,7 +237,26 @@
           $sformatf("receive counted %0d uncorrectable counts, model %0d", m.counts_uncorrectable_read, m.rx_uncorrectable));
     check(previous_count > 15 && m.cor_count_value < 15,
           $sformatf("repeated count case not reached: last good %0d, new count %0d, new p - 1 15", previous_count, m.cor_count_value));
-    wait_spans(3);
+
+    // channel 5 left both pages with blocks in its receive queue, its last positions in multiframe
+    // switch_span - 1, and must send them within the second multiframe after it, to within one block at
+    // the draining rate (Receive output pacing)
+    tail = m.ex_tail[5] - m.ex_head[5];
+    check(tail > 0, "channel 5 left the receive page with nothing queued");
+    while (m.fe_span < switch_span + 3) begin
+      @(posedge core_clk);
+    end
+    drain_deadline = cycle + 64'(m.multiframe_cycles() / real'(tail)) + RX_TAIL_DELAY;
+    while (m.ex_tail[5] != m.ex_head[5] && cycle < drain_deadline) begin
+      @(posedge core_clk);
+    end
+    $display("channel 5 left the page with %0d blocks queued, %0d still queued at cycle %0d of multiframe %0d on the new page",
+             tail, m.ex_tail[5] - m.ex_head[5], cycle - m.span_start[m.fe_span % SPANS], m.fe_span - switch_span);
+    check(m.ex_tail[5] == m.ex_head[5], $sformatf("channel 5 still holds %0d blocks %0d multiframes after leaving the page",
+                                                 m.ex_tail[5] - m.ex_head[5], m.fe_span - switch_span));
+    while (m.fe_span < switch_span + 4) begin
+      @(posedge core_clk);
+    end
     m.client_mode = 0;
     wait_spans(2);
     read_counters(0, 0, 15);
