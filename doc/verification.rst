@@ -135,6 +135,9 @@ within an epoch that a core reset starts.
        counter read
    * - receive required gaps, receive drops counted
      - gaps <= drops <= all gaps and undelivered blocks
+   * - receive reads of an empty queue counted
+     - none on any channel, because the output serves only channels with
+       readable blocks
    * - parity inversions written, error blocks, parity errors counted
      - one each
    * - corrected and uncorrectable counts of the model and of ``RX_COUNTS``
@@ -232,7 +235,9 @@ check failed.
        calendar rule allows). The probe: two multiframes with every count at
        0. Then every client at 99.8% of its channel's capacity from a
        multiframe start, so that the queues settle near their middle, the
-       counts against their bounds, a deadline of eight multiframes for every
+       counts against their bounds, every count at least its client's rate
+       in the multiframe that the second decision governs (the queues are
+       full at the first), a deadline of eight multiframes for every
        count to come within 4 of P - 1, two multiframes measured, no loss and
        no error block at steady full rate. Then 3000 cycles at two client blocks
        a cycle, with drops counted and nothing corrupted.
@@ -257,8 +262,11 @@ check failed.
        or empty read. Channel 3 shrinks to P - 1 = 15 while its count falls
        from above 15 to below, and its overhead in the announcing multiframe
        gets a double error, so the receiver repeats the old count limited to
-       15
-     - DR-6, RC-2, RC-4, RC-5
+       15. At the same switch channel 5 leaves both pages with its client
+       still writing, and every block queued for it in receive must leave
+       by the far end's start of the third multiframe on the new page, plus
+       one block at the rate of the tail and 200 cycles for the receive path
+     - DR-6, RC-2, RC-4, RC-5, the drain of a channel's tail
    * - ``errors``
      - Single errors in a count, a CRC and a channel field (corrected),
        double errors and a channel field that names another channel with a
@@ -682,26 +690,35 @@ Known weaknesses
 - The clock tree's own repair after the chain reorder moves flops between
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
-- Ten mutants of the sign-off's mutants check survive every run in the whole
-  run on flow run 20, four of the 30 over all modules and six of the 20 in
-  control logic, so the check passes at 26 of 30 and 14 of 20, the control
-  bar exactly. The idle client output check catches mutant 97 (record 22).
+- Nine mutants of the sign-off's mutants check survive every run, four of
+  the 30 over all modules and five of the 20 in control logic, so the check
+  passes at 26 of 30 and 15 of 20 against bars of 26 and 14. The accounting's
+  check of receive empty reads catches mutant 109 (an empty read counter
+  without its reset, which reads 255 after the power-up reset from the
+  check's start of all ones, though no run gives a receive empty read that
+  a later reset would have to clear), the workload's count at the second decision catches
+  mutant 100 (drops left pending between decisions), and the tail of
+  channel 5 in the ``pages`` run catches mutant 103 (a channel that never
+  sees a multiframe without a count). The idle client output check catches
+  mutant 97 (record 22).
   Mutant 94 is reached only in a format with no FG slot, where it changes
   nothing but the wait of a ring access to the active transmit page, which
   the specification does not bound (a reading of the RTL, not a proof, record
   22). Mutant 107 changes no output while no receive read meets an empty
   queue, which the formal unit of ``make formal`` is to prove; its induction
-  stayed undecided after more than two hours (records 22 and 25). The
+  stayed undecided after more than two hours (records 22 and 25). By a
+  reading of the RTL, the held look-ahead of the receive calendar in which
+  107 acts arises only at N_SUB 1, a format that no top-level run uses. The
   ``pacing`` run (record 23) steps the line clock across its tolerance and
-  checks every channel's departure phase; it passes on mutants 96, 98, 102 and
-  108 alike, because a 200 ppm step moves the multiframe length by 0.07 core
+  checks every channel's departure phase; it passes on mutants 96, 98 and 102
+  alike, because a 200 ppm step moves the multiframe length by 0.07 core
   cycles against 7 cycles of variation from one multiframe to the next, the
-  stale length that 96 and 108 leave costs at most 0.3 blocks a multiframe,
+  stale length that 96 leaves costs at most 0.3 blocks a multiframe,
   inside the window that the unmutated loop needs, 98 only repeats a
   recompute that gives the same word, and 102 can only delay a queued count by
   one cycle. Over all modules, a high bit of a modulator sum (mutant 0), the
   first flop of the core reset synchronizer in the ring clock (17), an arbiter
-  mask without its reset (23) and the marker lock status of one lane (6)
+  mask without its reset (23) and the marker lock status of one lane (7)
   survive; they were not traced.
 - While a switch is announced, a count repeated for an uncorrectable channel
   overhead reaches the loop filter limited to the larger P - 1 of the two
