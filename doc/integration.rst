@@ -6,31 +6,32 @@ The block is delivered as one hardened macro ``fgm`` of 167.778 um by
 routed netlists, the extracted parasitics of each corner and the constraints of
 both modes. The chip holds four copies, one for each line group. They need no
 strap or address pin, because the register ring addresses each copy by its hop
-count. Figures below are from the final layout of flow run 20, whose whole
-sign-off run is recorded in the runs folder (record 25), unless another run is
-named; release 1.2 keeps them except where the section below says otherwise.
+count. Figures below are from the final layout of release 1.2 (flow run 58),
+whose whole sign-off run is recorded in the runs folder (record 33), unless
+another run is named.
 
 Release 1.2
 -----------
 
-Release 1.2 changes the transmit count rule (specification, Modulator) as an
-ECO on the final layout of release 1.1 (run 38; records 30 and 31). It is not signed off yet:
-its whole sign-off run fails the electrical and clocks checks on the scan-enable
-and clock slew at some new flops, and its faults check errs (record 31), so release 1.1 stays the one to
-integrate until they are closed.
-The ECO is built by ``make eco``. For the chip it changes the GDS, the routed
-netlists, the parasitics and the Liberty models, which are written again from
-the ECO's layout (``make eco-views``). It keeps the outline, every pin's layer,
-shape and place, the pin order, the supply grid, the clock ports and their
-trees, and both modes' constraints; every cell of release 1.1 that it keeps
-stays in place (the sign-off's frozen check), and the ECO adds 3,445 cells
-around the count unit and removes 221. The new registers hang on existing
-clock leaves, so the core clock's insertion at SS reaches 314.6 ps (300.2 ps
-in release 1.1) and its skew 52.0 ps (39.0 ps). The lanes' timing figures are
-those of release 1.1 within 1 ps (the lane table in the documents is the
-ECO's), and the Liberty models of the ECO's layout read back within 0.31 ps of
-flat timing. A chip that integrated release 1.1 takes release 1.2 by swapping
-the views; nothing at the top changes.
+Release 1.2 is a new layout of the flow (flow run 58, record 33) from the
+release 1.2 sources: the transmit count rule (specification, Modulator) and
+the fixes of receive pacing after a relock, silent clients, receive page
+look-ahead, short formats at 72 channels, marker look-alikes and core accesses
+in core reset. It keeps the outline (167.778 um by 300.78 um), every pin's
+layer, shape and place, the pin order and the supply grid (the PINS and
+SPECIALNETS sections of its DEF are those of flow run 20 to the byte), the
+clock ports and both modes' constraints. Everything inside the outline is placed, clocked and routed
+again, so the GDS, the netlists, the parasitics, the Liberty models, the scan
+chains (table below) and the clock insertion change. A chip that integrated
+release 1.1 takes release 1.2 by swapping the views and, in its test program,
+the scan chain lengths and polarities; it must time its paths to and from the
+block again with the new Liberty models or SPEF, since the port timing moved:
+at SS the core clock's insertion runs from 263.8 to 300.2 ps (261.2 to 300.2
+in release 1.1), receive lane 0's insertion is 147.6 ps (135.2), and transmit
+lane 1's late skew 37.5 ps (26.0), each lane within its window (the lane
+table gives every lane's figures). Nothing at
+the chip's floorplan, power grid or pin assignment changes. Figures below are
+those of release 1.2 where a figure is given for it.
 
 Placement on the chip
 ---------------------

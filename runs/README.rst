@@ -103,6 +103,31 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 49  ECO patch    119,562  -14.3    -86.2    +6.0 FF   -         -
 49  ECO route    119,562  -26.7    -224.6   +6.2 FF   -         0     35,762
 50  ECO route    119,562  -19.2    -294.7   +6.2 FF   -         0     35,766
+51  placement    119,562  -35.9    -2092.3  -8.0 FF   -         -     35,035
+51  clock tree   119,562  +0.6     0        +3.4 FF   -         -     35,748
+51  global route 119,562  +1.8     0        +2.9 FF   0         -
+51  detail route 119,562  +3.5     0        +3.7 FF   -         0     35,971
+52  placement    120,194  -35.8    -2097.4  -8.0 FF   -         -     35,115
+52  clock tree   120,194  +5.6     0        +5.8 FF   -         -     35,823
+52  global route 120,194  +3.5     0        +6.1 FF   0         -
+52  detail route 120,194  +12.2    0        +5.7 FF   -         0     35,909
+53  placement    122,495  -37.8    -2232.7  -8.0 FF   -         -     35,258
+53  clock tree   122,495  -0.4     -0.4     +0.7 FF   -         -     35,982
+53  global route 122,495  -3.5     -3.5     -3.4 FF   0         -
+53  final        122,495  +1.1     0        +3.9 FF   -         0     36,222
+54  placement    122,495  -36.8    -1983.8  -8.0 FF   -         -     35,274
+54  clock tree   122,495  +1.1     0        +1.0 FF   -         -     36,001
+54  global route 122,495  +0.3     0        +1.4 FF   0         -
+54  detail route 122,495  +6.0     0        -1.9 FF   -         0     36,263
+55  placement    122,495  -47.6    -2019.5  -8.0 FF   -         -     35,294
+56  clock tree   122,495  -5.2     -5.2     +5.4 FF   -         -     35,989
+56  global route 122,495  -12.1    -12.1    +5.1 FF   0         -
+56  detail route 122,495  -2.1     -2.1     +5.9 FF   -         0     36,190
+57  final        122,495  +1.1     0        +3.9 FF   -         0     36,222
+58  placement    122,495  -15.1    -1891.2  -8.0 FF   -         -     35,258
+58  clock tree   122,495  +0.9     0        +0.4 FF   -         -     35,939
+58  global route 122,495  +8.7     0        -1.0 FF   0         -
+58  final        122,495  +14.1    0        +4.3 FF   -         0     36,065
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -149,6 +174,7 @@ Records
 - ``30-eco-proved-cones.rst``: the ECO with SAT-proved cones, scan-enable buffers, even chains, clock leaves by launch arrival and frozen inputs kept on their nets (runs 29 to 38).
 - ``31-whole-signoff-both.rst``: the whole sign-off runs of release 1.1 (SIGNOFF PASS, record 25's figures) and of the release 1.2 ECO layout (run 38), and the scan-enable trial of run 39.
 - ``32-eco-clock-and-enable-slew.rst``: why the ECO's new flops break the clock and scan-enable slew limits, the scan check that catches the planted chain fault, and trial runs 40 to 48.
+- ``33-release-1.2-flow.rst``: release 1.2 with this round's fixes as a new flow layout in the outline of the RTL freeze (runs 51 to 58), the transmit launch flops at their pins, and the whole sign-off run.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10
