@@ -690,36 +690,27 @@ Known weaknesses
 - The clock tree's own repair after the chain reorder moves flops between
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
-- Nine mutants of the sign-off's mutants check survive every run, four of
-  the 30 over all modules and five of the 20 in control logic, so the check
-  passes at 26 of 30 and 15 of 20 against bars of 26 and 14. The accounting's
-  check of receive empty reads catches mutant 109 (an empty read counter
-  without its reset, which reads 255 after the power-up reset from the
-  check's start of all ones, though no run gives a receive empty read that
-  a later reset would have to clear), the workload's count at the second decision catches
-  mutant 100 (drops left pending between decisions), and the tail of
-  channel 5 in the ``pages`` run catches mutant 103 (a channel that never
-  sees a multiframe without a count). The idle client output check catches
-  mutant 97 (record 22).
-  Mutant 94 is reached only in a format with no FG slot, where it changes
-  nothing but the wait of a ring access to the active transmit page, which
-  the specification does not bound (a reading of the RTL, not a proof, record
-  22). Mutant 107 changes no output while no receive read meets an empty
-  queue, which the formal unit of ``make formal`` is to prove; its induction
-  stayed undecided after more than two hours (records 22 and 25). By a
-  reading of the RTL, the held look-ahead of the receive calendar in which
-  107 acts arises only at N_SUB 1, a format that no top-level run uses. The
-  ``pacing`` run (record 23) steps the line clock across its tolerance and
-  checks every channel's departure phase; it passes on mutants 96, 98 and 102
-  alike, because a 200 ppm step moves the multiframe length by 0.07 core
-  cycles against 7 cycles of variation from one multiframe to the next, the
-  stale length that 96 leaves costs at most 0.3 blocks a multiframe,
-  inside the window that the unmutated loop needs, 98 only repeats a
-  recompute that gives the same word, and 102 can only delay a queued count by
-  one cycle. Over all modules, a high bit of a modulator sum (mutant 0), the
-  first flop of the core reset synchronizer in the ring clock (17), an arbiter
-  mask without its reset (23) and the marker lock status of one lane (7)
-  survive; they were not traced.
+- Eight mutants of the sign-off's mutants check survive every run on this
+  round's sources (record 33), four of the 30 over
+  all modules and four of the 20 in control logic, so the check passes at 26
+  of 30 and 16 of 20 against bars of 26 and 14. The accounting's check of
+  receive empty reads catches mutant 109 (an empty read counter without its
+  reset, which reads 255 after the power-up reset only because the check
+  starts every flop at all ones; no run gives a receive empty read that a
+  later reset would have to clear), the workload's count at the second
+  decision catches mutant 100 (drops left pending between decisions), and
+  the tail of channel 5 in the ``pages`` run catches mutants 103 (a channel
+  that never sees a multiframe without a count) and 96 (not traced). The
+  control survivors are 94 (the restart of the transmit calendar), 98 and
+  102 (the receive update's sweep and its head-of-queue block), which the
+  ``pacing`` run's phase checks do not see, and 107 (the page given to the
+  receive calendar's held look-ahead), which by a reading of the RTL acts
+  only at N_SUB 1 with page B in use for receive, a format that no
+  top-level run has; none of the four was traced further. Over all modules,
+  a high bit of a modulator sum (mutant 0), the first flop of the core reset
+  synchronizer in the ring clock (17), an arbiter mask without its reset
+  (23) and the marker lock status of one lane (7) survive; they were not
+  traced.
 - While a switch is announced, a count repeated for an uncorrectable channel
   overhead reaches the loop filter limited to the larger P - 1 of the two
   pages, so a channel that leaves the page can get one multiframe's word
