@@ -341,15 +341,16 @@ and fails when one is missing, empty or disagrees with the layout.
      - clocks present, ``scan_en`` held at 0 in the functional mode and at 1 in
        the shift mode
 
-On flow run 20, ``make views`` on the clean checkout of its whole sign-off run
-(commit 6a8a8cf) passed this check, with the Liberty models' twelve port
-figures within 0.31 ps (SS), 0.31 ps (TT) and 0.26 ps (FF) of flat timing.
+On flow run 58, ``make views`` passed this check, with the Liberty models'
+twelve port figures within 0.25 ps (SS), 0.25 ps (TT) and 0.34 ps (FF) of
+flat timing (release 1.1 on flow run 20: 0.31, 0.31 and 0.26 ps).
 
 Rebuilding the block
 --------------------
 
 From a clean checkout, ``make -C flow final`` builds the block from the RTL to
-the final layout in ``build/flow`` (about half an hour at four threads). ``make
+the final layout in ``build/flow`` (about 11 minutes at four threads for
+flow run 58). ``make
 views`` then writes and checks the views. ``make signoff`` builds the final
 layout, runs the project's own checks on it and the whole sign-off, and fails
 when any of them fails; its own checks also write the lane table again.
