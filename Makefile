@@ -88,7 +88,7 @@ floorplan-check:
 	@$(MAKE) --no-print-directory floorplan-gate CHECK_DEF=$(abspath $(FLOW_BUILD))/3_place.def
 
 floorplan-gate:
-	@$(MAKE) --no-print-directory -C flow check-floorplan CHECK_DEF=$(CHECK_DEF) > $(FLOW_BUILD)/logs/floorplan_gate.log 2>&1; \
+	@mkdir -p $(FLOW_BUILD)/logs; $(MAKE) --no-print-directory -C flow check-floorplan CHECK_DEF=$(abspath $(CHECK_DEF)) > $(FLOW_BUILD)/logs/floorplan_gate.log 2>&1; \
 	cat $(FLOW_BUILD)/logs/floorplan_gate.log; \
 	grep -q "^slvt check: pass" $(FLOW_BUILD)/logs/floorplan_gate.log || { echo "floorplan gate: FAIL (SLVT share)"; exit 1; }; \
 	python3 scripts/floorplan_gate.py $(FLOW_BUILD)/logs/check_floorplan.log signoff/pending

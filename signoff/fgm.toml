@@ -68,7 +68,8 @@ reason = "format registers are written only in core reset, at least 64 core cycl
 mode = "func"
 workload = "test=workload +ring_own_clock"
 
-# planted faults, each caught by an own check on the copied build
+# planted faults, each caught by an own check on the copied build; the floorplan check goes through its gate,
+# which holds the findings that signoff/pending lists open and fails on any other
 [[fault]]
 patch = "tests/faults/tx_setup_multicycle.patch"
 command = "make -C flow check-clocks"
@@ -78,14 +79,14 @@ says = "FAIL tx lane"
 patch = "tests/faults/reversed_rx_lanes.patch"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def"]
 build = "make -C flow floorplan"
-command = "make -C flow check-floorplan CHECK_DEF=../build/flow/2_floorplan.def"
+command = "make floorplan-gate CHECK_DEF=build/flow/2_floorplan.def"
 says = "is outside quadrant"
 
 [[fault]]
 patch = "tests/faults/state_macro_turned.patch"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def"]
 build = "make -C flow floorplan"
-command = "make -C flow check-floorplan CHECK_DEF=../build/flow/2_floorplan.def"
+command = "make floorplan-gate CHECK_DEF=build/flow/2_floorplan.def"
 says = "faces its pins to"
 
 [[fault]]
@@ -99,7 +100,7 @@ says = "FAIL SLVT share"
 patch = "tests/faults/scan_chain_gap.patch"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.def", "build/flow/3_place.def"]
 build = "make -C flow place"
-command = "make -C flow check-floorplan"
+command = "make floorplan-gate CHECK_DEF=build/flow/3_place.def"
 says = "scan flops are in no chain"
 
 [[fault]]
