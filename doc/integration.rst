@@ -90,8 +90,8 @@ Power
 
 The supply pins are the block's M8 and M9 mesh (``VDD`` and ``VSS``), and the
 chip's grid connects to them from above. Sign-off's static IR analysis on flow
-run 20 found a drop of 2.16% on ``VDD`` and 2.51% on ``VSS`` at 203.0 mW on the
-workload at TT, with ideal supplies at the block's M9 pin shapes (7 of
+run 58 found a drop of 2.15% on ``VDD`` and 2.51% on ``VSS`` at 203.8 mW on the
+workload at TT (release 1.1: 2.16%, 2.51% and 203.0 mW), with ideal supplies at the block's M9 pin shapes (7 of
 ``VDD``, 8 of ``VSS``). The drop of the chip's own grid down to those pins adds
 to it, so the chip's budget must leave the block its share of the 3%.
 
@@ -173,8 +173,8 @@ Hold for flat timing
 
 The flow repairs hold inside the block to a margin of 5 ps at its own
 extraction (see the specification, Budgets), and sign-off's extraction leaves
-+5.7 ps of hold slack at its worst view (shift mode, FF, at the receive lane 3
-input) and +6.2 ps in function mode at FF (flow run 20). A chip that times the
++4.8 ps of hold slack at its worst view (shift mode, FF, at the receive lane 0
+input) and +6.2 ps in function mode at FF (flow run 58). A chip that times the
 block flat, with the block's SPEF under its own, should keep at least the same
 5 ps of hold margin on its paths to and from the block's pins, and should not
 repair hold inside the block: a
