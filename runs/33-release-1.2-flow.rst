@@ -89,4 +89,42 @@ back within 0.25 ps (SS, TT) and 0.34 ps (FF) of flat timing.
 Whole sign-off
 --------------
 
-«SIGNOFF»
+A clean checkout of commit 9115acb ran ``make signoff SIGNOFF_ARGS=--record``
+(74 minutes, a landing check's dry run beside it). The flow rebuilt run 58's
+final DEF and netlist byte for byte (``cmp``), the own checks passed but for
+the two listed floorplan items, and the sign-off run ended::
+
+    PASS  slack        39 of 39 items passed, 1663 s
+    PASS  clocks       46 of 46 items passed, 3746 s
+    ERROR faults       4 of 7 items passed, 142 s
+            error reversed_rx_lanes: the command fails without the fault: make[1]: *** [Makefile:111: check-floorplan] Error 1
+            error state_macro_turned: the command fails without the fault: ...
+            error scan_chain_gap: the command fails without the fault: ...
+    SIGNOFF FAIL fgm (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+Three planted faults ran the full floorplan check, which now fails the clean
+build on the starting utilization that the pending list holds open. Commit
+847cd19 runs them through the floorplan gate, which passes the clean build
+with the listed items open and fails on any other finding; ``signoff run
+signoff/fgm.toml --only faults -j 4`` on the same layout then passed (7 of 7
+in 161 s).
+
+«RUN2»
+
+============================== ============== ==============
+figure                         release 1.2    release 1.1
+============================== ============== ==============
+setup slack (func, SS)         +10.3 ps       +14.1 ps
+hold slack (shift, FF)         +4.8 ps        +5.7 ps
+power on the workload (TT)     203.8 mW       203.0 mW
+IR drop VDD / VSS              2.15 / 2.51%   2.16 / 2.51%
+coverage of lines / branches   98.3 / 96.3%   98.6 / 97.0%
+mutants all / control          26/30, 16/20   26/30, 14/20
+synthesized cells (sign-off)   122,473        116,420
+cell area                      23,621 um2     22,932 um2
+wire length                    938,486 um     927,454 um
+============================== ============== ==============
+
+Not run this round: a release run (``--release``) of release 1.2, and the
+formal unit's induction to an end (its cover and base case pass; the
+induction was stopped after 30 minutes, undecided as in records 22 and 25).
