@@ -109,7 +109,20 @@ with the listed items open and fails on any other finding; ``signoff run
 signoff/fgm.toml --only faults -j 4`` on the same layout then passed (7 of 7
 in 161 s).
 
-«RUN2»
+A clean checkout of commit 847cd19 then ran ``make signoff
+SIGNOFF_ARGS=--record`` again (78 minutes, a landing check's dry run beside
+it, which passed). The flow rebuilt the same final DEF and netlist (``cmp``
+against run 58), the own checks passed but for the two listed floorplan
+items, and the run ended::
+
+    PASS  slack        39 of 39 items passed, 1389 s
+    PASS  clocks       46 of 46 items passed, 3380 s
+    PASS  mutants      2 of 2 items passed, 3768 s
+    PASS  faults       7 of 7 items passed, 162 s
+    SIGNOFF PASS fgm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+with the figures of the run before it (``runs/signoff.csv`` written by both
+alike); the bench's twelve runs took 40.4 s.
 
 ============================== ============== ==============
 figure                         release 1.2    release 1.1
