@@ -39,6 +39,12 @@ module dmp_core
   output logic [6:0]  cnt_chan1,
   output logic [17:0] cnt_value0,
   output logic [17:0] cnt_value1,
+  output logic        cnt_pending,
+
+  output logic        page_settled,
+  input  logic [6:0]  limit_chan,
+  input  logic        limit_next,
+  output logic [17:0] limit_value,
 
   output logic        mf_start,
   output logic        fg_lost,
@@ -98,6 +104,7 @@ module dmp_core
   // the announcement is taken from rows 1 and up, after the row 0 overheads of the frame, and also
   // out of lock, because the framer holds it from the FG hunt and a lock takes the page announced before it
   logic announced;
+  logic announced_now;
   logic active;
   logic switch_now;
   logic page_after;
@@ -110,8 +117,27 @@ module dmp_core
     end
   end
 
+  // the first positions of row 1 take the announcement of their own frame, which the register holds
+  // only from the next cycle
+  assign announced_now = (|(rxp_valid & ~row_zero)) ? rxp_page_next : announced;
+
   assign switch_now = (|marker) & (announced != active);
   assign page_after = switch_now ? announced : active;
+
+  // the last FG overhead of the multiframe has been taken, so the page of the next one is known
+  logic [1:0] last_frame;
+
+  for (genvar k = 0; k < 2; k++) begin : g_settle
+    assign last_frame[k] = locked[k] & ~row_zero[k] & (in_frame[k] == 5'((1 << cfg_mf_log2) - 1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !fg_lock || (|marker)) begin
+      page_settled <= 1'b0;
+    end else if (|last_frame) begin
+      page_settled <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -247,7 +273,7 @@ module dmp_core
   // a pair that holds a multiframe start has channel positions of the old multiframe only
   always_ff @(posedge clk) begin
     m_page <= active;
-    m_page_next <= announced;
+    m_page_next <= announced_now;
     m_block <= in_block;
     m_tag_ok <= tag_ok;
     m_syndrome <= syndrome;
@@ -266,6 +292,7 @@ module dmp_core
   logic [6:0]    o_chan [2];
   logic [CB-1:0] o_count [2];
   logic [CB-1:0] o_limit [2];
+  logic          o_switch;
   logic          o_marker;
   logic          o_lock_lost;
   logic [CB-1:0] force_unused;
@@ -298,6 +325,7 @@ module dmp_core
     .out_count1(o_count[1]),
     .out_limit0(o_limit[0]),
     .out_limit1(o_limit[1]),
+    .out_switch(o_switch),
     .out_mf_start(o_marker),
     .out_tag(o_tag),
     .wr_valid(next_write),
@@ -379,7 +407,12 @@ module dmp_core
   logic [CB-1:0] p_count [2];
   logic [CB-1:0] p_last [2];
   logic [CB-1:0] p_limit [2];
+  logic          p_switch;
   logic [6:0]    p_field [2];
+
+  always_ff @(posedge clk) begin
+    p_switch <= o_switch;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -436,6 +469,30 @@ module dmp_core
     cnt_value0 <= p_overhead[0] ? limited[0] : limited[1];
     cnt_chan1 <= p_chan[1];
     cnt_value1 <= limited[1];
+    cnt_pending <= p_switch;
+  end
+
+  // P - 1 of one channel on the page in use or the page announced, for the update's sweep
+  logic [N_CHANNELS*SB-1:0] limit_page;
+  logic [SB-1:0]            limit_subslots;
+
+  assign limit_page = (limit_next ? announced : active) ? count_page1 : count_page0;
+
+  always_comb begin
+    limit_subslots = '0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      if (limit_chan == 7'(c)) begin
+        limit_subslots = limit_subslots | limit_page[c*SB +: SB];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_subslots == '0) begin
+      limit_value <= '0;
+    end else begin
+      limit_value <= (CB'(limit_subslots) << cfg_mf_log2) - CB'(1);
+    end
   end
 
   // the good count goes to the modulator a cycle later, well ahead of the multiframe start

@@ -9,9 +9,15 @@ module dmp_update #(
   input  logic [6:0]  cnt_chan1,
   input  logic [17:0] cnt_value0,
   input  logic [17:0] cnt_value1,
+  input  logic        cnt_pending,
   input  logic        mf_start,
   input  logic        lock_lost,
   input  logic [N_CHANNELS*11-1:0] queue_fill,
+
+  input  logic        page_settled,
+  output logic [6:0]  limit_chan,
+  output logic        limit_next,
+  input  logic [17:0] limit_value,
 
   output logic        freq_we,
   output logic [6:0]  freq_chan,
@@ -54,11 +60,13 @@ module dmp_update #(
     LOOP_RUN = 2'd2
   } loop_phase_t;
 
-  // state word: [17:0] count, [19:18] loop phase, [39:20] proportional term, [59:40] integrator
+  // state word: [17:0] count, [19:18] loop phase, [39:20] proportional term, [59:40] integrator,
+  // [60] count limited while a page switch was pending
   function automatic logic [63:0] pack_state(input logic [17:0] count, input loop_phase_t phase,
                                              input logic signed [CORR_BITS-1:0] prop,
-                                             input logic signed [CORR_BITS-1:0] integ);
-    pack_state = {4'd0, integ, prop, phase, count};
+                                             input logic signed [CORR_BITS-1:0] integ,
+                                             input logic pending);
+    pack_state = {3'd0, pending, integ, prop, phase, count};
   endfunction
 
   // register file clear after reset
@@ -79,6 +87,7 @@ module dmp_update #(
   // count queue
   logic [6:0]  queue_chan [8];
   logic [17:0] queue_value [8];
+  logic        queue_pending [8];
   logic [2:0]  queue_rd;
   logic [2:0]  queue_wr;
   logic [3:0]  queue_level;
@@ -89,22 +98,29 @@ module dmp_update #(
   // pipeline stages, named by the cycle after issue
   logic        s1_valid;
   logic        s1_op;
+  logic        s1_settle;
+  logic        s1_pending;
   logic [6:0]  s1_chan;
   logic [17:0] s1_count;
 
   logic        s2_valid;
   logic        s2_op;
+  logic        s2_settle;
+  logic        s2_pending;
   logic [6:0]  s2_chan;
   logic [17:0] s2_count;
   logic [LEVEL_BITS-1:0] s2_low;
   logic [LEVEL_BITS-1:0] s2_high;
   logic        s2_absent;
-  logic [59:0] s2_state;
+  logic        s2_current;
+  logic [60:0] s2_state;
 
   logic        s3_valid;
   logic        s3_write;
   logic        s3_live;
   logic        s3_drain;
+  logic        s3_held;
+  logic        s3_pending;
   logic [6:0]  s3_chan;
   logic [17:0] s3_count;
   logic [17:0] s3_base;
@@ -152,6 +168,7 @@ module dmp_update #(
   logic        recip_valid;
   logic [7:0]  sweep_left;
   logic [6:0]  sweep_chan;
+  logic        sweep_settle;
 
   // issue: queue head first, then a count straight from the input, then the sweep
   function automatic logic in_flight(input logic [6:0] chan,
@@ -170,6 +187,7 @@ module dmp_update #(
   logic [6:0]  second_chan;
   logic [17:0] second_value;
 
+  // both counts of a cycle come from one pair of positions, so they share the flag
   always_comb begin
     first_valid = cnt_valid[0] | cnt_valid[1];
     first_chan = cnt_valid[0] ? cnt_chan0 : cnt_chan1;
@@ -189,6 +207,7 @@ module dmp_update #(
   logic        issue_op;
   logic [6:0]  issue_chan;
   logic [17:0] issue_count;
+  logic        issue_pending;
 
   always_comb begin
     head_blocked = in_flight(queue_chan[queue_rd], s1_valid, s1_op, s1_chan, s2_valid, s2_op, s2_chan,
@@ -207,14 +226,17 @@ module dmp_update #(
       issue_op = OP_COUNT;
       issue_chan = queue_chan[queue_rd];
       issue_count = queue_value[queue_rd];
+      issue_pending = queue_pending[queue_rd];
     end else if (issue_first) begin
       issue_op = OP_COUNT;
       issue_chan = first_chan;
       issue_count = first_value;
+      issue_pending = cnt_pending;
     end else begin
       issue_op = OP_RECOMPUTE;
       issue_chan = sweep_chan;
       issue_count = 18'd0;
+      issue_pending = 1'b0;
     end
   end
 
@@ -233,14 +255,17 @@ module dmp_update #(
     if (enqueue_first) begin
       queue_chan[queue_wr] <= first_chan;
       queue_value[queue_wr] <= first_value;
+      queue_pending[queue_wr] <= cnt_pending;
     end
     if (enqueue_second) begin
       if (enqueue_first) begin
         queue_chan[queue_wr + 3'd1] <= second_chan;
         queue_value[queue_wr + 3'd1] <= second_value;
+        queue_pending[queue_wr + 3'd1] <= cnt_pending;
       end else begin
         queue_chan[queue_wr] <= second_chan;
         queue_value[queue_wr] <= second_value;
+        queue_pending[queue_wr] <= cnt_pending;
       end
     end
   end
@@ -285,7 +310,7 @@ module dmp_update #(
   assign state_wdata = clearing ? 64'd0 : s4_state;
 
   logic unused_state;
-  assign unused_state = ^state_rdata[63:60];
+  assign unused_state = ^state_rdata[63:61];
 
   rf_128x64 u_state (
     .clk(clk),
@@ -345,19 +370,27 @@ module dmp_update #(
   logic [LEVEL_BITS-1:0] low_selected;
   logic [LEVEL_BITS-1:0] high_selected;
   logic                  absent_selected;
+  logic                  current_selected;
 
   always_comb begin
     low_selected = '0;
     high_selected = '0;
     absent_selected = 1'b0;
+    current_selected = 1'b0;
     for (int c = 0; c < N_CHANNELS; c++) begin
       if (s1_chan == 7'(c)) begin
         low_selected = fill_low[c];
         high_selected = fill_high[c];
         absent_selected = starts_missed[c][1];
+        current_selected = starts_missed[c] != 2'd0;
       end
     end
   end
+
+  // P - 1 of the swept channel, on the announced page in a settle sweep and on the page in use otherwise;
+  // it comes back registered, with stage 2
+  assign limit_chan = s1_chan;
+  assign limit_next = s1_settle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -383,16 +416,21 @@ module dmp_update #(
 
   always_ff @(posedge clk) begin
     s1_op <= issue_op;
+    s1_settle <= issue_sweep & sweep_settle;
+    s1_pending <= issue_pending;
     s1_chan <= issue_chan;
     s1_count <= issue_count;
 
     s2_op <= s1_op;
+    s2_settle <= s1_settle;
+    s2_pending <= s1_pending;
     s2_chan <= s1_chan;
     s2_count <= s1_count;
     s2_low <= low_selected;
     s2_high <= high_selected;
     s2_absent <= absent_selected;
-    s2_state <= state_rdata[59:0];
+    s2_current <= current_selected;
+    s2_state <= state_rdata[60:0];
   end
 
   // stage 2: error of the middle of the fill range, less the proportional term already in force
@@ -400,6 +438,9 @@ module dmp_update #(
   loop_phase_t old_phase;
   logic signed [CORR_BITS-1:0] old_prop;
   logic signed [CORR_BITS-1:0] old_integ;
+  logic        old_pending;
+  logic        cut;
+  logic [17:0] kept_count;
   logic signed [CORR_BITS:0]   fill_scaled;
   logic signed [CORR_BITS:0]   fill_error;
   logic        emptied;
@@ -413,6 +454,7 @@ module dmp_update #(
     old_phase = loop_phase_t'(s2_state[19:18]);
     old_prop = s2_state[39:20];
     old_integ = s2_state[59:40];
+    old_pending = s2_state[60];
     fill_scaled = $signed((CORR_BITS+1)'({s2_low, {(FRAC-1){1'b0}}})) +
                   $signed((CORR_BITS+1)'({s2_high, {(FRAC-1){1'b0}}}));
     fill_error = fill_scaled - $signed((CORR_BITS+1)'(HALF_Q << FRAC)) - (CORR_BITS+1)'(old_prop);
@@ -427,6 +469,12 @@ module dmp_update #(
     end
     keep = (s2_op == OP_RECOMPUTE) & ~s2_absent;
     track = (s2_op == OP_COUNT) & ~drain & (old_phase == LOOP_RUN) & ~emptied;
+
+    // a count that took the larger P - 1 of both pages is limited again once the page of its multiframe is
+    // known: in the settle sweep for a count of the next multiframe, in the sweep after the start for a count
+    // of the multiframe in force
+    cut = keep & old_pending & (s2_settle ? ~s2_current : s2_current);
+    kept_count = (cut & (old_count > limit_value)) ? limit_value : old_count;
   end
 
   // what the count does to the loop: track the fill, keep the stored terms, or leave the loop out;
@@ -437,8 +485,14 @@ module dmp_update #(
     s3_error <= track ? fill_error : '0;
     s3_prop <= keep ? old_prop : '0;
     s3_integ <= (track | keep) ? old_integ : '0;
-    s3_write <= s2_op == OP_COUNT;
-    s3_live <= (s2_op == OP_COUNT) | (old_count != 18'd0) | s2_absent;
+    s3_write <= (s2_op == OP_COUNT) | cut;
+    s3_held <= cut;
+    s3_pending <= (s2_op == OP_COUNT) & s2_pending;
+    if (s2_settle) begin
+      s3_live <= cut;
+    end else begin
+      s3_live <= (s2_op == OP_COUNT) | (old_count != 18'd0) | s2_absent;
+    end
     s3_drain <= drain;
     s3_base <= s2_count;
     s3_phase <= LOOP_RUN;
@@ -447,7 +501,9 @@ module dmp_update #(
       s3_base <= 18'(s2_high);
       s3_phase <= LOOP_WAIT;
     end else if (keep) begin
-      s3_base <= old_count;
+      s3_count <= kept_count;
+      s3_base <= kept_count;
+      s3_phase <= old_phase;
     end else if ((old_phase != LOOP_RUN) | emptied) begin
       // the output gate fills the queue to Q/2 at a start, so the loop waits one whole interval after it
       if (old_phase == LOOP_WAIT) begin
@@ -494,7 +550,7 @@ module dmp_update #(
     s4_chan <= s3_chan;
     s4_rate <= rate_next;
     s4_drain <= s3_drain;
-    s4_state <= pack_state(s3_count, s3_phase, prop_next, integ_next);
+    s4_state <= pack_state(s3_count, s3_phase, s3_held ? s3_prop : prop_next, integ_next, s3_pending);
   end
 
   // stages 4 to 6: rate times reciprocal
@@ -671,17 +727,45 @@ module dmp_update #(
     end
   end
 
+  // settle sweep: once the last FG overhead has been taken, after the sweep of the start has ended; it
+  // stops at the next start, because the counts taken after that are for a page not yet known
+  logic settled_before;
+  logic settle_due;
+  logic settle_start;
+
+  assign settle_start = settle_due & (sweep_left == 8'd0) & ~div_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settled_before <= 1'b0;
+      settle_due <= 1'b0;
+    end else begin
+      settled_before <= page_settled;
+      if (mf_start | settle_start) begin
+        settle_due <= 1'b0;
+      end else if (page_settled & ~settled_before) begin
+        settle_due <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       recip_valid <= 1'b0;
       sweep_left <= 8'd0;
       sweep_chan <= 7'd0;
+      sweep_settle <= 1'b0;
     end else begin
       if (div_done) begin
         recip_valid <= 1'b1;
       end
-      if (div_done) begin
+      if (div_done | settle_start) begin
+        sweep_settle <= settle_start;
+      end
+      if (div_done | settle_start) begin
         sweep_left <= 8'(N_CHANNELS);
+      end else if (mf_start & sweep_settle) begin
+        sweep_left <= 8'd0;
       end else if (issue_sweep) begin
         sweep_left <= sweep_left - 8'd1;
       end

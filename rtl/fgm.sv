@@ -486,6 +486,11 @@ module fgm #(
   logic [6:0]  rx_cnt_chan1;
   logic [17:0] rx_cnt_value0;
   logic [17:0] rx_cnt_value1;
+  logic        rx_cnt_pending;
+  logic        rx_page_settled;
+  logic [6:0]  rx_limit_chan;
+  logic        rx_limit_next;
+  logic [17:0] rx_limit_value;
   logic        rx_mf_start;
   logic        rx_fg_lost;
 
@@ -519,6 +524,11 @@ module fgm #(
     .cnt_chan1(rx_cnt_chan1),
     .cnt_value0(rx_cnt_value0),
     .cnt_value1(rx_cnt_value1),
+    .cnt_pending(rx_cnt_pending),
+    .page_settled(rx_page_settled),
+    .limit_chan(rx_limit_chan),
+    .limit_next(rx_limit_next),
+    .limit_value(rx_limit_value),
     .mf_start(rx_mf_start),
     .fg_lost(rx_fg_lost),
     .reg_req(reg_req),
@@ -599,9 +609,14 @@ module fgm #(
     .cnt_chan1(rx_cnt_chan1),
     .cnt_value0(rx_cnt_value0),
     .cnt_value1(rx_cnt_value1),
+    .cnt_pending(rx_cnt_pending),
     .mf_start(rx_mf_start),
     .lock_lost(rx_fg_lost),
     .queue_fill(rx_fill),
+    .page_settled(rx_page_settled),
+    .limit_chan(rx_limit_chan),
+    .limit_next(rx_limit_next),
+    .limit_value(rx_limit_value),
     .freq_we(rx_freq_we),
     .freq_chan(rx_freq_chan),
     .freq_value(rx_freq_value),

@@ -32,6 +32,7 @@ module sdm_array
   output logic [COUNT_BITS-1:0] out_count1,
   output logic [COUNT_BITS-1:0] out_limit0,
   output logic [COUNT_BITS-1:0] out_limit1,
+  output logic                  out_switch,
   output logic                  out_mf_start,
   output logic [TAG_BITS-1:0]   out_tag,
 
@@ -230,6 +231,7 @@ module sdm_array
   logic [CB-1:0] c_next1;
   logic [CB-1:0] c_limit_next0;
   logic [CB-1:0] c_limit_next1;
+  logic          c_switch;
   logic          c_mf_start;
   logic [TAG_BITS-1:0] c_tag;
 
@@ -307,6 +309,7 @@ module sdm_array
     // limit is the larger of both pages', which cuts no count that is valid on either
     c_limit_next0 <= (b_switch & (b_limit0 > b_limit_next0)) ? b_limit0 : b_limit_next0;
     c_limit_next1 <= (b_switch & (b_limit1 > b_limit_next1)) ? b_limit1 : b_limit_next1;
+    c_switch <= b_switch;
     c_tag <= b_tag;
   end
 
@@ -384,6 +387,7 @@ module sdm_array
   logic [CB-1:0] r_count1;
   logic [CB-1:0] r_limit0;
   logic [CB-1:0] r_limit1;
+  logic          r_switch;
   logic          r_mf_start;
   logic [TAG_BITS-1:0] r_tag;
 
@@ -414,6 +418,7 @@ module sdm_array
     r_count1 <= c_next1;
     r_limit0 <= c_limit_next0;
     r_limit1 <= c_limit_next1;
+    r_switch <= c_switch;
     r_tag <= c_tag;
   end
 
@@ -427,6 +432,7 @@ module sdm_array
   assign out_count1 = r_count1;
   assign out_limit0 = r_limit0;
   assign out_limit1 = r_limit1;
+  assign out_switch = r_switch;
   assign out_mf_start = r_mf_start;
   assign out_tag = r_tag;
 

@@ -70,7 +70,8 @@ module dmp_rx_tb;
     .clk(clk), .rst(rst),
     .cnt_valid(cnt_valid), .cnt_chan0(cnt_chan0), .cnt_chan1(cnt_chan1),
     .cnt_value0(cnt_value0), .cnt_value1(cnt_value1),
-    .mf_start(mf_start), .queue_fill(queue_fill),
+    .cnt_pending(1'b0), .mf_start(mf_start), .queue_fill(queue_fill),
+    .page_settled(1'b0), .limit_value(18'd0),
     .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .init_done(init_done)
   );
 

@@ -98,6 +98,7 @@ module map_dmp_tb;
     .rxp_mf_start(rxp_mf_start), .rxp_page_next(rxp_page_next),
     .wr_valid(wr_valid), .wr_chan0(wr_chan0), .wr_chan1(wr_chan1), .wr_data0(wr_data0), .wr_data1(wr_data1),
     .cnt_valid(cnt_valid), .cnt_chan0(cnt_chan0), .cnt_chan1(cnt_chan1), .cnt_value0(cnt_value0), .cnt_value1(cnt_value1),
+    .limit_chan(7'd0), .limit_next(1'b0),
     .mf_start(rx_mf_start),
     .reg_req(rx_req), .reg_write(rx_write), .reg_addr(rx_addr), .reg_wdata(rx_wdata),
     .reg_ack(rx_ack), .reg_rdata(rx_rdata), .reg_err(rx_err)

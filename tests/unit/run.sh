@@ -135,7 +135,7 @@ fi
 for channels in 24 72; do
   bench=rx_path_n$channels
   if build $bench $lint_off --top-module rx_path_tb -GN_CHANNELS=$channels -f tests/unit/rx_path.f; then
-    for test in outage burst zero lock_page announce announce_equal; do
+    for test in outage burst zero lock_page announce announce_equal shrink; do
       $out/$bench/Vrx_path_tb +test=$test > $out/${bench}_$test.log 2>&1
       judge ${bench}_$test "^PASS$" $?
     done

@@ -60,6 +60,11 @@ module rx_path_tb;
   logic [6:0]  cnt_chan1;
   logic [17:0] cnt_value0;
   logic [17:0] cnt_value1;
+  logic        cnt_pending;
+  logic        page_settled;
+  logic [6:0]  limit_chan;
+  logic        limit_next;
+  logic [17:0] limit_value;
   logic        mf_start;
   logic        fg_lost;
 
@@ -72,7 +77,8 @@ module rx_path_tb;
     .rxp_mf_start(rxp_mf_start), .rxp_page_next(rxp_page_next),
     .wr_valid(wr_valid), .wr_chan0(wr_chan0), .wr_chan1(wr_chan1), .wr_data0(wr_data0), .wr_data1(wr_data1),
     .cnt_valid(cnt_valid), .cnt_chan0(cnt_chan0), .cnt_chan1(cnt_chan1),
-    .cnt_value0(cnt_value0), .cnt_value1(cnt_value1),
+    .cnt_value0(cnt_value0), .cnt_value1(cnt_value1), .cnt_pending(cnt_pending),
+    .page_settled(page_settled), .limit_chan(limit_chan), .limit_next(limit_next), .limit_value(limit_value),
     .mf_start(mf_start), .fg_lost(fg_lost),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(dmp_reg_ack), .reg_rdata(dmp_reg_rdata), .reg_err(dmp_reg_err)
@@ -120,8 +126,9 @@ module rx_path_tb;
   dmp_update #(.N_CHANNELS(N)) u_update (
     .clk(clk), .rst(rst),
     .cnt_valid(cnt_valid), .cnt_chan0(cnt_chan0), .cnt_chan1(cnt_chan1),
-    .cnt_value0(cnt_value0), .cnt_value1(cnt_value1),
+    .cnt_value0(cnt_value0), .cnt_value1(cnt_value1), .cnt_pending(cnt_pending),
     .mf_start(mf_start), .lock_lost(fg_lost), .queue_fill(queue_fill),
+    .page_settled(page_settled), .limit_chan(limit_chan), .limit_next(limit_next), .limit_value(limit_value),
     .freq_we(freq_we), .freq_chan(freq_chan), .freq_value(freq_value), .freq_drain(freq_drain),
     .init_done(init_done)
   );
@@ -299,6 +306,11 @@ module rx_path_tb;
   int burst_mf = -1;
   int zero_mf = -1;
 
+  // two bits of one channel overhead flipped on the line
+  int flip_channel = -1;
+  int flip_mf = -1;
+  logic [65:0] flip_mask = '0;
+
   function automatic int scheduled(int c, int m);
     case (test_name)
       "outage": return c == 0 ? 40 : 0;
@@ -306,6 +318,12 @@ module rx_path_tb;
       "zero": return (c == 0 && m != zero_mf) ? 3 : 0;
       "lock_page": return Q / 2 + c;
       "announce", "announce_equal": return (Q / 2 > 8 ? Q / 2 : 8) + c;
+      "shrink": begin
+        int limit;
+        limit = limit_of(page_after(m), c);
+        if (c == 0 && flip_mf >= 0 && m >= flip_mf) return 5;
+        return c == 0 ? (9 * limit + 5) / 10 : (limit + 1) / 2;
+      end
       default: return 0;
     endcase
   endfunction
@@ -371,6 +389,7 @@ module rx_path_tb;
             fe_carried[c] = value;
             fe_had[c] = 1'b1;
             p.block = channel_block(c, value);
+            if (c == flip_channel && fe_mf == flip_mf) p.block ^= flip_mask;
           end else begin
             fe_acc[c] += fe_cm[c];
             if (fe_acc[c] >= limit_of(fe_page, c)) begin
@@ -522,6 +541,10 @@ module rx_path_tb;
   int skipped [N];
   int last_out_cycle [N];
 
+  // idle blocks that a repeated count demaps as data are delivered, up to this many a channel
+  int idle_allowed [N];
+  int idle_out [N];
+
   always @(posedge clk) begin
     if (!rst) begin
       for (int k = 0; k < 2; k++) begin
@@ -533,7 +556,10 @@ module rx_path_tb;
           departed[c]++;
           departed_total[c]++;
           last_out_cycle[c] = cycle;
-          if (b[1:0] != SYNC_DATA || int'(b[40:34]) != c || b[65:41] != '0) begin
+          if (b == BLOCK_IDLE && idle_allowed[c] > 0) begin
+            idle_allowed[c]--;
+            idle_out[c]++;
+          end else if (b[1:0] != SYNC_DATA || int'(b[40:34]) != c || b[65:41] != '0) begin
             fail($sformatf("channel %0d delivered %h, not one of its data blocks", c, b));
           end else begin
             int s;
@@ -591,6 +617,7 @@ module rx_path_tb;
   int line_mf = 0;
   int departed_mf [$][N];
   int cm_mf [$][N];
+  int fill_mf [$][N];
   int line_mf_cycle [$];
 
   task automatic line_mf_start();
@@ -598,6 +625,11 @@ module rx_path_tb;
     line_mf_cycle.push_back(cycle);
     departed_mf.push_back(departed);
     cm_mf.push_back(prev_cm);
+    begin
+      int fills [N];
+      for (int c = 0; c < N; c++) fills[c] = int'(queue_fill[c*FILL_BITS +: FILL_BITS]);
+      fill_mf.push_back(fills);
+    end
     if (phase_watch) begin
       for (int c = 0; c < N; c++) begin
         if (phase_waiting[c] && departed[c] != 0) begin
@@ -619,6 +651,20 @@ module rx_path_tb;
     for (int c = 0; c < N; c++) departed[c] = 0;
   endtask
 
+  // the NCO's start gate closing on an empty queue with credits owed
+  logic [N-1:0] output_wait;
+  int waits [N];
+
+  for (genvar c = 0; c < N; c++) begin : g_wait
+    assign output_wait[c] = u_nco.g_chan[c].started & ~u_nco.g_chan[c].started_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      for (int c = 0; c < N; c++) if (output_wait[c]) waits[c]++;
+    end
+  end
+
   task automatic phase_restart(bit waiting);
     for (int c = 0; c < N; c++) begin
       phase_waiting[c] = waiting;
@@ -630,15 +676,15 @@ module rx_path_tb;
     phase_watch = 1'b1;
   endtask
 
-  task automatic check_phase(int c, string when);
+  task automatic check_phase(int c, string when, int window = PHASE_WINDOW);
     if (phase_waiting[c]) begin
       fail($sformatf("%s: channel %0d did not depart", when, c));
       return;
     end
     $display("%s: channel %0d departure phase %0d to %0d blocks", when, c, phase_low[c], phase_high[c]);
-    if (phase_high[c] - phase_low[c] > PHASE_WINDOW) begin
+    if (phase_high[c] - phase_low[c] > window) begin
       fail($sformatf("%s: channel %0d departure phase spans %0d to %0d, window %0d", when, c, phase_low[c],
-                     phase_high[c], PHASE_WINDOW));
+                     phase_high[c], window));
     end
   endtask
 
@@ -938,6 +984,104 @@ module rx_path_tb;
                                                                  total(empties)));
   endtask
 
+  // window of a channel of k FG slots, floor(3 + 1.23 k), for the larger k of its two pages
+  function automatic int window_of(int c);
+    int most;
+    most = 0;
+    for (int p = 0; p < 2; p++) begin
+      int k;
+      k = 0;
+      for (int f = 0; f < 8; f++) begin
+        bit used;
+        used = 1'b0;
+        for (int s = 0; s < n_sub; s++) if (entry[p][f][s] == c) used = 1'b1;
+        if (used) k++;
+      end
+      if (k > most) most = k;
+    end
+    return (300 + 123 * most) / 100;
+  endfunction
+
+  // a switch that shrinks channel 0 from six FG slots to two sub-slots, while its last count on the old page
+  // is lost to a double flip and repeated; the repeat must not reach the loop filter above the new P - 1
+  task automatic run_shrink();
+    int corrected;
+    int uncorrectable;
+    int corrected_before;
+    int uncorrectable_before;
+    int waits_before [N];
+    int first_index;
+    int wide;
+    logic [24:0] message_flip;
+    logic [7:0] syndrome;
+    // at Q = 12 the queue takes the bursts of two FG slots at 0.9, not those of six
+    wide = Q >= 40 ? 6 : 2;
+    set_format(20'hff, 8, 4, 13, 24);
+    for (int f = 0; f < 8; f++) begin
+      for (int s = 0; s < 8; s++) place(1, f < wide ? 0 : 1, f, s);
+    end
+    for (int s = 0; s < 8; s++) place(0, (s == 0 || s == 4) ? 0 : 2, 0, s);
+    for (int f = 1; f < 8; f++) begin
+      for (int s = 0; s < 8; s++) place(0, 1, f, s);
+    end
+
+    // count bits 0 and 1: the syndrome is that of the double flip, of even weight and never a single bit's
+    flip_mask = '0;
+    flip_mask[26] = 1'b1;
+    flip_mask[27] = 1'b1;
+    message_flip = {flip_mask[43:26], flip_mask[24:18]};
+    syndrome = crc8_25(message_flip);
+    if ($countones(syndrome) % 2 != 0) fail($sformatf("flip syndrome %h is of odd weight", syndrome));
+
+    start_up();
+    load_standby(1);
+    lanes_start();
+    wait_lock();
+    far_end_switch(1);
+    wait_fe_mf(23);
+    phase_restart(1'b0);
+    wait_fe_mf(24);
+    load_standby(0);
+    wait_fe_mf(26);
+    read_rx_counts(corrected_before, uncorrectable_before);
+    waits_before = waits;
+    flip_channel = 0;
+    flip_mf = fe_mf + 1;
+    idle_allowed[0] = limit_of(0, 0) - 5;
+    far_end_switch(0);
+    wait_fe_mf(switch_mf + 12);
+    read_rx_counts(corrected, uncorrectable);
+
+    first_index = -1;
+    for (int i = 0; i < departed_mf.size(); i++) begin
+      if (line_mf_cycle[i] > fe_mf_cycle[switch_mf - 3]) begin
+        if (first_index < 0) first_index = i;
+        $display("shrink: line multiframe %0d departures %0d %0d %0d, counts in force %0d %0d %0d, channel 0 queue %0d",
+                 i, departed_mf[i][0], departed_mf[i][1], departed_mf[i][2], cm_mf[i][0], cm_mf[i][1], cm_mf[i][2],
+                 fill_mf[i][0]);
+      end
+    end
+    $display("shrink: page A announced in multiframe %0d, channel 0 count %0d carried there with syndrome %h, P - 1 %0d on page B and %0d on page A",
+             switch_mf, scheduled(0, switch_mf), syndrome, limit_of(1, 0), limit_of(0, 0));
+    $display("shrink: RX_COUNTS %0d corrected %0d uncorrectable over the switch", corrected - corrected_before,
+             uncorrectable - uncorrectable_before);
+    if (corrected != corrected_before || uncorrectable != uncorrectable_before + 1) begin
+      fail($sformatf("RX_COUNTS %0d corrected %0d uncorrectable over the switch, not 0 and 1",
+                     corrected - corrected_before, uncorrectable - uncorrectable_before));
+    end
+    for (int c = 0; c < 2; c++) check_phase(c, "switch that shrinks channel 0", window_of(c));
+    for (int c = 0; c < 2; c++) $display("shrink: channel %0d window %0d blocks", c, window_of(c));
+    for (int c = 0; c < 3; c++) begin
+      $display("shrink: channel %0d %0d blocks out, %0d idle blocks of the repeated count, %0d skipped, %0d output waits with credits owed",
+               c, departed_total[c], idle_out[c], skipped[c], waits[c] - waits_before[c]);
+      if (departed_total[c] == 0) fail($sformatf("channel %0d delivered nothing", c));
+      if (waits[c] != waits_before[c]) fail($sformatf("channel %0d output waited for Q / 2 %0d times with credits owed",
+                                                      c, waits[c] - waits_before[c]));
+    end
+    if (total(drops) != 0 || total(empties) != 0) fail($sformatf("%0d drops and %0d empty reads", total(drops),
+                                                                 total(empties)));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "outage";
     for (int c = 0; c < N; c++) begin
@@ -954,6 +1098,9 @@ module rx_path_tb;
       departed_total[c] = 0;
       skipped[c] = 0;
       last_out_cycle[c] = -1;
+      idle_allowed[c] = 0;
+      idle_out[c] = 0;
+      waits[c] = 0;
       drops[c] = 0;
       empties[c] = 0;
     end
@@ -982,6 +1129,7 @@ module rx_path_tb;
       "lock_page": run_lock_page();
       "announce": run_announce(1'b0);
       "announce_equal": run_announce(1'b1);
+      "shrink": run_shrink();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
