@@ -724,3 +724,32 @@ verification plan).
        72 channels (N_SUB 1, MF_FRAMES 2): idle blocks at group positions 81
        to 88 where the FG overheads are due on release 1.2 without the fix,
        none with it; the same at 24 channels passes both
+   * - RC-34
+     - a switch that shrinks a channel, with the channel's overhead in the
+       announcing multiframe uncorrectable, passes the repeated count of the
+       old page to the loop filter uncut. The modulator limits it at the
+       start, but the word loaded there runs at the old rate, the queue runs
+       empty with credits owed and the output waits for Q / 2 again. The
+       channel overhead at the first position of row 1 also took the
+       announcement of the previous FG frame, so its limit ignored the switch
+     - high
+     - the first positions of row 1 take the announcement of their own FG
+       frame. A count limited while a switch is announced is marked in the
+       loop filter's state, and once the last FG overhead of the multiframe
+       has been taken a settle sweep limits every marked count to P - 1 of
+       the announced page and works out its word again before the start. The
+       recompute after the start limits a marked count of the multiframe in
+       force to P - 1 of the page in use. The larger limit of RC-31 stays
+       for the count as it arrives (specification, Receive count handling).
+       A limit at the recompute after the start alone comes too late, because
+       the NCO loads the word at the start. In formats where the settle sweep
+       cannot reach every channel in the last FG frame (below N_SUB 5 at 72
+       channels) the word of a channel not reached keeps the larger limit for
+       one multiframe
+     - unit bench of the receive path at 24 and 72 channels, run ``shrink``:
+       without the fix the departure phase of channel 0 spans -2 to 21 blocks
+       against a window of 10 and the output waits once (-1 to 10 against 5
+       and two waits at 72 channels); with it -2 to 7 and -1 to 4 with no
+       wait. With the recompute after the start alone the 24-channel run gave
+       the same -2 to 21 and one wait. Runs ``lock_page``, ``announce`` and
+       ``announce_equal`` still pass

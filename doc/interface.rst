@@ -215,7 +215,10 @@ nothing. Fields not listed read as zero, and writes to them are ignored.
    * - 0x1003
      - RX_COUNTS
      - read, clears
-     - [15:0] corrected counts, [31:16] uncorrectable counts, both saturating
+     - [15:0] corrected counts, [31:16] uncorrectable counts, both saturating.
+       An uncorrectable count repeats the channel's last good count, limited
+       to P - 1 of the multiframe that it governs (specification, Receive
+       count handling)
    * - 0x1004
      - TX_BUFFER
      - read clears, write

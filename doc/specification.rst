@@ -366,12 +366,26 @@ corrected count; any other syndrome, or a channel field that differs from the
 calendar's channel, is uncorrectable: the channel's last good count is repeated
 and an uncorrectable count is counted. A channel overhead whose sync header,
 type byte or tag byte is not that of a channel overhead is uncorrectable.
-Every count, received, corrected or repeated, is then limited to P - 1 before
-it reaches the modulator or the loop filter. The modulator takes P - 1 of the
-multiframe that the count governs. The loop filter takes the count at once,
-while the page is settled only by the last FG overhead of the multiframe, so
-it takes P - 1 of the page announced when the channel overhead arrives, and
-the larger P - 1 of the two pages while that page is not the one in use. The
+Every count, received, corrected or repeated, is then limited to P - 1 of the
+multiframe that it governs before it reaches the modulator or the loop filter.
+The modulator limits the count at the multiframe start. The loop filter takes
+the count at once, while the page is settled only by the last FG overhead of
+the multiframe. It first takes P - 1 of the page announced in the channel
+overhead's own FG frame, or the larger P - 1 of the two pages while that page
+is not the one in use, and a count limited while a switch is announced is
+marked. Once the last FG overhead of the multiframe has been taken, and the
+recompute of the multiframe start has ended, the update visits every channel
+again and limits each marked count to P - 1 of the announced page, now
+settled, before it works out the channel's word again. The word loaded at the
+next multiframe start therefore carries the limited count. This settle sweep
+reaches the last channel N_CHANNELS + 11 cycles after the first position of
+row 1 of the last FG frame, and the rows of that frame last at least 18.9 x
+N_SUB cycles. When the recompute of the start has ended before the last FG
+frame, every channel is therefore reached in time from N_SUB 5 at 72 channels
+and from N_SUB 2 at 24 channels.
+A marked count that the sweep has not reached by the start is limited to
+P - 1 of the page in use by the recompute of that start, and the word in
+force for that multiframe keeps the larger limit. The
 receiver decodes a channel's data positions only from the
 multiframe after its first good channel overhead since multiframe lock.
 

@@ -727,7 +727,7 @@ in both directions at 64, 72 and 24 channels, the mapper into demapper loop
 at 24 and 72 channels (three runs each, see Unit testbenches below), the ring
 slave at 64, 24 and 72 channels, the line loopback, the calendar pages, the
 modulator array, the receive demapper, and the receive path at 24 and 72
-channels (six runs each, see Receive path testbench), 35 runs in all. A
+channels (seven runs each, see Receive path testbench), 37 runs in all. A
 failing one passes the landing only while the pending list names it as
 ``unit:NAME``. On the sources of this round all 35 pass; the script took 14.5
 minutes at four compiler threads beside two layout runs, most of it in the
@@ -828,6 +828,26 @@ what it measured before that.
      - As ``announce``, with page A giving each channel 8 other sub-slots, so
        that P - 1 is 31 on both pages and the count limit cannot differ
      - Pages and switches
+   * - ``shrink``
+     - FG_SLOTS 0xff, N_SUB 8, MF_FRAMES 4, GROUP_ROWS 13, AM_SPACING 24.
+       On page B channel 0 has all 8 sub-slots of FG slots 0 to 5 (P - 1 =
+       191) at 0.9 of P - 1 (172), and channel 1 the other FG slots at half
+       its P - 1. At 72 channels channel 0 has FG slots 0 and 1 (P - 1 = 63,
+       count 57), because Q = 12 does not take the bursts of six FG slots.
+       From far-end multiframe 24 page A gives channel 0 sub-slots 0 and 4 of
+       FG slot 0 (P - 1 = 7), channel 2 the other six and channel 1 FG slots
+       1 to 7. The far end announces page A in multiframe 27 and carries a
+       count of 5 for channel 0 from there on, and in that multiframe count
+       bits 0 and 1 of channel 0's overhead are flipped (syndrome 0x9c). The
+       repeated count demaps 7 blocks where 5 are data, so up to 2 idle
+       blocks of channel 0 are delivered without failing the run.
+       ``RX_COUNTS`` must read one uncorrectable count, there must be no
+       drop, no empty read and no output wait for Q / 2 with credits owed,
+       and the phases of channels 0 and 1 must stay within floor(3 + 1.23 k)
+       for the larger FG slot count k of their two pages (10 and 11, 5 and
+       11 at 72 channels) from far-end multiframe 23 to 12 multiframes after
+       the switch
+     - Receive count handling
 
 Release 1.2 fails every run. After the outage 4 blocks are dropped (32 at 72
 channels) and the phase spans 27 blocks. None of the burst leaves, even 40
@@ -853,6 +873,15 @@ announces page A, reached the loop filter limited to 3, the P - 1 of page A.
 Their next multiframe sent 4 blocks (3 at 72 channels) against counts of 21
 and 22 (9 and 10), their phases spanned 22 and 23 blocks (7 and 9), and 3
 blocks were dropped (4 at 72 channels).
+
+The ``shrink`` run fails on release 1.2 without the fix. The
+repeated count of 172 reaches the loop filter uncut, channel 0 sends 28
+blocks in the first multiframe on page A, where 7 arrive, its queue falls
+from 25 to 6 and runs empty with credits owed, and its phase spans -2 to 21
+blocks against a window of 10 (-1 to 10 against 5 at 72 channels, with two
+output waits). With the settle sweep it sends 12 blocks there, the queue
+falls from 25 to 22, and the phase spans -2 to 7 blocks (-1 to 4 at 72
+channels) with no output wait.
 Unit testbenches
 ----------------
 
