@@ -729,9 +729,8 @@ slave at 64, 24 and 72 channels, the line loopback, the calendar pages, the
 modulator array, the receive demapper, and the receive path at 24 and 72
 channels (seven runs each, see Receive path testbench), 37 runs in all. A
 failing one passes the landing only while the pending list names it as
-``unit:NAME``. On the sources of this round all 35 pass; the script took 14.5
-minutes at four compiler threads beside two layout runs, most of it in the
-builds.
+``unit:NAME``. On the sources of this round all 37 pass; the script took 18
+minutes at four compiler threads, most of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell
