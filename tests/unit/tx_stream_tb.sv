@@ -557,6 +557,85 @@ module tx_stream_tb #(
     else if (took > real'(bound)) fail("the last block left after the bound");
   endtask
 
+  // length of the count decisions' sweep, one core cycle for each channel visited
+  int sweep_cycles = 0;
+  int longest_sweep = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_map.u_count.sweeping) begin
+      sweep_cycles++;
+    end else if (sweep_cycles != 0) begin
+      if (sweep_cycles > longest_sweep) longest_sweep = sweep_cycles;
+      sweep_cycles = 0;
+    end
+  end
+
+  // Page B has channels 0 to 7 on the eight FG slots of one sub-slot row and S = 1 written for
+  // every other channel as well, without entries. Only channels with entries have positions, so
+  // the group stream must keep its form, the far end its lock, and channels 0 to 7 must send all
+  // that their clients write. The looped receive side needs two marker periods to lock, which
+  // are waited for first.
+  task automatic run_bare_counts();
+    logic [31:0] status;
+    int polls;
+    int unlocked;
+    int lock_mf;
+    int switch_mf;
+    int left;
+    fg_slots = 20'h000ff;
+    n_sub = 1;
+    mf_log2 = 1;
+    group_rows = 1023;
+    am_spacing = 16384;
+    bring_up();
+
+    // far end lock: lanes aligned, group and FG lock
+    status = '0;
+    while (status[10:8] != 3'b111 && $time < 400us) begin
+      #1us;
+      reg_read(ADDR_RX_STATUS, status);
+    end
+    lock_mf = multiframe;
+    if (status[10:8] != 3'b111) fail($sformatf("the far end did not lock, RX_STATUS %08h", status));
+    longest_sweep = 0;
+    for (int f = 0; f < 8; f++) entry[1][f][0] = 128 + f;
+    for (int c = 0; c < N_CHANNELS; c++) count_s[1][c] = 1;
+    load_standby(1);
+    switch_page(1);
+    switch_mf = multiframe;
+    for (int c = 0; c < 8; c++) begin
+      client_gap[c] = 400;
+      client_due[c] = 12;
+    end
+
+    // far end status, sampled over the ring while the clients write
+    polls = 0;
+    unlocked = 0;
+    while (multiframe < switch_mf + 150 && $time < 4ms) begin
+      reg_read(ADDR_RX_STATUS, status);
+      polls++;
+      if (status[10:8] != 3'b111) begin
+        unlocked++;
+        if (unlocked <= 3) $display("%t RX_STATUS %08h in multiframe %0d", $time, status, multiframe);
+      end
+    end
+    wait_multiframes(20);
+
+    left = 0;
+    for (int c = 0; c < 8; c++) left += client_written[c] - sent[c];
+    $display("bare counts at %0d channels: far end locked by multiframe %0d, switch seen by multiframe %0d, %0d multiframes, %0d group positions checked, %0d stream errors, first at group position %0d; %0d of %0d far-end status reads without lanes, group and FG lock; channels 0 to 7: %0d blocks written, %0d not sent; longest sweep %0d cycles",
+             N_CHANNELS, lock_mf, switch_mf, multiframe, blocks_checked, stream_errors, first_bad, unlocked, polls,
+             client_written[0] + client_written[1] + client_written[2] + client_written[3] + client_written[4]
+             + client_written[5] + client_written[6] + client_written[7], left, longest_sweep);
+    if (!lanes_aligned || multiframe < switch_mf + 150) fail("the transmit stream did not run");
+    if (unlocked != 0) fail("the far end lost lock");
+    if (longest_sweep > 8) fail($sformatf("a sweep of %0d cycles, where 8 channels have positions", longest_sweep));
+    for (int c = 0; c < 8; c++) begin
+      if (client_written[c] != client_due[c]) fail($sformatf("channel %0d: client wrote %0d of %0d blocks", c, client_written[c], client_due[c]));
+      if (sent[c] != client_written[c]) fail($sformatf("channel %0d: %0d of %0d blocks sent", c, sent[c], client_written[c]));
+    end
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("case=%s", name)) name = "short";
@@ -564,6 +643,7 @@ module tx_stream_tb #(
       "short": run_short_multiframe();
       "silent": run_silent_join();
       "stop": run_stop();
+      "bare_counts": run_bare_counts();
       default: fail($sformatf("no case %s", name));
     endcase
     if (stream_errors > 0) fail($sformatf("%0d stream errors", stream_errors));
