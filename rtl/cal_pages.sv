@@ -9,6 +9,10 @@ module cal_pages
   input  logic        scan_en,
   input  logic [8:0]  cfg_n_sub,
   input  logic [2:0]  cfg_mf_log2,
+  // transmit only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]  cfg_fg_count,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic        frame_start,
   input  logic [4:0]  frame_number,
@@ -35,6 +39,9 @@ module cal_pages
   output logic        active_page,
   output logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page0,
   output logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page1,
+  output logic [N_CHANNELS-1:0] listed_page0,
+  output logic [N_CHANNELS-1:0] listed_page1,
+  output logic        listed_ready,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -733,7 +740,102 @@ module cal_pages
     end
   end
 
-  // macro ports: the clear, else a refill read, else the ring
+  // channels listed on each page: a valid entry below N_SUB in an FG slot in use
+  // After every accepted write the standby page is read again, one entry a cycle in the cycles that
+  // no other access of its macro uses, and its bits are rebuilt. A write during the scan starts it
+  // again. The active page is never written, so its bits hold until it returns to standby.
+  logic       scan_issue;
+  logic       scan_page;
+  logic [7:0] scan_addr;
+
+  if (!RECEIVE) begin : g_listed
+    logic                  scanning;
+    logic [2:0]            scan_slot;
+    logic [8:0]            scan_sub;
+    logic                  scan_restart;
+    logic                  read_valid;
+    logic                  read_page;
+    logic [3:0]            read_entry;
+    logic                  byte_valid;
+    logic                  byte_page;
+    logic [7:0]            scan_byte;
+    logic [N_CHANNELS-1:0] listed [2];
+
+    assign scan_page = ~active;
+    assign scan_restart = ring_write;
+    assign scan_issue = scanning & ~clearing & ~(fill_issue & (fill_page == scan_page))
+                      & ~((ring_read | ring_write) & (access_page == scan_page));
+    assign scan_addr = 8'(WORDS_PER_SLOT * scan_slot) + 8'(scan_sub[8:4]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        scanning <= 1'b0;
+        scan_slot <= '0;
+        scan_sub <= '0;
+      end else if (scan_restart) begin
+        scanning <= cfg_fg_count != 4'd0;
+        scan_slot <= '0;
+        scan_sub <= '0;
+      end else if (scan_issue) begin
+        if (scan_sub == cfg_n_sub - 9'd1) begin
+          scan_sub <= '0;
+          scan_slot <= scan_slot + 3'd1;
+          if (4'(scan_slot) + 4'd1 >= cfg_fg_count) begin
+            scanning <= 1'b0;
+          end
+        end else begin
+          scan_sub <= scan_sub + 9'd1;
+        end
+      end
+    end
+
+    // the entry is taken from the read word first and decoded a cycle later
+    always_ff @(posedge clk) begin
+      if (rst || scan_restart) begin
+        read_valid <= 1'b0;
+        byte_valid <= 1'b0;
+      end else begin
+        read_valid <= scan_issue;
+        byte_valid <= read_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_page <= scan_page;
+      read_entry <= scan_sub[3:0];
+      byte_page <= read_page;
+      scan_byte <= read_page ? ram_rdata[1][8*read_entry +: 8] : ram_rdata[0][8*read_entry +: 8];
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_page_bits
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          listed[p] <= '0;
+        end else if (scan_restart && scan_page == 1'(p)) begin
+          listed[p] <= '0;
+        end else if (byte_valid && byte_page == 1'(p) && scan_byte[7]) begin
+          for (int c = 0; c < N_CHANNELS; c++) begin
+            if (scan_byte[6:0] == 7'(c)) begin
+              listed[p][c] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    assign listed_page0 = listed[0];
+    assign listed_page1 = listed[1];
+    assign listed_ready = ~scanning & ~read_valid & ~byte_valid;
+  end else begin : g_unlisted
+    assign scan_page = 1'b0;
+    assign scan_issue = 1'b0;
+    assign scan_addr = '0;
+    assign listed_page0 = '0;
+    assign listed_page1 = '0;
+    assign listed_ready = 1'b1;
+  end
+
+  // macro ports: the clear, else a refill read, else the ring, else the scan
   logic [127:0] merged_line;
 
   // each part has its own constant select, because the simulator misreads the
@@ -761,6 +863,9 @@ module cal_pages
       end else if ((ring_read || ring_write) && access_page == 1'(p)) begin
         ram_ce[p] = 1'b1;
         ram_we[p] = ring_write;
+      end else if (scan_issue && scan_page == 1'(p)) begin
+        ram_ce[p] = 1'b1;
+        ram_addr[p] = scan_addr;
       end
     end
   end

@@ -148,6 +148,9 @@ module dmp_core
   logic [1:0]  look_miss_unused;
   logic        probe_unused;
   logic        ready_unused;
+  logic [N_CHANNELS-1:0] listed0_unused;
+  logic [N_CHANNELS-1:0] listed1_unused;
+  logic        listed_ready_unused;
   logic        cal_active;
   logic [N_CHANNELS*SB-1:0] count_page0;
   logic [N_CHANNELS*SB-1:0] count_page1;
@@ -165,6 +168,7 @@ module dmp_core
     .scan_en(scan_en),
     .cfg_n_sub(cfg_n_sub),
     .cfg_mf_log2(cfg_mf_log2),
+    .cfg_fg_count(4'd0),
     .frame_start(frame_start),
     .frame_number(frame_number),
     .switch_page(switch_now),
@@ -187,6 +191,9 @@ module dmp_core
     .active_page(cal_active),
     .count_page0(count_page0),
     .count_page1(count_page1),
+    .listed_page0(listed0_unused),
+    .listed_page1(listed1_unused),
+    .listed_ready(listed_ready_unused),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -65,6 +65,7 @@ module map_core
   logic [19:0] fg_slot;
   logic [2:0]  fg_index [20];
   logic [15:0] pair_has_fg;
+  logic [3:0]  fg_count;
   logic [4:0]  last_frame;
 
   always_ff @(posedge clk) begin
@@ -89,6 +90,12 @@ module map_core
       fg_slot[s] <= mask[s] & (index < 5'd8);
       fg_index[s] <= index[2:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [4:0] total;
+    total = 5'(low_total) + 5'(low_seen[19]) + 5'(mask[19]);
+    fg_count <= (total > 5'd8) ? 4'd8 : total[3:0];
   end
 
   // per pair of slots, padded to the range of the pair counter
@@ -116,6 +123,9 @@ module map_core
   logic [7:0]              look_entry1;
   logic [N_CHANNELS*SB-1:0] count_page0;
   logic [N_CHANNELS*SB-1:0] count_page1;
+  logic [N_CHANNELS-1:0]   listed_page0;
+  logic [N_CHANNELS-1:0]   listed_page1;
+  logic                    listed_ready;
   logic                    cal_reg_ack;
   logic [31:0]             cal_reg_rdata;
   logic                    cal_reg_err;
@@ -205,7 +215,7 @@ module map_core
       announce <= announce_after;
       if (switch_now) begin
         latched <= 1'b0;
-      end else if (go && at_decision && request) begin
+      end else if (go && at_decision && request && listed_ready) begin
         latched <= 1'b1;
       end
     end
@@ -272,6 +282,7 @@ module map_core
     .scan_en(scan_en),
     .cfg_n_sub(cfg_n_sub),
     .cfg_mf_log2(cfg_mf_log2),
+    .cfg_fg_count(fg_count),
     .frame_start(l_frame_start),
     .frame_number(l_frame),
     .switch_page(l_switch),
@@ -294,6 +305,9 @@ module map_core
     .active_page(cal_active),
     .count_page0(count_page0),
     .count_page1(count_page1),
+    .listed_page0(listed_page0),
+    .listed_page1(listed_page1),
+    .listed_ready(listed_ready),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -398,6 +412,8 @@ module map_core
     .page_plan(latched ^ generator_page),
     .count_page0(count_page0),
     .count_page1(count_page1),
+    .listed_page0(listed_page0),
+    .listed_page1(listed_page1),
     .queue_fill(queue_fill),
     .drop_valid(drop_valid),
     .drop_chan0(drop_chan0),

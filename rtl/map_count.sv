@@ -12,6 +12,8 @@ module map_count
   input  logic                  page_plan,
   input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page0,
   input  logic [N_CHANNELS*SUBSLOT_COUNT_BITS-1:0] count_page1,
+  input  logic [N_CHANNELS-1:0] listed_page0,
+  input  logic [N_CHANNELS-1:0] listed_page1,
   input  logic [N_CHANNELS*FILL_BITS-1:0] queue_fill,
   input  logic [1:0]            drop_valid,
   input  logic [6:0]            drop_chan0,
@@ -95,9 +97,9 @@ module map_count
 
   assign init_done = ~clearing;
 
-  // Sweep over the channels with sub-slots on either page, one a cycle. It starts a cycle after
-  // the request, so that the last move of drops into the register file is written before the
-  // sweep reads it.
+  // Sweep over the channels that either page lists with S not 0, one a cycle. It starts a cycle
+  // after the request, so that the last move of drops into the register file is written before
+  // the sweep reads it.
   logic       start_seen;
   logic       sweeping;
   logic [6:0] sweep_chan;
@@ -111,7 +113,7 @@ module map_count
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N_CHANNELS; c++) begin
-      present[c] <= (count_page0[c*SB +: SB] != '0) | (count_page1[c*SB +: SB] != '0);
+      present[c] <= ((count_page0[c*SB +: SB] != '0) & listed_page0[c]) | ((count_page1[c*SB +: SB] != '0) & listed_page1[c]);
     end
   end
 
@@ -245,6 +247,20 @@ module map_count
     return value;
   endfunction
 
+  // A channel that the planned page does not list gets a count of 0 even where S is not 0 there,
+  // so that a channel leaving the sweep has a count in force of 0 and a last count of 0.
+  logic [N_CHANNELS-1:0] listed_on_plan;
+  logic                  listed_plan;
+
+  assign listed_on_plan = page_plan ? listed_page1 : listed_page0;
+
+  always_comb begin
+    listed_plan = 1'b0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      listed_plan = listed_plan | (listed_on_plan[c] & (sweep_chan == 7'(c)));
+    end
+  end
+
   // stage 1: counts, fill and pending drops of the channel
   logic                 s1_valid;
   logic                 s1_move;
@@ -267,7 +283,7 @@ module map_count
 
   always_ff @(posedge clk) begin
     s1_chan <= take_chan;
-    s1_subslots <= pick_subslots(page_plan ? count_page1 : count_page0, sweep_chan);
+    s1_subslots <= listed_plan ? pick_subslots(page_plan ? count_page1 : count_page0, sweep_chan) : '0;
     s1_fill <= pick_fill(queue_fill, sweep_chan);
     s1_pending <= pending_pick;
     s1_empties <= empties_pick;

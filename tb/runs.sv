@@ -263,6 +263,11 @@
   // runs on the own ring clock whose subject is not the register traffic load their pages over the fast ring
   bit fast_page_loads = 1'b0;
 
+  // a transmit switch is latched only after the standby page has been scanned for its channels,
+  // 8 x N_SUB core cycles after its last calendar write, which a ring read of that page can delay
+  longint tx_calendar_written_at = 0;
+  localparam longint SCAN_SLACK = 64;
+
   task automatic program_page(int direction, string name);
     int standby;
     int words;
@@ -293,6 +298,9 @@
           end
           if (!same) begin
             reg_write(calendar_addr(direction, 0, 30 * f + w, part), data);
+            if (direction == 0) begin
+              tx_calendar_written_at = cycle;
+            end
           end
         end
       end
@@ -316,6 +324,9 @@
     m.fe_switch = 1;
     reg_write(ADDR_TX_PAGE, 32'h1);
     m.fe_switch_hi = cycle;
+    if (tx_calendar_written_at + 8 * m.fmt_n_sub + SCAN_SLACK > cycle) begin
+      m.fe_switch_hi = tx_calendar_written_at + 8 * m.fmt_n_sub + SCAN_SLACK;
+    end
   endtask
 
   // the multiframe that opened on the new transmit page

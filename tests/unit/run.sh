@@ -113,6 +113,17 @@ else
   failed=$((failed + 1))
 fi
 
+# lists of the transmit calendar pages
+for channels in 72 24; do
+  name=cal_list_n$channels
+  if build $name $lint_off --top-module cal_list_tb -GN=$channels -f tests/unit/cal_list.f; then
+    $out/$name/Vcal_list_tb > $out/$name.log 2>&1
+    judge $name "^PASS cal_list" $?
+  else
+    failed=$((failed + 1))
+  fi
+done
+
 # modulator array
 if build sdm_array $lint_off --top-module sdm_array_tb -f tests/unit/sdm_array.f; then
   $out/sdm_array/Vsdm_array_tb +seed=1 > $out/sdm_array.log 2>&1
