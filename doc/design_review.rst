@@ -712,15 +712,45 @@ verification plan).
      - high
      - the hold at the multiframe start stays, because the counts carried in
        the multiframe's overheads and the counts in force are loaded there.
-       The sweep visits only the channels with a non-zero count S on either
-       page. A channel off both pages has no position and a count of 0 in
-       the multiframes that the skipped decisions govern, so its state is kept
-       and its next decision covers the whole time since its last one. With
-       counts that match the page entries at most 16 x N_SUB channels are
-       visited, which ends before the generator arrives in every format. A
-       page whose counts name channels without entries can still make the
-       generator wait at N_SUB 1 (specification, Modulator)
+       The sweep visits only the channels that page A or page B lists with a
+       non-zero count S (RC-36). A channel off both pages has no position and
+       a count of 0 in the multiframes that the skipped decisions govern, so
+       its state is kept and its next decision covers the whole time since its
+       last one. At most 16 x N_SUB channels are visited, which ends before
+       the generator arrives in every format (specification, Modulator)
      - unit bench of the whole block at the transmit pins, run ``short`` at
        72 channels (N_SUB 1, MF_FRAMES 2): idle blocks at group positions 81
        to 88 where the FG overheads are due on release 1.2 without the fix,
        none with it; the same at 24 channels passes both
+   * - RC-36
+     - a transmit page whose counts S name channels without entries adds them
+       to the sweep, because a channel was visited wherever S is not 0 on
+       either page. At N_SUB 1, MF_FRAMES 2 and 72 channels, S = 1 for every
+       channel with entries for channels 0 to 7 only gives a sweep of 72
+       cycles, so the generator waits at every multiframe start, an empty
+       round stands where the FG overheads are due, the stream slips a round
+       at each multiframe start, and the far end loses lock and the
+       channels' data. The counts on the standby page are enough to start it
+     - high
+     - each transmit page lists the channels of which it holds a valid entry
+       below N_SUB in an FG slot in use. After every accepted calendar write
+       the standby page is scanned again, one entry a core cycle in cycles
+       that no other access of its macro uses, and a write restarts the scan.
+       The sweep visits a channel only where a page lists it with S not 0, so
+       at most 16 x N_SUB channels whatever the counts. A switch request is
+       latched only at a decision point after the scan has ended, so the
+       decisions for the first multiframe on the new page see its list. A
+       channel that the planned page does not list gets a count of 0 even
+       where S is not, so a channel that leaves the sweep keeps a count in
+       force of 0 and a last count of 0 (specification, Calendar, Modulator,
+       Pages and switches)
+     - unit bench of the whole block at the transmit pins, run
+       ``bare_counts`` at 24 and 72 channels: at 72 channels on release 1.2
+       without the fix 7,602 stream errors from the first multiframe start
+       after the counts were written, the far end out of lock at 51 of 64
+       status reads and 87 of 96 client blocks not sent, with sweeps of 72
+       cycles; with it no stream error, lock at every read, every block sent
+       and sweeps of at most 8 cycles. At 24 channels the stream holds on
+       both, with sweeps of 24 cycles before and 8 after. Unit run
+       ``cal_list`` at 72 and 24 channels checks the lists against a model of
+       the pages

@@ -262,6 +262,12 @@ Where requests meet
      - refused and flagged; the page is unchanged
    * - a switch request while a switch is pending
      - refused and flagged; the pending switch goes ahead
+   * - a transmit switch request while the standby page's channels are
+       being listed after a calendar write
+     - the request is latched at the first decision point after the list is
+       complete, k x N_SUB core cycles after the write with k FG slots in
+       use, and later by one cycle for each ring access to that page meanwhile
+       (see the specification, Calendar and Pages and switches)
    * - a client write to a full queue
      - dropped and counted for its channel; the queue is unchanged
    * - a data position on an empty queue

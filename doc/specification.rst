@@ -155,6 +155,18 @@ entries is taken as written. Both pages of both directions are cleared after
 core reset (240 core cycles); ring accesses to the calendar and the position
 generator wait until the clear is done.
 
+A channel is listed on a transmit page when the page holds a valid entry of
+it in a sub-slot below N_SUB of an FG slot in use. Each transmit page keeps
+its list, which is empty after core reset. After every accepted ring write of
+the transmit standby page, that page's entries in those sub-slots are read
+again, one a core cycle, and its list is rebuilt. This scan uses only the
+cycles in which neither a refill nor a ring access reads or writes that page,
+and a write during the scan starts it again. With k FG slots in use it
+therefore takes k x N_SUB core cycles (3,840 at most) plus one cycle for each
+ring access to the page meanwhile. The active page is never written, so its
+list holds until the page returns to standby. A channel that a page does not
+list has no positions on it, whatever its count S there.
+
 Modulator
 ---------
 
@@ -238,9 +250,11 @@ stays silent. A client that writes in every interval between decisions never
 sets W, so the loop below is unchanged for it.
 
 The decisions visit, in channel order and one a core cycle, only the channels
-whose sub-slot count S is not 0 on page A or on page B. A channel with S = 0 on
-both pages has no position in the multiframe of the decision or in the next
-two, its count in force is 0 and the count decided at its last visit was 0. It
+that page A or page B lists (Calendar) with a sub-slot count S that is not 0
+there. P(m+1) of a channel that the page of multiframe m + 1 does not list is
+taken as 0, so its count is 0 even where S is not. A channel that is not
+visited has no position in the multiframe of the decision or in the next two,
+its count in force is 0 and the count decided at its last visit was 0. It
 keeps F', C', E, G and W of that visit, and the count for the next multiframe,
 and its drops and empty reads keep adding to D - U. When it is next visited, on
 joining a page, its terms therefore cover the whole time since its last visit.
@@ -261,13 +275,10 @@ The position generator waits at a multiframe start until the decisions are
 done, so the group stream keeps its form only while the last decision ends
 before the generator arrives there. Paced by the line, the generator takes
 about 1.9 core cycles a pair and arrives about 19 x (N_SUB + 1) core cycles
-after the decision point. With pages whose counts S match their entries, at
-most 16 x N_SUB channels are visited (8 FG slots of N_SUB sub-slots on each
-page), and 16 x N_SUB + 9 stays below 19 x (N_SUB + 1) in every format, so the
-generator never waits. A page whose counts S name channels without entries
-adds them to the sweep. At N_SUB 1 more than about 29 visited channels make the
-generator wait, and with 72 of them the line is starved at every multiframe
-start.
+after the decision point. A page lists at most 8 x N_SUB channels (8 FG slots
+of N_SUB sub-slots), so at most 16 x N_SUB channels are visited, whatever
+counts S the pages hold. Because 16 x N_SUB + 9 stays below 19 x (N_SUB + 1)
+in every format, the generator never waits.
 
 R is the number of data positions since the previous decision: the last FG
 frame of the previous multiframe at C' and the rest of this one at C. With the
@@ -342,7 +353,10 @@ Pages and switches
 
 The ring writes the standby page and reads either page. A switch of the transmit
 page is asked for through TX_PAGE. A request is latched at row 0 of the last FG
-frame of a multiframe m - 1; the FG overheads of multiframe m then announce the
+frame of a multiframe m - 1 (the decision point) once the scan of the standby
+page's list has ended (Calendar), so the decisions for multiframe m + 1 visit
+the channels of the new page. A request that meets a scan waits for the first
+decision point after it. The FG overheads of multiframe m then announce the
 standby page, and the transmitter takes it at the start of multiframe m + 1.
 From the request until the switch is taken, writes to the transmit standby page
 and its sub-slot counts are refused, and so is a second request; each refusal is

@@ -647,19 +647,25 @@ Known weaknesses
   state, so the loop bounds do not apply to it. The reference model still
   limits E to 15 where the specification and the RTL limit it to 4.
 - The cycles at which a client_in write counts in a decision follow from the
-  buffer's stated delays and were not measured on their own. A page whose
-  counts S name channels without entries makes the sweep longer than the
-  format allows at N_SUB 1 (more than about 29 visited channels), and the line
-  is then starved at the multiframe start. No run covers that page.
+  buffer's stated delays and were not measured on their own.
 - The ``stop`` run at 72 channels passes whether or not the queue is drained
   after a quiet decision, because at Q = 12 the counts in force when the
   client stops already take the 4 blocks left. Only the 24-channel run, which
   leaves 15 blocks, depends on the drain.
-- No run has a page whose counts S name channels without entries at N_SUB 1,
-  where the specification (Modulator) states that the position generator
-  waits at the multiframe start and the line is starved.
+- The ``cal_list`` run drives no lookups, so the scan that lists a transmit
+  page's channels (specification, Calendar) never yields to a refill there,
+  and in the whole block the scan only runs at N_SUB 1 and 8. The top-level
+  bench accepts a switch one multiframe late when its request comes within
+  8 x N_SUB + 64 core cycles of the last calendar write, and no run checks
+  that a request meeting a scan is latched exactly one decision point later.
+  No run has a channel that a page's count S names without an entry while the
+  other page lists it, so the hold of such a channel's count at 0 is seen by
+  no run.
 - The ``tx_stream`` runs judge the transmit pins only. At AM_SPACING 16384 the
   looped receive side takes two marker periods to lock, longer than the runs.
+  Only ``bare_counts`` waits for it, and it reads the lock bits of
+  ``RX_STATUS`` but not the received channels, since its receive pages are
+  empty.
 - The client blocks that match a lane marker are checked in the line
   loopback, where the mapper is a model that places them in the group
   stream. No run sends them through ``client_in`` of the whole block.
@@ -724,10 +730,11 @@ The unit testbenches are built and run by ``tests/unit/run.sh``, which the
 landing check runs (``make unit``): the memories and wrappers, the block buffer
 in both directions at 64, 72 and 24 channels, the mapper into demapper loop
 (random, start-up and saturation runs), the whole block at the transmit pins
-at 24 and 72 channels (three runs each, see Unit testbenches below), the ring
+at 24 and 72 channels (four runs each, see Unit testbenches below), the ring
 slave at 64, 24 and 72 channels, the line loopback, the calendar pages, the
+lists of the transmit calendar pages at 72 and 24 channels, the
 modulator array, the receive demapper, and the receive path at 24 and 72
-channels (six runs each, see Receive path testbench), 35 runs in all. A
+channels (six runs each, see Receive path testbench), 39 runs in all. A
 failing one passes the landing only while the pending list names it as
 ``unit:NAME``. On the sources of this round all 35 pass; the script took 14.5
 minutes at four compiler threads beside two layout runs, most of it in the
@@ -907,6 +914,18 @@ count and takes the run as ``+case=NAME``.
        (12 at 24 channels, 8 at 72). Every run also fails a block lost or
        sent out of order
      - 24, 72
+   * - ``tx_stream`` ``bare_counts``
+     - The format of ``short``. Once the looped receive side has locked
+       (lanes aligned, group and FG lock in ``RX_STATUS``), page B is loaded
+       with channels 0 to 7 on sub-slot 0 of the eight FG slots and S = 1
+       written for every channel, and a switch takes it. The clients of
+       channels 0 to 7 then write 12 blocks each, one every 400 core cycles.
+       The group stream is checked as in ``short``, ``RX_STATUS`` is read
+       over the ring for 150 multiframes after the switch and must show the
+       lock at every read, and every block written must leave in order. No
+       sweep of the count decisions may last more than 8 core cycles, one for
+       each channel with positions
+     - 24, 72
    * - ``line_loopback``
      - After the first lock, six data positions of the group stream carry a
        control block of type 0x4b with a lane number 0 to 3 in byte 1 and the
@@ -928,12 +947,27 @@ count and takes the run as ``+case=NAME``.
        the release of a core reset an access that the slave launches while
        it still sees the reset must be refused and every other one answered
      - 64, 24, 72
+   * - ``cal_list``
+     - The transmit calendar pages alone, reset in five formats (N_SUB and FG
+       slots in use of 1 and 8, 8 and 8, 17 and 3, 480 and 8, 33 and 1).
+       Random ring writes of the standby page carry channels in and out of
+       range and invalid entries, and two writes in three are followed by a
+       ring read of the active or the standby page. Bursts of five writes follow each other without a wait, so
+       that a write meets a running scan, and words beyond N_SUB and in FG
+       slots out of use are written too. Switches come every eight writes and
+       after each burst. After each write, burst and switch the scan must end
+       within (FG slots in use) x N_SUB + 8 cycles, and then the lists of both
+       pages must equal a model of the pages
+     - 72, 24
 
 All of these runs pass. The ``silent`` run sends the 18 blocks of the
 24-channel case within 5.7 multiframes of the switch (bound 10) and the 7 of
 the 72-channel case within 2.7 (bound 6). The ``stop`` run empties the queue
 6.8 multiframes after the last write at 24 channels (bound 12) and 1.3 at 72
-(bound 8).
+(bound 8). The ``bare_counts`` run sends all 96 blocks at both channel counts,
+with sweeps of 8 cycles, and the far end shows its lock at each of 64 reads.
+The ``cal_list`` run makes 200 list checks, and its longest scan takes 3,840
+cycles (N_SUB 480, eight FG slots).
 
 Netlist checks
 --------------
