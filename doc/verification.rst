@@ -736,8 +736,8 @@ lists of the transmit calendar pages at 72 and 24 channels, the
 modulator array, the receive demapper, and the receive path at 24 and 72
 channels (six runs each, see Receive path testbench), 39 runs in all. A
 failing one passes the landing only while the pending list names it as
-``unit:NAME``. On the sources of this round all 35 pass; the script took 14.5
-minutes at four compiler threads beside two layout runs, most of it in the
+``unit:NAME``. On the sources of this round all 39 pass; the script took 16.5
+minutes at four compiler threads beside other builds, most of it in the
 builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
