@@ -73,7 +73,7 @@ fi
 # whole block at the transmit pins, at both ends of the channel range
 for channels in 24 72; do
   if build tx_stream_n$channels $lint_off --top-module tx_stream_tb -GN_CHANNELS=$channels -f tests/unit/tx_stream.f; then
-    for run in short silent stop; do
+    for run in short silent stop bare_counts; do
       name=tx_stream_n${channels}_$run
       $out/tx_stream_n$channels/Vtx_stream_tb +case=$run > $out/$name.log 2>&1
       judge $name "^PASS tx_stream $run" $?
@@ -112,6 +112,17 @@ if build cal_pages $lint_off --top-module cal_pages_tb -f tests/unit/cal_pages.f
 else
   failed=$((failed + 1))
 fi
+
+# lists of the transmit calendar pages
+for channels in 72 24; do
+  name=cal_list_n$channels
+  if build $name $lint_off --top-module cal_list_tb -GN=$channels -f tests/unit/cal_list.f; then
+    $out/$name/Vcal_list_tb > $out/$name.log 2>&1
+    judge $name "^PASS cal_list" $?
+  else
+    failed=$((failed + 1))
+  fi
+done
 
 # modulator array
 if build sdm_array $lint_off --top-module sdm_array_tb -f tests/unit/sdm_array.f; then
