@@ -1,5 +1,4 @@
-// transmit calendar pages: the list of channels on each page against a model of the pages,
-// after ring writes of the standby page, writes that meet a running scan, reads, and switches
+// channel lists of the transmit calendar pages against a model of the pages
 module cal_list_tb #(
   parameter int N = 72
 );
