@@ -73,7 +73,7 @@ fi
 # whole block at the transmit pins, at both ends of the channel range
 for channels in 24 72; do
   if build tx_stream_n$channels $lint_off --top-module tx_stream_tb -GN_CHANNELS=$channels -f tests/unit/tx_stream.f; then
-    for run in short silent stop; do
+    for run in short silent stop rate; do
       name=tx_stream_n${channels}_$run
       $out/tx_stream_n$channels/Vtx_stream_tb +case=$run > $out/$name.log 2>&1
       judge $name "^PASS tx_stream $run" $?

@@ -192,20 +192,62 @@ module tx_stream_tb #(
     return {24'(seq), 8'(c), 32'hc0de_5a5a, SYNC_DATA};
   endfunction
 
+  // paced clients: each owes blocks at its own rate and sends one or two a transfer
+  bit          paced = 0;
+  bit          paired = 0;
+  real         pace [N_CHANNELS];
+  real         credit [N_CHANNELS];
+  int          owed [N_CHANNELS];
+  int          next_channel = 0;
+  int          transfers = 0;
+  longint      ready_cycles = 0;
+
   always @(posedge core_clk) begin
     if (client_in_valid[0] && client_in_ready) begin
       client_written[int'(client_in_chan0)]++;
       client_next[int'(client_in_chan0)] = core_cycle + client_gap[int'(client_in_chan0)];
     end
+    if (client_in_valid[1] && client_in_ready) client_written[int'(client_in_chan1)]++;
+    if (client_in_valid != 2'b00 && client_in_ready) transfers++;
+    if (client_in_ready) ready_cycles++;
+    if (paced) begin
+      for (int c = 0; c < N_CHANNELS; c++) begin
+        credit[c] += pace[c];
+        if (credit[c] >= 1.0) begin
+          credit[c] -= 1.0;
+          owed[c]++;
+        end
+      end
+    end
   end
 
   always @(negedge core_clk) begin
     client_in_valid = 2'b00;
-    for (int c = 0; c < N_CHANNELS; c++) begin
-      if (client_written[c] < client_due[c] && core_cycle >= client_next[c] && client_in_valid == 2'b00) begin
-        client_in_valid = 2'b01;
-        client_in_chan0 = 7'(c);
-        client_in_data0 = client_block(c, client_written[c]);
+    if (paced) begin
+      int first;
+      first = next_channel;
+      for (int k = 0; k < N_CHANNELS; k++) begin
+        int c;
+        c = (first + k) % N_CHANNELS;
+        if (client_in_valid == 2'b00 && client_written[c] < owed[c]) begin
+          client_in_valid = 2'b01;
+          client_in_chan0 = 7'(c);
+          client_in_data0 = client_block(c, client_written[c]);
+          next_channel = (c + 1) % N_CHANNELS;
+        end else if (client_in_valid == 2'b01 && paired && transfers % 2 == 1 && client_written[c] < owed[c]) begin
+          client_in_valid = 2'b11;
+          client_in_chan1 = 7'(c);
+          client_in_data1 = client_block(c, client_written[c]);
+          next_channel = (c + 1) % N_CHANNELS;
+        end
+      end
+    end else begin
+      for (int c = 0; c < N_CHANNELS; c++) begin
+        if (client_written[c] < client_due[c] && core_cycle >= client_next[c] && client_in_valid == 2'b00) begin
+          client_in_valid = 2'b01;
+          client_in_chan0 = 7'(c);
+          client_in_data0 = client_block(c, client_written[c]);
+        end
       end
     end
   end
@@ -234,6 +276,22 @@ module tx_stream_tb #(
   longint      last_sent_cycle [N_CHANNELS];
   longint      mf_start_cycle [$];
   int          error_blocks [N_CHANNELS];
+  int          skipped = 0;
+
+  // writes as the transmit buffer settles them, in order for each channel, keeping the numbers of those it drops
+  int          settled [N_CHANNELS];
+  int          dropped [128][$];
+
+  always @(posedge core_clk) begin
+    for (int i = 0; i < 2; i++) begin
+      int c;
+      c = int'(i == 0 ? dut.u_tx_buffer.drop_chan0 : dut.u_tx_buffer.drop_chan1);
+      if (paced && (dut.u_tx_buffer.arr_valid[i] || dut.u_tx_buffer.drop_valid[i])) begin
+        if (dut.u_tx_buffer.drop_valid[i]) dropped[c].push_back(settled[c]);
+        settled[c]++;
+      end
+    end
+  end
   int          count_log [$];
   bit          group_started = 0;
 
@@ -325,6 +383,13 @@ module tx_stream_tb #(
         $display("%t channel %0d: error block in multiframe %0d", $time, c, multiframe);
       end else if (block[1:0] == SYNC_DATA) begin
         data_positions[c]++;
+        // a paced client's blocks may be dropped at a full queue, but only those that the buffer dropped
+        while (paced && block[41:0] == client_block(c, 0) && int'(block[65:42]) > sent[c]) begin
+          if (dropped[c].size() == 0 || dropped[c][0] != sent[c]) stream_fail($sformatf("channel %0d's block %0d lost", c, sent[c]));
+          else void'(dropped[c].pop_front());
+          skipped++;
+          sent[c]++;
+        end
         if (block != client_block(c, sent[c])) stream_fail($sformatf("%h where channel %0d's block %0d is due", block, c, sent[c]));
         sent[c]++;
         last_sent_mf[c] = multiframe;
@@ -397,6 +462,8 @@ module tx_stream_tb #(
       client_written[c] = 0;
       client_gap[c] = 0;
       client_next[c] = 0;
+      settled[c] = 0;
+      dropped[c].delete();
       first_seen[c] = 0;
       carried[c] = 0;
       in_force[c] = 0;
@@ -557,6 +624,71 @@ module tx_stream_tb #(
     else if (took > real'(bound)) fail("the last block left after the bound");
   endtask
 
+  // Every sub-slot of eight FG slots of 480 goes to the channels in turn. The clients together offer
+  // 0.6 blocks a cycle, shared by capacity and well above the line's 0.42, so the queues stay full
+  // and the blocks taken at client_in measure the flow control alone. Over two multiframes of
+  // one-block transfers, then of transfers of one and two blocks in turn, at least 418 blocks a
+  // kilocycle must be taken.
+  localparam real OFFER = 0.6;
+
+  task automatic measure_rate(input string mix);
+    real rate;
+    longint start_cycle;
+    longint start_ready;
+    int start_written;
+    int written;
+    int behind;
+    wait_multiframes(1);
+    start_cycle = core_cycle;
+    start_ready = ready_cycles;
+    start_written = 0;
+    for (int c = 0; c < N_CHANNELS; c++) start_written += client_written[c];
+    wait_multiframes(2);
+    written = 0;
+    behind = 0;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      written += client_written[c];
+      behind += owed[c] - client_written[c];
+    end
+    rate = 1000.0 * real'(written - start_written) / real'(core_cycle - start_cycle);
+    $display("client rate at %0d channels, %s transfers: %0d blocks in %0d cycles, %.1f a kilocycle; ready in %0d cycles; %0d blocks behind at the end",
+             N_CHANNELS, mix, written - start_written, core_cycle - start_cycle, rate, ready_cycles - start_ready, behind);
+    if (rate < 418.0) fail($sformatf("client rate %.1f a kilocycle with %s transfers, below 418", rate, mix));
+  endtask
+
+  task automatic run_rate();
+    int index;
+    int capacity;
+    fg_slots = 20'h000ff;
+    n_sub = 480;
+    mf_log2 = 1;
+    group_rows = 1023;
+    am_spacing = 16384;
+    bring_up();
+    for (int s = 0; s < n_sub; s++) begin
+      for (int f = 0; f < 8; f++) begin
+        index = (s * 8 + f) % N_CHANNELS;
+        entry[1][f][s] = 128 + index;
+        count_s[1][index]++;
+      end
+    end
+    load_standby(1);
+    switch_page(1);
+    capacity = 0;
+    for (int c = 0; c < N_CHANNELS; c++) capacity += (count_s[1][c] << mf_log2) - 1;
+    for (int c = 0; c < N_CHANNELS; c++) begin
+      pace[c] = OFFER * real'((count_s[1][c] << mf_log2) - 1) / real'(capacity);
+      credit[c] = 0.0;
+      owed[c] = client_written[c];
+    end
+    paced = 1;
+    wait_multiframes(1);
+    measure_rate("one-block");
+    paired = 1;
+    measure_rate("mixed");
+    $display("%0d blocks dropped at full queues", skipped);
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("case=%s", name)) name = "short";
@@ -564,6 +696,7 @@ module tx_stream_tb #(
       "short": run_short_multiframe();
       "silent": run_silent_join();
       "stop": run_stop();
+      "rate": run_rate();
       default: fail($sformatf("no case %s", name));
     endcase
     if (stream_errors > 0) fail($sformatf("%0d stream errors", stream_errors));
