@@ -764,30 +764,40 @@ module blk_buffer
     if (WRITES_WIN != 0) begin : g_no_ready
       assign wr_ready = 1'b1;
     end else begin : g_ready
-      // Writes whose bank is not known yet are charged to every bank, and so are the
-      // two cycles of transfers that earlier ready flops may still let through.
-      logic       ready_last;
-      logic [2:0] unknown;
-      logic [2:0] allowed;
+      // wr_ready is left unregistered because cli_in registers it at the port. The transfer at
+      // the port and the next one count as two blocks in every bank, writes at the tail lookup
+      // count by what they hold in every bank, and later writes only in their own bank.
+      logic             ready_last;
+      logic [1:0]       lookup_bank [2];
+      logic [2:0]       known [BANKS];
+      logic [2:0]       unknown;
+      logic [2:0]       offered;
       logic [BANKS-1:0] bank_ok;
-      logic       order_room;
+      logic             order_room;
+
+      // the second write of a channel pair is placed after the first without waiting for its
+      // accept, which is safe because a dropped first write leaves its own charge to the second
+      assign lookup_bank[0] = tail_in[0][1:0];
+      assign lookup_bank[1] = (w1_valid[0] && w1_same) ? tail_in[0][1:0] + 2'd1 : tail_in[1][1:0];
 
       always_comb begin
-        unknown = 3'(in_valid[0]) + 3'(in_valid[1]) + 3'(w1_valid[0]) + 3'(w1_valid[1]);
-        allowed = {wr_ready & ready_last, wr_ready ^ ready_last, 1'b0};
+        unknown = 3'(in_valid[0]) + 3'(in_valid[1]);
+        offered = ready_last ? 3'd4 : 3'd2;
         for (int b = 0; b < BANKS; b++) begin
-          bank_ok[b] = 32'(staged[b]) + 32'(arrivals[b]) + 32'(unknown) + 32'(allowed) + 2 <= STAGING_SLOTS;
+          known[b] = arrivals[b] + 3'(w1_valid[0] && lookup_bank[0] == 2'(b))
+                   + 3'(w1_valid[1] && lookup_bank[1] == 2'(b));
+          bank_ok[b] = 32'(staged[b]) + 32'(known[b]) + 32'(unknown) + 32'(offered) <= STAGING_SLOTS;
         end
-        order_room = 32'(order_held) + 32'(arr_valid[0]) + 32'(arr_valid[1]) + 32'(unknown)
-                   + 32'(allowed) + 2 <= ORDER_DEPTH;
+        order_room = 32'(order_held) + 32'(arr_valid[0]) + 32'(arr_valid[1]) + 32'(w1_valid[0])
+                   + 32'(w1_valid[1]) + 32'(unknown) + 32'(offered) <= ORDER_DEPTH;
       end
+
+      assign wr_ready = (&bank_ok) & order_room;
 
       always_ff @(posedge clk) begin
         if (rst) begin
-          wr_ready <= 1'b0;
           ready_last <= 1'b0;
         end else begin
-          wr_ready <= (&bank_ok) & order_room;
           ready_last <= wr_ready;
         end
       end
