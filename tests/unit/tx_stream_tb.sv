@@ -194,7 +194,7 @@ module tx_stream_tb #(
 
   // paced clients: each owes blocks at its own rate and sends one or two a transfer
   bit          paced = 0;
-  bit          paired = 0;
+  int          pair_every = 0;
   real         pace [N_CHANNELS];
   real         credit [N_CHANNELS];
   int          owed [N_CHANNELS];
@@ -234,7 +234,8 @@ module tx_stream_tb #(
           client_in_chan0 = 7'(c);
           client_in_data0 = client_block(c, client_written[c]);
           next_channel = (c + 1) % N_CHANNELS;
-        end else if (client_in_valid == 2'b01 && paired && transfers % 2 == 1 && client_written[c] < owed[c]) begin
+        end else if (client_in_valid == 2'b01 && pair_every != 0 && transfers % pair_every == pair_every - 1
+                     && client_written[c] < owed[c]) begin
           client_in_valid = 2'b11;
           client_in_chan1 = 7'(c);
           client_in_data1 = client_block(c, client_written[c]);
@@ -627,8 +628,8 @@ module tx_stream_tb #(
   // Every sub-slot of eight FG slots of 480 goes to the channels in turn. The clients together offer
   // 0.6 blocks a cycle, shared by capacity and well above the line's 0.42, so the queues stay full
   // and the blocks taken at client_in measure the flow control alone. Over two multiframes of
-  // one-block transfers, then of transfers of one and two blocks in turn, at least 418 blocks a
-  // kilocycle must be taken.
+  // one-block transfers, then of transfers of one and two blocks in turn, then of two-block
+  // transfers, at least 418 blocks a kilocycle must be taken.
   localparam real OFFER = 0.6;
 
   task automatic measure_rate(input string mix);
@@ -684,8 +685,10 @@ module tx_stream_tb #(
     paced = 1;
     wait_multiframes(1);
     measure_rate("one-block");
-    paired = 1;
+    pair_every = 2;
     measure_rate("mixed");
+    pair_every = 1;
+    measure_rate("two-block");
     $display("%0d blocks dropped at full queues", skipped);
   endtask
 
