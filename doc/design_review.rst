@@ -724,3 +724,26 @@ verification plan).
        72 channels (N_SUB 1, MF_FRAMES 2): idle blocks at group positions 81
        to 88 where the FG overheads are due on release 1.2 without the fix,
        none with it; the same at 24 channels passes both
+   * - RC-35
+     - client_in takes transfers of one block in only one cycle of three or
+       so. The ready loop runs through two flops, one in the buffer and one
+       at the port, every write whose bank is not yet known is charged to
+       every bank, and each of the two cycles that the flops may still let
+       through is charged as two blocks, against four staging slots. Any
+       transfer in flight therefore holds client_in_ready low for the next
+       two cycles, and clients that send one block a transfer fall behind
+       eight FG slots without bound
+     - high
+     - the staging room goes straight to the ready register at the port, so
+       the loop is one flop long and only the transfer of the present cycle
+       and of the next are charged unseen. Writes past the tail lookup are
+       charged to their own bank only, and the others by what they hold
+       (specification, Buffers). No staging slot is added
+     - unit bench of the whole block at the transmit pins, run ``rate`` at
+       24 and 72 channels (N_SUB 480, clients offering 0.6 blocks a cycle):
+       transfers of one block are taken at 350.5 blocks a kilocycle (354.3
+       at 72 channels) on release 1.2 without the fix and at 497.5 (498.0)
+       with it, transfers of one and two blocks in turn at 510.8 (519.5)
+       without it and 653.4 (665.1) with it, and transfers of two blocks at
+       657.8 without it and at all of the 600 offered with it (24 channels).
+       The staging assertion of every bank holds throughout

@@ -136,6 +136,13 @@ Ports
      - east
      - scan chains
 
+``client_in_ready`` is a register that loads the room in the transmit staging
+queues in every core cycle. It is high in a cycle only when staging can take a
+transfer of two blocks in that cycle and another in the next, on top of the
+writes in flight (specification, Buffers). With eight FG slots at capacity,
+``client_in`` takes at least 418 blocks a kilocycle in transfers of one block,
+of two, or of both.
+
 The client ports carry no back-pressure on the output side. A block on
 ``client_in`` with a channel number of ``N_CHANNELS`` or more is discarded.
 Every other block is carried as it is, whatever its content, and a block that

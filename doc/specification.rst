@@ -385,13 +385,21 @@ of channel c lies in bank k mod 4 at bank address c x Q / 4 + k / 4, so two
 blocks of one channel in one cycle never meet in a bank.
 
 In transmit, the mapper's reads win over client writes, which wait in a
-four-entry staging queue for each bank, and client_in_ready falls before
-staging can overflow. With every queue empty, client_in takes transfers of two
-blocks at no less than 4 blocks in 7 cycles (0.57 blocks a cycle), the rate
-when both blocks of every transfer meet in one bank, which covers the 0.42
-blocks a cycle that eight FG slots carry. Transfers of one block are taken in
-one cycle of three (0.33 blocks a cycle), which covers six FG slots but not
-seven. Two reads of different channels that meet in one bank
+four-entry staging queue for each bank. The client_in_ready register loads the
+staging room of the cycle before, so a transfer can arrive in the present cycle
+and another in the next, each of up to two blocks. A write is charged to every
+bank until its tail entry has been looked up, and from then on only to its own
+bank (the low two bits of the entry). client_in_ready is high in the next cycle
+only when every bank can hold its staged words, the writes charged to it and
+two more blocks, or four more while client_in_ready is high in the present
+cycle. The 16 entries of the commit order are held to the same rule, so staging
+never overflows and no client block is lost in it. With eight FG slots of N_SUB
+480 spread evenly over the channels and the clients offering more than the line
+carries, client_in takes 497.5 blocks a kilocycle in transfers of one block,
+653.4 in transfers of one and two blocks in turn and all of the 600 offered in
+transfers of two blocks at 24 channels (498.0, 665.1 and 600.1 at 72 channels),
+above the 0.42 blocks a cycle that eight FG slots carry (unit bench run
+``tx_stream`` ``rate``). Two reads of different channels that meet in one bank
 take two cycles, and the position generator's pacing absorbs the slip. In
 receive, line writes win; the second of two line writes that meet in a bank is
 staged, and output reads wait.

@@ -612,10 +612,15 @@ Known weaknesses
   24 channels); and a client near P - 1 may drop up to 20 blocks
   while a full queue drains after its start or a step (specification,
   Modulator).
-- A client that sends one block a transfer is taken at 0.33 blocks a cycle
-  at most, below the 0.42 of eight FG slots (specification, Buffers),
-  because client_in_ready charges every write still in flight, and the
-  transfers that its own two flops may still let through, to every bank.
+- The ``tx_stream`` ``rate`` run holds every queue full. The blocks that reach
+  the banks are then those that the line takes, as with clients at capacity,
+  but no unit run has a client at exactly capacity, which only the bench's
+  workload run covers, at 24 channels. The path from the tail lookup through
+  the staging room to the ``client_in_ready`` register (design review RC-35)
+  has not been through synthesis or the layout flow. In transfers of two
+  blocks the run shows only that all of the 600 blocks a kilocycle offered
+  are taken, where the flow control of release 1.2 took 657.8 with its
+  clients far behind, so a loss above 600 in that mix would not show.
 - A lane that hunts for marker lock can lock on client blocks that match a
   marker, when two with the same lane number lie AM_SPACING lane blocks apart
   on it (specification, Receive line, and design review DR-15). By a reading
@@ -906,6 +911,17 @@ count and takes the run as ``+case=NAME``.
        must leave within ceil(Q / (P - 1)) + 6 multiframes of the last write
        (12 at 24 channels, 8 at 72). Every run also fails a block lost or
        sent out of order
+     - 24, 72
+   * - ``tx_stream`` ``rate``
+     - FG_SLOTS 0xff, N_SUB 480, MF_FRAMES 2, with the 3,840 sub-slots given
+       to the channels in turn. The clients offer 0.6 blocks a cycle in all,
+       shared by capacity, so the queues stay full and the flow control alone
+       limits what client_in takes. Over two whole multiframes of transfers of
+       one block, two in which every second transfer holds two blocks and two
+       of transfers of two blocks, at least 418 blocks a kilocycle must be
+       taken. The far end passes over a block only where the buffer dropped
+       that block of that channel at a full queue, and fails any other loss or
+       a block out of order. The staging assertion of each bank is on
      - 24, 72
    * - ``line_loopback``
      - After the first lock, six data positions of the group stream carry a

@@ -80,9 +80,8 @@ its queue empty twice in the review's loop sketch (RC-15), a case that no
 bench run has; a client that writes less than one block between decisions
 sets the transmit drain state, where the loop bounds do not hold; a lane
 that hunts for marker lock can still lock on two client blocks that match a
-marker AM_SPACING lane blocks apart (DR-15); client_in takes transfers of one
-block at 0.33 blocks a cycle, below the 0.42 of eight FG slots; four control
-mutants survive; and the formal proof that no receive read meets an empty
+marker AM_SPACING lane blocks apart (DR-15); four control mutants survive;
+and the formal proof that no receive read meets an empty
 queue is undecided (cover and base case pass, induction still open after 30
 minutes this round). N_CHANNELS is 24, the lowest accepted value, because the
 design is above the planned 80,000 cells at every channel count
