@@ -741,7 +741,7 @@ lists of the transmit calendar pages at 72 and 24 channels, the
 modulator array, the receive demapper, and the receive path at 24 and 72
 channels (seven runs each, see Receive path testbench), 43 runs in all. A
 failing one passes the landing only while the pending list names it as
-``unit:NAME``. On the sources of this round all 41 pass; the script took 18
+``unit:NAME``. On the sources of this round all 43 pass; the script took 20
 minutes at four compiler threads, most of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
