@@ -670,8 +670,8 @@ verification plan).
        known only in the last FG frame, so while a switch is announced it
        limits the count to the larger P - 1 of the two pages, which cuts no
        count that is valid on either (specification, Receive count
-       handling). A count repeated for an uncorrectable overhead of a channel
-       that leaves the page then reaches it uncut for one multiframe
+       handling). The count is limited again once the page is settled
+       (RC-34)
      - unit bench of the receive path at 24 and 72 channels: run
        ``lock_page`` (4 uncorrectable counts on release 1.2 without the fix,
        none with it), runs ``announce_equal`` and ``announce`` (3

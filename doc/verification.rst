@@ -722,11 +722,13 @@ Known weaknesses
   synchronizer in the ring clock (17), an arbiter mask without its reset
   (23) and the marker lock status of one lane (7) survive; they were not
   traced.
-- While a switch is announced, a count repeated for an uncorrectable channel
-  overhead reaches the loop filter limited to the larger P - 1 of the two
-  pages, so a channel that leaves the page can get one multiframe's word
-  from its old count (specification, Receive count handling). No run checks
-  it.
+- A count limited while a switch is announced is limited again by the
+  settle sweep, which reaches the last channel N_CHANNELS + 11 core cycles
+  after the first position of row 1 of the last FG frame. Below N_SUB 5 at
+  72 channels (N_SUB 2 at 24) a channel that it does not reach keeps the
+  larger limit in its word for one multiframe (specification, Receive count
+  handling). No run has such a format with a switch that shrinks a channel,
+  and no run reaches the limit at the recompute after the start.
 
 Building and running
 ~~~~~~~~~~~~~~~~~~~~
