@@ -128,6 +128,10 @@ Run Stage        Cells    WNS (ps) TNS (ps) Hold (ps) Overflow  DRC   Area (um2)
 58  clock tree   122,495  +0.9     0        +0.4 FF   -         -     35,939
 58  global route 122,495  +8.7     0        -1.0 FF   0         -
 58  final        122,495  +14.1    0        +4.3 FF   -         0     36,065
+59  placement    122,539  -15.7    -1914.3  -8.0 FF   -         -     35,381
+59  clock tree   122,539  +3.4     0        +6.4 FF   -         -     36,074
+59  global route 122,539  +18.5    0        +5.7 FF   0         -
+59  final        122,539  +17.8    0        +4.7 FF   -         0     36,172
 === ============ ======== ======== ======== ========= ========= ===== ==========
 
 Cells are the synthesized netlist's. Area is the design area (cells and macros)
@@ -175,6 +179,7 @@ Records
 - ``31-whole-signoff-both.rst``: the whole sign-off runs of release 1.1 (SIGNOFF PASS, record 25's figures) and of the release 1.2 ECO layout (run 38), and the scan-enable trial of run 39.
 - ``32-eco-clock-and-enable-slew.rst``: why the ECO's new flops break the clock and scan-enable slew limits, the scan check that catches the planted chain fault, and trial runs 40 to 48.
 - ``33-release-1.2-flow.rst``: release 1.2 with this round's fixes as a new flow layout in the outline of the RTL freeze (runs 51 to 58), the transmit launch flops at their pins, and the whole sign-off run.
+- ``34-release-1.2-second-round.rst``: the second round of release 1.2's fixes (the receive count limit at a shrinking switch, the client input's flow control, the transmit page lists) as flow run 59, and its whole sign-off run.
 
 From run 11 on, the detail route's setup and hold are taken one corner a
 session, as sign-off times them, after the ECO stage. Run 11 rebuilt run 10

@@ -6,21 +6,21 @@ fgm,bench_measure_end_ns,234391
 fgm,bench_measure_start_ns,209761
 fgm,bench_probe_client_blocks_per_kcycle,0
 fgm,bench_probe_group_blocks_per_kcycle,637.7
-fgm,cell_area_um2,23621.2
+fgm,cell_area_um2,23728.6
 fgm,core_area_um2,49456.8
 fgm,die_area_um2,50464.3
 fgm,die_aspect,1.79273
 fgm,excepted_endpoints,2812
 fgm,exceptions,14
-fgm,hold_slack_ns,0.004797
+fgm,hold_slack_ns,0.005263
 fgm,max_delays_ns,0.6779
 fgm,multicycles,-1
 fgm,period_ns,0.6779
-fgm,power_mw,203.812
-fgm,setup_slack_ns,0.010262
-fgm,synth_cells,122473
-fgm,timed_endpoints,145732
-fgm,wire_length_um,938486
+fgm,power_mw,204.418
+fgm,setup_slack_ns,0.017811
+fgm,synth_cells,122517
+fgm,timed_endpoints,146222
+fgm,wire_length_um,961829
 fgm-eco,bench_client_blocks_per_kcycle,421.4
 fgm-eco,bench_cycles,356068
 fgm-eco,bench_group_blocks_per_kcycle,1059.3
