@@ -6,18 +6,19 @@ The block is delivered as one hardened macro ``fgm`` of 167.778 um by
 routed netlists, the extracted parasitics of each corner and the constraints of
 both modes. The chip holds four copies, one for each line group. They need no
 strap or address pin, because the register ring addresses each copy by its hop
-count. Figures below are from the final layout of release 1.2 (flow run 58),
-whose whole sign-off run is recorded in the runs folder (record 33), unless
+count. Figures below are from the final layout of release 1.2 (flow run 59),
+whose whole sign-off run is recorded in the runs folder (record 34), unless
 another run is named.
 
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of the flow (flow run 58, record 33) from the
+Release 1.2 is a new layout of the flow (flow run 59, record 34) from the
 release 1.2 sources: the transmit count rule (specification, Modulator) and
 the fixes of receive pacing after a relock, silent clients, receive page
-look-ahead, short formats at 72 channels, marker look-alikes and core accesses
-in core reset. It keeps the outline (167.778 um by 300.78 um), every pin's
+look-ahead and its count limit at a switch, short formats at 72 channels, the
+client input's flow control, marker look-alikes and core accesses in core
+reset. It keeps the outline (167.778 um by 300.78 um), every pin's
 layer, shape and place, the pin order and the supply grid (the PINS and
 SPECIALNETS sections of its DEF are those of flow run 20 to the byte), the
 clock ports and both modes' constraints. Everything inside the outline is placed, clocked and routed
@@ -26,9 +27,9 @@ chains (table below) and the clock insertion change. A chip that integrated
 release 1.1 takes release 1.2 by swapping the views and, in its test program,
 the scan chain lengths and polarities; it must time its paths to and from the
 block again with the new Liberty models or SPEF, since the port timing moved:
-at SS the core clock's insertion runs from 263.8 to 300.2 ps (261.2 to 300.2
-in release 1.1), receive lane 0's insertion is 147.6 ps (135.2), and transmit
-lane 1's late skew 37.5 ps (26.0), each lane within its window (the lane
+at SS the core clock's insertion runs from 261.0 to 295.4 ps (261.2 to 300.2
+in release 1.1), receive lane 0's insertion is 143.6 ps (135.2), and transmit
+lane 1's late skew 33.8 ps (26.0), each lane within its window (the lane
 table gives every lane's figures). Nothing at
 the chip's floorplan, power grid or pin assignment changes. Figures below are
 those of release 1.2 where a figure is given for it.
@@ -90,7 +91,7 @@ Power
 
 The supply pins are the block's M8 and M9 mesh (``VDD`` and ``VSS``), and the
 chip's grid connects to them from above. Sign-off's static IR analysis on flow
-run 58 found a drop of 2.15% on ``VDD`` and 2.51% on ``VSS`` at 203.8 mW on the
+run 59 found a drop of 2.17% on ``VDD`` and 2.50% on ``VSS`` at 204.4 mW on the
 workload at TT (release 1.1: 2.16%, 2.51% and 203.0 mW), with ideal supplies at the block's M9 pin shapes (7 of
 ``VDD``, 8 of ``VSS``). The drop of the chip's own grid down to those pins adds
 to it, so the chip's budget must leave the block its share of the 3%.
@@ -173,8 +174,8 @@ Hold for flat timing
 
 The flow repairs hold inside the block to a margin of 5 ps at its own
 extraction (see the specification, Budgets), and sign-off's extraction leaves
-+4.8 ps of hold slack at its worst view (shift mode, FF, at the receive lane 0
-input) and +6.2 ps in function mode at FF (flow run 58). A chip that times the
++5.3 ps of hold slack at its worst views (function and shift mode, FF, at the
+``ring_in[4]`` input), flow run 59. A chip that times the
 block flat, with the block's SPEF under its own, should keep at least the same
 5 ps of hold margin on its paths to and from the block's pins, and should not
 repair hold inside the block: a
@@ -214,7 +215,7 @@ In the shift mode ``scan_en`` and ``scan_mode`` are 1 and every clock runs at
 10 ns. ``scan_mode`` also bypasses the reset synchronizers, so the tester owns
 every flop. The scan ports are timed at 2 ns each way against the mean arrival
 of the clock of their chain. Each chain holds the flops of one clock. The
-lengths and polarities below are those of flow run 58, release 1.2's layout,
+lengths and polarities below are those of flow run 59, release 1.2's layout,
 traced in the routed netlist and flushed by the scan shift check. They follow the scan stitch of
 each layout, whose report is ``build/flow/scan_chains.rpt``.
 
@@ -225,30 +226,30 @@ each layout, whose report is ``build/flow/scan_chains.rpt``.
      - clock
      - flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 4, 6, 7
+   * - 0, 1, 2, 5, 7, 8
      - ``core_clk``
-     - 3372
+     - 3384
      - true
-   * - 3, 5, 8
+   * - 4
      - ``core_clk``
-     - 3372
+     - 3384
      - inverted
-   * - 9
+   * - 3, 6, 9
      - ``core_clk``
-     - 3373
+     - 3385
      - inverted
-   * - 10, 13
-     - ``rx_lane0_clk``, ``rx_lane3_clk``
+   * - 10, 11
+     - ``rx_lane0_clk``, ``rx_lane1_clk``
      - 311 each
      - inverted
-   * - 11, 12
-     - ``rx_lane1_clk``, ``rx_lane2_clk``
+   * - 12, 13
+     - ``rx_lane2_clk``, ``rx_lane3_clk``
      - 311 each
      - true
    * - 14
      - ``tx_line_clk``
      - 326
-     - inverted
+     - true
    * - 15
      - ``ring_clk``
      - 146
@@ -341,16 +342,16 @@ and fails when one is missing, empty or disagrees with the layout.
      - clocks present, ``scan_en`` held at 0 in the functional mode and at 1 in
        the shift mode
 
-On flow run 58, ``make views`` passed this check, with the Liberty models'
-twelve port figures within 0.25 ps (SS), 0.25 ps (TT) and 0.34 ps (FF) of
+On flow run 59, ``make views`` passed this check, with the Liberty models'
+twelve port figures within 0.68 ps (SS), 0.46 ps (TT) and 0.44 ps (FF) of
 flat timing (release 1.1 on flow run 20: 0.31, 0.31 and 0.26 ps).
 
 Rebuilding the block
 --------------------
 
 From a clean checkout, ``make -C flow final`` builds the block from the RTL to
-the final layout in ``build/flow`` (about 11 minutes at four threads for
-flow run 58). ``make
+the final layout in ``build/flow`` (about 8 minutes at four threads for
+flow run 59, beside other runs). ``make
 views`` then writes and checks the views. ``make signoff`` builds the final
 layout, runs the project's own checks on it and the whole sign-off, and fails
 when any of them fails; its own checks also write the lane table again.

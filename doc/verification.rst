@@ -702,26 +702,23 @@ Known weaknesses
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
 - Eight mutants of the sign-off's mutants check survive every run on this
-  round's sources (record 33), four of the 30 over
-  all modules and four of the 20 in control logic, so the check passes at 26
-  of 30 and 16 of 20 against bars of 26 and 14. The accounting's check of
-  receive empty reads catches mutant 109 (an empty read counter without its
-  reset, which reads 255 after the power-up reset only because the check
-  starts every flop at all ones; no run gives a receive empty read that a
-  later reset would have to clear), the workload's count at the second
-  decision catches mutant 100 (drops left pending between decisions), and
-  the tail of channel 5 in the ``pages`` run catches mutants 103 (a channel
-  that never sees a multiframe without a count) and 96 (not traced). The
-  control survivors are 94 (the restart of the transmit calendar), 98 and
-  102 (the receive update's sweep and its head-of-queue block), which the
-  ``pacing`` run's phase checks do not see, and 107 (the page given to the
-  receive calendar's held look-ahead), which by a reading of the RTL acts
-  only at N_SUB 1 with page B in use for receive, a format that no
-  top-level run has; none of the four was traced further. Over all modules,
-  a high bit of a modulator sum (mutant 0), the first flop of the core reset
-  synchronizer in the ring clock (17), an arbiter mask without its reset
-  (23) and the marker lock status of one lane (7) survive; they were not
-  traced.
+  round's sources (record 34), four of the 30 over all modules and four of
+  the 20 in control logic, so the check passes at 26 of 30 and 16 of 20
+  against bars of 26 and 14. The control survivors are 94 (the restart of
+  the transmit calendar), 102 and 103 (the receive update's sweep and its
+  head-of-queue block), which the ``pacing`` run's phase checks do not see,
+  and 108 (the page given to the receive calendar's held look-ahead), which
+  by a reading of the RTL acts only at N_SUB 1 with page B in use for
+  receive, a format that no top-level run has; none of the four was traced
+  further. Over all modules, a high bit of a modulator sum (mutant 0), the
+  first flop of the core reset synchronizer in the ring clock (17), an
+  arbiter mask without its reset (23) and the marker lock status of one lane
+  (7) survive; they were not traced. The draw follows the design, so the
+  numbers moved with this round's changes. In record 33's draw the
+  accounting's check of receive empty reads caught an empty read counter
+  without its reset only because the check starts every flop at all ones (no
+  run gives a receive empty read that a later reset would have to clear);
+  that mutant is not in the present draw, and the weakness stands.
 - A count limited while a switch is announced is limited again by the
   settle sweep, which reaches the last channel N_CHANNELS + 11 core cycles
   after the first position of row 1 of the last FG frame. Below N_SUB 5 at
