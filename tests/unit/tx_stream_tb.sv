@@ -435,9 +435,10 @@ module tx_stream_tb #(
     for (int t = 0; t < 4; t++) low_word[t] = tx_data[t];
   end
 
-  // bring-up with the format under test
-  task automatic bring_up();
+  // bring-up with the format under test, whose other fields keep their defaults
+  task automatic bring_up(input int subslots);
     logic [31:0] rdata;
+    n_sub = subslots;
     ring_rst_n = 1'b0;
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
@@ -499,12 +500,7 @@ module tx_stream_tb #(
   // lowest on page B, the highest on page A), the most that a multiframe of one sub-slot row holds
   task automatic run_short_multiframe();
     int empty_errors;
-    fg_slots = 20'h000ff;
-    n_sub = 1;
-    mf_log2 = 1;
-    group_rows = 1023;
-    am_spacing = 16384;
-    bring_up();
+    bring_up(1);
     wait_multiframes(20);
     empty_errors = stream_errors;
     for (int f = 0; f < 8; f++) begin
@@ -544,12 +540,7 @@ module tx_stream_tb #(
     int switch_mf;
     int bound;
     real took;
-    fg_slots = 20'h000ff;
-    n_sub = 8;
-    mf_log2 = 1;
-    group_rows = 1023;
-    am_spacing = 16384;
-    bring_up();
+    bring_up(8);
     entry[1][1][0] = 128 + 1;
     count_s[1][1] = 1;
     load_standby(1);
@@ -590,12 +581,7 @@ module tx_stream_tb #(
     int settled_errors;
     int bound;
     real took;
-    fg_slots = 20'h000ff;
-    n_sub = 8;
-    mf_log2 = 1;
-    group_rows = 1023;
-    am_spacing = 16384;
-    bring_up();
+    bring_up(8);
     entry[1][1][0] = 128 + 1;
     count_s[1][1] = 1;
     for (int s = 0; s < 4; s++) entry[1][0][2 * s] = 128 + 0;
@@ -650,12 +636,7 @@ module tx_stream_tb #(
     int lock_mf;
     int switch_mf;
     int left;
-    fg_slots = 20'h000ff;
-    n_sub = 1;
-    mf_log2 = 1;
-    group_rows = 1023;
-    am_spacing = 16384;
-    bring_up();
+    bring_up(1);
 
     // far end lock: lanes aligned, group and FG lock
     status = '0;
@@ -739,12 +720,7 @@ module tx_stream_tb #(
   task automatic run_rate();
     int index;
     int capacity;
-    fg_slots = 20'h000ff;
-    n_sub = 480;
-    mf_log2 = 1;
-    group_rows = 1023;
-    am_spacing = 16384;
-    bring_up();
+    bring_up(480);
     for (int s = 0; s < n_sub; s++) begin
       for (int f = 0; f < 8; f++) begin
         index = (s * 8 + f) % N_CHANNELS;
