@@ -146,8 +146,9 @@ of two, or of both.
 The client ports carry no back-pressure on the output side. A block on
 ``client_in`` with a channel number of ``N_CHANNELS`` or more is discarded.
 Every other block is carried as it is, whatever its content, and a block that
-matches a lane marker does not disturb a far end in marker lock. It can delay a
-far end that is hunting for marker lock, or make it lock on such blocks (see the
+matches a lane marker, a group overhead or an FG overhead does not disturb a
+far end in lock. It can delay a far end that is hunting for marker lock, or
+make a hunting far end take marker, group or FG lock on such blocks (see the
 specification, Receive line).
 
 The client output pins are registers that load in every core cycle. While bit

@@ -330,11 +330,13 @@ P - 1.
    * - step of the client's rate
      - at most ceil((2 + 1 / MF_FRAMES) x abs(delta)) blocks lost (drops on a
        step up, empty reads on a step down), all within the multiframe of the
-       step and the three after it, because a step inside a decision interval
-       is measured in full only by the second decision after it, whose count
-       governs the multiframe two later; a step up to within (Q - T) / 4 of
-       P - 1 may then drop up to 20 more blocks before the settle bound (see
-       below); a step within the room of the settled loop loses nothing
+       step and the four after it (the three after it for a step before the
+       decision point of its multiframe), because a step inside a decision
+       interval is measured in full only by the second decision after it,
+       whose count governs the multiframe two later; a step up to within
+       (Q - T) / 4 of P - 1 may then drop up to 20 more blocks before the
+       settle bound (see below); a step within the room of the settled loop
+       loses nothing
 
 A client within (Q - T) / 4 of P - 1 holds its count at P - 1 while a full
 queue drains, and the queue then falls by only d blocks a multiframe. Until
@@ -521,7 +523,11 @@ stays within a window whose width follows from the loop's design. The window
 applies from the first multiframe start after the output has started at Q / 2
 blocks with the words of a measured length in force, and a single multiframe
 of count 0 lies within it. After a drain it applies again from the first
-multiframe start after the output has started again.
+multiframe start after the output has started again. After a loss of lock it
+applies again only from the first multiframe start after the output has
+started again at Q / 2 blocks: a queue that the outage leaves below Q / 2
+without running empty keeps its output running while the loop refills it, and
+its phase can then move by more than the window.
 
 .. list-table:: Departure phase window, channel of one FG slot
    :header-rows: 1
@@ -620,6 +626,14 @@ overhead of FG slot 0 with a good CRC and frame number 0, takes lock at the next
 one N_SUB + 1 rows later with frame number 1 (mod MF_FRAMES), and is lost after
 three consecutive FG overheads of FG slot 0 that are missing or out of order.
 The receive direction decodes positions only while in FG lock.
+
+Client blocks can also match a group overhead or an FG overhead of FG slot 0.
+While the receiver hunts, two that match group overheads one group frame
+apart, or FG overheads of frames 0 and 1 in FG slot 0 N_SUB + 1 rows apart,
+take group or FG lock at a false place. Such a lock is lost after three
+consecutive missing overheads; meanwhile channel overheads count as
+uncorrectable and blocks decoded may be wrong. A receiver in lock checks only
+the expected positions, so such blocks do not disturb it.
 
 Register ring
 -------------

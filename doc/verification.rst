@@ -348,8 +348,10 @@ check failed.
        start may drop only until the end of the first multiframe whose count
        in force reaches the client's rate (and, within (Q - T) / 4 of P - 1, up
        to 20 more blocks before its bound), and never reads its queue empty. A
-       step of d blocks a multiframe may lose ceil((2 + 1 / MF_FRAMES) x d)
-       blocks, only in the multiframe of the step and the three after it (and a
+       step of d blocks a multiframe, made where the multiframe starts on the
+       line and so before its decision point, may lose
+       ceil((2 + 1 / MF_FRAMES) x d) blocks, only in the multiframe of the step
+       and the three after it (and a
        step up to within (Q - T) / 4 of P - 1 up to 20 more drops before its
        bound). The run is part of the release 1.2 bench
      - RC-7, RC-10, RC-11, RC-15 to RC-25
@@ -673,7 +675,11 @@ Known weaknesses
   empty.
 - The client blocks that match a lane marker are checked in the line
   loopback, where the mapper is a model that places them in the group
-  stream. No run sends them through ``client_in`` of the whole block.
+  stream. No run sends them through ``client_in`` of the whole block, and no
+  run sends client blocks that match a group or FG overhead.
+- No run steps a client's rate after the decision point of its multiframe,
+  and no loss of lock in a run leaves a queue below Q / 2 without running
+  empty.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.

@@ -5,8 +5,9 @@
   localparam real HIGH_SHARE = 0.9;
 
   // settle and step bounds of the count rule (specification, Modulator): a step inside a decision interval
-  // is measured in full only by the second decision after it, whose count governs the multiframe two later,
-  // so losses end with the multiframe of the step and the three after it
+  // is measured in full only by the second decision after it, whose count governs the multiframe two later;
+  // the steps here come where a multiframe starts on the line, before its decision point, so losses end with
+  // the multiframe of the step and the three after it
   localparam int SETTLE_BASE_SPANS = 14;
   localparam int STEP_LOSS_SPANS = 4;
 
@@ -128,7 +129,7 @@
     return SETTLE_BASE_SPANS + int'($ceil(real'(fgm_q() - rates_target()) / room));
   endfunction
 
-  // blocks that a step of the rate may lose, in its first three multiframes
+  // blocks that a step of the rate may lose, in the multiframe of the step and the three after it
   function automatic int rates_step_loss(int c);
     real delta;
     delta = (rates_stepped[c] - rates_share[c]) * real'(rates_capacity(c));
