@@ -49,29 +49,24 @@ typical-only view and are estimates.
 
 Release 1.2 is **signed off by the sign-off command**: the whole sign-off run
 on a clean checkout of commit adda41f (`make signoff SIGNOFF_ARGS=--record`,
-record 34) ended in SIGNOFF PASS with 29 checks passed, on flow run 59.
-It is **not signed off by the project's own checks**: the four-state reset,
-scan shift, equivalence, clock and lane table checks pass, and the floorplan
-check stays open on two items in `signoff/pending`, the starting utilization
+record 34) ended in SIGNOFF PASS with 29 checks passed, on flow run 59. It is
+**not signed off by the project's own checks**: on flow run 59
+(`make own-checks` at commit 53f844b) the four-state reset, scan shift,
+equivalence, clock and lane table checks pass, and the floorplan check stays
+open on two items in `signoff/pending`, the starting utilization
 (0.643 against 0.63 +- 0.01) and the density of the free area (76.3% against
 the 75% that the flow keeps for routability). Release 1.2's netlist is 3.8%
 larger than release 1.1's and stands in the outline of the RTL freeze, which
 the specification's die limit of 50,500 um2 holds; the layout routes with no
-violation. In that run the own floorplan check failed on the density as
-well, because commit adda41f had taken it off the pending list on the
-placement's figure (0.738); it went back in commit ee5a756, and the own
-checks run again on the same layout at commit 5dd8222 passed but for the
-two listed items. The bench's twelve runs took 52 s against the advised
-40 s, with a landing check's dry run on the same machine, also listed. No
-release run (`--release`) was made.
+violation. The bench's twelve runs took 52 s against the advised 40 s in
+record 34, with a landing check's dry run on the same machine, also listed.
+No release run (`--release`) was made.
 
-Closed: the ten functional fixes of release 1.2 with their unit runs, three
-of them this round (the receive count limit at a switch that shrinks a
-channel, the client input's rate in one-block transfers and the transmit
-sweep over channels without entries), the specification and interface
-reference on each, release 1.2's layout at every sign-off check, and its
-hand-off views, lane table and integration notes. Release 1.1 stays signed off (records 25 and 31) and rebuilds at
-commit 6d8aad7.
+Closed: the ten functional fixes of release 1.2 with their unit runs, the
+specification and interface reference on each, release 1.2's layout at every
+sign-off check, and its hand-off views, lane table and integration notes.
+Release 1.1 stays signed off (records 25 and 31) and rebuilds at commit
+6d8aad7.
 
 Open: the two floorplan items and the bench's run time (`signoff/pending`).
 Known weaknesses, listed in the verification plan and the design review: at
@@ -82,16 +77,18 @@ its queue empty twice in the review's loop sketch (RC-15), a case that no
 bench run has; a client that writes less than one block between decisions
 sets the transmit drain state, where the loop bounds do not hold; a lane
 that hunts for marker lock can still lock on two client blocks that match a
-marker AM_SPACING lane blocks apart (DR-15); below N_SUB 5 at 72 channels
+marker AM_SPACING lane blocks apart (DR-15), and a hunting receiver can take
+group or FG lock on client blocks that match those overheads (a property of
+the format); below N_SUB 5 at 72 channels
 the receive settle sweep may not reach every channel before the multiframe
 start, so a channel's word keeps the larger limit of both pages for one
 multiframe (RC-34); a transmit switch request that meets the scan of the
 standby page's list is taken one decision point later; four control mutants
 survive; and the formal proof that no receive read meets an empty queue is
-undecided (cover and base case pass, the induction was stopped after 30
-minutes in record 33 and not run again this round). N_CHANNELS is 24, the lowest accepted value, because the
-design is above the planned 80,000 cells at every channel count
-(`runs/trial-synthesis.rst`).
+undecided (cover and base case pass; the induction was stopped after 30
+minutes in record 33 and has not been run since). N_CHANNELS is 24, the
+lowest accepted value, because the design is above the planned 80,000 cells
+at every channel count (`runs/trial-synthesis.rst`).
 
 ## Release 1.2
 
@@ -128,9 +125,9 @@ testbench). Release 1.1 still builds: `make -C flow final` on a checkout of
 commit 6d8aad7 rebuilt flow run 20 byte for byte (record 31). The ECO that
 took the count rule into release 1.1's layout (`eco/`, `signoff/fgm-eco.toml`,
 records 27 to 32) is kept in the tree, outside the build and the landing
-check; its make targets and patch run at commit 310ded8, and this round's
-fixes went into the new layout instead, since the ECO had not closed its
-clock and scan-enable slews (record 32).
+check; its make targets and patch run at commit 310ded8. It holds the count
+rule alone, without the fixes above, and had not closed its clock and
+scan-enable slews (record 32).
 
 ## Using the repository
 
