@@ -677,9 +677,9 @@ Known weaknesses
   loopback, where the mapper is a model that places them in the group
   stream. No run sends them through ``client_in`` of the whole block, and no
   run sends client blocks that match a group or FG overhead.
-- No run steps a client's rate after the decision point of its multiframe,
-  and no loss of lock in a run leaves a queue below Q / 2 without running
-  empty.
+- No run checks the loss bound of a step of a client's rate that comes after
+  the decision point of its multiframe, and no loss of lock in a run leaves a
+  queue below Q / 2 without running empty.
 - ``client_out_valid`` may still be set for up to 6 core cycles after
   ``core_rst_n`` falls, because the specification gives no cycle at which the
   client output stops.
