@@ -350,10 +350,10 @@ check failed.
        to 20 more blocks before its bound), and never reads its queue empty. A
        step of d blocks a multiframe, made where the multiframe starts on the
        line and so before its decision point, may lose
-       ceil((2 + 1 / MF_FRAMES) x d) blocks, only in the multiframe of the step
-       and the three after it (and a
-       step up to within (Q - T) / 4 of P - 1 up to 20 more drops before its
-       bound). The run is part of the release 1.2 bench
+       ceil((2 + 1 / MF_FRAMES) x d) blocks, only in the multiframe of the
+       step and the three after it (and a step up to within (Q - T) / 4 of
+       P - 1 up to 20 more drops before its bound). The run is part of the
+       release 1.2 bench
      - RC-7, RC-10, RC-11, RC-15 to RC-25
 
 Start-up of the wide channel
