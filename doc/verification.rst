@@ -707,8 +707,8 @@ Known weaknesses
 - The clock tree's own repair after the chain reorder moves flops between
   leaves, so a chain crosses leaves more often than the reorder left it (2,693
   links against 1,688 on flow run 17).
-- Eight mutants of the sign-off's mutants check survive every run on this
-  round's sources (record 34), four of the 30 over all modules and four of
+- Eight mutants of the sign-off's mutants check survive every run on the
+  present sources (record 34), four of the 30 over all modules and four of
   the 20 in control logic, so the check passes at 26 of 30 and 16 of 20
   against bars of 26 and 14. The control survivors are 94 (the restart of
   the transmit calendar), 102 and 103 (the receive update's sweep and its
@@ -719,12 +719,9 @@ Known weaknesses
   further. Over all modules, a high bit of a modulator sum (mutant 0), the
   first flop of the core reset synchronizer in the ring clock (17), an
   arbiter mask without its reset (23) and the marker lock status of one lane
-  (7) survive; they were not traced. The draw follows the design, so the
-  numbers moved with this round's changes. In record 33's draw the
-  accounting's check of receive empty reads caught an empty read counter
-  without its reset only because the check starts every flop at all ones (no
-  run gives a receive empty read that a later reset would have to clear);
-  that mutant is not in the present draw, and the weakness stands.
+  (7) survive; they were not traced. No run gives a receive empty read that
+  a later reset would have to clear, so an empty read counter without its
+  reset is caught only where a check starts every flop at all ones.
 - A count limited while a switch is announced is limited again by the
   settle sweep, which reaches the last channel N_CHANNELS + 11 core cycles
   after the first position of row 1 of the last FG frame. Below N_SUB 5 at
@@ -746,8 +743,9 @@ lists of the transmit calendar pages at 72 and 24 channels, the
 modulator array, the receive demapper, and the receive path at 24 and 72
 channels (seven runs each, see Receive path testbench), 43 runs in all. A
 failing one passes the landing only while the pending list names it as
-``unit:NAME``. On the sources of this round all 43 pass; the script took 20
-minutes at four compiler threads, most of it in the builds.
+``unit:NAME``. On the present sources all 43 pass (the landing check of
+commit 6ed72ed); the script took 20 minutes at four compiler threads in
+record 34, most of it in the builds.
 
 The bench builds with ``verilator --binary --timing --top-module fgm_tb
 +incdir+tb``, the RTL, the macro models in ``tb/macros/``, the clock-gate cell

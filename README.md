@@ -79,10 +79,9 @@ sets the transmit drain state, where the loop bounds do not hold; a lane
 that hunts for marker lock can still lock on two client blocks that match a
 marker AM_SPACING lane blocks apart (DR-15), and a hunting receiver can take
 group or FG lock on client blocks that match those overheads (a property of
-the format); below N_SUB 5 at 72 channels
-the receive settle sweep may not reach every channel before the multiframe
-start, so a channel's word keeps the larger limit of both pages for one
-multiframe (RC-34); a transmit switch request that meets the scan of the
+the format); below N_SUB 5 at 72 channels the receive settle sweep may not
+reach every channel before the multiframe start, so a channel's word keeps
+the larger limit of both pages for one multiframe (RC-34); a transmit switch request that meets the scan of the
 standby page's list is taken one decision point later; four control mutants
 survive; and the formal proof that no receive read meets an empty queue is
 undecided (cover and base case pass; the induction was stopped after 30
