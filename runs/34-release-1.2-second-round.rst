@@ -93,7 +93,8 @@ chains, core chains of 3,384 and 3,385 flops), equivalence and clock checks,
 and failed the floorplan check on both items, since commit adda41f had taken
 ``floorplan_density`` off the pending list. With the row back (commit
 ee5a756), ``make own-checks`` on the same build at commit 5dd8222 passed but
-for the two listed items.
+for the two listed items, and again at commit 53f844b (floorplan open at
+0.643 and 0.763, the rest passing).
 
 ============================== ============== ==============
 figure                         run 59         run 58
